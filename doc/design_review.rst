@@ -1,0 +1,84 @@
+Design review
+=============
+
+The block plan was reviewed before design work against the requirements alone. Each finding below was shown by a concrete failing case. A second reading of the plan added R11 to R14. The column "Covered by" names the testbench run (``+test=NAME`` of the top-level testbench) or the run record under ``runs/`` that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With ``m_axis_tready`` registered before use, a ready that is high in one cycle and low in the next makes the port repeat a taken word or drop an untaken one, and dropping ``tvalid`` after every beat halves the rate. Registered ``bready`` and ``rready`` give a second response.
+     - high
+     - A two-entry output slice at the north pins. ``m_axis_tready`` drives only the load enables of the slice registers, and the slice's ready towards the FIFO is a flip-flop. ``bready`` and ``rready`` feed only the next state of ``bvalid`` and ``rvalid``. Every output is a flip-flop.
+     - ``stream``, ``axil`` (ready held high), ``workload``
+   * - R2
+     - With J_sigma = J_mu u waiting for J_mu and two stages per multiply, the chain ended at stage 19, leaving one stage of the 20 for repair.
+     - medium
+     - u^2 is formed in stages 6 to 7, J_mu in 11 to 12, J_sigma in 13 to 14, the products in 15 to 16 and the accumulate in 17. The model rounds in the same order.
+     - ``workload`` (``FIGURE fit_latency``), placed per-stage slack report
+   * - R3
+     - Pass 4 sums r^2 at the parameters of iteration 3 while the record carries those of iteration 4. A fifth pass costs 65 cycles a window, and six windows would exceed 2,900 cycles.
+     - medium
+     - The record's residual is defined as the fourth pass's sum, at the parameters before the last update, in the specification, the model and the interface note.
+     - ``workload``, ``degenerate`` (bit-exact residual)
+   * - R4
+     - A strong echo (A 4,000, sigma 0.5) and a weak one (A 16, sigma 4) differ by about 2^22 in J_mu^2, so 16-bit products round the weak echo's sums to zero. A clamped to zero, a Gaussian that walks out of its window and a very narrow echo give zero rows, and the damping leaves a zero pivot for the divider.
+     - high
+     - The ten products enter 38-bit accumulators at 32 bits. mu is clamped to [0, 47], sigma to the configured range inside [0.25, 16), A to at least one LSB. Damped pivots have a fixed floor, and a pivot at or below it skips the update and flags the record.
+     - ``degenerate``, fit engine unit testbench
+   * - R5
+     - A write to a clamp limit between iterations of one window splits the shot between old and new values. A shot accepted while the previous one is still fitting replaced the noise mean in use.
+     - high
+     - Each bank has a context register set, loaded with every configuration field when its shot is accepted and with the shot's mean, MAD and threshold by the noise estimator. Units read only their bank's context.
+     - ``config``
+   * - R6
+     - ``cfg_clk`` rises on every second ``clk`` edge, so a one-cycle drop pulse between two ``cfg_clk`` edges is never seen by a counter on ``cfg_clk``, and a one-cycle ``cfg_clk`` strobe acts on two ``clk`` edges.
+     - medium
+     - Counters and status live in the ``clk`` domain and are read directly. Commands go from ``cfg_clk`` to ``clk`` as described in R13.
+     - ``counters``
+   * - R7
+     - An asynchronous reset of the through bus and of the stream's valid flip-flop changes ``ir_out_data`` and ``m_axis_tvalid`` between clock edges, outside their output delays, and cuts the IR channel for at least 10 beats.
+     - medium
+     - The through bus has no reset. Flip-flops that drive output ports are reset synchronously from the synchronized reset.
+     - ``reset_core``
+   * - R8
+     - The tree builder builds each root alone. The ``clk`` tree (about 5,000 sinks over the whole die) is far longer than the ``cfg_clk`` tree, and the two share no path, so the 5% derates apply to both full latencies with no common-path credit.
+     - medium
+     - A flow step after clock tree synthesis measures both mean latencies and delays the ``cfg_clk`` root to within 100 ps. The crossing hold margin is budgeted as the imbalance plus 5% of both latencies.
+     - Clock tree stage record (not yet run)
+   * - R9
+     - If one lane synthesizes to 24,000 cells and a lane costs 9,000, setting ``FIT_LANES`` by cell count adds a lane that no requirement needs.
+     - medium
+     - Kept. The requirements plan one lane and accept one or two after trial synthesis, and the plan takes the value nearest the planned size. A second lane halves the fit time of a shot, which is margin against a stalled sink. Both values must pass the testbench.
+     - First synthesis record in ``runs/``
+   * - R10
+     - The feed points are the chip's TopMetal2 crossings, so the chip grid's own drop adds to the block's.
+     - medium
+     - Kept. The requirement gives this block 3% per rail and the project has one level. The integration notes state the feed-point assumption (TopMetal2 crossings every 150 um) so that the chip can budget its own share.
+     - Sign-off IR-drop check with those feed points (not yet run)
+   * - R11
+     - J_mu = m w u peaks at 0.607 A / sigma. At A 4,095 and sigma 0.25 that is 9,935, so a signed 16-bit format keeps one fraction bit, and a weak wide echo (A 6, sigma 15, peak 0.243) rounds to zero on every sample. The mu pivot is then zero and every update is skipped.
+     - high
+     - The Jacobian is scaled by sigma: J_mu' = m u and J_sigma' = J_mu' u in signed 13.3 (peaks 2,484 and 3,013 at A 4,095). The solver solves for the relative steps, which are multiplied by sigma.
+     - ``degenerate`` (weak wide window), fit engine unit testbench
+   * - R12
+     - A synchronizer that synchronizes only the release lets the reset's assertion reach the D inputs of still-clocked output and crossing flip-flops inside their setup window. ``m_axis_tvalid`` can go metastable, and ``cfg_rst_n`` alone can clear the configuration while ``clk`` copies it into a context.
+     - high
+     - Both synchronizers align assertion as well as release to their clock, so every register of a domain and every output sees the reset change just after a clock edge. Output flip-flops are reset synchronously from that signal.
+     - ``reset_core``, ``reset_cfg``, ``reset_both``
+   * - R13
+     - With commands sent as toggles, a reset of either domain alone returns one side of the toggle to 0 while the other holds 1, and the ``clk`` domain produces a clear that nobody asked for. After an even number of commands the fault hides.
+     - medium
+     - A command is a level that idles at 0 and is high for one ``cfg_clk`` cycle. The ``clk`` domain detects its rising edge with a register whose reset value is 1, so neither reset alone makes an edge.
+     - ``reset_cfg``, ``reset_core``, ``counters``
+   * - R14
+     - The plan keeps at most six windows but does not say which, nor how to label them, so a streaming segmenter keeps the first six of seven runs and loses the sea bed. A 120-sample run could give one window or three.
+     - medium
+     - The specification splits a region into consecutive 48-sample windows, keeps the first five and the last one when there are more than six, labels the first surface and the last bottom, and a single window surface.
+     - ``segments``
