@@ -45,4 +45,120 @@ Records and back-pressure
 
 When the analysis of a shot is complete, its header is written into the output FIFO. Each window's record follows. A window's fit starts only when its 12 words are free in the FIFO, so no record stalls halfway. With a full FIFO the fit engine waits, the banks stay owned, and later shots are dropped and counted. No sample of an accepted shot is ever lost.
 
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Input stage
+     - ``fwc_input``
+     - Registers the ADC bus at the pins, counts 256 valid beats from the shot start, picks a free bank and copies the configuration into its context.
+   * - Waveform buffer
+     - ``fwc_wave_buffer``
+     - Four 256x48 SRAMs as two banks of two (samples 0 to 3 and 4 to 7 of a beat), ping-pong by shot, read data registered at the macro.
+   * - Noise estimator
+     - ``fwc_noise``
+     - Sums the first 16 beats during capture, rereads them for the MAD, and forms the threshold.
+   * - Segmenter
+     - ``fwc_segmenter``
+     - Compares a reread beat with the threshold in eight lanes and builds the window table.
+   * - Fit engine
+     - ``fwc_fit_lane`` (``FIT_LANES`` copies)
+     - Fits one window at a time, one sample per cycle.
+   * - Packer
+     - ``fwc_packer``
+     - Writes the shot header, hands windows to the fit lanes and assembles their records.
+   * - Output FIFO
+     - ``fwc_out_fifo``
+     - Two 256x64 SRAMs (even and odd words, 512 words), a four-entry prefetch buffer and the two-entry output slice.
+   * - Configuration
+     - ``fwc_axil_regs``
+     - AXI4-Lite slave and configuration registers on ``cfg_clk``.
+   * - Through bus
+     - ``fwc_through_bus``
+     - Three register stages from the west pins to the east pins.
+
+Each bank has a context register set. When a shot is accepted, every configuration field is copied into its bank's set, and the noise estimator later writes the shot's mean, MAD and threshold there. Every unit reads only the context of the bank it works on, so a register write takes effect from the next accepted shot, and a new capture never changes a shot that is still being fitted. The analysis side (noise estimator and segmenter) owns one bank at a time, in shot order, and the packer and fit lanes take shots in the same order.
+
+``FIT_LANES`` is 1 or 2. With two lanes, windows alternate between lanes, both lanes read the shot's bank in fixed alternate cycles, and each lane reserves its record's 12 words in the FIFO before it starts. A second lane halves the fit time of a shot. It is not needed for the 35 kHz rate, but it shortens the time for which a bank is held, which is margin against a sink that stalls.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.143 ns (140 MHz)
+     - Datapath, SRAMs, through bus, output stream, counters and status
+   * - ``cfg_clk``
+     - 14.286 ns (70 MHz)
+     - AXI4-Lite and configuration registers
+
+``cfg_clk`` is divided by two from ``clk`` outside the block, and its rising edges coincide with every second rising edge of ``clk``. Both are input ports with their own clock trees. The constraints create both clocks on their ports and time them together as related clocks, so every path between them is an ordinary synchronous path of one ``clk`` period. The trees share no clock path, so the crossings get no common-path credit and carry the 5% derate on both insertion delays. After clock tree synthesis a flow step measures both mean latencies and delays the ``cfg_clk`` root until they agree within 100 ps. The hold margin of a crossing is budgeted as that leftover imbalance plus 5% of both latencies.
+
+Counters and status live in the ``clk`` domain and are read directly by the ``cfg_clk`` side. A command from ``cfg_clk`` to ``clk`` (the counter clear) is a level that idles at 0 and is high for one ``cfg_clk`` cycle. The ``clk`` domain turns its rising edge into a single-cycle pulse, using an edge register whose reset value is 1. No event is lost or doubled by the 2:1 ratio, and a reset of either domain alone can only lower the level, which never makes an edge.
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain. Both are active low and asynchronous at the port. Each passes through a two-stage synchronizer in its own domain whose stages have no asynchronous clear, so both assertion and release reach the domain just after a clock edge. Every register of the domain takes the synchronized reset, and the flip-flops that drive output ports take it as a synchronous reset, so an output changes only on a clock edge while the neighbours keep running. The through bus has no reset, because the IR channel does not stop when this block is reset. In test mode the synchronizers are bypassed and the port resets act directly.
+
+The minimum length of either reset is 8 ``clk`` cycles. The synchronizer takes 2 cycles of its own clock to assert. For ``cfg_rst_n`` that is up to 2 ``cfg_clk`` cycles (4 ``clk`` cycles), which leaves at least 2 ``cfg_clk`` edges with the domain in reset. One edge clears every register of a domain, including the handshake registers of AXI4-Lite and the output slice, because none of them waits on another stage to clear. What each reset alone does at the ports is given in the interface note.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clock ports run at 25 MHz (40 ns), ``scan_en`` is 1 and ``test_mode`` is 1. There are eight scan chains, seven on ``clk`` and one on ``cfg_clk``, so no chain changes clock. Every enabled register group is behind a clock gate wrapper around ``sg13g2_slgcp_1``, whose test enable is ``scan_en``. SRAMs, clock gates and reset synchronizers each have a wrapper module.
+
+Budgets
+-------
+
+Cycle budget
+~~~~~~~~~~~~
+
+Shots arrive at most every 4,000 ``clk`` cycles. One shot occupies its bank for the capture (256 cycles), the analysis (the MAD reread of 16 beats, then the segmentation of 256 beats, about 300 cycles plus a few cycles for each window event) and the fit. One window costs 4 x (48 + L + S) plus a fixed overhead, where L is the pipeline latency and S the solver's cycles. The fit engine chapter gives the exact figures. With the planned L of 17 and S of at most 48 this is at most 472 cycles, so six windows take at most 2,832 cycles against the bound of 2,900.
+
+Two banks are enough at 35 kHz. Shot n is accepted at cycle 0 and is finished by about cycle 256 + 600 + 2,900 = 3,756. Shot n+1 is captured into the other bank from cycle 4,000, and its fit starts after its analysis at about cycle 4,856, after shot n's fit has ended. Shot n+2 at cycle 8,000 finds shot n's bank free.
+
+Output FIFO
+~~~~~~~~~~~
+
+A shot sends at most 2 + 6 x 12 = 74 words. The FIFO holds 512 words, about 6.9 such shots, and the stream drains a shot in 74 cycles when ``m_axis_tready`` stays high. With the sink stalled, the FIFO fills after six full shots (about 24,000 cycles), the fit engine then waits, both banks stay owned, and later shots are dropped and counted.
+
+Fit pipeline latency
+~~~~~~~~~~~~~~~~~~~~
+
+The pipeline takes 17 stages from the word read address to the accumulator update, against the bound of 20. The three spare stages are kept for register cloning and timing repair. ``FIT_LATENCY`` reports the latency measured in hardware on each window.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left inside the block
+   * - ADC samples (input, ``clk``)
+     - 2.9 ns
+     - 4.24 ns less 0.21 ns uncertainty, for the input buffer and the first flop's setup
+   * - Through bus (input and output, ``clk``)
+     - 3.2 ns
+     - 3.94 ns less uncertainty at each end
+   * - Output stream (both ways, ``clk``)
+     - 3.6 ns
+     - 3.54 ns less uncertainty
+   * - AXI4-Lite (both ways, ``cfg_clk``)
+     - 7.1 ns
+     - 7.19 ns less uncertainty
+
+Every port meets its budget with a flip-flop at the pin and no logic between them, which the RTL gives for every input and output except ``m_axis_tready``, which drives only the load enables of the output slice.
+
+Power grid
+~~~~~~~~~~
+
+The static IR drop limit is 3% of the supply on each rail. The block's power pins are its TopMetal1 straps. The chip's TopMetal2 straps are taken to cross them every 150 um, and those crossings are the feed points of the IR-drop analysis. The floorplan note gives the strap pitch and widths that follow.
+
 .. include:: fit_engine.rst
