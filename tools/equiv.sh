@@ -1,0 +1,63 @@
+#!/bin/bash
+# Proves a layout netlist equal to the RTL with scan held off.
+set -euo pipefail
+netlist=$1
+out=$2
+shift 2
+sources=("$@")
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+for master in RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist; do
+    libs+=("$kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib")
+done
+
+# The checker refuses paths through links and inputs in its own folder.
+mkdir -p "$out"
+out=$(realpath "$out")
+rm -rf "$out/ref" "$out/netlist"
+mkdir -p "$out/ref" "$out/netlist"
+
+# REFERENCE
+# The scan outputs exist only in the layout, so both sides lose them.
+lib_args=()
+for lib in "${libs[@]}"; do
+    lib_args+=(--lib "$lib")
+done
+gatesyn ref --top kampala_fwc "${lib_args[@]}" --remove-port scan_out \
+    --findings "$out/ref/findings.txt" -o "$out/ref/ref.v" "${sources[@]}" > "$out/ref.log" 2>&1 \
+    || { tail -20 "$out/ref.log"; exit 1; }
+python3 - "$netlist" "$out/netlist/kampala_fwc.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+head, body = text.split(");", 1)
+head = re.sub(r",\s*scan_out\b", "", head)
+head = re.sub(r"\bscan_out\s*,\s*", "", head)
+body, count = re.subn(r"\boutput\s+\[7:0\]\s+scan_out\s*;", "wire [7:0] scan_out;", body, count=1)
+if count != 1:
+    sys.exit("equiv: no scan_out port in " + sys.argv[1])
+open(sys.argv[2], "w").write(head + ");" + body)
+PY
+
+# JOB
+{
+    echo "input_paths:"
+    echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"
+    echo "  - ['netlist/kampala_fwc.v', 'ref/ref.v.boxes']"
+    echo "verilog_design1_top: kampala_fwc"
+    echo "verilog_design2_top: kampala_fwc"
+    printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock: ['clk', 'cfg_clk']"
+    echo "control_rule: off"
+    echo "constants: {scan_en: 0}"
+    echo "budget_wall_s: 1500"
+    echo "threads: ${THREADS:-8}"
+    echo "report_json: report.json"
+    echo "log_file: eqcheck.log"
+} > "$out/job.yaml"
+
+cd "$out"
+eqcheck --config job.yaml
