@@ -8,4 +8,10 @@ create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# RESETS
+# The tester holds both resets inactive during shift. In test mode they bypass the
+# synchronizers and would otherwise reach every register under the functional bound.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports cfg_rst_n]
+
 source constraints/common.sdc

@@ -1,0 +1,83 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad early equiv test ci-flow clean-flow FORCE
+
+BUILD := build/flow
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json gives no RTL files)
+endif
+include tools/tools.mk
+
+all: place
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the hashes of its inputs. The stamp is rewritten
+# only when a hash changes, so a touched file with the same content redoes nothing.
+define stamp
+mkdir -p $(@D)
+sha256sum $(filter-out FORCE,$^) > $@.new
+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_NETLIST := $(BUILD)/synth/kampala_fwc.v
+
+$(BUILD)/synth.stamp: $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc FORCE
+	$(stamp)
+
+$(SYNTH_NETLIST): $(BUILD)/synth.stamp
+	$(call synthesize,$(BUILD)/synth)
+
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT
+FLOW_OUT := $(BUILD)/pnr
+NETLIST := $(SYNTH_NETLIST)
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl constraints/layout.sdc constraints/common.sdc
+
+$(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/through_bus.tcl \
+		flow/scan_swap.tcl flow/pdn.tcl FORCE
+	$(stamp)
+
+$(FLOW_OUT)/1_floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call layout,floorplan)
+
+$(BUILD)/place.stamp: $(FLOW_OUT)/1_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+		flow/reports.tcl flow/report_stages.tcl FORCE
+	$(stamp)
+
+$(FLOW_OUT)/2_place.odb: $(BUILD)/place.stamp
+	$(call layout,place)
+	cat $(FLOW_OUT)/2_place.rpt $(FLOW_OUT)/2_place.fit_stages.rpt
+
+floorplan: $(FLOW_OUT)/1_floorplan.odb
+place: $(FLOW_OUT)/2_place.odb
+
+# CHECKS
+# The floorplan check must pass on the placed design and fail on a known bad case.
+check-floorplan: $(FLOW_OUT)/2_place.odb
+	$(call layout_check,scripts/check_floorplan.tcl,$(FLOW_OUT)/2_place.def)
+
+check-floorplan-bad:
+	mkdir -p $(BUILD)
+	! $(call layout_check,scripts/check_floorplan.tcl,tests/cases/floorplan_bad.def) > $(BUILD)/check_bad.log 2>&1
+	grep -c '^FAIL' $(BUILD)/check_bad.log
+
+early: $(FLOW_OUT)/2_place.odb
+	signoff run signoff/kampala_fwc.toml --early $(FLOW_OUT)/2_place.def
+
+equiv: $(FLOW_OUT)/2_place.odb
+	$(call equivalence,$(FLOW_OUT)/2_place.v,$(BUILD)/equiv)
+
+# TESTBENCH
+test:
+	signoff run signoff/kampala_fwc.toml --only lock,design,bench --out build/signoff/ci-bench
+	signoff run signoff/kampala_fwc.toml --only mutants --out build/signoff/ci-mutants
+
+# CI
+ci-flow: place equiv early check-floorplan check-floorplan-bad
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,10 @@
+# CLOCKS
+create_clock -name clk -period 7.143 [get_ports clk]
+create_clock -name cfg_clk -period 14.286 [get_ports cfg_clk]
+
+# TEST CONTROLS
+# The layout leaves scan_en free so that the chains are timed at the functional clocks
+# and get hold repair. Sign-off holds it in each mode.
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/common.sdc

@@ -1,0 +1,121 @@
+source flow/setup.tcl
+load_design $::env(NETLIST)
+set block [ord::get_db_block]
+proc um {value} { ord::microns_to_dbu $value }
+
+# OUTLINE
+initialize_floorplan -site CoreSite -rows $core_rows -sites $core_sites -core_space $core_margin
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+align_tracks
+
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set corridor_top [expr {$core_bottom + $corridor_rows * $row_height}]
+set middle [expr {($core_left + $core_right) / 2}]
+
+# MACROS
+# Waveform buffer: a 2x2 array in the south-west whose rows face each other across the
+# channel. The lower row is mirrored so that its pins point north.
+set wave_macros {}
+set fifo_macros {}
+foreach inst [find_sram_instances] {
+    if {[string match *256x48* [[$inst getMaster] getName]]} {
+        lappend wave_macros [$inst getName]
+    } else {
+        lappend fifo_macros [$inst getName]
+    }
+}
+set wave_macros [lsort $wave_macros]
+set fifo_macros [lsort $fifo_macros]
+if {[llength $wave_macros] != 4 || [llength $fifo_macros] != 2} {
+    error "expected four 256x48 and two 256x64 SRAMs, found [llength $wave_macros] and [llength $fifo_macros]"
+}
+
+set wave_master [[$block findInst [lindex $wave_macros 0]] getMaster]
+set wave_width [ord::dbu_to_microns [$wave_master getWidth]]
+set wave_height [ord::dbu_to_microns [$wave_master getHeight]]
+set wave_lower [expr {$corridor_top + $macro_halo}]
+set wave_upper [expr {$wave_lower + $wave_height + $wave_channel}]
+set wave_columns [list $core_left [expr {$core_left + $wave_width + $wave_gap}]]
+foreach name $wave_macros column [concat $wave_columns $wave_columns] row {lower lower upper upper} {
+    if {$row eq "lower"} {
+        place_macro -macro_name $name -location [list $column $wave_lower] -orientation MX
+    } else {
+        place_macro -macro_name $name -location [list $column $wave_upper] -orientation R0
+    }
+}
+
+# Output FIFO: a facing pair against the north edge at the east end.
+set fifo_master [[$block findInst [lindex $fifo_macros 0]] getMaster]
+set fifo_width [ord::dbu_to_microns [$fifo_master getWidth]]
+set fifo_height [ord::dbu_to_microns [$fifo_master getHeight]]
+set fifo_left [expr {$core_right - $fifo_width}]
+set fifo_upper [expr {$core_top - $fifo_height}]
+set fifo_lower [expr {$fifo_upper - $fifo_channel - $fifo_height}]
+place_macro -macro_name [lindex $fifo_macros 0] -location [list $fifo_left $fifo_lower] -orientation MX
+place_macro -macro_name [lindex $fifo_macros 1] -location [list $fifo_left $fifo_upper] -orientation R0
+
+foreach inst [find_sram_instances] {
+    $inst setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+# THROUGH-BUS CORRIDOR
+# The corridor along the south edge is kept free for the through bus. Its three register
+# stages sit in fenced windows at the west end, at mid-width and at the east end.
+source flow/through_bus.tcl
+set windows [list \
+    west [list $core_left [expr {$core_left + $corridor_window}]] \
+    middle [list [expr {$middle - $corridor_window / 2}] [expr {$middle + $corridor_window / 2}]] \
+    east [list [expr {$core_right - $corridor_window}] $core_right]]
+foreach {window span} $windows stage [through_bus_stages] {
+    lassign $span left right
+    set region [odb::dbRegion_create $block through_$window]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [um $left] [um $core_bottom] [um $right] [um $corridor_top]
+    set group [odb::dbGroup_create $region through_$window]
+    foreach inst $stage {
+        $group addInst $inst
+    }
+}
+foreach {left right} [list [lindex $windows 1 1] [lindex $windows 3 0] [lindex $windows 3 1] [lindex $windows 5 0]] {
+    odb::dbBlockage_create $block [um $left] [um $core_bottom] [um $right] [um $corridor_top]
+}
+
+# PINS
+proc port_names {pattern} {
+    lmap port [get_ports $pattern] { get_full_name $port }
+}
+set channel_bottom [expr {$wave_lower + $wave_height}]
+set channel_top [expr {$channel_bottom + $wave_channel}]
+set stream_right [expr {$fifo_left - $macro_halo}]
+set control_pins [port_names {clk cfg_clk rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*}]
+set_io_pin_constraint -region left:$core_bottom-$corridor_top -pin_names [port_names ir_in_data*]
+set_io_pin_constraint -region left:$channel_bottom-$channel_top -pin_names [port_names adc_*]
+set_io_pin_constraint -region right:$core_bottom-$corridor_top -pin_names [port_names ir_out_data*]
+set_io_pin_constraint -region top:[expr {$middle - 50}]-[expr {$middle + 50}] -pin_names $control_pins
+set_io_pin_constraint -region top:[expr {$middle + 60}]-$stream_right -pin_names [port_names m_axis_*]
+set_io_pin_constraint -region top:[expr {$core_left + 40}]-[expr {$core_left + 440}] -pin_names [port_names s_axil_*]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# TIES
+repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
+
+# POWER GRID
+source flow/pdn.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+save_stage 1_floorplan

@@ -1,0 +1,32 @@
+source flow/setup.tcl
+load_design $out_dir/1_floorplan.odb
+set block [ord::get_db_block]
+
+# FIRST PLACEMENT
+# Buffers from synthesis were sized without places. The layout builds its own trees.
+remove_buffers
+global_placement -density $place_density -skip_io
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -density $place_density -timing_driven -incremental
+estimate_parasitics -placement
+
+# PORTS AND ELECTRICAL REPAIR
+buffer_ports
+repair_design
+repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
+
+# LEGAL PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 2_place
+write_verilog $out_dir/2_place.v
+source flow/reports.tcl
+report_stage 2_place

@@ -1,0 +1,49 @@
+source flow/report_stages.tcl
+
+# Timing, size and utilization of a stage, to the log and to NAME.rpt.
+proc report_stage {name} {
+    set block [ord::get_db_block]
+    set report [open $::out_dir/$name.rpt w]
+    set core [$block getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    set buffers 0
+    set flops 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[$master getType] ne "CORE"} continue
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match sg13g2_buf_* [$master getName]]} { incr buffers }
+        if {[string match sg13g2_sdf* [$master getName]]} { incr flops }
+    }
+    set lines [list \
+        [format "stage %s" $name] \
+        [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+        [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+        [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+        [format "cells %d" $cells] \
+        [format "buffers %d" $buffers] \
+        [format "flops %d" $flops] \
+        [format "cell_area_um2 %.0f" $cell_area] \
+        [format "macro_area_um2 %.0f" $macro_area] \
+        [format "core_area_um2 %.0f" $core_area] \
+        [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]]
+    foreach line $lines {
+        puts $line
+        puts $report $line
+    }
+    close $report
+
+    report_checks -path_delay max -group_path_count 5 -format end > $::out_dir/$name.setup.rpt
+    report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $::out_dir/$name.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -format end > $::out_dir/$name.hold.rpt
+    report_fit_stages $::out_dir/$name.fit_stages.rpt
+}

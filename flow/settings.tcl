@@ -1,0 +1,34 @@
+# FLOORPLAN
+# Sizes are derived in doc/floorplan.rst. The core is a whole number of rows and sites.
+set site_width 0.48
+set row_height 3.78
+set core_rows 310                 ;# 1171.8 um
+set core_sites 3900               ;# 1872.0 um
+set core_margin 10.08
+set macro_halo 20.0
+set corridor_rows 14              ;# 52.92 um for the through bus
+set corridor_window 260.0         ;# width of each through-bus register group
+set wave_channel 160.0
+set wave_gap 40.0
+set fifo_channel 120.0
+
+# PINS
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_layers_vertical {Metal2 Metal4}
+
+# POWER GRID
+set rail_width 0.44
+set strap_top_width 4.0
+set strap_top_pitch 100.8
+set sram_strap_width 1.6
+set sram_strap_pitch 10.08
+set sram_grid_halo 2.0
+
+# ROUTING LAYERS
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+
+# PLACEMENT
+set place_density 0.62
+set scan_chains_clk 7
+set scan_band 40.0                ;# height of one serpentine band of a chain

@@ -1,0 +1,78 @@
+include = "signoff/kampala_fwc.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/synth/kampala_fwc.v"
+def = "build/flow/pnr/5_final.def"
+gds = "build/flow/pnr/5_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# RESETS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside reset pins; each passes a two-flop synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the synchronizers and the tester holds both resets inactive while it shifts"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches the eight chains after global placement"
+
+
+# PORT BUDGETS IN SHIFT
+# The interfaces keep their functional budgets while the chains shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["adc_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["ir_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["ir_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 7.1]
+output_ns = [0.0, 7.1]
