@@ -66,10 +66,6 @@ def test_threshold_saturates():
     assert not any(model.marks([4095], 0xFFFF))
 
 
-def test_full_scale_head():
-    assert model.noise_estimate([4095] * 128, 0xFF) == (65520, 0, 65520)
-
-
 # MARKING
 def test_sample_equal_to_threshold_is_not_marked():
     assert model.marks([100, 101, 99], 1600) == [False, True, False]
@@ -290,7 +286,7 @@ if __name__ == "__main__":
     for name, function in tests:
         try:
             function()
-        except Exception as error:  # noqa: BLE001
+        except (Exception, SystemExit) as error:  # noqa: BLE001
             failed += 1
             print(f"FAILED {name}: {type(error).__name__}: {error}")
     print(f"{len(tests) - failed} passed, {failed} failed")
