@@ -1,0 +1,119 @@
+#!/usr/bin/env bash
+# Builds the top-level testbench once and runs each of its runs.
+#   tests/bench/run_bench.sh [verilator|four-state-sim|both] [RUN ...]
+# A RUN is a plusargs entry such as "+test=stall"; without one, every entry below runs.
+set -u
+cd "$(dirname "$0")/../.."
+
+SIMULATOR=${1:-verilator}
+shift || true
+PERIOD_NS=${PERIOD_NS:-7.143}
+THREADS=${THREADS:-2}
+SEED=${SEED:-1}
+BUILD=build/bench
+MODELS="$PDK_ROOT/ihp-sg13g2/libs.ref"
+
+RUNS=(
+  "+test=workload"
+  "+test=stream"
+  "+test=axil"
+  "+test=degenerate"
+  "+test=segments"
+  "+test=config"
+  "+test=counters"
+  "+test=reset_core"
+  "+test=reset_cfg"
+  "+test=reset_both"
+  "+test=stall"
+  "+test=mixed +seed=2"
+)
+if [ $# -gt 0 ]; then RUNS=("$@"); fi
+
+mkdir -p "$BUILD"
+if [ ! -f rtl/files.f ]; then
+  echo "rtl/files.f is missing"
+  echo "0 passed, ${#RUNS[@]} failed"
+  exit 1
+fi
+
+# SOURCE LIST
+FILES="$BUILD/bench.f"
+{
+  grep -v '^\s*\(#\|//\|$\)' rtl/files.f
+  grep -q 'RM_IHPSG13_1P_core_behavioral_bm_bist' rtl/files.f || {
+    echo "$MODELS/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    echo "$MODELS/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+    echo "$MODELS/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  }
+  grep -q 'sg13g2_stdcell.v' rtl/files.f || {
+    echo "$MODELS/sg13g2_stdcell/verilog/sg13g2_udp.v"
+    echo "$MODELS/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  }
+  echo "tb/fwc_tb_pkg.sv"
+  echo "tb/kampala_fwc_tb.sv"
+} > "$FILES"
+
+PASSED=0
+FAILED=0
+
+# Judges one run from its log: the last line must be BENCH PASS with no failure before it
+judge() {
+  local name=$1 log=$2 seconds=$3
+  local last
+  # Verilator's closing report lines start with "- "
+  last=$(grep -v '^- ' "$log" 2>/dev/null | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+    PASSED=$((PASSED + 1))
+    printf '%-10s %-28s PASS %6ss\n' "$SIM" "$name" "$seconds"
+  else
+    FAILED=$((FAILED + 1))
+    printf '%-10s %-28s FAIL %6ss  (%s)\n' "$SIM" "$name" "$seconds" "$(grep -m 1 -e ERROR -e '%Error' "$log" | cut -c 1-150)"
+  fi
+}
+
+run_verilator() {
+  SIM=verilator
+  local dir="$BUILD/verilator"
+  mkdir -p "$dir"
+  if ! verilator --binary --timing -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+        --top-module kampala_fwc_tb -Mdir "$dir" -o bench -f "$FILES" > "$BUILD/verilator_build.log" 2>&1; then
+    echo "verilator build failed, see $BUILD/verilator_build.log"
+    FAILED=$((FAILED + ${#RUNS[@]}))
+    return
+  fi
+  local total_start=$SECONDS
+  for entry in "${RUNS[@]}"; do
+    local name log start
+    name=$(echo "$entry" | sed 's/+//g; s/ /,/g')
+    log="$BUILD/verilator_${name//[=,]/_}.log"
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    timeout 300 "$dir/bench" $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1
+    judge "$name" "$log" "$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")"
+  done
+  echo "verilator: all runs took $((SECONDS - total_start)) s"
+}
+
+run_four-state-sim() {
+  SIM=four-state-sim
+  for entry in "${RUNS[@]}"; do
+    local name log start
+    name=$(echo "$entry" | sed 's/+//g; s/ /,/g')
+    log="$BUILD/four-state-sim_${name//[=,]/_}.log"
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    timeout 3600 four-state-sim sim -f "$FILES" --top kampala_fwc_tb --seed "$SEED" --threads "$THREADS" \
+      $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1
+    judge "$name" "$log" "$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")"
+  done
+}
+
+case "$SIMULATOR" in
+  verilator) run_verilator ;;
+  four-state-sim)     run_four-state-sim ;;
+  both)      run_verilator; run_four-state-sim ;;
+  *)         echo "unknown simulator $SIMULATOR"; exit 2 ;;
+esac
+
+echo "$PASSED passed, $FAILED failed"
+[ "$FAILED" -eq 0 ]
