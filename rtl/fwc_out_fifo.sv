@@ -38,26 +38,34 @@ module fwc_out_fifo (
   assign header_room     = words_used <= 10'd510;
   assign record_room     = words_used <= 10'd500;
 
-  // READ REQUEST
-  // A write owns its macro for the cycle, and the read of that macro waits.
-  logic       read_request;
-  logic       read_in_flight;
-  logic       read_macro;
+  // READ REQUESTS
+  // Up to two words are read per cycle, one from each macro, so the buffer can
+  // run ahead of the stream. A write owns its macro for the cycle, and a read
+  // of that macro waits.
+  logic [9:0] next_pointer;
+  logic       first_read;
+  logic       second_read;
+  logic       first_in_flight;
+  logic       second_in_flight;
+  logic [1:0] flight_slot;
   logic [2:0] buffer_count;
-  logic       buffer_space;
-  logic       macro_taken;
+  logic [2:0] buffer_load;
 
-  assign buffer_space = (buffer_count + {2'd0, read_in_flight}) <= 3'd3;
-  assign macro_taken  = write_valid & (write_address[0] == read_pointer[0]);
-  assign read_request = (read_pointer != commit_pointer) & buffer_space & ~macro_taken;
+  assign next_pointer = read_pointer + 10'd1;
+  assign buffer_load  = buffer_count + {2'd0, first_in_flight} + {2'd0, second_in_flight};
+  assign first_read   = (read_pointer != commit_pointer) & (buffer_load <= 3'd3)
+                      & ~(write_valid & (write_address[0] == read_pointer[0]));
+  assign second_read  = first_read & (next_pointer != commit_pointer) & (buffer_load <= 3'd2)
+                      & ~(write_valid & (write_address[0] == next_pointer[0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserve_pointer <= 10'd0;
-      commit_pointer  <= 10'd0;
-      read_pointer    <= 10'd0;
-      read_in_flight  <= 1'b0;
-      read_macro      <= 1'b0;
+      reserve_pointer  <= 10'd0;
+      commit_pointer   <= 10'd0;
+      read_pointer     <= 10'd0;
+      first_in_flight  <= 1'b0;
+      second_in_flight <= 1'b0;
+      flight_slot      <= 2'd0;
     end else begin
       if (reserve_valid) begin
         reserve_pointer <= reserve_pointer + {6'd0, reserve_words};
@@ -65,11 +73,10 @@ module fwc_out_fifo (
       if (commit_valid) begin
         commit_pointer <= commit_pointer + {6'd0, commit_words};
       end
-      if (read_request) begin
-        read_pointer <= read_pointer + 10'd1;
-      end
-      read_in_flight <= read_request;
-      read_macro     <= read_pointer[0];
+      read_pointer     <= read_pointer + {9'd0, first_read} + {9'd0, second_read};
+      first_in_flight  <= first_read;
+      second_in_flight <= second_read;
+      flight_slot      <= read_pointer[1:0];
     end
   end
 
@@ -83,8 +90,19 @@ module fwc_out_fifo (
     logic [7:0] address;
 
     assign write_here = write_valid & (write_address[0] == macro[0]);
-    assign read_here  = read_request & (read_pointer[0] == macro[0]);
-    assign address    = write_here ? write_address[8:1] : read_pointer[8:1];
+
+    always_comb begin
+      if (write_here) begin
+        address   = write_address[8:1];
+        read_here = 1'b0;
+      end else if (read_pointer[0] == macro[0]) begin
+        address   = read_pointer[8:1];
+        read_here = first_read;
+      end else begin
+        address   = next_pointer[8:1];
+        read_here = second_read;
+      end
+    end
 
     fwc_sram_256x64 u_sram (
       .clk        (clk),
@@ -97,11 +115,10 @@ module fwc_out_fifo (
   end
 
   // PREFETCH BUFFER
-  // Read data arrives late in the cycle after the request, so it goes straight
-  // into an entry and every decision on it waits for the next cycle.
+  // Word w always lands in entry w mod 4, so each entry loads from one macro
+  // only. Read data arrives late in the cycle, and nothing else is on that path.
   logic [3:0][63:0] entry_data;
-  logic [1:0]       write_index;
-  logic [1:0]       read_index;
+  logic [1:0]       head_slot;
   logic             buffer_pop;
   logic             slice_ready;
   logic             head_valid;
@@ -109,40 +126,40 @@ module fwc_out_fifo (
   logic             head_last;
 
   assign head_valid = buffer_count != 3'd0;
-  assign head_data  = entry_data[read_index];
+  assign head_data  = entry_data[head_slot];
   assign buffer_pop = head_valid & slice_ready;
 
-  for (genvar index = 0; index < 4; index++) begin : gen_entry
+  for (genvar slot = 0; slot < 4; slot++) begin : gen_entry
+    logic        entry_load;
     logic        entry_clk;
     logic [63:0] data;
 
+    assign entry_load = (first_in_flight & (flight_slot == slot[1:0]))
+                      | (second_in_flight & (flight_slot + 2'd1 == slot[1:0]));
+
     fwc_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (read_in_flight & (write_index == index[1:0])),
+      .enable    (entry_load),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= read_data[read_macro];
+      data <= read_data[slot % 2];
     end
 
-    assign entry_data[index] = data;
+    assign entry_data[slot] = data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index  <= 2'd0;
-      read_index   <= 2'd0;
+      head_slot    <= 2'd0;
       buffer_count <= 3'd0;
     end else begin
-      if (read_in_flight) begin
-        write_index <= write_index + 2'd1;
-      end
       if (buffer_pop) begin
-        read_index <= read_index + 2'd1;
+        head_slot <= head_slot + 2'd1;
       end
-      buffer_count <= buffer_count + {2'd0, read_in_flight} - {2'd0, buffer_pop};
+      buffer_count <= buffer_load - {2'd0, buffer_pop};
     end
   end
 
@@ -188,7 +205,7 @@ module fwc_out_fifo (
     if (!rst_n) begin
       holds_data <= 1'b0;
     end else begin
-      holds_data <= (reserve_pointer != read_pointer) | head_valid | read_in_flight | m_axis_tvalid;
+      holds_data <= (reserve_pointer != read_pointer) | (buffer_load != 3'd0) | m_axis_tvalid;
     end
   end
 

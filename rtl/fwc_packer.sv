@@ -75,16 +75,11 @@ module fwc_packer #(
   output logic [15:0]                max_shot_cycles
 );
 
-  // shot_age counts edges since the accepting edge, and the release comes in
-  // the cycle after the edge that writes the shot's last word.
-  localparam logic [15:0] AGE_OFFSET = 16'd0;
-
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     HEADER,
     DISPATCH,
-    DRAIN,
-    SETTLE
+    DRAIN
   } state_t;
 
   state_t state;
@@ -195,11 +190,8 @@ module fwc_packer #(
         end
         DRAIN: begin
           if (shot_release) begin
-            state <= SETTLE;
+            state <= IDLE;
           end
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
       if (dispatch_go) begin
@@ -499,14 +491,14 @@ module fwc_packer #(
   end
 
   // SHOT FIGURES
-  logic [16:0] shot_cycles_sum;
   logic [15:0] shot_cycles;
   logic        last_clk;
   logic        max_clk;
   logic        count_clk;
 
-  assign shot_cycles_sum = {1'b0, shot_age} + {1'b0, AGE_OFFSET};
-  assign shot_cycles     = shot_cycles_sum[16] ? 16'hFFFF : shot_cycles_sum[15:0];
+  // shot_age counts up to the edge that ends the current cycle, and the release
+  // comes one cycle after the edge that writes the shot's last word.
+  assign shot_cycles = (shot_age == 16'hFFFF) ? 16'hFFFF : shot_age - 16'd1;
 
   fwc_clock_gate u_last_gate (
     .clk       (clk),
