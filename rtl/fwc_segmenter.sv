@@ -222,7 +222,7 @@ module fwc_segmenter (
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      run[lane]           = region_before & (&(region | ~(8'hFF << (lane + 1))));
+      run[lane]           = region_before & (&(region | (8'hFF << (lane + 1))));
       region_starts[lane] = region[lane] & ~((lane == 0) ? region_before : region[(lane + 7) % 8]);
       boundaries[lane]    = run[lane] & (window_beats == 3'd6) & (window_first[2:0] == 3'(lane));
     end
