@@ -1,0 +1,84 @@
+// Radix-4 restoring divider of the fit solver, rounded half to even.
+module fwc_fit_divider (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [23:0] start_remainder,  // below divisor
+  input  logic [23:0] divisor,
+  output logic        done,             // quotient valid in this cycle
+  output logic [17:0] quotient
+);
+
+  localparam int STEPS = 9;
+
+  logic [25:0] remainder;
+  logic [17:0] partial;
+  logic [23:0] divisor_q;
+  logic [3:0]  count;
+  logic        rounding;
+
+  // ONE STEP
+  logic [25:0] shifted;
+  logic [25:0] divisor_1;
+  logic [25:0] divisor_2;
+  logic [25:0] divisor_3;
+  logic [1:0]  digit;
+  logic [25:0] next_remainder;
+
+  assign shifted   = {remainder[23:0], 2'b00};
+  assign divisor_1 = {2'b00, divisor_q};
+  assign divisor_2 = {1'b0, divisor_q, 1'b0};
+  assign divisor_3 = divisor_1 + divisor_2;
+
+  always_comb begin
+    if (shifted >= divisor_3) begin
+      digit          = 2'd3;
+      next_remainder = shifted - divisor_3;
+    end else if (shifted >= divisor_2) begin
+      digit          = 2'd2;
+      next_remainder = shifted - divisor_2;
+    end else if (shifted >= divisor_1) begin
+      digit          = 2'd1;
+      next_remainder = shifted - divisor_1;
+    end else begin
+      digit          = 2'd0;
+      next_remainder = shifted;
+    end
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count    <= '0;
+      rounding <= 1'b0;
+    end else if (start) begin
+      count    <= 4'(STEPS);
+      rounding <= 1'b0;
+    end else begin
+      if (count != 4'd0)
+        count <= count - 4'd1;
+      rounding <= (count == 4'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      remainder <= {2'b00, start_remainder};
+      partial   <= '0;
+      divisor_q <= divisor;
+    end else if (count != 4'd0) begin
+      remainder <= next_remainder;
+      partial   <= {partial[15:0], digit};
+    end
+  end
+
+  // ROUNDING
+  logic [25:0] twice_remainder;
+  logic        round_up;
+
+  assign twice_remainder = {remainder[24:0], 1'b0};
+  assign round_up        = (twice_remainder > divisor_1) || (twice_remainder == divisor_1 && partial[0]);
+  assign done            = rounding;
+  assign quotient        = partial + {17'd0, round_up};
+
+endmodule

@@ -1,0 +1,39 @@
+// Shared 24x24 multiply-accumulate unit of the fit solver, two stages.
+module fwc_fit_multiplier (
+  input  logic               clk,
+  input  logic               issue,
+  input  logic [1:0]         mode,        // 0 load, 1 add, 2 subtract
+  input  logic signed [23:0] operand_x,
+  input  logic signed [23:0] operand_y,
+  output logic signed [49:0] accumulator
+);
+
+  // STAGE 1: TWO HALF PRODUCTS
+  logic signed [36:0] product_low;
+  logic signed [35:0] product_high;
+  logic [1:0]         mode_q;
+  logic               issue_q;
+
+  always_ff @(posedge clk) begin
+    issue_q      <= issue;
+    mode_q       <= mode;
+    product_low  <= operand_x * $signed({1'b0, operand_y[11:0]});
+    product_high <= operand_x * $signed(operand_y[23:12]);
+  end
+
+  // STAGE 2: SUM AND ACCUMULATE
+  logic signed [49:0] product;
+
+  assign product = 50'(product_low) + (50'(product_high) <<< 12);
+
+  always_ff @(posedge clk) begin
+    if (issue_q) begin
+      case (mode_q)
+        2'd1:    accumulator <= accumulator + product;
+        2'd2:    accumulator <= accumulator - product;
+        default: accumulator <= product;
+      endcase
+    end
+  end
+
+endmodule
