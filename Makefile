@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad early equiv test ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad early equiv equiv-bad test ci-flow clean-flow FORCE
 
 BUILD := build/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -35,9 +35,9 @@ synth: $(SYNTH_NETLIST)
 # LAYOUT
 FLOW_OUT := $(BUILD)/pnr
 NETLIST := $(SYNTH_NETLIST)
-LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl constraints/layout.sdc constraints/common.sdc
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/queries.tcl constraints/layout.sdc constraints/common.sdc
 
-$(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/through_bus.tcl \
+$(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl \
 		flow/scan_swap.tcl flow/pdn.tcl FORCE
 	$(stamp)
 
@@ -63,7 +63,14 @@ check-floorplan: $(FLOW_OUT)/2_place.odb
 check-floorplan-bad:
 	mkdir -p $(BUILD)
 	! $(call layout_check,scripts/check_floorplan.tcl,tests/cases/floorplan_bad.def) > $(BUILD)/check_bad.log 2>&1
-	grep -c '^FAIL' $(BUILD)/check_bad.log
+	test "$$(grep -c '^FAIL' $(BUILD)/check_bad.log)" -eq 8
+
+# A netlist with one NAND turned into a NOR must be found unequal (exit code 1).
+equiv-bad: $(FLOW_OUT)/2_place.odb
+	mkdir -p $(BUILD)/equiv-bad
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(FLOW_OUT)/2_place.v > $(BUILD)/equiv-bad/broken.v
+	status=0; $(call equivalence,$(BUILD)/equiv-bad/broken.v,$(BUILD)/equiv-bad/run) > $(BUILD)/equiv-bad/log 2>&1 || status=$$?; \
+	    tail -1 $(BUILD)/equiv-bad/log; test $$status -eq 1
 
 early: $(FLOW_OUT)/2_place.odb
 	signoff run signoff/kampala_fwc.toml --early $(FLOW_OUT)/2_place.def

@@ -4,6 +4,39 @@ set block [ord::get_db_block]
 proc um {value} { ord::microns_to_dbu $value }
 
 # OUTLINE
+# The area counts each flop at the size of its scan twin and each tied pin with a tie cell
+# of its own, as they stand after the swap and the tie repair below.
+proc master_area {master} {
+    expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth [expr {[master_area [[ord::get_db] findMaster sg13g2_sdfrbp_1]] \
+    - [master_area [[ord::get_db] findMaster sg13g2_dfrbp_1]]}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[$master getName] eq "sg13g2_dfrbp_1"} {
+        set cell_area [expr {$cell_area + $scan_growth}]
+    }
+    if {[string match sg13g2_tie* [$master getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+                set cell_area [expr {$cell_area + ($loads - 1) * [master_area $master]}]
+            }
+        }
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set core_sites [expr {round($core_area / ($core_rows * $row_height) / $site_width)}]
+puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %d rows of %d sites" \
+    $cell_area $macro_area $core_rows $core_sites]
 initialize_floorplan -site CoreSite -rows $core_rows -sites $core_sites -core_space $core_margin
 make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
@@ -48,9 +81,9 @@ set wave_upper [expr {$wave_lower + $wave_height + $wave_channel}]
 set wave_columns [list $core_left [expr {$core_left + $wave_width + $wave_gap}]]
 foreach name $wave_macros column [concat $wave_columns $wave_columns] row {lower lower upper upper} {
     if {$row eq "lower"} {
-        place_macro -macro_name $name -location [list $column $wave_lower] -orientation MX
+        place_macro -macro_name $name -location [list $column $wave_lower] -orientation MX -exact
     } else {
-        place_macro -macro_name $name -location [list $column $wave_upper] -orientation R0
+        place_macro -macro_name $name -location [list $column $wave_upper] -orientation R0 -exact
     }
 }
 
@@ -61,8 +94,8 @@ set fifo_height [ord::dbu_to_microns [$fifo_master getHeight]]
 set fifo_left [expr {$core_right - $fifo_width}]
 set fifo_upper [expr {$core_top - $fifo_height}]
 set fifo_lower [expr {$fifo_upper - $fifo_channel - $fifo_height}]
-place_macro -macro_name [lindex $fifo_macros 0] -location [list $fifo_left $fifo_lower] -orientation MX
-place_macro -macro_name [lindex $fifo_macros 1] -location [list $fifo_left $fifo_upper] -orientation R0
+place_macro -macro_name [lindex $fifo_macros 0] -location [list $fifo_left $fifo_lower] -orientation MX -exact
+place_macro -macro_name [lindex $fifo_macros 1] -location [list $fifo_left $fifo_upper] -orientation R0 -exact
 
 foreach inst [find_sram_instances] {
     $inst setPlacementStatus FIRM
@@ -75,7 +108,6 @@ source flow/scan_swap.tcl
 # THROUGH-BUS CORRIDOR
 # The corridor along the south edge is kept free for the through bus. Its three register
 # stages sit in fenced windows at the west end, at mid-width and at the east end.
-source flow/through_bus.tcl
 set windows [list \
     west [list $core_left [expr {$core_left + $corridor_window}]] \
     middle [list [expr {$middle - $corridor_window / 2}] [expr {$middle + $corridor_window / 2}]] \

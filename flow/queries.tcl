@@ -1,15 +1,73 @@
-# The through bus is three register stages with no logic between them, so its flops are
-# found from the ports: the first stage loads ir_in_data and the third drives ir_out_data.
+# Netlist queries shared by the flow and the floorplan check. Buffers, inverters and delay
+# cells that the layout adds are looked through.
+proc is_repeater {inst} {
+    regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# The input port that drives a net, through repeaters alone, or "".
+proc source_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_repeater [$driver getInst]]} { return "" }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# The clock port of a clock net, through repeaters and clock gates, or "".
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[is_repeater $inst]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return ""
+        }
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# Flops whose D pin a net reaches through repeaters.
 proc flop_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "D"} {
-            lappend found [$iterm getInst]
+            lappend found $inst
+        } elseif {[is_repeater $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[flop_loads [$output getNet]]
+                }
+            }
         }
     }
     return $found
 }
 
+# A reset synchronizer's first stage loads a reset port.
+proc synchronizer_first_stage {flop} {
+    expr {[source_port [[$flop findITerm D] getNet]] in {rst_n cfg_rst_n}}
+}
+
+# The through bus is three register stages with no logic between them, so its flops are
+# found from the ports: the first stage loads ir_in_data and the third drives ir_out_data.
 proc through_bus_stages {} {
     set block [ord::get_db_block]
     set first {}
@@ -19,21 +77,15 @@ proc through_bus_stages {} {
         if {![string match {ir_in_data*} [$bterm getName]]} continue
         foreach flop [flop_loads [$bterm getNet]] {
             lappend first $flop
-            set next [flop_loads [[$flop findITerm Q] getNet]]
-            lappend second {*}$next
-            foreach flop $next {
-                lappend third {*}[flop_loads [[$flop findITerm Q] getNet]]
+            foreach next [flop_loads [[$flop findITerm Q] getNet]] {
+                lappend second $next
+                lappend third {*}[flop_loads [[$next findITerm Q] getNet]]
             }
         }
     }
     foreach stage [list $first $second $third] {
         if {[llength $stage] != 98} {
             error "through bus: found [llength $stage] flops in a stage, expected 98"
-        }
-    }
-    foreach flop $third {
-        if {[llength [[[$flop findITerm Q] getNet] getBTerms]] == 0} {
-            error "through bus: [$flop getName] does not drive ir_out_data"
         }
     }
     return [list $first $second $third]

@@ -5,7 +5,7 @@ proc report_fit_stages {file} {
     set count {}
     foreach pin [all_registers -data_pins] {
         set name [get_full_name $pin]
-        if {![regexp {^u_fit_lane.*\ms(\d\d)_[^/]*/D$} $name -> stage]} continue
+        if {![regexp {u_fit_lane.*\ms(\d\d)_[^/]*/D$} $name -> stage]} continue
         set slack [get_property $pin slack_max]
         set key [scan $stage %d]
         dict incr count $key

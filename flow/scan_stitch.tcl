@@ -1,27 +1,6 @@
 # Chains 0 to 6 take the flops of clk and chain 7 those of cfg_clk, so no chain changes
 # clock. Each chain is ordered by place, in serpentine bands from north to south.
 
-# The port that clocks a pin, followed back through clock gates and buffers.
-proc clock_port {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { return "" }
-        set source ""
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[[$iterm getMTerm] getName] in {CLK A}} { set source [$iterm getNet] }
-        }
-        if {$source eq "" || $source eq "NULL"} { return "" }
-        set net $source
-    }
-    return ""
-}
-
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -38,14 +17,6 @@ proc serpentine {flops} {
         lappend keyed [list $row $along $flop]
     }
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
-}
-
-# A reset synchronizer's first stage loads a reset port straight.
-proc synchronizer_first_stage {flop} {
-    foreach bterm [[[$flop findITerm D] getNet] getBTerms] {
-        if {[$bterm getName] in {rst_n cfg_rst_n}} { return 1 }
-    }
-    return 0
 }
 
 # Removes a net that nothing reads, with its driver and, in turn, that driver's inputs.

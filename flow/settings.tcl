@@ -1,9 +1,9 @@
 # FLOORPLAN
-# Sizes are derived in doc/floorplan.rst. The core is a whole number of rows and sites.
+# The core is sized from the netlist as doc/floorplan.rst derives it, in whole rows and sites.
+set target_utilization 0.53       ;# cells after scan swap and ties, plus SRAMs, over the core
+set aspect_ratio 1.6              ;# width over height
 set site_width 0.48
 set row_height 3.78
-set core_rows 310                 ;# 1171.8 um
-set core_sites 3900               ;# 1872.0 um
 set core_margin 10.08
 set macro_halo 20.0
 set corridor_rows 14              ;# 52.92 um for the through bus

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/queries.tcl
 set out_dir $::env(FLOW_OUT)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

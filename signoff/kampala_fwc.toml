@@ -7,6 +7,16 @@ synth = "build/flow/synth/kampala_fwc.v"
 def = "build/flow/pnr/5_final.def"
 gds = "build/flow/pnr/5_final.gds"
 
+# The layout is made with the kit's own views, whose technology LEF differs from the
+# flow platform's copy in its TopMetal via rules and TopMetal1 pitch.
+[platform]
+lef = [
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef",
+    "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
