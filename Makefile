@@ -84,7 +84,7 @@ test:
 	signoff run signoff/kampala_fwc.toml --only mutants --out build/signoff/ci-mutants
 
 # CI
-ci-flow: place equiv early check-floorplan check-floorplan-bad
+ci-flow: place equiv equiv-bad early check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(BUILD)
