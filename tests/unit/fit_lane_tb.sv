@@ -284,7 +284,7 @@ module fit_lane_tb;
     $display("ERROR watchdog: no end after %0d cycles", cycle);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $display("BENCH FAIL");
-    $finish;
+    $finish(0);
   end
 
   // MAIN
@@ -303,34 +303,32 @@ module fit_lane_tb;
     if ($isunknown(vectors[0]) || vectors[0] == 64'd0 || vectors[0] > 64'(MAX_JOBS)) begin
       $display("ERROR cannot read jobs from %s", vector_file);
       $display("BENCH FAIL");
-      $finish;
-    end
-    fit_cycles  = int'(vectors[1]);
-    fit_latency = int'(vectors[2]);
-    if ($isunknown(word_of(int'(vectors[0]) - 1, JOB_WORDS - 1))) begin
+    end else if ($isunknown(word_of(int'(vectors[0]) - 1, JOB_WORDS - 1))) begin
       $display("ERROR %s ends early", vector_file);
       $display("BENCH FAIL");
-      $finish;
+    end else begin
+      fit_cycles  = int'(vectors[1]);
+      fit_latency = int'(vectors[2]);
+      $display("vectors %s: %0d jobs, %0d cycles, latency %0d, PARAM_COPIES %0d", vector_file,
+               vectors[0], fit_cycles, fit_latency, PARAM_COPIES);
+      repeat (4) @(posedge clk);
+      rst_n = 1'b1;
+      job_count = int'(vectors[0]);
+
+      run_jobs(1'b0);
+      $display("read slot always high: %0d passed, %0d failed", passed, failed);
+      repeat (3) @(posedge clk);
+      run_jobs(1'b1);
+      $display("read slot every other cycle: done");
+
+      failed += errors;
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed == 0 && passed == 2 * job_count)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
     end
-    $display("vectors %s: %0d jobs, %0d cycles, latency %0d, PARAM_COPIES %0d", vector_file,
-             vectors[0], fit_cycles, fit_latency, PARAM_COPIES);
-    repeat (4) @(posedge clk);
-    rst_n = 1'b1;
-    job_count = int'(vectors[0]);
-
-    run_jobs(1'b0);
-    $display("read slot always high: %0d passed, %0d failed", passed, failed);
-    repeat (3) @(posedge clk);
-    run_jobs(1'b1);
-    $display("read slot every other cycle: done");
-
-    failed += errors;
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed == 0 && passed == 2 * job_count)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
+    $finish(0);
   end
 
 endmodule
