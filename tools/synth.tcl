@@ -33,6 +33,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# RESET SYNCHRONIZERS
+# The test-mode bypass mux stays a cell of its own. Merged into the logic behind it, the
+# raw reset would reach functional registers by a path that case analysis cannot cut.
+set_keep_hierarchy fwc_reset_sync
+
 # DESIGN
 read_rtl -top kampala_fwc {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
@@ -40,8 +45,8 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cell_usage.txt
-write_netlist $out_dir/kampala_fwc.v
-write_register_record $out_dir/registers.tsv
+write_netlist -flat $out_dir/kampala_fwc.v
+write_register_record -flat $out_dir/registers.tsv
 
 # SIZE
 set cells 0
