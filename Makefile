@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad early equiv equiv-bad test ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad early equiv equiv-bad power-sources test ci-flow clean-flow FORCE
 
 BUILD := build/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -63,7 +63,11 @@ check-floorplan: $(FLOW_OUT)/2_place.odb
 check-floorplan-bad:
 	mkdir -p $(BUILD)
 	! $(call layout_check,scripts/check_floorplan.tcl,tests/cases/floorplan_bad.def) > $(BUILD)/check_bad.log 2>&1
-	test "$$(grep -c '^FAIL' $(BUILD)/check_bad.log)" -eq 8
+	test "$$(grep -c '^FAIL' $(BUILD)/check_bad.log)" -eq 9
+
+# The sign-off drop check is fed on the TopMetal1 straps of the current outline.
+power-sources: $(FLOW_OUT)/1_floorplan.odb
+	python3 scripts/power_sources.py $(FLOW_OUT)/1_floorplan.def signoff/kampala_fwc.power.toml
 
 # A netlist with one NAND turned into a NOR must be found unequal (exit code 1).
 equiv-bad: $(FLOW_OUT)/2_place.odb

@@ -37,7 +37,8 @@ set core_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_sites [expr {round($core_area / ($core_rows * $row_height) / $site_width)}]
 puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %d rows of %d sites" \
     $cell_area $macro_area $core_rows $core_sites]
-initialize_floorplan -site CoreSite -rows $core_rows -sites $core_sites -core_space $core_margin
+initialize_floorplan -site CoreSite -rows $core_rows -sites $core_sites \
+    -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
 make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42

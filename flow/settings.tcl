@@ -4,7 +4,8 @@ set target_utilization 0.53       ;# cells after scan swap and ties, plus SRAMs,
 set aspect_ratio 1.6              ;# width over height
 set site_width 0.48
 set row_height 3.78
-set core_margin 10.08
+set core_margin_x 10.08            ;# 21 sites
+set core_margin_y 11.34            ;# 3 rows
 set macro_halo 20.0
 set corridor_rows 14              ;# 52.92 um for the through bus
 set corridor_window 260.0         ;# width of each through-bus register group

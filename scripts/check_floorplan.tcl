@@ -331,6 +331,57 @@ foreach name {VDD VSS} {
 }
 verdict layers $problems "signals up to $top_signal_layer"
 
+# POWER SOURCES
+# The feed points of the sign-off drop check must lie on this layout's TopMetal1 straps.
+set problems {}
+set sources_file signoff/kampala_fwc.power.toml
+set sources {}
+if {[catch {
+    set channel [open $sources_file]
+    set net ""
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^sources\.(\w+)} $line -> net]} continue
+        if {[regexp {\["TopMetal1", ([-\d.]+), ([-\d.]+)\]} $line -> x y]} { lappend sources $net $x $y }
+    }
+    close $channel
+} message]} {
+    lappend problems $message
+}
+set straps {}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal1"} { dict lappend straps $name $wire }
+        }
+    }
+}
+foreach name {VDD VSS} {
+    if {![dict exists $straps $name]} { lappend problems "$name has no TopMetal1 strap" }
+}
+set fed {}
+foreach {name x y} $sources {
+    set on 0
+    if {[dict exists $straps $name]} {
+        foreach wire [dict get $straps $name] {
+            if {[inside $wire [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]} {
+                set on 1
+                dict set fed $wire 1
+            }
+        }
+    }
+    if {!$on} { lappend problems "$name source at $x $y is on no strap" }
+}
+dict for {name wires} $straps {
+    foreach wire $wires {
+        if {[$wire getDY] > [$wire getDX] && ![dict exists $fed $wire]} {
+            lappend problems "$name strap at [um [$wire xMin]] has no source"
+        }
+    }
+}
+verdict sources $problems "[expr {[llength $sources] / 3}] feed points"
+
 # SUPPLY PINS
 set problems {}
 foreach inst [concat $macros $cells] {

@@ -1,4 +1,4 @@
-include = "signoff/kampala_fwc.limits.toml"
+include = ["signoff/kampala_fwc.limits.toml", "signoff/kampala_fwc.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "cfg_clk"]]
 
