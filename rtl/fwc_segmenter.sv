@@ -41,9 +41,8 @@ module fwc_segmenter (
   // Segmented running maximum: a later element wins only when strictly larger,
   // and a segment start in the later element cuts off the earlier one.
   typedef struct packed {
-    peak_t      peak;
-    logic       started;
-    logic [2:0] start_lane;
+    peak_t peak;
+    logic  started;
   } scan_t;
 
   function automatic peak_t larger(peak_t earlier, peak_t later);
@@ -54,9 +53,8 @@ module fwc_segmenter (
     if (later.started) begin
       merge = later;
     end else begin
-      merge.peak       = larger(earlier.peak, later.peak);
-      merge.started    = earlier.started;
-      merge.start_lane = earlier.start_lane;
+      merge.peak    = larger(earlier.peak, later.peak);
+      merge.started = earlier.started;
     end
   endfunction
 
@@ -215,7 +213,7 @@ module fwc_segmenter (
   logic [7:0]  boundaries;
   logic [7:0]  window_starts;
   logic [7:0]  ends;
-  logic [7:0]  first_end;
+  logic [7:1]  first_end;
   logic        last_start_found;
   logic [2:0]  last_start;
   logic        window_over;
@@ -227,8 +225,7 @@ module fwc_segmenter (
       boundaries[lane]    = run[lane] & (window_beats == 3'd6) & (window_first[2:0] == 3'(lane));
     end
 
-    ends[0]      = (region_before & ~region[0]) | boundaries[0];
-    first_end[0] = region_before & ~region[0];
+    ends[0] = (region_before & ~region[0]) | boundaries[0];
     for (int index = 1; index < 8; index++) begin
       ends[index]      = (region[index - 1] & ~region[index]) | boundaries[index];
       first_end[index] = run[index - 1] & ~region[index];
@@ -265,49 +262,65 @@ module fwc_segmenter (
     end
   end
 
-  // SCAN, FIRST TWO LEVELS
-  // The A scan restarts at every window start. The B maximum covers the run
-  // open since the previous beat and serves the window clamped to start 2000.
+  // SCAN WITHIN HALF BEATS
+  // The A scan restarts at every window start. It runs over lanes 0 to 3 and
+  // 4 to 7 here and joins the halves in the next stage. The B maximum covers
+  // the run open since the previous beat and serves the window clamped to
+  // start 2000. Only the lane bits that can vary are registered.
+  typedef struct packed {
+    logic [3:0][11:0] value;
+    logic             peak_one;
+    logic [1:0]       peak_two;
+    logic [1:0]       peak_three;
+  } half_t;
+
   scan_t [7:0] scan_input;
-  scan_t [7:0] scan_one;
-  scan_t [7:0] scan_two;
+  scan_t [7:0] scan_half;
+  half_t [1:0] half_now;
   peak_t [7:0] run_input;
-  peak_t [3:0] run_one;
-  peak_t [1:0] run_two;
+  peak_t [3:0] run_pair;
+  peak_t [1:0] run_half;
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       scan_input[lane].peak.value = region_samples[12*lane +: 12];
       scan_input[lane].peak.lane  = 3'(lane);
       scan_input[lane].started    = window_starts[lane];
-      scan_input[lane].start_lane = 3'(lane);
       run_input[lane].value       = run[lane] ? region_samples[12*lane +: 12] : 12'd0;
       run_input[lane].lane        = 3'(lane);
     end
-    for (int lane = 0; lane < 8; lane++) begin
-      scan_one[lane] = (lane >= 1) ? merge(scan_input[lane - 1], scan_input[lane]) : scan_input[lane];
-    end
-    for (int lane = 0; lane < 8; lane++) begin
-      scan_two[lane] = (lane >= 2) ? merge(scan_one[lane - 2], scan_one[lane]) : scan_one[lane];
+    for (int half = 0; half < 2; half++) begin
+      scan_half[4*half]     = scan_input[4*half];
+      scan_half[4*half + 1] = merge(scan_input[4*half], scan_input[4*half + 1]);
+      scan_half[4*half + 2] = merge(scan_half[4*half + 1], scan_input[4*half + 2]);
+      scan_half[4*half + 3] = merge(scan_half[4*half + 1], merge(scan_input[4*half + 2], scan_input[4*half + 3]));
+      for (int lane = 0; lane < 4; lane++) begin
+        half_now[half].value[lane] = scan_half[4*half + lane].peak.value;
+      end
+      half_now[half].peak_one   = scan_half[4*half + 1].peak.lane[0];
+      half_now[half].peak_two   = scan_half[4*half + 2].peak.lane[1:0];
+      half_now[half].peak_three = scan_half[4*half + 3].peak.lane[1:0];
     end
     for (int pair = 0; pair < 4; pair++) begin
-      run_one[pair] = larger(run_input[2*pair], run_input[2*pair + 1]);
+      run_pair[pair] = larger(run_input[2*pair], run_input[2*pair + 1]);
     end
-    for (int pair = 0; pair < 2; pair++) begin
-      run_two[pair] = larger(run_one[2*pair], run_one[2*pair + 1]);
+    for (int half = 0; half < 2; half++) begin
+      run_half[half] = larger(run_pair[2*half], run_pair[2*half + 1]);
     end
   end
 
   logic        scan_valid;
   logic [8:0]  scan_item;
   logic [7:0]  scan_ends;
-  logic [7:0]  scan_first_end;
+  logic        scan_clk;
+  logic [7:0]  scan_starts;
+  logic [7:1]  scan_first_end;
   logic        scan_region_start;
   logic [10:0] scan_window_first;
   logic        scan_window_over;
-  logic        scan_clk;
-  scan_t [7:0] scan_partial;
-  peak_t [1:0] run_partial;
+  half_t [1:0] scan_halves;
+  logic [1:0][11:0] scan_run_value;
+  logic [1:0][1:0]  scan_run_lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -331,15 +344,19 @@ module fwc_segmenter (
   );
 
   always_ff @(posedge scan_clk) begin
+    scan_starts       <= window_starts;
     scan_first_end    <= first_end;
     scan_region_start <= |region_starts;
     scan_window_first <= window_first;
     scan_window_over  <= window_over;
-    scan_partial      <= scan_two;
-    run_partial       <= run_two;
+    scan_halves       <= half_now;
+    for (int half = 0; half < 2; half++) begin
+      scan_run_value[half] <= run_half[half].value;
+      scan_run_lane[half]  <= run_half[half].lane[1:0];
+    end
   end
 
-  // SCAN, LAST LEVEL AND CARRIES
+  // SCAN JOIN AND CARRIES
   // The carries hold each maximum up to the end of the previous beat. Peak
   // positions are at most 47 from the window start, so sample indices are kept
   // modulo 64.
@@ -347,14 +364,12 @@ module fwc_segmenter (
     logic [11:0] value;
     logic        from_carry;
     logic        from_run;
-    logic [2:0]  peak_lane;
-    logic        start_in_beat;
-    logic [2:0]  start_lane;
     logic        clamped;
   } entry_t;
 
   scan_t [7:0] scan_full;
   peak_t       run_full;
+  logic [7:0]  started;
   logic [11:0] carry_value;
   logic [5:0]  carry_index;
   logic [11:0] run_carry_value;
@@ -363,7 +378,8 @@ module fwc_segmenter (
   logic        after_clamp_beat;
   logic        run_take_carry;
   logic [11:0] run_value;
-  entry_t [7:0] entry;
+  entry_t [6:0] entry;
+  logic [6:0][2:0] entry_lane;
   logic [7:0]  take_carry;
   logic [11:0] next_carry_value;
   logic [5:0]  next_carry_index;
@@ -374,42 +390,53 @@ module fwc_segmenter (
   assign after_clamp_beat = (scan_item[7:0] > CLAMP_BEAT);
 
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      scan_full[lane] = (lane >= 4) ? merge(scan_partial[lane - 4], scan_partial[lane]) : scan_partial[lane];
-      take_carry[lane] = ~scan_full[lane].started & ~(scan_full[lane].peak.value > carry_value);
+    for (int half = 0; half < 2; half++) begin
+      scan_full[4*half].peak.lane     = 3'(4*half);
+      scan_full[4*half + 1].peak.lane = {1'(half), 1'b0, scan_halves[half].peak_one};
+      scan_full[4*half + 2].peak.lane = {1'(half), scan_halves[half].peak_two};
+      scan_full[4*half + 3].peak.lane = {1'(half), scan_halves[half].peak_three};
+      for (int lane = 0; lane < 4; lane++) begin
+        scan_full[4*half + lane].peak.value = scan_halves[half].value[lane];
+        scan_full[4*half + lane].started    = |(scan_starts[4*half +: 4] & ~(4'hF << (lane + 1)));
+      end
     end
-    run_full = larger(run_partial[0], run_partial[1]);
+    for (int lane = 4; lane < 8; lane++) begin
+      scan_full[lane] = merge(scan_full[3], scan_full[lane]);
+    end
+
+    for (int lane = 0; lane < 8; lane++) begin
+      started[lane]    = |(scan_starts & ~(8'hFF << (lane + 1)));
+      take_carry[lane] = ~started[lane] & ~(scan_full[lane].peak.value > carry_value);
+    end
+
+    run_full.value = scan_run_value[0];
+    run_full.lane  = {1'b0, scan_run_lane[0]};
+    if (scan_run_value[1] > scan_run_value[0]) begin
+      run_full.value = scan_run_value[1];
+      run_full.lane  = {1'b1, scan_run_lane[1]};
+    end
 
     // The run restarts at sample 2000, the first sample of beat 250.
     run_take_carry = ~clamp_beat & ~(run_full.value > run_carry_value);
     run_value      = run_take_carry ? run_carry_value : run_full.value;
 
-    entry[0].value         = scan_window_over ? run_carry_value : carry_value;
-    entry[0].from_carry    = 1'b1;
-    entry[0].from_run      = scan_window_over;
-    entry[0].peak_lane     = 3'd0;
-    entry[0].start_in_beat = 1'b0;
-    entry[0].start_lane    = 3'd0;
-    entry[0].clamped       = scan_window_over;
-
-    for (int index = 1; index < 8; index++) begin
-      entry[index].start_in_beat = scan_full[index - 1].started;
-      entry[index].start_lane    = scan_full[index - 1].start_lane;
-      if (scan_full[index - 1].started) begin
-        entry[index].clamped = after_clamp_beat | (clamp_beat & (scan_full[index - 1].start_lane != 3'd0));
+    // Entry p is the window that ends at lane p of this beat.
+    for (int lane = 0; lane < 7; lane++) begin
+      if (started[lane]) begin
+        entry[lane].clamped = after_clamp_beat | (clamp_beat & (|(scan_starts[7:1] & ~(7'h7F << lane))));
       end else begin
-        entry[index].clamped = scan_window_over;
+        entry[lane].clamped = scan_window_over;
       end
-      if (entry[index].clamped && scan_first_end[index]) begin
-        entry[index].value      = run_value;
-        entry[index].from_carry = run_take_carry;
-        entry[index].from_run   = 1'b1;
-        entry[index].peak_lane  = run_full.lane;
+      if (entry[lane].clamped && scan_first_end[lane + 1]) begin
+        entry[lane].value      = run_value;
+        entry[lane].from_carry = run_take_carry;
+        entry[lane].from_run   = 1'b1;
+        entry_lane[lane]       = run_full.lane;
       end else begin
-        entry[index].value      = take_carry[index - 1] ? carry_value : scan_full[index - 1].peak.value;
-        entry[index].from_carry = take_carry[index - 1];
-        entry[index].from_run   = 1'b0;
-        entry[index].peak_lane  = scan_full[index - 1].peak.lane;
+        entry[lane].value      = take_carry[lane] ? carry_value : scan_full[lane].peak.value;
+        entry[lane].from_carry = take_carry[lane];
+        entry[lane].from_run   = 1'b0;
+        entry_lane[lane]       = scan_full[lane].peak.lane;
       end
     end
 
@@ -446,13 +473,23 @@ module fwc_segmenter (
   // WINDOW SELECTION
   // The first five windows are written one per cycle; after that only the
   // latest window of a beat is written, to slot 5. The reads hold while a beat
-  // still has windows for slots 0 to 4.
+  // still has windows for slots 0 to 4. Event bit 0 is the window that ended
+  // with the previous beat, bit p + 1 the one that ends at lane p.
   logic         pick_valid;
   logic [8:0]   pick_item;
   logic [7:0]   pick_ends;
   logic [2:0]   pick_count;
   logic         pick_clk;
-  entry_t [7:0] pick_entry;
+  logic [11:0]  pick_carried_value;
+  logic         pick_carried_from_run;
+  entry_t [6:0] pick_entry;
+  logic         pick_lane_1;
+  logic [1:0]   pick_lane_2;
+  logic [1:0]   pick_lane_3;
+  logic [2:0]   pick_lane_4;
+  logic [2:0]   pick_lane_5;
+  logic [2:0]   pick_lane_6;
+  logic [6:0]   pick_starts;
   logic [10:0]  pick_window_first;
   logic [5:0]   pick_carry_index;
   logic [5:0]   pick_run_carry_index;
@@ -466,7 +503,12 @@ module fwc_segmenter (
   logic [3:0]   count_sum;
   logic [2:0]   next_count;
   logic         pick_done;
+  logic [6:0][2:0] pick_lane;
+  logic [6:0]   chosen_range;
+  logic [6:0]   range_starts;
+  logic [2:0]   start_lane;
   entry_t       selected;
+  logic [2:0]   selected_lane;
   logic [5:0]   selected_index;
   logic [10:0]  selected_start;
 
@@ -484,25 +526,48 @@ module fwc_segmenter (
     end
   end
 
-  assign chosen    = filling ? lowest : highest;
-  assign remaining = filling ? (pick_ends & ~lowest) : 8'd0;
-  assign read_hold = pick_valid & (remaining != 8'd0);
-  assign count_sum = {1'b0, pick_count} + (filling ? 4'(|pick_ends) : end_count);
+  assign chosen     = filling ? lowest : highest;
+  assign remaining  = filling ? (pick_ends & ~lowest) : 8'd0;
+  assign read_hold  = pick_valid & (remaining != 8'd0);
+  assign count_sum  = {1'b0, pick_count} + (filling ? 4'(|pick_ends) : end_count);
   assign next_count = (count_sum > 4'd7) ? 3'd7 : count_sum[2:0];
   assign pick_done  = pick_valid & pick_item[8] & ~read_hold;
 
-  always_comb begin
-    selected = '0;
-    for (int index = 0; index < 8; index++) begin
-      if (chosen[index]) begin
-        selected = selected | pick_entry[index];
-      end
-    end
-  end
+  assign pick_lane[0] = 3'd0;
+  assign pick_lane[1] = {2'b00, pick_lane_1};
+  assign pick_lane[2] = {1'b0, pick_lane_2};
+  assign pick_lane[3] = {1'b0, pick_lane_3};
+  assign pick_lane[4] = pick_lane_4;
+  assign pick_lane[5] = pick_lane_5;
+  assign pick_lane[6] = pick_lane_6;
 
   always_comb begin
+    selected.value      = chosen[0] ? pick_carried_value : 12'd0;
+    selected.from_carry = chosen[0];
+    selected.from_run   = chosen[0] & pick_carried_from_run;
+    selected.clamped    = chosen[0] & pick_carried_from_run;
+    selected_lane       = 3'd0;
+    for (int lane = 0; lane < 7; lane++) begin
+      if (chosen[lane + 1]) begin
+        selected      = selected | pick_entry[lane];
+        selected_lane = selected_lane | pick_lane[lane];
+      end
+    end
+
+    // Window starts at or below the chosen lane
+    for (int lane = 0; lane < 7; lane++) begin
+      chosen_range[lane] = |(chosen & (8'hFF << (lane + 1)));
+    end
+    range_starts = pick_starts & chosen_range;
+    start_lane   = 3'd0;
+    for (int lane = 0; lane < 7; lane++) begin
+      if (range_starts[lane]) begin
+        start_lane = 3'(lane);
+      end
+    end
+
     if (!selected.from_carry) begin
-      selected_index = {pick_item[2:0], selected.peak_lane};
+      selected_index = {pick_item[2:0], selected_lane};
     end else if (selected.from_run) begin
       selected_index = pick_run_carry_index;
     end else begin
@@ -511,8 +576,8 @@ module fwc_segmenter (
 
     if (selected.clamped) begin
       selected_start = CLAMP_START;
-    end else if (selected.start_in_beat) begin
-      selected_start = {pick_item[7:0], selected.start_lane};
+    end else if (range_starts != 7'd0) begin
+      selected_start = {pick_item[7:0], start_lane};
     end else begin
       selected_start = pick_window_first;
     end
@@ -550,10 +615,19 @@ module fwc_segmenter (
   );
 
   always_ff @(posedge pick_clk) begin
-    pick_entry           <= entry;
-    pick_window_first    <= scan_window_first;
-    pick_carry_index     <= carry_index;
-    pick_run_carry_index <= run_carry_index;
+    pick_carried_value    <= scan_window_over ? run_carry_value : carry_value;
+    pick_carried_from_run <= scan_window_over;
+    pick_entry            <= entry;
+    pick_lane_1           <= entry_lane[1][0];
+    pick_lane_2           <= entry_lane[2][1:0];
+    pick_lane_3           <= entry_lane[3][1:0];
+    pick_lane_4           <= entry_lane[4];
+    pick_lane_5           <= entry_lane[5];
+    pick_lane_6           <= entry_lane[6];
+    pick_starts           <= scan_starts[6:0];
+    pick_window_first     <= scan_window_first;
+    pick_carry_index      <= carry_index;
+    pick_run_carry_index  <= run_carry_index;
   end
 
   // TABLE WRITE

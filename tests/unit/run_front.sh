@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Builds the front end testbench in Verilator and runs the built-in shots with
-# one and two fit lanes, then every vector set in tests/cases.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -28,13 +26,13 @@ sources=(
 passed=0
 failed=0
 
-# run NAME LOG COMMAND...: a run passes only when its last line is BENCH PASS
+# run NAME LOG COMMAND...: a run passes only when its one verdict is BENCH PASS
 run() {
   local name=$1 log=$2
   shift 2
   "$@" > "$log" 2>&1
   local code=$?
-  if [ $code -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
+  if [ $code -eq 0 ] && [ "$(grep -x 'BENCH PASS\|BENCH FAIL' "$log")" = "BENCH PASS" ]; then
     passed=$((passed + 1))
     echo "PASS $name"
   else
@@ -47,7 +45,7 @@ run() {
 mkdir -p "$build"
 for lanes in 1 2; do
   model=$build/lanes$lanes
-  if ! verilator --binary --timing -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
        --timescale 1ns/1ps -GFIT_LANES=$lanes --top-module front_tb \
        -Mdir "$model" -j "$jobs" "${sources[@]}" > "$build/build_lanes$lanes.log" 2>&1; then
     failed=$((failed + 1))
@@ -55,7 +53,7 @@ for lanes in 1 2; do
     continue
   fi
   run "built-in shots, $lanes fit lanes" "$build/builtin_lanes$lanes.log" \
-      "$model/Vfront_tb" +seed=$seed
+      "$model/Vfront_tb" +verilator+quiet +seed=$seed
   if [ $lanes -eq 1 ]; then
     shopt -s nullglob
     cases=("$root"/tests/cases/*.shots.hex)
@@ -65,7 +63,7 @@ for lanes in 1 2; do
     for shots in "${cases[@]}"; do
       name=$(basename "$shots" .shots.hex)
       run "vector set $name" "$build/case_$name.log" \
-          "$model/Vfront_tb" +seed=$seed +case="${shots%.shots.hex}"
+          "$model/Vfront_tb" +verilator+quiet +seed=$seed +case="${shots%.shots.hex}"
     done
   fi
 done
