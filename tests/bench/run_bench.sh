@@ -12,6 +12,7 @@ THREADS=${THREADS:-2}
 SEED=${SEED:-1}
 BUILD=build/bench
 MODELS="$PDK_ROOT/ihp-sg13g2/libs.ref"
+RTL_FILES=${RTL_FILES:-rtl/files.f}
 
 RUNS=(
   "+test=workload"
@@ -30,8 +31,8 @@ RUNS=(
 if [ $# -gt 0 ]; then RUNS=("$@"); fi
 
 mkdir -p "$BUILD"
-if [ ! -f rtl/files.f ]; then
-  echo "rtl/files.f is missing"
+if [ ! -f "$RTL_FILES" ]; then
+  echo "$RTL_FILES is missing"
   echo "0 passed, ${#RUNS[@]} failed"
   exit 1
 fi
@@ -39,13 +40,13 @@ fi
 # SOURCE LIST
 FILES="$BUILD/bench.f"
 {
-  grep -v '^\s*\(#\|//\|$\)' rtl/files.f
-  grep -q 'RM_IHPSG13_1P_core_behavioral_bm_bist' rtl/files.f || {
+  grep -v '^\s*\(#\|//\|$\)' "$RTL_FILES"
+  grep -q 'RM_IHPSG13_1P_core_behavioral_bm_bist' "$RTL_FILES" || {
     echo "$MODELS/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$MODELS/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
     echo "$MODELS/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   }
-  grep -q 'sg13g2_stdcell.v' rtl/files.f || {
+  grep -q 'sg13g2_stdcell.v' "$RTL_FILES" || {
     echo "$MODELS/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "$MODELS/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   }
@@ -58,11 +59,12 @@ FAILED=0
 
 # Judges one run from its log: the last line must be BENCH PASS with no failure before it
 judge() {
-  local name=$1 log=$2 seconds=$3
+  local name=$1 log=$2 seconds=$3 status=$4
   local last
   # Verilator's closing report lines start with "- "
   last=$(grep -v '^- ' "$log" 2>/dev/null | tail -n 1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] \
+     && ! grep -q -i -e 'BENCH FAIL' -e '%Error' -e '^ERROR:' -e 'assertion failed' "$log"; then
     PASSED=$((PASSED + 1))
     printf '%-10s %-28s PASS %6ss\n' "$SIM" "$name" "$seconds"
   else
@@ -83,13 +85,14 @@ run_verilator() {
   fi
   local total_start=$SECONDS
   for entry in "${RUNS[@]}"; do
-    local name log start
+    local name log start status
     name=$(echo "$entry" | sed 's/+//g; s/ /,/g')
     log="$BUILD/verilator_${name//[=,]/_}.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
     timeout 300 "$dir/bench" $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1
-    judge "$name" "$log" "$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")"
+    status=$?
+    judge "$name" "$log" "$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")" "$status"
   done
   echo "verilator: all runs took $((SECONDS - total_start)) s"
 }
@@ -97,14 +100,15 @@ run_verilator() {
 run_four-state-sim() {
   SIM=four-state-sim
   for entry in "${RUNS[@]}"; do
-    local name log start
+    local name log start status
     name=$(echo "$entry" | sed 's/+//g; s/ /,/g')
     log="$BUILD/four-state-sim_${name//[=,]/_}.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
     timeout 3600 four-state-sim sim -f "$FILES" --top kampala_fwc_tb --seed "$SEED" --threads "$THREADS" \
       $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1
-    judge "$name" "$log" "$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")"
+    status=$?
+    judge "$name" "$log" "$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")" "$status"
   done
 }
 
