@@ -1,0 +1,77 @@
+#!/bin/bash
+# Runs the back end unit testbench in Verilator and in the simulator, each once
+# as it is and once with +corrupt, which must fail.
+set -u
+cd "$(dirname "$0")/../.."
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+out=build/back/unit
+seed=${SEED:-1}
+simulators=${*:-verilator four-state-sim}
+mkdir -p $out
+
+sources="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+rtl/fwc_clock_gate.sv
+rtl/fwc_reset_sync.sv
+rtl/fwc_sram_256x64.sv
+rtl/fwc_out_slice.sv
+rtl/fwc_out_fifo.sv
+rtl/fwc_axil_regs.sv
+rtl/fwc_axil_clear.sv
+tests/unit/back_tb.sv"
+echo "$sources" > $out/files.f
+
+passed=0
+failed=0
+failures=""
+
+# check NAME LOG WANTED: the bench's last line must be WANTED. Verilator's own
+# closing lines start with "- " and are left out.
+check() {
+    local last
+    last=$(grep -v '^- ' "$2" 2>/dev/null | tail -n 1)
+    if [ "$last" = "$3" ]; then
+        passed=$((passed + 1))
+        echo "ok   $1"
+    else
+        failed=$((failed + 1))
+        failures="$failures $1"
+        echo "FAIL $1 (last line: ${last:-none})"
+    fi
+}
+
+for simulator in $simulators; do
+    case $simulator in
+    verilator)
+        rm -rf $out/verilator
+        if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+            --top-module back_tb -Mdir $out/verilator -f $out/files.f > $out/verilator_build.log 2>&1; then
+            $out/verilator/Vback_tb +verilator+seed+$seed > $out/verilator.log 2>&1
+            $out/verilator/Vback_tb +verilator+seed+$seed +corrupt > $out/verilator_corrupt.log 2>&1
+        else
+            tail -n 20 $out/verilator_build.log
+        fi
+        check "verilator" $out/verilator.log "BENCH PASS"
+        check "verilator +corrupt" $out/verilator_corrupt.log "BENCH FAIL"
+        ;;
+    four-state-sim)
+        four-state-sim sim -f $out/files.f --top back_tb --seed $seed --threads 2 > $out/four-state-sim.log 2>&1
+        four-state-sim sim -f $out/files.f --top back_tb --seed $seed --threads 2 +corrupt > $out/four-state-sim_corrupt.log 2>&1
+        check "simulator" $out/four-state-sim.log "BENCH PASS"
+        check "simulator +corrupt" $out/four-state-sim_corrupt.log "BENCH FAIL"
+        ;;
+    *)
+        failed=$((failed + 1))
+        failures="$failures $simulator"
+        echo "FAIL unknown simulator $simulator"
+        ;;
+    esac
+done
+
+echo "logs in $out"
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
