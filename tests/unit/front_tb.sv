@@ -570,6 +570,16 @@ module front_tb;
         add_pulse(shot, $urandom_range(1900, SAMPLES - 1), $urandom_range(1, 150), $urandom_range(20, 3000));
       end
     end
+    // Bursts of one-sample pulses give several windows in one beat
+    if ($urandom_range(3) == 0) begin
+      int first;
+      int step;
+      first = $urandom_range(128, SAMPLES - 40);
+      step  = $urandom_range(2, 5);
+      for (int index = first; index < first + 40; index += step) begin
+        add_pulse(shot, index, 1, $urandom_range(100, 3000));
+      end
+    end
     // Ties for the peak position
     if ($urandom_range(3) == 0) begin
       int first;
@@ -935,6 +945,7 @@ module front_tb;
   initial begin : sequence_main
     string case_path;
     int    seed;
+    int    random_count;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -950,7 +961,10 @@ module front_tb;
       $display("front_tb: built-in shots, FIT_LANES = %0d, seed %0d", FIT_LANES, seed);
       segment_shots();
       rule_tests();
-      random_shots(60);
+      if (!$value$plusargs("shots=%d", random_count)) begin
+        random_count = 60;
+      end
+      random_shots(random_count);
     end
 
     idle(20);
