@@ -1,13 +1,17 @@
 #!/bin/bash
-# Runs the back end unit testbench in Verilator and in the simulator, each once
-# as it is and once with +corrupt, which must fail.
+# Runs the back end unit testbench in Verilator and in the four-state simulator,
+# each once as it is and once with +corrupt, which must fail. Arguments pick the
+# runs (verilator, four-state); both run by default.
+# BACK_SIM_CMD names the command that runs the bench in the four-state simulator.
+# It is called as CMD TOP FILE_LIST SEED [PLUSARG...] and must switch off the
+# SRAM model's timing checks, whose 1 ns hold limits fire on zero-delay RTL.
 set -u
 cd "$(dirname "$0")/../.."
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 out=build/back/unit
 seed=${SEED:-1}
-simulators=${*:-verilator four-state-sim}
+simulators=${*:-verilator four-state}
 mkdir -p $out
 
 sources="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -57,11 +61,16 @@ for simulator in $simulators; do
         check "verilator" $out/verilator.log "BENCH PASS"
         check "verilator +corrupt" $out/verilator_corrupt.log "BENCH FAIL"
         ;;
-    four-state-sim)
-        four-state-sim sim -f $out/files.f --top back_tb --seed $seed --threads 2 > $out/four-state-sim.log 2>&1
-        four-state-sim sim -f $out/files.f --top back_tb --seed $seed --threads 2 +corrupt > $out/four-state-sim_corrupt.log 2>&1
-        check "simulator" $out/four-state-sim.log "BENCH PASS"
-        check "simulator +corrupt" $out/four-state-sim_corrupt.log "BENCH FAIL"
+    four-state)
+        if [ -n "${BACK_SIM_CMD:-}" ]; then
+            $BACK_SIM_CMD back_tb $out/files.f $seed > $out/four_state.log 2>&1
+            $BACK_SIM_CMD back_tb $out/files.f $seed +corrupt > $out/four_state_corrupt.log 2>&1
+        else
+            echo "four-state simulator not run: BACK_SIM_CMD is not set" | tee $out/four_state.log
+            echo "four-state simulator not run: BACK_SIM_CMD is not set" > $out/four_state_corrupt.log
+        fi
+        check "four-state" $out/four_state.log "BENCH PASS"
+        check "four-state +corrupt" $out/four_state_corrupt.log "BENCH FAIL"
         ;;
     *)
         failed=$((failed + 1))
