@@ -3,7 +3,7 @@ module fwc_fit_divider (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [23:0] start_remainder,  // below divisor
+  input  logic [23:0] start_remainder,  // below divisor and below divisor * 3 / 4
   input  logic [23:0] divisor,
   output logic        done,             // quotient valid in this cycle
   output logic [17:0] quotient
@@ -14,30 +14,38 @@ module fwc_fit_divider (
   logic [25:0] remainder;
   logic [17:0] partial;
   logic [23:0] divisor_q;
+  logic [25:0] divisor_3;
   logic [3:0]  count;
+  logic        first;
   logic        rounding;
 
   // ONE STEP
+  // Three times the divisor is registered during the first step, which can
+  // never take digit 3 because the start remainder is below 3/4 of the divisor.
   logic [25:0] shifted;
   logic [25:0] divisor_1;
   logic [25:0] divisor_2;
-  logic [25:0] divisor_3;
+  logic        take_3;
+  logic        take_2;
+  logic        take_1;
   logic [1:0]  digit;
   logic [25:0] next_remainder;
 
   assign shifted   = {remainder[23:0], 2'b00};
   assign divisor_1 = {2'b00, divisor_q};
   assign divisor_2 = {1'b0, divisor_q, 1'b0};
-  assign divisor_3 = divisor_1 + divisor_2;
+  assign take_3    = !first && shifted >= divisor_3;
+  assign take_2    = shifted >= divisor_2;
+  assign take_1    = shifted >= divisor_1;
 
   always_comb begin
-    if (shifted >= divisor_3) begin
+    if (take_3) begin
       digit          = 2'd3;
       next_remainder = shifted - divisor_3;
-    end else if (shifted >= divisor_2) begin
+    end else if (take_2) begin
       digit          = 2'd2;
       next_remainder = shifted - divisor_2;
-    end else if (shifted >= divisor_1) begin
+    end else if (take_1) begin
       digit          = 2'd1;
       next_remainder = shifted - divisor_1;
     end else begin
@@ -50,13 +58,16 @@ module fwc_fit_divider (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count    <= '0;
+      first    <= 1'b0;
       rounding <= 1'b0;
     end else if (start) begin
       count    <= 4'(STEPS);
+      first    <= 1'b1;
       rounding <= 1'b0;
     end else begin
       if (count != 4'd0)
         count <= count - 4'd1;
+      first    <= 1'b0;
       rounding <= (count == 4'd1);
     end
   end
@@ -70,6 +81,8 @@ module fwc_fit_divider (
       remainder <= next_remainder;
       partial   <= {partial[15:0], digit};
     end
+    if (first)
+      divisor_3 <= divisor_1 + divisor_2;
   end
 
   // ROUNDING

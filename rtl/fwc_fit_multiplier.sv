@@ -2,7 +2,7 @@
 module fwc_fit_multiplier (
   input  logic               clk,
   input  logic               issue,
-  input  logic [1:0]         mode,        // 0 load, 1 add, 2 subtract
+  input  logic [1:0]         mode,        // 0 load, 1 add, 2 subtract, 3 load negated
   input  logic signed [23:0] operand_x,
   input  logic signed [23:0] operand_y,
   output logic signed [49:0] accumulator
@@ -31,6 +31,7 @@ module fwc_fit_multiplier (
       case (mode_q)
         2'd1:    accumulator <= accumulator + product;
         2'd2:    accumulator <= accumulator - product;
+        2'd3:    accumulator <= -product;
         default: accumulator <= product;
       endcase
     end

@@ -216,21 +216,20 @@ module fwc_fit_pipe #(
   end
 
   // STAGES 6-7: U^2 AND TABLE INDEX
-  logic signed [24:0] s06_usq_low;
-  logic signed [24:0] s06_usq_high;
+  // A square has half the partial products of a 16x16 multiply, so it is built
+  // whole in one stage.
+  logic        [31:0] s06_usq;
   logic signed [15:0] s06_u;
   logic signed [17:0] s06_y;
   logic               s06_first;
 
   always_ff @(posedge stage_clk[6]) begin
-    s06_usq_low  <= s05_u * $signed({1'b0, s05_u[7:0]});
-    s06_usq_high <= s05_u * $signed(s05_u[15:8]);
+    s06_usq      <= s05_u * s05_u;
     s06_u        <= s05_u;
     s06_y        <= s05_y;
     s06_first    <= s05_first;
   end
 
-  logic signed [33:0] usq_full;
   logic        [15:0] usq;
   logic        [8:0]  s07_index;
   logic               s07_beyond;
@@ -238,8 +237,7 @@ module fwc_fit_pipe #(
   logic signed [17:0] s07_y;
   logic               s07_first;
 
-  assign usq_full = 34'(s06_usq_low) + (34'(s06_usq_high) <<< 8);
-  assign usq      = narrow_unsigned(40'(usq_full), 14);
+  assign usq = narrow_unsigned(40'(s06_usq), 14);
 
   always_ff @(posedge stage_clk[7]) begin
     s07_index  <= usq[14:6];
@@ -374,71 +372,58 @@ module fwc_fit_pipe #(
   end
 
   // STAGES 15-16: TEN PRODUCTS
-  // The second operand of every product is split into a low byte (unsigned)
-  // and a high byte (signed unless it is g).
-  logic signed [16:0] g_operand;
+  // The four squares are built whole in stage 15 and only registered again in
+  // stage 16. The second operand of every other product is split into a low
+  // byte (unsigned) and a high byte (signed unless it is g).
   logic signed [8:0]  g_low;
   logic signed [8:0]  g_high;
-  logic signed [8:0]  jm_low;
-  logic signed [7:0]  jm_high;
   logic signed [8:0]  js_low;
   logic signed [7:0]  js_high;
   logic signed [8:0]  r_low;
   logic signed [7:0]  r_high;
 
-  assign g_operand = $signed({1'b0, s14_g});
   assign g_low     = $signed({1'b0, s14_g[7:0]});
   assign g_high    = $signed({1'b0, s14_g[15:8]});
-  assign jm_low    = $signed({1'b0, s14_jm[7:0]});
-  assign jm_high   = s14_jm[15:8];
   assign js_low    = $signed({1'b0, s14_js[7:0]});
   assign js_high   = s14_js[15:8];
   assign r_low     = $signed({1'b0, s14_r[7:0]});
   assign r_high    = s14_r[15:8];
 
-  logic signed [25:0] s15_p_aa_low;
-  logic signed [25:0] s15_p_aa_high;
+  logic        [31:0] s15_p_aa;
   logic signed [25:0] s15_p_am_low;
   logic signed [25:0] s15_p_am_high;
   logic signed [25:0] s15_p_as_low;
   logic signed [25:0] s15_p_as_high;
-  logic signed [25:0] s15_p_mm_low;
-  logic signed [25:0] s15_p_mm_high;
+  logic        [31:0] s15_p_mm;
   logic signed [25:0] s15_p_ms_low;
   logic signed [25:0] s15_p_ms_high;
-  logic signed [25:0] s15_p_ss_low;
-  logic signed [25:0] s15_p_ss_high;
+  logic        [31:0] s15_p_ss;
   logic signed [25:0] s15_p_ar_low;
   logic signed [25:0] s15_p_ar_high;
   logic signed [25:0] s15_p_mr_low;
   logic signed [25:0] s15_p_mr_high;
   logic signed [25:0] s15_p_sr_low;
   logic signed [25:0] s15_p_sr_high;
-  logic signed [25:0] s15_p_rr_low;
-  logic signed [25:0] s15_p_rr_high;
+  logic        [31:0] s15_p_rr;
   logic               s15_first;
 
   always_ff @(posedge stage_clk[15]) begin
-    s15_p_aa_low  <= g_operand * g_low;
-    s15_p_aa_high <= g_operand * g_high;
+    s15_p_aa      <= s14_g * s14_g;
     s15_p_am_low  <= s14_jm * g_low;
     s15_p_am_high <= s14_jm * g_high;
     s15_p_as_low  <= s14_js * g_low;
     s15_p_as_high <= s14_js * g_high;
-    s15_p_mm_low  <= s14_jm * jm_low;
-    s15_p_mm_high <= s14_jm * jm_high;
+    s15_p_mm      <= s14_jm * s14_jm;
     s15_p_ms_low  <= s14_jm * js_low;
     s15_p_ms_high <= s14_jm * js_high;
-    s15_p_ss_low  <= s14_js * js_low;
-    s15_p_ss_high <= s14_js * js_high;
+    s15_p_ss      <= s14_js * s14_js;
     s15_p_ar_low  <= s14_r * g_low;
     s15_p_ar_high <= s14_r * g_high;
     s15_p_mr_low  <= s14_jm * r_low;
     s15_p_mr_high <= s14_jm * r_high;
     s15_p_sr_low  <= s14_js * r_low;
     s15_p_sr_high <= s14_js * r_high;
-    s15_p_rr_low  <= s14_r * r_low;
-    s15_p_rr_high <= s14_r * r_high;
+    s15_p_rr      <= s14_r * s14_r;
     s15_first     <= s14_first;
   end
 
@@ -459,16 +444,16 @@ module fwc_fit_pipe #(
   logic               s16_first;
 
   always_ff @(posedge stage_clk[16]) begin
-    s16_p_aa  <= 32'(join_halves(s15_p_aa_low, s15_p_aa_high));
+    s16_p_aa  <= s15_p_aa;
     s16_p_am  <= 32'(join_halves(s15_p_am_low, s15_p_am_high));
     s16_p_as  <= 32'(join_halves(s15_p_as_low, s15_p_as_high));
-    s16_p_mm  <= 32'(join_halves(s15_p_mm_low, s15_p_mm_high));
+    s16_p_mm  <= $signed(s15_p_mm);
     s16_p_ms  <= 32'(join_halves(s15_p_ms_low, s15_p_ms_high));
-    s16_p_ss  <= 32'(join_halves(s15_p_ss_low, s15_p_ss_high));
+    s16_p_ss  <= $signed(s15_p_ss);
     s16_p_ar  <= 32'(join_halves(s15_p_ar_low, s15_p_ar_high));
     s16_p_mr  <= 32'(join_halves(s15_p_mr_low, s15_p_mr_high));
     s16_p_sr  <= 32'(join_halves(s15_p_sr_low, s15_p_sr_high));
-    s16_p_rr  <= 32'(join_halves(s15_p_rr_low, s15_p_rr_high));
+    s16_p_rr  <= $signed(s15_p_rr);
     s16_first <= s15_first;
   end
 

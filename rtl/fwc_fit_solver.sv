@@ -37,31 +37,11 @@ module fwc_fit_solver (
   localparam logic [15:0] WIDTH_FLOOR  = 16'd1024;
   localparam logic [15:0] POSITION_MAX = 16'd48128;
   localparam int          FLOOR_SHIFT  = 10;
+  localparam int          SUM_WIDTH    = 39;
+  localparam int          ACC_WIDTH    = 50;
+  localparam int          MAX_LEFT     = 23;
 
-  // NARROWING
-  function automatic logic signed [23:0] round_saturate(input logic signed [95:0] value, input int shift);
-    logic signed [95:0] quotient;
-    logic        [95:0] remainder;
-    logic        [95:0] half;
-    logic signed [96:0] rounded;
-    if (shift <= 0) begin
-      rounded = 97'(value) <<< (-shift);
-    end else begin
-      quotient  = value >>> shift;
-      remainder = value & ((96'd1 << shift) - 96'd1);
-      half      = 96'd1 << (shift - 1);
-      rounded   = 97'(quotient);
-      if (remainder > half || (remainder == half && quotient[0]))
-        rounded = 97'(quotient) + 97'sd1;
-    end
-    if (rounded > 97'sd8388607)
-      round_saturate = 24'sh7fffff;
-    else if (rounded < -97'sd8388608)
-      round_saturate = 24'sh800000;
-    else
-      round_saturate = rounded[23:0];
-  endfunction
-
+  // HELPERS
   function automatic logic [5:0] bit_length(input logic [37:0] value);
     bit_length = 6'd0;
     for (int index = 0; index < 38; index++)
@@ -75,109 +55,171 @@ module fwc_fit_solver (
     scale_exponent = 6'(offset >>> 1);
   endfunction
 
+  // Distance and left overflow of a rounding shift for fwc_fit_round.
+  function automatic logic [8:0] round_distance(input int shift, input int in_width);
+    int amount;
+    amount = shift + MAX_LEFT;
+    if (amount < 0)
+      round_distance = {1'b1, 8'd0};
+    else if (amount > MAX_LEFT + in_width)
+      round_distance = {1'b0, 8'(MAX_LEFT + in_width)};
+    else
+      round_distance = {1'b0, 8'(amount)};
+  endfunction
+
+  function automatic logic signed [23:0] damp(input logic signed [23:0] value, input logic [3:0] k);
+    logic signed [23:0] shifted;
+    logic               guard;
+    logic               sticky;
+    logic signed [24:0] sum;
+    shifted = value >>> k;
+    guard   = (k != 4'd0) && value[k - 4'd1];
+    sticky  = (k > 4'd1) && ((value & ((24'd1 << (k - 4'd1)) - 24'd1)) != 24'd0);
+    sum     = 25'(value) + 25'(shifted) + 25'(guard && (sticky || shifted[0]));
+    if (k == 4'd0)
+      damp = value;
+    else if (sum > 25'sd8388607)
+      damp = 24'sh7fffff;
+    else
+      damp = sum[23:0];
+  endfunction
+
   // SEQUENCE
-  logic       active;
-  logic [5:0] step;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-      step   <= '0;
-    end else if (solve_start) begin
-      active <= 1'b1;
-      step   <= 6'd1;
-    end else if (active) begin
-      active <= (step != 6'd40);
-      step   <= step + 6'd1;
-    end
-  end
-
+  logic [40:1] phase;
   logic [40:0] at;
 
-  always_comb begin
-    at = '0;
-    at[0] = solve_start;
-    for (int index = 1; index <= 40; index++)
-      at[index] = active && (step == 6'(index));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      phase <= '0;
+    else
+      phase <= {phase[39:1], solve_start};
   end
 
+  assign at = {phase, solve_start};
+
   // SCALE EXPONENTS (CYCLE 0)
+  logic signed [5:0] next_c_a;
+  logic signed [5:0] next_c_m;
+  logic signed [5:0] next_c_s;
+  logic signed [5:0] next_c_r;
   logic signed [5:0] c_a;
   logic signed [5:0] c_m;
   logic signed [5:0] c_s;
   logic signed [5:0] c_r;
   logic        [15:0] width_start;
 
+  assign next_c_a = scale_exponent(acc_aa);
+  assign next_c_m = scale_exponent(acc_mm);
+  assign next_c_s = scale_exponent(acc_ss);
+  assign next_c_r = scale_exponent(acc_rr);
+
   always_ff @(posedge clk) begin
     if (at[0]) begin
-      c_a         <= scale_exponent(acc_aa);
-      c_m         <= scale_exponent(acc_mm);
-      c_s         <= scale_exponent(acc_ss);
-      c_r         <= scale_exponent(acc_rr);
+      c_a         <= next_c_a;
+      c_m         <= next_c_m;
+      c_s         <= next_c_s;
+      c_r         <= next_c_r;
       width_start <= width;
     end
   end
 
-  // NORMALIZED SYSTEM (CYCLES 1-5)
-  // Two units shift one sum each per cycle, then damp it in the next cycle
-  // when it is a diagonal entry.
-  logic signed [38:0] normal_sum   [2];
-  logic signed [6:0]  normal_shift [2];
-  logic               normal_diagonal [2];
-  logic signed [23:0] normal_value_q  [2];
-  logic               normal_diagonal_q [2];
-  logic signed [23:0] damped [2];
+  // NORMALIZED SYSTEM (CYCLES 1-6)
+  // Two units scale one sum each per cycle. Unit 0 takes the diagonal first
+  // and damps it in the following cycle.
+  logic signed [5:0]  source_c_a;
+  logic signed [5:0]  source_c_m;
+  logic signed [5:0]  source_c_s;
+  logic signed [5:0]  source_c_r;
+  int                 next_shift [2];
+  logic [7:0]         normal_distance [2];
+  logic               normal_far [2];
+  logic signed [SUM_WIDTH-1:0] normal_sum [2];
+  logic signed [23:0] normal_value [2];
+  logic signed [23:0] normal_value_q [2];
+  logic               normal_diagonal_q;
+
+  assign source_c_a = at[0] ? next_c_a : c_a;
+  assign source_c_m = at[0] ? next_c_m : c_m;
+  assign source_c_s = at[0] ? next_c_s : c_s;
+  assign source_c_r = at[0] ? next_c_r : c_r;
 
   always_comb begin
-    normal_sum[0]      = '0;
-    normal_shift[0]    = '0;
-    normal_diagonal[0] = 1'b0;
-    normal_sum[1]      = '0;
-    normal_shift[1]    = '0;
-    normal_diagonal[1] = 1'b0;
-    if (at[1]) begin
-      normal_sum[0]      = 39'(acc_mm);
-      normal_shift[0]    = 7'(c_m) + 7'(c_m);
-      normal_diagonal[0] = 1'b1;
-      normal_sum[1]      = 39'(acc_ss);
-      normal_shift[1]    = 7'(c_s) + 7'(c_s);
-      normal_diagonal[1] = 1'b1;
+    next_shift[0] = 0;
+    next_shift[1] = 0;
+    if (at[0]) begin
+      next_shift[0] = int'(source_c_m) + int'(source_c_m);
+      next_shift[1] = int'(source_c_m) + int'(source_c_s);
+    end else if (at[1]) begin
+      next_shift[0] = int'(source_c_s) + int'(source_c_s);
+      next_shift[1] = int'(source_c_a) + int'(source_c_s);
     end else if (at[2]) begin
-      normal_sum[0]      = 39'(acc_ms);
-      normal_shift[0]    = 7'(c_m) + 7'(c_s);
-      normal_sum[1]      = 39'(acc_as);
-      normal_shift[1]    = 7'(c_a) + 7'(c_s);
+      next_shift[0] = int'(source_c_a) + int'(source_c_a);
+      next_shift[1] = int'(source_c_a) + int'(source_c_m);
     end else if (at[3]) begin
-      normal_sum[0]      = 39'(acc_am);
-      normal_shift[0]    = 7'(c_a) + 7'(c_m);
-      normal_sum[1]      = $signed({1'b0, acc_aa});
-      normal_shift[1]    = 7'(c_a) + 7'(c_a);
-      normal_diagonal[1] = 1'b1;
+      next_shift[0] = int'(source_c_a) + int'(source_c_r);
+      next_shift[1] = int'(source_c_m) + int'(source_c_r);
     end else if (at[4]) begin
-      normal_sum[0]      = 39'(acc_ar);
-      normal_shift[0]    = 7'(c_a) + 7'(c_r);
-      normal_sum[1]      = 39'(acc_mr);
-      normal_shift[1]    = 7'(c_m) + 7'(c_r);
-    end else if (at[5]) begin
-      normal_sum[0]      = 39'(acc_sr);
-      normal_shift[0]    = 7'(c_s) + 7'(c_r);
+      next_shift[0] = int'(source_c_s) + int'(source_c_r);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int unit = 0; unit < 2; unit++) begin
-      normal_value_q[unit]    <= round_saturate(96'(normal_sum[unit]), int'(normal_shift[unit]));
-      normal_diagonal_q[unit] <= normal_diagonal[unit];
-    end
+    for (int unit = 0; unit < 2; unit++)
+      {normal_far[unit], normal_distance[unit]} <= round_distance(next_shift[unit], SUM_WIDTH);
   end
 
   always_comb begin
-    for (int unit = 0; unit < 2; unit++) begin
-      damped[unit] = normal_value_q[unit];
-      if (normal_diagonal_q[unit] && damping != 4'd0)
-        damped[unit] = round_saturate(96'(normal_value_q[unit]) + 96'(round_saturate(96'(normal_value_q[unit]), int'(damping))), 0);
+    normal_sum[0] = '0;
+    normal_sum[1] = '0;
+    unique case (1'b1)
+      at[1]: begin
+        normal_sum[0] = SUM_WIDTH'(acc_mm);
+        normal_sum[1] = SUM_WIDTH'(acc_ms);
+      end
+      at[2]: begin
+        normal_sum[0] = SUM_WIDTH'(acc_ss);
+        normal_sum[1] = SUM_WIDTH'(acc_as);
+      end
+      at[3]: begin
+        normal_sum[0] = $signed({1'b0, acc_aa});
+        normal_sum[1] = SUM_WIDTH'(acc_am);
+      end
+      at[4]: begin
+        normal_sum[0] = SUM_WIDTH'(acc_ar);
+        normal_sum[1] = SUM_WIDTH'(acc_mr);
+      end
+      at[5]: begin
+        normal_sum[0] = SUM_WIDTH'(acc_sr);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_normal
+    fwc_fit_round #(
+      .IN_WIDTH  (SUM_WIDTH),
+      .OUT_WIDTH (24),
+      .MAX_LEFT  (MAX_LEFT)
+    ) u_scale (
+      .value        (normal_sum[unit]),
+      .distance     (normal_distance[unit]),
+      .too_far_left (normal_far[unit]),
+      .result       (normal_value[unit])
+    );
+
+    always_ff @(posedge clk) begin
+      normal_value_q[unit] <= normal_value[unit];
     end
   end
+
+  always_ff @(posedge clk) begin
+    normal_diagonal_q <= at[1] || at[2] || at[3];
+  end
+
+  logic signed [23:0] damped;
+
+  assign damped = normal_diagonal_q ? damp(normal_value_q[0], damping) : normal_value_q[0];
 
   logic signed [23:0] h_a;
   logic signed [23:0] h_b;
@@ -191,29 +233,127 @@ module fwc_fit_solver (
 
   always_ff @(posedge clk) begin
     if (at[2]) begin
-      h_d <= damped[0];
-      h_f <= damped[1];
+      h_d <= damped;
+      h_e <= normal_value_q[1];
     end
     if (at[3]) begin
-      h_e <= damped[0];
-      h_c <= damped[1];
+      h_f <= damped;
+      h_c <= normal_value_q[1];
     end
     if (at[4]) begin
-      h_b <= damped[0];
-      h_a <= damped[1];
+      h_a <= damped;
+      h_b <= normal_value_q[1];
     end
     if (at[5]) begin
-      h_g1 <= damped[0];
-      h_g2 <= damped[1];
+      h_g1 <= damped;
+      h_g2 <= normal_value_q[1];
     end
     if (at[6])
-      h_g3 <= damped[0];
+      h_g3 <= damped;
   end
 
   // MULTIPLY-ACCUMULATE SCHEDULE
-  localparam logic [1:0] LOAD = 2'd0;
-  localparam logic [1:0] ADD  = 2'd1;
-  localparam logic [1:0] SUB  = 2'd2;
+  // The operands of cycle k are picked at the end of cycle k - 1, one-hot.
+  localparam logic [1:0] LOAD     = 2'd0;
+  localparam logic [1:0] ADD      = 2'd1;
+  localparam logic [1:0] SUB      = 2'd2;
+  localparam logic [1:0] LOAD_NEG = 2'd3;
+
+  localparam int X_A = 0;
+  localparam int X_B = 1;
+  localparam int X_C = 2;
+  localparam int X_D = 3;
+  localparam int X_E = 4;
+  localparam int X_C11 = 5;
+  localparam int X_C12 = 6;
+  localparam int X_C13 = 7;
+  localparam int X_C22 = 8;
+  localparam int X_C23 = 9;
+  localparam int X_C33 = 10;
+  localparam int X_N1 = 11;
+  localparam int X_N2 = 12;
+  localparam int X_N3 = 13;
+  localparam int X_WIDTH = 14;
+  localparam int X_COUNT = 15;
+
+  localparam int Y_B = 0;
+  localparam int Y_C = 1;
+  localparam int Y_D = 2;
+  localparam int Y_E = 3;
+  localparam int Y_F = 4;
+  localparam int Y_C11 = 5;
+  localparam int Y_C12 = 6;
+  localparam int Y_C13 = 7;
+  localparam int Y_G1 = 8;
+  localparam int Y_G2 = 9;
+  localparam int Y_G3 = 10;
+  localparam int Y_INV = 11;
+  localparam int Y_Z2 = 12;
+  localparam int Y_Z3 = 13;
+  localparam int Y_COUNT = 14;
+
+  logic [X_COUNT-1:0] next_x_pick;
+  logic [Y_COUNT-1:0] next_y_pick;
+  logic [1:0]         next_mode;
+  logic               next_issue;
+
+  always_comb begin
+    next_x_pick = '0;
+    next_y_pick = '0;
+    next_mode   = LOAD;
+    next_issue  = 1'b1;
+    unique case (1'b1)
+      at[2]:  begin next_x_pick[X_E]     = 1'b1; next_y_pick[Y_E]   = 1'b1; next_mode = LOAD_NEG; end
+      at[3]:  begin next_x_pick[X_D]     = 1'b1; next_y_pick[Y_F]   = 1'b1; next_mode = ADD; end
+      at[4]:  begin next_x_pick[X_C]     = 1'b1; next_y_pick[Y_E]   = 1'b1; end
+      at[5]:  begin next_x_pick[X_B]     = 1'b1; next_y_pick[Y_F]   = 1'b1; next_mode = SUB; end
+      at[6]:  begin next_x_pick[X_B]     = 1'b1; next_y_pick[Y_E]   = 1'b1; end
+      at[7]:  begin next_x_pick[X_C]     = 1'b1; next_y_pick[Y_D]   = 1'b1; next_mode = SUB; end
+      at[8]:  begin next_x_pick[X_A]     = 1'b1; next_y_pick[Y_C11] = 1'b1; end
+      at[9]:  begin next_x_pick[X_B]     = 1'b1; next_y_pick[Y_C12] = 1'b1; next_mode = ADD; end
+      at[10]: begin next_x_pick[X_C]     = 1'b1; next_y_pick[Y_C13] = 1'b1; next_mode = ADD; end
+      at[11]: begin next_x_pick[X_A]     = 1'b1; next_y_pick[Y_D]   = 1'b1; end
+      at[12]: begin next_x_pick[X_B]     = 1'b1; next_y_pick[Y_B]   = 1'b1; next_mode = SUB; end
+      at[13]: begin next_x_pick[X_B]     = 1'b1; next_y_pick[Y_C]   = 1'b1; end
+      at[14]: begin next_x_pick[X_A]     = 1'b1; next_y_pick[Y_E]   = 1'b1; next_mode = SUB; end
+      at[15]: begin next_x_pick[X_C11]   = 1'b1; next_y_pick[Y_G1]  = 1'b1; end
+      at[16]: begin next_x_pick[X_C12]   = 1'b1; next_y_pick[Y_G2]  = 1'b1; next_mode = ADD; end
+      at[17]: begin next_x_pick[X_C13]   = 1'b1; next_y_pick[Y_G3]  = 1'b1; next_mode = ADD; end
+      at[18]: begin next_x_pick[X_C13]   = 1'b1; next_y_pick[Y_G1]  = 1'b1; end
+      at[19]: begin next_x_pick[X_C23]   = 1'b1; next_y_pick[Y_G2]  = 1'b1; next_mode = ADD; end
+      at[20]: begin next_x_pick[X_C33]   = 1'b1; next_y_pick[Y_G3]  = 1'b1; next_mode = ADD; end
+      at[21]: begin next_x_pick[X_A]     = 1'b1; next_y_pick[Y_F]   = 1'b1; end
+      at[22]: begin next_x_pick[X_C]     = 1'b1; next_y_pick[Y_C]   = 1'b1; next_mode = SUB; end
+      at[23]: begin next_x_pick[X_N3]    = 1'b1; next_y_pick[Y_INV] = 1'b1; end
+      at[24]: begin next_x_pick[X_N1]    = 1'b1; next_y_pick[Y_INV] = 1'b1; end
+      at[26]: begin next_x_pick[X_WIDTH] = 1'b1; next_y_pick[Y_Z3]  = 1'b1; end
+      at[27]: begin next_x_pick[X_C12]   = 1'b1; next_y_pick[Y_G1]  = 1'b1; end
+      at[28]: begin next_x_pick[X_C22]   = 1'b1; next_y_pick[Y_G2]  = 1'b1; next_mode = ADD; end
+      at[29]: begin next_x_pick[X_C23]   = 1'b1; next_y_pick[Y_G3]  = 1'b1; next_mode = ADD; end
+      at[32]: begin next_x_pick[X_N2]    = 1'b1; next_y_pick[Y_INV] = 1'b1; end
+      at[35]: begin next_x_pick[X_WIDTH] = 1'b1; next_y_pick[Y_Z2]  = 1'b1; end
+      default: next_issue = 1'b0;
+    endcase
+  end
+
+  logic [X_COUNT-1:0] x_pick;
+  logic [Y_COUNT-1:0] y_pick;
+  logic [1:0]         mac_mode;
+  logic               mac_issue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_pick    <= '0;
+      y_pick    <= '0;
+      mac_mode  <= LOAD;
+      mac_issue <= 1'b0;
+    end else begin
+      x_pick    <= next_x_pick;
+      y_pick    <= next_y_pick;
+      mac_mode  <= next_mode;
+      mac_issue <= next_issue;
+    end
+  end
 
   logic signed [23:0] cof_11;
   logic signed [23:0] cof_12;
@@ -232,55 +372,50 @@ module fwc_fit_solver (
   logic        [17:0] inverse;
   logic        [5:0]  det_lead;
 
-  logic signed [23:0] inverse_operand;
-  logic signed [23:0] width_operand;
-
-  assign inverse_operand = $signed({6'd0, inverse});
-  assign width_operand   = $signed({8'd0, width_start});
-
-  logic               mac_issue;
-  logic [1:0]         mac_mode;
+  logic signed [23:0] x_source [X_COUNT];
+  logic signed [23:0] y_source [Y_COUNT];
   logic signed [23:0] mac_x;
   logic signed [23:0] mac_y;
   logic signed [49:0] mac_accumulator;
 
+  assign x_source[X_A]     = h_a;
+  assign x_source[X_B]     = h_b;
+  assign x_source[X_C]     = h_c;
+  assign x_source[X_D]     = h_d;
+  assign x_source[X_E]     = h_e;
+  assign x_source[X_C11]   = cof_11;
+  assign x_source[X_C12]   = cof_12;
+  assign x_source[X_C13]   = cof_13;
+  assign x_source[X_C22]   = cof_22;
+  assign x_source[X_C23]   = cof_23;
+  assign x_source[X_C33]   = cof_33;
+  assign x_source[X_N1]    = num_1;
+  assign x_source[X_N2]    = num_2;
+  assign x_source[X_N3]    = num_3;
+  assign x_source[X_WIDTH] = $signed({8'd0, width_start});
+
+  assign y_source[Y_B]   = h_b;
+  assign y_source[Y_C]   = h_c;
+  assign y_source[Y_D]   = h_d;
+  assign y_source[Y_E]   = h_e;
+  assign y_source[Y_F]   = h_f;
+  assign y_source[Y_C11] = cof_11;
+  assign y_source[Y_C12] = cof_12;
+  assign y_source[Y_C13] = cof_13;
+  assign y_source[Y_G1]  = h_g1;
+  assign y_source[Y_G2]  = h_g2;
+  assign y_source[Y_G3]  = h_g3;
+  assign y_source[Y_INV] = $signed({6'd0, inverse});
+  assign y_source[Y_Z2]  = step_z2;
+  assign y_source[Y_Z3]  = step_z3;
+
   always_comb begin
-    mac_issue = 1'b1;
-    mac_mode  = LOAD;
-    mac_x     = '0;
-    mac_y     = '0;
-    unique case (1'b1)
-      at[3]:  begin mac_x = h_d;     mac_y = h_f;             end
-      at[4]:  begin mac_x = h_e;     mac_y = h_e;             mac_mode = SUB; end
-      at[5]:  begin mac_x = h_c;     mac_y = h_e;             end
-      at[6]:  begin mac_x = h_b;     mac_y = h_f;             mac_mode = SUB; end
-      at[7]:  begin mac_x = h_b;     mac_y = h_e;             end
-      at[8]:  begin mac_x = h_c;     mac_y = h_d;             mac_mode = SUB; end
-      at[9]:  begin mac_x = h_a;     mac_y = cof_11;          end
-      at[10]: begin mac_x = h_b;     mac_y = cof_12;          mac_mode = ADD; end
-      at[11]: begin mac_x = h_c;     mac_y = cof_13;          mac_mode = ADD; end
-      at[12]: begin mac_x = h_a;     mac_y = h_d;             end
-      at[13]: begin mac_x = h_b;     mac_y = h_b;             mac_mode = SUB; end
-      at[14]: begin mac_x = h_b;     mac_y = h_c;             end
-      at[15]: begin mac_x = h_a;     mac_y = h_e;             mac_mode = SUB; end
-      at[16]: begin mac_x = cof_11;  mac_y = h_g1;            end
-      at[17]: begin mac_x = cof_12;  mac_y = h_g2;            mac_mode = ADD; end
-      at[18]: begin mac_x = cof_13;  mac_y = h_g3;            mac_mode = ADD; end
-      at[19]: begin mac_x = cof_13;  mac_y = h_g1;            end
-      at[20]: begin mac_x = cof_23;  mac_y = h_g2;            mac_mode = ADD; end
-      at[21]: begin mac_x = cof_33;  mac_y = h_g3;            mac_mode = ADD; end
-      at[22]: begin mac_x = h_a;     mac_y = h_f;             end
-      at[23]: begin mac_x = h_c;     mac_y = h_c;             mac_mode = SUB; end
-      at[24]: begin mac_x = num_3;   mac_y = inverse_operand; end
-      at[25]: begin mac_x = num_1;   mac_y = inverse_operand; end
-      at[27]: begin mac_x = width_operand; mac_y = step_z3;   end
-      at[28]: begin mac_x = cof_12;  mac_y = h_g1;            end
-      at[29]: begin mac_x = cof_22;  mac_y = h_g2;            mac_mode = ADD; end
-      at[30]: begin mac_x = cof_23;  mac_y = h_g3;            mac_mode = ADD; end
-      at[33]: begin mac_x = num_2;   mac_y = inverse_operand; end
-      at[36]: begin mac_x = width_operand; mac_y = step_z2;   end
-      default: mac_issue = 1'b0;
-    endcase
+    mac_x = '0;
+    mac_y = '0;
+    for (int index = 0; index < X_COUNT; index++)
+      mac_x = mac_x | (x_source[index] & {24{x_pick[index]}});
+    for (int index = 0; index < Y_COUNT; index++)
+      mac_y = mac_y | (y_source[index] & {24{y_pick[index]}});
   end
 
   fwc_fit_multiplier u_multiplier (
@@ -293,25 +428,41 @@ module fwc_fit_solver (
   );
 
   // WRITEBACK
-  // Every result is narrowed two cycles after its last issue.
-  int                 writeback_shift;
+  // Every result is narrowed two cycles after its last issue, with a shift
+  // prepared one cycle before.
+  int                 next_writeback_shift;
+  logic [7:0]         writeback_distance;
+  logic               writeback_far;
   logic signed [23:0] writeback_value;
 
   always_comb begin
-    writeback_shift = 23;
-    if (at[20] || at[23] || at[32])
-      writeback_shift = 24;
-    else if (at[26] || at[35])
-      writeback_shift = int'(det_lead) - 23;
-    else if (at[27])
-      writeback_shift = int'(det_lead) - 23 - int'(c_r) + int'(c_a);
-    else if (at[29])
-      writeback_shift = 16 - int'(c_r) + int'(c_s);
-    else if (at[38])
-      writeback_shift = 18 - int'(c_r) + int'(c_m);
+    next_writeback_shift = 23;
+    if (at[19] || at[22] || at[31])
+      next_writeback_shift = 24;
+    else if (at[25] || at[34])
+      next_writeback_shift = int'(det_lead) - 23;
+    else if (at[26])
+      next_writeback_shift = int'(det_lead) - 23 - int'(c_r) + int'(c_a);
+    else if (at[28])
+      next_writeback_shift = 16 - int'(c_r) + int'(c_s);
+    else if (at[37])
+      next_writeback_shift = 18 - int'(c_r) + int'(c_m);
   end
 
-  assign writeback_value = round_saturate(96'(mac_accumulator), writeback_shift);
+  always_ff @(posedge clk) begin
+    {writeback_far, writeback_distance} <= round_distance(next_writeback_shift, ACC_WIDTH);
+  end
+
+  fwc_fit_round #(
+    .IN_WIDTH  (ACC_WIDTH),
+    .OUT_WIDTH (24),
+    .MAX_LEFT  (MAX_LEFT)
+  ) u_writeback (
+    .value        (mac_accumulator),
+    .distance     (writeback_distance),
+    .too_far_left (writeback_far),
+    .result       (writeback_value)
+  );
 
   always_ff @(posedge clk) begin
     if (at[6])
@@ -345,45 +496,35 @@ module fwc_fit_solver (
   end
 
   // DETERMINANT (CYCLE 13)
-  function automatic logic [23:0] mantissa_round(input logic signed [49:0] value, input int shift);
-    logic [49:0] quotient;
-    logic [49:0] remainder;
-    logic [49:0] half;
-    logic [50:0] rounded;
-    quotient  = value >> shift;
-    remainder = value & ((50'd1 << shift) - 50'd1);
-    half      = 50'd1 << (shift - 1);
-    rounded   = 51'(quotient);
-    if (remainder > half || (remainder == half && quotient[0]))
-      rounded = 51'(quotient) + 51'd1;
-    if (rounded > 51'd16777215)
-      mantissa_round = 24'hffffff;
-    else
-      mantissa_round = rounded[23:0];
-  endfunction
-
-  logic [5:0]         lead;
-  logic [23:0]        det_mantissa;
+  // The leading one is shifted to bit 48 in six steps, which also count the
+  // shift. The top 24 bits round to the mantissa (a carry out saturates). A
+  // determinant that is not positive is skipped, and its mantissa is unused.
+  logic [48:0] normal_stage [7];
+  logic [5:0]  lead_shift;
+  logic [24:0] mantissa_sum;
+  logic [23:0] det_mantissa;
   logic signed [49:0] det_q;
 
   always_comb begin
-    lead = 6'd0;
-    for (int index = 0; index < 49; index++)
-      if (mac_accumulator[index])
-        lead = 6'(index);
-  end
-
-  always_comb begin
-    if (lead <= 6'd23)
-      det_mantissa = 24'(mac_accumulator <<< (6'd23 - lead));
-    else
-      det_mantissa = mantissa_round(mac_accumulator, int'(lead) - 23);
+    normal_stage[0] = mac_accumulator[48:0];
+    lead_shift = '0;
+    for (int level = 0; level < 6; level++) begin
+      if ((normal_stage[level] >> (49 - (32 >> level))) == '0) begin
+        normal_stage[level + 1] = normal_stage[level] << (32 >> level);
+        lead_shift = lead_shift | 6'(32 >> level);
+      end else begin
+        normal_stage[level + 1] = normal_stage[level];
+      end
+    end
+    mantissa_sum = {1'b0, normal_stage[6][48:25]}
+                 + 25'(normal_stage[6][24] && (normal_stage[6][23:0] != '0 || normal_stage[6][25]));
+    det_mantissa = mantissa_sum[24] ? 24'hffffff : mantissa_sum[23:0];
   end
 
   always_ff @(posedge clk) begin
     if (at[13]) begin
       det_q    <= mac_accumulator;
-      det_lead <= lead;
+      det_lead <= 6'd48 - lead_shift;
     end
   end
 
@@ -411,25 +552,12 @@ module fwc_fit_solver (
   logic        divide_done;
   logic [17:0] divide_quotient;
 
-  // PARAMETER UPDATE
-  logic [15:0] width_low;
-  logic [15:0] width_high;
-  logic [15:0] width_first;
-  logic [15:0] amplitude_first;
-  logic [15:0] width_next;
-  logic [15:0] amplitude_next;
-  logic [15:0] position_next;
-  logic signed [18:0] amplitude_sum;
-  logic signed [18:0] position_sum;
-  logic signed [18:0] width_sum;
+  // INITIAL GUESS
+  logic [15:0]        width_low;
+  logic [15:0]        width_high;
+  logic [15:0]        width_first;
+  logic [15:0]        amplitude_first;
   logic signed [18:0] amplitude_guess;
-
-  logic [15:0] amplitude_q;
-  logic [15:0] position_q;
-  logic [15:0] width_q;
-  logic [15:0] inv_width_q;
-  logic [15:0] width_low_q;
-  logic [15:0] width_high_q;
 
   always_comb begin
     width_low   = (sigma_min > WIDTH_FLOOR) ? sigma_min : WIDTH_FLOOR;
@@ -439,7 +567,9 @@ module fwc_fit_solver (
       width_first = width_low;
     if (width_first > width_high)
       width_first = width_high;
-    amplitude_guess = 19'(round_saturate(96'($signed({1'b0, peak, 4'b0000}) - $signed({1'b0, mean})), 1));
+    amplitude_guess = 19'(($signed({2'b00, peak, 4'b0000}) - $signed({2'b00, mean})) >>> 1);
+    if (mean[0] && amplitude_guess[0])
+      amplitude_guess = amplitude_guess + 19'sd1;
     if (amplitude_guess < 19'sd1)
       amplitude_first = 16'd1;
     else if (amplitude_guess > 19'sd65535)
@@ -448,11 +578,35 @@ module fwc_fit_solver (
       amplitude_first = amplitude_guess[15:0];
   end
 
-  // The deltas saturate at 24 bits, which clamps to the same result as an
-  // unbounded sum because every parameter is far narrower.
+  // PARAMETER UPDATE
+  // The deltas are cut to 18 bits first, which clamps to the same result as
+  // the full sum because every parameter is 16 bits.
+  function automatic logic signed [18:0] add_delta(input logic [15:0] value, input logic signed [23:0] delta);
+    logic signed [17:0] cut;
+    if (delta > 24'sd131071)
+      cut = 18'sd131071;
+    else if (delta < -24'sd131072)
+      cut = -18'sd131072;
+    else
+      cut = delta[17:0];
+    add_delta = 19'(cut) + $signed({3'b000, value});
+  endfunction
+
+  logic [15:0]        amplitude_q;
+  logic [15:0]        position_q;
+  logic [15:0]        width_q;
+  logic [15:0]        inv_width_q;
+  logic [15:0]        width_low_q;
+  logic [15:0]        width_high_q;
+  logic [15:0]        width_next;
+  logic [15:0]        amplitude_next;
+  logic [15:0]        position_next;
+  logic signed [18:0] amplitude_sum;
+  logic signed [18:0] position_sum;
+  logic signed [18:0] width_sum;
+
   always_comb begin
-    amplitude_sum = 19'(delta_amplitude > 24'sd131071 ? 24'sd131071 : (delta_amplitude < -24'sd131072 ? -24'sd131072 : delta_amplitude));
-    amplitude_sum = amplitude_sum + $signed({3'b000, amplitude_q});
+    amplitude_sum = add_delta(amplitude_q, delta_amplitude);
     if (amplitude_sum < 19'sd1)
       amplitude_next = 16'd1;
     else if (amplitude_sum > 19'sd65535)
@@ -460,8 +614,7 @@ module fwc_fit_solver (
     else
       amplitude_next = amplitude_sum[15:0];
 
-    position_sum = 19'(delta_position > 24'sd131071 ? 24'sd131071 : (delta_position < -24'sd131072 ? -24'sd131072 : delta_position));
-    position_sum = position_sum + $signed({3'b000, position_q});
+    position_sum = add_delta(position_q, delta_position);
     if (position_sum < 19'sd0)
       position_next = 16'd0;
     else if (position_sum > $signed({3'b000, POSITION_MAX}))
@@ -469,8 +622,7 @@ module fwc_fit_solver (
     else
       position_next = position_sum[15:0];
 
-    width_sum = 19'(delta_width > 24'sd131071 ? 24'sd131071 : (delta_width < -24'sd131072 ? -24'sd131072 : delta_width));
-    width_sum = width_sum + $signed({3'b000, width_q});
+    width_sum = add_delta(width_q, delta_width);
     if (skip_q)
       width_next = width_q;
     else if (width_sum < $signed({3'b000, width_low_q}))

@@ -15,6 +15,7 @@ kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sources=(
   "$root"/rtl/fwc_clock_gate.sv
   "$root"/rtl/fwc_fit_table.sv
+  "$root"/rtl/fwc_fit_round.sv
   "$root"/rtl/fwc_fit_divider.sv
   "$root"/rtl/fwc_fit_multiplier.sv
   "$root"/rtl/fwc_fit_solver.sv
