@@ -111,6 +111,41 @@ def degenerate_jobs(rng):
     return jobs
 
 
+# FIT QUALITY
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(fraction * len(ordered)))]
+
+
+def quality(rng, count, sigma_init, damping, noise):
+    """Fit clean synthetic echoes and print the errors against the truth."""
+    rows = []
+    for _ in range(count):
+        amplitude = math.exp(rng.uniform(math.log(20.0), math.log(4000.0)))
+        sigma = math.exp(rng.uniform(math.log(0.5), math.log(12.0)))
+        position = rng.uniform(2.0, 45.0)
+        samples = gaussian_window(amplitude, position, sigma, 100.0, noise, rng)
+        peak_pos = max(range(fwc_fit.WINDOW), key=lambda t: samples[t])
+        result = fwc_fit.fit_window(samples, q(100.0, 4), samples[peak_pos], peak_pos,
+                                    q(sigma_init, 12), q(0.25, 12), q(15.0, 12), damping)
+        rows.append((sigma, abs(result["amplitude"] / 8.0 / amplitude - 1.0),
+                     abs(result["position"] / 1024.0 - position),
+                     abs(result["width"] / 4096.0 / sigma - 1.0), result["skipped"] != 0))
+    print(f"{count} echoes, initial sigma {sigma_init}, damping {damping}, noise {noise} LSB")
+    print("sigma range      count  A rel. error    mu error      sigma rel. error  skipped")
+    print("                        median  p95     median  p95   median  p95")
+    for name, low, high in (("0.5 to 1", 0.5, 1.0), ("1 to 4", 1.0, 4.0), ("4 to 12", 4.0, 12.1),
+                            ("all", 0.0, 99.0)):
+        group = [row for row in rows if low <= row[0] < high]
+        if not group:
+            continue
+        columns = [[row[index] for row in group] for index in (1, 2, 3)]
+        cells = "  ".join(f"{percentile(column, 0.5):.4f} {percentile(column, 0.95):.4f}"
+                          for column in columns)
+        print(f"{name:16s} {len(group):5d}  {cells}  {sum(row[4] for row in group):5d}")
+
+
 # OUTPUT
 
 def write_file(path, jobs):
@@ -146,8 +181,16 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--seed", type=int, default=20240)
     parser.add_argument("--random", type=int, default=40)
+    parser.add_argument("--quality", type=int, metavar="COUNT",
+                        help="only measure the fit on COUNT clean echoes")
+    parser.add_argument("--sigma-init", type=float, default=2.0)
+    parser.add_argument("--damping", type=int, default=4)
+    parser.add_argument("--noise", type=float, default=0.0)
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
+    if arguments.quality:
+        quality(rng, arguments.quality, arguments.sigma_init, arguments.damping, arguments.noise)
+        return
     sets = {
         "fit_random.hex": random_jobs(rng, arguments.random),
         "fit_degenerate.hex": degenerate_jobs(rng),
