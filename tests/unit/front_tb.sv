@@ -989,3 +989,12 @@ module front_tb;
   end
 
 endmodule
+
+// Two fit lanes without a parameter override on the command line
+module front_tb_two_lanes;
+
+  front_tb #(
+    .FIT_LANES (2)
+  ) bench ();
+
+endmodule

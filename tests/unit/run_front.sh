@@ -1,71 +1,105 @@
 #!/usr/bin/env bash
+# Arguments pick the simulators (verilator, four-state); both run by default.
+# FRONT_SIM_CMD names the command that runs a bench in the four-state simulator,
+# called as CMD TOP FILE_LIST SEED [PLUSARG...].
 set -u
+cd "$(dirname "$0")/../.."
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${FRONT_BUILD:-$root/build/front/unit}
-seed=${1:-1}
-jobs=${FRONT_JOBS:-2}
+root=$(pwd)
+out=build/front/unit
+seed=${SEED:-1}
+simulators=${*:-verilator four-state}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+mkdir -p $out
 
-sources=(
-  "$root"/rtl/fwc_front.sv
-  "$root"/rtl/fwc_input.sv
-  "$root"/rtl/fwc_wave_buffer.sv
-  "$root"/rtl/fwc_noise.sv
-  "$root"/rtl/fwc_segmenter.sv
-  "$root"/rtl/fwc_context.sv
-  "$root"/rtl/fwc_clock_gate.sv
-  "$root"/rtl/fwc_sram_256x48.sv
-  "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
-  "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-  "$kit"/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-  "$kit"/sg13g2_stdcell/verilog/sg13g2_udp.v
-  "$root"/tests/unit/front_tb.sv
-)
+cat > $out/files.f <<LIST
++define+FUNCTIONAL
+$root/rtl/fwc_front.sv
+$root/rtl/fwc_input.sv
+$root/rtl/fwc_wave_buffer.sv
+$root/rtl/fwc_noise.sv
+$root/rtl/fwc_segmenter.sv
+$root/rtl/fwc_context.sv
+$root/rtl/fwc_clock_gate.sv
+$root/rtl/fwc_sram_256x48.sv
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+$root/tests/unit/front_tb.sv
+LIST
+
+shopt -s nullglob
+cases=(tests/cases/*.shots.hex)
+if [ ${#cases[@]} -eq 0 ]; then
+  echo "NOT RUN vector sets: tests/cases holds no *.shots.hex"
+fi
 
 passed=0
 failed=0
 
-# run NAME LOG COMMAND...: a run passes only when its one verdict is BENCH PASS
-run() {
-  local name=$1 log=$2
-  shift 2
-  "$@" > "$log" 2>&1
-  local code=$?
-  if [ $code -eq 0 ] && [ "$(grep -x 'BENCH PASS\|BENCH FAIL' "$log")" = "BENCH PASS" ]; then
+# verdict NAME LOG: a run passes only when its one verdict line is BENCH PASS
+verdict() {
+  if [ "$(grep -x 'BENCH PASS\|BENCH FAIL' "$2" 2>/dev/null)" = "BENCH PASS" ]; then
     passed=$((passed + 1))
-    echo "PASS $name"
+    echo "PASS $1"
   else
     failed=$((failed + 1))
-    echo "FAIL $name (exit $code, see $log)"
-    grep -m 10 "ERROR\|watchdog\|%Error" "$log"
+    echo "FAIL $1 (see $2)"
+    grep -m 10 "ERROR\|watchdog\|%Error\|not run" "$2"
   fi
 }
 
-mkdir -p "$build"
-for lanes in 1 2; do
-  model=$build/lanes$lanes
-  if ! verilator --binary --timing --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-       --timescale 1ns/1ps -GFIT_LANES=$lanes --top-module front_tb \
-       -Mdir "$model" -j "$jobs" "${sources[@]}" > "$build/build_lanes$lanes.log" 2>&1; then
-    failed=$((failed + 1))
-    echo "FAIL build with $lanes fit lanes (see $build/build_lanes$lanes.log)"
-    continue
+# each TOP NAME COMMAND...: the bench TOP with its built-in shots, then one run
+# for each vector set with one fit lane
+each() {
+  local top=$1 name=$2
+  shift 2
+  "$@" $top +seed=$seed > $out/${name}_$top.log 2>&1
+  verdict "$name $top, built-in shots" $out/${name}_$top.log
+  [ $top = front_tb ] || return 0
+  for shots in "${cases[@]}"; do
+    local set
+    set=$(basename $shots .shots.hex)
+    "$@" $top +seed=$seed +case=${shots%.shots.hex} > $out/${name}_$set.log 2>&1
+    verdict "$name vector set $set" $out/${name}_$set.log
+  done
+}
+
+verilator_run() {
+  $out/verilator_$1/V$1 +verilator+quiet "${@:2}"
+}
+
+four_state_run() {
+  if [ -z "${FRONT_SIM_CMD:-}" ]; then
+    echo "four-state simulator not run: FRONT_SIM_CMD is not set"
+    return 1
   fi
-  run "built-in shots, $lanes fit lanes" "$build/builtin_lanes$lanes.log" \
-      "$model/Vfront_tb" +verilator+quiet +seed=$seed
-  if [ $lanes -eq 1 ]; then
-    shopt -s nullglob
-    cases=("$root"/tests/cases/*.shots.hex)
-    if [ ${#cases[@]} -eq 0 ]; then
-      echo "NOT RUN vector sets: tests/cases holds no *.shots.hex"
-    fi
-    for shots in "${cases[@]}"; do
-      name=$(basename "$shots" .shots.hex)
-      run "vector set $name" "$build/case_$name.log" \
-          "$model/Vfront_tb" +verilator+quiet +seed=$seed +case="${shots%.shots.hex}"
-    done
-  fi
+  $FRONT_SIM_CMD $1 $out/files.f $seed "${@:2}"
+}
+
+for simulator in $simulators; do
+  for top in front_tb front_tb_two_lanes; do
+    case $simulator in
+    verilator)
+      if verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+           --timescale 1ns/1ps --top-module $top -Mdir $out/verilator_$top -f $out/files.f \
+           > $out/verilator_build_$top.log 2>&1; then
+        each $top verilator verilator_run
+      else
+        failed=$((failed + 1))
+        echo "FAIL verilator build of $top (see $out/verilator_build_$top.log)"
+      fi
+      ;;
+    four-state)
+      each $top four-state four_state_run
+      ;;
+    *)
+      failed=$((failed + 1))
+      echo "FAIL unknown simulator $simulator"
+      ;;
+    esac
+  done
 done
 
 echo "$passed passed, $failed failed"
