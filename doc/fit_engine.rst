@@ -1,17 +1,18 @@
 Fit engine
-==========
+----------
 
 The fit engine (``fwc_fit_lane``) fits one Gaussian to each echo window of a
 shot. A window is 48 consecutive 12-bit samples, indexed ``t = 0..47``. For
 every window the lane runs four damped Gauss-Newton iterations. Each iteration
 is one pass over the 48 samples, one sample per cycle, which fills ten
 accumulators, followed by a sequential 3x3 solve that updates the amplitude
-``A``, the position ``mu`` and the width ``sigma``. Every step is fixed point
-and is defined bit for bit by the reference model ``model/fwc_fit.py``
-(function ``fit_window``), which rounds in exactly the order given below.
+``A``, the position ``mu`` and the width ``sigma``. All arithmetic is fixed
+point. The reference model ``model/fwc_fit.py`` (function ``fit_window``)
+rounds in exactly the order given here, and the RTL matches it in every
+result field.
 
 Model
------
+~~~~~
 
 With ``y`` the sample minus the noise mean and ``w = 1/sigma`` held beside
 ``sigma``, each sample gives
@@ -20,25 +21,25 @@ With ``y`` the sample minus the noise mean and ``w = 1/sigma`` held beside
 * ``m = A g`` and the residual ``r = y - m``,
 * the scaled Jacobian ``J_A = g``, ``J_mu' = m u`` and ``J_sigma' = J_mu' u``.
 
-``J_mu'`` is ``sigma`` times the derivative of ``m`` by ``mu`` and
-``J_sigma'`` is ``sigma`` times the derivative by ``sigma``. Both peak at
-0.607 A and 0.736 A, so a single 16-bit format holds a strong narrow echo
+``J_mu'`` is ``sigma`` times the derivative of ``m`` by ``mu``, and
+``J_sigma'`` is ``sigma`` times the derivative by ``sigma``. They peak at
+0.607 A and 0.736 A, so one 16-bit format holds a strong narrow echo
 (A = 4095 gives 2,484 and 3,013) as well as a weak wide one. The unscaled
-derivative ``m w u`` would need 9,935 for A = 4095, sigma = 0.25 and 0.243
-for A = 6, sigma = 15, which no 16-bit format holds together. The solver
-therefore solves for ``(dA, dmu/sigma, dsigma/sigma)`` and multiplies the
-last two by ``sigma``.
+derivative ``m w u`` would reach 9,935 for A = 4095 and sigma = 0.25 but only
+0.243 for A = 6 and sigma = 15, and no 16-bit format holds both. The solver
+therefore solves for ``(dA, dmu/sigma, dsigma/sigma)`` and multiplies the last
+two by ``sigma``.
 
-The ten sums over the window are the six distinct products of
+The sums over the window are the six distinct products of
 ``(J_A, J_mu', J_sigma')``, their three products with ``r``, and ``r^2``.
 
 Formats
--------
+~~~~~~~
 
 ``I.F`` is a fixed-point number with ``I`` integer bits and ``F`` fraction
-bits. For a signed format ``I`` includes the sign bit. Every narrowing, in
-the pipe and in the solver, rounds half to even and then saturates to the
-target format. Products and sums are otherwise exact.
+bits. For a signed format ``I`` includes the sign bit. Every narrowing, in the
+pipe and in the solver, rounds half to even and then saturates to the target
+format. Products and sums are exact.
 
 .. list-table:: Pipe values
    :header-rows: 1
@@ -55,7 +56,7 @@ target format. Products and sums are otherwise exact.
      - unsigned 12.4
      - 16
      - ``job_mean``
-   * - ``y = x - mean``
+   * - ``y``
      - signed 14.4
      - 18
      - exact
@@ -66,7 +67,7 @@ target format. Products and sums are otherwise exact.
    * - ``u``
      - signed 4.12
      - 16
-     - saturates at about +-8, where ``g`` is 0
+     - saturates near 8, where ``g`` is already 0
    * - ``u^2``
      - unsigned 6.10
      - 16
@@ -83,23 +84,19 @@ target format. Products and sums are otherwise exact.
      - unsigned 13.3
      - 16
      -
-   * - ``r``
+   * - ``r``, ``J_mu'``, ``J_sigma'``
      - signed 13.3
      - 16
      -
-   * - ``J_mu'``, ``J_sigma'``
-     - signed 13.3
-     - 16
-     -
-   * - product ``g g``
+   * - ``g g``
      - unsigned 0.32
      - 32
      - accumulator unsigned 6.32
-   * - products of ``g`` with a 13.3 value
+   * - ``g`` times a 13.3 value
      - signed 13.19
      - 32
      - accumulators signed 19.19
-   * - products of two 13.3 values
+   * - product of two 13.3 values
      - signed 26.6
      - 32
      - accumulators signed 32.6
@@ -118,31 +115,32 @@ target format. Products and sums are otherwise exact.
      - 0 to 47
    * - ``sigma``
      - unsigned 4.12
-     - ``[sigma_lo, sigma_hi]`` inside ``[0.25, 16)``
+     - ``sigma_lo`` to ``sigma_hi``, inside 0.25 to 16
    * - ``w``
      - unsigned 3.13
      - ``1/sigma``, at most 4
 
-Every accumulator is 38 bits and receives each 32-bit product at full width.
-Forty-eight products never overflow it (48 x 2^32 < 2^38 for the unsigned
+Every accumulator is 38 bits and takes each 32-bit product at full width.
+Forty-eight products cannot overflow it (48 x 2^32 < 2^38 for the unsigned
 ``g g`` sum, 48 x 2^31 < 2^37 for the signed ones).
 
 Gaussian table
---------------
+~~~~~~~~~~~~~~
 
-The table has 512 entries of unsigned 0.16 over ``u^2`` in ``[0, 32)`` with a
-step of 1/16. Entry ``i`` holds the value at the centre of its bin,
-``round(65536 exp(-(i + 0.5)/32))``. The index is ``floor(16 u^2)``, that is
-bits 14..6 of the 6.10 value of ``u^2``. When ``u^2`` is 32 or more (bit 15
-set) ``g`` is 0. The largest error of ``g`` against ``exp(-u^2/2)`` is about
-``g/64``, at the bin edges. ``rtl/fwc_fit_table.sv`` is generated from the
-model with ``python3 model/fwc_fit.py --write-table rtl/fwc_fit_table.sv``.
+The table has 512 unsigned 0.16 entries over ``u^2`` from 0 to 32 in steps of
+1/16. Entry ``i`` holds the value at the centre of its bin,
+``round(65536 exp(-(i + 0.5)/32))``, and is read at ``floor(16 u^2)``, that is
+bits 14..6 of ``u^2``. When ``u^2`` is 32 or more (bit 15 set) ``g`` is 0. The
+error against ``exp(-u^2/2)`` is at most about ``g/64``, at the bin edges.
+``rtl/fwc_fit_table.sv`` is generated with
+``python3 model/fwc_fit.py --write-table rtl/fwc_fit_table.sv``.
 
 Per-sample arithmetic
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
-The pipe computes, in this order (``rne(v, s)`` is ``v / 2^s`` rounded half
-to even, ``sat`` saturates to the stated width):
+With ``rne(v, s)`` for ``v / 2^s`` rounded half to even and ``sat16`` and
+``satu16`` for saturation to signed and unsigned 16 bits, the pipe computes,
+in this order:
 
 #. ``y = 16 x - mean``
 #. ``d = 1024 t - mu``
@@ -155,98 +153,147 @@ to even, ``sat`` saturates to the stated width):
 #. ``J_sigma' = sat16(rne(J_mu' u, 12))``
 #. the ten products, added to the accumulators
 
-The accumulator of the first sample of a pass is loaded with its product
-rather than added to, so no clear cycle is needed.
+The first sample of a pass loads its product into each accumulator instead of
+adding it, so no clear cycle is needed.
 
 Solver
-------
+~~~~~~
 
-The solver starts in the cycle after the last accumulator update and runs a
-fixed schedule of 41 cycles (S = 41), whatever the data. It works on a
-normalized copy of the system with one shared 24x24 multiply-accumulate unit
-(two stages, exact 48-bit products into a wide accumulator) and one radix-4
-divider.
+The solver starts in the cycle after the last accumulator update and runs the
+same schedule of 41 cycles (S = 41) for every window. It uses one shared
+24x24 multiply-accumulate unit, which adds exact 48-bit products into a
+50-bit accumulator, and one radix-4 divider.
 
 Normalization
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
-For each unknown ``i`` in ``(A, mu, sigma)`` and for ``r``, the exponent
-``c_i = floor((len(S_ii) - 21)/2)`` is taken from the bit length of the
-diagonal sum (``S_aa``, ``S_mm``, ``S_ss``, ``S_rr``), so that
-``S_ii 2^(-2 c_i)`` has 21 or 22 bits. An empty sum gives ``c = -11``. Every
-sum is then scaled symmetrically, ``H_ij = sat24(rne(S_ij, c_i + c_j))`` and
-``b_i = sat24(rne(S_ir, c_i + c_r))``, as signed 2.22 values (a negative
-shift is an exact left shift). The diagonal lands in ``[0.25, 1)`` and,
-because the sums form an exact Gram matrix, no other entry exceeds 1 in
-magnitude.
+For each unknown ``i`` of ``(A, mu, sigma)`` and for ``r`` an exponent
+``c_i = floor((len(S_ii) - 21) / 2)`` is taken from the bit length of the
+diagonal sum (``S_aa``, ``S_mm``, ``S_ss``, ``S_rr``). ``S_ii 2^(-2 c_i)``
+then has 21 or 22 bits, and an empty sum gives ``c = -11``. Every sum is
+scaled symmetrically into a signed 2.22 value,
+
+* ``H_ij = sat24(rne(S_ij, c_i + c_j))``,
+* ``b_i = sat24(rne(S_ir, c_i + c_r))``,
+
+where a negative shift is an exact left shift. The diagonal lands between
+0.25 and 1. Because the sums form an exact Gram matrix, no other entry
+exceeds 1 in magnitude.
 
 Damping
-~~~~~~~
+^^^^^^^
 
-For ``k = job_damping`` from 1 to 15 the three diagonal entries become
-``H_ii + rne(H_ii, k)``, which is ``H_ii (1 + 2^-k)``. A value of 0 turns
-damping off.
+For ``k = job_damping`` from 1 to 15 each diagonal entry becomes
+``sat24(H_ii + rne(H_ii, k))``, which is ``H_ii (1 + 2^-k)``. A value of 0
+turns damping off.
 
 Elimination
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 We write ``a b c / b d e / c e f`` for the damped symmetric matrix and
-``g1 g2 g3`` for the right-hand side. The solver uses cofactors, so one
-division serves the whole solve:
+``g1 g2 g3`` for the right-hand side. The solver works with cofactors, so one
+division serves the whole solve.
 
-* cofactors, signed 3.21: ``C11 = rne(d f - e e, 23)``,
+* Cofactors, signed 3.21: ``C11 = rne(d f - e e, 23)``,
   ``C12 = rne(c e - b f, 23)``, ``C13 = rne(b e - c d, 23)``,
-  ``C33 = rne(a d - b b, 23)``, ``C23 = rne(b c - a e, 23)``,
-  ``C22 = rne(a f - c c, 23)``, each saturated to 24 bits
-* determinant, kept exact with 43 fraction bits:
-  ``det = a C11 + b C12 + c C13``
-* numerators, signed 5.19: ``n1 = sat24(rne(C11 g1 + C12 g2 + C13 g3, 24))``,
-  ``n3`` from ``(C13, C23, C33)`` and ``n2`` from ``(C12, C22, C23)`` alike
+  ``C22 = rne(a f - c c, 23)``, ``C23 = rne(b c - a e, 23)`` and
+  ``C33 = rne(a d - b b, 23)``, each saturated to 24 bits.
+* Determinant, exact with 43 fraction bits: ``det = a C11 + b C12 + c C13``.
+* Numerators, signed 5.19: ``n1 = sat24(rne(C11 g1 + C12 g2 + C13 g3, 24))``,
+  ``n2`` from ``(C12, C22, C23)`` and ``n3`` from ``(C13, C23, C33)`` alike.
 
 Pivot floor and skip mask
-~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The damped pivots are ``p1 = a``, ``p2 = C33/a`` and ``p3 = det/C33``. The
-floor is 2^-10 on the normalized scale. The solver tests, without dividing,
+The damped pivots are ``p1 = a``, ``p2 = C33/a`` and ``p3 = det/C33``. Their
+floor is 2^-10 of the normalized scale, on which the undamped diagonal lies
+between 0.25 and 1. The solver tests, without dividing,
 
-* ``a <= 2^12`` (in 2.22 units),
-* ``C33 2^11 <= a``,
-* ``det <= C33 2^12`` (``det`` in 43-fraction-bit units).
+* ``a <= 2^12`` (``a`` in 2.22 units),
+* ``2^11 C33 <= a``,
+* ``det <= 2^12 C33`` (``det`` with 43 fraction bits).
 
-If any test holds the iteration's update is skipped: ``A``, ``mu`` and
+If any test holds, the iteration's update is skipped. ``A``, ``mu`` and
 ``sigma`` keep their values, and bit ``i`` of ``res_skipped`` is set for
 iteration ``i`` (0 to 3). A flat window, a Gaussian that has left its window
-and an echo too narrow to give a usable slope all end here instead of in a
-division by zero.
+or an echo too narrow to give a slope ends here rather than in a division by
+zero.
 
 Division and steps
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
-``det`` is normalized to a 24-bit mantissa ``D = satu24(rne(det, P - 23))``,
-with ``P`` the position of its leading one. The divider returns
-``inv = 2^40 / D`` rounded half to even (17 or 18 bits). It is a radix-4
-restoring divider that starts from the partial remainder ``2^22`` and
-produces two quotient bits per cycle over nine cycles, then rounds on the
-final remainder. The steps are then, in this order:
+``det`` is normalized to a 24-bit mantissa ``D = rne(det, P - 23)`` (at most
+2^24 - 1), where ``P`` is the position of its leading one. The divider gives
+``inv = rne(2^40 / D)`` (17 or 18 bits). It is a restoring radix-4 divider
+that starts from the partial remainder 2^22, makes two quotient bits per cycle
+for nine cycles and rounds on the final remainder. The steps follow:
 
 * ``z3 = sat24(rne(n3 inv, P - 23))``, signed 8.16
-* ``dA = sat24(rne(n1 inv, P - 23 - c_r + c_a))`` in LSBs of ``A``
-* ``dsigma = sat24(rne(sigma z3, 16 - c_r + c_s))`` in LSBs of ``sigma``
+* ``dA = sat24(rne(n1 inv, P - 23 - c_r + c_a))``, in LSBs of ``A``
+* ``dsigma = sat24(rne(sigma z3, 16 - c_r + c_s))``, in LSBs of ``sigma``
 * ``z2 = sat24(rne(n2 inv, P - 23))``
-* ``dmu = sat24(rne(sigma z2, 18 - c_r + c_m))`` in LSBs of ``mu``
+* ``dmu = sat24(rne(sigma z2, 18 - c_r + c_m))``, in LSBs of ``mu``
 
-``sigma`` in the last two products is the width at the start of the
-iteration. The new parameters are clamped:
+``sigma`` in both products is the width at the start of the iteration. Unless
+the iteration is skipped, the parameters become
 
-* ``A = min(max(A + dA, 1), 65535)``
-* ``mu = min(max(mu + dmu, 0), 47 x 1024)``
+* ``A = min(max(A + dA, 1), 65535)``,
+* ``mu = min(max(mu + dmu, 0), 47 x 1024)``,
 * ``sigma = min(max(sigma + dsigma, sigma_lo), sigma_hi)`` with
   ``sigma_lo = max(job_sigma_min, 0.25)`` and
-  ``sigma_hi = max(job_sigma_max, sigma_lo)``
+  ``sigma_hi = max(job_sigma_max, sigma_lo)``.
 
-Finally ``w = 2^25 / sigma`` rounded half to even, from the same divider
-started at the partial remainder ``2^7``. ``w`` is ready before the next pass
-begins.
+Finally ``w = rne(2^25 / sigma)`` comes from the same divider, started at the
+partial remainder 2^7, and is ready before the next pass begins.
+
+Schedule
+^^^^^^^^
+
+Cycle 0 is the first cycle after the last accumulator update. A product
+issued in cycle ``n`` reaches the accumulator at the end of cycle ``n + 1``,
+and the accumulated value is narrowed into its register at the end of cycle
+``n + 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - exponents from the four diagonal sums
+   * - 1 to 5
+     - scaling, two sums a cycle: ``mm ms``, ``ss as``, ``aa am``, ``ar mr``,
+       ``sr``
+   * - 2 to 4
+     - damping of ``d``, ``f`` and ``a``, one cycle after their scaling
+   * - 3 to 8
+     - ``C11``, ``C12``, ``C13`` (two products each)
+   * - 9 to 11
+     - ``det``
+   * - 12 to 15
+     - ``C33``, ``C23``
+   * - 13
+     - ``det`` normalized, division of ``2^40 / D`` started
+   * - 16
+     - pivot tests complete
+   * - 16 to 21
+     - ``n1``, ``n3``
+   * - 22, 23
+     - ``C22``, end of the division
+   * - 24, 25
+     - ``z3``, ``dA``
+   * - 27
+     - ``dsigma``
+   * - 28
+     - ``A`` updated, ``n2`` from cycle 28 to 30
+   * - 30
+     - ``sigma`` updated, division for ``w`` started
+   * - 33, 36
+     - ``z2``, ``dmu``
+   * - 39
+     - ``mu`` updated
+   * - 40
+     - ``w`` ready, next pass's first read request registered
 
 Initial guess
 ~~~~~~~~~~~~~
@@ -254,10 +301,10 @@ Initial guess
 * ``A0 = min(max(rne(16 job_peak - job_mean, 1), 1), 65535)``
 * ``mu0 = 1024 job_peak_pos``
 * ``sigma0 = min(max(job_sigma_init, sigma_lo), sigma_hi)``
-* ``w0 = 2^25 / sigma0`` from the divider, rounded half to even
+* ``w0 = rne(2^25 / sigma0)``, from the divider
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -275,62 +322,64 @@ Results
    * - ``res_skipped``
      - bit ``i`` set when iteration ``i`` skipped its update
    * - ``res_cycles``
-     - cycles from the accepting cycle to ``res_valid``, always 437
+     - cycles from the accepting cycle to ``res_valid``, 437
    * - ``res_latency``
-     - cycles from the first read request to the first accumulator update,
-       always 18
+     - cycles from the first read request of the window to the first
+       accumulator update, both counted, 18
 
 The residual is taken at the parameters before the last update. A fifth pass
 to measure it after the update would cost 65 cycles a window.
 
 Interface
----------
+~~~~~~~~~
 
-A job is accepted in a cycle where ``job_valid`` and ``job_ready`` are both
-high. The lane captures every ``job_*`` field in that cycle, and ``job_ready``
-falls in the next. ``res_valid`` is a one-cycle pulse exactly 437 cycles after
-the accepting cycle, and ``job_ready`` is high again in that same cycle, so a
-waiting job is accepted with no gap. The result fields hold their values until
-the next ``res_valid``.
+A job is accepted in a cycle in which ``job_valid`` and ``job_ready`` are
+both high. The lane captures every ``job_*`` field in that cycle and lowers
+``job_ready`` in the next. ``job_ready`` is high after reset.
+``res_valid`` is a one-cycle pulse exactly 437 cycles after the accepting
+cycle, and ``job_ready`` is high again in that same cycle, so a waiting job is
+accepted without a gap. The result fields hold until the next ``res_valid``.
 
 Reads
-~~~~~
+^^^^^
 
-The lane reads the window as 48-bit words of four samples, word ``s/4`` to
-word ``(s + 47)/4`` for ``s = job_start`` (12 or 13 words). ``rd_valid``,
-``rd_bank`` and ``rd_word`` are registered. The lane loads a request into
-these registers only at the end of a cycle in which ``rd_slot`` is high, so
-the request is driven in the following cycle. The data of a request driven in
-cycle ``n`` must be on ``rd_data`` in cycle ``n + 2``.
+The lane reads the window as 48-bit words of four samples, from word
+``s/4`` to word ``(s + 47)/4`` with ``s = job_start`` (12 or 13 words).
+``rd_valid``, ``rd_bank`` and ``rd_word`` are registered. A pass's first
+request is loaded into them at the end of a cycle in which ``rd_slot`` is
+high, and so is driven in the following cycle. The data of a request driven
+in cycle ``n`` must be on ``rd_data`` in cycle ``n + 2``.
 
-Within a pass the requests are driven at pass cycles 0, 2, 6, 10, ..., 46
-(word ``j > 0`` at ``4j - 2``), always an even distance apart. The lane waits
-for ``rd_slot`` before the first request of the first pass only. Every later
-request is made at a fixed distance from that one, and every distance is
-even. ``rd_slot`` must therefore be either always high or high in every other
-cycle. With any other pattern requests would be made outside a slot.
+Counted from the first request of its pass (pass cycle 0), word ``j > 0`` is
+requested in pass cycle ``4j - 2``. Every request is an even number of cycles
+after the first, and every pass starts an even number of cycles (106) after
+the previous one. ``rd_slot`` must therefore be either always high or high
+in every other cycle, and then every request falls in a slot. The lane waits
+for a slot only before the first pass of a window.
 
-The samples enter the pipe from pass cycle 3 on, one per cycle. A two-word
-buffer holds the current and the next word, and a word arriving in the cycle
-its first sample is needed (only when ``job_start mod 4 = 3``) is taken
-straight from ``rd_data``. Waiting one cycle more before the first sample is
-what lets the second word come two cycles after the first, so the measured
-latency is 18 cycles against the 17 stages of the pipe.
+Samples enter the pipe from pass cycle 3 on, one a cycle. A two-word buffer
+holds the current and the next word. A word that arrives in the cycle its
+first sample is needed (only when ``job_start mod 4 = 3``) is taken straight
+from ``rd_data``. The second word can only come two cycles after the first, so
+the first sample waits one cycle after its word arrives. This is why the
+measured latency is 18 cycles for 17 stages.
 
 Raw samples
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 During the first pass the lane gives each of the 48 samples once, in order,
-on ``raw_sample`` with its index ``raw_index`` and ``raw_valid`` high. The
-first is given in pass cycle 4.
+on ``raw_sample`` with its index on ``raw_index`` and ``raw_valid`` high, from
+pass cycle 4 to pass cycle 51.
 
 Pipe
-----
+~~~~
 
 The pipe has 17 stages from the read address to the accumulators. Every
 16x16 multiply is split into two 16x8 halves in its first stage and summed,
-rounded and saturated in its second. The Gaussian table is read alone in its
-stage.
+rounded and saturated in its second. A square has half the partial products
+of a multiply, so the five squares (``u^2`` and the four squared sums) are
+built whole in the first of their two stages. The Gaussian table is read alone
+in its stage.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +401,7 @@ stage.
      - ``s04_u_low``, ``s04_u_high``, ``s05_u``
    * - 6, 7
      - ``u^2``, table index
-     - ``s06_usq_low``, ``s06_usq_high``, ``s07_index``, ``s07_beyond``
+     - ``s06_usq``, ``s07_index``, ``s07_beyond``
    * - 8
      - table read
      - ``s08_g``
@@ -360,43 +409,45 @@ stage.
      - ``m = A g``
      - ``s09_m_low``, ``s09_m_high``, ``s10_m``
    * - 11, 12
-     - ``J_mu'``, ``r``
+     - ``J_mu'`` and ``r``
      - ``s11_jm_low``, ``s11_jm_high``, ``s11_r``, ``s12_jm``
    * - 13, 14
      - ``J_sigma'``
      - ``s13_js_low``, ``s13_js_high``, ``s14_js``
    * - 15, 16
      - the ten products
-     - ``s15_p_*_low``, ``s15_p_*_high``, ``s16_p_*``
+     - ``s15_p_aa``, ``s15_p_am_low``, ``s15_p_am_high``, ... ``s16_p_*``
    * - 17
      - accumulate
      - ``s17_acc_aa`` to ``s17_acc_rr``
 
-Values that ride along keep the name of their stage (``s09_u``, ``s13_r``).
-The valid bit entering stage ``k`` (``s(k-1)_valid``) drives the one clock
-gate (``fwc_clock_gate``, test enable ``scan_en``) of that stage's data
-registers, so no valid or flush signal reaches a data register. Only the
-valid bits, the sequencer and the solver's control are reset.
+Values that travel along keep the number of their stage (``s09_u``,
+``s13_r``). The valid bit entering stage ``k`` (``s02_valid`` for stage 3,
+``valid[k-1]`` after it) enables the one clock gate (``fwc_clock_gate``, test
+enable ``scan_en``) of that stage's data registers, so no valid or flush
+signal reaches a data register. Only control registers (valid bits,
+sequencer, solver schedule, divider counter and result valid) are reset,
+asynchronously by ``rst_n``.
 
-The budget is 20 cycles of latency, so three stages remain for cloning and
-repair. None is used.
+The latency budget is 20 cycles. Three stages remain for cloning and repair,
+and none is used.
 
 Parameter copies
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
-At pass cycle 0 of every iteration the solver's ``mu``, ``w`` and ``A`` are
-loaded into ``PARAM_COPIES`` copies for each consuming stage group
-(``s03_mu_copy``, ``s04_w_copy``, ``s09_amp_copy``). In each group the low
-byte of the parameter is taken from copy 0 and the high byte from copy 1, so
-each copy drives half of its multiplier or subtractor. ``PARAM_COPIES = 1``
-gives one register for both halves and shows the slack before cloning.
-Values above 2 are accepted and behave as 2.
+In pass cycle 0 of every iteration the solver's ``mu``, ``w`` and ``A`` are
+loaded into ``PARAM_COPIES`` copies for each consuming stage
+(``s03_mu_copy``, ``s04_w_copy``, ``s09_amp_copy``). Copy 0 gives the low
+byte of the parameter and copy 1 the high byte, so each copy drives half of
+its subtractor or multiplier. With ``PARAM_COPIES = 1`` one register drives
+both halves, which gives the slack before cloning. Values above 2 behave as
+2.
 
 Cycle budget
-------------
+~~~~~~~~~~~~
 
-One iteration is a pass of 65 cycles (48 samples plus 17 cycles to fill the
-pipe, counted from the first request to the last accumulator update) and the
+One iteration is a pass of 65 cycles (48 samples and 17 cycles to fill the
+pipe, from the first request to the last accumulator update) followed by the
 41-cycle solve, 106 cycles in all. The period is even, so the read slots keep
 their phase from one pass to the next.
 
@@ -405,23 +456,82 @@ their phase from one pass to the next.
 
    * - Part
      - Cycles
-   * - accept, initial guess and ``w0`` (divider)
+   * - accept, initial guess and ``w0``
      - 12
-   * - waiting for a read slot (fixed, taken even when not needed)
+   * - wait for a read slot (always counted)
      - 1
    * - four passes, 4 x 65
      - 260
    * - three full solves, 3 x 41
      - 123
-   * - last solve up to its final update
+   * - last solve, up to the ``mu`` update
      - 40
    * - result register
      - 1
-   * - total, ``FIT_CYCLES``
+   * - ``FIT_CYCLES``, accept to ``res_valid``
      - 437
 
 This is ``4 (48 + L + S) + 13`` with ``L = 17`` and ``S = 41``, against a
 limit of 472 cycles a window. Six windows take 6 x 437 = 2,622 cycles with
-one lane, which leaves 278 of the 2,900 cycles of a shot. The solve cycles
-are ``SOLVER_CYCLES`` in the model, the window cycles ``FIT_CYCLES`` and the
-latency ``FIT_LATENCY``.
+one lane, which leaves 278 of the 2,900 cycles of a shot. The model exports
+these figures as ``FIT_CYCLES`` (437), ``FIT_LATENCY`` (18) and
+``SOLVER_CYCLES`` (41).
+
+Fit quality
+~~~~~~~~~~~
+
+We fitted 1,000 synthetic echoes with the model, with ``A`` from 20 to 4,000
+and ``sigma`` from 0.5 to 12 (both log-uniform), ``mu`` uniform from 2 to 45,
+a baseline of 100, samples rounded to integers and no noise. The settings
+were ``sigma_init = 2``, ``sigma`` from 0.25 to 15 and ``k = 4``. The errors
+after four iterations were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sigma``
+     - Echoes
+     - ``A`` error, median / 95%
+     - ``mu`` error, median / 95%
+     - ``sigma`` error, median / 95%
+   * - 0.5 to 1
+     - 200
+     - 0.9% / 4.2%
+     - 0.004 / 0.013
+     - 0.6% / 4.4%
+   * - 1 to 4
+     - 442
+     - 0.4% / 1.3%
+     - 0.006 / 0.020
+     - 0.3% / 1.0%
+   * - 4 to 12
+     - 358
+     - 0.3% / 0.7%
+     - 0.014 / 0.101
+     - 0.2% / 1.1%
+
+No update was skipped. The errors of ``mu`` are in samples. With 1 LSB of
+Gaussian noise the 95% figures grow to 2.8% (``A``), 0.09 samples and 3.3%
+(``sigma``). Four iterations do not recover a start far from the truth. With
+``sigma_init = 4`` the narrow echoes (0.5 to 1) had a 95% ``sigma`` error of
+more than a factor of ten, and ``k = 2`` left the wide echoes 0.54 samples off
+at 95%. We therefore recommend ``sigma_init`` from 1 to 2 and ``k`` from 4 to
+8. ``python3 model/gen_fit_vectors.py --quality 1000`` repeats the
+measurement, with ``--sigma-init``, ``--damping`` and ``--noise`` to vary it.
+
+Verification
+~~~~~~~~~~~~
+
+``model/gen_fit_vectors.py`` writes the unit vectors
+``tests/cases/fit_random.hex`` (40 random echoes) and
+``tests/cases/fit_degenerate.hex`` (46 windows: weak, saturated, flat, dips,
+echoes at and beyond the window edges, very narrow echoes, widths at both
+clamps and crossed limits, damping 0, 1 and 15, and every ``job_start``
+offset at both ends of the shot). The testbench ``tests/unit/fit_lane_tb.sv``
+drives the lane's ports with a two-cycle read responder, runs every job
+back to back with ``rd_slot`` always high and then alternating, and compares
+every result field, the raw samples, ``res_cycles`` and ``res_latency``.
+``tests/unit/run_fit_lane.sh [SEED]`` first checks that the committed vectors
+match the model, then runs both files in Verilator with ``PARAM_COPIES`` 1
+and 2. A seed adds 200 fresh random jobs. The four-state simulator runs the
+same bench through ``FIT_SIM_CMD``, which the tools folder supplies.
