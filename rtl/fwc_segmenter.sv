@@ -473,8 +473,9 @@ module fwc_segmenter (
   // WINDOW SELECTION
   // The first five windows are written one per cycle; after that only the
   // latest window of a beat is written, to slot 5. The reads hold while a beat
-  // still has windows for slots 0 to 4. Event bit 0 is the window that ended
-  // with the previous beat, bit p + 1 the one that ends at lane p.
+  // still has windows for slots 0 to 4, which adds at most four cycles to a
+  // shot. Event bit 0 is the window that ended with the previous beat, bit
+  // p + 1 the one that ends at lane p.
   logic         pick_valid;
   logic [8:0]   pick_item;
   logic [7:0]   pick_ends;

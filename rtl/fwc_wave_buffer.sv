@@ -159,4 +159,7 @@ module fwc_wave_buffer #(
     a_one_user : assert property (@(posedge clk) disable iff (!rst_n) users <= 2'd1);
   end
 
+  // A fit lane requests only in its own slots.
+  a_fit_slot : assert property (@(posedge clk) disable iff (!rst_n) (fit_rd_valid & ~fit_rd_slot) == '0);
+
 endmodule
