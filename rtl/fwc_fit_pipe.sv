@@ -85,19 +85,60 @@ module fwc_fit_pipe #(
   endfunction
 
   // VALID CHAIN
-  logic [16:3] valid;
+  logic s03_valid;
+  logic s04_valid;
+  logic s05_valid;
+  logic s06_valid;
+  logic s07_valid;
+  logic s08_valid;
+  logic s09_valid;
+  logic s10_valid;
+  logic s11_valid;
+  logic s12_valid;
+  logic s13_valid;
+  logic s14_valid;
+  logic s15_valid;
+  logic s16_valid;
+  logic s03_raw_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid     <= '0;
-      raw_valid <= 1'b0;
+      s03_valid     <= 1'b0;
+      s04_valid     <= 1'b0;
+      s05_valid     <= 1'b0;
+      s06_valid     <= 1'b0;
+      s07_valid     <= 1'b0;
+      s08_valid     <= 1'b0;
+      s09_valid     <= 1'b0;
+      s10_valid     <= 1'b0;
+      s11_valid     <= 1'b0;
+      s12_valid     <= 1'b0;
+      s13_valid     <= 1'b0;
+      s14_valid     <= 1'b0;
+      s15_valid     <= 1'b0;
+      s16_valid     <= 1'b0;
+      s03_raw_valid <= 1'b0;
     end else begin
-      valid     <= {valid[15:3], s02_valid};
-      raw_valid <= s02_valid & s02_raw;
+      s03_valid     <= s02_valid;
+      s04_valid     <= s03_valid;
+      s05_valid     <= s04_valid;
+      s06_valid     <= s05_valid;
+      s07_valid     <= s06_valid;
+      s08_valid     <= s07_valid;
+      s09_valid     <= s08_valid;
+      s10_valid     <= s09_valid;
+      s11_valid     <= s10_valid;
+      s12_valid     <= s11_valid;
+      s13_valid     <= s12_valid;
+      s14_valid     <= s13_valid;
+      s15_valid     <= s14_valid;
+      s16_valid     <= s15_valid;
+      s03_raw_valid <= s02_valid && s02_raw;
     end
   end
 
-  assign acc_update = valid[16];
+  assign raw_valid  = s03_raw_valid;
+  assign acc_update = s16_valid;
 
   // CLOCK GATES
   logic [17:3] stage_enable;
@@ -105,7 +146,9 @@ module fwc_fit_pipe #(
   logic [1:0]  buffer_clk;
   logic        copy_clk;
 
-  assign stage_enable = {valid[16:3], s02_valid};
+  assign stage_enable = {s16_valid, s15_valid, s14_valid, s13_valid, s12_valid, s11_valid, s10_valid,
+                         s09_valid, s08_valid, s07_valid, s06_valid, s05_valid, s04_valid, s03_valid,
+                         s02_valid};
 
   for (genvar stage = 3; stage <= 17; stage++) begin : g_stage_gate
     fwc_clock_gate u_gate (
@@ -133,15 +176,15 @@ module fwc_fit_pipe #(
   );
 
   // READ BUFFER
-  logic [47:0] buffer_even;
-  logic [47:0] buffer_odd;
+  logic [47:0] s02_word_even;
+  logic [47:0] s02_word_odd;
 
   always_ff @(posedge buffer_clk[0]) begin
-    buffer_even <= rd_data;
+    s02_word_even <= rd_data;
   end
 
   always_ff @(posedge buffer_clk[1]) begin
-    buffer_odd <= rd_data;
+    s02_word_odd <= rd_data;
   end
 
   // PARAMETER COPIES
@@ -175,7 +218,7 @@ module fwc_fit_pipe #(
   logic signed [17:0] s03_y;
   logic signed [16:0] s03_t_mu;
 
-  assign select_word   = (buf_load && buf_slot == s02_slot) ? rd_data : (s02_slot ? buffer_odd : buffer_even);
+  assign select_word   = (buf_load && buf_slot == s02_slot) ? rd_data : (s02_slot ? s02_word_odd : s02_word_even);
   assign select_sample = select_word[12 * s02_lane +: 12];
 
   always_ff @(posedge stage_clk[3]) begin

@@ -27,10 +27,10 @@ module fwc_fit_round #(
   assign placed = {value, {MAX_LEFT{1'b0}}, 1'b0};
 
   // STICKY BITS
-  always_comb begin
-    below[0] = 1'b0;
-    for (int index = 1; index < WIDTH; index++)
-      below[index] = below[index - 1] | placed[index - 1];
+  assign below[0] = 1'b0;
+
+  for (genvar index = 1; index < WIDTH; index++) begin : g_below
+    assign below[index] = below[index - 1] | placed[index - 1];
   end
 
   assign shifted  = placed >>> distance;

@@ -253,7 +253,8 @@ module fwc_fit_solver (
   end
 
   // MULTIPLY-ACCUMULATE SCHEDULE
-  // The operands of cycle k are picked at the end of cycle k - 1, one-hot.
+  // An entry listed at cycle k - 1 issues in cycle k, with its operands
+  // picked one-hot at the end of cycle k - 1.
   localparam logic [1:0] LOAD     = 2'd0;
   localparam logic [1:0] ADD      = 2'd1;
   localparam logic [1:0] SUB      = 2'd2;
@@ -292,47 +293,46 @@ module fwc_fit_solver (
   localparam int Y_Z3 = 13;
   localparam int Y_COUNT = 14;
 
-  logic [X_COUNT-1:0] next_x_pick;
-  logic [Y_COUNT-1:0] next_y_pick;
-  logic [1:0]         next_mode;
-  logic               next_issue;
+  // Picks the sources of one product: x index, y index and accumulate mode.
+  function automatic logic [10:0] operation(input int x, input int y, input logic [1:0] mode);
+    operation = {1'b1, 4'(x), 4'(y), mode};
+  endfunction
+
+  logic [10:0] next_op;  // issue, x, y, mode
 
   always_comb begin
-    next_x_pick = '0;
-    next_y_pick = '0;
-    next_mode   = LOAD;
-    next_issue  = 1'b1;
+    next_op = '0;
     unique case (1'b1)
-      at[2]:  begin next_x_pick[X_E]     = 1'b1; next_y_pick[Y_E]   = 1'b1; next_mode = LOAD_NEG; end
-      at[3]:  begin next_x_pick[X_D]     = 1'b1; next_y_pick[Y_F]   = 1'b1; next_mode = ADD; end
-      at[4]:  begin next_x_pick[X_C]     = 1'b1; next_y_pick[Y_E]   = 1'b1; end
-      at[5]:  begin next_x_pick[X_B]     = 1'b1; next_y_pick[Y_F]   = 1'b1; next_mode = SUB; end
-      at[6]:  begin next_x_pick[X_B]     = 1'b1; next_y_pick[Y_E]   = 1'b1; end
-      at[7]:  begin next_x_pick[X_C]     = 1'b1; next_y_pick[Y_D]   = 1'b1; next_mode = SUB; end
-      at[8]:  begin next_x_pick[X_A]     = 1'b1; next_y_pick[Y_C11] = 1'b1; end
-      at[9]:  begin next_x_pick[X_B]     = 1'b1; next_y_pick[Y_C12] = 1'b1; next_mode = ADD; end
-      at[10]: begin next_x_pick[X_C]     = 1'b1; next_y_pick[Y_C13] = 1'b1; next_mode = ADD; end
-      at[11]: begin next_x_pick[X_A]     = 1'b1; next_y_pick[Y_D]   = 1'b1; end
-      at[12]: begin next_x_pick[X_B]     = 1'b1; next_y_pick[Y_B]   = 1'b1; next_mode = SUB; end
-      at[13]: begin next_x_pick[X_B]     = 1'b1; next_y_pick[Y_C]   = 1'b1; end
-      at[14]: begin next_x_pick[X_A]     = 1'b1; next_y_pick[Y_E]   = 1'b1; next_mode = SUB; end
-      at[15]: begin next_x_pick[X_C11]   = 1'b1; next_y_pick[Y_G1]  = 1'b1; end
-      at[16]: begin next_x_pick[X_C12]   = 1'b1; next_y_pick[Y_G2]  = 1'b1; next_mode = ADD; end
-      at[17]: begin next_x_pick[X_C13]   = 1'b1; next_y_pick[Y_G3]  = 1'b1; next_mode = ADD; end
-      at[18]: begin next_x_pick[X_C13]   = 1'b1; next_y_pick[Y_G1]  = 1'b1; end
-      at[19]: begin next_x_pick[X_C23]   = 1'b1; next_y_pick[Y_G2]  = 1'b1; next_mode = ADD; end
-      at[20]: begin next_x_pick[X_C33]   = 1'b1; next_y_pick[Y_G3]  = 1'b1; next_mode = ADD; end
-      at[21]: begin next_x_pick[X_A]     = 1'b1; next_y_pick[Y_F]   = 1'b1; end
-      at[22]: begin next_x_pick[X_C]     = 1'b1; next_y_pick[Y_C]   = 1'b1; next_mode = SUB; end
-      at[23]: begin next_x_pick[X_N3]    = 1'b1; next_y_pick[Y_INV] = 1'b1; end
-      at[24]: begin next_x_pick[X_N1]    = 1'b1; next_y_pick[Y_INV] = 1'b1; end
-      at[26]: begin next_x_pick[X_WIDTH] = 1'b1; next_y_pick[Y_Z3]  = 1'b1; end
-      at[27]: begin next_x_pick[X_C12]   = 1'b1; next_y_pick[Y_G1]  = 1'b1; end
-      at[28]: begin next_x_pick[X_C22]   = 1'b1; next_y_pick[Y_G2]  = 1'b1; next_mode = ADD; end
-      at[29]: begin next_x_pick[X_C23]   = 1'b1; next_y_pick[Y_G3]  = 1'b1; next_mode = ADD; end
-      at[32]: begin next_x_pick[X_N2]    = 1'b1; next_y_pick[Y_INV] = 1'b1; end
-      at[35]: begin next_x_pick[X_WIDTH] = 1'b1; next_y_pick[Y_Z2]  = 1'b1; end
-      default: next_issue = 1'b0;
+      at[2]:  next_op = operation(X_E, Y_E, LOAD_NEG);
+      at[3]:  next_op = operation(X_D, Y_F, ADD);
+      at[4]:  next_op = operation(X_C, Y_E, LOAD);
+      at[5]:  next_op = operation(X_B, Y_F, SUB);
+      at[6]:  next_op = operation(X_B, Y_E, LOAD);
+      at[7]:  next_op = operation(X_C, Y_D, SUB);
+      at[8]:  next_op = operation(X_A, Y_C11, LOAD);
+      at[9]:  next_op = operation(X_B, Y_C12, ADD);
+      at[10]: next_op = operation(X_C, Y_C13, ADD);
+      at[11]: next_op = operation(X_A, Y_D, LOAD);
+      at[12]: next_op = operation(X_B, Y_B, SUB);
+      at[13]: next_op = operation(X_B, Y_C, LOAD);
+      at[14]: next_op = operation(X_A, Y_E, SUB);
+      at[15]: next_op = operation(X_C11, Y_G1, LOAD);
+      at[16]: next_op = operation(X_C12, Y_G2, ADD);
+      at[17]: next_op = operation(X_C13, Y_G3, ADD);
+      at[18]: next_op = operation(X_C13, Y_G1, LOAD);
+      at[19]: next_op = operation(X_C23, Y_G2, ADD);
+      at[20]: next_op = operation(X_C33, Y_G3, ADD);
+      at[21]: next_op = operation(X_A, Y_F, LOAD);
+      at[22]: next_op = operation(X_C, Y_C, SUB);
+      at[23]: next_op = operation(X_N3, Y_INV, LOAD);
+      at[24]: next_op = operation(X_N1, Y_INV, LOAD);
+      at[26]: next_op = operation(X_WIDTH, Y_Z3, LOAD);
+      at[27]: next_op = operation(X_C12, Y_G1, LOAD);
+      at[28]: next_op = operation(X_C22, Y_G2, ADD);
+      at[29]: next_op = operation(X_C23, Y_G3, ADD);
+      at[32]: next_op = operation(X_N2, Y_INV, LOAD);
+      at[35]: next_op = operation(X_WIDTH, Y_Z2, LOAD);
+      default: next_op = '0;
     endcase
   end
 
@@ -348,10 +348,10 @@ module fwc_fit_solver (
       mac_mode  <= LOAD;
       mac_issue <= 1'b0;
     end else begin
-      x_pick    <= next_x_pick;
-      y_pick    <= next_y_pick;
-      mac_mode  <= next_mode;
-      mac_issue <= next_issue;
+      x_pick    <= X_COUNT'(next_op[10]) << next_op[9:6];
+      y_pick    <= Y_COUNT'(next_op[10]) << next_op[5:2];
+      mac_mode  <= next_op[1:0];
+      mac_issue <= next_op[10];
     end
   end
 
