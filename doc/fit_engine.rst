@@ -394,8 +394,9 @@ in its stage.
      - SRAM access, data registered in the waveform buffer
      - outside the lane
    * - 3
-     - sample select, ``y``, ``t - mu``
-     - ``s03_y``, ``s03_t_mu``, ``s03_sample``, ``s03_index``
+     - sample select from the word buffer, ``y``, ``t - mu``
+     - ``s02_word_even``, ``s02_word_odd`` (buffer), ``s03_y``, ``s03_t_mu``,
+       ``s03_sample``, ``s03_index``
    * - 4, 5
      - ``u``
      - ``s04_u_low``, ``s04_u_high``, ``s05_u``
@@ -423,7 +424,7 @@ in its stage.
 
 Values that travel along keep the number of their stage (``s09_u``,
 ``s13_r``). The valid bit entering stage ``k`` (``s02_valid`` for stage 3,
-``valid[k-1]`` after it) enables the one clock gate (``fwc_clock_gate``, test
+``s03_valid`` to ``s16_valid`` after it) enables the one clock gate (``fwc_clock_gate``, test
 enable ``scan_en``) of that stage's data registers, so no valid or flush
 signal reaches a data register. Only control registers (valid bits,
 sequencer, solver schedule, divider counter and result valid) are reset,
