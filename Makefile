@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad early equiv equiv-bad power-sources test ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad early equiv equiv-bad power-sources test ci-flow clean-flow FORCE
 
 BUILD := build/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -52,8 +52,34 @@ $(FLOW_OUT)/2_place.odb: $(BUILD)/place.stamp
 	$(call layout,place)
 	cat $(FLOW_OUT)/2_place.rpt $(FLOW_OUT)/2_place.fit_stages.rpt
 
+$(BUILD)/cts.stamp: $(FLOW_OUT)/2_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/reports.tcl FORCE
+	$(stamp)
+
+$(FLOW_OUT)/3_cts.odb: $(BUILD)/cts.stamp
+	$(call layout,cts)
+	cat $(FLOW_OUT)/3_cts.rpt
+
+$(BUILD)/route.stamp: $(FLOW_OUT)/3_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/reports.tcl FORCE
+	$(stamp)
+
+$(FLOW_OUT)/4_route.odb: $(BUILD)/route.stamp
+	$(call layout,route)
+	cat $(FLOW_OUT)/4_route.rpt
+
+$(BUILD)/final.stamp: $(FLOW_OUT)/4_route.odb $(LAYOUT_COMMON) flow/final.tcl flow/reports.tcl scripts/def2gds.py FORCE
+	$(stamp)
+
+$(FLOW_OUT)/5_final.gds: $(BUILD)/final.stamp
+	$(call layout,final)
+	cat $(FLOW_OUT)/5_final.rpt
+	klayout -zz -r scripts/def2gds.py -rd def_file=$(FLOW_OUT)/5_final.def -rd gds_file=$@ > $(FLOW_OUT)/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
+
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 place: $(FLOW_OUT)/2_place.odb
+cts: $(FLOW_OUT)/3_cts.odb
+route: $(FLOW_OUT)/4_route.odb
+final: $(FLOW_OUT)/5_final.gds
 
 # CHECKS
 # The floorplan check must pass on the placed design and fail on a known bad case.

@@ -21,6 +21,7 @@ repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
 
 # LEGAL PLACEMENT
+gather_through_bus_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

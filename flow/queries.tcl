@@ -90,3 +90,62 @@ proc through_bus_stages {} {
     }
     return [list $first $second $third]
 }
+
+# Cells added next to the through bus (port buffers, hold and repair buffers, ties and the
+# last clock buffers) join the group of the flop that they serve, so that legalization
+# keeps them in its window rather than above the corridor.
+proc in_through_bus {inst} {
+    set group [$inst getGroup]
+    expr {$group ne "NULL" && [string match through_* [$group getName]]}
+}
+
+proc gather_through_bus_cells {} {
+    set joined 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![in_through_bus $inst] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        set group [$inst getGroup]
+
+        # A clock buffer joins only if every register that it clocks is on the bus.
+        set clock_net [[$inst findITerm CLK] getNet]
+        set driver [driver_of $clock_net]
+        if {$driver ne "" && [is_repeater [$driver getInst]] && [[$driver getInst] getGroup] eq "NULL"} {
+            set only_bus 1
+            foreach load [$clock_net getITerms] {
+                if {[$load isInputSignal] && ![in_through_bus [$load getInst]]} { set only_bus 0 }
+            }
+            if {$only_bus} {
+                $group addInst [$driver getInst]
+                incr joined
+            }
+        }
+
+        # Data, reset and scan-data nets, through repeaters to the ports.
+        set pending {}
+        foreach pin {D Q Q_N RESET_B SCD} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend pending [$iterm getNet] }
+        }
+        set seen {}
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                set cell [$iterm getInst]
+                if {[$cell getGroup] ne "NULL"} continue
+                if {[is_repeater $cell]} {
+                    $group addInst $cell
+                    incr joined
+                    foreach pin [$cell getITerms] {
+                        if {[$pin getNet] ne "NULL" && [$pin getSigType] ni {POWER GROUND}} { lappend pending [$pin getNet] }
+                    }
+                } elseif {[string match sg13g2_tie* [[$cell getMaster] getName]]} {
+                    $group addInst $cell
+                    incr joined
+                }
+            }
+        }
+    }
+    puts "through bus: $joined cells joined the register groups"
+}

@@ -33,3 +33,12 @@ set clock_layers Metal2-Metal5
 set place_density 0.62
 set scan_chains_clk 7
 set scan_band 40.0                ;# height of one serpentine band of a chain
+
+# CLOCK TREE AND REPAIR
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set setup_margin 0.05
+set hold_margin 0.05
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
