@@ -94,9 +94,20 @@ module fwc_fit_lane #(
   logic [3:0]  skip_mask;
 
   logic solver_skip;
+  logic slot_before;
+
+  // A request is registered one cycle ahead. rd_slot is either always high or
+  // high every other cycle, so the slot of the next cycle equals the slot of
+  // the previous one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      slot_before <= 1'b0;
+    else
+      slot_before <= rd_slot;
+  end
 
   assign last_iteration = (iteration == 2'd3);
-  assign launch = rd_slot && ((state == INIT && phase == INIT_LAST)
+  assign launch = slot_before && ((state == INIT && phase == INIT_LAST)
                            || (state == SOLVE && phase == SOLVE_LAST && !last_iteration)
                            || state == ALIGN);
   assign emit = (job_cycle >= RESULT_CYCLE)
