@@ -97,7 +97,6 @@ module fit_lane_tb;
   // word in cycle n + 2; every other cycle carries a filler pattern.
   logic [11:0] shot [2][2048];
   logic        slot_alternate;
-  logic        slot_previous;
   logic        request_q;
   logic        bank_q;
   logic [8:0]  word_q;
@@ -105,7 +104,6 @@ module fit_lane_tb;
   int          errors;
 
   always @(posedge clk) begin
-    slot_previous <= rd_slot;
     if (!rst_n)
       rd_slot <= 1'b1;
     else if (slot_alternate)
@@ -131,8 +129,8 @@ module fit_lane_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n && rd_valid) begin
-      if (!slot_previous) begin
-        $display("ERROR job %0d: read request in cycle %0d not registered in a slot", current_job, cycle);
+      if (!rd_slot) begin
+        $display("ERROR job %0d: read request in cycle %0d outside a slot", current_job, cycle);
         errors <= errors + 1;
       end
       if (int'(rd_bank) != int'(word_of(current_job, 1))) begin
