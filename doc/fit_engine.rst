@@ -345,17 +345,18 @@ Reads
 
 The lane reads the window as 48-bit words of four samples, from word
 ``s/4`` to word ``(s + 47)/4`` with ``s = job_start`` (12 or 13 words).
-``rd_valid``, ``rd_bank`` and ``rd_word`` are registered. A pass's first
-request is loaded into them at the end of a cycle in which ``rd_slot`` is
-high, and so is driven in the following cycle. The data of a request driven
-in cycle ``n`` must be on ``rd_data`` in cycle ``n + 2``.
+``rd_valid``, ``rd_bank`` and ``rd_word`` are registered, and ``rd_valid``
+is high only in cycles in which ``rd_slot`` is high. The data of a request
+driven in cycle ``n`` must be on ``rd_data`` in cycle ``n + 2``.
 
-Counted from the first request of its pass (pass cycle 0), word ``j > 0`` is
-requested in pass cycle ``4j - 2``. Every request is an even number of cycles
+``rd_slot`` must be either always high or high in every other cycle. In both
+cases the slot of the next cycle equals the slot of the previous one, and the
+lane registers a pass's first request when ``rd_slot`` was high one cycle
+before. Counted from that request (pass cycle 0), word ``j > 0`` is requested
+in pass cycle ``4j - 2``. Every request of a pass is an even number of cycles
 after the first, and every pass starts an even number of cycles (106) after
-the previous one. ``rd_slot`` must therefore be either always high or high
-in every other cycle, and then every request falls in a slot. The lane waits
-for a slot only before the first pass of a window.
+the previous one, so every request falls in a slot. The lane waits for a slot
+only before the first pass of a window.
 
 Samples enter the pipe from pass cycle 3 on, one a cycle. A two-word buffer
 holds the current and the next word. A word that arrives in the cycle its
