@@ -1,9 +1,7 @@
 #!/usr/bin/env bash
-# Checks that the fit vectors match the model, builds the fit lane testbench in
-# Verilator with one and two parameter copies and runs every tests/cases/fit_*.hex.
-# With a seed argument it also runs 200 fresh random jobs made with that seed.
-# FIT_SIM_CMD, when set, names a command that runs the same bench in the
-# four-state simulator: it is called as CMD TOP PARAM_COPIES FILE_LIST VECTORS.
+# Usage: tests/unit/run_fit_lane.sh [SEED]
+# FIT_SIM_CMD, when set, is called as CMD TOP PARAM_COPIES FILE_LIST VECTORS for
+# each four-state run.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
