@@ -8,6 +8,12 @@ rtl/fwc_noise.sv
 rtl/fwc_segmenter.sv
 rtl/fwc_context.sv
 rtl/fwc_front.sv
+rtl/fwc_fit_table.sv
+rtl/fwc_fit_round.sv
+rtl/fwc_fit_divider.sv
+rtl/fwc_fit_multiplier.sv
+rtl/fwc_fit_solver.sv
+rtl/fwc_fit_pipe.sv
 rtl/fwc_fit_lane.sv
 rtl/fwc_through_bus.sv
 rtl/fwc_axil_regs.sv
