@@ -200,13 +200,11 @@ module fwc_fit_pipe #(
     end
   end
 
+  // Each copy of w and A drives one of the two half products of its stage.
+  // mu feeds one subtractor bit per bit, so its copies take one byte each.
   logic [15:0] mu_split;
-  logic [15:0] w_split;
-  logic [15:0] amp_split;
 
-  assign mu_split  = {s03_mu_copy[HIGH_COPY][15:8], s03_mu_copy[0][7:0]};
-  assign w_split   = {s04_w_copy[HIGH_COPY][15:8], s04_w_copy[0][7:0]};
-  assign amp_split = {s09_amp_copy[HIGH_COPY][15:8], s09_amp_copy[0][7:0]};
+  assign mu_split = {s03_mu_copy[HIGH_COPY][15:8], s03_mu_copy[0][7:0]};
 
   // STAGE 3: SAMPLE SELECT, Y, T - MU
   logic [47:0] select_word;
@@ -239,8 +237,8 @@ module fwc_fit_pipe #(
   logic               s04_first;
 
   always_ff @(posedge stage_clk[4]) begin
-    s04_u_low  <= s03_t_mu * $signed({1'b0, w_split[7:0]});
-    s04_u_high <= s03_t_mu * $signed({1'b0, w_split[15:8]});
+    s04_u_low  <= $signed({1'b0, s03_t_mu[7:0]}) * $signed({1'b0, s04_w_copy[0]});
+    s04_u_high <= $signed(s03_t_mu[16:8]) * $signed({1'b0, s04_w_copy[HIGH_COPY]});
     s04_y      <= s03_y;
     s04_first  <= s03_first;
   end
@@ -318,8 +316,8 @@ module fwc_fit_pipe #(
   logic               s09_first;
 
   always_ff @(posedge stage_clk[9]) begin
-    s09_m_low  <= s08_g * amp_split[7:0];
-    s09_m_high <= s08_g * amp_split[15:8];
+    s09_m_low  <= s08_g[7:0] * s09_amp_copy[0];
+    s09_m_high <= s08_g[15:8] * s09_amp_copy[HIGH_COPY];
     s09_g      <= s08_g;
     s09_u      <= s08_u;
     s09_y      <= s08_y;
