@@ -399,7 +399,7 @@ in its stage.
      - ``s02_word_even``, ``s02_word_odd`` (buffer), ``s03_y``, ``s03_t_mu``,
        ``s03_sample``, ``s03_index``
    * - 4, 5
-     - ``u``
+     - ``u``, split along ``t - mu``
      - ``s04_u_low``, ``s04_u_high``, ``s05_u``
    * - 6, 7
      - ``u^2``, table index
@@ -408,7 +408,7 @@ in its stage.
      - table read
      - ``s08_g``
    * - 9, 10
-     - ``m = A g``
+     - ``m = A g``, split along ``g``
      - ``s09_m_low``, ``s09_m_high``, ``s10_m``
    * - 11, 12
      - ``J_mu'`` and ``r``
@@ -439,11 +439,13 @@ Parameter copies
 
 In pass cycle 0 of every iteration the solver's ``mu``, ``w`` and ``A`` are
 loaded into ``PARAM_COPIES`` copies for each consuming stage
-(``s03_mu_copy``, ``s04_w_copy``, ``s09_amp_copy``). Copy 0 gives the low
-byte of the parameter and copy 1 the high byte, so each copy drives half of
-its subtractor or multiplier. With ``PARAM_COPIES = 1`` one register drives
-both halves, which gives the slack before cloning. Values above 2 behave as
-2.
+(``s03_mu_copy``, ``s04_w_copy``, ``s09_amp_copy``). The multiplies of stages
+4 and 9 are split along their other operand (``t - mu`` and ``g``), so copy 0
+of ``w`` or ``A`` drives the low half product and copy 1 the high one, and
+each bit drives half the partial products it drives with one copy. ``mu``
+feeds one subtractor bit per bit, so copy 0 gives its low byte and copy 1 its
+high byte. With ``PARAM_COPIES = 1`` one register drives both halves, which
+gives the slack before cloning. Values above 2 behave as 2.
 
 Cycle budget
 ~~~~~~~~~~~~
