@@ -105,7 +105,7 @@ run_four-state-sim() {
     log="$BUILD/four-state-sim_${name//[=,]/_}.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    timeout 3600 four-state-sim sim -f "$FILES" --top kampala_fwc_tb --seed "$SEED" --threads "$THREADS" \
+    timeout 3600 four-state-sim sim -f "$FILES" --top kampala_fwc_tb --seed "$SEED" --threads "$THREADS" -nospecify \
       $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1
     status=$?
     judge "$name" "$log" "$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")" "$status"
