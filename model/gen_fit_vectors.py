@@ -111,6 +111,27 @@ def degenerate_jobs(rng):
     return jobs
 
 
+def extreme_jobs(rng, count):
+    """Inputs from the whole range of every field, to reach the saturations."""
+    jobs = []
+    for index in range(count):
+        kind = rng.random()
+        if kind < 0.3:
+            samples = [rng.randint(0, 4095) for _ in range(fwc_fit.WINDOW)]
+        elif kind < 0.5:
+            samples = [rng.choice((0, 4095, rng.randint(0, 4095))) for _ in range(fwc_fit.WINDOW)]
+        else:
+            amplitude = math.exp(rng.uniform(0.0, math.log(30000.0)))
+            sigma = math.exp(rng.uniform(math.log(0.1), math.log(40.0)))
+            samples = gaussian_window(amplitude, rng.uniform(-20.0, 67.0), sigma,
+                                      rng.uniform(0.0, 4095.0), rng.uniform(0.0, 50.0), rng)
+        mean = rng.choice((0, 0xFFFF, rng.randint(0, 0xFFFF), sum(samples) * 16 // fwc_fit.WINDOW))
+        widths = [rng.randint(0, 0xFFFF) for _ in range(3)]
+        jobs.append(job(f"extreme {index}", samples, mean, widths[0], widths[1], widths[2],
+                        rng.randint(0, 15), rng.randint(0, 2000)))
+    return jobs
+
+
 # FIT QUALITY
 
 def percentile(values, fraction):
@@ -194,6 +215,7 @@ def main():
     sets = {
         "fit_random.hex": random_jobs(rng, arguments.random),
         "fit_degenerate.hex": degenerate_jobs(rng),
+        "fit_extreme.hex": extreme_jobs(rng, 100),
     }
     for name, jobs in sets.items():
         skipped = write_file(os.path.join(arguments.out, name), jobs)

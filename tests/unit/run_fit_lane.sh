@@ -55,7 +55,8 @@ printf '%s\n' "${sources[@]}" > "$build/fit_lane.f"
 # VECTORS AGAINST THE MODEL
 if python3 "$root/model/gen_fit_vectors.py" --out "$build/vectors" > "$build/vectors.log" 2>&1 \
    && diff -q "$build/vectors/fit_random.hex" "$root/tests/cases/fit_random.hex" > /dev/null \
-   && diff -q "$build/vectors/fit_degenerate.hex" "$root/tests/cases/fit_degenerate.hex" > /dev/null; then
+   && diff -q "$build/vectors/fit_degenerate.hex" "$root/tests/cases/fit_degenerate.hex" > /dev/null \
+   && diff -q "$build/vectors/fit_extreme.hex" "$root/tests/cases/fit_extreme.hex" > /dev/null; then
   pass "committed vectors match the model"
 else
   fail "committed vectors differ from the model (see $build/vectors)"
