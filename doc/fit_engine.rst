@@ -531,11 +531,13 @@ Verification
 ``tests/cases/fit_degenerate.hex`` (46 windows: weak, saturated, flat, dips,
 echoes at and beyond the window edges, very narrow echoes, widths at both
 clamps and crossed limits, damping 0, 1 and 15, and every ``job_start``
-offset at both ends of the shot). The testbench ``tests/unit/fit_lane_tb.sv``
+offset at both ends of the shot) and ``tests/cases/fit_extreme.hex`` (100
+windows with every field drawn from its whole range, which reach the
+saturations and skip updates in 13 of them). The testbench ``tests/unit/fit_lane_tb.sv``
 drives the lane's ports with a two-cycle read responder, runs every job
 back to back with ``rd_slot`` always high and then alternating, and compares
 every result field, the raw samples, ``res_cycles`` and ``res_latency``.
 ``tests/unit/run_fit_lane.sh [SEED]`` first checks that the committed vectors
-match the model, then runs both files in Verilator with ``PARAM_COPIES`` 1
+match the model, then runs every file in Verilator with ``PARAM_COPIES`` 1
 and 2. A seed adds 200 fresh random jobs. The four-state simulator runs the
 same bench through ``FIT_SIM_CMD``, which the tools folder supplies.
