@@ -540,4 +540,4 @@ every result field, the raw samples, ``res_cycles`` and ``res_latency``.
 ``tests/unit/run_fit_lane.sh [SEED]`` first checks that the committed vectors
 match the model, then runs every file in Verilator with ``PARAM_COPIES`` 1
 and 2. A seed adds 200 fresh random jobs. The four-state simulator runs the
-same bench through ``FIT_SIM_CMD``, which the tools folder supplies.
+same bench when ``FIT_SIM_CMD`` names a command that starts it.
