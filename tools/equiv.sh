@@ -19,25 +19,14 @@ rm -rf "$out/ref" "$out/netlist"
 mkdir -p "$out/ref" "$out/netlist"
 
 # REFERENCE
-# The scan outputs exist only in the layout, so both sides lose them.
 lib_args=()
 for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
-gatesyn ref --top kampala_fwc "${lib_args[@]}" --remove-port scan_out \
+gatesyn ref --top kampala_fwc "${lib_args[@]}" \
     --findings "$out/ref/findings.txt" -o "$out/ref/ref.v" "${sources[@]}" > "$out/ref.log" 2>&1 \
     || { tail -20 "$out/ref.log"; exit 1; }
-python3 - "$netlist" "$out/netlist/kampala_fwc.v" <<'PY'
-import re, sys
-text = open(sys.argv[1]).read()
-head, body = text.split(");", 1)
-head = re.sub(r",\s*scan_out\b", "", head)
-head = re.sub(r"\bscan_out\s*,\s*", "", head)
-body, count = re.subn(r"\boutput\s+\[7:0\]\s+scan_out\s*;", "wire [7:0] scan_out;", body, count=1)
-if count != 1:
-    sys.exit("equiv: no scan_out port in " + sys.argv[1])
-open(sys.argv[2], "w").write(head + ");" + body)
-PY
+cp "$netlist" "$out/netlist/kampala_fwc.v"
 
 # JOB
 {

@@ -14,7 +14,7 @@ endef
 # layout STAGE: runs flow/STAGE.tcl with FLOW_OUT and NETLIST set
 define layout
 mkdir -p $(FLOW_OUT)
-FLOW_OUT=$(FLOW_OUT) NETLIST=$(NETLIST) laypnr -threads $(THREADS) -no_splash -exit \
+FLOW_OUT=$(FLOW_OUT) NETLIST=$(NETLIST) LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit \
     -log $(FLOW_OUT)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || { tail -20 $(FLOW_OUT)/$(1).log; exit 1; }
 endef
 

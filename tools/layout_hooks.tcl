@@ -1,0 +1,9 @@
+# Steps of the layout that use commands of laypnr's own. The flow calls them by name and
+# runs without them on another OpenROAD build.
+
+# Repairs setup and hold on extracted wires after detailed routing, routing again as needed.
+proc after_detailed_route {rules setup_margin hold_margin slew_margin cap_margin} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+}
