@@ -88,12 +88,13 @@ module fwc_packer #(
   logic [7:0] header_base;
   logic       header_second;
   logic [2:0] dispatch_index;
-  logic [2:0] committed;
   logic       dispatch_go;
   logic       dispatch_lane;
   logic       oldest_lane;
   logic       commit_record;
 
+  logic [FIT_LANES-1:0]       lane_busy;
+  logic [FIT_LANES-1:0]       record_done;
   logic [FIT_LANES-1:0][7:0]  job_base;
   logic [FIT_LANES-1:0][2:0]  job_window;
   logic [FIT_LANES-1:0][63:0] raw_word;
@@ -143,14 +144,35 @@ module fwc_packer #(
     end
   end
 
-  // SHOT SEQUENCE
-  assign shot_start    = (state == IDLE) & shot_ready & header_room;
-  assign dispatch_lane = (FIT_LANES > 1) ? dispatch_index[0] : 1'b0;
-  assign oldest_lane   = (FIT_LANES > 1) ? committed[0] : 1'b0;
-  assign shot_release  = (state == DRAIN) & (committed == shot_windows) & ~write_valid;
+  // The shot's last word is its header's second word when it has no window,
+  // else the last result word once every window is out and the other lane
+  // has nothing left.
+  logic grant_final;
 
-  logic [FIT_LANES-1:0] lane_busy;
-  logic [FIT_LANES-1:0] record_done;
+  always_comb begin
+    logic others_quiet;
+    grant_final = grant_header & header_second & (shot_windows == 3'd0);
+    for (int lane = 0; lane < FIT_LANES; lane++) begin
+      others_quiet = 1'b1;
+      for (int other = 0; other < FIT_LANES; other++) begin
+        if (other != lane && (lane_busy[other] || result_left[other] != 2'd0)) begin
+          others_quiet = 1'b0;
+        end
+      end
+      if (grant_result[lane] && result_left[lane] == 2'd1 && dispatch_index == shot_windows
+          && others_quiet) begin
+        grant_final = 1'b1;
+      end
+    end
+  end
+
+  // SHOT SEQUENCE
+  // The release comes with the write of the shot's last word, so the bank is
+  // free from the edge that writes it.
+  logic final_write;
+
+  assign shot_start   = (state == IDLE) & shot_ready & header_room;
+  assign shot_release = write_valid & final_write;
 
   // The window table is shared with the result words, which take it first.
   assign dispatch_go = (state == DISPATCH) & (dispatch_index != shot_windows) & record_room
@@ -163,7 +185,6 @@ module fwc_packer #(
       header_base    <= 8'd0;
       header_second  <= 1'b0;
       dispatch_index <= 3'd0;
-      committed      <= 3'd0;
     end else begin
       case (state)
         IDLE: begin
@@ -172,7 +193,6 @@ module fwc_packer #(
             header_base    <= reserve_address[8:1];
             header_second  <= 1'b0;
             dispatch_index <= 3'd0;
-            committed      <= 3'd0;
           end
         end
         HEADER: begin
@@ -189,18 +209,38 @@ module fwc_packer #(
           end
         end
         DRAIN: begin
-          if (shot_release) begin
-            state <= IDLE;
-          end
+          // the release below ends the shot
         end
       endcase
+      if (shot_release) begin
+        state <= IDLE;
+      end
       if (dispatch_go) begin
         dispatch_index <= dispatch_index + 3'd1;
       end
-      if (commit_record) begin
-        committed <= committed + 3'd1;
+    end
+  end
+
+  // LANE ORDER
+  // Windows alternate between the lanes across shots, and records are
+  // committed in the same order.
+  if (FIT_LANES > 1) begin : gen_alternate
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dispatch_lane <= 1'b0;
+        oldest_lane   <= 1'b0;
+      end else begin
+        if (dispatch_go) begin
+          dispatch_lane <= ~dispatch_lane;
+        end
+        if (commit_record) begin
+          oldest_lane <= ~oldest_lane;
+        end
       end
     end
+  end else begin : gen_single
+    assign dispatch_lane = 1'b0;
+    assign oldest_lane   = 1'b0;
   end
 
   assign reserve_valid = shot_start | dispatch_go;
@@ -437,10 +477,12 @@ module fwc_packer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid  <= 1'b0;
+      final_write  <= 1'b0;
       commit_valid <= 1'b0;
       commit_words <= 4'd0;
     end else begin
       write_valid  <= grant_any;
+      final_write  <= grant_final;
       commit_valid <= commit_record | (grant_header & header_second);
       commit_words <= commit_record ? 4'd12 : 4'd2;
     end
@@ -496,9 +538,9 @@ module fwc_packer #(
   logic        max_clk;
   logic        count_clk;
 
-  // shot_age counts up to the edge that ends the current cycle, and the release
-  // comes one cycle after the edge that writes the shot's last word.
-  assign shot_cycles = (shot_age == 16'hFFFF) ? 16'hFFFF : shot_age - 16'd1;
+  // shot_age counts up to the edge that ends the cycle, here the edge that
+  // writes the shot's last word.
+  assign shot_cycles = shot_age;
 
   fwc_clock_gate u_last_gate (
     .clk       (clk),
@@ -559,5 +601,20 @@ module fwc_packer #(
   end
 
   assign lanes_busy = |lane_busy;
+
+  // CHECKS
+  // The previous shot's records are committed before the next header is.
+  a_commit_order : assert property (@(posedge clk) disable iff (!rst_n)
+    !(commit_record && grant_header && header_second));
+
+  for (genvar lane = 0; lane < FIT_LANES; lane++) begin : gen_check
+    // A raw word is written before the lane completes the next one.
+    a_raw_kept : assert property (@(posedge clk) disable iff (!rst_n)
+      !(raw_pending[lane] && !grant_raw[lane] && raw_valid[lane] && gen_lane[lane].word_complete));
+
+    // A result is written before the lane's next result.
+    a_result_kept : assert property (@(posedge clk) disable iff (!rst_n)
+      !(res_valid[lane] && result_left[lane] != 2'd0));
+  end
 
 endmodule
