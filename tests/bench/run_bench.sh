@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench once and runs each of its runs.
-#   tests/bench/run_bench.sh [verilator|four-state-sim|both] [RUN ...]
+#   tests/bench/run_bench.sh [verilator|four-state|both] [RUN ...]
 # A RUN is a plusargs entry such as "+test=stall"; without one, every entry below runs.
+# The four-state runs take their simulator command from FOUR_STATE_SIM, which the tool
+# make include defines; it gets the source list with -f, the top with --top and the plusargs.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -9,7 +11,6 @@ SIMULATOR=${1:-verilator}
 shift || true
 PERIOD_NS=${PERIOD_NS:-7.143}
 THREADS=${THREADS:-2}
-SEED=${SEED:-1}
 BUILD=build/bench
 MODELS="$PDK_ROOT/ihp-sg13g2/libs.ref"
 RTL_FILES=${RTL_FILES:-rtl/files.f}
@@ -97,26 +98,30 @@ run_verilator() {
   echo "verilator: all runs took $((SECONDS - total_start)) s"
 }
 
-run_four-state-sim() {
-  SIM=four-state-sim
+run_four_state() {
+  SIM=four-state
+  if [ -z "${FOUR_STATE_SIM:-}" ]; then
+    echo "FOUR_STATE_SIM is not set, so the four-state runs can't start"
+    FAILED=$((FAILED + ${#RUNS[@]}))
+    return
+  fi
   for entry in "${RUNS[@]}"; do
     local name log start status
     name=$(echo "$entry" | sed 's/+//g; s/ /,/g')
-    log="$BUILD/four-state-sim_${name//[=,]/_}.log"
+    log="$BUILD/four_state_${name//[=,]/_}.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    timeout 3600 four-state-sim sim -f "$FILES" --top kampala_fwc_tb --seed "$SEED" --threads "$THREADS" -nospecify \
-      $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1
+    timeout 3600 $FOUR_STATE_SIM -f "$FILES" --top kampala_fwc_tb $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1
     status=$?
     judge "$name" "$log" "$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")" "$status"
   done
 }
 
 case "$SIMULATOR" in
-  verilator) run_verilator ;;
-  four-state-sim)     run_four-state-sim ;;
-  both)      run_verilator; run_four-state-sim ;;
-  *)         echo "unknown simulator $SIMULATOR"; exit 2 ;;
+  verilator)  run_verilator ;;
+  four-state) run_four_state ;;
+  both)       run_verilator; run_four_state ;;
+  *)          echo "unknown simulator $SIMULATOR"; exit 2 ;;
 esac
 
 echo "$PASSED passed, $FAILED failed"
