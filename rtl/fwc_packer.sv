@@ -419,16 +419,13 @@ module fwc_packer #(
   // Result words 10, 11 and 0 go out in that order.
   logic [8:0]  next_address;
   logic [63:0] next_data;
-  logic [7:0]  raw_base;
 
   always_comb begin
     next_address = 9'd0;
     next_data    = 64'd0;
-    raw_base     = 8'd0;
     for (int lane = 0; lane < FIT_LANES; lane++) begin
       if (grant_raw[lane]) begin
-        raw_base     = job_base[lane];
-        next_address = {raw_base, 1'b1} + {5'd0, raw_word_index[lane]};
+        next_address = {job_base[lane], 1'b1} + {5'd0, raw_word_index[lane]};
         next_data    = raw_word[lane];
       end
     end
