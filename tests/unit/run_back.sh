@@ -1,10 +1,4 @@
 #!/bin/bash
-# Runs the back end unit testbench in Verilator and in the four-state simulator,
-# each once as it is and once with +corrupt, which must fail. Arguments pick the
-# runs (verilator, four-state); both run by default.
-# BACK_SIM_CMD names the command that runs the bench in the four-state simulator.
-# It is called as CMD TOP FILE_LIST SEED [PLUSARG...] and must switch off the
-# SRAM model's timing checks, whose 1 ns hold limits fire on zero-delay RTL.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -28,6 +22,7 @@ rtl/fwc_axil_clear.sv
 tests/unit/back_tb.sv"
 echo "$sources" > $out/files.f
 
+# Each simulator runs the bench as it is and with +corrupt, which must fail
 passed=0
 failed=0
 failures=""
@@ -62,6 +57,9 @@ for simulator in $simulators; do
         check "verilator +corrupt" $out/verilator_corrupt.log "BENCH FAIL"
         ;;
     four-state)
+        # BACK_SIM_CMD is called as CMD TOP FILE_LIST SEED [PLUSARG...]. It must
+        # switch off the SRAM model's timing checks, whose 1 ns hold limits fire
+        # on zero-delay RTL.
         if [ -n "${BACK_SIM_CMD:-}" ]; then
             $BACK_SIM_CMD back_tb $out/files.f $seed > $out/four_state.log 2>&1
             $BACK_SIM_CMD back_tb $out/files.f $seed +corrupt > $out/four_state_corrupt.log 2>&1
