@@ -601,16 +601,16 @@ module fwc_packer #(
 
   // CHECKS
   // The previous shot's records are committed before the next header is.
-  a_commit_order : assert property (@(posedge clk) disable iff (!rst_n)
+  a_commit_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(commit_record && grant_header && header_second));
 
   for (genvar lane = 0; lane < FIT_LANES; lane++) begin : gen_check
     // A raw word is written before the lane completes the next one.
-    a_raw_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    a_raw_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(raw_pending[lane] && !grant_raw[lane] && raw_valid[lane] && gen_lane[lane].word_complete));
 
     // A result is written before the lane's next result.
-    a_result_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    a_result_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(res_valid[lane] && result_left[lane] != 2'd0));
   end
 

@@ -156,10 +156,10 @@ module fwc_wave_buffer #(
                  + {1'b0, analysis_read & (analysis_bank == 1'(bank))}
                  + {1'b0, fit_read & (fit_bank == 1'(bank))};
 
-    a_one_user : assert property (@(posedge clk) disable iff (!rst_n) users <= 2'd1);
+    a_one_user : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) users <= 2'd1);
   end
 
   // A fit lane requests only in its own slots.
-  a_fit_slot : assert property (@(posedge clk) disable iff (!rst_n) (fit_rd_valid & ~fit_rd_slot) == '0);
+  a_fit_slot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (fit_rd_valid & ~fit_rd_slot) == '0);
 
 endmodule
