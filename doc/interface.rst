@@ -273,7 +273,7 @@ Counters are 32 bits and wrap. Cycle figures are 16 bits and saturate at 0xFFFF.
 Register rules:
 
 - A configuration write takes effect at the ``cfg_clk`` edge that takes the write. A shot accepted at that ``clk`` edge or earlier uses the old value, and a shot accepted at a later edge uses the new one. Shots already accepted keep their copy to the end.
-- ``COMMAND.CLEAR`` acts once for each write, at the first or second ``clk`` edge after the ``cfg_clk`` edge that takes the write. A count that falls in that same cycle is lost. Two clears must be at least two ``cfg_clk`` cycles apart, which the AXI4-Lite handshake always gives.
+- ``COMMAND.CLEAR`` acts once for each write, at the first ``clk`` edge after the ``cfg_clk`` edge that takes the write. A count that falls at that same edge is lost, and a count at the next edge is kept. Two clears must be at least two ``cfg_clk`` cycles apart, which the AXI4-Lite handshake always gives.
 - A read of a counter returns its value at the ``cfg_clk`` edge that takes the read.
 
 Records on the stream
