@@ -169,6 +169,13 @@ def spikes(rng, positions, level=200, height=1000):
     return finish(samples)
 
 
+def placed(rng, values, level=200):
+    samples = baseline(rng, level, 2)
+    for position, value in values.items():
+        samples[position] = value
+    return finish(samples)
+
+
 def segments():
     shots = []
     rng = random.Random(3001)
@@ -196,6 +203,29 @@ def segments():
     samples = spikes(rng, [300, 303, 700, 709, 1200, 1217, 1800])
     for ctrl in (0x0000_0001, 0x0000_0801, 0x0000_0F01):
         shots.append((samples, configuration(CTRL=ctrl)))
+
+    # peaks that differ only in low bits, in windows that end at lane 6
+    shots.append((placed(rng, {324: 900, 325: 1000, 326: 1000,
+                               644: 1001, 645: 700, 646: 1000,
+                               962: 500, 963: 600, 964: 2000, 965: 2001, 966: 2000,
+                               1284: 3000, 1285: 2999, 1286: 3000,
+                               **{index: 800 for index in range(1590, 1605)}, 1605: 1500, 1606: 1500}),
+                  configuration(CTRL=0x0000_0001)))
+
+    # two window ends in one beat
+    shots.append((placed(rng, {400: 900, 401: 950, 403: 700, 404: 1200, 405: 800,
+                               801: 1500, 804: 1400,
+                               1200: 600, **{index: 1000 + index for index in range(1202, 1207)}}),
+                  configuration(CTRL=0x0000_0001)))
+    shots.append((spikes(rng, [505, 509, 905, 909, 1305, 1309]), configuration(CTRL=0x0000_0101)))
+
+    # windows clamped to start 2000 that end inside the shot, with large peaks
+    shots.append((placed(rng, {600: 1000, 2008: 1200,
+                               2024: 1900, 2025: 2200, 2026: 1700}), config))
+    shots.append((placed(rng, {**{index: 700 + 10 * (index - 1964) for index in range(1964, 2027)},
+                               1980: 1500, 1999: 3500, 2015: 2200}), config))
+    shots.append((placed(rng, {**{index: 900 for index in range(2003, 2031)}, 2010: 4094, 2020: 4095}),
+                  configuration(CTRL=0x0000_0201)))
     return shots
 
 
@@ -274,6 +304,20 @@ def check_segments(results):
     expect(not results[6][2], "segments shot 6: a quiet shot must have no window")
     expect(results[7][2] != results[8][2] and results[8][2] == results[9][2],
            "segments shots 7 to 9: guard 15 must act as guard 8")
+
+    windows = results[10][2]
+    expect(len(windows) == 5 and all(window["region"][1] % 8 == 6 for window in windows),
+           "segments shot 10: every window must end at lane 6")
+
+    for shot in (11, 12):
+        last_beats = [window["region"][1] // 8 for window in results[shot][2]]
+        expect(len(last_beats) == 6 and not results[shot][3] and len(set(last_beats)) == 3,
+               f"segments shot {shot}: six windows ending in pairs of beats")
+
+    for shot in (13, 14, 15):
+        last = results[shot][2][-1]
+        expect(last["start"] == 2000 and last["region"][1] < 2047 and last["peak"] & 0x80,
+               f"segments shot {shot}: clamped window ending inside the shot with peak bit 7 set")
 
 
 def summary(name, results):
