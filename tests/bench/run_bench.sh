@@ -2,6 +2,7 @@
 # Builds the top-level testbench once and runs each of its runs.
 #   tests/bench/run_bench.sh [verilator|four-state|both] [RUN ...]
 # A RUN is a plusargs entry such as "+test=stall"; without one, every entry below runs.
+# LANES=2 builds against a copy of the RTL whose top defaults to two fit lanes.
 # The four-state runs take their simulator command from FOUR_STATE_SIM, which the tool
 # make include defines; it gets the source list with -f, the top with --top and the plusargs.
 set -u
@@ -14,6 +15,7 @@ THREADS=${THREADS:-2}
 BUILD=build/bench
 MODELS="$PDK_ROOT/ihp-sg13g2/libs.ref"
 RTL_FILES=${RTL_FILES:-rtl/files.f}
+LANES=${LANES:-1}
 
 RUNS=(
   "+test=workload"
@@ -37,6 +39,39 @@ if [ ! -f "$RTL_FILES" ]; then
   echo "0 passed, ${#RUNS[@]} failed"
   exit 1
 fi
+
+# TWO FIT LANES
+# The bench can't override parameters, so the lanes come from an edited copy of the RTL,
+# and +fit_lanes tells the scoreboard how short a shot's fit may be.
+LANE_ARGS=""
+case "$LANES" in
+  1) ;;
+  2)
+    COPY="$BUILD/two_lanes"
+    rm -rf "$COPY"
+    mkdir -p "$COPY/rtl"
+    COPY_FILES="$COPY/files.f"
+    : > "$COPY_FILES"
+    for source in $(grep -v '^\s*\(#\|//\|$\)' "$RTL_FILES"); do
+      cp "$source" "$COPY/rtl/"
+      echo "$COPY/rtl/$(basename "$source")" >> "$COPY_FILES"
+    done
+    sed -i -E 's/^(\s*parameter\s+int\s+FIT_LANES\s*=\s*)1\s*,/\12,/' "$COPY/rtl/kampala_fwc.sv"
+    if [ "$(grep -c -E '^\s*parameter\s+int\s+FIT_LANES\s*=\s*2\s*,' "$COPY/rtl/kampala_fwc.sv")" != 1 ]; then
+      echo "the FIT_LANES default of kampala_fwc could not be set to 2"
+      echo "0 passed, ${#RUNS[@]} failed"
+      exit 1
+    fi
+    RTL_FILES="$COPY_FILES"
+    BUILD="$COPY"
+    LANE_ARGS="+fit_lanes=2"
+    ;;
+  *)
+    echo "LANES must be 1 or 2, not $LANES"
+    echo "0 passed, ${#RUNS[@]} failed"
+    exit 1
+    ;;
+esac
 
 # SOURCE LIST
 FILES="$BUILD/bench.f"
@@ -91,7 +126,7 @@ run_verilator() {
     log="$BUILD/verilator_${name//[=,]/_}.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    timeout 300 "$dir/bench" $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1
+    timeout 300 "$dir/bench" $entry $LANE_ARGS "+period_ns=$PERIOD_NS" > "$log" 2>&1
     status=$?
     judge "$name" "$log" "$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")" "$status"
   done
@@ -111,7 +146,7 @@ run_four_state() {
     log="$BUILD/four_state_${name//[=,]/_}.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
-    timeout 3600 $FOUR_STATE_SIM -f "$FILES" --top kampala_fwc_tb $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1
+    timeout 3600 $FOUR_STATE_SIM -f "$FILES" --top kampala_fwc_tb $entry $LANE_ARGS "+period_ns=$PERIOD_NS" > "$log" 2>&1
     status=$?
     judge "$name" "$log" "$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")" "$status"
   done
