@@ -2,8 +2,9 @@
 # Proves a layout netlist equal to the RTL with scan held off.
 set -euo pipefail
 netlist=$1
-out=$2
-shift 2
+stages=$2
+out=$3
+shift 3
 sources=("$@")
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -15,8 +16,9 @@ done
 # The checker refuses paths through links and inputs in its own folder.
 mkdir -p "$out"
 out=$(realpath "$out")
-rm -rf "$out/ref" "$out/netlist"
+rm -rf "$out/ref" "$out/netlist" "$out/stages"
 mkdir -p "$out/ref" "$out/netlist"
+cp -r "$stages" "$out/stages"
 
 # REFERENCE
 lib_args=()
@@ -28,6 +30,16 @@ gatesyn ref --top kampala_fwc "${lib_args[@]}" \
     || { tail -20 "$out/ref.log"; exit 1; }
 cp "$netlist" "$out/netlist/kampala_fwc.v"
 
+# Where the RTL leaves values open (x, undriven nets, full_case, parallel_case), any value
+# of the netlist may stand there, as synthesis was free to choose.
+golden_x=free
+open_values=$(grep -E '^(x|undriven|full_case|parallel_case)[[:space:]]' "$out/ref/findings.txt" || true)
+if [ -n "$open_values" ]; then
+    golden_x=dont_care
+    echo "equiv: the RTL leaves values open, so x is dont_care:"
+    echo "$open_values"
+fi
+
 # JOB
 {
     echo "input_paths:"
@@ -37,12 +49,13 @@ cp "$netlist" "$out/netlist/kampala_fwc.v"
     echo "verilog_design2_top: kampala_fwc"
     printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     echo "clock: ['clk', 'cfg_clk']"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
-    echo "budget_wall_s: 1500"
+    echo "hints: ['stages']"
+    echo "budget_wall_s: 600"
     echo "threads: ${THREADS:-8}"
     echo "report_json: report.json"
     echo "log_file: eqcheck.log"

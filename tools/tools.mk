@@ -23,7 +23,8 @@ define layout_check
 CHECK_DEF=$(2) laypnr -threads $(THREADS) -no_splash -exit $(1)
 endef
 
-# equivalence NETLIST OUT_DIR: the netlist against the RTL, scan held off
+# equivalence NETLIST STAGES OUT_DIR: the netlist against the RTL, scan held off, guided by
+# the inner stages of synthesis
 define equivalence
-tools/equiv.sh $(1) $(2) $(RTL_FILES)
+tools/equiv.sh $(1) $(2) $(3) $(RTL_FILES)
 endef
