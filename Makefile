@@ -59,7 +59,7 @@ $(FLOW_OUT)/3_cts.odb: $(BUILD)/cts.stamp
 	$(call layout,cts)
 	cat $(FLOW_OUT)/3_cts.rpt
 
-$(BUILD)/route.stamp: $(FLOW_OUT)/3_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/reports.tcl FORCE
+$(BUILD)/route.stamp: $(FLOW_OUT)/3_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/reports.tcl tools/layout_hooks.tcl FORCE
 	$(stamp)
 
 $(FLOW_OUT)/4_route.odb: $(BUILD)/route.stamp
@@ -99,14 +99,14 @@ power-sources: $(FLOW_OUT)/1_floorplan.odb
 equiv-bad: $(FLOW_OUT)/2_place.odb
 	mkdir -p $(BUILD)/equiv-bad
 	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(FLOW_OUT)/2_place.v > $(BUILD)/equiv-bad/broken.v
-	status=0; $(call equivalence,$(BUILD)/equiv-bad/broken.v,$(BUILD)/equiv-bad/run) > $(BUILD)/equiv-bad/log 2>&1 || status=$$?; \
+	status=0; $(call equivalence,$(BUILD)/equiv-bad/broken.v,$(BUILD)/synth/stages,$(BUILD)/equiv-bad/run) > $(BUILD)/equiv-bad/log 2>&1 || status=$$?; \
 	    tail -1 $(BUILD)/equiv-bad/log; test $$status -eq 1
 
 early: $(FLOW_OUT)/2_place.odb
 	signoff run signoff/kampala_fwc.toml --early $(FLOW_OUT)/2_place.def
 
 equiv: $(FLOW_OUT)/2_place.odb
-	$(call equivalence,$(FLOW_OUT)/2_place.v,$(BUILD)/equiv)
+	$(call equivalence,$(FLOW_OUT)/2_place.v,$(BUILD)/synth/stages,$(BUILD)/equiv)
 
 # TESTBENCH
 test:

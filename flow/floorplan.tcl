@@ -4,7 +4,8 @@ set block [ord::get_db_block]
 proc um {value} { ord::microns_to_dbu $value }
 
 # OUTLINE
-# The area counts each flop at the size of its scan twin and each tied pin with a tie cell
+# The outline is fixed in the settings. The sum below tells what would meet the target
+# utilization now. The area counts each flop at the size of its scan twin and each tied pin with a tie cell
 # of its own, as they stand after the swap and the tie repair below.
 proc master_area {master} {
     expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
@@ -33,10 +34,12 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_sites [expr {round($core_area / ($core_rows * $row_height) / $site_width)}]
-puts [format "outline: cells %.0f um2, SRAMs %.0f um2, core %d rows of %d sites" \
-    $cell_area $macro_area $core_rows $core_sites]
+set fitting_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set fitting_sites [expr {round($core_area / ($fitting_rows * $row_height) / $site_width)}]
+puts [format "outline: cells %.0f um2, SRAMs %.0f um2, %d rows of %d sites fit the target" \
+    $cell_area $macro_area $fitting_rows $fitting_sites]
+puts [format "outline: %d rows of %d sites give %.1f%%" $core_rows $core_sites \
+    [expr {100 * ($cell_area + $macro_area) / ($core_rows * $row_height * $core_sites * $site_width)}]]
 initialize_floorplan -site CoreSite -rows $core_rows -sites $core_sites \
     -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
 make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
@@ -46,7 +49,6 @@ make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-align_tracks
 
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]

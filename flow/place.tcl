@@ -16,7 +16,7 @@ estimate_parasitics -placement
 
 # PORTS AND ELECTRICAL REPAIR
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
 

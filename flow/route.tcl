@@ -26,8 +26,8 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
 # REPAIR ON EXTRACTED WIRES
 # Setup read up to 0.6 ns worse on extracted wires than on the global routes.
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform/IHP_rcx_patterns.rules]
+run_hook after_detailed_route $platform/IHP_rcx_patterns.rules $setup_margin $hold_margin \
+    $slew_margin $cap_margin
 check_placement -verbose
 
 save_stage 4_route

@@ -1,9 +1,11 @@
 # FLOORPLAN
-# The core is sized from the netlist as doc/floorplan.rst derives it, in whole rows and sites.
+# The outline is derived in doc/floorplan.rst for 53% utilization at 1.6:1.
 set target_utilization 0.53       ;# cells after scan swap and ties, plus SRAMs, over the core
 set aspect_ratio 1.6              ;# width over height
 set site_width 0.48
 set row_height 3.78
+set core_rows 335                 ;# 1266.30 um
+set core_sites 4231               ;# 2030.88 um
 set core_margin_x 10.08            ;# 21 sites
 set core_margin_y 11.34            ;# 3 rows
 set macro_halo 20.0
@@ -37,6 +39,9 @@ set scan_band 40.0                ;# height of one serpentine band of a chain
 # CLOCK TREE AND REPAIR
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+# Sign-off extracts 12% more capacitance than the layout's estimate at the slow corner.
+set slew_margin 20
+set cap_margin 20
 set setup_margin 0.05
 set hold_margin 0.05
 

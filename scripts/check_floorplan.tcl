@@ -220,6 +220,9 @@ proc scan_loads {net inverted} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend found [list flop $inst $inverted]
+        } elseif {[string match scan_out_gate_* [$inst getName]]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} { lappend found {*}[scan_loads $output $inverted] }
         } elseif {[is_repeater $inst]} {
             set flips [string match sg13g2_inv* [[$inst getMaster] getName]]
             foreach output [$inst getITerms] {

@@ -10,7 +10,6 @@ sources.VDD = [
     ["TopMetal1", 85.68, 836.12],
     ["TopMetal1", 85.68, 986.12],
     ["TopMetal1", 85.68, 1136.12],
-    ["TopMetal1", 85.68, 1286.12],
     ["TopMetal1", 186.48, 86.12],
     ["TopMetal1", 186.48, 236.12],
     ["TopMetal1", 186.48, 386.12],
@@ -19,7 +18,6 @@ sources.VDD = [
     ["TopMetal1", 186.48, 836.12],
     ["TopMetal1", 186.48, 986.12],
     ["TopMetal1", 186.48, 1136.12],
-    ["TopMetal1", 186.48, 1286.12],
     ["TopMetal1", 287.28, 86.12],
     ["TopMetal1", 287.28, 236.12],
     ["TopMetal1", 287.28, 386.12],
@@ -28,7 +26,6 @@ sources.VDD = [
     ["TopMetal1", 287.28, 836.12],
     ["TopMetal1", 287.28, 986.12],
     ["TopMetal1", 287.28, 1136.12],
-    ["TopMetal1", 287.28, 1286.12],
     ["TopMetal1", 388.08, 86.12],
     ["TopMetal1", 388.08, 236.12],
     ["TopMetal1", 388.08, 386.12],
@@ -37,7 +34,6 @@ sources.VDD = [
     ["TopMetal1", 388.08, 836.12],
     ["TopMetal1", 388.08, 986.12],
     ["TopMetal1", 388.08, 1136.12],
-    ["TopMetal1", 388.08, 1286.12],
     ["TopMetal1", 488.88, 86.12],
     ["TopMetal1", 488.88, 236.12],
     ["TopMetal1", 488.88, 386.12],
@@ -46,7 +42,6 @@ sources.VDD = [
     ["TopMetal1", 488.88, 836.12],
     ["TopMetal1", 488.88, 986.12],
     ["TopMetal1", 488.88, 1136.12],
-    ["TopMetal1", 488.88, 1286.12],
     ["TopMetal1", 589.68, 86.12],
     ["TopMetal1", 589.68, 236.12],
     ["TopMetal1", 589.68, 386.12],
@@ -55,7 +50,6 @@ sources.VDD = [
     ["TopMetal1", 589.68, 836.12],
     ["TopMetal1", 589.68, 986.12],
     ["TopMetal1", 589.68, 1136.12],
-    ["TopMetal1", 589.68, 1286.12],
     ["TopMetal1", 690.48, 86.12],
     ["TopMetal1", 690.48, 236.12],
     ["TopMetal1", 690.48, 386.12],
@@ -64,7 +58,6 @@ sources.VDD = [
     ["TopMetal1", 690.48, 836.12],
     ["TopMetal1", 690.48, 986.12],
     ["TopMetal1", 690.48, 1136.12],
-    ["TopMetal1", 690.48, 1286.12],
     ["TopMetal1", 791.28, 86.12],
     ["TopMetal1", 791.28, 236.12],
     ["TopMetal1", 791.28, 386.12],
@@ -73,7 +66,6 @@ sources.VDD = [
     ["TopMetal1", 791.28, 836.12],
     ["TopMetal1", 791.28, 986.12],
     ["TopMetal1", 791.28, 1136.12],
-    ["TopMetal1", 791.28, 1286.12],
     ["TopMetal1", 892.08, 86.12],
     ["TopMetal1", 892.08, 236.12],
     ["TopMetal1", 892.08, 386.12],
@@ -82,7 +74,6 @@ sources.VDD = [
     ["TopMetal1", 892.08, 836.12],
     ["TopMetal1", 892.08, 986.12],
     ["TopMetal1", 892.08, 1136.12],
-    ["TopMetal1", 892.08, 1286.12],
     ["TopMetal1", 992.88, 86.12],
     ["TopMetal1", 992.88, 236.12],
     ["TopMetal1", 992.88, 386.12],
@@ -91,7 +82,6 @@ sources.VDD = [
     ["TopMetal1", 992.88, 836.12],
     ["TopMetal1", 992.88, 986.12],
     ["TopMetal1", 992.88, 1136.12],
-    ["TopMetal1", 992.88, 1286.12],
     ["TopMetal1", 1093.68, 86.12],
     ["TopMetal1", 1093.68, 236.12],
     ["TopMetal1", 1093.68, 386.12],
@@ -100,7 +90,6 @@ sources.VDD = [
     ["TopMetal1", 1093.68, 836.12],
     ["TopMetal1", 1093.68, 986.12],
     ["TopMetal1", 1093.68, 1136.12],
-    ["TopMetal1", 1093.68, 1286.12],
     ["TopMetal1", 1194.48, 86.12],
     ["TopMetal1", 1194.48, 236.12],
     ["TopMetal1", 1194.48, 386.12],
@@ -109,7 +98,6 @@ sources.VDD = [
     ["TopMetal1", 1194.48, 836.12],
     ["TopMetal1", 1194.48, 986.12],
     ["TopMetal1", 1194.48, 1136.12],
-    ["TopMetal1", 1194.48, 1286.12],
     ["TopMetal1", 1295.28, 86.12],
     ["TopMetal1", 1295.28, 236.12],
     ["TopMetal1", 1295.28, 386.12],
@@ -118,7 +106,6 @@ sources.VDD = [
     ["TopMetal1", 1295.28, 836.12],
     ["TopMetal1", 1295.28, 986.12],
     ["TopMetal1", 1295.28, 1136.12],
-    ["TopMetal1", 1295.28, 1286.12],
     ["TopMetal1", 1396.08, 86.12],
     ["TopMetal1", 1396.08, 236.12],
     ["TopMetal1", 1396.08, 386.12],
@@ -127,7 +114,6 @@ sources.VDD = [
     ["TopMetal1", 1396.08, 836.12],
     ["TopMetal1", 1396.08, 986.12],
     ["TopMetal1", 1396.08, 1136.12],
-    ["TopMetal1", 1396.08, 1286.12],
     ["TopMetal1", 1496.88, 86.12],
     ["TopMetal1", 1496.88, 236.12],
     ["TopMetal1", 1496.88, 386.12],
@@ -136,7 +122,6 @@ sources.VDD = [
     ["TopMetal1", 1496.88, 836.12],
     ["TopMetal1", 1496.88, 986.12],
     ["TopMetal1", 1496.88, 1136.12],
-    ["TopMetal1", 1496.88, 1286.12],
     ["TopMetal1", 1597.68, 86.12],
     ["TopMetal1", 1597.68, 236.12],
     ["TopMetal1", 1597.68, 386.12],
@@ -145,7 +130,6 @@ sources.VDD = [
     ["TopMetal1", 1597.68, 836.12],
     ["TopMetal1", 1597.68, 986.12],
     ["TopMetal1", 1597.68, 1136.12],
-    ["TopMetal1", 1597.68, 1286.12],
     ["TopMetal1", 1698.48, 86.12],
     ["TopMetal1", 1698.48, 236.12],
     ["TopMetal1", 1698.48, 386.12],
@@ -154,7 +138,6 @@ sources.VDD = [
     ["TopMetal1", 1698.48, 836.12],
     ["TopMetal1", 1698.48, 986.12],
     ["TopMetal1", 1698.48, 1136.12],
-    ["TopMetal1", 1698.48, 1286.12],
     ["TopMetal1", 1799.28, 86.12],
     ["TopMetal1", 1799.28, 236.12],
     ["TopMetal1", 1799.28, 386.12],
@@ -163,7 +146,6 @@ sources.VDD = [
     ["TopMetal1", 1799.28, 836.12],
     ["TopMetal1", 1799.28, 986.12],
     ["TopMetal1", 1799.28, 1136.12],
-    ["TopMetal1", 1799.28, 1286.12],
     ["TopMetal1", 1900.08, 86.12],
     ["TopMetal1", 1900.08, 236.12],
     ["TopMetal1", 1900.08, 386.12],
@@ -172,7 +154,6 @@ sources.VDD = [
     ["TopMetal1", 1900.08, 836.12],
     ["TopMetal1", 1900.08, 986.12],
     ["TopMetal1", 1900.08, 1136.12],
-    ["TopMetal1", 1900.08, 1286.12],
     ["TopMetal1", 2000.88, 86.12],
     ["TopMetal1", 2000.88, 236.12],
     ["TopMetal1", 2000.88, 386.12],
@@ -181,16 +162,6 @@ sources.VDD = [
     ["TopMetal1", 2000.88, 836.12],
     ["TopMetal1", 2000.88, 986.12],
     ["TopMetal1", 2000.88, 1136.12],
-    ["TopMetal1", 2000.88, 1286.12],
-    ["TopMetal1", 2101.68, 86.12],
-    ["TopMetal1", 2101.68, 236.12],
-    ["TopMetal1", 2101.68, 386.12],
-    ["TopMetal1", 2101.68, 536.12],
-    ["TopMetal1", 2101.68, 686.12],
-    ["TopMetal1", 2101.68, 836.12],
-    ["TopMetal1", 2101.68, 986.12],
-    ["TopMetal1", 2101.68, 1136.12],
-    ["TopMetal1", 2101.68, 1286.12],
 ]
 sources.VSS = [
     ["TopMetal1", 35.28, 85.71],
@@ -201,7 +172,6 @@ sources.VSS = [
     ["TopMetal1", 35.28, 835.71],
     ["TopMetal1", 35.28, 985.71],
     ["TopMetal1", 35.28, 1135.71],
-    ["TopMetal1", 35.28, 1285.71],
     ["TopMetal1", 136.08, 85.71],
     ["TopMetal1", 136.08, 235.71],
     ["TopMetal1", 136.08, 385.71],
@@ -210,7 +180,6 @@ sources.VSS = [
     ["TopMetal1", 136.08, 835.71],
     ["TopMetal1", 136.08, 985.71],
     ["TopMetal1", 136.08, 1135.71],
-    ["TopMetal1", 136.08, 1285.71],
     ["TopMetal1", 236.88, 85.71],
     ["TopMetal1", 236.88, 235.71],
     ["TopMetal1", 236.88, 385.71],
@@ -219,7 +188,6 @@ sources.VSS = [
     ["TopMetal1", 236.88, 835.71],
     ["TopMetal1", 236.88, 985.71],
     ["TopMetal1", 236.88, 1135.71],
-    ["TopMetal1", 236.88, 1285.71],
     ["TopMetal1", 337.68, 85.71],
     ["TopMetal1", 337.68, 235.71],
     ["TopMetal1", 337.68, 385.71],
@@ -228,7 +196,6 @@ sources.VSS = [
     ["TopMetal1", 337.68, 835.71],
     ["TopMetal1", 337.68, 985.71],
     ["TopMetal1", 337.68, 1135.71],
-    ["TopMetal1", 337.68, 1285.71],
     ["TopMetal1", 438.48, 85.71],
     ["TopMetal1", 438.48, 235.71],
     ["TopMetal1", 438.48, 385.71],
@@ -237,7 +204,6 @@ sources.VSS = [
     ["TopMetal1", 438.48, 835.71],
     ["TopMetal1", 438.48, 985.71],
     ["TopMetal1", 438.48, 1135.71],
-    ["TopMetal1", 438.48, 1285.71],
     ["TopMetal1", 539.28, 85.71],
     ["TopMetal1", 539.28, 235.71],
     ["TopMetal1", 539.28, 385.71],
@@ -246,7 +212,6 @@ sources.VSS = [
     ["TopMetal1", 539.28, 835.71],
     ["TopMetal1", 539.28, 985.71],
     ["TopMetal1", 539.28, 1135.71],
-    ["TopMetal1", 539.28, 1285.71],
     ["TopMetal1", 640.08, 85.71],
     ["TopMetal1", 640.08, 235.71],
     ["TopMetal1", 640.08, 385.71],
@@ -255,7 +220,6 @@ sources.VSS = [
     ["TopMetal1", 640.08, 835.71],
     ["TopMetal1", 640.08, 985.71],
     ["TopMetal1", 640.08, 1135.71],
-    ["TopMetal1", 640.08, 1285.71],
     ["TopMetal1", 740.88, 85.71],
     ["TopMetal1", 740.88, 235.71],
     ["TopMetal1", 740.88, 385.71],
@@ -264,7 +228,6 @@ sources.VSS = [
     ["TopMetal1", 740.88, 835.71],
     ["TopMetal1", 740.88, 985.71],
     ["TopMetal1", 740.88, 1135.71],
-    ["TopMetal1", 740.88, 1285.71],
     ["TopMetal1", 841.68, 85.71],
     ["TopMetal1", 841.68, 235.71],
     ["TopMetal1", 841.68, 385.71],
@@ -273,7 +236,6 @@ sources.VSS = [
     ["TopMetal1", 841.68, 835.71],
     ["TopMetal1", 841.68, 985.71],
     ["TopMetal1", 841.68, 1135.71],
-    ["TopMetal1", 841.68, 1285.71],
     ["TopMetal1", 942.48, 85.71],
     ["TopMetal1", 942.48, 235.71],
     ["TopMetal1", 942.48, 385.71],
@@ -282,7 +244,6 @@ sources.VSS = [
     ["TopMetal1", 942.48, 835.71],
     ["TopMetal1", 942.48, 985.71],
     ["TopMetal1", 942.48, 1135.71],
-    ["TopMetal1", 942.48, 1285.71],
     ["TopMetal1", 1043.28, 85.71],
     ["TopMetal1", 1043.28, 235.71],
     ["TopMetal1", 1043.28, 385.71],
@@ -291,7 +252,6 @@ sources.VSS = [
     ["TopMetal1", 1043.28, 835.71],
     ["TopMetal1", 1043.28, 985.71],
     ["TopMetal1", 1043.28, 1135.71],
-    ["TopMetal1", 1043.28, 1285.71],
     ["TopMetal1", 1144.08, 85.71],
     ["TopMetal1", 1144.08, 235.71],
     ["TopMetal1", 1144.08, 385.71],
@@ -300,7 +260,6 @@ sources.VSS = [
     ["TopMetal1", 1144.08, 835.71],
     ["TopMetal1", 1144.08, 985.71],
     ["TopMetal1", 1144.08, 1135.71],
-    ["TopMetal1", 1144.08, 1285.71],
     ["TopMetal1", 1244.88, 85.71],
     ["TopMetal1", 1244.88, 235.71],
     ["TopMetal1", 1244.88, 385.71],
@@ -309,7 +268,6 @@ sources.VSS = [
     ["TopMetal1", 1244.88, 835.71],
     ["TopMetal1", 1244.88, 985.71],
     ["TopMetal1", 1244.88, 1135.71],
-    ["TopMetal1", 1244.88, 1285.71],
     ["TopMetal1", 1345.68, 85.71],
     ["TopMetal1", 1345.68, 235.71],
     ["TopMetal1", 1345.68, 385.71],
@@ -318,7 +276,6 @@ sources.VSS = [
     ["TopMetal1", 1345.68, 835.71],
     ["TopMetal1", 1345.68, 985.71],
     ["TopMetal1", 1345.68, 1135.71],
-    ["TopMetal1", 1345.68, 1285.71],
     ["TopMetal1", 1446.48, 85.71],
     ["TopMetal1", 1446.48, 235.71],
     ["TopMetal1", 1446.48, 385.71],
@@ -327,7 +284,6 @@ sources.VSS = [
     ["TopMetal1", 1446.48, 835.71],
     ["TopMetal1", 1446.48, 985.71],
     ["TopMetal1", 1446.48, 1135.71],
-    ["TopMetal1", 1446.48, 1285.71],
     ["TopMetal1", 1547.28, 85.71],
     ["TopMetal1", 1547.28, 235.71],
     ["TopMetal1", 1547.28, 385.71],
@@ -336,7 +292,6 @@ sources.VSS = [
     ["TopMetal1", 1547.28, 835.71],
     ["TopMetal1", 1547.28, 985.71],
     ["TopMetal1", 1547.28, 1135.71],
-    ["TopMetal1", 1547.28, 1285.71],
     ["TopMetal1", 1648.08, 85.71],
     ["TopMetal1", 1648.08, 235.71],
     ["TopMetal1", 1648.08, 385.71],
@@ -345,7 +300,6 @@ sources.VSS = [
     ["TopMetal1", 1648.08, 835.71],
     ["TopMetal1", 1648.08, 985.71],
     ["TopMetal1", 1648.08, 1135.71],
-    ["TopMetal1", 1648.08, 1285.71],
     ["TopMetal1", 1748.88, 85.71],
     ["TopMetal1", 1748.88, 235.71],
     ["TopMetal1", 1748.88, 385.71],
@@ -354,7 +308,6 @@ sources.VSS = [
     ["TopMetal1", 1748.88, 835.71],
     ["TopMetal1", 1748.88, 985.71],
     ["TopMetal1", 1748.88, 1135.71],
-    ["TopMetal1", 1748.88, 1285.71],
     ["TopMetal1", 1849.68, 85.71],
     ["TopMetal1", 1849.68, 235.71],
     ["TopMetal1", 1849.68, 385.71],
@@ -363,7 +316,6 @@ sources.VSS = [
     ["TopMetal1", 1849.68, 835.71],
     ["TopMetal1", 1849.68, 985.71],
     ["TopMetal1", 1849.68, 1135.71],
-    ["TopMetal1", 1849.68, 1285.71],
     ["TopMetal1", 1950.48, 85.71],
     ["TopMetal1", 1950.48, 235.71],
     ["TopMetal1", 1950.48, 385.71],
@@ -372,14 +324,4 @@ sources.VSS = [
     ["TopMetal1", 1950.48, 835.71],
     ["TopMetal1", 1950.48, 985.71],
     ["TopMetal1", 1950.48, 1135.71],
-    ["TopMetal1", 1950.48, 1285.71],
-    ["TopMetal1", 2051.28, 85.71],
-    ["TopMetal1", 2051.28, 235.71],
-    ["TopMetal1", 2051.28, 385.71],
-    ["TopMetal1", 2051.28, 535.71],
-    ["TopMetal1", 2051.28, 685.71],
-    ["TopMetal1", 2051.28, 835.71],
-    ["TopMetal1", 2051.28, 985.71],
-    ["TopMetal1", 2051.28, 1135.71],
-    ["TopMetal1", 2051.28, 1285.71],
 ]

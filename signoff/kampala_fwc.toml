@@ -31,6 +31,35 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axil_araddr[0]",
+    "s_axil_araddr[1]",
+    "s_axil_awaddr[0]",
+    "s_axil_awaddr[1]",
+    "s_axil_wdata[16]",
+    "s_axil_wdata[17]",
+    "s_axil_wdata[18]",
+    "s_axil_wdata[19]",
+    "s_axil_wdata[20]",
+    "s_axil_wdata[21]",
+    "s_axil_wdata[22]",
+    "s_axil_wdata[23]",
+    "s_axil_wdata[24]",
+    "s_axil_wdata[25]",
+    "s_axil_wdata[26]",
+    "s_axil_wdata[27]",
+    "s_axil_wdata[28]",
+    "s_axil_wdata[29]",
+    "s_axil_wdata[30]",
+    "s_axil_wdata[31]",
+    "s_axil_wstrb[2]",
+    "s_axil_wstrb[3]"
+]
+reason = "address bits 1:0 are ignored and no writable field lies above bit 15"
+
 # RESETS
 [[crossing]]
 scheme = "synchroniser"
@@ -38,11 +67,7 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside reset pins; each passes a two-flop synchronizer in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the synchronizers and the tester holds both resets inactive while it shifts"
+# Shift mode holds both resets inactive by case analysis, so it has no reset crossing.
 
 # SCAN
 [[inserted]]
