@@ -510,6 +510,12 @@ module fwc_packer #(
     end
   end
 
+  // The result edge itself is the last counted edge, so the figure is one
+  // more than the count held in the result's cycle.
+  logic [15:0] fit_count;
+
+  assign fit_count = (fit_clock == 16'hFFFF) ? 16'hFFFF : fit_clock + 16'd1;
+
   fwc_clock_gate u_timing_gate (
     .clk       (clk),
     .enable    ((|res_valid) | shot_start),
@@ -524,7 +530,7 @@ module fwc_packer #(
     end else if (shot_start) begin
       shot_fit_cycles <= 16'd0;
     end else begin
-      shot_fit_cycles <= fit_clock;
+      shot_fit_cycles <= fit_count;
       fit_latency     <= lane_latency;
     end
   end
