@@ -1,0 +1,149 @@
+Floorplan
+=========
+
+The block is one flat core of standard cells with six SRAMs, laid out as a 1.6:1
+rectangle whose long axis runs west to east. Samples enter on the west edge, the
+waveform buffer sits in the south-west, the fit engine fills the centre and the
+south-east, and the output FIFO sits against the north edge at the east end. The
+through bus runs along the south edge in a corridor of its own.
+
+Outline
+-------
+
+The core is sized so that the standard cells, counted as they stand after the scan swap
+and the tie repair, plus the SRAMs fill 53% of it. The outline is fixed in
+``flow/settings.tcl``. The floorplan step repeats the sum on every run and prints the
+outline that would meet the target now, and the floorplan check fails when the placed
+utilization leaves 53% by more than three points. The figures below are those of run 5
+(``runs/table.rst``).
+
+========================================  ==================
+Quantity                                  Value
+========================================  ==================
+Cells after synthesis (without buffers)   45,185 (44,249)
+Flip-flops                                6,942
+Standard-cell area after synthesis        725,979 um2
+Growth to scan flops (16.33 um2 each)     113,361 um2
+Tie cells, one per tied pin               53,789 um2
+Standard cells at the floorplan           893,129 um2
+SRAMs (four 256x48, two 256x64)           469,761 um2
+Core for 53%                              2,571,490 um2
+Core (335 rows, 4,231 sites)              2030.88 x 1266.30 um
+Die                                       2051.04 x 1288.98 um
+========================================  ==================
+
+The rows are 3.78 um high and the sites 0.48 um wide, and 2030.88 / 1266.30 is 1.60.
+The die adds three rows (11.34 um) above and below the core and 21 sites (10.08 um) at
+each side, which is room for the pins and keeps the die corner at the origin and the
+routing tracks in step with the rows. Repair and the clock tree raise utilization to
+54.2% after placement and 55.9% at the end of the flow.
+
+The first estimate was 31,000 cells and 0.6 mm2 of cells on a core of about
+1,800 x 1,125 um. The RTL came in larger, mostly in the fit engine, and the core grew
+with it.
+
+SRAMs
+-----
+
+Every SRAM has its signal pins on one long edge in R0 orientation, so a mirrored (MX)
+macro has them on its north edge. The macros are placed by master name and only in
+R0 or MX. Rows are cut 20 um around each macro, which is the halo.
+
+- The waveform buffer is a 2x2 array in the south-west, flush with the west edge of
+  the core. The lower row is mirrored and stands 20 um above the corridor. The upper
+  row is in R0. Both rows face a 160 um channel that holds the input stage, the write
+  data, the read registers, the noise estimator and the segmenter. The channel is open
+  to the west, where the ADC pins enter, and to the east towards the fit engine. The
+  two columns stand 40 um apart, so their halos meet and no rows are left between them.
+- The output FIFO is a facing pair flush with the north-east corner of the core. The
+  upper macro is in R0 and the lower one mirrored, with a 120 um channel between them
+  for the packer, the FIFO control and the output slice.
+
+In run 5 the placer filled the waveform channel to 29% (57,478 um2 of cells in
+1,233 x 160 um) and the FIFO channel to 32% (29,860 um2 in 784 x 120 um), against 54%
+over the whole core, and both routed without violations. The channels could be
+narrower, but their share of the core is small and the sparse rows leave room for the
+macros' pin access and for hold buffers on the SRAM inputs.
+
+Through-bus corridor
+--------------------
+
+The IR channel passes through three register stages with no logic between them. The
+corridor along the south edge is 14 rows (52.92 um) high and is blocked to cells but
+for three windows of 260 um: at the west end, at mid-width and at the east end. Each
+window is an exclusive region for one register stage. A stage of 98 scan flops with
+their ties needs 7,468 um2, which is 54% of a window. The port buffers, hold buffers
+and the last clock buffers of the bus join the group of the flop that they serve, so
+that legalization keeps them in the window. Without that, the input buffers landed
+above the waveform buffer and the input paths missed setup by 1.08 ns.
+
+The bus routes along the corridor on Metal3 and Metal5, which carry no supply straps
+there.
+
+Pins
+----
+
+==========================================  ======  ===========================================
+Ports                                       Edge    Place
+==========================================  ======  ===========================================
+``ir_in_data``                              west    within the corridor
+``adc_data``, ``adc_valid``,                west    within the waveform channel
+``adc_shot_start``
+``ir_out_data``                             east    within the corridor
+``clk``, ``cfg_clk``, ``rst_n``,            north   100 um at the middle of the edge
+``cfg_rst_n``, ``scan_en``, ``test_mode``,
+``scan_in``, ``scan_out``
+``m_axis_*``                                north   from the middle group to 20 um west of
+                                                    the FIFO pair
+``s_axil_*``                                north   400 um from 40 um east of the core corner
+==========================================  ======  ===========================================
+
+Horizontal pins use Metal3 and Metal5, vertical pins Metal2 and Metal4.
+
+Power grid
+----------
+
+- Metal1 rails (0.44 um) follow the rows.
+- TopMetal1 straps, 4.0 um wide, run north to south, one VDD and one VSS strap every
+  100.8 um, so a strap of either net stands every 50.4 um. They join the rails by via
+  stacks and are the block's supply pins.
+- Metal5 straps, 1.6 um wide, run west to east over each SRAM with a VDD and VSS pair
+  every 10.08 um. They cross the Metal4 supply pins in both the VDD band (the 39 um
+  next to the signal pins) and the VDDARRAY band behind it, in either orientation, and
+  join the TopMetal1 straps above.
+- Nothing is drawn on TopMetal2.
+
+We dropped the core-wide Metal5 straps of the first plan. They run parallel to the
+Metal1 rails, so they never cross them and would only join the TopMetal1 straps, and
+the grid generator could not close the rail connections beside the macros with them in
+place. The SRAM grid keeps a halo of 2 um, narrower than the row cut, so that the rails
+next to a macro keep their vias.
+
+The sign-off drop check (3% per rail) is fed where the chip's TopMetal2 straps are
+taken to cross the TopMetal1 straps, every 150 um along each strap (320 points). ``scripts/power_sources.py`` writes these into
+``signoff/kampala_fwc.power.toml`` from the floorplan, and the floorplan check fails if
+a point misses a strap or a strap has none. In run 5 sign-off read 39.9 mW on the
+testbench workload and a static drop of 3.6 mV (0.30%).
+
+Scan
+----
+
+Every flop is swapped for ``sg13g2_sdfrbp_1`` after the floorplan and keeps its name.
+After the first global placement the flops are stitched by place into eight chains.
+The clk flops are split into seven vertical strips of equal count, each ordered in
+40 um serpentine bands from north to south, and the cfg_clk flops form chain 7, so no
+chain changes clock. No chain ends on the first stage of a reset synchronizer. The last
+flop of each chain drives ``scan_out`` through an AND gate with ``scan_en``, so the port
+stays low in functional mode as the RTL has it. In run 5 the chains held 977 flops each
+(972 in chain 6) and 108 in chain 7.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed DEF to the targets above: utilization
+53% within 3 points, six SRAMs in R0 or MX facing their channels, no cell within the
+20 um halos, only through-bus cells in the corridor windows, pins on their edges and
+layers, eight chains that cover every scan flop on one clock each, signals on Metal1
+to Metal5, the power feed points and every supply pin on its net.
+``make check-floorplan-bad`` runs the same check on ``tests/cases/floorplan_bad.def``
+and passes only if all nine checks fail.

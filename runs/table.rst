@@ -1,0 +1,31 @@
+Layout runs
+===========
+
+Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.21 ns of setup
+uncertainty; hold is the worse of the slow and fast corners with 0.05 ns. Placement and
+clock-tree figures use wire estimates, routing and final figures extracted wires.
+Overflow is the global router's count of tracks over the adjusted capacity. Area is the
+utilization of the core by cells and SRAMs.
+
+===  ============================  ==========  =========  ========  ========  ========  =====  ======
+Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area
+===  ============================  ==========  =========  ========  ========  ========  =====  ======
+1    stand-in netlist              placement   -0.03      -0.03     -0.64     n/a       n/a    28.3%
+2    first full RTL                placement   -0.18      -31.6     -0.61     n/a       n/a    54.1%
+3    reset synchronizers kept      placement   -0.53      -97.5     -0.66     n/a       n/a    54.3%
+3                                  clock tree  +0.22      0         +0.05     n/a       n/a    56.4%
+3                                  routing     -1.08      -10.3     -0.10     15,388    0      56.0%
+4    tree of fc540ee               placement   +0.25      0         -0.65     n/a       n/a    54.2%
+4                                  clock tree  +0.36      0         +0.01     n/a       n/a    55.5%
+4                                  routing     +0.18      0         +0.07     331       0      55.7%
+4                                  final       +0.18      0         +0.07     331       0      55.7%
+5    tree of 1c05bc0               placement   +0.09      0         -0.67     n/a       n/a    54.2%
+5                                  clock tree  +0.45      0         +0.01     n/a       n/a    55.6%
+5                                  routing     +0.47      0         +0.06     390       0      55.9%
+5                                  final       +0.47      0         +0.06     390       0      55.9%
+5                                  sign-off    +0.65      0         +0.06     n/a       0      55.9%
+===  ============================  ==========  =========  ========  ========  ========  =====  ======
+
+Runs 1 to 3 and 5 decided the flow and are described in their own notes. Run 5 is the
+reference for ``doc/floorplan.rst``. Its sign-off row is the project's sign-off on the
+final layout at all three corners and both modes.
