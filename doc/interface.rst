@@ -164,7 +164,7 @@ Test
      - Scan chain inputs. Chains 0 to 6 are on ``clk``, chain 7 on ``cfg_clk``.
    * - ``scan_out[7:0]``
      - out
-     - Scan chain outputs. 0 in functional mode.
+     - Scan chain outputs, each driven directly by the last flip-flop of its chain. The RTL ties them to 0, and in the laid-out block they show that flip-flop in every mode, so their value in functional mode carries no meaning.
 
 Registers
 ---------
