@@ -5,8 +5,8 @@ proc um {value} { ord::microns_to_dbu $value }
 
 # OUTLINE
 # The outline is fixed in the settings. The sum below tells what would meet the target
-# utilization now. The area counts each flop at the size of its scan twin and each tied pin with a tie cell
-# of its own, as they stand after the swap and the tie repair below.
+# utilization now: each flop counts at the size of its scan twin and each tied pin with a
+# tie cell of its own, as they stand after the swap and the tie repair below.
 proc master_area {master} {
     expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }
@@ -42,6 +42,10 @@ puts [format "outline: %d rows of %d sites give %.1f%%" $core_rows $core_sites \
     [expr {100 * ($cell_area + $macro_area) / ($core_rows * $row_height * $core_sites * $site_width)}]]
 initialize_floorplan -site CoreSite -rows $core_rows -sites $core_sites \
     -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
+
+# TRACKS
+# Signal tracks follow the cells' grid, 0.48 um across and 0.42 um along the rows, on
+# every layer, which the pins of the cells meet better than the layers' own pitches.
 make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42

@@ -6,8 +6,8 @@ set site_width 0.48
 set row_height 3.78
 set core_rows 335                 ;# 1266.30 um
 set core_sites 4231               ;# 2030.88 um
-set core_margin_x 10.08            ;# 21 sites
-set core_margin_y 11.34            ;# 3 rows
+set core_margin_x 10.08           ;# 21 sites
+set core_margin_y 11.34           ;# 3 rows
 set macro_halo 20.0
 set corridor_rows 14              ;# 52.92 um for the through bus
 set corridor_window 260.0         ;# width of each through-bus register group
