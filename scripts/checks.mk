@@ -1,0 +1,48 @@
+# OWN CHECKS
+# The checks that sign-off does not make, on the final layout. own-checks-bad runs each
+# on a planted fault and passes only when every one of them fails with the expected reason.
+include tools/sim.mk
+
+CHECKS_OUT := build/checks
+CHECKS_LAYOUT := build/flow/pnr
+CHECKS_BAD := $(CHECKS_OUT)/bad
+
+.PHONY: own-checks own-checks-bad
+
+own-checks:
+	mkdir -p $(CHECKS_OUT)
+	passed=0; failed=0; \
+	for check in \
+	    "python3 scripts/scan_shift.py $(CHECKS_LAYOUT)/5_final.v $(CHECKS_OUT)/scan_shift $(CHECKS_LAYOUT)/place.log" \
+	    "python3 scripts/xcheck.py netlist $(CHECKS_LAYOUT)/5_final.v $(CHECKS_OUT)/xcheck" \
+	    "python3 scripts/xcheck.py rtl design.json $(CHECKS_OUT)/xcheck" \
+	    "python3 scripts/topmetal2.py $(CHECKS_LAYOUT)/5_final.gds" \
+	    "python3 scripts/through_bus.py $(CHECKS_LAYOUT)/5_final.v $(CHECKS_LAYOUT)/5_final.def" \
+	    "scripts/clock_slew.sh constraints"; do \
+	    if $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# bad_run NAME, PATTERN, COMMAND: the command must exit non-zero with PATTERN in its output
+define bad_run
+if $(3) > $(CHECKS_BAD)/$(1).log 2>&1; then \
+    echo "$(1): passed on its bad input"; failed=$$((failed + 1)); \
+elif grep -q -E '$(2)' $(CHECKS_BAD)/$(1).log; then \
+    grep -E '$(2)' $(CHECKS_BAD)/$(1).log | head -1; passed=$$((passed + 1)); \
+else \
+    echo "$(1): failed without the expected reason, see $(CHECKS_BAD)/$(1).log"; \
+    failed=$$((failed + 1)); \
+fi;
+endef
+
+own-checks-bad:
+	tests/checks/make_bad_inputs.sh $(CHECKS_LAYOUT) $(CHECKS_BAD)
+	passed=0; failed=0; \
+	$(call bad_run,scan_shift,^FAIL scan_shift: chain 3 does not .*.1 of 8 chains,python3 scripts/scan_shift.py $(CHECKS_BAD)/scan_broken.v $(CHECKS_BAD)/scan_shift $(CHECKS_LAYOUT)/place.log) \
+	$(call bad_run,xcheck,^FAIL xcheck \(netlist\): 1 of 9,python3 scripts/xcheck.py netlist $(CHECKS_BAD)/x_output.v $(CHECKS_BAD)/xcheck) \
+	$(call bad_run,topmetal2,^FAIL topmetal2: .* and 2 TM2.bR violations,python3 scripts/topmetal2.py $(CHECKS_BAD)/topmetal2_pairs.gds) \
+	$(call bad_run,through_bus,^FAIL through_bus: 97 of 98 bits,python3 scripts/through_bus.py $(CHECKS_BAD)/bus_short.v $(CHECKS_LAYOUT)/5_final.def) \
+	$(call bad_run,clock_slew,^FAIL clock_slew: 1 clock-path,scripts/clock_slew.sh $(CHECKS_BAD)/constraints) \
+	echo "own-checks-bad: $$passed failed as they should, $$failed did not"; \
+	test $$failed -eq 0

@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+set -euo pipefail
+if [ $# -ne 2 ]; then
+    echo "usage: make_bad_inputs.sh FINAL_DIR OUT_DIR"
+    exit 2
+fi
+final=$1
+out=$2
+here=$(dirname "$0")
+rm -rf "$out/constraints"
+mkdir -p "$out/constraints"
+
+# NETLISTS
+python3 "$here/edit_netlist.py" break-chain "$final/5_final.v" "$out/scan_broken.v"
+python3 "$here/edit_netlist.py" unknown-output "$final/5_final.v" "$out/x_output.v"
+python3 "$here/edit_netlist.py" drop-stage "$final/5_final.v" "$out/bus_short.v"
+
+# LAYOUT
+python3 "$here/topmetal2_pairs.py" "$out/topmetal2_pairs.gds"
+
+# CONSTRAINTS
+cat > "$out/constraints/clock_slew.sdc" <<'SDC'
+create_clock -name clk -period 7.143 [get_ports clk]
+set_max_transition 0.15 \
+    -clock_path [all_clocks]
+SDC
+echo "make_bad_inputs: written to $out"
