@@ -1,0 +1,173 @@
+Own checks
+==========
+
+Sign-off does not shift the scan chains, look for unknown outputs after reset, read
+TopMetal2, follow the through bus or hold the clock tree to a clock-path transition limit.
+We check these ourselves with five scripts in ``scripts/``. Each prints a line that starts
+with PASS or FAIL and gives its figure, and exits non-zero on a failure. A missing input, a
+line that cannot be parsed, a crash, a simulator that cannot start or a run that times out
+is a failure.
+
+``make own-checks`` runs them on the final layout in ``build/flow/pnr`` and on the files in
+``constraints/``. ``make own-checks-bad`` writes a planted fault for each into
+``build/checks/bad`` with ``tests/checks/make_bad_inputs.sh`` and passes only if every
+script fails on its fault for the expected reason. The targets are in ``scripts/checks.mk``.
+The simulations run in the four-state simulator, whose command line is in
+``tools/sim.mk``, with the kit's cell and SRAM models at zero delay and every register
+starting unknown.
+
+Scan shift
+----------
+
+``scan_shift.py`` traces the eight chains in the final netlist. Each scan flop's SCD pin is
+followed back through buffers and inverter pairs to the flop or ``scan_in`` port that feeds
+it, and each chain is walked from ``scan_in`` to the flop behind the AND gate that drives
+``scan_out``, whose other input must come from ``scan_en``. The traced lengths are compared
+with the chain report of the stitch step in ``place.log``.
+
+The testbench then holds ``scan_en``, ``test_mode``, ``rst_n`` and ``cfg_rst_n`` at 1 and
+runs both clocks in phase at 40 ns. A random pattern, 256 cycles longer than the longest
+chain, is shifted into all eight ``scan_in`` ports at once. The check passes when each
+``scan_out`` gives back its pattern bit for bit exactly the chain's length later, from the
+first cycle after the chain is flushed to the end. The script also searches every delay and
+reports those at which the pattern is found.
+
+Left out:
+
+- Delays. Setup and hold in shift mode are timed by sign-off.
+- Capture. Only the shift path is run, so the functional D inputs are not used.
+- The order of flops along a chain.
+
+Unknowns after reset
+--------------------
+
+``xcheck.py`` runs the RTL (the files of ``design.json``) or a netlist from an unknown state.
+Every input is known and held for the whole run: ``m_axis_tready``, ``s_axil_bready`` and
+``s_axil_rready`` at 1, all other inputs at 0, so ``test_mode`` and ``scan_en`` are off.
+Both resets are low for the minimum of 8 ``clk`` cycles and rise together between edges.
+For 400 ``clk`` cycles after release, each sampled just before an edge, these outputs must
+be 0 or 1:
+
+- ``m_axis_tvalid``, ``m_axis_tlast``
+- ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_bresp``
+- ``s_axil_arready``, ``s_axil_rvalid``, ``s_axil_rresp``
+
+Left out:
+
+- Traffic. No ADC beat, AXI4-Lite transfer or stream stall is driven.
+- The data outputs (``m_axis_tdata``, ``s_axil_rdata``, ``ir_out_data``) and ``scan_out``.
+- Each reset alone, resets longer than the minimum, and test mode.
+
+TopMetal2
+---------
+
+``topmetal2.py`` reads the GDS with KLayout's Python module and counts the shapes on every
+TopMetal2 purpose that the kit's layer properties name, 134/0 (drawing) to 134/34, in the
+whole hierarchy. Any shape fails the check, because the chip's TopMetal2 straps cross the
+block (see the floorplan note).
+
+It then measures rule TM2.bR of the kit on TopMetal2 drawing, with the values read from the
+kit's rule table: lines closer than 5 um fail where one of them is wider than 5 um and they
+run side by side for more than 50 um. Each line's part wider than 5 um is found by shrinking
+and regrowing it by half that width. That part is grown by 5 um across one axis at a time,
+and where the growth overlaps another line, the overlap's length along the axis is the
+parallel run. On an empty layer the rule holds trivially, which the script says, but the
+measurement still runs.
+
+Left out:
+
+- Notches within one line, diagonal edges and corner-to-corner spacing.
+- The rule's exemption inside inductor regions, which the block does not have. The check is
+  stricter without it.
+- All other TopMetal2 rules, which the kit's DRC deck in sign-off runs.
+
+Through bus
+-----------
+
+``through_bus.py`` follows each ``ir_in_data`` bit forward in the final netlist. Buffer,
+delay and inverter cells are passed, with an even count of inverters, and SCD pins and the
+scan output gates are left aside as scan paths. The bit must reach exactly one flop D pin
+at each of three steps and then its own ``ir_out_data`` port, with no other cell on the way.
+Each stage flop must be clocked from ``clk`` through buffers.
+
+The flops' positions come from the DEF. The windows are derived from the core rows and the
+corridor settings in ``flow/settings.tcl``: the corridor is the lowest 14 rows, and the
+stages must lie wholly within 260 um of the west edge, within 130 um either side of the
+middle, and within 260 um of the east edge.
+
+Left out:
+
+- Timing of the bus, which sign-off times.
+- The reset pins of the stage flops.
+
+Clock-path transition
+---------------------
+
+``clock_slew.sh`` reads every SDC in ``constraints/``, with continued lines joined and
+comment lines dropped. No file sets ``set_max_transition -clock_path`` today, and the script
+passes with that statement. If one does, the script fails, because no measurement of
+clock-path transitions exists among these checks. A limit set through a file outside
+``constraints/`` is not seen.
+
+Results
+-------
+
+The final layout in ``build/flow/pnr`` was built from the RTL and flow of commit
+``bc3edb6``. Of the commits after it, only ``a5b7d72`` touches the flow, in comments and
+spacing alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - scan shift
+     - ``5_final.v``, ``place.log``
+     - PASS, chains of 977 flops (0 to 5), 972 and 108, each returns the pattern after
+       exactly that many cycles
+   * - xcheck
+     - ``5_final.v``
+     - PASS, 9 outputs known in all 400 cycles
+   * - xcheck
+     - RTL
+     - PASS, 9 outputs known in all 400 cycles
+   * - topmetal2
+     - ``5_final.gds``
+     - PASS, 0 shapes on 14 purposes, 0 TM2.bR violations
+   * - through bus
+     - ``5_final.v``, ``5_final.def``
+     - PASS, 98 of 98 bits, stages at x 35.52 to 269.76, 895.68 to 1155.36 and 1781.28 to
+       2037.12 um
+   * - clock slew
+     - ``constraints/*.sdc``
+     - PASS, 4 files, no clock-path limit set
+
+On the planted faults every check fails as intended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fault
+     - Result
+   * - scan shift
+     - The middle flop of chain 3 shifts in 0.
+     - FAIL on chain 3 alone, 118 of 256 bits wrong
+   * - xcheck
+     - The flop behind ``s_axil_bvalid`` loads X.
+     - FAIL, ``s_axil_bvalid`` unknown in all 400 cycles
+   * - topmetal2
+     - Five line pairs, two of them 4 um apart over 100 um with a 6 um line, three that
+       meet the rule.
+     - FAIL, 10 shapes and 2 violations
+   * - through bus
+     - Stage 2 of ``ir_in_data[5]`` is removed.
+     - FAIL, 97 of 98 bits
+   * - clock slew
+     - ``set_max_transition 0.15 -clock_path [all_clocks]``
+     - FAIL, 1 limit set
+
+The TopMetal2 fault file caught an error in the measurement on its first run. The growth
+across the second axis had not been applied, so only one of the two violations was
+reported.
