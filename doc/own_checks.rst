@@ -113,8 +113,8 @@ Results
 -------
 
 The final layout in ``build/flow/pnr`` was built from the RTL and flow of commit
-``bc3edb6``. Of the commits after it, only ``a5b7d72`` touches the flow, in comments and
-spacing alone.
+``bc3edb6``. Of the commits after it, only ``a5b7d72`` touches the flow, and it changes
+only comments and spacing.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,8 @@ def violations(lines, space, width, run):
 
     The wide part of each line is grown by the space across its run, one axis at a time.
     Where the growth overlaps another line, the overlap's extent along the run is the
-    parallel run length and its extent across is the space minus the gap.
+    parallel run length and its extent across is the space minus the gap. A pair of two
+    wide lines is found from both sides and kept once.
     """
     found = {}
     polygons = list(lines.merged().each())
@@ -41,6 +42,7 @@ def violations(lines, space, width, run):
         if wide.is_empty():
             continue
         for across_x in (True, False):
+            # The sizing mode must follow the two sizes, or the second size is read as the mode.
             grown = wide.sized(space, 0, 2) if across_x else wide.sized(0, space, 2)
             reach = grown.bbox()
             for second, other in enumerate(polygons):
@@ -52,7 +54,6 @@ def violations(lines, space, width, run):
                     key = (min(first, second), max(first, second), across_x)
                     if along > run and along > found.get(key, (0, 0))[1]:
                         found[key] = (space - across, along)
-    # A pair of two wide lines is found from both sides, under one key.
     return sorted(found.values())
 
 
