@@ -28,4 +28,4 @@ narrowing them loses weak echoes. Nothing was padded or cut to reach the planned
 The outline in ``doc/floorplan.rst`` follows the real count.
 
 Not run: layout of the two-lane netlist. The testbench passes with both values
-(``LANES=2 tests/bench/run_bench.sh``, 12 of 12, fit cycles 1,325 with two lanes).
+(``LANES=2 tests/bench/run_bench.sh``, 12 of 12), and the workload run gives 1,326 fit cycles with two lanes.
