@@ -1,6 +1,11 @@
 # Steps of the layout that use commands of laypnr's own. The flow calls them by name and
 # runs without them on another OpenROAD build.
 
+# Keeps the buffer behind every port through later repairs, which sign-off asks for.
+proc before_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
+
 # Repairs setup and hold on extracted wires after detailed routing, routing again as needed.
 proc after_detailed_route {rules setup_margin hold_margin slew_margin cap_margin} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
