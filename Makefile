@@ -45,7 +45,7 @@ $(FLOW_OUT)/1_floorplan.odb: $(BUILD)/floorplan.stamp
 	$(call layout,floorplan)
 
 $(BUILD)/place.stamp: $(FLOW_OUT)/1_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl \
-		flow/reports.tcl flow/report_stages.tcl FORCE
+		flow/reports.tcl flow/report_stages.tcl tools/layout_hooks.tcl FORCE
 	$(stamp)
 
 $(FLOW_OUT)/2_place.odb: $(BUILD)/place.stamp

@@ -14,7 +14,8 @@ read_sdc constraints/layout.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# TIMING REPAIR
+# REPAIR
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 gather_through_bus_cells

@@ -15,6 +15,7 @@ global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 
 # PORTS AND ELECTRICAL REPAIR
+run_hook before_port_buffers
 buffer_ports
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI

@@ -12,6 +12,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_report_file $out_dir/4_route.congestion.rpt
 estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 gather_through_bus_cells
