@@ -1,5 +1,4 @@
-# Netlist queries shared by the flow and the floorplan check. Buffers, inverters and delay
-# cells that the layout adds are looked through.
+# Buffers, inverters and delay cells that the layout adds are looked through.
 proc is_repeater {inst} {
     regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
 }

@@ -1,6 +1,3 @@
-# Chains 0 to 6 take the flops of clk and chain 7 those of cfg_clk, so no chain changes
-# clock. Each chain is ordered by place, in serpentine bands from north to south.
-
 proc center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -57,6 +54,8 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS
+# Chains 0 to 6 take the flops of clk in seven strips of equal count and chain 7 those of
+# cfg_clk, so no chain changes clock.
 set clk_flops [dict get $domains clk]
 set by_x [lmap flop $clk_flops { list [lindex [center $flop] 0] $flop }]
 set by_x [lmap entry [lsort -integer -index 0 $by_x] { lindex $entry 1 }]

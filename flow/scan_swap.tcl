@@ -1,3 +1,4 @@
+# SCAN SWAP
 # Each plain flop is replaced by the scan flop of the same pins plus SCD and SCE, under
 # its own name, so registers keep pairing with the RTL. The scan pins stay open until
 # the chains are stitched after the first placement.

@@ -1,5 +1,3 @@
-# Holds a placed DEF to the floorplan and scan targets of doc/floorplan.rst. Each check
-# prints PASS or FAIL, and any FAIL, or a check that cannot run, ends with exit 1.
 source flow/settings.tcl
 source flow/queries.tcl
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -18,6 +16,7 @@ set utilization_tolerance 3.0     ;# percentage points either way
 set expected_chains 8
 set top_signal_layer Metal5
 
+# A check that fails, or cannot run, counts as a failure and the script ends with exit 1.
 set failures 0
 proc verdict {name problems {detail ""}} {
     if {[llength $problems]} {

@@ -1,5 +1,3 @@
-# Streams a routed DEF to GDS: wires and vias from the DEF, every cell from the kit's GDS.
-# Run as: klayout -zz -r scripts/def2gds.py -rd def_file=IN.def -rd gds_file=OUT.gds
 import os
 import sys
 
@@ -15,6 +13,7 @@ gds_files = [os.path.join(refs, "sg13g2_stdcell/gds/sg13g2_stdcell.gds")]
 gds_files += [os.path.join(refs, "sg13g2_sram/gds/%s.gds" % name) for name in srams]
 
 # DEF
+# def_file and gds_file come from the command line (-rd).
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = os.path.join(kit, "libs.tech/klayout/tech/sg13g2.map")

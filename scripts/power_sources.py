@@ -1,12 +1,8 @@
 #!/usr/bin/env python3
-"""Writes signoff/kampala_fwc.power.toml: the feed points of the static drop check.
-
-The chip's TopMetal2 straps are taken to cross the block's TopMetal1 supply straps every
-150 um, so each TopMetal1 strap of VDD and VSS gets a source at each crossing.
-"""
 import re
 import sys
 
+# The chip's TopMetal2 straps are taken to cross the TopMetal1 straps every 150 um.
 PITCH_UM = 150.0
 STRIPE = re.compile(r"TopMetal1 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)")
 
