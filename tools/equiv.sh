@@ -1,5 +1,4 @@
 #!/bin/bash
-# Proves a layout netlist equal to the RTL with scan held off.
 set -euo pipefail
 netlist=$1
 stages=$2

@@ -1,6 +1,3 @@
-# Steps of the layout that use commands of laypnr's own. The flow calls them by name and
-# runs without them on another OpenROAD build.
-
 # Keeps the buffer behind every port through later repairs, which sign-off asks for.
 proc before_port_buffers {} {
     set_opt_config -keep_port_buffers 1
