@@ -1,4 +1,4 @@
-.PHONY: views clone-report
+.PHONY: views views-bad clone-report
 
 # The root Makefile includes this file after its own stages, whose names it uses.
 ifndef FLOW_OUT
@@ -60,3 +60,68 @@ $(CLONE)/one/clones.rpt $(CLONE)/two/clones.rpt: flow/report_clones.tcl flow/rep
 clone-report: $(CLONE)/one/clones.rpt $(CLONE)/two/clones.rpt
 	for copies in one two; do echo "$$copies copies"; cat $(CLONE)/$$copies/clones.rpt; done
 	paste $(CLONE)/one/fit_stages.rpt $(CLONE)/two/fit_stages.rpt
+
+# HAND-OFF VIEWS
+# Each corner's parasitics and timing model come from a session with that corner alone.
+# A session's folder under sessions/ names its step for flow/views.tcl.
+VIEWS := build/views
+VIEW_CORNERS := slow typ fast
+FINAL_DB := $(FLOW_OUT)/5_final.odb
+VIEW_INPUTS := $(FLOW_OUT)/5_final.gds flow/views.tcl flow/settings.tcl constraints/func.sdc \
+    constraints/common.sdc
+
+$(VIEWS)/%: export VIEWS_OUT := $(VIEWS)
+$(VIEWS)/%: export FINAL_DB := $(FINAL_DB)
+
+$(VIEWS)/kampala_fwc_%.lib $(VIEWS)/kampala_fwc_%.spef: private FLOW_OUT = $(VIEWS)/sessions/$*
+$(VIEWS)/kampala_fwc_%.lib $(VIEWS)/kampala_fwc_%.spef: $(VIEW_INPUTS) constraints/views.sdc
+	$(call layout,views)
+
+$(VIEWS)/kampala_fwc.lef $(VIEWS)/kampala_fwc.v $(VIEWS)/kampala_fwc_func.sdc: private FLOW_OUT := $(VIEWS)/sessions/block
+$(VIEWS)/kampala_fwc.lef $(VIEWS)/kampala_fwc.v $(VIEWS)/kampala_fwc_func.sdc &: $(VIEW_INPUTS)
+	$(call layout,views)
+
+$(VIEWS)/kampala_fwc_shift.sdc: private FLOW_OUT := $(VIEWS)/sessions/shift
+$(VIEWS)/kampala_fwc_shift.sdc: $(VIEW_INPUTS) constraints/shift.sdc
+	$(call layout,views)
+
+$(VIEWS)/kampala_fwc.gds: $(FLOW_OUT)/5_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# CHECKS
+$(VIEWS)/sessions/check_%/pass: private FLOW_OUT = $(VIEWS)/sessions/check_$*
+$(VIEWS)/sessions/check_%/pass: $(VIEWS)/kampala_fwc_%.lib $(VIEWS)/kampala_fwc_%.spef $(VIEWS)/kampala_fwc.v \
+		$(VIEWS)/kampala_fwc.lef $(VIEWS)/kampala_fwc_func.sdc $(VIEWS)/kampala_fwc_shift.sdc
+	$(call layout,views)
+	grep '^check:' $(@D)/views.log
+	touch $@
+
+VIEW_FILES := $(addprefix $(VIEWS)/kampala_fwc,.gds .lef .v _func.sdc _shift.sdc \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sessions/check_$(corner)/pass)
+	ls -l $(VIEWS)
+
+# A LEF without one pin, a SPEF without one net and a model with one pin renamed must give
+# five failures, three of them from the model. The session's errors are ignored here and
+# its log is counted instead.
+BAD_VIEWS := $(VIEWS)/bad
+
+$(BAD_VIEWS)/check_slow/views.log: private FLOW_OUT := $(BAD_VIEWS)/check_slow
+$(BAD_VIEWS)/check_slow/views.log: private export VIEWS_OUT := $(BAD_VIEWS)
+$(BAD_VIEWS)/check_slow/views.log: $(VIEW_FILES) flow/views.tcl FORCE
+	mkdir -p $(BAD_VIEWS)
+	ln -sf ../kampala_fwc.v ../kampala_fwc_func.sdc ../kampala_fwc_shift.sdc $(BAD_VIEWS)/
+	sed '/^  PIN adc_valid$$/,/^  END adc_valid$$/d' $(VIEWS)/kampala_fwc.lef > $(BAD_VIEWS)/kampala_fwc.lef
+	awk '/^\*D_NET \*1 /{skip = 1} !skip{print} skip && /^\*END/{skip = 0}' $(VIEWS)/kampala_fwc_slow.spef \
+	    > $(BAD_VIEWS)/kampala_fwc_slow.spef
+	sed 's/pin("adc_valid")/pin("adc_valid_renamed")/' $(VIEWS)/kampala_fwc_slow.lib > $(BAD_VIEWS)/kampala_fwc_slow.lib
+	$(call layout,views)
+
+.IGNORE: $(BAD_VIEWS)/check_slow/views.log
+
+views-bad: $(BAD_VIEWS)/check_slow/views.log
+	grep '^FAIL' $<
+	test "$$(grep -c '^FAIL' $<)" -eq 5
+	grep -q 'views: 5 checks failed' $<
