@@ -41,7 +41,7 @@ proc reaches_logic {net} {
         if {![regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} { return 1 }
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
             set next [get_nets -quiet -of_objects $output]
-            if {$next ne "" && [reaches_logic $next]} { return 1 }
+            if {$next ni {"" NULL} && [reaches_logic $next]} { return 1 }
         }
     }
     return 0
@@ -133,7 +133,7 @@ if {[string match check_* $step]} {
                 continue
             }
             set net [get_nets -quiet -of_objects $pin]
-            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
                 fail "SPEF $corner: driver $name has loads but no parasitics"
                 incr loaded_open
             }
