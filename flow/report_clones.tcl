@@ -25,12 +25,15 @@ proc logic_loads {net} {
 }
 
 # REGISTERS OF EACH COPY
-# The key is group and copy index, for example s04_w_copy 1.
+# The key is group and copy index, for example s04_w_copy 1. Synthesis and repair use
+# both Q and Q_N, so a register's slack and fanout count both outputs.
 set members {}
+set outputs {}
 foreach pin [all_registers -output_pins] {
     set name [string map {\\ ""} [get_full_name $pin]]
-    if {![regexp {u_fit_lane\.u_pipe\.(s\d\d_[a-z]+_copy)\[(\d+)\]\[(\d+)\][^/]*/Q$} $name -> group copy bit]} continue
-    dict lappend members [list $group $copy] $pin
+    if {![regexp {^(.*u_fit_lane\.u_pipe\.(s\d\d_[a-z]+_copy)\[(\d+)\]\[\d+\][^/]*)/Q(_N)?$} $name -> flop group copy]} continue
+    if {![dict exists $outputs $flop]} { dict lappend members [list $group $copy] $flop }
+    dict lappend outputs $flop $pin
 }
 if {![dict size $members]} {
     error "clones: no register of $clone_groups found"
@@ -44,31 +47,38 @@ foreach group $clone_groups {
 # SLACK AND FANOUT
 set report [open $out_dir/clones.rpt w]
 puts $report [format "%-14s %4s %5s %10s %9s %9s %10s %10s" \
-    group copy flops worst_ns q_max q_total logic_max logic_total]
+    group copy flops worst_ns out_max out_total logic_max logic_total]
 foreach key [lsort [dict keys $members]] {
     lassign $key group copy
-    set pins [dict get $members $key]
+    set flops [dict get $members $key]
     set worst ""
-    set q_max 0
-    set q_total 0
+    set out_max 0
+    set out_total 0
     set logic_max 0
     set logic_total 0
-    foreach pin $pins {
-        set slack [get_property $pin slack_max]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$net eq "NULL"} {
-            error "clones: [get_full_name $pin] drives no net"
+    foreach flop $flops {
+        set direct 0
+        set logic 0
+        set connected 0
+        foreach pin [dict get $outputs $flop] {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL"} continue
+            set connected 1
+            set slack [get_property $pin slack_max]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+            incr direct [expr {[llength [$net getITerms]] - 1}]
+            incr logic [logic_loads $net]
         }
-        set direct [expr {[llength [$net getITerms]] - 1}]
-        set logic [logic_loads $net]
-        set q_max [expr {max($q_max, $direct)}]
+        if {!$connected} {
+            error "clones: $flop drives no net"
+        }
+        set out_max [expr {max($out_max, $direct)}]
         set logic_max [expr {max($logic_max, $logic)}]
-        incr q_total $direct
+        incr out_total $direct
         incr logic_total $logic
     }
     puts $report [format "%-14s %4d %5d %10.3f %9d %9d %10d %10d" \
-        $group $copy [llength $pins] $worst $q_max $q_total $logic_max $logic_total]
+        $group $copy [llength $flops] $worst $out_max $out_total $logic_max $logic_total]
 }
 close $report
 
@@ -76,7 +86,7 @@ close $report
 set paths [open $out_dir/clones.paths.rpt w]
 close $paths
 foreach key [lsort [dict keys $members]] {
-    set cells [lmap pin [dict get $members $key] { $pin instance }]
+    set cells [lmap flop [dict get $members $key] { [lindex [dict get $outputs $flop] 0] instance }]
     report_checks -from $cells -path_delay max -fields {fanout cap slew} -digits 3 \
         >> $out_dir/clones.paths.rpt
 }
