@@ -67,7 +67,7 @@ clone-report: $(CLONE)/one/clones.rpt $(CLONE)/two/clones.rpt
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 FINAL_DB := $(FLOW_OUT)/5_final.odb
-VIEW_INPUTS := $(FLOW_OUT)/5_final.gds flow/views.tcl flow/settings.tcl constraints/func.sdc \
+VIEW_INPUTS := $(FLOW_OUT)/5_final.gds flow/views.tcl constraints/func.sdc \
     constraints/common.sdc
 
 $(VIEWS)/%: export VIEWS_OUT := $(VIEWS)

@@ -1,4 +1,3 @@
-source flow/settings.tcl
 set out_dir $::env(FLOW_OUT)
 set views_dir $::env(VIEWS_OUT)
 set final_db $::env(FINAL_DB)
@@ -11,21 +10,16 @@ set top kampala_fwc
 # parasitics and timing model, block writes the abstract, netlist and functional SDC,
 # shift the scan shift SDC, and check_CORNER reads the views back.
 set step [file tail $out_dir]
-if {[regexp {^check_(.*)$} $step -> corner]} {
-} elseif {$step in {slow typ fast}} {
-    set corner $step
-} elseif {$step in {block shift}} {
-    set corner slow
-} else {
-    error "views: unknown step $step"
+switch -regexp -matchvar match -- $step {
+    {^(slow|typ|fast)$} -
+    {^check_(slow|typ|fast)$} { set corner [lindex $match 1] }
+    {^(block|shift)$} { set corner slow }
+    default { error "views: unknown step $step" }
 }
 set cell_corners {
-    slow {sg13g2_stdcell_slow_1p08V_125C RM_SUFFIX_slow_1p08V_125C}
-    typ  {sg13g2_stdcell_typ_1p20V_25C RM_SUFFIX_typ_1p20V_25C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C RM_SUFFIX_fast_1p32V_m55C}
-}
-if {![dict exists $cell_corners $corner]} {
-    error "views: unknown corner $corner"
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 
 proc fail {message} {
@@ -54,10 +48,10 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach master $sram_masters {
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
-lassign [dict get $cell_corners $corner] cell_lib sram_lib
+lassign [dict get $cell_corners $corner] cell_lib sram_corner
 read_liberty $kit/sg13g2_stdcell/lib/$cell_lib.lib
 foreach master $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/[string map [list RM_SUFFIX $master] $sram_lib].lib
+    read_liberty $kit/sg13g2_sram/lib/${master}_$sram_corner.lib
 }
 
 # DESIGN
