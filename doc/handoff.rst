@@ -1,0 +1,127 @@
+Hand-off views
+==============
+
+``kampala_fwc`` is delivered as a hard block of 2051.04 by 1288.98 um with 489 signal
+pins on Metal2 to Metal5 and its supplies on the TopMetal1 straps. A top design uses the
+views below, which ``make views`` writes into ``build/views`` from the final database of
+the flow (``build/flow/pnr/5_final.odb`` and ``5_final.gds``). The rules are in
+``flow/views.mk``, which the root ``Makefile`` includes after its own stages, and the
+router runs ``flow/views.tcl`` for each step.
+
+Views
+-----
+
+==========================  ===========================================================
+File                        Contents
+==========================  ===========================================================
+``kampala_fwc.gds``         Copy of the final GDS
+``kampala_fwc.lef``         Abstract with pins, supplies and obstructions
+``kampala_fwc.v``           Final netlist without fill cells and without supply pins
+``kampala_fwc_slow.lib``    Timing model, 1.08 V and 125 C
+``kampala_fwc_typ.lib``     Timing model, 1.20 V and 25 C
+``kampala_fwc_fast.lib``    Timing model, 1.32 V and -40 C (SRAMs at -55 C)
+``kampala_fwc_slow.spef``   Parasitics for the slow corner
+``kampala_fwc_typ.spef``    Parasitics for the typical corner
+``kampala_fwc_fast.spef``   Parasitics for the fast corner
+``kampala_fwc_func.sdc``    Functional constraints
+``kampala_fwc_shift.sdc``   Scan shift constraints
+==========================  ===========================================================
+
+How they are made
+-----------------
+
+Every step is a session of its own that reads the final database:
+
+- Each corner's session loads only that corner's cell and SRAM libraries. With several
+  corners loaded, a model takes the slow corner's clock-to-output at every corner, which
+  would hide hold misses at the top. The clock-to-output of ``m_axis_tvalid`` at the
+  smallest load is 1.89 ns in the slow model, 1.22 ns in the typical one and 0.82 ns in
+  the fast one.
+- The timing models are written from ``constraints/views.sdc``, which reads the
+  functional constraints with ``set_driving_cell`` turned off. A driving cell at the
+  ports would be counted into every arc, and the top drives them with its own cells.
+  Clocks are propagated, and the models carry the clock tree's delay from each clock
+  port (``max_clock_tree_path`` and ``min_clock_tree_path``).
+- The corner's session extracts the routed wires, writes the SPEF and reads it back
+  before it writes the timing model, so the model and the SPEF agree.
+- The SDC files are written by the router from ``constraints/func.sdc`` and
+  ``constraints/shift.sdc`` after the clock tree. The port budgets are resolved there to
+  ``-reference_pin`` options on one register clock pin of each clock, so the files need
+  no helper script and name pins of the final netlist.
+
+The corners and the block's own slack, taken from the view sessions on the SPEF of each
+corner and the functional constraints without driving cells, are:
+
+======  ================================  ===========  ==========
+Corner  Cell and SRAM libraries           Setup (ns)   Hold (ns)
+======  ================================  ===========  ==========
+slow    ``slow_1p08V_125C``               +0.644       +0.127
+typ     ``typ_1p20V_25C``                 +2.052       +0.084
+fast    ``fast_1p32V_m40C`` / ``m55C``    +2.488       +0.056
+======  ================================  ===========  ==========
+
+Extraction rules
+----------------
+
+All three SPEF files are extracted with the platform's rules
+(``IHP_rcx_patterns.rules``), the same rules as the flow's final report. The three files
+therefore hold the same resistance and capacitance, and the corners differ only in their
+cells. No maximum or minimum RC corner is modelled.
+
+We tried the kit's minimum, nominal and maximum rules for this extractor first. They give
+0.46 fF/um of coupling between Metal2 wires at minimum spacing, against 0.118 fF/um in the
+platform's rules. Nets came out with about twice the total capacitance, and the slow
+corner's setup slack fell to -4.24 ns with the maximum rules, -3.39 ns with the nominal
+ones and -2.52 ns with the minimum ones. Sign-off's own extraction of run 5 found
++0.648 ns, against +0.47 ns in the flow's final report with the platform's rules, so
+nothing supports misses of several nanoseconds. Those rules were not used.
+
+Checks
+------
+
+After the views are written, one session for each corner reads them back on
+``kampala_fwc.v`` with that corner's libraries. A session fails on any of these, lists
+every failure and stops with an error.
+
+=====================  ================================================================
+View                   Check
+=====================  ================================================================
+Netlist                Links against the kit's cells and SRAMs
+Functional SDC         Reads on the netlist and defines both clocks
+Shift SDC              Reads on the netlist and sets both clocks to 40 ns
+SPEF                   ``report_parasitic_annotation`` finds no driver annotated in part,
+                       and every driver without parasitics has no load
+Timing model           Reads as Liberty, has exactly the netlist's ports with the same
+                       directions, and every port has a timing arc, apart from the
+                       exceptions below
+LEF (slow session)     Has exactly the netlist's ports, every signal pin has shapes on
+                       Metal2 to Metal5 only, and the supplies are VDD and VSS on
+                       TopMetal1
+=====================  ================================================================
+
+On the current views every check passes at all three corners. Each SPEF leaves 3,533
+drivers without parasitics, all of them outputs with no load (mostly unused ``Q_N``
+pins). Each model has 489 pins and 916 arc sets. Ports without an arc are allowed in two
+cases, and these are counted:
+
+- ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (10 ports), because functional
+  mode holds scan and test off and gates the scan outputs low.
+- Inputs that reach no cell beyond buffers and inverters (22 ports: ``s_axil_araddr`` and
+  ``s_axil_awaddr`` bits 1:0, ``s_axil_wdata`` bits 31:16 and ``s_axil_wstrb`` bits 3:2),
+  which the register file does not read.
+
+``make views-bad`` shows that the checks fail. It copies the views into
+``build/views/bad`` with one LEF pin removed, the first net of the slow SPEF removed and
+one pin of the slow model renamed, and passes only when the check session reports
+exactly those five failures (the renamed pin counts three times in the model).
+
+Not checked
+-----------
+
+- The GDS is a copy of the final GDS. The kit's DRC and LVS decks were not run on it
+  here, and the LEF was not compared with the GDS.
+- The timing models cover functional mode only. Shift timing at the top is not modelled,
+  and no model was compared with flat timing of the block inside a top.
+- RC corners, as described above.
+- The views come from the final database that ``build/flow`` held when they were made.
+  They must be made again after every change of the layout.
