@@ -24,8 +24,12 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 5                                  routing     +0.47      0         +0.06     390       0      55.9%
 5                                  final       +0.47      0         +0.06     390       0      55.9%
 5                                  sign-off    +0.65      0         +0.06     n/a       0      55.9%
+6    tree of 8e558d0               placement   +0.26      0         -0.66     n/a       n/a    54.1%
+6                                  final       +0.64      0         +0.06     349       0      55.9%
+6                                  sign-off    +0.81      0         +0.07     n/a       0      55.9%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
-Runs 1 to 3 and 5 decided the flow and are described in their own notes. Run 5 is the
-reference for ``doc/floorplan.rst``. Its sign-off row is the project's sign-off on the
-final layout at all three corners and both modes.
+Runs 1 to 3, 5 and 6 decided the flow and are described in their own notes. Run 5 is
+the reference for ``doc/floorplan.rst``. The sign-off rows are the project's sign-off on
+the final layout at all three corners and both modes. Run 6 passed the whole sign-off and
+its figures are recorded in ``signoff.csv``.
