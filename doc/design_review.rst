@@ -51,17 +51,17 @@ The block plan was reviewed before design work against the requirements alone. E
      - The tree builder builds each root alone. The ``clk`` tree (about 5,000 sinks over the whole die) is far longer than the ``cfg_clk`` tree, and the two share no path, so the 5% derates apply to both full latencies with no common-path credit.
      - medium
      - A flow step after clock tree synthesis measures both mean latencies and delays the ``cfg_clk`` root to within 100 ps. The crossing hold margin is budgeted as the imbalance plus 5% of both latencies.
-     - Clock tree stage record (not yet run)
+     - Clock tree stage record in ``runs/`` (the balancing step and both latencies)
    * - R9
      - If one lane synthesizes to 24,000 cells and a lane costs 9,000, setting ``FIT_LANES`` by cell count adds a lane that no requirement needs.
      - medium
      - Kept. The requirements plan one lane and accept one or two after trial synthesis, and the plan takes the value nearest the planned size. A second lane halves the fit time of a shot, which is margin against a stalled sink. Both values must pass the testbench.
-     - First synthesis record in ``runs/``
+     - ``runs/sizing.rst``: 45,209 cells with one lane, 80,732 with two, so one lane
    * - R10
      - The feed points are the chip's TopMetal2 crossings, so the chip grid's own drop adds to the block's.
      - medium
      - Kept. The requirement gives this block 3% per rail and the project has one level. The integration notes state the feed-point assumption (TopMetal2 crossings every 150 um) so that the chip can budget its own share.
-     - Sign-off IR-drop check with those feed points (not yet run)
+     - Sign-off IR-drop check with those feed points (run 6: 0.33%)
    * - R11
      - J_mu = m w u peaks at 0.607 A / sigma. At A 4,095 and sigma 0.25 that is 9,935, so a signed 16-bit format keeps one fraction bit, and a weak wide echo (A 6, sigma 15, peak 0.243) rounds to zero on every sample. The mu pivot is then zero and every update is skipped.
      - high

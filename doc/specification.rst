@@ -161,4 +161,25 @@ Power grid
 
 The static IR drop limit is 3% of the supply on each rail. The block's power pins are its TopMetal1 straps. The chip's TopMetal2 straps are taken to cross them every 150 um, and those crossings are the feed points of the IR-drop analysis. The floorplan note gives the strap pitch and widths that follow.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8e558d0, the first RTL whose layout passed the whole sign-off. The outline, the utilization and the frozen figures below follow from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard-cell area after scan insertion (at the floorplan)
+     - 893,129 um2
+   * - SRAM area
+     - 469,761 um2
+   * - Core for 53% utilization
+     - 2030.88 x 1266.30 um (2,571,703 um2)
+   * - Die
+     - 2051.04 x 1288.98 um
+
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its own run record.
+
 .. include:: fit_engine.rst
