@@ -5,3 +5,10 @@
 CHECK_THREADS ?= 3
 CHECK_SIM := poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify
 export CHECK_SIM
+
+# SIMULATION FOR THE UNIT AND TOP-LEVEL TESTBENCHES
+FRONT_SIM_CMD := $(CURDIR)/tools/unit_sim.sh front
+BACK_SIM_CMD := $(CURDIR)/tools/unit_sim.sh back
+FIT_SIM_CMD := $(CURDIR)/tools/unit_sim.sh fit
+FOUR_STATE_SIM := poppy sim --seed 1 --threads 2 -nospecify
+export FRONT_SIM_CMD BACK_SIM_CMD FIT_SIM_CMD FOUR_STATE_SIM
