@@ -57,7 +57,7 @@ $(BUILD)/cts.stamp: $(FLOW_OUT)/2_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/r
 
 $(FLOW_OUT)/3_cts.odb: $(BUILD)/cts.stamp
 	$(call layout,cts)
-	cat $(FLOW_OUT)/3_cts.rpt
+	cat $(FLOW_OUT)/3_cts.rpt $(FLOW_OUT)/3_cts.crossings.rpt
 
 $(BUILD)/route.stamp: $(FLOW_OUT)/3_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/reports.tcl tools/layout_hooks.tcl FORCE
 	$(stamp)

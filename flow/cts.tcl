@@ -1,5 +1,6 @@
 source flow/setup.tcl
 load_design $out_dir/2_place.odb
+set block [ord::get_db_block]
 
 # CLOCK TREE
 # The kit's Liberty limits fanout to eight, on clocks too, so the leaves are clustered by eight.
@@ -7,9 +8,51 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 set_propagated_clock [all_clocks]
 
+# CLOCK ROOT BALANCE
+# The two trees share no path, so the crossings carry the derate on both latencies and
+# any imbalance goes straight into their hold or setup. Delay cells go in at the cfg_clk
+# root until its mean latency is within the tolerance of clk's, at the slow corner.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+proc mean_latencies {} {
+    list [mean_clock_arrival clk slow] [mean_clock_arrival cfg_clk slow]
+}
+
+lassign [mean_latencies] clk_latency cfg_latency
+puts [format "clock balance: before clk %.3f ns, cfg_clk %.3f ns" $clk_latency $cfg_latency]
+
+set cfg_port_net [[$block findBTerm cfg_clk] getNet]
+set cfg_root [[lindex [$cfg_port_net getITerms] 0] getInst]
+set root_location [lmap value [$cfg_root getLocation] { ord::dbu_to_microns $value }]
+set delay_count 0
+while {$clk_latency - $cfg_latency > $clock_balance_tolerance} {
+    if {$delay_count >= $clock_balance_max_cells} {
+        error "clock balance: still [format %.3f [expr {$clk_latency - $cfg_latency}]] ns apart after $delay_count cells"
+    }
+    set delay [insert_buffer -net [$cfg_port_net getName] -buffer_cell [lindex $clock_balance_cells 0] \
+        -location $root_location -buffer_name cfg_clk_delay -net_name cfg_clk_delayed]
+    incr delay_count
+
+    # The longest cell that does not overshoot by more than the tolerance is kept.
+    foreach cell $clock_balance_cells {
+        replace_cell $delay $cell
+        estimate_parasitics -placement
+        set cfg_trial [lindex [mean_latencies] 1]
+        if {$cfg_trial - $clk_latency <= $clock_balance_tolerance} break
+    }
+    set cfg_latency $cfg_trial
+    puts [format "clock balance: %s %s, cfg_clk %.3f ns" [get_full_name $delay] $cell $cfg_latency]
+}
+
+lassign [mean_latencies] clk_latency cfg_latency
+puts [format "clock balance: after clk %.3f ns, cfg_clk %.3f ns, %d cells" $clk_latency $cfg_latency $delay_count]
+if {abs($clk_latency - $cfg_latency) > $clock_balance_tolerance} {
+    error "clock balance: the roots end [format %.3f [expr {$clk_latency - $cfg_latency}]] ns apart"
+}
+
 # Port budgets count from the mean clock arrival, which is known only behind the tree, so
 # the constraints are read again.
-set ::clock_tree_built 1
 read_sdc constraints/layout.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

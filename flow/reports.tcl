@@ -46,4 +46,31 @@ proc report_stage {name} {
     report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $::out_dir/$name.setup.rpt
     report_checks -path_delay min -group_path_count 5 -format end > $::out_dir/$name.hold.rpt
     report_fit_stages $::out_dir/$name.fit_stages.rpt
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        report_crossings $::out_dir/$name.crossings.rpt
+    }
+}
+
+# Mean latency of both clocks and the worst slack of the paths between them, per corner.
+proc report_crossings {file} {
+    set lines {}
+    foreach corner {slow fast} {
+        foreach clock {clk cfg_clk} {
+            lappend lines [format "latency %s %s %.3f" $clock $corner [mean_clock_arrival $clock $corner]]
+        }
+    }
+    foreach {from to} {clk cfg_clk cfg_clk clk} {
+        foreach corner {slow fast} {
+            foreach {check delay} {setup max hold min} {
+                set path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -corner $corner]
+                lappend lines [format "crossing %s %s %s %s %.3f" $from $to $check $corner [get_property $path slack]]
+            }
+        }
+    }
+    set report [open $file w]
+    foreach line $lines {
+        puts $line
+        puts $report $line
+    }
+    close $report
 }

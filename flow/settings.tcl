@@ -39,6 +39,9 @@ set scan_band 40.0                ;# height of one serpentine band of a chain
 # CLOCK TREE AND REPAIR
 set cts_cluster_size 8
 set cts_cluster_diameter 60
+set clock_balance_tolerance 0.1  ;# ns between the mean latencies of clk and cfg_clk
+set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set clock_balance_max_cells 8
 # Sign-off extracts 12% more capacitance than the layout's estimate at the slow corner.
 set slew_margin 20
 set cap_margin 20
