@@ -68,7 +68,6 @@ lappend chains [serpentine [dict get $domains cfg_clk]]
 
 # STITCHING
 set scan_enable [[$block findBTerm scan_en] getNet]
-set output_gate [[ord::get_db] findMaster sg13g2_and2_1]
 set chain 0
 foreach flops $chains {
     if {[synchronizer_first_stage [lindex $flops end]]} {
@@ -86,22 +85,13 @@ foreach flops $chains {
         }
     }
 
-    # The RTL ties the scan output low. That tie, and a buffer behind it, go, and the last
-    # flop drives the port through an AND with scan_en, so the port stays low in
-    # functional mode as the RTL has it.
+    # The RTL ties the scan output low. That tie, and a buffer behind it, go, and the
+    # last flop drives the port directly.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set tied [$port getNet]
     $port disconnect
     remove_undriven_logic $tied
-    set output_net [odb::dbNet_create $block "scan_out_gated_$chain"]
-    set gate [odb::dbInst_create $block $output_gate "scan_out_gate_$chain"]
-    [$gate findITerm A] connect $net
-    [$gate findITerm B] connect $scan_enable
-    [$gate findITerm X] connect $output_net
-    $port connect $output_net
+    $port connect $net
     puts "scan stitch: chain $chain holds [llength $flops] flops"
     incr chain
 }
-
-# The output gates are new cells and need their supply pins joined.
-global_connect
