@@ -46,3 +46,20 @@ own-checks-bad:
 	$(call bad_run,clock_slew,^FAIL clock_slew: 1 clock-path,scripts/clock_slew.sh $(CHECKS_BAD)/constraints) \
 	echo "own-checks-bad: $$passed failed as they should, $$failed did not"; \
 	test $$failed -eq 0
+
+# UNIT AND TESTBENCH RUNS
+# Each script prints its own 'N passed, N failed' line and fails on any miss.
+.PHONY: unit-tests
+
+unit-tests:
+	passed=0; failed=0; \
+	for run in \
+	    "tests/unit/run_fit_lane.sh" \
+	    "tests/unit/run_front.sh" \
+	    "tests/unit/run_back.sh" \
+	    "tests/bench/run_bench.sh both" \
+	    "env LANES=2 tests/bench/run_bench.sh verilator"; do \
+	    if $$run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "unit-tests: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
