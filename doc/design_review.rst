@@ -66,7 +66,7 @@ The block plan was reviewed before design work against the requirements alone. E
      - J_mu = m w u peaks at 0.607 A / sigma. At A 4,095 and sigma 0.25 that is 9,935, so a signed 16-bit format keeps one fraction bit, and a weak wide echo (A 6, sigma 15, peak 0.243) rounds to zero on every sample. The mu pivot is then zero and every update is skipped.
      - high
      - The Jacobian is scaled by sigma: J_mu' = m u and J_sigma' = J_mu' u in signed 13.3 (peaks 2,484 and 3,013 at A 4,095). The solver solves for the relative steps, which are multiplied by sigma.
-     - ``degenerate`` (weak wide window), fit engine unit testbench
+     - Fit engine unit testbench: the window with A 6 and sigma 15 fits to A 6.0, mu 23.34, sigma 14.99 with no skipped update, bit-exact in the RTL
    * - R12
      - A synchronizer that synchronizes only the release lets the reset's assertion reach the D inputs of still-clocked output and crossing flip-flops inside their setup window. ``m_axis_tvalid`` can go metastable, and ``cfg_rst_n`` alone can clear the configuration while ``clk`` copies it into a context.
      - high
