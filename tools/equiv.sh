@@ -24,10 +24,18 @@ lib_args=()
 for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
-gatesyn ref --top kampala_fwc "${lib_args[@]}" \
+# The layout drives each scan output from the last flop of its chain, where the RTL ties
+# it low, so the outputs are taken off both sides. The scan shift check covers them.
+gatesyn ref --top kampala_fwc "${lib_args[@]}" --remove-port scan_out \
     --findings "$out/ref/findings.txt" -o "$out/ref/ref.v" "${sources[@]}" > "$out/ref.log" 2>&1 \
     || { tail -20 "$out/ref.log"; exit 1; }
-cp "$netlist" "$out/netlist/kampala_fwc.v"
+perl -0pe 's/,\s*scan_out(\s*[,)])/$1/; s/^(\s*)output(\s+\[7:0\]\s+scan_out;)/$1wire$2/m' \
+    "$netlist" > "$out/netlist/kampala_fwc.v"
+if grep -qE '^\s*output\s.*\bscan_out\b' "$out/netlist/kampala_fwc.v" \
+    || ! grep -qE '^\s*wire\s+\[7:0\]\s+scan_out;' "$out/netlist/kampala_fwc.v"; then
+    echo "equiv: scan_out could not be taken off the netlist"
+    exit 2
+fi
 
 # Where the RTL leaves values open (x, undriven nets, full_case, parallel_case), any value
 # of the netlist may stand there, as synthesis was free to choose.
