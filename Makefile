@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad early equiv equiv-bad power-sources test ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad early equiv equiv-bad power-sources \
+	test signoff ci-flow clean-flow FORCE
 
 BUILD := build/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -108,10 +109,30 @@ early: $(FLOW_OUT)/2_place.odb
 equiv: $(FLOW_OUT)/2_place.odb
 	$(call equivalence,$(FLOW_OUT)/2_place.v,$(BUILD)/synth/stages,$(BUILD)/equiv)
 
-# TESTBENCH
+# HAND-OFF VIEWS AND OWN CHECKS
+include flow/views.mk
+include scripts/checks.mk
+
+# TESTS
+# Both runs go ahead when the first one fails, and the target fails if either did.
 test:
-	signoff run signoff/kampala_fwc.toml --only lock,design,bench --out build/signoff/ci-bench
-	signoff run signoff/kampala_fwc.toml --only mutants --out build/signoff/ci-mutants
+	status=0; \
+	signoff run signoff/kampala_fwc.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/test -j 8 || status=1; \
+	python3 tests/model/test_model.py || status=1; \
+	exit $$status
+
+# SIGN-OFF
+# The whole sign-off of the final layout, then the project's own checks and their planted
+# faults. An open verdict, with every miss listed in signoff/pending, exits 0 and passes.
+SIGNOFF_OUT := build/signoff/flow-signoff
+
+signoff: $(FLOW_OUT)/5_final.gds
+	status=0; \
+	signoff run signoff/kampala_fwc.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-bad || status=1; \
+	exit $$status
 
 # CI
 ci-flow: place equiv equiv-bad early check-floorplan check-floorplan-bad
