@@ -34,15 +34,22 @@ while {$clk_latency - $cfg_latency > $clock_balance_tolerance} {
         -location $root_location -buffer_name cfg_clk_delay -net_name cfg_clk_delayed]
     incr delay_count
 
-    # The longest cell that does not overshoot by more than the tolerance is kept.
+    # Of the candidate cells, the one that leaves the smallest imbalance is kept.
+    set best_cell ""
     foreach cell $clock_balance_cells {
         replace_cell $delay $cell
         estimate_parasitics -placement
         set cfg_trial [lindex [mean_latencies] 1]
-        if {$cfg_trial - $clk_latency <= $clock_balance_tolerance} break
+        set imbalance [expr {abs($clk_latency - $cfg_trial)}]
+        if {$best_cell eq "" || $imbalance < $best_imbalance} {
+            set best_cell $cell
+            set best_imbalance $imbalance
+            set best_latency $cfg_trial
+        }
     }
-    set cfg_latency $cfg_trial
-    puts [format "clock balance: %s %s, cfg_clk %.3f ns" [get_full_name $delay] $cell $cfg_latency]
+    replace_cell $delay $best_cell
+    set cfg_latency $best_latency
+    puts [format "clock balance: %s %s, cfg_clk %.3f ns" [get_full_name $delay] $best_cell $cfg_latency]
 }
 
 lassign [mean_latencies] clk_latency cfg_latency

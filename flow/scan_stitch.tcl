@@ -70,9 +70,14 @@ lappend chains [serpentine [dict get $domains cfg_clk]]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set chain 0
 foreach flops $chains {
-    if {[synchronizer_first_stage [lindex $flops end]]} {
-        set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+    # The chain ends on its last flop that is neither a reset synchronizer's first stage
+    # nor on the through bus. The first would break the reset crossing, and the second
+    # would load its bus bit with the scan output.
+    set last [expr {[llength $flops] - 1}]
+    while {$last > 0 && ([synchronizer_first_stage [lindex $flops $last]] || [in_through_bus [lindex $flops $last]])} {
+        incr last -1
     }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach flop $flops {
         [$flop findITerm SCD] connect $net
