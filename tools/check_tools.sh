@@ -1,5 +1,4 @@
 #!/bin/bash
-# Fails when one of the tools that the make include calls is missing from PATH.
 status=0
 for command in signoff gatesyn laypnr poppy eqcheck verilator klayout; do
     if ! command -v "$command" > /dev/null; then

@@ -1,7 +1,4 @@
 #!/bin/bash
-# The unit testbenches call this in the four-state simulator, without the models' timing checks.
-#   unit_sim.sh front|back TOP FILE_LIST SEED [PLUSARG...]
-#   unit_sim.sh fit TOP PARAM_COPIES FILE_LIST VECTORS
 set -u
 kind=$1
 shift
