@@ -36,7 +36,7 @@ The rows are 3.78 um high and the sites 0.48 um wide, and 2030.88 / 1266.30 is 1
 The die adds three rows (11.34 um) above and below the core and 21 sites (10.08 um) at
 each side, which is room for the pins and keeps the die corner at the origin and the
 routing tracks in step with the rows. Repair and the clock tree raise utilization to
-54.2% after placement and 55.9% at the end of the flow.
+54.0% after placement and 56.0% at the end of the flow (run 8).
 
 The first estimate was 31,000 cells and 0.6 mm2 of cells on a core of about
 1,800 x 1,125 um. The RTL came in larger, mostly in the fit engine, and the core grew
@@ -122,8 +122,8 @@ next to a macro keep their vias.
 The sign-off drop check (3% per rail) is fed where the chip's TopMetal2 straps are
 taken to cross the TopMetal1 straps, every 150 um along each strap (320 points). ``scripts/power_sources.py`` writes these into
 ``signoff/kampala_fwc.power.toml`` from the floorplan, and the floorplan check fails if
-a point misses a strap or a strap has none. In run 5 sign-off read 39.9 mW on the
-testbench workload and a static drop of 3.6 mV (0.30%).
+a point misses a strap or a strap has none. In run 8 sign-off read 39.9 mW on the
+testbench workload and a static drop of 3.2 mV (0.27%).
 
 Scan
 ----
@@ -132,10 +132,23 @@ Every flop is swapped for ``sg13g2_sdfrbp_1`` after the floorplan and keeps its 
 After the first global placement the flops are stitched by place into eight chains.
 The clk flops are split into seven vertical strips of equal count, each ordered in
 40 um serpentine bands from north to south, and the cfg_clk flops form chain 7, so no
-chain changes clock. No chain ends on the first stage of a reset synchronizer. The last
-flop of each chain drives ``scan_out`` through an AND gate with ``scan_en``, so the port
-stays low in functional mode as the RTL has it. In run 5 the chains held 977 flops each
-(972 in chain 6) and 108 in chain 7.
+chain changes clock. A chain ends neither on the first stage of a reset synchronizer nor
+on a through-bus flop, whose bit would otherwise gain the scan output as a load. The last
+flop of each chain drives its ``scan_out`` port directly, through the port buffer only,
+in every mode. The chains hold 977 flops each (972 in chain 6) and 108 in chain 7.
+
+Clock roots
+-----------
+
+The ``clk`` tree spans the die and the ``cfg_clk`` tree only the register file, so the
+tree builder leaves ``cfg_clk`` about 0.87 ns earlier at the slow corner. Right after the
+tree, ``flow/cts.tcl`` inserts delay cells between the ``cfg_clk`` port and its root
+buffer until the mean register latencies of both clocks agree within 100 ps on the
+placement estimate. In run 8 two cells (``sg13g2_dlygate4sd3_1`` and
+``sg13g2_dlygate4sd1_1``) brought ``cfg_clk`` from 0.79 to 1.65 ns against 1.66 ns for
+``clk``. Extracted wires are lighter on the long ``clk`` tree than the estimate. On
+sign-off's extraction of the routed layout ``cfg_clk`` arrives 42 ps after ``clk`` at the
+slow corner (1.654 against 1.612 ns) and 14 ps after it at the fast corner.
 
 Checks
 ------

@@ -36,8 +36,8 @@ copy of the script that allowed only the longest delay cell stopped as it should
 A first version kept the longest cell that did not overshoot by more than 100 ps
 (``sg13g2_dlygate4sd3_1`` and then ``sg13g2_dlygate4sd2_1``, 67 ps after ``clk`` at the
 tree). The placement estimate puts more delay on the long ``clk`` wires than extraction
-does, so on the routed layout ``cfg_clk`` then arrived 204 ps after ``clk``. With the
-closest cell it arrives 124 ps after.
+does, so on the layout's extraction of the routed wires ``cfg_clk`` then arrived 204 ps
+after ``clk``. With the closest cell it arrives 124 ps after.
 
 Every stage behind the tree now writes both latencies and the worst crossing slack per
 corner into ``NAME.crossings.rpt``. Setup is at the slow corner and hold is listed at
@@ -104,10 +104,11 @@ so its deck results are not relied on. Run 8 is the sign-off of the final layout
 What is not checked
 -------------------
 
-- The balance is judged on the placement estimate, as the step is specified. On
-  extracted wires the two means end 124 ps apart at the slow corner and 45 ps apart at
-  the fast one. Balancing again on the global routes, or on extracted wires before the
-  last repair, would close the gap.
+- The balance is judged on the placement estimate, as the step is specified. On the
+  layout's own extraction the two means end 124 ps apart at the slow corner and 45 ps
+  apart at the fast one. Sign-off's extraction of the final layout puts them 42 ps
+  apart at the slow corner (1.612 and 1.654 ns), 22 ps at the typical one and 14 ps at
+  the fast one (run 8). No balance after routing was tried.
 - The scan shift check still looks for the AND gate on each scan output and fails on
   this layout (``FAIL scan_shift: scan_out[0] is not driven by an AND gate``). It needs
   to follow the port straight to the last flop.

@@ -27,9 +27,22 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 6    tree of 8e558d0               placement   +0.26      0         -0.66     n/a       n/a    54.1%
 6                                  final       +0.64      0         +0.06     349       0      55.9%
 6                                  sign-off    +0.81      0         +0.07     n/a       0      55.9%
+7    balanced roots, longest fit   placement   +0.30      0         -0.69     n/a       n/a    54.1%
+7                                  clock tree  +0.50      0         +0.00     n/a       n/a    55.5%
+7                                  routing     +0.51      0         +0.05     331       0      55.9%
+7                                  final       +0.51      0         +0.05     331       0      55.9%
+7                                  sign-off    +0.33      0         +0.06     n/a       0      55.9%
+8    balanced roots, closest fit   placement   +0.31      0         -0.65     n/a       n/a    54.0%
+8                                  clock tree  +0.51      0         +0.03     n/a       n/a    55.5%
+8                                  routing     +0.30      0         +0.05     370       0      56.0%
+8                                  final       +0.30      0         +0.05     370       0      56.0%
+8                                  sign-off    +0.53      0         +0.07     n/a       0      56.0%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
-Runs 1 to 3, 5 and 6 decided the flow and are described in their own notes. Run 5 is
-the reference for ``doc/floorplan.rst``. The sign-off rows are the project's sign-off on
-the final layout at all three corners and both modes. Run 6 passed the whole sign-off and
-its figures are recorded in ``signoff.csv``.
+Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
+and 8 are the RTL of 8e558d0 with the ``cfg_clk`` root delayed behind the clock tree and
+the scan outputs driven directly. Run 5 is the reference for the outline in
+``doc/floorplan.rst`` and run 8 for its clock-root, scan and drop figures. The
+sign-off rows are the project's sign-off on the final layout at all three corners and
+both modes. Run 8 passed every sign-off check of the layout, its figures are recorded in
+``signoff.csv``, and one own check (scan shift) failed on it.
