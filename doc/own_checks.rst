@@ -21,8 +21,8 @@ Scan shift
 
 ``scan_shift.py`` traces the eight chains in the final netlist. Each scan flop's SCD pin is
 followed back through buffers and inverter pairs to the flop or ``scan_in`` port that feeds
-it, and each chain is walked from ``scan_in`` to the flop behind the AND gate that drives
-``scan_out``, whose other input must come from ``scan_en``. The traced lengths are compared
+it, and each chain is walked from ``scan_in`` to the flop that drives ``scan_out`` through
+buffers alone. The traced lengths are compared
 with the chain report of the stitch step in ``place.log``.
 
 The testbench then holds ``scan_en``, ``test_mode``, ``rst_n`` and ``cfg_rst_n`` at 1 and

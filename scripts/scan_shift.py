@@ -149,7 +149,7 @@ def source(net, cells, drivers):
     return None, net, None
 
 
-def trace_chains(cells, ports, scan_enable):
+def trace_chains(cells, ports):
     """Each chain's flops in shift order, or the reason it could not be traced."""
     drivers, _ = connectivity(cells)
     followers = {}
@@ -163,16 +163,10 @@ def trace_chains(cells, ports, scan_enable):
         port_in, port_out = "scan_in[%d]" % chain, "scan_out[%d]" % chain
         if port_in not in ports or port_out not in ports:
             raise Failure("the netlist has no %s or %s" % (port_in, port_out))
-        gate, _, master = source(port_out, cells, drivers)
-        if gate is None or not master.startswith("sg13g2_and2"):
-            raise Failure("%s is not driven by an AND gate" % port_out)
-        gate_inputs = [source(cells[gate][1][pin][0], cells, drivers) for pin in ("A", "B")]
-        if not any(instance is None and net == scan_enable for instance, net, _ in gate_inputs):
-            raise Failure("the gate of %s is not enabled by %s" % (port_out, scan_enable))
-        last = [instance for instance, _, master in gate_inputs
-                if master and SCAN_FLOP.match(master)]
-        if len(last) != 1:
-            raise Failure("the gate of %s is not fed by one scan flop" % port_out)
+        # Each scan output comes straight from the last flop of its chain, through buffers only.
+        last, _, master = source(port_out, cells, drivers)
+        if last is None or not SCAN_FLOP.match(master):
+            raise Failure("%s is not driven by a scan flop" % port_out)
 
         order, problem, current = [], None, port_in
         while not problem:
@@ -184,7 +178,7 @@ def trace_chains(cells, ports, scan_enable):
             else:
                 current = following[0]
                 order.append(current)
-                if current == last[0]:
+                if current == last:
                     break
         chains.append((order, problem))
     return chains, len(flops)
@@ -244,7 +238,7 @@ def main():
 
     # STRUCTURE
     cells, ports = read_netlist(netlist)
-    chains, flop_count = trace_chains(cells, ports, "scan_en")
+    chains, flop_count = trace_chains(cells, ports)
     reported = stitch_report(place_log) if place_log else {}
     if place_log and not reported:
         print("scan_shift: %s holds no chain report, so the lengths are not compared with it"

@@ -38,7 +38,7 @@ def main():
     drivers, loads = scan_shift.connectivity(cells)
 
     if fault == "break-chain":
-        chains, _ = scan_shift.trace_chains(cells, ports, "scan_en")
+        chains, _ = scan_shift.trace_chains(cells, ports)
         order, problem = chains[3]
         if problem:
             sys.exit("edit_netlist: chain 3 is already broken: %s" % problem)
