@@ -31,7 +31,7 @@ imbalance left exceeds 100 ps. The log of the final layout shows::
 Run twice on the same placed database, the stage wrote the same DEF, byte for byte. A
 copy of the script that allowed only the longest delay cell stopped as it should::
 
-    Error: cts_bad.tcl, 52 clock balance: the roots end -0.360 ns apart
+    clock balance: the roots end -0.360 ns apart
 
 A first version kept the longest cell that did not overshoot by more than 100 ps
 (``sg13g2_dlygate4sd3_1`` and then ``sg13g2_dlygate4sd2_1``, 67 ps after ``clk`` at the
