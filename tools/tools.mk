@@ -2,7 +2,6 @@
 # Every call of the synthesis, layout, simulation and equivalence tools lives here, so a
 # change of tools touches only this folder.
 THREADS ?= 8
-TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
 
 # synthesize OUT_DIR: netlist, stages for the equivalence check, size report
 define synthesize
