@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad early equiv equiv-bad power-sources \
-	test signoff tools-present ci-flow clean-flow FORCE
+	test signoff ci-flow clean-flow FORCE
 
 BUILD := build/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -135,12 +135,6 @@ signoff: $(FLOW_OUT)/5_final.gds
 	exit $$status
 
 # CI
-# Every command that the flow and sign-off call must be on the path.
-tools-present:
-	for command in signoff $(TOOL_COMMANDS); do \
-	    command -v $$command > /dev/null || { echo "not installed: $$command"; exit 1; }; \
-	done
-
 ci-flow: place equiv equiv-bad early check-floorplan check-floorplan-bad
 
 clean-flow:
