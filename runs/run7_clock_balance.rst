@@ -109,6 +109,6 @@ What is not checked
   apart at the fast one. Sign-off's extraction of the final layout puts them 42 ps
   apart at the slow corner (1.612 and 1.654 ns), 22 ps at the typical one and 14 ps at
   the fast one (run 8). No balance after routing was tried.
-- The scan shift check still looks for the AND gate on each scan output and fails on
-  this layout (``FAIL scan_shift: scan_out[0] is not driven by an AND gate``). It needs
-  to follow the port straight to the last flop.
+- The scan shift check looked for the AND gate on each scan output and failed on the
+  first layout of this run (``FAIL scan_shift: scan_out[0] is not driven by an AND
+  gate``). It now follows the port to the last flop and passes on run 8.

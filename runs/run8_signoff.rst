@@ -59,32 +59,37 @@ every corner. The die is 2051.04 by 1288.98 um (2.644 mm2) with a core of 2030.8
 Own checks, views and CI
 ------------------------
 
-The scan shift check failed on this layout, because it still expects an AND gate on
-each scan output::
+In the ``make signoff`` run the scan shift check failed, because it still expected an
+AND gate on each scan output::
 
     FAIL scan_shift: scan_out[0] is not driven by an AND gate
 
-For the same reason the planted faults of ``make own-checks-bad`` could not be written,
-since the chain-breaking edit traces the chains with that check, so none of the five
-planted faults was run. The other five own checks passed. Both belong to the scan shift
-script and must follow the port straight to the chain's last flop. The row is in
-``signoff/pending``.
+The planted faults of ``make own-checks-bad`` could not be written either, since the
+chain-breaking edit traces the chains with that check. The other five own checks passed.
+Once the scan shift check followed the port straight to the chain's last flop, both
+targets were run again on the same layout::
+
+    PASS scan_shift: all 8 chains return the pattern after exactly their length (chain lengths 977 977 977 977 977 977 972 108)
+    own-checks: 6 passed, 0 failed
+    own-checks-bad: 5 failed as they should, 0 did not
 
 ``make views`` wrote the hand-off views from this layout and their checks passed at all
-three corners, and ``make views-bad`` found the five planted faults. CI passed from a
-clean clone in 300 s, while this sign-off was running alongside it:
+three corners, and ``make views-bad`` found the five planted faults.
 
-=========================  ========
-Step                       Time (s)
-=========================  ========
-``make test``              179
-``make place``             15
-``make equiv``             45
-``make equiv-bad``         33
-``make early``             27
-``make check-floorplan``   1
-``make check-floorplan-bad``  0
-=========================  ========
+CI passed from a clean clone of commit 998c3a9 with an empty build folder in 320 s
+(5.3 minutes). A run on an earlier commit, beside this sign-off, took 300 s.
+
+==============================  ========
+CI step                         Time (s)
+==============================  ========
+``make test``                   186
+``make place``                  15
+``make equiv``                  46
+``make equiv-bad``              37
+``make early``                  35
+``make check-floorplan``        0
+``make check-floorplan-bad``    1
+==============================  ========
 
 Not checked
 -----------
@@ -92,6 +97,7 @@ Not checked
 - Sign-off notes that metal density was not checked by the decks, that the SRAMs are
   black boxes in DRC and LVS, and that 659 of 22,460 compare points of the RTL check rest
   on random simulation.
-- The scan chains were not shifted in simulation on this layout (above).
+- The whole ``make signoff`` target has not been run again since the scan shift check
+  changed. Its sign-off part and both own-check targets have each passed on this layout.
 - The record was renewed with ``--only`` for the checks whose figures moved. The other
   recorded figures were within their bands in the whole run and were kept.
