@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad early equiv equiv-bad power-sources \
-	test signoff ci-flow clean-flow FORCE
+	test signoff signoff-layout ci-flow clean-flow FORCE
 
 BUILD := build/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -125,14 +125,15 @@ test:
 # SIGN-OFF
 # The whole sign-off of the final layout, then the project's own checks and their planted
 # faults. An open verdict, with every miss listed in signoff/pending, exits 0 and passes.
+# With make -k the own checks run even when sign-off fails.
 SIGNOFF_OUT := build/signoff/flow-signoff
 
-signoff: $(FLOW_OUT)/5_final.gds
-	status=0; \
-	signoff run signoff/kampala_fwc.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks-bad || status=1; \
-	exit $$status
+signoff-layout: $(FLOW_OUT)/5_final.gds
+	signoff run signoff/kampala_fwc.toml -j 8 --out $(SIGNOFF_OUT)
+
+own-checks own-checks-bad: | $(FLOW_OUT)/5_final.gds
+
+signoff: signoff-layout own-checks own-checks-bad
 
 # CI
 ci-flow: place equiv equiv-bad early check-floorplan check-floorplan-bad
