@@ -97,7 +97,9 @@ Not checked
 - Sign-off notes that metal density was not checked by the decks, that the SRAMs are
   black boxes in DRC and LVS, and that 659 of 22,460 compare points of the RTL check rest
   on random simulation.
-- The whole ``make signoff`` target has not been run again since the scan shift check
-  changed. Its sign-off part and both own-check targets have each passed on this layout.
+- ``make signoff`` was run once more on the same layout after the scan shift check
+  changed. It ended with ``SIGNOFF PASS``, 6 of 6 own checks passed and all five planted
+  faults were found, in 28.5 minutes. The target was then split into prerequisites, and
+  that form has been run only in parts (``make own-checks`` passed).
 - The record was renewed with ``--only`` for the checks whose figures moved. The other
   recorded figures were within their bands in the whole run and were kept.
