@@ -51,7 +51,7 @@ The block plan was reviewed before design work against the requirements alone. E
      - The tree builder builds each root alone. The ``clk`` tree (about 5,000 sinks over the whole die) is far longer than the ``cfg_clk`` tree, and the two share no path, so the 5% derates apply to both full latencies with no common-path credit.
      - medium
      - A flow step after clock tree synthesis measures both mean latencies and delays the ``cfg_clk`` root to within 100 ps. The crossing hold margin is budgeted as the imbalance plus 5% of both latencies.
-     - Clock tree stage record in ``runs/`` (the balancing step and both latencies)
+     - ``runs/run7_clock_balance.rst``: both mean latencies before and after the step, and the crossing slacks
    * - R9
      - If one lane synthesizes to 24,000 cells and a lane costs 9,000, setting ``FIT_LANES`` by cell count adds a lane that no requirement needs.
      - medium
