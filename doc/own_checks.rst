@@ -113,7 +113,7 @@ Results
 -------
 
 The final layout in ``build/flow/pnr`` was built from the RTL and flow of commit
-``bc3edb6``. Of the commits after it, only ``a5b7d72`` touches the flow, and it changes
+``f104cff``. Of the commits after it, only ``c8f5777`` touches the flow, and it changes
 only comments and spacing.
 
 .. list-table::

@@ -164,7 +164,7 @@ The static IR drop limit is 3% of the supply on each rail. The block's power pin
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8e558d0, the first RTL whose layout passed the whole sign-off. The outline, the utilization and the frozen figures below follow from it.
+The RTL is frozen at commit ebf6324, the first RTL whose layout passed the whole sign-off. The outline, the utilization and the frozen figures below follow from it.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Run 5: fixed outline and first sign-off of the layout
 =====================================================
 
-The RTL of commit 1c05bc0 went through the whole flow to GDS in about five minutes on
+The RTL of commit f587abf went through the whole flow to GDS in about five minutes on
 eight threads, and sign-off ran its timing, layout and logic groups on the result.
 
 Cause and fix
@@ -53,6 +53,6 @@ Not checked
 -----------
 
 The rtl check failed only because ``rtl/fwc_packer.sv`` changed after this synthesis
-(commit 8e558d0); it must be run again on a layout of the new RTL. The function group
+(commit ebf6324); it must be run again on a layout of the new RTL. The function group
 (bench, gate simulation, coverage, mutants) and the DRC and LVS decks were not run on
 this layout.

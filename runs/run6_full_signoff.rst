@@ -1,7 +1,7 @@
 Run 6: whole sign-off
 =====================
 
-The RTL of commit 8e558d0 went through the flow to GDS, and the whole sign-off ran on it,
+The RTL of commit ebf6324 went through the flow to GDS, and the whole sign-off ran on it,
 decks included::
 
     PASS  electrical   19 of 19 items passed

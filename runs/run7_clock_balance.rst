@@ -1,7 +1,7 @@
 Run 7: clock-root balancing
 ===========================
 
-The RTL of commit 8e558d0 went through the flow again with two changes. A new step behind
+The RTL of commit ebf6324 went through the flow again with two changes. A new step behind
 the clock tree delays the ``cfg_clk`` root until the mean latencies of both clocks agree
 within 100 ps, as design review item R8 asks, and each scan output is now driven directly
 by the last flop of its chain.

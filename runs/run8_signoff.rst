@@ -1,7 +1,7 @@
 Run 8: whole sign-off with balanced clock roots
 ===============================================
 
-The RTL of commit 8e558d0 went through the flow to GDS with the clock-root balancing and
+The RTL of commit ebf6324 went through the flow to GDS with the clock-root balancing and
 direct scan outputs of run 7, and ``make signoff`` ran the whole sign-off on it, decks
 with their extra rules included, followed by the own checks::
 
@@ -76,7 +76,7 @@ targets were run again on the same layout::
 ``make views`` wrote the hand-off views from this layout and their checks passed at all
 three corners, and ``make views-bad`` found the five planted faults.
 
-CI passed from a clean clone of commit 998c3a9 with an empty build folder in 320 s
+CI passed from a clean clone of commit db3ac52 with an empty build folder in 320 s
 (5.3 minutes). A run on an earlier commit, beside this sign-off, took 300 s.
 
 ==============================  ========

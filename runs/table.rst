@@ -15,16 +15,16 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 3    reset synchronizers kept      placement   -0.53      -97.5     -0.66     n/a       n/a    54.3%
 3                                  clock tree  +0.22      0         +0.05     n/a       n/a    56.4%
 3                                  routing     -1.08      -10.3     -0.10     15,388    0      56.0%
-4    tree of fc540ee               placement   +0.25      0         -0.65     n/a       n/a    54.2%
+4    tree of b4faaec               placement   +0.25      0         -0.65     n/a       n/a    54.2%
 4                                  clock tree  +0.36      0         +0.01     n/a       n/a    55.5%
 4                                  routing     +0.18      0         +0.07     331       0      55.7%
 4                                  final       +0.18      0         +0.07     331       0      55.7%
-5    tree of 1c05bc0               placement   +0.09      0         -0.67     n/a       n/a    54.2%
+5    tree of f587abf               placement   +0.09      0         -0.67     n/a       n/a    54.2%
 5                                  clock tree  +0.45      0         +0.01     n/a       n/a    55.6%
 5                                  routing     +0.47      0         +0.06     390       0      55.9%
 5                                  final       +0.47      0         +0.06     390       0      55.9%
 5                                  sign-off    +0.65      0         +0.06     n/a       0      55.9%
-6    tree of 8e558d0               placement   +0.26      0         -0.66     n/a       n/a    54.1%
+6    tree of ebf6324               placement   +0.26      0         -0.66     n/a       n/a    54.1%
 6                                  final       +0.64      0         +0.06     349       0      55.9%
 6                                  sign-off    +0.81      0         +0.07     n/a       0      55.9%
 7    balanced roots, longest fit   placement   +0.30      0         -0.69     n/a       n/a    54.1%
@@ -40,7 +40,7 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
-and 8 are the RTL of 8e558d0 with the ``cfg_clk`` root delayed behind the clock tree and
+and 8 are the RTL of ebf6324 with the ``cfg_clk`` root delayed behind the clock tree and
 the scan outputs driven directly. Run 5 is the reference for the outline in
 ``doc/floorplan.rst`` and run 8 for its clock-root, scan and drop figures. The
 sign-off rows are the project's sign-off on the final layout at all three corners and
