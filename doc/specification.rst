@@ -164,7 +164,7 @@ The static IR drop limit is 3% of the supply on each rail. The block's power pin
 RTL freeze
 ----------
 
-The RTL is frozen at commit ebf6324, the first RTL whose layout passed the whole sign-off. The outline, the utilization and the frozen figures below follow from it.
+The RTL is frozen at commit ebf6324, the first RTL whose layout passed the whole sign-off. The outline, the utilization and the frozen figures below follow from it. The planned size is the cell count that synthesis gave at the freeze (``runs/sizing.rst``), which replaces the first estimate of 31,000 cells. The die was widened after the freeze to make the die, not only the core, 1.6:1.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +177,10 @@ The RTL is frozen at commit ebf6324, the first RTL whose layout passed the whole
      - 469,761 um2
    * - Core for 53% utilization
      - 2030.88 x 1266.30 um (2,571,703 um2)
-   * - Die
-     - 2051.04 x 1288.98 um
+   * - Die (1.6:1)
+     - 2062.56 x 1288.98 um
+   * - Planned size
+     - about 45,000 cells
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its own run record.
 
