@@ -339,10 +339,12 @@ module fwc_context (
     win_start    = 11'd0;
     win_peak     = 12'd0;
     win_peak_pos = 6'd0;
-    if (win_index < 3'd6) begin
-      win_start    = table_start[older][win_index];
-      win_peak     = table_peak[older][win_index];
-      win_peak_pos = table_peak_pos[older][win_index];
+    for (int slot = 0; slot < 6; slot++) begin
+      if (win_index == 3'(slot)) begin
+        win_start    = table_start[older][slot];
+        win_peak     = table_peak[older][slot];
+        win_peak_pos = table_peak_pos[older][slot];
+      end
     end
   end
 

@@ -15,7 +15,9 @@ module fwc_fit_round #(
   // The value is placed MAX_LEFT bits up with one guard bit below, then shifted
   // right by the distance.
   logic signed [WIDTH-1:0] placed;
-  logic        [WIDTH-1:0] below;
+  localparam int SPAN = 1 << $clog2(WIDTH + 1);
+
+  logic        [SPAN-1:0]  below;
   logic signed [WIDTH-1:0] shifted;
   logic                    guard;
   logic                    sticky;
@@ -27,15 +29,21 @@ module fwc_fit_round #(
   assign placed = {value, {MAX_LEFT{1'b0}}, 1'b0};
 
   // STICKY BITS
+  // The table runs to a power of two so that every distance reads a defined entry. A
+  // distance past the placed value finds all of its bits below.
   assign below[0] = 1'b0;
 
-  for (genvar index = 1; index < WIDTH; index++) begin : g_below
-    assign below[index] = below[index - 1] | placed[index - 1];
+  for (genvar index = 1; index < SPAN; index++) begin : g_below
+    if (index <= WIDTH) begin : g_bit
+      assign below[index] = below[index - 1] | placed[index - 1];
+    end else begin : g_past
+      assign below[index] = below[index - 1];
+    end
   end
 
   assign shifted  = placed >>> distance;
   assign guard    = shifted[0];
-  assign sticky   = below[distance];
+  assign sticky   = (int'(distance) >= SPAN) ? below[SPAN-1] : below[distance[$clog2(SPAN)-1:0]];
   assign quotient = shifted >>> 1;
   assign round_up = guard && (sticky || quotient[0]);
 

@@ -171,7 +171,7 @@ module fwc_fit_solver (
   always_comb begin
     normal_sum[0] = '0;
     normal_sum[1] = '0;
-    unique case (1'b1)
+    case (1'b1)
       at[1]: begin
         normal_sum[0] = SUM_WIDTH'(acc_mm);
         normal_sum[1] = SUM_WIDTH'(acc_ms);
@@ -302,7 +302,7 @@ module fwc_fit_solver (
 
   always_comb begin
     next_op = '0;
-    unique case (1'b1)
+    case (1'b1)
       at[2]:  next_op = operation(X_E, Y_E, LOAD_NEG);
       at[3]:  next_op = operation(X_D, Y_F, ADD);
       at[4]:  next_op = operation(X_C, Y_E, LOAD);
