@@ -37,15 +37,29 @@ if grep -qE '^\s*output\s.*\bscan_out\b' "$out/netlist/kampala_fwc.v" \
     exit 2
 fi
 
-# Where the RTL leaves values open (x, undriven nets, full_case, parallel_case), any value
-# of the netlist may stand there, as synthesis was free to choose.
-golden_x=free
-open_values=$(grep -E '^(x|undriven|full_case|parallel_case)[[:space:]]' "$out/ref/findings.txt" || true)
-if [ -n "$open_values" ]; then
-    golden_x=dont_care
-    echo "equiv: the RTL leaves values open, so x is dont_care:"
-    echo "$open_values"
+# OPEN VALUES
+# Each finding of an open value (x, undriven, full_case, parallel_case) must stand in the
+# list of tools/README.rst with its reason, or the check stops. Listed ones lie where no
+# input can select them, so the netlist must agree whatever they hold.
+readme=$(dirname "$0")/README.rst
+accepted=$(awk '/^Open values$/{open = 1; next} open && /^[A-Z][a-z ]+$/{open = 0} open' "$readme" \
+    | sed -n 's/^- ``\([^`]*\)``:.*/\1/p')
+if ! grep -q '^Open values$' "$readme"; then
+    echo "equiv: $readme has no Open values section"
+    exit 2
 fi
+unlisted=0
+while IFS= read -r finding; do
+    [ -n "$finding" ] || continue
+    if ! grep -qxF "$finding" <<< "$accepted"; then
+        echo "equiv: open value not on the list of tools/README.rst: $finding"
+        unlisted=1
+    fi
+done < <(grep -E '^(x|undriven|full_case|parallel_case)[[:space:]]' "$out/ref/findings.txt" || true)
+if [ $unlisted -ne 0 ]; then
+    exit 2
+fi
+golden_x=free
 
 # JOB
 {
