@@ -29,13 +29,16 @@ Standard cells at the floorplan           893,129 um2
 SRAMs (four 256x48, two 256x64)           469,761 um2
 Core for 53%                              2,571,490 um2
 Core (335 rows, 4,231 sites)              2030.88 x 1266.30 um
-Die                                       2051.04 x 1288.98 um
+Die                                       2062.56 x 1288.98 um
 ========================================  ==================
 
-The rows are 3.78 um high and the sites 0.48 um wide, and 2030.88 / 1266.30 is 1.60.
-The die adds three rows (11.34 um) above and below the core and 21 sites (10.08 um) at
-each side, which is room for the pins and keeps the die corner at the origin and the
-routing tracks in step with the rows. Repair and the clock tree raise utilization to
+The rows are 3.78 um high and the sites 0.48 um wide, and 2030.88 / 1266.30 is 1.604.
+The chip places the die, so the die is the 1.6:1 rectangle. It adds three rows
+(11.34 um) above and below the core and 33 sites (15.84 um) at each side, which makes
+it 2062.56 by 1288.98 um (1.6002:1, 2.659 mm2). The margins are room for the pins, keep
+the die corner at the origin and the routing tracks in step with the rows. The pins,
+the TopMetal1 straps and the feed points of the drop check are placed by query, so they
+follow the margins. The floorplan check holds the die to 1.6:1 within 0.3%. Repair and the clock tree raise utilization to
 54.0% after placement and 56.0% at the end of the flow (run 8).
 
 The first estimate was 31,000 cells and 0.6 mm2 of cells on a core of about

@@ -6,7 +6,7 @@ set site_width 0.48
 set row_height 3.78
 set core_rows 335                 ;# 1266.30 um
 set core_sites 4231               ;# 2030.88 um
-set core_margin_x 10.08           ;# 21 sites
+set core_margin_x 15.84           ;# 33 sites, for a die of 1.6:1
 set core_margin_y 11.34           ;# 3 rows
 set macro_halo 20.0
 set corridor_rows 14              ;# 52.92 um for the through bus

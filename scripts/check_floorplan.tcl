@@ -15,6 +15,7 @@ set target_utilization 53.0
 set utilization_tolerance 3.0     ;# percentage points either way
 set expected_chains 8
 set top_signal_layer Metal5
+set aspect_tolerance 0.003
 
 # A check that fails, or cannot run, counts as a failure and the script ends with exit 1.
 set failures 0
@@ -46,6 +47,17 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
 }
+
+# OUTLINE
+# The chip places the die as a 1.6:1 rectangle, within 0.3%.
+set problems {}
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_aspect [expr {$die_height > 0 ? $die_width / $die_height : 0.0}]
+if {abs($die_aspect / $aspect_ratio - 1.0) > $aspect_tolerance} {
+    lappend problems [format "die %.2f x %.2f um is %.3f:1" $die_width $die_height $die_aspect]
+}
+verdict outline $problems [format "die %.2f x %.2f um, %.4f:1" $die_width $die_height $die_aspect]
 
 # UTILIZATION
 set problems {}
