@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final check-floorplan check-floorplan-bad early equiv equiv-bad power-sources \
+.PHONY: all synth floorplan place cts route eco final check-floorplan check-floorplan-bad early equiv equiv-bad equiv-open-bad power-sources \
 	test signoff signoff-layout ci-flow clean-flow FORCE
 
 BUILD := build/flow
@@ -60,14 +60,21 @@ $(FLOW_OUT)/3_cts.odb: $(BUILD)/cts.stamp
 	$(call layout,cts)
 	cat $(FLOW_OUT)/3_cts.rpt $(FLOW_OUT)/3_cts.crossings.rpt
 
-$(BUILD)/route.stamp: $(FLOW_OUT)/3_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/reports.tcl tools/layout_hooks.tcl FORCE
+$(BUILD)/route.stamp: $(FLOW_OUT)/3_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/reports.tcl FORCE
 	$(stamp)
 
 $(FLOW_OUT)/4_route.odb: $(BUILD)/route.stamp
 	$(call layout,route)
 	cat $(FLOW_OUT)/4_route.rpt
 
-$(BUILD)/final.stamp: $(FLOW_OUT)/4_route.odb $(LAYOUT_COMMON) flow/final.tcl flow/reports.tcl scripts/def2gds.py FORCE
+$(BUILD)/eco.stamp: $(FLOW_OUT)/4_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/reports.tcl tools/layout_hooks.tcl FORCE
+	$(stamp)
+
+$(FLOW_OUT)/4_eco.odb: $(BUILD)/eco.stamp
+	$(call layout,eco)
+	cat $(FLOW_OUT)/4_eco.violations.rpt
+
+$(BUILD)/final.stamp: $(FLOW_OUT)/4_eco.odb $(LAYOUT_COMMON) flow/final.tcl flow/reports.tcl scripts/def2gds.py FORCE
 	$(stamp)
 
 $(FLOW_OUT)/5_final.gds: $(BUILD)/final.stamp
@@ -80,6 +87,7 @@ floorplan: $(FLOW_OUT)/1_floorplan.odb
 place: $(FLOW_OUT)/2_place.odb
 cts: $(FLOW_OUT)/3_cts.odb
 route: $(FLOW_OUT)/4_route.odb
+eco: $(FLOW_OUT)/4_eco.odb
 final: $(FLOW_OUT)/5_final.gds
 
 # CHECKS
@@ -90,7 +98,8 @@ check-floorplan: $(FLOW_OUT)/2_place.odb
 check-floorplan-bad:
 	mkdir -p $(BUILD)
 	! $(call layout_check,scripts/check_floorplan.tcl,tests/cases/floorplan_bad.def) > $(BUILD)/check_bad.log 2>&1
-	test "$$(grep -c '^FAIL' $(BUILD)/check_bad.log)" -eq 9
+	grep '^FAIL outline: .*is 1.591:1' $(BUILD)/check_bad.log
+	test "$$(grep -c '^FAIL' $(BUILD)/check_bad.log)" -eq 10
 
 # The sign-off drop check is fed on the TopMetal1 straps of the current outline.
 power-sources: $(FLOW_OUT)/1_floorplan.odb
@@ -102,6 +111,19 @@ equiv-bad: $(FLOW_OUT)/2_place.odb
 	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(FLOW_OUT)/2_place.v > $(BUILD)/equiv-bad/broken.v
 	status=0; $(call equivalence,$(BUILD)/equiv-bad/broken.v,$(BUILD)/synth/stages,$(BUILD)/equiv-bad/run) > $(BUILD)/equiv-bad/log 2>&1 || status=$$?; \
 	    tail -1 $(BUILD)/equiv-bad/log; test $$status -eq 1
+
+# An RTL with a new out-of-range read must stop the check before the proof (exit code 2).
+EQUIV_OPEN_BAD := $(BUILD)/equiv-open-bad
+
+equiv-open-bad: private RTL_FILES := $(subst rtl/fwc_context.sv,$(EQUIV_OPEN_BAD)/fwc_context.sv,$(RTL_FILES))
+equiv-open-bad: $(FLOW_OUT)/2_place.odb
+	mkdir -p $(EQUIV_OPEN_BAD)
+	sed 's/table_start\[older\]\[slot\]/table_start[older][win_index]/' rtl/fwc_context.sv \
+	    > $(EQUIV_OPEN_BAD)/fwc_context.sv
+	! cmp -s rtl/fwc_context.sv $(EQUIV_OPEN_BAD)/fwc_context.sv
+	status=0; $(call equivalence,$(FLOW_OUT)/2_place.v,$(BUILD)/synth/stages,$(EQUIV_OPEN_BAD)/run) \
+	    > $(EQUIV_OPEN_BAD)/log 2>&1 || status=$$?; \
+	    grep 'open value not on the list' $(EQUIV_OPEN_BAD)/log; test $$status -eq 2
 
 early: $(FLOW_OUT)/2_place.odb
 	signoff run signoff/kampala_fwc.toml --early $(FLOW_OUT)/2_place.def
@@ -136,7 +158,7 @@ own-checks own-checks-bad: | $(FLOW_OUT)/5_final.gds
 signoff: signoff-layout own-checks own-checks-bad
 
 # CI
-ci-flow: place equiv equiv-bad early check-floorplan check-floorplan-bad
+ci-flow: place equiv equiv-bad equiv-open-bad early check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_design $out_dir/4_route.odb
+load_design $out_dir/4_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/layout.sdc
 set_propagated_clock [all_clocks]

@@ -74,3 +74,41 @@ proc report_crossings {file} {
     }
     close $report
 }
+
+# Violations by class: setup and hold endpoints with their worst slack, slew, load and
+# fanout limits, and the markers of a router DRC report.
+proc count_violations {drc_file} {
+    if {![file exists $drc_file]} {
+        error "count_violations: no DRC report $drc_file"
+    }
+    set channel [open $drc_file]
+    set text [read $channel]
+    close $channel
+    set markers [regexp -all -line {^\s*violation type:} $text]
+    if {!$markers && [string trim $text] ne ""} {
+        error "count_violations: no marker read in $drc_file"
+    }
+    return [dict create \
+        setup [sta::endpoint_violation_count max] \
+        setup_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+        hold [sta::endpoint_violation_count min] \
+        hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
+        max_slew [sta::max_slew_violation_count] \
+        max_capacitance [sta::max_capacitance_violation_count] \
+        max_fanout [sta::max_fanout_violation_count] \
+        drc $markers]
+}
+
+proc write_violations {file before after} {
+    set report [open $file w]
+    foreach line [list [format "%-16s %10s %10s" class before after]] {
+        puts $line
+        puts $report $line
+    }
+    dict for {class count} $before {
+        set line [format "%-16s %10s %10s" $class $count [dict get $after $class]]
+        puts $line
+        puts $report $line
+    }
+    close $report
+}

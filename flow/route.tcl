@@ -24,11 +24,6 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $out_dir/4_route.drc.rpt
 
-# REPAIR ON EXTRACTED WIRES
-# Setup read up to 0.6 ns worse on extracted wires than on the global routes.
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-run_hook after_detailed_route $platform/IHP_rcx_patterns.rules $setup_margin $hold_margin \
-    $slew_margin $cap_margin
 check_placement -verbose
 
 save_stage 4_route
