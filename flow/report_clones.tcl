@@ -82,6 +82,26 @@ foreach key [lsort [dict keys $members]] {
 }
 close $report
 
+# VALID REGISTERS
+# The pipe has no flush register. Each stage's valid bit enables the next stage's clock
+# gate, so its loads should stay a handful of cells.
+set valid_report [open $out_dir/valid.rpt w]
+puts $valid_report [format "%-16s %10s %9s %10s" register worst_ns out loads]
+set valid_count 0
+foreach pin [all_registers -output_pins] {
+    set name [string map {\\ ""} [get_full_name $pin]]
+    if {![regexp {u_fit_lane\.u_pipe\.(s\d\d_(raw_)?valid)[^/]*/Q(_N)?$} $name -> register]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    incr valid_count
+    puts $valid_report [format "%-16s %10.3f %9d %10d" $register [get_property $pin slack_max] \
+        [expr {[llength [$net getITerms]] - 1}] [logic_loads $net]]
+}
+close $valid_report
+if {!$valid_count} {
+    error "clones: no valid register of the fit pipe found"
+}
+
 # WORST PATHS
 set paths [open $out_dir/clones.paths.rpt w]
 close $paths

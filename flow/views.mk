@@ -60,6 +60,7 @@ $(CLONE)/one/clones.rpt $(CLONE)/two/clones.rpt: flow/report_clones.tcl flow/rep
 clone-report: $(CLONE)/one/clones.rpt $(CLONE)/two/clones.rpt
 	for copies in one two; do echo "$$copies copies"; cat $(CLONE)/$$copies/clones.rpt; done
 	paste $(CLONE)/one/fit_stages.rpt $(CLONE)/two/fit_stages.rpt
+	paste $(CLONE)/one/valid.rpt $(CLONE)/two/valid.rpt
 
 # HAND-OFF VIEWS
 # Each corner's parasitics and timing model come from a session with that corner alone.

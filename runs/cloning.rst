@@ -24,8 +24,7 @@ each copy group:
 
 Slack is at the slow corner with placement wire estimates and the layout constraints,
 before the clock tree. Synthesis drives some loads from ``Q_N``, so both outputs count.
-The reference placement was made before the last edits of ``flow/queries.tcl``,
-``flow/scan_stitch.tcl`` and the layout hooks, which changed only comments.
+The two-copy placement is the flow's own placement of run 9.
 
 With two copies, ``mu`` is split rather than copied: copy 0 keeps the low byte and copy 1
 the high byte, and synthesis removes the unused halves. ``w`` and ``A`` are copied whole,
@@ -34,14 +33,16 @@ so the two-copy design has 32 more flops.
 =======================  ===========  ============
 Design                   One copy     Two copies
 =======================  ===========  ============
-Cells after synthesis    45,482       45,209
+Cells after synthesis    45,121       45,070
 Flops                    6,910        6,942
-Cells after placement    56,653       56,321
-Setup WNS (ns)           +0.280       +0.261
-Hold WNS (ns)            -0.635       -0.664
+Cells after placement    56,155       56,313
+Setup WNS (ns)           +0.162       +0.379
+Hold WNS (ns)            -0.645       -0.659
 =======================  ===========  ============
 
-Hold is repaired after the clock tree, so the negative figures are expected here.
+Hold is repaired after the clock tree, so the negative figures are expected here. The
+figures are from the RTL of commit 1b75d89, which is the released RTL, on the outline of
+run 9.
 
 Results
 -------
@@ -53,9 +54,9 @@ it. With two copies the slack column gives copy 0, then copy 1.
 Group              Flops   Slack (ns)  Slack (ns)        Loads       Loads
                    one     one copy    two copies        one copy    two copies
 =================  ======  ==========  ================  ==========  ==========
-``s03_mu_copy``    16      2.430       2.536, 4.019      5           6, 5
-``s04_w_copy``     16      1.072       1.088, 1.339      29          14, 16
-``s09_amp_copy``   16      1.025       1.244, 0.999      28          17, 14
+``s03_mu_copy``    16      2.387       2.374, 3.936      5           5, 5
+``s04_w_copy``     16      0.725       1.049, 1.185      28          14, 16
+``s09_amp_copy``   16      0.810       1.278, 1.317      26          16, 14
 =================  ======  ==========  ================  ==========  ==========
 
 Worst slack per fit engine stage, in ns:
@@ -63,38 +64,50 @@ Worst slack per fit engine stage, in ns:
 =====  ========  =========  ==========
 Stage  Endpts.   One copy   Two copies
 =====  ========  =========  ==========
-s02    107       4.016      4.653
-s03    72        0.993      0.730
-s04    88, 104   0.988      0.828
-s05    36        0.831      0.819
-s06    68        0.924      0.261
-s07    46        3.007      2.847
-s08    52        2.031      1.973
-s09    116, 132  0.920      0.845
-s10    68        0.542      1.119
-s11    102       1.078      0.804
-s12    66        1.242      0.884
-s13    100       1.011      0.814
-s14    66        0.821      0.528
-s15    430       0.534      0.498
-s16    322       0.983      0.798
-s17    380       0.949      0.682
+s02    107       4.434      4.336
+s03    72        0.773      0.866
+s04    88, 104   0.679      0.871
+s05    36        0.908      1.010
+s06    68        0.718      0.862
+s07    46        2.996      2.860
+s08    52        1.392      1.682
+s09    116, 132  0.522      0.983
+s10    68        0.962      1.017
+s11    102       0.671      0.451
+s12    66        1.020      1.111
+s13    100       0.745      0.950
+s14    66        0.795      0.980
+s15    430       0.463      0.379
+s16    322       0.799      0.919
+s17    380       0.885      0.997
 =====  ========  =========  ==========
 
-The copies halve the fanout of each ``w`` and ``A`` bit (29 to 16 logic loads at most)
-as intended, but they do not improve slack at placement. No path from a copy register
-is near critical with one copy. The worst, from ``s09_amp_copy`` to ``s09_m_low``, has
-1.0 ns to spare. There the operand passes two repair buffers and reaches the multiplier
-after 0.91 ns, against 0.46 ns from a copy register, but most of the path is the
-multiplier's carry chain, and with two copies the other half product's path is as slow
-(0.999 ns). The changes in slack of the copy groups (-0.03 to +0.22 ns) are smaller than the
-changes in stages that no copy feeds (s06 moves by 0.66 ns and s10 by 0.58 ns the other
-way), so they are within the variation between two syntheses and placements of almost
-the same netlist. The two-copy design's worst fit engine stage (s06, +0.261 ns) is not
-fed by a copy.
+The copies halve the fanout of each ``w`` and ``A`` bit (28 to 16 logic loads at most).
+On this RTL they also gain slack: the ``s04_w_copy`` and ``s09_amp_copy`` paths gain 0.32
+and 0.47 ns, and the stages that they feed, s04 and s09, gain 0.19 and 0.46 ns. The
+worst path from ``s09_amp_copy`` with one copy ends in ``s09_m_low`` at +0.810 ns, where
+the operand passes repair buffers to reach 26 multiplier inputs. The stages that no copy
+feeds move by up to 0.29 ns either way (s08 +0.29, s11 -0.22), so gains of this size
+lie at the edge of the variation between two syntheses and placements. The earlier
+comparison, on the RTL of ebf6324 and the narrower die, found no gain. Neither copy
+count limits the block: its worst placed path is in s15 (two copies) or s09 (one copy),
+and the routed block meets timing with two copies by +0.55 ns.
 
-Cloning therefore gains nothing measurable at placement. It costs 32 flops, and the
-three spare pipeline stages remain unused.
+We keep ``PARAM_COPIES = 2``. It costs 32 flops.
+
+Valid registers
+---------------
+
+The pipe has no flush register: a job drains by its valid bits. Each stage's valid bit
+feeds the next stage's valid register and the enable of that stage's clock gate, so it
+drives three loads or fewer, and the worst path from one has more than 3.4 ns to spare
+(``build/clone/*/valid.rpt``, two copies)::
+
+    register           worst_ns       out      loads
+    s03_valid             6.180         3          3
+    s04_valid             5.436         3          3
+    s15_valid             5.699         3          3
+    s16_valid             3.428         2          2
 
 Report excerpt
 --------------
@@ -103,23 +116,23 @@ From ``build/clone/one/clones.rpt`` and ``build/clone/two/clones.rpt``::
 
     one copy
     group          copy flops   worst_ns   out_max out_total  logic_max logic_total
-    s03_mu_copy       0    16      2.430         5        59          5         59
-    s04_w_copy        0    16      1.072        12       127         29        438
-    s09_amp_copy      0    16      1.025        13       139         28        409
+    s03_mu_copy       0    16      2.387         5        56          5         56
+    s04_w_copy        0    16      0.725        14       155         28        434
+    s09_amp_copy      0    16      0.810        12       112         26        404
     two copies
     group          copy flops   worst_ns   out_max out_total  logic_max logic_total
-    s03_mu_copy       0     8      2.536         6        29          6         29
-    s03_mu_copy       1     8      4.019         5        33          5         33
-    s04_w_copy        0    16      1.088        14       188         14        209
-    s04_w_copy        1    16      1.339        15       177         16        241
-    s09_amp_copy      0    16      1.244        14       197         17        213
-    s09_amp_copy      1    16      0.999        14       169         14        213
+    s03_mu_copy       0     8      2.374         5        26          5         26
+    s03_mu_copy       1     8      3.936         5        32          5         32
+    s04_w_copy        0    16      1.049        13       187         14        209
+    s04_w_copy        1    16      1.185        16       176         16        242
+    s09_amp_copy      0    16      1.278        14       190         16        213
+    s09_amp_copy      1    16      1.317        14       193         14        210
 
 The worst path from ``s09_amp_copy`` with one copy, from ``clones.paths.rpt``::
 
-    Startpoint: gen_lane[0].u_fit_lane.u_pipe.s09_amp_copy[0][1]$_DFF_P_
+    Startpoint: gen_lane[0].u_fit_lane.u_pipe.s09_amp_copy[0][0]$_DFF_P_
     Endpoint: gen_lane[0].u_fit_lane.u_pipe.s09_m_low[23]$_DFF_P_
-                                         1.025   slack (MET)
+                                         0.810   slack (MET)
 
 Not checked
 -----------
