@@ -182,6 +182,6 @@ The RTL is frozen at commit ebf6324, the first RTL whose layout passed the whole
    * - Planned size
      - about 45,000 cells
 
-From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its own run record.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its own run record. One change followed: commit 1b75d89 gives every read of the fit engine and the bank context a defined value, so that the equivalence check proves the netlist without treating x as don't-care. It changes no function and is recorded with run 9.
 
 .. include:: fit_engine.rst
