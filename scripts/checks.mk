@@ -18,6 +18,7 @@ own-checks:
 	    "python3 scripts/xcheck.py rtl design.json $(CHECKS_OUT)/xcheck" \
 	    "python3 scripts/topmetal2.py $(CHECKS_LAYOUT)/5_final.gds" \
 	    "python3 scripts/through_bus.py $(CHECKS_LAYOUT)/5_final.v $(CHECKS_LAYOUT)/5_final.def" \
+	    "python3 scripts/clock_gating.py $(CHECKS_LAYOUT)/5_final.v $(CHECKS_OUT)/clock_gating.txt" \
 	    "scripts/clock_slew.sh constraints"; do \
 	    if $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
@@ -43,9 +44,31 @@ own-checks-bad:
 	$(call bad_run,xcheck,^FAIL xcheck \(netlist\): 1 of 9,python3 scripts/xcheck.py netlist $(CHECKS_BAD)/x_output.v $(CHECKS_BAD)/xcheck) \
 	$(call bad_run,topmetal2,^FAIL topmetal2: .* and 2 TM2.bR violations,python3 scripts/topmetal2.py $(CHECKS_BAD)/topmetal2_pairs.gds) \
 	$(call bad_run,through_bus,^FAIL through_bus: 97 of 98 bits,python3 scripts/through_bus.py $(CHECKS_BAD)/bus_short.v $(CHECKS_LAYOUT)/5_final.def) \
+	$(call bad_run,clock_gating,^FAIL clock_gating: .* has no clock,python3 scripts/clock_gating.py $(CHECKS_BAD)/clock_open.v $(CHECKS_BAD)/clock_gating.txt) \
 	$(call bad_run,clock_slew,^FAIL clock_slew: 1 clock-path,scripts/clock_slew.sh $(CHECKS_BAD)/constraints) \
 	echo "own-checks-bad: $$passed failed as they should, $$failed did not"; \
 	test $$failed -eq 0
+
+# CLOCK GATING AND LAYOUT PICTURE
+# Both read the final layout of the flow unless FIGURES_LAYOUT names another.
+FIGURES_OUT := build/figures
+FIGURES_LAYOUT := $(FLOW_OUT)
+FIGURES_CAPTION := layout in $(FIGURES_LAYOUT)
+.PHONY: clock-gating clock-gating-bad layout-picture
+
+clock-gating:
+	mkdir -p $(FIGURES_OUT)
+	python3 scripts/clock_gating.py $(FIGURES_LAYOUT)/5_final.v $(FIGURES_OUT)/clock_gating.txt
+
+clock-gating-bad:
+	tests/checks/make_bad_inputs.sh $(FIGURES_LAYOUT) $(FIGURES_OUT)/bad
+	! python3 scripts/clock_gating.py $(FIGURES_OUT)/bad/clock_open.v $(FIGURES_OUT)/bad/clock_gating.txt \
+	    > $(FIGURES_OUT)/bad/clock_gating.log 2>&1
+	grep -E '^FAIL clock_gating: .* has no clock' $(FIGURES_OUT)/bad/clock_gating.log
+
+layout-picture:
+	python3 scripts/layout_picture.py $(FIGURES_LAYOUT)/5_final.def $(FIGURES_LAYOUT)/5_final.v \
+	    doc/images/layout.png "$(FIGURES_CAPTION)"
 
 # UNIT AND TESTBENCH RUNS
 # Each script prints its own 'N passed, N failed' line and fails on any miss.
