@@ -134,6 +134,7 @@ equiv: $(FLOW_OUT)/2_place.odb
 # HAND-OFF VIEWS AND OWN CHECKS
 include flow/views.mk
 include scripts/checks.mk
+include scripts/integration.mk
 
 # TESTS
 # Both runs go ahead when the first one fails, and the target fails if either did.
