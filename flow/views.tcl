@@ -80,7 +80,7 @@ if {$step in {slow typ fast}} {
 
 # BLOCK VIEWS
 if {$step eq "block"} {
-    write_abstract_lef $views_dir/$top.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
     write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $views_dir/$top.v
     read_sdc constraints/func.sdc
     set_propagated_clock [all_clocks]
