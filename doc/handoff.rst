@@ -1,31 +1,37 @@
 Hand-off views
 ==============
 
-``kampala_fwc`` is delivered as a hard block of 2051.04 by 1288.98 um with 489 signal
+``kampala_fwc`` is delivered as a hard block of 2062.56 by 1288.98 um with 489 signal
 pins on Metal2 to Metal5 and its supplies on the TopMetal1 straps. A top design uses the
 views below, which ``make views`` writes into ``build/views`` from the final database of
 the flow (``build/flow/pnr/5_final.odb`` and ``5_final.gds``). The rules are in
 ``flow/views.mk``, which the root ``Makefile`` includes after its own stages, and the
-router runs ``flow/views.tcl`` for each step.
+router runs ``flow/views.tcl`` for each step. What the chip needs besides the views is in
+the integration notes (Integration notes).
 
 Views
 -----
 
-==========================  ===========================================================
-File                        Contents
-==========================  ===========================================================
-``kampala_fwc.gds``         Copy of the final GDS
-``kampala_fwc.lef``         Abstract with pins, supplies and obstructions
-``kampala_fwc.v``           Final netlist without fill cells and without supply pins
-``kampala_fwc_slow.lib``    Timing model, 1.08 V and 125 C
-``kampala_fwc_typ.lib``     Timing model, 1.20 V and 25 C
-``kampala_fwc_fast.lib``    Timing model, 1.32 V and -40 C (SRAMs at -55 C)
-``kampala_fwc_slow.spef``   Parasitics for the slow corner
-``kampala_fwc_typ.spef``    Parasitics for the typical corner
-``kampala_fwc_fast.spef``   Parasitics for the fast corner
-``kampala_fwc_func.sdc``    Functional constraints
-``kampala_fwc_shift.sdc``   Scan shift constraints
-==========================  ===========================================================
+==========================  ====================================================  =====================================
+File                        Contents                                              Made from
+==========================  ====================================================  =====================================
+``kampala_fwc.gds``         The final layout                                      copy of ``5_final.gds``
+``kampala_fwc.lef``         Abstract with pins, antenna areas, supplies and       ``5_final.odb``
+                            obstructions
+``kampala_fwc.v``           Final netlist without fill cells and supply pins      ``5_final.odb``
+``kampala_fwc_slow.lib``    Timing model, 1.08 V and 125 C                        ``5_final.odb``, the slow libraries,
+                                                                                  ``constraints/views.sdc`` and
+                                                                                  ``kampala_fwc_slow.spef``
+``kampala_fwc_typ.lib``     Timing model, 1.20 V and 25 C                         the same at the typical corner
+``kampala_fwc_fast.lib``    Timing model, 1.32 V and -40 C (SRAMs at -55 C)       the same at the fast corner
+``kampala_fwc_slow.spef``   Parasitics for the slow corner                        extraction of ``5_final.odb``
+``kampala_fwc_typ.spef``    Parasitics for the typical corner                     extraction of ``5_final.odb``
+``kampala_fwc_fast.spef``   Parasitics for the fast corner                        extraction of ``5_final.odb``
+``kampala_fwc_func.sdc``    Functional constraints                                ``constraints/func.sdc`` read on
+                                                                                  ``5_final.odb``
+``kampala_fwc_shift.sdc``   Scan shift constraints                                ``constraints/shift.sdc`` read on
+                                                                                  ``5_final.odb``
+==========================  ====================================================  =====================================
 
 How they are made
 -----------------
@@ -34,39 +40,70 @@ Every step is a session of its own that reads the final database:
 
 - Each corner's session loads only that corner's cell and SRAM libraries. With several
   corners loaded, a model takes the slow corner's clock-to-output at every corner, which
-  would hide hold misses at the top. The clock-to-output of ``m_axis_tvalid`` at the
-  smallest load is 1.89 ns in the slow model, 1.22 ns in the typical one and 0.82 ns in
-  the fast one.
+  would hide hold misses at the top. In run 8 the clock-to-output of ``m_axis_tvalid``
+  at the smallest load and clock slew is 1.96 ns in the slow model, 1.26 ns in the
+  typical one and 0.85 ns in the fast one.
 - The timing models are written from ``constraints/views.sdc``, which reads the
   functional constraints with ``set_driving_cell`` turned off. A driving cell at the
   ports would be counted into every arc, and the top drives them with its own cells.
   Clocks are propagated, and the models carry the clock tree's delay from each clock
-  port (``max_clock_tree_path`` and ``min_clock_tree_path``).
+  port (``max_clock_tree_path`` and ``min_clock_tree_path``). They hold no path between
+  the two clocks, so the skew allowed between the clock pins must be checked on the
+  chip's clock tree (Integration notes, Skew between the clock pins).
 - The corner's session extracts the routed wires, writes the SPEF and reads it back
   before it writes the timing model, so the model and the SPEF agree.
+- The abstract is written with the router's default bloat. It obstructs Metal1 to Metal5
+  only where the block has shapes, with gaps between them, and TopMetal1 over the whole
+  span of the supply straps. The chip must block Metal1 to Metal5 over the outline itself.
 - The SDC files are written by the router from ``constraints/func.sdc`` and
   ``constraints/shift.sdc`` after the clock tree. The port budgets are resolved there to
   ``-reference_pin`` options on one register clock pin of each clock, so the files need
   no helper script and name pins of the final netlist.
 
-The corners and the block's own slack, taken from the view sessions on the SPEF of each
-corner and the functional constraints without driving cells, are:
+The block's own slack, taken from the view sessions on the SPEF of each corner and the
+functional constraints without driving cells, is:
 
-======  ================================  ===========  ==========
-Corner  Cell and SRAM libraries           Setup (ns)   Hold (ns)
-======  ================================  ===========  ==========
-slow    ``slow_1p08V_125C``               +0.644       +0.127
-typ     ``typ_1p20V_25C``                 +2.052       +0.084
-fast    ``fast_1p32V_m40C`` / ``m55C``    +2.488       +0.056
-======  ================================  ===========  ==========
+.. list-table:: Slack of the view sessions, run 8
+   :header-rows: 1
+
+   * - Corner
+     - Cell and SRAM libraries
+     - Setup (ns)
+     - Hold (ns)
+   * - slow
+     - ``slow_1p08V_125C``
+     - +0.297
+     - +0.083
+   * - typ
+     - ``typ_1p20V_25C``
+     - +1.947
+     - +0.067
+   * - fast
+     - ``fast_1p32V_m40C`` / ``m55C``
+     - +2.380
+     - +0.054
+
+These are not the sign-off figures. Sign-off extracts the layout with its own via
+resistances and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast
+one, and it times the ports with their driving cells. On run 8 it found +0.529, +1.932 and
++2.434 ns of setup slack and +0.143, +0.094 and +0.065 ns of hold slack at the slow,
+typical and fast corners. The view sessions give the figures of the flow's final report
+(+0.297 ns of setup slack at the slow corner and +0.054 ns of hold slack at the fast one),
+which uses the same extraction.
 
 Extraction rules
 ----------------
 
-All three SPEF files are extracted with the platform's rules
-(``IHP_rcx_patterns.rules``), the same rules as the flow's final report. The three files
-therefore hold the same resistance and capacitance, and the corners differ only in their
-cells. No maximum or minimum RC corner is modelled.
+The three SPEF files share one set of extraction rules, so they differ by cells only.
+Each corner's session in ``flow/views.tcl`` runs the same extraction with the platform's
+rules (``IHP_rcx_patterns.rules``), the same rules as the flow's final report, and no
+process corner. No maximum or minimum RC corner is modelled.
+
+On run 8 every net has the same total capacitance in all three files (the fast file
+differs on 4 of 64,494 nets, by less than one part in a million). The extractor splits
+312 nets of the typical file and 330 of the fast one into nodes differently from the slow
+file, with the same totals. A second extraction at the slow corner gave a file identical
+to the first.
 
 We tried the kit's minimum, nominal and maximum rules for this extractor first. They give
 0.46 fF/um of coupling between Metal2 wires at minimum spacing, against 0.118 fF/um in the
@@ -99,13 +136,12 @@ LEF (slow session)     Has exactly the netlist's ports, every signal pin has sha
                        TopMetal1
 =====================  ================================================================
 
-On the current views every check passes at all three corners. Each SPEF leaves 3,533
-drivers without parasitics, all of them outputs with no load (mostly unused ``Q_N``
-pins). Each model has 489 pins and 916 arc sets. Ports without an arc are allowed in two
-cases, and these are counted:
+On the views of run 8 every check passes at all three corners. Each SPEF leaves 3,533
+drivers without parasitics, none of them with a load (mostly unused ``Q_N`` pins). Each
+model has 489 pins and 932 arc sets. Ports without an arc are allowed in two cases, and
+these are counted:
 
-- ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (10 ports), because functional
-  mode holds scan and test off and gates the scan outputs low.
+- ``scan_en`` and ``test_mode`` (2 ports), which functional mode holds at 0.
 - Inputs that reach no cell beyond buffers and inverters (22 ports: ``s_axil_araddr`` and
   ``s_axil_awaddr`` bits 1:0, ``s_axil_wdata`` bits 31:16 and ``s_axil_wstrb`` bits 3:2),
   which the register file does not read.
@@ -113,13 +149,19 @@ cases, and these are counted:
 ``make views-bad`` shows that the checks fail. It copies the views into
 ``build/views/bad`` with one LEF pin removed, the first net of the slow SPEF removed and
 one pin of the slow model renamed, and passes only when the check session reports
-exactly those five failures (the renamed pin counts three times in the model).
+exactly those five failures (the renamed pin counts three times in the model). On the
+views of run 8 it reported those five.
+
+The views of run 8 were made by the same sessions on run 8's database. ``make views``
+reads the database of ``build/flow/pnr`` only, because ``FLOW_OUT`` also names each
+session's own folder.
 
 Not checked
 -----------
 
-- The GDS is a copy of the final GDS. The kit's DRC and LVS decks were not run on it
-  here, and the LEF was not compared with the GDS.
+- The GDS is a copy of the final GDS, which sign-off checked with the kit's DRC and LVS
+  decks. The view itself was not checked again, and the LEF was not compared with the
+  GDS.
 - The timing models cover functional mode only. Shift timing at the top is not modelled,
   and no model was compared with flat timing of the block inside a top.
 - RC corners, as described above.

@@ -1,36 +1,286 @@
 Integration notes
 =================
 
-KAMPALA-FWC is delivered as one hard block with its GDS, LEF, timing views at the slow, typical and fast corners, the final netlist, the SDC of both modes and the extracted parasitics. These notes give what the chip must provide and what it can rely on. Port timing and behaviour are in the interface note.
+KAMPALA-FWC is one hard block, top module ``kampala_fwc``, with its own clock trees, six SRAMs, a supply grid that ends on TopMetal1 and scan chains on its own ports. The chip places it, connects its ports, brings both clocks to it within the skew given below, feeds its TopMetal1 straps from a TopMetal2 grid, and tests it through its scan ports. The views that the chip reads are described in the hand-off note, and port timing and behaviour in the interface note (KAMPALA-FWC interface).
 
-Placement and pins
-------------------
+Every measured figure below names the layout run that gave it. Run 8 is the layout signed off with ``SIGNOFF PASS``. Its die is 2051.04 um wide, so its pin and strap coordinates move with the final die, while latencies, power and slack are expected to stay close.
 
-- The block is a rectangle of 2051.04 x 1288.98 um with its long axis west to east. It must be placed in R0 or MY so that the pin sides below hold.
-- West edge: ``adc_data``, ``adc_valid``, ``adc_shot_start`` (the ADC interface adjoins) and ``ir_in_data``.
-- East edge: ``ir_out_data``, towards the IR surface detector.
-- North edge: the output stream, AXI4-Lite, clocks, resets and test ports.
-- South edge: no pins. A 53 um corridor along it carries the through bus.
-- Signal pins and block routing use Metal2 to Metal5. The chip can route over the block on TopMetal1 only between the block's power straps, and on TopMetal2 freely, because nothing of the block is drawn there.
+Outline and placement
+---------------------
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-- ``clk`` (140 MHz) and ``cfg_clk`` (70 MHz) must come from one source, ``cfg_clk`` divided by two, with every ``cfg_clk`` rising edge on a ``clk`` rising edge. The block times every path between them as synchronous, with the insertion delays of its own two trees. The chip must deliver both edges to the block's clock pins with a skew that is budgeted against the crossing hold margin of the run records.
-- The clock ports are timed with a driver no stronger than ``sg13g2_buf_8``, and every other port with ``sg13g2_buf_4`` and a load of 20 fF.
-- ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and must be held low for at least 8 ``clk`` cycles with both clocks running. Either can be asserted alone. The through bus keeps running through a reset of the block.
+   * - Quantity
+     - Value
+   * - Die
+     - 2062.56 x 1288.98 um (1.600:1), origin at the lower-left corner
+   * - Core
+     - 2030.88 x 1266.30 um, 15.84 um in from the west and east die edges and 11.34 um from the south and north
+   * - Long axis
+     - west to east
+   * - Signal layers of the block
+     - Metal1 to Metal5
+   * - Supply pins
+     - TopMetal1 straps, north to south
+   * - TopMetal2
+     - empty
+
+The block is drawn for R0, and the pin sides below are those of R0. The standard cells may be mirrored about either axis but not rotated, so the block can also be placed in MX, MY or R180, which move the pins to the opposite edges, but never rotated by 90 degrees. The abstract has no SYMMETRY statement, so a placer must be given any orientation other than R0 explicitly. The ADC interface must adjoin the edge with ``adc_data`` and the IR surface detector the edge with ``ir_out_data``.
+
+Pins
+----
+
+Every signal pin is a 0.20 x 0.72 um rectangle on the die edge. Pins on the west and east edges are on Metal3 and Metal5, pins on the north edge on Metal2 and Metal4. The south edge has no pins. The abstract carries the antenna areas of each pin for the chip's router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge (R0)
+     - Span in run 8 (um from the die corner)
+   * - ``ir_in_data[97:0]``
+     - west
+     - y 13.02 to 63.42, within the through-bus corridor
+   * - ``adc_data[95:0]``, ``adc_valid``, ``adc_shot_start``
+     - west
+     - y 249.06 to 362.46, facing the waveform-buffer channel
+   * - ``ir_out_data[97:0]``
+     - east
+     - y 13.02 to 63.42, within the corridor
+   * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - north
+     - x 975.84 to 981.60
+   * - ``scan_out[7:0]``
+     - north
+     - x 1022.88 to 1049.76
+   * - ``m_axis_*``
+     - north
+     - x 1183.20 to 1236.00
+   * - ``s_axil_*``
+     - north
+     - x 50.40 to 449.76
+
+The exact pin shapes are those of the final abstract. Inputs are timed as driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` at ``clk`` and ``cfg_clk``) and outputs as loaded with 20 fF, so the chip must drive each input at least as strongly and load each output no more. The external delays of each interface are given in the specification (KAMPALA-FWC specification, Port budgets).
+
+Routing over the block
+----------------------
+
+- Metal1 to Metal5 belong to the block. The abstract obstructs these layers only where the block has shapes, which leaves gaps between them, so the chip must put a routing blockage on Metal1 to Metal5 over the whole outline and reach the pins from outside it.
+- TopMetal1 holds the block's supply straps. The abstract obstructs TopMetal1 over the whole span of the straps (x 33.28 to 2002.88 um and y 11.12 to 1277.86 um in run 8), so the chip routes no TopMetal1 over the block.
+- TopMetal2 is free. Nothing of the block is drawn on it (own check ``topmetal2`` on run 8), and the chip's TopMetal2 supply straps and signals can cross the block anywhere.
+
+Clocks
+------
+
+``clk`` (140 MHz) and ``cfg_clk`` (70 MHz) come from one source, ``cfg_clk`` divided by two, and every ``cfg_clk`` rising edge coincides with a ``clk`` rising edge. The block times every path between them as synchronous, over its own two trees, which share no buffer. After the clock tree, the layout delays the ``cfg_clk`` root until the mean flip-flop latencies of both clocks agree within 100 ps.
+
+The latency of a sink is the delay from the clock port to the clock pin of a flip-flop or SRAM, taken midway between its early and late arrival, so without the 5% OCV derate. The port is driven by ``sg13g2_buf_8`` as in the constraints. Each corner was measured in a session of its own, with that corner's cell and SRAM libraries and sign-off's extraction of that corner.
+
+.. list-table:: Clock latency and skew, run 8 (``make integration-figures``)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Least (ns)
+     - Greatest (ns)
+     - Skew (ns)
+     - Flip-flop skew (ns)
+     - Flip-flop mean (ns)
+   * - ``clk``
+     - slow (1.08 V, 125 C)
+     - 0.855
+     - 1.899
+     - 1.044
+     - 0.417
+     - 1.611
+   * - ``clk``
+     - typ (1.20 V, 25 C)
+     - 0.567
+     - 1.220
+     - 0.653
+     - 0.293
+     - 1.023
+   * - ``clk``
+     - fast (1.32 V, -40 C)
+     - 0.399
+     - 0.823
+     - 0.424
+     - 0.227
+     - 0.686
+   * - ``cfg_clk``
+     - slow
+     - 1.640
+     - 1.683
+     - 0.042
+     - 0.042
+     - 1.653
+   * - ``cfg_clk``
+     - typ
+     - 1.029
+     - 1.055
+     - 0.026
+     - 0.026
+     - 1.043
+   * - ``cfg_clk``
+     - fast
+     - 0.688
+     - 0.709
+     - 0.021
+     - 0.021
+     - 0.700
+
+``clk`` reaches 6,834 flip-flops and the six SRAMs, ``cfg_clk`` 108 flip-flops. The least ``clk`` latency is at an SRAM clock pin at every corner (0.855 to 1.417 ns over the six SRAMs at the slow corner), so the skew over all sinks is larger than over the flip-flops. Mode shift gave the same figures as mode func at every corner.
+
+Skew between the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A path between the two clocks takes any difference between the edges at the two clock pins in full. If ``cfg_clk`` arrives late at its pin, the hold slack from ``clk`` to ``cfg_clk`` and the setup slack from ``cfg_clk`` to ``clk`` shrink by the same amount. If it arrives early, the other two shrink. The allowed skew is therefore the smallest of those slacks, which already hold the block's 0.05 ns hold uncertainty, its 5% OCV on both trees and the imbalance left by the root balancing.
+
+.. list-table:: Worst crossing slack in mode func and the skew it allows, run 8 (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``cfg_clk`` hold
+     - ``cfg_clk`` to ``clk`` hold
+     - ``clk`` to ``cfg_clk`` setup
+     - ``cfg_clk`` to ``clk`` setup
+     - ``cfg_clk`` late by at most
+     - ``cfg_clk`` early by at most
+   * - slow
+     - 0.451
+     - 0.414
+     - 4.524
+     - 2.827
+     - 0.451
+     - 0.414
+   * - typ
+     - 0.253
+     - 0.222
+     - 5.502
+     - 4.486
+     - 0.253
+     - 0.222
+   * - fast
+     - 0.134
+     - 0.123
+     - 6.032
+     - 5.393
+     - 0.134
+     - 0.123
+
+The chip must deliver each ``cfg_clk`` rising edge to the block's ``cfg_clk`` pin no more than 0.134 ns after and no more than 0.123 ns before the coinciding ``clk`` edge at the ``clk`` pin, with its own OCV counted, and at the slow and typical corners within the wider windows above. In mode shift the hold slacks are the same and setup has more than 35 ns. We checked the window at the fast corner by delaying ``cfg_clk`` at its port by 0.134 ns, which took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns, and by advancing it 0.123 ns, which did the same to the other direction.
+
+The block's timing models hold no path between its two clocks, so timing the chip with them does not check this window. It must be checked on the chip's clock tree.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Minimum low time
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 8 ``clk`` cycles (4 ``cfg_clk`` cycles)
+
+Both resets are active low and asynchronous at the port, and both clocks must run while either is low. Each passes a two-flop synchronizer in its own domain, so the domain enters and leaves reset on its own clock edges, two cycles after the port changes. The path from each reset pin to the first synchronizer stage is bounded at 3.5 ns inside the block, and the chip can drive the pins from any domain.
+
+Either reset can be asserted alone:
+
+- ``rst_n`` alone returns the datapath, the output FIFO and the stream to idle, holds ``m_axis_tvalid`` at 0 and clears the counters, while the configuration registers keep their values and AXI4-Lite keeps working.
+- ``cfg_rst_n`` alone returns every configuration register to its reset value at one ``cfg_clk`` edge, so no further shot is accepted until software sets ``CTRL.ENABLE`` again, and holds the AXI4-Lite ready and valid outputs at 0. Shots already accepted finish.
+- Neither issues a command in the other domain.
+
+The full list is in the interface note (KAMPALA-FWC interface, Clocks and resets).
+
+The through bus has no reset, so ``ir_out_data`` keeps following ``ir_in_data`` three ``clk`` cycles later through a reset of either domain or both. After power-up it is unknown for the first three cycles. The testbench compares ``ir_out_data`` with ``ir_in_data`` of three cycles before at every ``clk`` edge, also in its ``reset_core``, ``reset_cfg`` and ``reset_both`` tests, which passed on the RTL, the synthesized netlist and the final netlist in the sign-off of run 8. The own check ``through_bus`` traces all 98 bits through exactly three register stages in the final netlist.
 
 Power
 -----
 
-- Supplies are VDD and VSS at 1.2 V nominal. The block's power pins are its TopMetal1 straps, which run north to south.
-- The block's IR-drop analysis feeds each rail at the points where the chip's TopMetal2 straps are taken to cross the TopMetal1 straps, every 150 um. The chip's TopMetal2 grid must cross the block at that pitch or closer, and its own drop adds to the block's. The block's static drop at its workload power is given in the README with the run that measured it, against its limit of 3% per rail, so the chip can budget the rest.
-- The six SRAMs take VDD on both their periphery and array supplies, joined by the block's grid.
+The supplies are VDD and VSS at 1.2 V nominal (1.08 V and 1.32 V at the slow and fast corners). The six SRAMs take VDD on both their periphery and array pins, joined inside the block.
+
+.. list-table:: Power, run 8
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Power on the testbench workload, typical corner
+     - 39.87 mW (33.2 mA at 1.2 V), of which 10.82 mW in the clock network and 2.84 mW in the SRAMs
+     - sign-off figure ``power_mw``, mode func
+   * - Leakage, slow corner
+     - 59.5 uW, of which 6.5 uW in the SRAMs
+     - ``make integration-figures``
+   * - Leakage, typical corner
+     - 13.3 uW, of which 1.0 uW in the SRAMs
+     - ``make integration-figures``
+   * - Leakage, fast corner
+     - 30.4 uW, of which 2.4 uW in the SRAMs
+     - ``make integration-figures``
+   * - Static drop, VDD
+     - 3.21 mV (0.27%), limit 3%
+     - sign-off ``ir``
+   * - Static drop, VSS
+     - 2.12 mV (0.18%), limit 3%
+     - sign-off ``ir``
+
+The workload power comes from the activity of the testbench's sustained workload, simulated without cell delays, so glitch power is left out. The leakage figures take the kit's Liberty of each corner with the functional constraints and the default static probability of the power analysis, not the workload's states. At the typical corner sign-off's leakage on the workload's activity is 13.2 uW.
+
+TopMetal2 grid
+~~~~~~~~~~~~~~
+
+The block's supply pins are its TopMetal1 straps. They are 4.0 um wide and run the full height of the core, one VDD and one VSS strap every 100.8 um, so a strap of either net stands every 50.4 um. In run 8 the first VSS strap is at x 33.28 um and the first VDD strap at x 83.68 um.
+
+The drop analysis feeds each rail where the chip's TopMetal2 straps are taken to cross the TopMetal1 straps, every 150 um along each strap (160 points a net, at y 86 um and every 150 um above it in run 8), and it takes the supply there as ideal. The chip's TopMetal2 grid must therefore:
+
+- cross the block west to east with a VDD strap and a VSS strap at a pitch of 150 um or closer,
+- join each of them by TopVia2 to every TopMetal1 strap of its own net that it crosses, and
+- bring the supply to those crossings with its own drop, which adds to the block's.
+
+If the chip holds the block to the same 3% per rail, its grid may drop 32.8 mV on VDD and 33.9 mV on VSS to the crossings (run 8).
 
 Test
 ----
 
-- Scan: eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``cfg_clk``, shifted at 25 MHz with ``scan_en`` and ``test_mode`` at 1 and both resets inactive. Chain lengths are given by the scan shift check in ``doc/own_checks.rst``. ``scan_out`` comes straight from the last flip-flop of each chain.
+Every flip-flop is a scan flop. The block has eight chains, each with its own ``scan_in`` and ``scan_out`` port, and no chain changes clock.
+
+.. list-table:: Scan chains, run 8 (own check ``scan_shift``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops in each
+   * - 0 to 5
+     - ``clk``
+     - 977
+   * - 6
+     - ``clk``
+     - 972
+   * - 7
+     - ``cfg_clk``
+     - 108
+
+- Shift runs both clock ports at 25 MHz and in phase, with ``scan_en`` and ``test_mode`` at 1 and both resets held high. Sign-off timed shift at +29.45 ns of setup slack and +0.065 ns of hold slack (run 8).
 - ``test_mode`` at 1 bypasses both reset synchronizers, so the reset ports act directly on the registers.
-- The SRAMs' built-in self-test ports are tied off inside the block, and each SRAM's ``A_DLY`` is tied to 1. Memory test must go through the functional path.
-- Tie ``scan_en`` and ``test_mode`` to 0 in functional mode.
+- Each ``scan_out`` is driven by the last flip-flop of its chain in every mode, so its value in functional mode means nothing.
+- The SRAMs' built-in self-test ports are tied off inside the block (``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` inputs at 0), and each SRAM's ``A_DLY`` is tied to 1. The SRAMs can only be tested through the functional path.
+- In functional mode ``scan_en`` and ``test_mode`` must be tied to 0.
+
+Not checked
+-----------
+
+- Metal density. The block has no fill, and sign-off did not check density. Fill and its check over the block are the chip's.
+- The inside of the SRAMs in DRC and LVS. Sign-off treats them as the kit's black boxes.
+- Antennas on nets that cross the block's edge, which only the chip's layout shows.
+- Dynamic drop and electromigration. Only static drop at the workload's average power was analysed.
+- Switching power at the slow and fast corners and in test mode.
+- Scan capture, test patterns and coverage. Only the shift path was simulated.
+- Release of a reset in test mode, where the reset ports act directly and no recovery or removal path was timed.
+- The pin-skew window with the chip's own clock tree. It was derived on the block alone.

@@ -2,8 +2,8 @@ Own checks
 ==========
 
 Sign-off does not shift the scan chains, look for unknown outputs after reset, read
-TopMetal2, follow the through bus or hold the clock tree to a clock-path transition limit.
-We check these ourselves with five scripts in ``scripts/``. Each prints a line that starts
+TopMetal2, follow the through bus, count the clock gates or hold the clock tree to a
+clock-path transition limit. We check these ourselves with six scripts in ``scripts/``. Each prints a line that starts
 with PASS or FAIL and gives its figure, and exits non-zero on a failure. A missing input, a
 line that cannot be parsed, a crash, a simulator that cannot start or a run that times out
 is a failure.
@@ -99,6 +99,24 @@ Left out:
 
 - Timing of the bus, which sign-off times.
 - The reset pins of the stage flops.
+
+Clock gating
+------------
+
+``clock_gating.py`` reads the final netlist and follows each flop's clock pin back through
+clock buffers, inverters and delay cells to a clock gate's output or a clock port. It
+gives, for each unit and in total, the number of clock gates, the share of flops behind
+one, and the share of flops on a scan chain, walked from the ``scan_in`` ports through
+the SCD pins. The units are told apart by instance name: the front end (``u_front``),
+the fit engine (``gen_lane``), the packer and FIFO with the output slice, the register
+file, the through bus and the reset synchronizers. It fails on a flop with no clock, an
+unknown cell on a clock path, a latch, a flop outside every unit or no flops at all. The
+figure has no bar. It records how far clock gating reaches beside full scan.
+
+Left out:
+
+- Whether a gate's enable is ever low. The gates' function is proved by sign-off's
+  equivalence and exercised by the testbench.
 
 Clock-path transition
 ---------------------
