@@ -431,8 +431,8 @@ signal reaches a data register. Only control registers (valid bits,
 sequencer, solver schedule, divider counter and result valid) are reset,
 asynchronously by ``rst_n``.
 
-The latency budget is 20 cycles. Three stages remain for cloning and repair,
-and none is used.
+The latency budget is 20 cycles, and the measured latency is 18, so two
+stages remain for cloning and repair. None is used.
 
 Parameter copies
 ^^^^^^^^^^^^^^^^
@@ -445,7 +445,8 @@ of ``w`` or ``A`` drives the low half product and copy 1 the high one, and
 each bit drives half the partial products it drives with one copy. ``mu``
 feeds one subtractor bit per bit, so copy 0 gives its low byte and copy 1 its
 high byte. With ``PARAM_COPIES = 1`` one register drives both halves, which
-gives the slack before cloning. Values above 2 behave as 2.
+gives the slack before cloning. Values above 2 behave as 2. The block is built
+with ``PARAM_COPIES = 2``.
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -476,10 +477,12 @@ their phase from one pass to the next.
      - 437
 
 This is ``4 (48 + L + S) + 13`` with ``L = 17`` and ``S = 41``, against a
-limit of 472 cycles a window. Six windows take 6 x 437 = 2,622 cycles with
-one lane, which leaves 278 of the 2,900 cycles of a shot. The model exports
-these figures as ``FIT_CYCLES`` (437), ``FIT_LATENCY`` (18) and
-``SOLVER_CYCLES`` (41).
+limit of 472 cycles a window. The packer offers the next job four cycles
+after each ``res_valid``, because it first writes the result's three words,
+so six windows take 6 x 437 + 5 x 4 = 2,642 cycles with one lane. That
+leaves 258 of the 2,900 cycles of a shot, and the testbench ``workload`` run
+measures the same 2,642 cycles. The model exports the lane's figures as
+``FIT_CYCLES`` (437), ``FIT_LATENCY`` (18) and ``SOLVER_CYCLES`` (41).
 
 Fit quality
 ~~~~~~~~~~~

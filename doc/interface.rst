@@ -42,7 +42,7 @@ Each reset passes through a two-stage synchronizer in its own domain, so the dom
 - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0, while the domain is in reset. A transfer that was in progress is lost without a response.
 - A reset of either domain alone never issues a command (such as a counter clear) in the other.
 
-Both resets together: the whole block is idle, with the reset values below. The minimum length of 8 ``clk`` cycles covers the two synchronizer stages and leaves 6 cycles of asserted reset in the ``clk`` domain and 2 in the ``cfg_clk`` domain, which is enough because every register of both domains is cleared by the first edge of asserted reset.
+Both resets together: the whole block is idle, with the reset values below. The minimum length of 8 ``clk`` cycles covers the two synchronizer stages and leaves 6 cycles of asserted reset in the ``clk`` domain and 2 in the ``cfg_clk`` domain, which is enough because every reset register of both domains is cleared by the first edge of asserted reset.
 
 ADC samples
 -----------
@@ -213,7 +213,7 @@ Registers are 32 bits wide at word addresses. Fields not listed read as 0 and ig
      - ``DAMPING``
      - RW
      - 0x0000_0004
-     - ``K`` [3:0]: the diagonal is multiplied by 1 + 2^-K.
+     - ``K`` [3:0]: the diagonal is multiplied by 1 + 2^-K. A value of 0 turns damping off.
    * - 0x020
      - ``COMMAND``
      - WO

@@ -95,8 +95,8 @@ Case sets
      - 12
      - Peaks just above the threshold, flat tops at 4,095, plateaus, peaks at window samples 0 and 47 (one shot with ``GUARD`` 0), one-sample spikes, echoes that leave their window or the shot, widths at the lower and upper clamp, ``SIGMA_MIN`` below its floor, ``SIGMA_MAX`` below ``SIGMA_MIN``, and narrow echoes fitted from the width floor, where the fit skips updates.
    * - ``segments``
-     - 10
-     - Seven and nine separate runs (overflow), runs at samples 0 and 2,047, guard bands that touch (joined) and that are one sample apart (separate) at ``GUARD`` 4 and 8, a 120-sample region (three windows) and a region clamped at 2,000, a shot with no run (header only), and one shot at ``GUARD`` 0, 8 and a written 15.
+     - 16
+     - Seven and nine separate runs (overflow), runs at samples 0 and 2,047, guard bands that touch (joined) and that are one sample apart (separate) at ``GUARD`` 4 and 8, a 120-sample region (three windows) and a region clamped at 2,000, a shot with no run (header only), one shot at ``GUARD`` 0, 8 and a written 15, peaks that differ only in their low bits in windows that end at lane 6, beats that hold two window ends (``GUARD`` 0 and 1), and three shots whose last window is clamped to start at 2,000 but ends inside the shot, with large peaks.
    * - ``config``
      - 6
      - Five echoes per shot, each shot with its own ``GUARD``, ``K``, width settings and damping, so that a shot processed with a neighbour's configuration gives a different header threshold. Meant for configuration writes during a shot.
@@ -107,7 +107,7 @@ What is not modelled
 --------------------
 
 - Everything that depends on time: the shot number, the drop flag, processing cycles, ``m_axis_tlast``, the order of shots on the stream, back-pressure, dropped and cut-short shots, resets, the counters and the status register.
-- The measured fit cycles. The model assumes that every window takes exactly ``FIT_CYCLES`` cycles from job acceptance to a valid result, whatever its data. If the fit lane's time depends on the data, the testbench comparison of this field will fail and the assumption must be revisited.
+- The measured fit cycles. The model assumes that every window takes exactly ``FIT_CYCLES`` cycles from job acceptance to a valid result, whatever its data. The fit lane holds its result until that cycle even when it could finish earlier, so the assumption holds in the RTL.
 - The AXI4-Lite port and the through bus.
 
 Interpretations
@@ -125,4 +125,4 @@ Where the specification or the interface note leaves room, the model reads it as
 Test status
 -----------
 
-The tests were run with ``python3 tests/model/test_model.py`` (29 passed). Pytest is not installed on the development machine, so the tests have not been run under pytest. Every test was seen to fail on at least one deliberately wrong copy of the model (wrong rounding, marking at equality, missing clamp, wrong overflow selection, wrong label order, last instead of first peak, wrong field positions and others), and every check in the generator was seen to stop it on a wrong model. The expected records depend on the fit model, whose results have not been compared with the RTL here.
+The tests were run with ``python3 tests/model/test_model.py`` (29 passed). Pytest is not installed on the development machine, so the tests have not been run under pytest. Every test was seen to fail on at least one deliberately wrong copy of the model (wrong rounding, marking at equality, missing clamp, wrong overflow selection, wrong label order, last instead of first peak, wrong field positions and others), and every check in the generator was seen to stop it on a wrong model. The model tests do not run the RTL. The RTL is compared with the fit model by the fit lane's unit testbench, and with both models by the top-level testbench, which checks every record word against the case sets.

@@ -84,7 +84,7 @@ Structure
 
 Each bank has a context register set. When a shot is accepted, every configuration field is copied into its bank's set, and the noise estimator later writes the shot's mean, MAD and threshold there. Every unit reads only the context of the bank it works on, so a register write takes effect from the next accepted shot, and a new capture never changes a shot that is still being fitted. The analysis side (noise estimator and segmenter) owns one bank at a time, in shot order, and the packer and fit lanes take shots in the same order.
 
-``FIT_LANES`` is 1 or 2. With two lanes, windows alternate between lanes, both lanes read the shot's bank in fixed alternate cycles, and each lane reserves its record's 12 words in the FIFO before it starts. A second lane halves the fit time of a shot. It is not needed for the 35 kHz rate, but it shortens the time for which a bank is held, which is margin against a sink that stalls.
+``FIT_LANES`` is 1 or 2, and the block is built with one lane (``runs/sizing.rst``). With two lanes, windows alternate between lanes, both lanes read the shot's bank in fixed alternate cycles, and each lane reserves its record's 12 words in the FIFO before it starts. A second lane halves the fit time of a shot. It is not needed for the 35 kHz rate, but it shortens the time for which a bank is held, which is margin against a sink that stalls.
 
 Clocks, resets and modes
 ------------------------
@@ -106,9 +106,9 @@ Clocks, resets and modes
 
 Counters and status live in the ``clk`` domain and are read directly by the ``cfg_clk`` side. A command from ``cfg_clk`` to ``clk`` (the counter clear) is a level that idles at 0 and is high for one ``cfg_clk`` cycle. The ``clk`` domain turns its rising edge into a single-cycle pulse, using an edge register whose reset value is 1. No event is lost or doubled by the 2:1 ratio, and a reset of either domain alone can only lower the level, which never makes an edge.
 
-``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain. Both are active low and asynchronous at the port. Each passes through a two-stage synchronizer in its own domain whose stages have no asynchronous clear, so both assertion and release reach the domain just after a clock edge. Every register of the domain takes the synchronized reset, and the flip-flops that drive output ports take it as a synchronous reset, so an output changes only on a clock edge while the neighbours keep running. The through bus has no reset, because the IR channel does not stop when this block is reset. In test mode the synchronizers are bypassed and the port resets act directly.
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain. Both are active low and asynchronous at the port. Each passes through a two-stage synchronizer in its own domain whose stages have no asynchronous clear, so both assertion and release reach the domain just after a clock edge. Every register of the domain that has a reset takes the synchronized reset, and the flip-flops that drive output ports take it as a synchronous reset, so an output changes only on a clock edge while the neighbours keep running. The through bus has no reset, because the IR channel does not stop when this block is reset. In test mode the synchronizers are bypassed and the port resets act directly.
 
-The minimum length of either reset is 8 ``clk`` cycles. The synchronizer takes 2 cycles of its own clock to assert. For ``cfg_rst_n`` that is up to 2 ``cfg_clk`` cycles (4 ``clk`` cycles), which leaves at least 2 ``cfg_clk`` edges with the domain in reset. One edge clears every register of a domain, including the handshake registers of AXI4-Lite and the output slice, because none of them waits on another stage to clear. What each reset alone does at the ports is given in the interface note.
+The minimum length of either reset is 8 ``clk`` cycles. The synchronizer takes 2 cycles of its own clock to assert. For ``cfg_rst_n`` that is up to 2 ``cfg_clk`` cycles (4 ``clk`` cycles), which leaves at least 2 ``cfg_clk`` edges with the domain in reset. One edge clears every reset register of a domain, including the handshake registers of AXI4-Lite and the output slice, because none of them waits on another stage to clear. What each reset alone does at the ports is given in the interface note.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clock ports run at 25 MHz (40 ns), ``scan_en`` is 1 and ``test_mode`` is 1. There are eight scan chains, seven on ``clk`` and one on ``cfg_clk``, so no chain changes clock. Every enabled register group is behind a clock gate wrapper around ``sg13g2_slgcp_1``, whose test enable is ``scan_en``. SRAMs, clock gates and reset synchronizers each have a wrapper module.
 
@@ -118,9 +118,9 @@ Budgets
 Cycle budget
 ~~~~~~~~~~~~
 
-Shots arrive at most every 4,000 ``clk`` cycles. One shot occupies its bank for the capture (256 cycles), the analysis (the MAD reread of 16 beats, then the segmentation of 256 beats, about 300 cycles plus a few cycles for each window event) and the fit. One window costs 4 x (48 + L + S) plus a fixed overhead, where L is the pipeline latency and S the solver's cycles. The fit engine chapter gives the exact figures. With the planned L of 17 and S of at most 48 this is at most 472 cycles, so six windows take at most 2,832 cycles against the bound of 2,900.
+Shots arrive at most every 4,000 ``clk`` cycles. One shot occupies its bank for the capture (256 cycles), the analysis and the fit. The analysis rereads the 16 noise beats one sample a cycle for the MAD (about 145 cycles) and then segments the 256 beats one beat a cycle (about 265 cycles, and at most four more for the window events), about 410 cycles in all. One window costs 4 x (48 + L + S) plus a fixed overhead, where L is the pipeline latency and S the solver's cycles. With the planned L of 17 and S of at most 48 this is at most 472 cycles. The packer hands a lane its next window four cycles after the previous result, once the result's three words are written, so six windows take at most 6 x 472 + 5 x 4 = 2,852 cycles against the bound of 2,900. The fit engine chapter gives the exact figures.
 
-Two banks are enough at 35 kHz. Shot n is accepted at cycle 0 and is finished by about cycle 256 + 600 + 2,900 = 3,756. Shot n+1 is captured into the other bank from cycle 4,000, and its fit starts after its analysis at about cycle 4,856, after shot n's fit has ended. Shot n+2 at cycle 8,000 finds shot n's bank free.
+Two banks are enough at 35 kHz. Shot n is accepted at cycle 0 and is finished by cycle 256 + 600 + 2,900 = 3,756 at the latest, with 600 cycles allowed for the analysis. The longest shot of the testbench ``workload`` run took 3,326 cycles from its start beat to its last word (``MAX_SHOT_CYCLES``). Shot n+1 is captured into the other bank from cycle 4,000, and its fit starts after its analysis at about cycle 4,856, after shot n's fit has ended. Shot n+2 at cycle 8,000 finds shot n's bank free.
 
 Output FIFO
 ~~~~~~~~~~~
@@ -130,7 +130,7 @@ A shot sends at most 2 + 6 x 12 = 74 words. The FIFO holds 512 words, about 6.9 
 Fit pipeline latency
 ~~~~~~~~~~~~~~~~~~~~
 
-The pipeline takes 17 stages from the word read address to the accumulator update, against the bound of 20. The three spare stages are kept for register cloning and timing repair. ``FIT_LATENCY`` reports the latency measured in hardware on each window.
+The pipeline takes 17 stages from the word read address to the accumulator update. ``FIT_LATENCY`` reports the latency measured in hardware on each window, which is one cycle more because the first sample waits a cycle for its word. The testbench ``workload`` run measures 18 cycles against the bound of 20, so two more stages can be added for register cloning and timing repair.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -154,7 +154,11 @@ Port budgets
      - 7.1 ns
      - 7.19 ns less uncertainty
 
-Every port meets its budget with a flip-flop at the pin and no logic between them, which the RTL gives for every input and output except ``m_axis_tready``, which drives only the load enables of the output slice.
+Every port meets its budget with a flip-flop at the pin. Every output, ``adc_data`` and ``ir_in_data`` have no logic between the pin and that flip-flop. The other inputs have a little:
+
+- ``adc_valid`` and ``adc_shot_start`` also enable the clock gates of the beat and configuration registers.
+- ``m_axis_tready`` drives only the load enables of the output slice.
+- The AXI4-Lite inputs pass through the address decode, the read multiplexer and the write and read handshakes, which fit in the 7.19 ns left on ``cfg_clk``.
 
 Power grid
 ~~~~~~~~~~
@@ -182,6 +186,6 @@ The RTL is frozen at commit ebf6324, the first RTL whose layout passed the whole
    * - Planned size
      - about 45,000 cells
 
-From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its own run record. One change followed: commit 1b75d89 gives every read of the fit engine and the bank context a defined value, so that the equivalence check proves the netlist without treating x as don't-care. It changes no function and is recorded with run 9.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its own run record. One change followed: commit 1b75d89 gives every read of the fit engine and the bank context a defined value, so that the equivalence check proves the netlist without treating x as don't-care. It changes no function and is recorded with run 9. Synthesis of this RTL with ``PARAM_COPIES`` = 2 gives 45,070 cells and 6,942 flops (``runs/cloning.rst``), within the planned size.
 
 .. include:: fit_engine.rst
