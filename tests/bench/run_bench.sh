@@ -2,7 +2,7 @@
 # Builds the top-level testbench once and runs each of its runs.
 #   tests/bench/run_bench.sh [verilator|four-state|both] [RUN ...]
 # A RUN is a plusargs entry such as "+test=stall"; without one, every entry below runs.
-# LANES=2 builds against a copy of the RTL whose top defaults to two fit lanes.
+# LANES=2 builds against a copy of the RTL whose top defaults to two fit lanes, BUILD sets the folder.
 # The four-state runs take their simulator command from FOUR_STATE_SIM, which the tool
 # make include defines; it gets the source list with -f, the top with --top and the plusargs.
 set -u
@@ -12,7 +12,7 @@ SIMULATOR=${1:-verilator}
 shift || true
 PERIOD_NS=${PERIOD_NS:-7.143}
 THREADS=${THREADS:-2}
-BUILD=build/bench
+BUILD=${BUILD:-build/bench}
 MODELS="$PDK_ROOT/ihp-sg13g2/libs.ref"
 RTL_FILES=${RTL_FILES:-rtl/files.f}
 LANES=${LANES:-1}
