@@ -149,14 +149,17 @@ test:
 # The whole sign-off of the final layout, then the project's own checks and their planted
 # faults. An open verdict, with every miss listed in signoff/pending, exits 0 and passes.
 # With make -k the own checks run even when sign-off fails.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command. The integration
+# figures read the sign-off command's extraction, so they come last.
 SIGNOFF_OUT := build/signoff/flow-signoff
+SIGNOFF_FLAGS ?=
 
 signoff-layout: $(FLOW_OUT)/5_final.gds
-	signoff run signoff/kampala_fwc.toml -j 8 --out $(SIGNOFF_OUT)
+	signoff run signoff/kampala_fwc.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 own-checks own-checks-bad: | $(FLOW_OUT)/5_final.gds
 
-signoff: signoff-layout own-checks own-checks-bad
+signoff: signoff-layout own-checks own-checks-bad integration-figures
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early check-floorplan check-floorplan-bad
