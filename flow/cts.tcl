@@ -34,15 +34,19 @@ while {$clk_latency - $cfg_latency > $clock_balance_tolerance} {
         -location $root_location -buffer_name cfg_clk_delay -net_name cfg_clk_delayed]
     incr delay_count
 
-    # Of the candidate cells, the one that leaves the smallest imbalance is kept.
+    # Of the candidate cells, the one that leaves the smallest imbalance is kept. The
+    # estimate puts more delay on the long clk wires than extraction does, so a cell that
+    # leaves cfg_clk no later than clk is preferred.
     set best_cell ""
     foreach cell $clock_balance_cells {
         replace_cell $delay $cell
         estimate_parasitics -placement
         set cfg_trial [lindex [mean_latencies] 1]
+        set late [expr {$cfg_trial > $clk_latency}]
         set imbalance [expr {abs($clk_latency - $cfg_trial)}]
-        if {$best_cell eq "" || $imbalance < $best_imbalance} {
+        if {$best_cell eq "" || $late < $best_late || ($late == $best_late && $imbalance < $best_imbalance)} {
             set best_cell $cell
+            set best_late $late
             set best_imbalance $imbalance
             set best_latency $cfg_trial
         }
