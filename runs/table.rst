@@ -5,7 +5,8 @@ Timing is at the slow corner (1.08 V, 125 C) with 5% derates and 0.21 ns of setu
 uncertainty; hold is the worse of the slow and fast corners with 0.05 ns. Placement and
 clock-tree figures use wire estimates, routing and final figures extracted wires.
 Overflow is the global router's count of tracks over the adjusted capacity. Area is the
-utilization of the core by cells and SRAMs.
+utilization of the core by cells and SRAMs. From run 9 on, the routing row is before the
+repair on extracted wires and the ECO row after it.
 
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Overflow  DRC    Area
@@ -37,6 +38,12 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 8                                  routing     +0.30      0         +0.05     370       0      56.0%
 8                                  final       +0.30      0         +0.05     370       0      56.0%
 8                                  sign-off    +0.53      0         +0.07     n/a       0      56.0%
+9    defined reads, die 1.6:1      placement   +0.38      0         -0.66     n/a       n/a    54.1%
+9                                  clock tree  +0.62      0         +0.04     n/a       n/a    55.5%
+9                                  routing     +0.62      0         +0.06     364       0      55.9%
+9                                  ECO         +0.55      0         +0.05     n/a       0      55.9%
+9                                  final       +0.55      0         +0.05     364       0      55.9%
+9                                  sign-off    +0.72      0         +0.05     n/a       0      55.9%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
