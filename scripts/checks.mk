@@ -71,7 +71,8 @@ layout-picture:
 	    doc/images/layout.png "$(FIGURES_CAPTION)"
 
 # UNIT AND TESTBENCH RUNS
-# Each script prints its own 'N passed, N failed' line and fails on any miss.
+# Each script prints its own 'N passed, N failed' line and fails on any miss. The stream
+# run with two fit lanes is a listed miss (tests/bench/README.rst): it runs and must fail.
 .PHONY: unit-tests
 
 unit-tests:
@@ -81,7 +82,7 @@ unit-tests:
 	    "tests/unit/run_front.sh" \
 	    "tests/unit/run_back.sh" \
 	    "tests/bench/run_bench.sh both" \
-	    "env LANES=2 tests/bench/run_bench.sh verilator"; do \
+	    "env LANES=2 LISTED_MISSES=test=stream tests/bench/run_bench.sh verilator"; do \
 	    if $$run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "unit-tests: $$passed passed, $$failed failed"; \

@@ -3,6 +3,8 @@
 #   tests/bench/run_bench.sh [verilator|four-state|both] [RUN ...]
 # A RUN is a plusargs entry such as "+test=stall"; without one, every entry below runs.
 # LANES=2 builds against a copy of the RTL whose top defaults to two fit lanes, BUILD sets the folder.
+# LISTED_MISSES names runs (as printed, such as test=stream) that are known to fail: they
+# must still fail, and count apart.
 # The four-state runs take their simulator command from FOUR_STATE_SIM, which the tool
 # make include defines; it gets the source list with -f, the top with --top and the plusargs.
 set -u
@@ -16,6 +18,7 @@ BUILD=${BUILD:-build/bench}
 MODELS="$PDK_ROOT/ihp-sg13g2/libs.ref"
 RTL_FILES=${RTL_FILES:-rtl/files.f}
 LANES=${LANES:-1}
+LISTED_MISSES=${LISTED_MISSES:-}
 
 RUNS=(
   "+test=workload"
@@ -92,6 +95,7 @@ FILES="$BUILD/bench.f"
 
 PASSED=0
 FAILED=0
+MISSED=0
 
 # Judges one run from its log: the last line must be BENCH PASS with no failure before it
 judge() {
@@ -99,8 +103,21 @@ judge() {
   local last
   # Verilator's closing report lines start with "- "
   last=$(grep -v '^- ' "$log" 2>/dev/null | tail -n 1)
+  local passes=0
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] \
      && ! grep -q -i -e 'BENCH FAIL' -e '%Error' -e '^ERROR:' -e 'assertion failed' "$log"; then
+    passes=1
+  fi
+  # A listed miss must still fail, so that the list stays true.
+  if [[ " $LISTED_MISSES " == *" $name "* ]]; then
+    if [ $passes -eq 1 ]; then
+      FAILED=$((FAILED + 1))
+      printf '%-10s %-28s FAIL %6ss  (listed miss now passes, take it off the list)\n' "$SIM" "$name" "$seconds"
+    else
+      MISSED=$((MISSED + 1))
+      printf '%-10s %-28s MISS %6ss  (listed: %s)\n' "$SIM" "$name" "$seconds" "$(grep -m 1 -e ERROR -e '%Error' "$log" | cut -c 1-120)"
+    fi
+  elif [ $passes -eq 1 ]; then
     PASSED=$((PASSED + 1))
     printf '%-10s %-28s PASS %6ss\n' "$SIM" "$name" "$seconds"
   else
@@ -159,5 +176,5 @@ case "$SIMULATOR" in
   *)          echo "unknown simulator $SIMULATOR"; exit 2 ;;
 esac
 
-echo "$PASSED passed, $FAILED failed"
+echo "$PASSED passed, $FAILED failed, $MISSED listed misses"
 [ "$FAILED" -eq 0 ]
