@@ -44,6 +44,12 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 9                                  ECO         +0.55      0         +0.05     n/a       0      55.9%
 9                                  final       +0.55      0         +0.05     364       0      55.9%
 9                                  sign-off    +0.72      0         +0.05     n/a       0      55.9%
+10   rebalanced roots, clean       placement   +0.38      0         -0.66     n/a       n/a    54.1%
+10                                 clock tree  +0.60      0         +0.04     n/a       n/a    55.5%
+10                                 routing     +0.38      0         +0.06     378       0      55.8%
+10                                 ECO         +0.33      0         +0.06     n/a       0      55.8%
+10                                 final       +0.33      0         +0.06     378       0      55.8%
+10                                 sign-off    +0.44      0         +0.07     n/a       0      55.8%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
@@ -51,5 +57,6 @@ and 8 are the RTL of ebf6324 with the ``cfg_clk`` root delayed behind the clock 
 the scan outputs driven directly. Run 5 is the reference for the outline in
 ``doc/floorplan.rst`` and run 8 for its clock-root, scan and drop figures. The
 sign-off rows are the project's sign-off on the final layout at all three corners and
-both modes. Run 8 passed every sign-off check of the layout and its figures are
-recorded in ``signoff.csv``.
+both modes. Run 8 passed every sign-off check of the layout. Run 10 is the whole
+``make signoff`` from a clean clone, which passed, and its figures are recorded in
+``signoff.csv``.
