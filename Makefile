@@ -150,7 +150,8 @@ test:
 # faults. An open verdict, with every miss listed in signoff/pending, exits 0 and passes.
 # With make -k the own checks run even when sign-off fails.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command. The integration
-# figures read the sign-off command's extraction, so they come last.
+# figures read the sign-off command's extraction, so they come after it, and the hand-off
+# views with their checks close the run.
 SIGNOFF_OUT := build/signoff/flow-signoff
 SIGNOFF_FLAGS ?=
 
@@ -159,7 +160,7 @@ signoff-layout: $(FLOW_OUT)/5_final.gds
 
 own-checks own-checks-bad: | $(FLOW_OUT)/5_final.gds
 
-signoff: signoff-layout own-checks own-checks-bad integration-figures
+signoff: signoff-layout own-checks own-checks-bad integration-figures views views-bad
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early check-floorplan check-floorplan-bad
