@@ -50,6 +50,8 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 10                                 ECO         +0.33      0         +0.06     n/a       0      55.8%
 10                                 final       +0.33      0         +0.06     378       0      55.8%
 10                                 sign-off    +0.44      0         +0.07     n/a       0      55.8%
+11   release of 4caea15            final       +0.33      0         +0.06     378       0      55.8%
+11                                 sign-off    +0.44      0         +0.07     n/a       0      55.8%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
@@ -59,4 +61,5 @@ the scan outputs driven directly. Run 5 is the reference for the outline in
 sign-off rows are the project's sign-off on the final layout at all three corners and
 both modes. Run 8 passed every sign-off check of the layout. Run 10 is the whole
 ``make signoff`` from a clean clone, which passed, and its figures are recorded in
-``signoff.csv``.
+``signoff.csv``. Run 11 is the release run with the release bars, which built the same
+layout as run 10.
