@@ -130,9 +130,8 @@ clock-path transitions exists among these checks. A limit set through a file out
 Results
 -------
 
-The final layout in ``build/flow/pnr`` was built from the RTL and flow of commit
-``f104cff``. Of the commits after it, only ``c8f5777`` touches the flow, and it changes
-only comments and spacing.
+The results below are from the release run (run 11), ``make signoff`` from a clean
+clone of commit 4caea15, on its final layout.
 
 .. list-table::
    :header-rows: 1
@@ -155,11 +154,13 @@ only comments and spacing.
      - PASS, 0 shapes on 14 purposes, 0 TM2.bR violations
    * - through bus
      - ``5_final.v``, ``5_final.def``
-     - PASS, 98 of 98 bits, stages at x 35.52 to 269.76, 895.68 to 1155.36 and 1781.28 to
-       2037.12 um
+     - PASS, 98 of 98 bits, no stage flop outside its window
+   * - clock gating
+     - ``5_final.v``
+     - PASS, 82 clock gates, 4,894 of 6,942 flops (70.5%) behind one, 6,942 on a chain
    * - clock slew
      - ``constraints/*.sdc``
-     - PASS, 4 files, no clock-path limit set
+     - PASS, 5 files, no clock-path limit set
 
 On the planted faults every check fails as intended:
 
@@ -182,6 +183,9 @@ On the planted faults every check fails as intended:
    * - through bus
      - Stage 2 of ``ir_in_data[5]`` is removed.
      - FAIL, 97 of 98 bits
+   * - clock gating
+     - The clock pin of the first scan flop is left open.
+     - FAIL, the flop has no clock
    * - clock slew
      - ``set_max_transition 0.15 -clock_path [all_clocks]``
      - FAIL, 1 limit set

@@ -18,7 +18,7 @@ Every check of the layout passed, and only the recorded setup slack was out of i
 2% band. The slack, power, placement and routing figures were then recorded again with
 ``--record`` on the same layout, and ``signoff.csv`` holds them. The whole run took
 28 minutes on eight cores, nearly all of it in the DRC decks (1,672 s). The short report
-is in ``signoff_report.txt``.
+was in ``signoff_report.txt``, which now holds the release run's.
 
 Cause and fix
 -------------
