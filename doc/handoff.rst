@@ -40,9 +40,9 @@ Every step is a session of its own that reads the final database:
 
 - Each corner's session loads only that corner's cell and SRAM libraries. With several
   corners loaded, a model takes the slow corner's clock-to-output at every corner, which
-  would hide hold misses at the top. In run 8 the clock-to-output of ``m_axis_tvalid``
-  at the smallest load and clock slew is 1.96 ns in the slow model, 1.26 ns in the
-  typical one and 0.85 ns in the fast one.
+  would hide hold misses at the top. In run 11 the clock-to-output of ``m_axis_tvalid``
+  at the smallest load and clock slew, taking the later of its arcs and edges, is 2.13 ns
+  in the slow model, 1.36 ns in the typical one and 0.90 ns in the fast one.
 - The timing models are written from ``constraints/views.sdc``, which reads the
   functional constraints with ``set_driving_cell`` turned off. A driving cell at the
   ports would be counted into every arc, and the top drives them with its own cells.
@@ -52,9 +52,11 @@ Every step is a session of its own that reads the final database:
   chip's clock tree (Integration notes, Skew between the clock pins).
 - The corner's session extracts the routed wires, writes the SPEF and reads it back
   before it writes the timing model, so the model and the SPEF agree.
-- The abstract is written with the router's default bloat. It obstructs Metal1 to Metal5
-  only where the block has shapes, with gaps between them, and TopMetal1 over the whole
-  span of the supply straps. The chip must block Metal1 to Metal5 over the outline itself.
+- The abstract is written with ``write_abstract_lef -bloat_occupied_layers``. In run 11
+  it obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 each with one
+  rectangle over the whole outline (0, 0 to 2062.56, 1288.98 um), which also covers the
+  signal pins on the die edge and the supply straps. No via layer and no TopMetal2 is
+  obstructed, so the chip needs no blockage of its own over the block.
 - The SDC files are written by the router from ``constraints/func.sdc`` and
   ``constraints/shift.sdc`` after the clock tree. The port budgets are resolved there to
   ``-reference_pin`` options on one register clock pin of each clock, so the files need
@@ -63,7 +65,7 @@ Every step is a session of its own that reads the final database:
 The block's own slack, taken from the view sessions on the SPEF of each corner and the
 functional constraints without driving cells, is:
 
-.. list-table:: Slack of the view sessions, run 8
+.. list-table:: Slack of the view sessions, run 11
    :header-rows: 1
 
    * - Corner
@@ -72,23 +74,23 @@ functional constraints without driving cells, is:
      - Hold (ns)
    * - slow
      - ``slow_1p08V_125C``
-     - +0.297
-     - +0.083
+     - +0.327
+     - +0.168
    * - typ
      - ``typ_1p20V_25C``
-     - +1.947
-     - +0.067
+     - +2.155
+     - +0.102
    * - fast
      - ``fast_1p32V_m40C`` / ``m55C``
-     - +2.380
-     - +0.054
+     - +2.578
+     - +0.064
 
 These are not the sign-off figures. Sign-off extracts the layout with its own via
 resistances and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast
-one, and it times the ports with their driving cells. On run 8 it found +0.529, +1.932 and
-+2.434 ns of setup slack and +0.143, +0.094 and +0.065 ns of hold slack at the slow,
+one, and it times the ports with their driving cells. On run 11 it found +0.440, +2.167 and
++2.598 ns of setup slack and +0.221, +0.122 and +0.067 ns of hold slack at the slow,
 typical and fast corners. The view sessions give the figures of the flow's final report
-(+0.297 ns of setup slack at the slow corner and +0.054 ns of hold slack at the fast one),
+(+0.327 ns of setup slack at the slow corner and +0.064 ns of hold slack at the fast one),
 which uses the same extraction.
 
 Extraction rules
@@ -99,13 +101,16 @@ Each corner's session in ``flow/views.tcl`` runs the same extraction with the pl
 rules (``IHP_rcx_patterns.rules``), the same rules as the flow's final report, and no
 process corner. No maximum or minimum RC corner is modelled.
 
-On run 8 every net has the same total capacitance in all three files (the fast file
-differs on 4 of 64,494 nets, by less than one part in a million). The extractor splits
-312 nets of the typical file and 330 of the fast one into nodes differently from the slow
-file, with the same totals. A second extraction at the slow corner gave a file identical
-to the first.
+On run 11 the three files hold the same 63,486 nets, and every net has the same total
+capacitance in all three, apart from 2 nets whose totals differ in the last digit (less
+than 6 parts in a million). The extractor distributes the capacitance or resistance of
+302 nets of the typical file and 340 of the fast one over their nodes differently from
+the slow file. The summed resistance of such a net differs from the slow file's by at
+most 0.13% in the typical file and 0.52% in the fast one. A second extraction at the slow
+corner, in a session of its own on run 11's database, gave a SPEF and a timing model
+identical to the first.
 
-We tried the kit's minimum, nominal and maximum rules for this extractor first. They give
+We tried the kit's minimum, nominal and maximum rules for this extractor first, on a layout made before run 8. The trial was not repeated since. They give
 0.46 fF/um of coupling between Metal2 wires at minimum spacing, against 0.118 fF/um in the
 platform's rules. Nets came out with about twice the total capacitance, and the slow
 corner's setup slack fell to -4.24 ns with the maximum rules, -3.39 ns with the nominal
@@ -136,8 +141,8 @@ LEF (slow session)     Has exactly the netlist's ports, every signal pin has sha
                        TopMetal1
 =====================  ================================================================
 
-On the views of run 8 every check passes at all three corners. Each SPEF leaves 3,533
-drivers without parasitics, none of them with a load (mostly unused ``Q_N`` pins). Each
+On the views of run 11 every check passes at all three corners. Each SPEF leaves 3,617
+drivers without parasitics, none of them with a load (all of them unused ``Q_N`` pins). Each
 model has 489 pins and 932 arc sets. Ports without an arc are allowed in two cases, and
 these are counted:
 
@@ -150,11 +155,11 @@ these are counted:
 ``build/views/bad`` with one LEF pin removed, the first net of the slow SPEF removed and
 one pin of the slow model renamed, and passes only when the check session reports
 exactly those five failures (the renamed pin counts three times in the model). On the
-views of run 8 it reported those five.
+views of run 11 it reported those five.
 
-The views of run 8 were made by the same sessions on run 8's database. ``make views``
-reads the database of ``build/flow/pnr`` only, because ``FLOW_OUT`` also names each
-session's own folder.
+The views of run 11 were made as the last step of its ``make signoff``, on that run's
+final database. ``make views`` reads the database of ``build/flow/pnr`` only, because
+``FLOW_OUT`` also names each session's own folder.
 
 Not checked
 -----------

@@ -3,7 +3,7 @@ Integration notes
 
 KAMPALA-FWC is one hard block, top module ``kampala_fwc``, with its own clock trees, six SRAMs, a supply grid that ends on TopMetal1 and scan chains on its own ports. The chip places it, connects its ports, brings both clocks to it within the skew given below, feeds its TopMetal1 straps from a TopMetal2 grid, and tests it through its scan ports. The views that the chip reads are described in the hand-off note, and port timing and behaviour in the interface note (KAMPALA-FWC interface).
 
-Every measured figure below names the layout run that gave it. Run 8 is the layout signed off with ``SIGNOFF PASS``. Its die is 2051.04 um wide, so its pin and strap coordinates move with the final die, while latencies, power and slack are expected to stay close.
+Every measured figure below names the layout run that gave it. Run 11 is the release run, which built the layout from a clean checkout and signed it off with ``SIGNOFF PASS`` under the release bars.
 
 Outline and placement
 ---------------------
@@ -38,37 +38,40 @@ Every signal pin is a 0.20 x 0.72 um rectangle on the die edge. Pins on the west
 
    * - Ports
      - Edge (R0)
-     - Span in run 8 (um from the die corner)
+     - Span in run 11 (um from the die corner)
    * - ``ir_in_data[97:0]``
      - west
      - y 13.02 to 63.42, within the through-bus corridor
    * - ``adc_data[95:0]``, ``adc_valid``, ``adc_shot_start``
      - west
-     - y 249.06 to 362.46, facing the waveform-buffer channel
+     - y 247.38 to 362.46, facing the waveform-buffer channel
    * - ``ir_out_data[97:0]``
      - east
      - y 13.02 to 63.42, within the corridor
-   * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+   * - ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``
      - north
-     - x 975.84 to 981.60
+     - x 981.60 to 987.36
    * - ``scan_out[7:0]``
      - north
-     - x 1022.88 to 1049.76
+     - x 994.08 to 1005.60
+   * - ``clk``
+     - north
+     - x 1008.48
    * - ``m_axis_*``
      - north
-     - x 1183.20 to 1236.00
+     - x 1182.24 to 1241.76
    * - ``s_axil_*``
      - north
-     - x 50.40 to 449.76
+     - x 56.16 to 455.52
 
 The exact pin shapes are those of the final abstract. Inputs are timed as driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` at ``clk`` and ``cfg_clk``) and outputs as loaded with 20 fF, so the chip must drive each input at least as strongly and load each output no more. The external delays of each interface are given in the specification (KAMPALA-FWC specification, Port budgets).
 
 Routing over the block
 ----------------------
 
-- Metal1 to Metal5 belong to the block. The abstract obstructs these layers only where the block has shapes, which leaves gaps between them, so the chip must put a routing blockage on Metal1 to Metal5 over the whole outline and reach the pins from outside it.
-- TopMetal1 holds the block's supply straps. The abstract obstructs TopMetal1 over the whole span of the straps (x 33.28 to 2002.88 um and y 11.12 to 1277.86 um in run 8), so the chip routes no TopMetal1 over the block.
-- TopMetal2 is free. Nothing of the block is drawn on it (own check ``topmetal2`` on run 8), and the chip's TopMetal2 supply straps and signals can cross the block anywhere.
+- Metal1 to Metal5 belong to the block. In run 11 the abstract obstructs each of these layers with one rectangle of 2062.56 by 1288.98 um, the whole outline. The obstruction also covers the signal pins on the die edge, so the chip's router must reach the pins from outside the outline.
+- TopMetal1 holds the block's supply straps, which span x 39.04 to 2008.64 um and y 10.71 to 1278.27 um in run 11. The abstract obstructs TopMetal1 over the whole outline as well, so the chip routes no TopMetal1 over the block.
+- TopMetal2 is free. Nothing of the block is drawn on it (own check ``topmetal2`` on run 11), the abstract obstructs no TopMetal2 and no via layer, and the chip's TopMetal2 supply straps and signals can cross the block anywhere.
 
 Clocks
 ------
@@ -77,7 +80,7 @@ Clocks
 
 The latency of a sink is the delay from the clock port to the clock pin of a flip-flop or SRAM, taken midway between its early and late arrival, so without the 5% OCV derate. The port is driven by ``sg13g2_buf_8`` as in the constraints. Each corner was measured in a session of its own, with that corner's cell and SRAM libraries and sign-off's extraction of that corner.
 
-.. list-table:: Clock latency and skew, run 8 (``make integration-figures``)
+.. list-table:: Clock latency and skew, run 11 (``make integration-figures``)
    :header-rows: 1
 
    * - Clock
@@ -89,55 +92,55 @@ The latency of a sink is the delay from the clock port to the clock pin of a fli
      - Flip-flop mean (ns)
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 0.855
-     - 1.899
-     - 1.044
-     - 0.417
-     - 1.611
+     - 0.748
+     - 1.827
+     - 1.080
+     - 0.367
+     - 1.622
    * - ``clk``
      - typ (1.20 V, 25 C)
-     - 0.567
-     - 1.220
-     - 0.653
-     - 0.293
-     - 1.023
+     - 0.490
+     - 1.160
+     - 0.671
+     - 0.233
+     - 1.028
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.399
-     - 0.823
-     - 0.424
-     - 0.227
+     - 0.342
+     - 0.779
+     - 0.437
+     - 0.166
      - 0.686
    * - ``cfg_clk``
      - slow
-     - 1.640
-     - 1.683
-     - 0.042
-     - 0.042
-     - 1.653
+     - 1.602
+     - 1.656
+     - 0.054
+     - 0.054
+     - 1.643
    * - ``cfg_clk``
      - typ
-     - 1.029
-     - 1.055
-     - 0.026
-     - 0.026
-     - 1.043
+     - 1.010
+     - 1.052
+     - 0.043
+     - 0.043
+     - 1.042
    * - ``cfg_clk``
      - fast
-     - 0.688
-     - 0.709
-     - 0.021
-     - 0.021
-     - 0.700
+     - 0.681
+     - 0.710
+     - 0.029
+     - 0.029
+     - 0.703
 
-``clk`` reaches 6,834 flip-flops and the six SRAMs, ``cfg_clk`` 108 flip-flops. The least ``clk`` latency is at an SRAM clock pin at every corner (0.855 to 1.417 ns over the six SRAMs at the slow corner), so the skew over all sinks is larger than over the flip-flops. Mode shift gave the same figures as mode func at every corner.
+``clk`` reaches 6,834 flip-flops and the six SRAMs, ``cfg_clk`` 108 flip-flops. The least ``clk`` latency is at an SRAM clock pin at every corner (0.748 to 1.503 ns over the six SRAMs at the slow corner), so the skew over all sinks is larger than over the flip-flops. Mode shift gave the same figures as mode func at every corner.
 
 Skew between the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A path between the two clocks takes any difference between the edges at the two clock pins in full. If ``cfg_clk`` arrives late at its pin, the hold slack from ``clk`` to ``cfg_clk`` and the setup slack from ``cfg_clk`` to ``clk`` shrink by the same amount. If it arrives early, the other two shrink. The allowed skew is therefore the smallest of those slacks, which already hold the block's 0.05 ns hold uncertainty, its 5% OCV on both trees and the imbalance left by the root balancing.
 
-.. list-table:: Worst crossing slack in mode func and the skew it allows, run 8 (ns)
+.. list-table:: Worst crossing slack in mode func and the skew it allows, run 11 (ns)
    :header-rows: 1
 
    * - Corner
@@ -148,28 +151,28 @@ A path between the two clocks takes any difference between the edges at the two 
      - ``cfg_clk`` late by at most
      - ``cfg_clk`` early by at most
    * - slow
-     - 0.451
-     - 0.414
-     - 4.524
-     - 2.827
-     - 0.451
-     - 0.414
+     - 0.435
+     - 0.471
+     - 4.540
+     - 3.733
+     - 0.435
+     - 0.471
    * - typ
-     - 0.253
-     - 0.222
-     - 5.502
-     - 4.486
-     - 0.253
-     - 0.222
+     - 0.228
+     - 0.254
+     - 5.464
+     - 4.973
+     - 0.228
+     - 0.254
    * - fast
-     - 0.134
-     - 0.123
-     - 6.032
-     - 5.393
-     - 0.134
-     - 0.123
+     - 0.114
+     - 0.146
+     - 5.990
+     - 5.657
+     - 0.114
+     - 0.146
 
-The chip must deliver each ``cfg_clk`` rising edge to the block's ``cfg_clk`` pin no more than 0.134 ns after and no more than 0.123 ns before the coinciding ``clk`` edge at the ``clk`` pin, with its own OCV counted, and at the slow and typical corners within the wider windows above. In mode shift the hold slacks are the same and setup has more than 35 ns. We checked the window at the fast corner by delaying ``cfg_clk`` at its port by 0.134 ns, which took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns, and by advancing it 0.123 ns, which did the same to the other direction.
+The chip must deliver each ``cfg_clk`` rising edge to the block's ``cfg_clk`` pin no more than 0.114 ns after and no more than 0.146 ns before the coinciding ``clk`` edge at the ``clk`` pin, with its own OCV counted, and at the slow and typical corners within the wider windows above. In mode shift the hold slacks are the same and setup has more than 35 ns. We checked the window at the fast corner on run 11 by delaying ``cfg_clk`` at its port by 0.114 ns (a source latency on the clock), which took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns, and by advancing it 0.146 ns, which did the same to the other direction.
 
 The block's timing models hold no path between its two clocks, so timing the chip with them does not check this window. It must be checked on the chip's clock tree.
 
@@ -199,59 +202,59 @@ Either reset can be asserted alone:
 
 The full list is in the interface note (KAMPALA-FWC interface, Clocks and resets).
 
-The through bus has no reset, so ``ir_out_data`` keeps following ``ir_in_data`` three ``clk`` cycles later through a reset of either domain or both. After power-up it is unknown for the first three cycles. The testbench compares ``ir_out_data`` with ``ir_in_data`` of three cycles before at every ``clk`` edge, also in its ``reset_core``, ``reset_cfg`` and ``reset_both`` tests, which passed on the RTL, the synthesized netlist and the final netlist in the sign-off of run 8. The own check ``through_bus`` traces all 98 bits through exactly three register stages in the final netlist.
+The through bus has no reset, so ``ir_out_data`` keeps following ``ir_in_data`` three ``clk`` cycles later through a reset of either domain or both. After power-up it is unknown for the first three cycles. The testbench compares ``ir_out_data`` with ``ir_in_data`` of three cycles before at every ``clk`` edge, also in its ``reset_core``, ``reset_cfg`` and ``reset_both`` tests, which passed on the RTL, the synthesized netlist and the final netlist in the sign-off of run 11. The own check ``through_bus`` traces all 98 bits through exactly three register stages in the final netlist.
 
 Power
 -----
 
 The supplies are VDD and VSS at 1.2 V nominal (1.08 V and 1.32 V at the slow and fast corners). The six SRAMs take VDD on both their periphery and array pins, joined inside the block.
 
-.. list-table:: Power, run 8
+.. list-table:: Power, run 11
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
    * - Power on the testbench workload, typical corner
-     - 39.87 mW (33.2 mA at 1.2 V), of which 10.82 mW in the clock network and 2.84 mW in the SRAMs
+     - 39.94 mW (33.3 mA at 1.2 V), of which 11.06 mW in the clock network and 2.84 mW in the SRAMs
      - sign-off figure ``power_mw``, mode func
    * - Leakage, slow corner
-     - 59.5 uW, of which 6.5 uW in the SRAMs
+     - 59.46 uW, of which 6.53 uW in the SRAMs
      - ``make integration-figures``
    * - Leakage, typical corner
-     - 13.3 uW, of which 1.0 uW in the SRAMs
+     - 13.26 uW, of which 0.99 uW in the SRAMs
      - ``make integration-figures``
    * - Leakage, fast corner
-     - 30.4 uW, of which 2.4 uW in the SRAMs
+     - 30.32 uW, of which 2.35 uW in the SRAMs
      - ``make integration-figures``
    * - Static drop, VDD
-     - 3.21 mV (0.27%), limit 3%
+     - 3.66 mV (0.30%), limit 3%
      - sign-off ``ir``
    * - Static drop, VSS
-     - 2.12 mV (0.18%), limit 3%
+     - 2.09 mV (0.17%), limit 3%
      - sign-off ``ir``
 
-The workload power comes from the activity of the testbench's sustained workload, simulated without cell delays, so glitch power is left out. The leakage figures take the kit's Liberty of each corner with the functional constraints and the default static probability of the power analysis, not the workload's states. At the typical corner sign-off's leakage on the workload's activity is 13.2 uW.
+The workload power comes from the activity of the testbench's sustained workload, simulated without cell delays, so glitch power is left out. The leakage figures take the kit's Liberty of each corner with the functional constraints and the default static probability of the power analysis, not the workload's states. At the typical corner sign-off's leakage on the workload's activity is 13.23 uW.
 
 TopMetal2 grid
 ~~~~~~~~~~~~~~
 
-The block's supply pins are its TopMetal1 straps. They are 4.0 um wide and run the full height of the core, one VDD and one VSS strap every 100.8 um, so a strap of either net stands every 50.4 um. In run 8 the first VSS strap is at x 33.28 um and the first VDD strap at x 83.68 um.
+The block's supply pins are its TopMetal1 straps. They are 4.0 um wide and run the full height of the core, one VDD and one VSS strap every 100.8 um, so a strap of either net stands every 50.4 um. In run 11 the first VSS strap spans x 39.04 to 43.04 um and the first VDD strap x 89.44 to 93.44 um.
 
-The drop analysis feeds each rail where the chip's TopMetal2 straps are taken to cross the TopMetal1 straps, every 150 um along each strap (160 points a net, at y 86 um and every 150 um above it in run 8), and it takes the supply there as ideal. The chip's TopMetal2 grid must therefore:
+The drop analysis feeds each rail where the chip's TopMetal2 straps are taken to cross the TopMetal1 straps, every 150 um along each strap (160 points a net, at y 86 um and every 150 um above it in run 11), and it takes the supply there as ideal. The chip's TopMetal2 grid must therefore:
 
 - cross the block west to east with a VDD strap and a VSS strap at a pitch of 150 um or closer,
 - join each of them by TopVia2 to every TopMetal1 strap of its own net that it crosses, and
 - bring the supply to those crossings with its own drop, which adds to the block's.
 
-If the chip holds the block to the same 3% per rail, its grid may drop 32.8 mV on VDD and 33.9 mV on VSS to the crossings (run 8).
+If the chip holds the block to the same 3% per rail, its grid may drop 32.3 mV on VDD and 33.9 mV on VSS to the crossings (run 11).
 
 Test
 ----
 
 Every flip-flop is a scan flop. The block has eight chains, each with its own ``scan_in`` and ``scan_out`` port, and no chain changes clock.
 
-.. list-table:: Scan chains, run 8 (own check ``scan_shift``)
+.. list-table:: Scan chains, run 11 (own check ``scan_shift``)
    :header-rows: 1
 
    * - Chains
@@ -267,7 +270,7 @@ Every flip-flop is a scan flop. The block has eight chains, each with its own ``
      - ``cfg_clk``
      - 108
 
-- Shift runs both clock ports at 25 MHz and in phase, with ``scan_en`` and ``test_mode`` at 1 and both resets held high. Sign-off timed shift at +29.45 ns of setup slack and +0.065 ns of hold slack (run 8).
+- Shift runs both clock ports at 25 MHz and in phase, with ``scan_en`` and ``test_mode`` at 1 and both resets held high. Sign-off timed shift at +29.32 ns of setup slack and +0.067 ns of hold slack (run 11).
 - ``test_mode`` at 1 bypasses both reset synchronizers, so the reset ports act directly on the registers.
 - Each ``scan_out`` is driven by the last flip-flop of its chain in every mode, so its value in functional mode means nothing.
 - The SRAMs' built-in self-test ports are tied off inside the block (``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` inputs at 0), and each SRAM's ``A_DLY`` is tied to 1. The SRAMs can only be tested through the functional path.
