@@ -39,7 +39,7 @@ it 2062.56 by 1288.98 um (1.6002:1, 2.659 mm2). The margins are room for the pin
 the die corner at the origin and the routing tracks in step with the rows. The pins,
 the TopMetal1 straps and the feed points of the drop check are placed by query, so they
 follow the margins. The floorplan check holds the die to 1.6:1 within 0.3%. Repair and the clock tree raise utilization to
-54.0% after placement and 56.0% at the end of the flow (run 8).
+54.1% after placement and 55.8% at the end of the flow (run 11).
 
 The first estimate was 31,000 cells and 0.6 mm2 of cells on a core of about
 1,800 x 1,125 um. The RTL came in larger, mostly in the fit engine, and the core grew
@@ -125,8 +125,8 @@ next to a macro keep their vias.
 The sign-off drop check (3% per rail) is fed where the chip's TopMetal2 straps are
 taken to cross the TopMetal1 straps, every 150 um along each strap (320 points). ``scripts/power_sources.py`` writes these into
 ``signoff/kampala_fwc.power.toml`` from the floorplan, and the floorplan check fails if
-a point misses a strap or a strap has none. In run 8 sign-off read 39.9 mW on the
-testbench workload and a static drop of 3.2 mV (0.27%).
+a point misses a strap or a strap has none. In run 11 sign-off read 39.9 mW on the
+testbench workload and a static drop of 3.66 mV (0.30%) on VDD and 2.09 mV (0.17%) on VSS.
 
 Scan
 ----
@@ -147,11 +147,14 @@ The ``clk`` tree spans the die and the ``cfg_clk`` tree only the register file, 
 tree builder leaves ``cfg_clk`` about 0.87 ns earlier at the slow corner. Right after the
 tree, ``flow/cts.tcl`` inserts delay cells between the ``cfg_clk`` port and its root
 buffer until the mean register latencies of both clocks agree within 100 ps on the
-placement estimate. In run 8 two cells (``sg13g2_dlygate4sd3_1`` and
-``sg13g2_dlygate4sd1_1``) brought ``cfg_clk`` from 0.79 to 1.65 ns against 1.66 ns for
-``clk``. Extracted wires are lighter on the long ``clk`` tree than the estimate. On
-sign-off's extraction of the routed layout ``cfg_clk`` arrives 42 ps after ``clk`` at the
-slow corner (1.654 against 1.612 ns) and 14 ps after it at the fast corner.
+placement estimate. Extracted wires are lighter on the long ``clk`` tree than the
+estimate, so of the candidate cells the step prefers one that leaves ``cfg_clk`` no later
+than ``clk``. In run 11 two cells (``sg13g2_dlygate4sd3_1`` and
+``sg13g2_dlygate4sd1_1``) brought ``cfg_clk`` from 0.79 to 1.65 ns against 1.71 ns for
+``clk`` on the estimate. On sign-off's extraction of the routed layout ``cfg_clk``
+arrives 21 ps after ``clk`` at the slow corner (1.643 against 1.623 ns). Run 9, whose
+step had picked a cell that left ``cfg_clk`` 22 ps late on the estimate, ended 103 ps
+apart at sign-off.
 
 Checks
 ------
