@@ -136,6 +136,7 @@ include flow/views.mk
 include scripts/checks.mk
 include scripts/integration.mk
 include scripts/classes.mk
+include eco/eco.mk
 
 # TESTS
 # Both runs go ahead when the first one fails, and the target fails if either did.
