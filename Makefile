@@ -45,7 +45,7 @@ $(BUILD)/floorplan.stamp: $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl \
 $(FLOW_OUT)/1_floorplan.odb: $(BUILD)/floorplan.stamp
 	$(call layout,floorplan)
 
-$(BUILD)/place.stamp: $(FLOW_OUT)/1_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/buffer_trees.tcl \
+$(BUILD)/place.stamp: $(FLOW_OUT)/1_floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/tie_cells.tcl flow/buffer_trees.tcl \
 		flow/reports.tcl flow/report_stages.tcl tools/layout_hooks.tcl FORCE
 	$(stamp)
 

@@ -8,6 +8,7 @@ remove_buffers
 source flow/tie_cells.tcl
 set tied_pins [detach_tied_pins]
 global_placement -density $place_density -skip_io
+source flow/spares.tcl
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
@@ -15,6 +16,7 @@ source flow/scan_stitch.tcl
 # TIES AND BUFFER TREES
 # Both are built on the first placement, and the second one places their cells.
 share_tie_cells $tied_pins
+set_dont_touch $spare_gate_names
 source flow/buffer_trees.tcl
 global_connect
 

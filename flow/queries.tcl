@@ -60,9 +60,11 @@ proc flop_loads {net} {
     return $found
 }
 
-# A reset synchronizer's first stage loads a reset port.
+# A reset synchronizer's first stage loads a reset port. A tied data pin is open from the
+# first placement until the ties are shared.
 proc synchronizer_first_stage {flop} {
-    expr {[source_port [[$flop findITerm D] getNet]] in {rst_n cfg_rst_n}}
+    set net [[$flop findITerm D] getNet]
+    expr {$net ne "NULL" && [source_port $net] in {rst_n cfg_rst_n}}
 }
 
 # The through bus is three register stages with no logic between them, so its flops are

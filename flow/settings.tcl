@@ -50,6 +50,31 @@ set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# by level from
 set scan_enable_leaf_diameter 90
 set scan_enable_tree_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# SPARE CELLS
+# Pitch and reach are derived in doc/floorplan.rst from the wire that a spare X1 gate drives
+# within 5% of the period at the slow corner. Each cluster fills two rows.
+set spare_pitch 320.0
+set spare_reach 380.0
+set spare_cluster_rows 2
+set spare_mix {
+    sg13g2_sdfrbpq_1 2
+    sg13g2_mux2_1 1
+    sg13g2_dlygate4sd3_1 2
+    sg13g2_xor2_1 1
+    sg13g2_a21oi_1 1
+    sg13g2_o21ai_1 1
+    sg13g2_and2_1 2
+    sg13g2_or2_1 2
+    sg13g2_nand2_1 4
+    sg13g2_nor2_1 4
+    sg13g2_buf_8 1
+    sg13g2_buf_2 1
+    sg13g2_inv_4 1
+    sg13g2_inv_1 2
+    sg13g2_tiehi 1
+    sg13g2_tielo 1
+}
+
 # CLOCK TREE AND REPAIR
 set cts_cluster_size 8
 set cts_cluster_diameter 60
