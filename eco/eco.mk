@@ -23,3 +23,55 @@ $(ECO1)/design.json: $(ECO1)/src.stamp
 	python3 eco/rebase_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) $@
 
 eco1-src: $(ECO1)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+# This netlist is the ECO level's synthesized design, which sign-off's equivalence check
+# compares with the final netlist of the ECO. It is not laid out.
+ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1)/design.json"))["files"]))')
+
+$(ECO1)/synth.stamp: $(ECO1)/design.json tools/synth.tcl constraints/func.sdc constraints/common.sdc FORCE
+	$(stamp)
+
+$(ECO1)/synth/kampala_fwc.v: private RTL_FILES = $(ECO1_RTL)
+$(ECO1)/synth/kampala_fwc.v: $(ECO1)/synth.stamp
+	$(call synthesize,$(ECO1)/synth)
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1)/synth/kampala_fwc.v
+
+# LAYOUT OF THE ECO
+# The ECO script works on the base's final database, with spare cells only, and leaves its
+# database, DEF, netlist, parasitics and GDS in build/eco1/pnr.
+ECO1_OUT := $(ECO1)/pnr
+
+$(ECO1)/eco.stamp: $(FLOW_OUT)/5_final.odb eco/eco1/eco1.tcl eco/eco_queries.tcl $(LAYOUT_COMMON) flow/reports.tcl \
+		tools/layout_hooks.tcl scripts/def2gds.py FORCE
+	$(stamp)
+
+$(ECO1_OUT)/6_eco.gds: $(ECO1)/eco.stamp | $(FLOW_OUT)/5_final.gds
+	$(call layout_eco,eco/eco1/eco1.tcl,$(ECO1_OUT),$(FLOW_OUT))
+	cat $(ECO1_OUT)/6_eco.changes.rpt $(ECO1_OUT)/6_eco.rpt
+	klayout -zz -r scripts/def2gds.py -rd def_file=$(ECO1_OUT)/6_eco.def -rd gds_file=$@ > $(ECO1_OUT)/gds.log 2>&1 \
+	    || { tail -20 $(ECO1_OUT)/gds.log; exit 1; }
+
+.PHONY: eco1
+eco1: $(ECO1_OUT)/6_eco.gds $(ECO1)/synth/kampala_fwc.v
+
+# EQUIVALENCE OF THE ECO
+# The ECO's final netlist against the patched RTL, and a copy in which the spare and2 that
+# masks the ID's bit 0 is an or2, which must be found unequal.
+.PHONY: eco1-equiv eco1-equiv-bad
+
+eco1-equiv: private RTL_FILES = $(ECO1_RTL)
+eco1-equiv: $(ECO1_OUT)/6_eco.gds $(ECO1)/synth/kampala_fwc.v
+	$(call equivalence,$(ECO1_OUT)/6_eco.v,$(ECO1)/synth/stages,$(ECO1)/equiv)
+
+eco1-equiv-bad: private RTL_FILES = $(ECO1_RTL)
+eco1-equiv-bad: $(ECO1_OUT)/6_eco.gds $(ECO1)/synth/kampala_fwc.v
+	mkdir -p $(ECO1)/equiv-bad
+	perl -0pe 's/sg13g2_and2_1(\s+spare_\w+\s*\([^;]*\.X\(eco_read_data_0\))/sg13g2_or2_1$$1/' $(ECO1_OUT)/6_eco.v \
+	    > $(ECO1)/equiv-bad/broken.v
+	! cmp -s $(ECO1_OUT)/6_eco.v $(ECO1)/equiv-bad/broken.v
+	status=0; $(call equivalence,$(ECO1)/equiv-bad/broken.v,$(ECO1)/synth/stages,$(ECO1)/equiv-bad/run) \
+	    > $(ECO1)/equiv-bad/log 2>&1 || status=$$?; \
+	    tail -1 $(ECO1)/equiv-bad/log; test $$status -eq 1
