@@ -98,6 +98,8 @@ if {[llength $reset_roots] != 2} {
 }
 # The nets above the leaves run for up to a millimetre with few loads, where a switching
 # neighbour could pull them far enough to reset registers. They get double spacing.
+# Their drivers stay FIRM at the cluster centres through the timed placement, which
+# otherwise drew them hundreds of microns towards the root.
 create_ndr -name reset_trunk -spacing *2
 set index 0
 foreach mux $reset_roots {
@@ -105,6 +107,7 @@ foreach mux $reset_roots {
     foreach net [build_buffer_tree [$output getNet] reset$index $reset_tree_cells $reset_leaf_diameter \
             [pin_location $output]] {
         assign_ndr -ndr reset_trunk -net $net
+        [[$block findNet $net] getFirstDriverInst] setPlacementStatus FIRM
     }
     incr index
 }

@@ -22,6 +22,11 @@ global_connect
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -density $place_density -timing_driven -incremental
+foreach inst [$block getInsts] {
+    if {[string match reset*_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 estimate_parasitics -placement
 
 # PORTS AND ELECTRICAL REPAIR
