@@ -4,7 +4,8 @@
 # clustered by the fanout limit within the leaf diameter, each cluster gets a buffer at its
 # centre, and the buffers are clustered in turn with the diameter tripled at each level.
 # The root buffer sits at the source. CELLS gives the buffer of each level from the loads.
-proc build_buffer_tree {root prefix cells leaf_diameter source} {
+# With a REACH, no load of a trunk net lies further than that from its driver.
+proc build_buffer_tree {root prefix cells leaf_diameter source {reach 0}} {
     set block [ord::get_db_block]
     set points {}
     foreach iterm [$root getITerms] {
@@ -69,11 +70,56 @@ proc build_buffer_tree {root prefix cells leaf_diameter source} {
     lappend trunk [$net getName]
     incr count
 
+    # Repeaters on the trunk
+    if {$reach > 0} {
+        foreach name $trunk {
+            foreach net [add_repeaters [$block findNet $name] $reach $prefix count] {
+                lappend trunk $net
+                lappend objects [[[$block findNet $net] getFirstDriverInst] getName] $net
+            }
+        }
+    }
+
     # Repairs rebuild cells that they did not place, unless the cells and nets are under
     # dont_touch.
     set_dont_touch $objects
     puts "buffer tree: [$root getName] reaches $loads loads through [expr {$level + 1}] levels of $count buffers"
     return $trunk
+}
+
+# Each load of NET further than REACH from the driver is moved behind a chain of repeaters,
+# copies of the driver on the straight line to it. Returns the new nets.
+proc add_repeaters {net reach prefix count_name} {
+    upvar $count_name count
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $reach]
+    set driver [$net getFirstOutput]
+    set master [[$driver getInst] getMaster]
+    lassign [pin_location $driver] driver_x driver_y
+    set nets {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [pin_location $iterm] load_x load_y
+        set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+        set steps [expr {int(ceil(double($distance) / $reach))}]
+        if {$steps < 2} continue
+
+        $iterm disconnect
+        set input $net
+        for {set step 1} {$step < $steps} {incr step} {
+            set repeater [odb::dbInst_create $block $master ${prefix}_buffer_$count]
+            set output [odb::dbNet_create $block ${prefix}_tree_$count]
+            [$repeater findITerm A] connect $input
+            [$repeater findITerm X] connect $output
+            place_at $repeater [list [expr {$driver_x + ($load_x - $driver_x) * $step / $steps}] \
+                [expr {$driver_y + ($load_y - $driver_y) * $step / $steps}]]
+            lappend nets [$output getName]
+            set input $output
+            incr count
+        }
+        $iterm connect $input
+    }
+    return $nets
 }
 
 # RESETS
@@ -96,8 +142,8 @@ foreach flop [$block getInsts] {
 if {[llength $reset_roots] != 2} {
     error "buffer tree: found [llength $reset_roots] bypass muxes, expected two"
 }
-# The nets above the leaves run for up to a millimetre with few loads, where a switching
-# neighbour could pull them far enough to reset registers. They get double spacing.
+# The nets above the leaves have few loads, so a switching neighbour can pull a long one far
+# enough to reset registers. Repeaters bound their reach, and they get double spacing.
 # Their drivers stay FIRM at the cluster centres through the timed placement, which
 # otherwise drew them hundreds of microns towards the root.
 create_ndr -name reset_trunk -spacing *2
@@ -105,7 +151,7 @@ set index 0
 foreach mux $reset_roots {
     set output [$mux findITerm X]
     foreach net [build_buffer_tree [$output getNet] reset$index $reset_tree_cells $reset_leaf_diameter \
-            [pin_location $output]] {
+            [pin_location $output] $reset_trunk_reach] {
         assign_ndr -ndr reset_trunk -net $net
         [[$block findNet $net] getFirstDriverInst] setPlacementStatus FIRM
     }
