@@ -75,3 +75,24 @@ eco1-equiv-bad: $(ECO1_OUT)/6_eco.gds $(ECO1)/synth/kampala_fwc.v
 	status=0; $(call equivalence,$(ECO1)/equiv-bad/broken.v,$(ECO1)/synth/stages,$(ECO1)/equiv-bad/run) \
 	    > $(ECO1)/equiv-bad/log 2>&1 || status=$$?; \
 	    tail -1 $(ECO1)/equiv-bad/log; test $$status -eq 1
+
+# OWN CHECKS, VIEWS AND MASKS OF THE ECO
+# The base's checks and view rules run again on the ECO's layout. The chains are the
+# base's, so the scan check compares them with the base's stitch report. The ECO keeps the
+# base's pins and obstructions, so its LEF must equal the base's.
+ECO1_CHECKS := CHECKS_LAYOUT=$(ECO1_OUT) CHECKS_STAGE=6_eco CHECKS_OUT=$(ECO1)/checks \
+    CHECKS_DESIGN=$(ECO1_SRC)/design.json CHECKS_PLACE_LOG=$(FLOW_OUT)/place.log
+ECO1_VIEWS := VIEWS=$(ECO1)/views FINAL_DB=$(ECO1_OUT)/6_eco.odb VIEW_GDS=$(ECO1_OUT)/6_eco.gds
+
+.PHONY: eco1-own-checks eco1-views eco1-masks
+
+eco1-own-checks: $(ECO1_OUT)/6_eco.gds
+	$(MAKE) own-checks own-checks-bad $(ECO1_CHECKS)
+
+eco1-views: $(ECO1_OUT)/6_eco.gds
+	$(MAKE) views views-bad $(ECO1_VIEWS)
+	$(MAKE) build/views/kampala_fwc.lef
+	diff build/views/kampala_fwc.lef $(ECO1)/views/kampala_fwc.lef && echo "eco1-views: LEF equal to the base's"
+
+eco1-masks: $(ECO1_OUT)/6_eco.gds
+	$(PYTHON_EXE) scripts/mask_diff.py $(FLOW_OUT)/5_final.gds $(ECO1_OUT)/6_eco.gds | tee $(ECO1)/masks.txt

@@ -65,10 +65,12 @@ clone-report: $(CLONE)/one/clones.rpt $(CLONE)/two/clones.rpt
 # HAND-OFF VIEWS
 # Each corner's parasitics and timing model come from a session with that corner alone.
 # A session's folder under sessions/ names its step for flow/views.tcl.
+# The ECO level makes its views with these three set on make's line.
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 FINAL_DB := $(FLOW_OUT)/5_final.odb
-VIEW_INPUTS := $(FLOW_OUT)/5_final.gds flow/views.tcl constraints/func.sdc \
+VIEW_GDS := $(FLOW_OUT)/5_final.gds
+VIEW_INPUTS := $(VIEW_GDS) flow/views.tcl constraints/func.sdc \
     constraints/common.sdc
 
 $(VIEWS)/%: export VIEWS_OUT := $(VIEWS)
@@ -86,7 +88,7 @@ $(VIEWS)/kampala_fwc_shift.sdc: private FLOW_OUT := $(VIEWS)/sessions/shift
 $(VIEWS)/kampala_fwc_shift.sdc: $(VIEW_INPUTS) constraints/shift.sdc
 	$(call layout,views)
 
-$(VIEWS)/kampala_fwc.gds: $(FLOW_OUT)/5_final.gds
+$(VIEWS)/kampala_fwc.gds: $(VIEW_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 

@@ -3,9 +3,14 @@
 # on a planted fault and passes only when every one of them fails with the expected reason.
 include tools/sim.mk
 
-CHECKS_OUT := build/checks
-CHECKS_LAYOUT := build/flow/pnr
+# The ECO level runs the same checks on its own layout by setting these on make's line.
+CHECKS_OUT ?= build/checks
+CHECKS_LAYOUT ?= build/flow/pnr
+CHECKS_STAGE ?= 5_final
+CHECKS_DESIGN ?= design.json
+CHECKS_PLACE_LOG ?= $(CHECKS_LAYOUT)/place.log
 CHECKS_BAD := $(CHECKS_OUT)/bad
+CHECKS_FINAL := $(CHECKS_LAYOUT)/$(CHECKS_STAGE)
 
 .PHONY: own-checks own-checks-bad
 
@@ -13,12 +18,12 @@ own-checks:
 	mkdir -p $(CHECKS_OUT)
 	passed=0; failed=0; \
 	for check in \
-	    "python3 scripts/scan_shift.py $(CHECKS_LAYOUT)/5_final.v $(CHECKS_OUT)/scan_shift $(CHECKS_LAYOUT)/place.log" \
-	    "python3 scripts/xcheck.py netlist $(CHECKS_LAYOUT)/5_final.v $(CHECKS_OUT)/xcheck" \
-	    "python3 scripts/xcheck.py rtl design.json $(CHECKS_OUT)/xcheck" \
-	    "python3 scripts/topmetal2.py $(CHECKS_LAYOUT)/5_final.gds" \
-	    "python3 scripts/through_bus.py $(CHECKS_LAYOUT)/5_final.v $(CHECKS_LAYOUT)/5_final.def" \
-	    "python3 scripts/clock_gating.py $(CHECKS_LAYOUT)/5_final.v $(CHECKS_OUT)/clock_gating.txt" \
+	    "python3 scripts/scan_shift.py $(CHECKS_FINAL).v $(CHECKS_OUT)/scan_shift $(CHECKS_PLACE_LOG)" \
+	    "python3 scripts/xcheck.py netlist $(CHECKS_FINAL).v $(CHECKS_OUT)/xcheck" \
+	    "python3 scripts/xcheck.py rtl $(CHECKS_DESIGN) $(CHECKS_OUT)/xcheck" \
+	    "python3 scripts/topmetal2.py $(CHECKS_FINAL).gds" \
+	    "python3 scripts/through_bus.py $(CHECKS_FINAL).v $(CHECKS_FINAL).def" \
+	    "python3 scripts/clock_gating.py $(CHECKS_FINAL).v $(CHECKS_OUT)/clock_gating.txt" \
 	    "scripts/clock_slew.sh constraints"; do \
 	    if $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
@@ -38,12 +43,12 @@ fi;
 endef
 
 own-checks-bad:
-	tests/checks/make_bad_inputs.sh $(CHECKS_LAYOUT) $(CHECKS_BAD)
+	tests/checks/make_bad_inputs.sh $(CHECKS_LAYOUT) $(CHECKS_BAD) $(CHECKS_STAGE)
 	passed=0; failed=0; \
-	$(call bad_run,scan_shift,^FAIL scan_shift: chain 3 does not .*.1 of 8 chains,python3 scripts/scan_shift.py $(CHECKS_BAD)/scan_broken.v $(CHECKS_BAD)/scan_shift $(CHECKS_LAYOUT)/place.log) \
+	$(call bad_run,scan_shift,^FAIL scan_shift: chain 3 does not .*.1 of 8 chains,python3 scripts/scan_shift.py $(CHECKS_BAD)/scan_broken.v $(CHECKS_BAD)/scan_shift $(CHECKS_PLACE_LOG)) \
 	$(call bad_run,xcheck,^FAIL xcheck \(netlist\): 1 of 9,python3 scripts/xcheck.py netlist $(CHECKS_BAD)/x_output.v $(CHECKS_BAD)/xcheck) \
 	$(call bad_run,topmetal2,^FAIL topmetal2: .* and 2 TM2.bR violations,python3 scripts/topmetal2.py $(CHECKS_BAD)/topmetal2_pairs.gds) \
-	$(call bad_run,through_bus,^FAIL through_bus: 97 of 98 bits,python3 scripts/through_bus.py $(CHECKS_BAD)/bus_short.v $(CHECKS_LAYOUT)/5_final.def) \
+	$(call bad_run,through_bus,^FAIL through_bus: 97 of 98 bits,python3 scripts/through_bus.py $(CHECKS_BAD)/bus_short.v $(CHECKS_FINAL).def) \
 	$(call bad_run,clock_gating,^FAIL clock_gating: .* has no clock,python3 scripts/clock_gating.py $(CHECKS_BAD)/clock_open.v $(CHECKS_BAD)/clock_gating.txt) \
 	$(call bad_run,clock_slew,^FAIL clock_slew: 1 clock-path,scripts/clock_slew.sh $(CHECKS_BAD)/constraints) \
 	echo "own-checks-bad: $$passed failed as they should, $$failed did not"; \

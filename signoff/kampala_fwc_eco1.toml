@@ -10,3 +10,28 @@ related_clocks = [["clk", "cfg_clk"]]
 synth = "build/eco1/synth/kampala_fwc.v"
 def = "build/eco1/pnr/6_eco.def"
 gds = "build/eco1/pnr/6_eco.gds"
+
+# FROZEN BASE
+# ECO 1 is a metal-only change on the final layout of the base: the same cells in the same
+# places, fill included, with the base's ports, pin shapes, pin order and outline. The
+# database of the base is written by a newer schema than the check reads, so it starts
+# from the base's final DEF.
+[frozen]
+start = "build/flow/pnr/5_final.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
