@@ -10,6 +10,7 @@ STAGES = {
     "4_route": "Routing",
     "4_eco": "ECO",
     "5_final": "Final",
+    "6_eco": "ECO 1",
 }
 CLASSES = [
     ("flops", "flops"),
@@ -22,6 +23,7 @@ CLASSES = [
     ("scan_enable_tree", "scan-enable tree buffers"),
     ("repair_buffers", "repair buffers and inverters"),
     ("antenna", "antenna cells"),
+    ("spare_cells", "spare cells"),
 ]
 BUFFERS = ("clock_tree", "reset_tree", "scan_enable_tree", "repair_buffers")
 EXCLUDED = [("sram", "SRAM macros"), ("fill", "fill"), ("decap", "decap")]
@@ -31,6 +33,7 @@ NOTES = [
     "A delay cell on a clock net, such as the cfg_clk root balance cells, counts as a "
     "clock-tree buffer and not as a delay cell.",
     "Buffers and inverters is the sum of the clock-tree, reset-tree, scan-enable tree and repair rows.",
+    "Spare cells count whether an ECO uses them or not. The ties of their inputs count as tie cells.",
 ]
 
 

@@ -8,9 +8,9 @@ set clock_ports {clk cfg_clk}
 set reset_synchronizers {u_rst_sync_clk u_rst_sync_cfg}
 
 # Classes in the order of the table, and the master patterns that put a cell in each.
-# The trees are found by tracing and come before the name rules. Every standard cell must
+# The trees are found by tracing and, with the spare cells, come before the name rules. Every standard cell must
 # match a rule, so a new cell kind stops the script instead of falling into logic.
-set classes {flops logic clock_gates tie_cells delay_cells clock_tree reset_tree scan_enable_tree repair_buffers antenna}
+set classes {flops logic clock_gates tie_cells delay_cells clock_tree reset_tree scan_enable_tree repair_buffers antenna spare_cells}
 set excluded {decap fill sram}
 set name_rules {
     decap          {sg13g2_decap_*}
@@ -158,6 +158,8 @@ proc class_of {inst} {
     if {[$master isBlock]} {
         return [expr {$name in $::sram_masters ? "sram" : ""}]
     }
+    # Spare cells carry the name that the placement gives them, used or not.
+    if {[string match spare_* [$inst getName]]} { return spare_cells }
     if {[dict exists $::clock_tree $inst]} { return clock_tree }
     if {[dict exists $::reset_tree $inst]} { return reset_tree }
     if {[dict exists $::scan_enable_tree $inst]} { return scan_enable_tree }

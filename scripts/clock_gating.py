@@ -19,6 +19,7 @@ UNITS = [
     ("register file", ("u_axil_regs.", "u_axil_clear.")),
     ("through bus", ("u_through_bus.",)),
     ("reset synchronizers", ("u_rst_sync_",)),
+    ("spare cells", ("spare_",)),
 ]
 
 
