@@ -14,7 +14,7 @@ from scan_shift import Failure, read_netlist  # noqa: E402
 USAGE = "usage: layout_picture.py DEF NETLIST PNG [CAPTION]"
 WIDTH = 1000                   # pixels
 MARGIN = 160.0                 # um beside the die for the pin marks and their labels
-LEGEND = 230.0                 # um below the die
+LEGEND = 275.0                 # um below the die
 PIN_MARK = 18.0
 LOCAL_NET = 16                 # nets with more pins (resets, enables, scan) carry no unit
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -29,6 +29,10 @@ PAINTED = [
     ("through bus", 0xD55E00),
 ]
 OTHER = ("clock tree and others", 0xB4B4B4)
+SPARE = ("spare cluster", 0xFF00FF)
+SPARE_USED = ("spare cell in use", 0x000000)
+SPARE_FRAME = 14.0             # um around a cluster, so that it shows at this scale
+FREE_PINS = ("CLK", "RESET_B", "SCD", "SCE")
 PIN_GROUPS = [
     ("adc", ("adc_",)),
     ("ir_in", ("ir_in_data",)),
@@ -177,6 +181,8 @@ def main():
     cells = {name: layer(name, colour) for name, colour in PAINTED}
     cells[OTHER[0]] = layer(OTHER[0], OTHER[1])
     straps = layer("TopMetal1 straps", 0x7A5C00, pattern=2, width=0)
+    spares = layer(SPARE[0], SPARE[1], pattern=1, width=2)
+    spares_used = layer(SPARE_USED[0], SPARE_USED[1])
     srams = layer("SRAM", 0xEEEEF4, frame=0x303030, width=2)
     windows = layer("through-bus windows", 0x8B0000, pattern=1, width=2)
     outline = layer("die", 0x000000, pattern=1, width=1)
@@ -185,6 +191,8 @@ def main():
 
     # CELLS AND SRAMS
     drawn = {}
+    clusters = {}
+    used = 0
     for name, master, x, y, orientation in design["cells"]:
         if master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
             continue
@@ -205,9 +213,21 @@ def main():
             continue
         if name not in netlist_cells:
             raise Failure("%s of the DEF is not in the netlist" % name)
+        # A spare cell is in use once one of its inputs is off the ties.
+        if name.startswith("spare_"):
+            cluster = name.split("_")[1]
+            clusters[cluster] = clusters.get(cluster, box) + box
+            inputs = [nets for pin, nets in netlist_cells[name][1].items() if pin in ("A", "B", "A0", "A1", "A2",
+                      "B1", "S", "D", "X") and pin not in FREE_PINS]
+            if any(not net.startswith("tied_") for nets in inputs for net in nets):
+                spares_used.insert(box.enlarged(db.DVector(4.0, 4.0)))
+                used += 1
         painted = units.get(name, OTHER[0])
         cells[painted].insert(box)
         drawn[painted] = drawn.get(painted, 0) + 1
+
+    for box in clusters.values():
+        spares.insert(box.enlarged(db.DVector(SPARE_FRAME, SPARE_FRAME)))
 
     # CORRIDOR AND GRID
     for name, box in sorted(design["regions"].items()):
@@ -261,7 +281,7 @@ def main():
     # LEGEND
     entries = [(name, cells[name]) for name, _ in PAINTED] + [(OTHER[0], cells[OTHER[0]])] + \
         [("SRAM", srams), ("through-bus window", windows), ("blocked corridor", blocked),
-         ("TopMetal1 strap", straps), ("pins", pins)]
+         ("TopMetal1 strap", straps), ("pins", pins), (SPARE[0], spares), (SPARE_USED[0], spares_used)]
     columns, swatch = 4, 28.0
     step = die.width() / columns
     for number, (name, shapes) in enumerate(entries + [(None, None)]):
@@ -278,7 +298,7 @@ def main():
 
     source = db.DText("drawn from %s and %s by scripts/layout_picture.py, unnamed logic by its neighbours"
                       % (os.path.basename(def_path), os.path.basename(netlist)),
-                      db.DTrans(db.DVector(die.left, die.bottom - PIN_MARK - 40 - 3 * 45 - swatch / 2)))
+                      db.DTrans(db.DVector(die.left, die.bottom - PIN_MARK - 40 - 4 * 45 - swatch / 2)))
     source.valign = db.VAlign.VAlignCenter
     texts.insert(source)
 
@@ -301,8 +321,9 @@ def main():
     area = db.DBox(die.left - MARGIN, die.bottom - PIN_MARK - LEGEND, die.right + MARGIN, die.top + MARGIN / 2)
     height = int(round(WIDTH * area.height() / area.width()))
     view.save_image_with_options(png, WIDTH, height, 0, 1, 0, area, False)
-    print("layout_picture: %s, %d x %d pixels, %s" % (png, WIDTH, height, ", ".join(
-        "%d %s cells" % (drawn.get(name, 0), name) for name in [name for name, _ in PAINTED] + [OTHER[0]])))
+    print("layout_picture: %s, %d x %d pixels, %s, %d spare clusters with %d cells in use" % (png, WIDTH, height, ", ".join(
+        "%d %s cells" % (drawn.get(name, 0), name) for name in [name for name, _ in PAINTED] + [OTHER[0]]),
+        len(clusters), used))
     return 0
 
 
