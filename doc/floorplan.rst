@@ -192,9 +192,64 @@ clusters of eight loads within the leaf diameter, each with a buffer at its cent
 clusters of eight buffers with the diameter tripled at each level, and a root buffer at
 the source. The reset leaves take ``sg13g2_buf_4`` within 150 um (about 120 fF, 0.2 ns
 at the slow corner), the levels above ``sg13g2_buf_8`` and ``sg13g2_buf_16``, and the
-reset trunks above the leaves have double spacing. ``scan_en`` is held in every timed
+reset trunks above the leaves have double spacing. From release 1.2 a trunk load more
+than 400 um from its driver sits behind a chain of copies of that driver, and the trunk
+drivers stay FIRM at their cluster centres through the timed placement. The layout's
+crosstalk estimate flagged a lone trunk wire from about 700 um between driver and load
+(run 16). ``scan_en`` is held in every timed
 mode, so its leaves take ``sg13g2_buf_1`` within 90 um (about 0.5 ns against the 2.5 ns
 limit). The ties and the trees are under dont_touch, so that later repairs keep them.
+
+Spare cells
+-----------
+
+From release 1.2 the base layout carries spare cells, so that a late change can go in on
+the metal layers alone. They are placed by ``flow/spares.tcl`` right after the first
+global placement, before the chains are stitched and the ties shared.
+
+The mix follows what small metal-only patches are made of. Inverting two-input gates
+build any function and make up most of a patch, so they come four to a cluster. The
+non-inverting gates save an inverter where the sense must be kept, and the and-or cells,
+the mux and the exclusive-or cover selects, enables and compares. Buffers of two sizes
+split or drive a long net, delay cells fix hold, and two scan flops with reset hold new
+state. A tie of each value lets a pin take a new constant.
+
+==========================================================  =====  ==========
+Cells of one cluster                                        Count  Width (um)
+==========================================================  =====  ==========
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``                       4, 4   15.36
+``sg13g2_and2_1``, ``sg13g2_or2_1``                         2, 2   9.60
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``                      1, 1   4.80
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``                        1, 1   8.64
+``sg13g2_inv_1``, ``sg13g2_inv_4``                          2, 1   5.76
+``sg13g2_buf_2``, ``sg13g2_buf_8``                          1, 1   8.64
+``sg13g2_dlygate4sd3_1``                                    2      8.64
+``sg13g2_sdfrbpq_1``                                        2      33.60
+``sg13g2_tiehi``, ``sg13g2_tielo``                          1, 1   3.84
+Total                                                       27     98.88
+==========================================================  =====  ==========
+
+A cluster fills two rows of about 51 um, 373.8 um2 in all. Its size is set by the reach.
+A spare X1 gate (``sg13g2_nand2_1``) at the slow corner, with an input slew of 0.1 ns,
+reaches 0.357 ns, 5% of the 7.143 ns period, at a load of about 65 fF. Less its own
+loads, that leaves about 59 fF of wire, or 340 um at the layout's 0.173 fF/um. An ECO net
+then runs from the logic it joins to the nearest cluster, so every point of the free rows
+must lie within 340 um (Manhattan) of a cluster centre. A square grid of pitch p leaves
+no point further than p from the centre of its tile, and we took p = 320 um. That gives
+7 x 4 grid points over the core. A point whose place lies under an SRAM, its 20 um halo,
+the corridor blockages or a fenced window moves to the nearest free place within half a
+pitch. All 28 clusters found a place. The script samples the free rows every 16 um and
+stops the flow if a point lies beyond the reach; the farthest lies 303 um from a cluster
+centre.
+
+The 28 clusters hold 756 cells and 10,465 um2, 1.2% of the final standard-cell area
+(0.5 to 1.5% was the aim). Their 1,232 inputs are tied low through the shared ties,
+which take 165 more tie cells than release 1.1. The clusters are placed FIRM, so
+placement, legalization and repair work around them, and the gates are under dont_touch
+with their outputs open. The spare flops run on ``clk`` and its synchronized reset and are
+stitched into chains 0 to 6 like every other ``clk`` flop, so a change needs only their D
+and Q. They are left without dont_touch, because the tree builder stops on a flop that
+has it. Their clocks are free-running, since the spare cells hold no clock gate.
 
 Checks
 ------

@@ -56,10 +56,11 @@ set scan_enable_leaf_diameter 90
 set scan_enable_tree_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # SPARE CELLS
-# Pitch and reach are derived in doc/floorplan.rst from the wire that a spare X1 gate drives
-# within 5% of the period at the slow corner. Each cluster fills two rows.
+# A spare X1 gate drives about 340 um of wire within 5% of the period at the slow corner
+# (doc/floorplan.rst), so every free point must lie that close to a cluster. A square grid
+# of 320 um leaves each point within 320 um of its tile's centre. Each cluster fills two rows.
 set spare_pitch 320.0
-set spare_reach 380.0
+set spare_reach 340.0
 set spare_cluster_rows 2
 set spare_mix {
     sg13g2_sdfrbpq_1 2
