@@ -82,3 +82,61 @@ The block plan was reviewed before design work against the requirements alone. E
      - medium
      - The specification splits a region into consecutive 48-sample windows, keeps the first five and the last one when there are more than six, labels the first surface and the last bottom, and a single window surface.
      - ``segments``
+
+ECO 1
+-----
+
+The change request of ECO 1 (the ``SATURATED`` bit, ``STATUS.SATURATION_SEEN`` and ID
+version 2) was reviewed against the requirements and the plan before its RTL patch was
+written, by a reader who had no part in the plan. The fixes are in the specification
+patch of ``eco/eco1``. Runs named below are those of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The flag is set at the edge that writes word 10 into the output FIFO, which no port shows, and the plan gives neither the order nor the cycles of a record's three result words. A clear that acts two edges after the result can find the flag set, cleared or set again, depending on that order. A set at the edge that takes a ``STATUS`` read has no stated outcome.
+     - medium
+     - The interface note states that with one lane words 10, 11 and 0 reach the FIFO at three consecutive edges, word 0 of the last record being the last write of the shot, so word 10 of that record is written two edges before the end of ``LAST_SHOT_CYCLES``. A read returns the flag as it stands at the ``cfg_clk`` edge that takes the read.
+     - ``counters`` (clear swept over the edges around the set)
+   * - E2
+     - ``WINDOWS_FITTED`` counts a record at its word-0 write and the flag is set at its word-10 write, so a clear that falls between them leaves zero windows with the flag set, or the reverse.
+     - medium
+     - Kept as requested, since the change request fixes the set edge. The interface note gives both edges, so the outcome of every clear is defined.
+     - ``counters``
+   * - E3
+     - The flag shares ``COMMAND.CLEAR`` with the counters, so a set between a read of ``STATUS`` that returned 0 and the next clear is lost unseen.
+     - medium
+     - Kept as requested. The interface note states the loss and that software reads ``STATUS`` after the clear as well.
+     - Specification only
+   * - E4
+     - Clearing the flag through ``COMMAND.CLEAR`` also restarts the shot numbers of the headers and the maximum cycle figures.
+     - medium
+     - Kept as requested, for the same reason as E3, and stated in the interface note.
+     - Specification only
+   * - E5
+     - A filter that drops saturated records decides at word 10, so it holds words 0 to 9 of every record, and a dropped last record takes ``m_axis_tlast`` with it.
+     - low
+     - Kept as requested. The record format places the bit in word 10.
+     - Specification only
+   * - E6
+     - ``SATURATED`` follows the region's peak, so a window that holds samples at 4,095 from a neighbouring region, or before a start clamped at 2,000, reads 0, and two readings of the request differ.
+     - low
+     - The specification states that the bit follows the peak alone, with the clamped window as its example.
+     - Model test of the clamped window, the ``clipped`` vector set
+   * - E7
+     - A driver that compares all 32 bits of ``ID`` with 0x4657_4301 rejects version 2, and nothing states where the version lies.
+     - low
+     - The interface note splits ``ID`` into the identifier 0x465743 in [31:8] and the version in [7:0].
+     - ``axil`` (``ID`` read after each reset)
+   * - E8
+     - Whether the flag's flop joins a scan chain, and so whether the chain lengths change, is not stated.
+     - low
+     - The flops of ECO 1 are spare flops of the base, which are on chains 0 to 6 already, so the chains keep their lengths.
+     - Own check ``scan_shift`` on the ECO's final netlist
