@@ -153,7 +153,8 @@ test:
 # With make -k the own checks run even when sign-off fails.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command. The integration
 # figures read the sign-off command's extraction, so they come after it, and the hand-off
-# views with their checks close the run.
+# views with their checks close the base. ECO 1 follows on the base's final database: its
+# sign-off, own checks, equivalence with the patched RTL, views and mask comparison.
 SIGNOFF_OUT := build/signoff/flow-signoff
 SIGNOFF_FLAGS ?=
 
@@ -165,7 +166,8 @@ ifeq ($(CLASSES_FLOW),$(BUILD))
 $(foreach stage,2_place 3_cts 4_route 4_eco 5_final,$(FLOW_OUT)/$(stage).def): | $(FLOW_OUT)/5_final.gds
 endif
 
-signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad views views-bad cell-classes
+signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad views views-bad cell-classes \
+	eco1-signoff eco1-own-checks eco1-equiv eco1-equiv-bad eco1-views eco1-masks
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early check-floorplan check-floorplan-bad

@@ -96,3 +96,15 @@ eco1-views: $(ECO1_OUT)/6_eco.gds
 
 eco1-masks: $(ECO1_OUT)/6_eco.gds
 	$(PYTHON_EXE) scripts/mask_diff.py $(FLOW_OUT)/5_final.gds $(ECO1_OUT)/6_eco.gds | tee $(ECO1)/masks.txt
+
+# SIGN-OFF OF THE ECO
+# The ECO's sign-off runs after the base's, with the same flags. Its test target checks
+# the patched sources alone, as make test does for the base.
+.PHONY: eco1-signoff eco1-test
+
+eco1-signoff: $(ECO1_OUT)/6_eco.gds $(ECO1)/synth/kampala_fwc.v $(FLOW_OUT)/5_final.gds
+	signoff run signoff/kampala_fwc_eco1.toml -j 8 --out build/signoff/eco1-signoff $(SIGNOFF_FLAGS)
+
+eco1-test: $(ECO1)/design.json
+	signoff run signoff/kampala_fwc_eco1.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/eco1-test -j 8
