@@ -104,12 +104,12 @@ patch of ``eco/eco1``. Runs named below are those of the patched testbench.
      - The flag is set at the edge that writes word 10 into the output FIFO, which no port shows, and the plan gives neither the order nor the cycles of a record's three result words. A clear that acts two edges after the result can find the flag set, cleared or set again, depending on that order. A set at the edge that takes a ``STATUS`` read has no stated outcome.
      - medium
      - The interface note states that with one lane words 10, 11 and 0 reach the FIFO at three consecutive edges, word 0 of the last record being the last write of the shot, so word 10 of that record is written two edges before the end of ``LAST_SHOT_CYCLES``. A read returns the flag as it stands at the ``cfg_clk`` edge that takes the read.
-     - ``counters`` (clear swept over the edges around the set)
+     - ``counters``: seven ``STATUS`` reads pin the set edge 2 edges before the end of ``LAST_SHOT_CYCLES``, and a clear swept from 2 edges before it to 3 after is lost up to the set edge and kept after it
    * - E2
      - ``WINDOWS_FITTED`` counts a record at its word-0 write and the flag is set at its word-10 write, so a clear that falls between them leaves zero windows with the flag set, or the reverse.
      - medium
      - Kept as requested, since the change request fixes the set edge. The interface note gives both edges, so the outcome of every clear is defined.
-     - ``counters``
+     - ``counters`` checks the flag's edge. The bench does not read ``WINDOWS_FITTED`` around a clear within a record, so the pair is not compared in one run
    * - E3
      - The flag shares ``COMMAND.CLEAR`` with the counters, so a set between a read of ``STATUS`` that returned 0 and the next clear is lost unseen.
      - medium
@@ -129,12 +129,12 @@ patch of ``eco/eco1``. Runs named below are those of the patched testbench.
      - ``SATURATED`` follows the region's peak, so a window that holds samples at 4,095 from a neighbouring region, or before a start clamped at 2,000, reads 0, and two readings of the request differ.
      - low
      - The specification states that the bit follows the peak alone, with the clamped window as its example.
-     - Model test of the clamped window, the ``clipped`` vector set
+     - Model test of the clamped window; ``degenerate`` runs the ``clipped`` set bit-exact, shot by shot, with the flag read after each (peaks at 4,095 and 4,094)
    * - E7
      - A driver that compares all 32 bits of ``ID`` with 0x4657_4301 rejects version 2, and nothing states where the version lies.
      - low
      - The interface note splits ``ID`` into the identifier 0x465743 in [31:8] and the version in [7:0].
-     - ``axil`` (``ID`` read after each reset)
+     - Every run checks ``ID`` on each read
    * - E8
      - Whether the flag's flop joins a scan chain, and so whether the chain lengths change, is not stated.
      - low
