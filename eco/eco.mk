@@ -108,3 +108,18 @@ eco1-signoff: $(ECO1_OUT)/6_eco.gds $(ECO1)/synth/kampala_fwc.v $(FLOW_OUT)/5_fi
 eco1-test: $(ECO1)/design.json
 	signoff run signoff/kampala_fwc_eco1.toml --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/eco1-test -j 8
+
+# PATHS THROUGH THE CHANGE
+# Worst setup and hold through the spare cells of ECO 1, on sign-off's extraction of the
+# ECO's layout, one corner a session.
+ECO1_SIGNOFF := build/signoff/eco1-signoff
+.PHONY: eco1-paths
+
+eco1-paths: $(ECO1_OUT)/6_eco.gds
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    test -f $(ECO1_SIGNOFF)/parasitics/$$corner.spef || { echo "eco1-paths: no $$corner.spef, run make eco1-signoff"; exit 1; }; \
+	    ECO_DEF=$(ECO1_OUT)/6_eco.def ECO_SPEF=$(ECO1_SIGNOFF)/parasitics/$$corner.spef ECO_CORNER=$${corner%%_*} \
+	        ECO_CHANGES=$(ECO1_OUT)/6_eco.changes.rpt openroad -exit -no_splash scripts/eco_paths.tcl \
+	        > $(ECO1)/paths_$${corner%%_*}.rpt 2>&1 || { tail -5 $(ECO1)/paths_$${corner%%_*}.rpt; exit 1; }; \
+	    sed -n '/^eco paths:/,/^Startpoint/p' $(ECO1)/paths_$${corner%%_*}.rpt | head -n -1; \
+	done
