@@ -65,7 +65,7 @@ Every step is a session of its own that reads the final database:
 The block's own slack, taken from the view sessions on the SPEF of each corner and the
 functional constraints without driving cells, is:
 
-.. list-table:: Slack of the view sessions, run 15
+.. list-table:: Slack of the view sessions, run 16
    :header-rows: 1
 
    * - Corner
@@ -74,23 +74,23 @@ functional constraints without driving cells, is:
      - Hold (ns)
    * - slow
      - ``slow_1p08V_125C``
-     - +0.520
-     - +0.174
+     - +0.563
+     - +0.135
    * - typ
      - ``typ_1p20V_25C``
-     - +2.321
-     - +0.112
+     - +2.210
+     - +0.095
    * - fast
      - ``fast_1p32V_m40C`` / ``m55C``
-     - +2.681
-     - +0.051
+     - +2.606
+     - +0.054
 
 These are not the sign-off figures. Sign-off extracts the layout with its own via
 resistances and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast
-one, and it times the ports with their driving cells. On run 15 it found +0.657, +2.339 and
-+2.710 ns of setup slack and +0.209, +0.112 and +0.043 ns of hold slack at the slow,
+one, and it times the ports with their driving cells. On run 16 it found +0.716, +2.207 and
++2.627 ns of setup slack and +0.177, +0.110 and +0.058 ns of hold slack at the slow,
 typical and fast corners. The view sessions give the figures of the flow's final report
-(+0.520 ns of setup slack at the slow corner and +0.051 ns of hold slack at the fast one),
+(+0.563 ns of setup slack at the slow corner and +0.054 ns of hold slack at the fast one),
 which uses the same extraction.
 
 Extraction rules
@@ -101,14 +101,14 @@ Each corner's session in ``flow/views.tcl`` runs the same extraction with the pl
 rules (``IHP_rcx_patterns.rules``), the same rules as the flow's final report, and no
 process corner. No maximum or minimum RC corner is modelled.
 
-On run 15 the three files hold the same 55,935 nets. On run 11 (release 1.0) every net had
+On run 16 the three files hold the same 56,525 nets (55,935 on run 15). On run 11 (release 1.0) every net had
 the same total capacitance in all three, apart from 2 nets whose totals differed in the
 last digit (less than 6 parts in a million). The extractor distributed the capacitance or
 resistance of 302 nets of the typical file and 340 of the fast one over their nodes
 differently from the slow file, and the summed resistance of such a net differed from the
 slow file's by at most 0.13% in the typical file and 0.52% in the fast one. A second
 extraction at the slow corner, in a session of its own on run 11's database, gave a SPEF
-and a timing model identical to the first. These comparisons were not repeated on run 15.
+and a timing model identical to the first. These comparisons were not repeated on runs 15 to 17.
 
 We tried the kit's minimum, nominal and maximum rules for this extractor first, on a layout made before run 8. The trial was not repeated since. They give
 0.46 fF/um of coupling between Metal2 wires at minimum spacing, against 0.118 fF/um in the
@@ -141,9 +141,10 @@ LEF (slow session)     Has exactly the netlist's ports, every signal pin has sha
                        TopMetal1
 =====================  ================================================================
 
-On the views of run 15 every check passes at all three corners. Each SPEF annotates every
-driver (in release 1.0, 3,617 unused ``Q_N`` pins were left without parasitics, and those
-flops now have no ``Q_N``). Each model has 489 pins and 932 arc sets. Ports without an arc are allowed in two cases, and
+On the views of run 16 every check passes at all three corners. Each SPEF annotates every
+driver that has a load. The 700 drivers without parasitics are the open outputs of the
+spare gates (in release 1.0, 3,617 unused ``Q_N`` pins were left so, and those flops have
+had no ``Q_N`` since release 1.1). Each model has 489 pins and 932 arc sets. Ports without an arc are allowed in two cases, and
 these are counted:
 
 - ``scan_en`` and ``test_mode`` (2 ports), which functional mode holds at 0.
@@ -155,11 +156,22 @@ these are counted:
 ``build/views/bad`` with one LEF pin removed, the first net of the slow SPEF removed and
 one pin of the slow model renamed, and passes only when the check session reports
 exactly those five failures (the renamed pin counts three times in the model). On the
-views of run 15 it reported those five.
+views of run 16 it reported those five.
 
-The views of run 15 were made as the last step of its ``make signoff``, on that run's
-final database. ``make views`` reads the database of ``build/flow/pnr`` only, because
-``FLOW_OUT`` also names each session's own folder.
+The views are made as the last steps of ``make signoff``, on that run's final database.
+``make views`` reads the database of ``build/flow/pnr`` unless ``VIEWS``, ``FINAL_DB`` and
+``VIEW_GDS`` name others on make's line, which is how ECO 1 makes its own.
+
+ECO 1
+-----
+
+``make eco1-views`` writes the same views of the ECO's layout into ``build/eco1/views``
+from ``build/eco1/pnr/6_eco.odb`` and ``6_eco.gds``, runs the same checks and their
+planted faults on them, and then compares the ECO's abstract with the base's. ECO 1 adds,
+removes and moves no cell and keeps the pins, so its abstract must equal the base's line
+for line, antenna areas aside, and the target fails if it does not. A chip that holds the
+views of the base takes the ECO's netlist, timing models, parasitics and GDS, and keeps
+its abstract.
 
 Not checked
 -----------

@@ -3,7 +3,7 @@ Integration notes
 
 KAMPALA-FWC is one hard block, top module ``kampala_fwc``, with its own clock trees, six SRAMs, a supply grid that ends on TopMetal1 and scan chains on its own ports. The chip places it, connects its ports, brings both clocks to it within the skew given below, feeds its TopMetal1 straps from a TopMetal2 grid, and tests it through its scan ports. The views that the chip reads are described in the hand-off note, and port timing and behaviour in the interface note (KAMPALA-FWC interface).
 
-Every measured figure below names the layout run that gave it. Run 15 is the release run of release 1.1, which built the layout from a clean checkout and signed it off with ``SIGNOFF PASS`` under the release bars. Run 11 was the release run of release 1.0. The outline, the pins and the supply straps are the same in both releases.
+Every measured figure below names the layout run that gave it. Run 16 is the sign-off of the release 1.2 base, the layout with spare cells, and run 17 that of ECO 1 on it. Runs 18 and 19 rebuilt and signed off both from clean checkouts, the second under the release bars, and gave the same final layouts. Run 15 was the release run of release 1.1 and run 11 that of release 1.0. The outline, the pins and the supply straps are the same in all releases from 1.1 on, and ECO 1 keeps them and the abstract of the base (see ECO 1 below).
 
 Outline and placement
 ---------------------
@@ -38,7 +38,7 @@ Every signal pin is a 0.20 x 0.72 um rectangle on the die edge. Pins on the west
 
    * - Ports
      - Edge (R0)
-     - Span in run 15 (um from the die corner)
+     - Span in run 16 (um from the die corner)
    * - ``ir_in_data[97:0]``
      - west
      - y 13.86 to 63.42, within the through-bus corridor
@@ -64,14 +64,14 @@ Every signal pin is a 0.20 x 0.72 um rectangle on the die edge. Pins on the west
      - north
      - x 56.16 to 455.52
 
-The exact pin shapes are those of the final abstract. The pins keep their edges and the regions of the floorplan from release 1.0, but most of them moved within those regions, so a chip that used the 1.0 abstract must take the 1.1 abstract. Inputs are timed as driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` at ``clk`` and ``cfg_clk``) and outputs as loaded with 20 fF, so the chip must drive each input at least as strongly and load each output no more. The external delays of each interface are given in the specification (KAMPALA-FWC specification, Port budgets).
+The exact pin shapes are those of the final abstract. The pins keep their edges and the regions of the floorplan from release 1.0, but most of them moved within those regions in release 1.1, so a chip that used the 1.0 abstract must take a later one. The abstract of release 1.2 has the pins and obstructions of 1.1, line for line, but other antenna areas at the pins, since the wires behind them changed, so the chip's antenna check needs the 1.2 abstract. Inputs are timed as driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` at ``clk`` and ``cfg_clk``) and outputs as loaded with 20 fF, so the chip must drive each input at least as strongly and load each output no more. The external delays of each interface are given in the specification (KAMPALA-FWC specification, Port budgets).
 
 Routing over the block
 ----------------------
 
-- Metal1 to Metal5 belong to the block. In run 15 the abstract obstructs each of these layers with one rectangle of 2062.56 by 1288.98 um, the whole outline. The obstruction also covers the signal pins on the die edge, so the chip's router must reach the pins from outside the outline.
-- TopMetal1 holds the block's supply straps, which span x 39.04 to 2008.64 um and y 10.71 to 1278.27 um in run 15. The abstract obstructs TopMetal1 over the whole outline as well, so the chip routes no TopMetal1 over the block.
-- TopMetal2 is free. Nothing of the block is drawn on it (own check ``topmetal2`` on run 15), the abstract obstructs no TopMetal2 and no via layer, and the chip's TopMetal2 supply straps and signals can cross the block anywhere.
+- Metal1 to Metal5 belong to the block. In run 16 the abstract obstructs each of these layers with one rectangle of 2062.56 by 1288.98 um, the whole outline. The obstruction also covers the signal pins on the die edge, so the chip's router must reach the pins from outside the outline.
+- TopMetal1 holds the block's supply straps, which span x 39.04 to 2008.64 um and y 10.71 to 1278.27 um in run 16. The abstract obstructs TopMetal1 over the whole outline as well, so the chip routes no TopMetal1 over the block.
+- TopMetal2 is free. Nothing of the block is drawn on it (own check ``topmetal2`` on runs 16 and 17), the abstract obstructs no TopMetal2 and no via layer, and the chip's TopMetal2 supply straps and signals can cross the block anywhere.
 
 Clocks
 ------
@@ -80,7 +80,7 @@ Clocks
 
 The latency of a sink is the delay from the clock port to the clock pin of a flip-flop or SRAM, taken midway between its early and late arrival, so without the 5% OCV derate. The port is driven by ``sg13g2_buf_8`` as in the constraints. Each corner was measured in a session of its own, with that corner's cell and SRAM libraries and sign-off's extraction of that corner.
 
-.. list-table:: Clock latency and skew, run 15 (``make integration-figures``)
+.. list-table:: Clock latency and skew, run 16 (``make integration-figures``)
    :header-rows: 1
 
    * - Clock
@@ -92,57 +92,86 @@ The latency of a sink is the delay from the clock port to the clock pin of a fli
      - Flip-flop mean (ns)
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 0.745
-     - 1.719
-     - 0.974
-     - 0.131
-     - 1.649
+     - 0.740
+     - 1.646
+     - 0.906
+     - 0.192
+     - 1.563
    * - ``clk``
      - typ (1.20 V, 25 C)
-     - 0.482
-     - 1.097
-     - 0.615
-     - 0.117
-     - 1.032
+     - 0.481
+     - 1.051
+     - 0.570
+     - 0.148
+     - 0.985
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.330
-     - 0.747
-     - 0.417
-     - 0.110
-     - 0.679
+     - 0.334
+     - 0.713
+     - 0.380
+     - 0.128
+     - 0.654
    * - ``cfg_clk``
      - slow
-     - 1.557
-     - 1.588
-     - 0.031
-     - 0.031
-     - 1.572
+     - 1.439
+     - 1.492
+     - 0.053
+     - 0.053
+     - 1.468
    * - ``cfg_clk``
      - typ
-     - 0.979
-     - 1.007
-     - 0.028
-     - 0.028
-     - 0.994
+     - 0.905
+     - 0.941
+     - 0.035
+     - 0.035
+     - 0.931
    * - ``cfg_clk``
      - fast
-     - 0.656
-     - 0.676
-     - 0.020
-     - 0.020
-     - 0.666
+     - 0.609
+     - 0.633
+     - 0.024
+     - 0.024
+     - 0.627
 
-``clk`` reaches 6,834 flip-flops and the six SRAMs, ``cfg_clk`` 108 flip-flops. The least ``clk`` latency is at an SRAM clock pin at every corner (0.745 to 1.222 ns over the six SRAMs at the slow corner), so the skew over all sinks is larger than over the flip-flops. Mode shift gave the same figures as mode func at every corner.
+``clk`` reaches 6,890 flip-flops, 56 of them spare flops, and the six SRAMs, ``cfg_clk`` 108 flip-flops. The least ``clk`` latency is at an SRAM clock pin at every corner (0.740 to 1.057 ns over the six SRAMs at the slow corner), so the skew over all sinks is larger than over the flip-flops. Mode shift gave the same figures as mode func at every corner. The ``cfg_clk`` root ends 95 ps ahead of ``clk`` at slow, within the 100 ps of the plan (77 ps in run 15).
 
-In release 1.0 (run 11) the ``clk`` flip-flops spread over 0.367 ns at the slow corner (1.461 to 1.827 ns), 0.233 ns at typical and 0.166 ns at fast. ``make clock-arrivals`` sorts the sinks by class, and the late end was the west through-bus window alone (1.680 to 1.827 ns). The tree builder places no cell in the fenced windows, so it built that window's leaves in the waveform channel beyond the lower SRAM row, and the flow pulled them into the window after the tree, at the end of input nets of 365 to 770 um that ran around the SRAMs. The tree was also balanced on the platform's plain wire values, on which the same tree read 0.224 ns where sign-off read 0.367 ns. Skew spent on timing showed only at the SRAM clock pins, and gated and free flip-flops differed by 37 ps in mean. From release 1.1 each window gets its own leaf buffers before the tree and the tree is built on the extraction rules' estimate, and the spread is 0.131 ns at slow, with every window inside it (west 1.645 to 1.673, middle 1.626 to 1.676, east 1.599 to 1.618 ns). The earliest flip-flops are front-end registers on small leaves (``sg13g2_buf_2`` with one or two loads), and the latest are front-end registers in the waveform channel on leaves of four loads (``runs/run12_area_recovery.rst``, ``runs/run15_release.rst``). The ``cfg_clk`` root ends 77 ps ahead of ``clk`` at slow, within the 100 ps of the plan (21 ps after it in run 11).
+In release 1.0 (run 11) the ``clk`` flip-flops spread over 0.367 ns at the slow corner, and the late end was the west through-bus window, whose leaves the tree builder had built beyond the lower SRAM row. From release 1.1 each window gets its own leaf buffers before the tree and the tree is built on the extraction rules' estimate, and run 15 spread over 0.131 ns. In release 1.2 the spread is 0.192 ns (1.454 to 1.646 ns, ``make clock-arrivals``). The earliest flip-flops are the context's mean copies on ``sg13g2_buf_2`` leaves six cells from the port, and the latest the spare flops of one cluster, which the tree builder hung one to a leaf. The windows lie inside the spread (west 1.576 to 1.642, middle 1.484 to 1.613, east 1.489 to 1.512 ns) (``runs/run16_spares.rst``).
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The six SRAM clock pins get ``clk`` about half a nanosecond or more ahead of the flip-flops, and we keep it so. The clock-tree step sets no target for them, and their Liberty gives ``A_CLK`` no insertion delay, so the tree builder took each as a register clock pin and hung it on a leaf of its own under the same root: three cells from the port for wave0 and wave2, five for the other four, against six to nine for the flip-flops. The early clock works as useful skew. The SRAMs hold ``A_DIN`` for 0.98 ns at the slow corner (0.40 ns at fast), which the early clock pays for, and the 5.6 ns read path gains the same amount.
+
+.. list-table:: Worst SRAM paths on run 16, sign-off's extraction (``scripts/sram_clock_paths.tcl``)
+   :header-rows: 1
+
+   * - Path
+     - Slack (ns)
+     - With the SRAM clock at the flip-flop mean (ns)
+   * - Setup into an SRAM, slow
+     - +0.937, wave0 ``A_ADDR``
+     - +1.762
+   * - Read data setup, slow
+     - +1.108, wave1 ``A_DOUT``
+     - +0.584
+   * - Hold into an SRAM, slow
+     - +0.154, wave2 ``A_DIN``
+     - -0.669
+   * - Hold into an SRAM, fast
+     - +0.044, wave0 ``A_DIN``
+     - -0.276
+   * - Read data hold, fast
+     - +1.444, wave0 ``A_DOUT``
+     - +1.764
+
+A balanced tree would miss hold on the write data, and a trial with the tree held to 0.15 ns of skew (commit d7d718b) needed 226 hold cells and left the block's setup 76 ps worse, so the tree is left as built. A later layout is checked with ``scripts/sram_clock_paths.tcl``, which prints these paths at one corner a session.
 
 Skew between the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A path between the two clocks takes any difference between the edges at the two clock pins in full. If ``cfg_clk`` arrives late at its pin, the hold slack from ``clk`` to ``cfg_clk`` and the setup slack from ``cfg_clk`` to ``clk`` shrink by the same amount. If it arrives early, the other two shrink. The allowed skew is therefore the smallest of those slacks, which already hold the block's 0.05 ns hold uncertainty, its 5% OCV on both trees and the imbalance left by the root balancing.
 
-.. list-table:: Worst crossing slack in mode func and the skew it allows, run 15 (ns)
+.. list-table:: Worst crossing slack in mode func and the skew it allows, run 16 (ns)
    :header-rows: 1
 
    * - Corner
@@ -153,28 +182,28 @@ A path between the two clocks takes any difference between the edges at the two 
      - ``cfg_clk`` late by at most
      - ``cfg_clk`` early by at most
    * - slow
-     - 0.475
-     - 0.351
-     - 4.027
-     - 3.547
-     - 0.475
-     - 0.351
+     - 0.500
+     - 0.325
+     - 4.264
+     - 3.143
+     - 0.500
+     - 0.325
    * - typ
-     - 0.255
-     - 0.190
-     - 5.229
-     - 4.910
-     - 0.255
-     - 0.190
+     - 0.278
+     - 0.174
+     - 5.363
+     - 4.607
+     - 0.278
+     - 0.174
    * - fast
-     - 0.125
-     - 0.104
-     - 5.865
-     - 5.652
-     - 0.125
-     - 0.104
+     - 0.150
+     - 0.092
+     - 5.952
+     - 5.436
+     - 0.150
+     - 0.092
 
-The chip must deliver each ``cfg_clk`` rising edge to the block's ``cfg_clk`` pin no more than 0.125 ns after and no more than 0.104 ns before the coinciding ``clk`` edge at the ``clk`` pin, with its own OCV counted, and at the slow and typical corners within the wider windows above. In release 1.0 the window was 0.114 ns late and 0.146 ns early, so a chip built for 1.0 must be checked again for the early side. In mode shift the hold slacks are the same and setup has more than 36 ns. On run 11 we checked the window at the fast corner by delaying ``cfg_clk`` at its port by the late bound (a source latency on the clock), which took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns, and by advancing it by the early bound, which did the same to the other direction. That check was not repeated on run 15.
+The chip must deliver each ``cfg_clk`` rising edge to the block's ``cfg_clk`` pin no more than 0.150 ns after and no more than 0.092 ns before the coinciding ``clk`` edge at the ``clk`` pin, with its own OCV counted, and at the slow and typical corners within the wider windows above. In release 1.1 the window was 0.125 ns late and 0.104 ns early, and in release 1.0 0.114 ns late and 0.146 ns early, so a chip built for an earlier release must be checked again for the early side. ECO 1 leaves the window as it is (run 17). In mode shift the hold slacks are the same and setup has more than 36 ns. On run 11 we checked the window at the fast corner by delaying ``cfg_clk`` at its port by the late bound (a source latency on the clock), which took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns, and by advancing it by the early bound, which did the same to the other direction. That check was not repeated on runs 15 to 17.
 
 The block's timing models hold no path between its two clocks, so timing the chip with them does not check this window. It must be checked on the chip's clock tree.
 
@@ -194,7 +223,7 @@ Resets
      - ``cfg_clk``
      - 8 ``clk`` cycles (4 ``cfg_clk`` cycles)
 
-Both resets are active low and asynchronous at the port, and both clocks must run while either is low. Each passes a two-flop synchronizer in its own domain, so the domain enters and leaves reset on its own clock edges, two cycles after the port changes. Inside the block each synchronized reset reaches its registers through a buffer tree of four levels at most, with a worst recovery slack of +4.93 ns at the slow corner in run 15. The path from each reset pin to the first synchronizer stage is bounded at 3.5 ns inside the block, and the chip can drive the pins from any domain.
+Both resets are active low and asynchronous at the port, and both clocks must run while either is low. Each passes a two-flop synchronizer in its own domain, so the domain enters and leaves reset on its own clock edges, two cycles after the port changes. Inside the block each synchronized reset reaches its registers through a buffer tree whose trunk loads lie within 400 um of their drivers, with a worst recovery slack of +4.53 ns at the slow corner in run 16 (+4.93 ns in run 15, before the trunk repeaters). The path from each reset pin to the first synchronizer stage is bounded at 3.5 ns inside the block, and the chip can drive the pins from any domain.
 
 Either reset can be asserted alone:
 
@@ -204,59 +233,59 @@ Either reset can be asserted alone:
 
 The full list is in the interface note (KAMPALA-FWC interface, Clocks and resets).
 
-The through bus has no reset, so ``ir_out_data`` keeps following ``ir_in_data`` three ``clk`` cycles later through a reset of either domain or both. After power-up it is unknown for the first three cycles. The testbench compares ``ir_out_data`` with ``ir_in_data`` of three cycles before at every ``clk`` edge, also in its ``reset_core``, ``reset_cfg`` and ``reset_both`` tests, which passed on the RTL, the synthesized netlist and the final netlist in the sign-off of run 15. The own check ``through_bus`` traces all 98 bits through exactly three register stages in the final netlist.
+The through bus has no reset, so ``ir_out_data`` keeps following ``ir_in_data`` three ``clk`` cycles later through a reset of either domain or both. After power-up it is unknown for the first three cycles. The testbench compares ``ir_out_data`` with ``ir_in_data`` of three cycles before at every ``clk`` edge, also in its ``reset_core``, ``reset_cfg`` and ``reset_both`` tests, which passed on the RTL, the synthesized netlist and the final netlist in the sign-offs of runs 16 and 17. The own check ``through_bus`` traces all 98 bits through exactly three register stages in the final netlist.
 
 Power
 -----
 
 The supplies are VDD and VSS at 1.2 V nominal (1.08 V and 1.32 V at the slow and fast corners). The six SRAMs take VDD on both their periphery and array pins, joined inside the block.
 
-.. list-table:: Power, run 15
+.. list-table:: Power, run 16
    :header-rows: 1
 
    * - Figure
      - Value
      - Source
    * - Power on the testbench workload, typical corner
-     - 35.03 mW (29.2 mA at 1.2 V), of which 8.46 mW in the clock network and 2.84 mW in the SRAMs
+     - 34.90 mW (29.1 mA at 1.2 V), of which 8.00 mW in the clock network and 2.84 mW in the SRAMs
      - sign-off figure ``power_mw``, mode func
    * - Leakage, slow corner
-     - 56.49 uW, of which 6.53 uW in the SRAMs
+     - 57.39 uW, of which 6.53 uW in the SRAMs
      - ``make integration-figures``
    * - Leakage, typical corner
-     - 12.25 uW, of which 0.99 uW in the SRAMs
+     - 12.46 uW, of which 0.99 uW in the SRAMs
      - ``make integration-figures``
    * - Leakage, fast corner
-     - 27.59 uW, of which 2.35 uW in the SRAMs
+     - 28.06 uW, of which 2.35 uW in the SRAMs
      - ``make integration-figures``
    * - Static drop, VDD
-     - 2.09 mV (0.17%), limit 3%
+     - 1.80 mV (0.15%), limit 3%
      - sign-off ``ir``
    * - Static drop, VSS
-     - 1.60 mV (0.13%), limit 3%
+     - 1.41 mV (0.12%), limit 3%
      - sign-off ``ir``
 
-The workload power comes from the activity of the testbench's sustained workload, simulated without cell delays, so glitch power is left out. The leakage figures take the kit's Liberty of each corner with the functional constraints and the default static probability of the power analysis, not the workload's states. At the typical corner sign-off's leakage on the workload's activity is 12.19 uW. Release 1.0 took 39.94 mW on the workload and leaked 59.46 uW at the slow corner (run 11).
+The workload power comes from the activity of the testbench's sustained workload, simulated without cell delays, so glitch power is left out. The leakage figures take the kit's Liberty of each corner with the functional constraints and the default static probability of the power analysis, not the workload's states. At the typical corner sign-off's leakage on the workload's activity is 12.40 uW, of which the spare cells take 0.15 uW. The 56 spare flops run on the free clock and take 0.35 mW of the workload's power. Release 1.1 took 35.03 mW on the workload and leaked 56.49 uW at the slow corner (run 15), and release 1.0 39.94 mW and 59.46 uW (run 11).
 
 TopMetal2 grid
 ~~~~~~~~~~~~~~
 
-The block's supply pins are its TopMetal1 straps. They are 4.0 um wide and run the full height of the core, one VDD and one VSS strap every 100.8 um, so a strap of either net stands every 50.4 um. In run 15 the first VSS strap spans x 39.04 to 43.04 um and the first VDD strap x 89.44 to 93.44 um.
+The block's supply pins are its TopMetal1 straps. They are 4.0 um wide and run the full height of the core, one VDD and one VSS strap every 100.8 um, so a strap of either net stands every 50.4 um. In run 16 the first VSS strap spans x 39.04 to 43.04 um and the first VDD strap x 89.44 to 93.44 um.
 
-The drop analysis feeds each rail where the chip's TopMetal2 straps are taken to cross the TopMetal1 straps, every 150 um along each strap (160 points a net, at y 86 um and every 150 um above it in run 15), and it takes the supply there as ideal. The chip's TopMetal2 grid must therefore:
+The drop analysis feeds each rail where the chip's TopMetal2 straps are taken to cross the TopMetal1 straps, every 150 um along each strap (160 points a net, at y 86 um and every 150 um above it in run 16), and it takes the supply there as ideal. The chip's TopMetal2 grid must therefore:
 
 - cross the block west to east with a VDD strap and a VSS strap at a pitch of 150 um or closer,
 - join each of them by TopVia2 to every TopMetal1 strap of its own net that it crosses, and
 - bring the supply to those crossings with its own drop, which adds to the block's.
 
-If the chip holds the block to the same 3% per rail, its grid may drop 33.9 mV on VDD and 34.4 mV on VSS to the crossings (run 15).
+If the chip holds the block to the same 3% per rail, its grid may drop 34.2 mV on VDD and 34.6 mV on VSS to the crossings (run 16).
 
 Test
 ----
 
 Every flip-flop is a scan flop. The block has eight chains, each with its own ``scan_in`` and ``scan_out`` port, and no chain changes clock.
 
-.. list-table:: Scan chains, run 15 (own check ``scan_shift``)
+.. list-table:: Scan chains, run 16 (own check ``scan_shift``)
    :header-rows: 1
 
    * - Chains
@@ -264,15 +293,15 @@ Every flip-flop is a scan flop. The block has eight chains, each with its own ``
      - Flip-flops in each
    * - 0 to 5
      - ``clk``
-     - 977
+     - 985
    * - 6
      - ``clk``
-     - 972
+     - 980
    * - 7
      - ``cfg_clk``
      - 108
 
-- Shift runs both clock ports at 25 MHz and in phase, with ``scan_en`` and ``test_mode`` at 1 and both resets held high. Sign-off timed shift at +28.99 ns of setup slack and +0.043 ns of hold slack (run 15).
+- Shift runs both clock ports at 25 MHz and in phase, with ``scan_en`` and ``test_mode`` at 1 and both resets held high. Sign-off timed shift at +29.22 ns of setup slack and +0.058 ns of hold slack (run 16). The chains hold the 56 spare flops, so they are eight flops longer than in release 1.1, and ECO 1 keeps every chain as it is.
 - ``test_mode`` at 1 bypasses both reset synchronizers, so the reset ports act directly on the registers.
 - Each ``scan_out`` is driven by the last flip-flop of its chain in every mode, so its value in functional mode means nothing.
 - The SRAMs' built-in self-test ports are tied off inside the block (``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` inputs at 0), and each SRAM's ``A_DLY`` is tied to 1. The SRAMs can only be tested through the functional path.
@@ -289,4 +318,4 @@ Not checked
 - Scan capture, test patterns and coverage. Only the shift path was simulated.
 - Release of a reset in test mode, where the reset ports act directly and no recovery or removal path was timed.
 - The pin-skew window with the chip's own clock tree. It was derived on the block alone.
-- Crosstalk. The layout tool's estimate flags the ``clk`` reset trunk above the leaves as one that a switching neighbour could move by 0.63 of the supply before detailed routing. The trunk has double spacing, and sign-off has no crosstalk check.
+- Crosstalk. Sign-off has no crosstalk check. The layout tool's own estimate flagged the ``clk`` reset trunk in release 1.1, and from release 1.2 no reset or clock net is flagged at any stage, after the trunk drivers were held at their cluster centres and repeaters bound every trunk load to 400 um (``runs/run16_spares.rst``). The worst trunk still couples 199 of its 280 fF, and no figure against the reset pins' noise margin was worked out.

@@ -79,7 +79,8 @@ eco1-equiv-bad: $(ECO1_OUT)/6_eco.gds $(ECO1)/synth/kampala_fwc.v
 # OWN CHECKS, VIEWS AND MASKS OF THE ECO
 # The base's checks and view rules run again on the ECO's layout. The chains are the
 # base's, so the scan check compares them with the base's stitch report. The ECO keeps the
-# base's pins and obstructions, so its LEF must equal the base's.
+# base's pins and obstructions, so its LEF must equal the base's but for the antenna areas
+# of pins whose nets were routed again.
 ECO1_CHECKS := CHECKS_LAYOUT=$(ECO1_OUT) CHECKS_STAGE=6_eco CHECKS_OUT=$(ECO1)/checks \
     CHECKS_DESIGN=$(ECO1_SRC)/design.json CHECKS_PLACE_LOG=$(FLOW_OUT)/place.log
 ECO1_VIEWS := VIEWS=$(ECO1)/views FINAL_DB=$(ECO1_OUT)/6_eco.odb VIEW_GDS=$(ECO1_OUT)/6_eco.gds
@@ -92,7 +93,9 @@ eco1-own-checks: $(ECO1_OUT)/6_eco.gds
 eco1-views: $(ECO1_OUT)/6_eco.gds
 	$(MAKE) views views-bad $(ECO1_VIEWS)
 	$(MAKE) build/views/kampala_fwc.lef
-	diff build/views/kampala_fwc.lef $(ECO1)/views/kampala_fwc.lef && echo "eco1-views: LEF equal to the base's"
+	diff <(grep -v ANTENNA build/views/kampala_fwc.lef) <(grep -v ANTENNA $(ECO1)/views/kampala_fwc.lef)
+	echo "eco1-views: the LEF has the base's pins and obstructions;" \
+	    "$$(diff <(grep ANTENNA build/views/kampala_fwc.lef) <(grep ANTENNA $(ECO1)/views/kampala_fwc.lef) | grep -c '^>') antenna lines differ"
 
 eco1-masks: $(ECO1_OUT)/6_eco.gds
 	$(PYTHON_EXE) scripts/mask_diff.py $(FLOW_OUT)/5_final.gds $(ECO1_OUT)/6_eco.gds | tee $(ECO1)/masks.txt
