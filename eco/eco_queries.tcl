@@ -240,9 +240,56 @@ proc spare_gate {master inputs name {extra_points {}}} {
     return $net
 }
 
+# FANOUT
+# The kit's Liberty allows eight loads on every net. A net of the base that already has
+# eight is tapped behind one of its own buffers or inverters that has room, with the
+# literal's sense turned for each inverter on the way.
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { incr count }
+    }
+    return $count
+}
+
+proc tap {literal} {
+    lassign $literal net inverted
+    set queue [list [list $net 0]]
+    set seen {}
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] candidate flipped
+        set queue [lrange $queue 1 end]
+        if {[$candidate getName] in $seen} continue
+        lappend seen [$candidate getName]
+        if {[load_count $candidate] < $::eco_fanout} {
+            if {$candidate ne $net} {
+                puts $::report "tap: [$net getName] has [load_count $net] loads, taken at [$candidate getName]"
+            }
+            return [list $candidate [expr {$inverted ^ $flipped}]]
+        }
+        foreach iterm [$candidate getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            foreach output [[$iterm getInst] getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend queue [list [$output getNet] $flipped]
+                } elseif {[string match sg13g2_inv_* $master]} {
+                    lappend queue [list [$output getNet] [expr {!$flipped}]]
+                }
+            }
+        }
+    }
+    error "eco: no copy of [$net getName] with fewer than $::eco_fanout loads"
+}
+
 # AND of literals, each {net inverted}, from nand2, nor2 and inverters: two true inputs
 # make an inverted one by nand2, two inverted ones a true one by nor2. Returns {net inverted}.
 proc and_tree {literals prefix} {
+    set literals [lmap literal $literals { tap $literal }]
     set level 0
     while {[llength $literals] > 1} {
         set true_list {}

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set eco_used {}
 set eco_touched {}
 set eco_gates {}
+set eco_fanout 8
 set report [open $out_dir/6_eco.changes.rpt w]
 
 # The router follows the edits from here on.
@@ -172,6 +173,14 @@ set old [[$bit_0 findITerm D] getNet]
 set not_id [expr {[lindex $is_id 1] ? [lindex $is_id 0] : [spare_gate sg13g2_inv_1 [list [lindex $is_id 0]] eco_read_id_n]}]
 set new [spare_gate sg13g2_and2_1 [list $old $not_id] eco_read_data_0]
 join_pin [$bit_0 findITerm D] $new
+
+# FANOUT CHECK
+foreach name [lsort -unique [lmap net $eco_touched { $net getName }]] {
+    set loads [load_count [$block findNet $name]]
+    if {$loads > $eco_fanout} {
+        error "eco: $name has $loads loads after the change, more than $eco_fanout"
+    }
+}
 
 # ROUTING
 # Only the touched nets lose their wires. The router then routes them and keeps the other
