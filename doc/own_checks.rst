@@ -9,7 +9,10 @@ line that cannot be parsed, a crash, a simulator that cannot start or a run that
 is a failure.
 
 ``make own-checks`` runs them on the final layout in ``build/flow/pnr`` and on the files in
-``constraints/``. ``make own-checks-bad`` writes a planted fault for each into
+``constraints/``. ``make eco1-own-checks`` runs the same checks and planted faults on the
+final layout of ECO 1 in ``build/eco1/pnr``, with the patched RTL for the RTL run of the
+unknowns check. ECO 1 keeps the base's chains, so its scan check compares them with the
+base's stitch report. ``make own-checks-bad`` writes a planted fault for each into
 ``build/checks/bad`` with ``tests/checks/make_bad_inputs.sh`` and passes only if every
 script fails on its fault for the expected reason. The targets are in ``scripts/checks.mk``.
 The simulations run in the four-state simulator, whose command line is in
@@ -109,7 +112,9 @@ gives, for each unit and in total, the number of clock gates, the share of flops
 one, and the share of flops on a scan chain, walked from the ``scan_in`` ports through
 the SCD pins. The units are told apart by instance name: the front end (``u_front``),
 the fit engine (``gen_lane``), the packer and FIFO with the output slice, the register
-file, the through bus and the reset synchronizers. It fails on a flop with no clock, an
+file, the through bus, the reset synchronizers and, from release 1.2, the spare cells
+(``spare_``), whose flops run on the free ``clk`` because no clock gate is among them. It
+fails on a flop with no clock, an
 unknown cell on a clock path, a latch, a flop outside every unit or no flops at all. The
 figure has no bar. It records how far clock gating reaches beside full scan.
 
@@ -130,40 +135,42 @@ clock-path transitions exists among these checks. A limit set through a file out
 Results
 -------
 
-The results below are from the release run of release 1.1 (run 15), ``make signoff``
-from a clean clone of commit f461212, on its final layout. Release 1.0 (run 11) gave the
-same results on its own layout.
+The results below are from run 16, the release 1.2 base, and run 17, ECO 1 on it, each
+on its own final layout. Release 1.1 (run 15) and release 1.0 (run 11) passed the same
+checks on their layouts, with chains of 977 and 972 flops and 6,942 flops in all.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Input
-     - Result
+     - Result, base (run 16) and ECO 1 (run 17)
    * - scan shift
-     - ``5_final.v``, ``place.log``
-     - PASS, chains of 977 flops (0 to 5), 972 and 108, each returns the pattern after
+     - final netlist, ``place.log`` of the base
+     - PASS, chains of 985 flops (0 to 5), 980 and 108, each returns the pattern after
        exactly that many cycles
    * - xcheck
-     - ``5_final.v``
+     - final netlist
      - PASS, 9 outputs known in all 400 cycles
    * - xcheck
-     - RTL
+     - RTL (the patched RTL for ECO 1)
      - PASS, 9 outputs known in all 400 cycles
    * - topmetal2
-     - ``5_final.gds``
+     - final GDS
      - PASS, 0 shapes on 14 purposes, 0 TM2.bR violations
    * - through bus
-     - ``5_final.v``, ``5_final.def``
+     - final netlist and DEF
      - PASS, 98 of 98 bits, no stage flop outside its window
    * - clock gating
-     - ``5_final.v``
-     - PASS, 82 clock gates, 4,894 of 6,942 flops (70.5%) behind one, 6,942 on a chain
+     - final netlist
+     - PASS, 82 clock gates, 4,894 of 6,998 flops (69.9%) behind one, 6,998 on a chain.
+       The 56 spare flops, two of them in use in ECO 1, are the only new flops, and none
+       is gated.
    * - clock slew
      - ``constraints/*.sdc``
      - PASS, 5 files, no clock-path limit set
 
-On the planted faults every check fails as intended:
+On the planted faults every check fails as intended, on the base and on ECO 1:
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +180,7 @@ On the planted faults every check fails as intended:
      - Result
    * - scan shift
      - The middle flop of chain 3 shifts in 0.
-     - FAIL on chain 3 alone, 118 of 256 bits wrong
+     - FAIL on chain 3 alone, 118 of 256 bits wrong (runs 16 and 17)
    * - xcheck
      - The flop behind ``s_axil_bvalid`` loads X.
      - FAIL, ``s_axil_bvalid`` unknown in all 400 cycles
@@ -230,4 +237,4 @@ on a missing input, on a SPEF that leaves a loaded driver without parasitics and
 without an arrival. It is a report, and runs with the integration figures.
 ``make clock-arrivals-bad`` gives it a SPEF that does not exist and a copy of sign-off's
 slow SPEF without its first net, and passes only if both stop for the expected reason.
-In run 15 both did. The case of a sink without an arrival has no planted fault.
+In runs 15 and 16 both did. The case of a sink without an arrival has no planted fault.
