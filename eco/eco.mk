@@ -126,3 +126,13 @@ eco1-paths: $(ECO1_OUT)/6_eco.gds
 	        > $(ECO1)/paths_$${corner%%_*}.rpt 2>&1 || { tail -5 $(ECO1)/paths_$${corner%%_*}.rpt; exit 1; }; \
 	    sed -n '/^eco paths:/,/^Startpoint/p' $(ECO1)/paths_$${corner%%_*}.rpt | head -n -1; \
 	done
+
+# LAYOUT PICTURE
+# The picture of the README is drawn from the ECO's final layout, with the spare clusters
+# framed and the spare cells in use marked.
+.PHONY: eco1-picture
+ECO1_CAPTION ?= ECO 1 layout in $(ECO1_OUT)
+
+eco1-picture: $(ECO1_OUT)/6_eco.gds
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(ECO1_OUT)/6_eco.def $(ECO1_OUT)/6_eco.v \
+	    doc/images/layout.png "$(ECO1_CAPTION)"

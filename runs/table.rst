@@ -68,6 +68,14 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 14                                 sign-off    +0.66      0         +0.04     n/a       0      52.7%
 15   release of f461212            final       +0.52      0         +0.05     395       0      52.7%
 15                                 sign-off    +0.66      0         +0.04     n/a       0      52.7%
+16   spare cells, trunk repeaters  placement   +0.22      0         -0.68     n/a       n/a    51.9%
+16                                 clock tree  +0.69      0         +0.05     n/a       n/a    53.0%
+16                                 routing     +0.60      0         +0.06     382       0      53.3%
+16                                 ECO         +0.56      0         +0.05     n/a       0      53.3%
+16                                 final       +0.56      0         +0.05     382       0      53.3%
+16                                 sign-off    +0.72      0         +0.06     n/a       0      53.3%
+17   ECO 1 on run 16               ECO 1       +0.56      0         +0.05     n/a       0      53.3%
+17                                 sign-off    +0.67      0         +0.06     n/a       0      53.3%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
@@ -82,4 +90,7 @@ layout as run 10. Run 12 is release 1.1's recovery of cell area on the same RTL 
 outline, run as ``make signoff --record`` from a clean clone (``run12_area_recovery.rst``),
 and run 13 released that layout. CI then found supply pins open in its placed DEF, and
 runs 14 and 15 recorded and released the corrected layout as release 1.1
-(``run15_release.rst``).
+(``run15_release.rst``). Run 16 is the release 1.2 base with spare cells and repeaters on
+the reset trunks (``run16_spares.rst``), and run 17 is ECO 1 on its final database, whose
+row is the ECO script's own report of the patched layout (``run17_eco1.rst``). Run 17
+failed ``record`` alone, since ``signoff.csv`` had no row for the ECO level yet.
