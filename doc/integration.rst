@@ -307,6 +307,26 @@ Every flip-flop is a scan flop. The block has eight chains, each with its own ``
 - The SRAMs' built-in self-test ports are tied off inside the block (``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` inputs at 0), and each SRAM's ``A_DLY`` is tied to 1. The SRAMs can only be tested through the functional path.
 - In functional mode ``scan_en`` and ``test_mode`` must be tied to 0.
 
+ECO 1
+-----
+
+ECO 1 changes the function at two registers and one record bit (the interface note as
+patched in ``eco/eco1``: word 10 bit 9 ``SATURATED``, ``STATUS[5]`` ``SATURATION_SEEN``
+and ``ID`` 0x4657_4302). For the chip it is a new netlist, timing models, parasitics and
+GDS on the same floorplan:
+
+- The abstract is the base's line for line, antenna areas included, so the chip's
+  floorplan, routing over the block and grid stay as they are (``make eco1-views``).
+- Cells, fill, pins and outline are the base's (sign-off's ``frozen`` check of run 17).
+  Metal1 to Metal5 and Via1 to Via4 change, and TopMetal1, its vias and TopMetal2 do not
+  (``make eco1-masks``).
+- The clock latencies move by about 1 ps (``clk`` mean 1.565 against 1.564 ns and
+  ``cfg_clk`` 1.471 against 1.469 ns at slow), so the pin window above holds.
+- Power on the workload rises from 34.904 to 34.910 mW, and the static drop stays at
+  1.80 mV on VDD and 1.41 mV on VSS.
+- The chains and the scan ports are the base's. The two flops of the change are spare
+  flops that were on the chains already.
+
 Not checked
 -----------
 
