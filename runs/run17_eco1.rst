@@ -38,7 +38,7 @@ sign-off's ``equiv`` compares the final netlist with it. The change itself is sm
 - read data bits 0, 1 and 5 take the new ``ID`` and ``STATUS[5]``.
 
 ``eco/eco1/eco1.tcl`` finds every net that the change needs in the base's final database
-by query, with the helpers of ``eco/eco_queries.tcl``, which evaluate the Liberty
+by query, with the procedures of ``eco/eco_queries.tcl``, which evaluate the Liberty
 function of each cell:
 
 ============================  ================================================================
