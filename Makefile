@@ -167,7 +167,7 @@ $(foreach stage,2_place 3_cts 4_route 4_eco 5_final,$(FLOW_OUT)/$(stage).def): |
 endif
 
 signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad views views-bad cell-classes \
-	eco1-signoff eco1-paths eco1-own-checks eco1-equiv eco1-equiv-bad eco1-views eco1-masks
+	eco1-signoff eco1-paths eco1-own-checks eco1-equiv eco1-equiv-bad eco1-views eco1-masks eco1-checks-bad
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early check-floorplan check-floorplan-bad

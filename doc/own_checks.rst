@@ -12,7 +12,12 @@ is a failure.
 ``constraints/``. ``make eco1-own-checks`` runs the same checks and planted faults on the
 final layout of ECO 1 in ``build/eco1/pnr``, with the patched RTL for the RTL run of the
 unknowns check. ECO 1 keeps the base's chains, so its scan check compares them with the
-base's stitch report. ``make own-checks-bad`` writes a planted fault for each into
+base's stitch report. Two more checks belong to the ECO alone. ``scripts/mask_diff.py``
+compares the base's and the ECO's GDS layer by layer and fails when a kit cell was added,
+removed or moved, and ``make eco1-views`` fails when the ECO's abstract differs from the
+base's in anything but antenna areas. ``make eco1-checks-bad`` moves one cell of the ECO's
+GDS by a site and removes one pin from a copy of the abstract, and passes only when both
+are found. ``make own-checks-bad`` writes a planted fault for each into
 ``build/checks/bad`` with ``tests/checks/make_bad_inputs.sh`` and passes only if every
 script fails on its fault for the expected reason. The targets are in ``scripts/checks.mk``.
 The simulations run in the four-state simulator, whose command line is in

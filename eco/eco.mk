@@ -100,6 +100,19 @@ eco1-views: $(ECO1_OUT)/6_eco.gds
 eco1-masks: $(ECO1_OUT)/6_eco.gds
 	$(PYTHON_EXE) scripts/mask_diff.py $(FLOW_OUT)/5_final.gds $(ECO1_OUT)/6_eco.gds | tee $(ECO1)/masks.txt
 
+# A copy of the ECO's GDS with one cell moved by a site must fail the mask comparison, and a
+# LEF without one pin must differ from the base's.
+.PHONY: eco1-checks-bad
+eco1-checks-bad: $(ECO1_OUT)/6_eco.gds
+	mkdir -p $(ECO1)/bad
+	$(PYTHON_EXE) tests/checks/move_cell.py $(ECO1_OUT)/6_eco.gds $(ECO1)/bad/moved.gds
+	! $(PYTHON_EXE) scripts/mask_diff.py $(FLOW_OUT)/5_final.gds $(ECO1)/bad/moved.gds > $(ECO1)/bad/masks.log 2>&1
+	grep '^FAIL mask_diff: the placed cells differ' $(ECO1)/bad/masks.log
+	$(MAKE) build/views/kampala_fwc.lef
+	sed '/^  PIN adc_valid$$/,/^  END adc_valid$$/d' build/views/kampala_fwc.lef > $(ECO1)/bad/pin_missing.lef
+	! diff <(grep -v ANTENNA build/views/kampala_fwc.lef) <(grep -v ANTENNA $(ECO1)/bad/pin_missing.lef) > /dev/null
+	echo "eco1-checks-bad: the moved cell and the missing pin were found"
+
 # SIGN-OFF OF THE ECO
 # The ECO's sign-off runs after the base's, with the same flags. Its test target checks
 # the patched sources alone, as make test does for the base.
