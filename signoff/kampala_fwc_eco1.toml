@@ -13,9 +13,9 @@ gds = "build/eco1/pnr/6_eco.gds"
 
 # FROZEN BASE
 # ECO 1 is a metal-only change on the final layout of the base: the same cells in the same
-# places, fill included, with the base's ports, pin shapes, pin order and outline. The
-# database of the base is written by a newer schema than the check reads, so it starts
-# from the base's final DEF.
+# places, fill included, with the base's ports, pin shapes, pin order and outline. Given
+# the base's database as its start, the check stopped on its schema revision (0.139
+# against the 0.129 that it reads), so it starts from the base's final DEF.
 [frozen]
 start = "build/flow/pnr/5_final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
