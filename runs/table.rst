@@ -76,6 +76,14 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 16                                 sign-off    +0.72      0         +0.06     n/a       0      53.3%
 17   ECO 1 on run 16               ECO 1       +0.56      0         +0.05     n/a       0      53.3%
 17                                 sign-off    +0.67      0         +0.06     n/a       0      53.3%
+18   record of 6a23d9e, base       final       +0.56      0         +0.05     382       0      53.3%
+18                                 sign-off    +0.72      0         +0.06     n/a       0      53.3%
+18   record, ECO 1                 ECO 1       +0.56      0         +0.05     n/a       0      53.3%
+18                                 sign-off    +0.67      0         +0.06     n/a       0      53.3%
+19   release of 4290f26, base      final       +0.56      0         +0.05     382       0      53.3%
+19                                 sign-off    +0.72      0         +0.06     n/a       0      53.3%
+19   release, ECO 1                ECO 1       +0.56      0         +0.05     n/a       0      53.3%
+19                                 sign-off    +0.67      0         +0.06     n/a       0      53.3%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
@@ -93,4 +101,6 @@ runs 14 and 15 recorded and released the corrected layout as release 1.1
 (``run15_release.rst``). Run 16 is the release 1.2 base with spare cells and repeaters on
 the reset trunks (``run16_spares.rst``), and run 17 is ECO 1 on its final database, whose
 row is the ECO script's own report of the patched layout (``run17_eco1.rst``). Run 17
-failed ``record`` alone, since ``signoff.csv`` had no row for the ECO level yet.
+failed ``record`` alone, since ``signoff.csv`` had no row for the ECO level yet. Runs 18
+and 19 recorded and released both levels from clean clones as release 1.2, with the
+final layouts of runs 16 and 17 byte for byte (``run19_release.rst``).

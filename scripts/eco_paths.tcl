@@ -60,8 +60,9 @@ foreach net [get_nets *eco_*] {
 puts [format "eco paths: corner %s, %d spare cells, %d register inputs behind the change" \
     $corner [llength $used] [llength $endpoints]]
 puts [format "%-60s %10s %10s" "register input" "setup (ns)" "hold (ns)"]
-foreach pin [lsort -unique $endpoints] {
-    puts [format "%-60s %10.3f %10.3f" [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]]
+foreach name [lsort -unique [lmap pin $endpoints { get_full_name $pin }]] {
+    set pin [get_pins $name]
+    puts [format "%-60s %10.3f %10.3f" $name [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 
 # WORST PATHS THROUGH THE CHANGE
