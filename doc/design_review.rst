@@ -114,17 +114,17 @@ patch of ``eco/eco1``. Runs named below are those of the patched testbench.
      - The flag shares ``COMMAND.CLEAR`` with the counters, so a set between a read of ``STATUS`` that returned 0 and the next clear is lost unseen.
      - medium
      - Kept as requested. The interface note states the loss and that software reads ``STATUS`` after the clear as well.
-     - Specification only
+     - ``counters``: a set before the clear's edge is lost in the clear sweep, as the note states
    * - E4
      - Clearing the flag through ``COMMAND.CLEAR`` also restarts the shot numbers of the headers and the maximum cycle figures.
      - medium
      - Kept as requested, for the same reason as E3, and stated in the interface note.
-     - Specification only
+     - ``mixed`` and ``counters``, whose headers are checked against the bench's shot count across clears
    * - E5
      - A filter that drops saturated records decides at word 10, so it holds words 0 to 9 of every record, and a dropped last record takes ``m_axis_tlast`` with it.
      - low
      - Kept as requested. The record format places the bit in word 10.
-     - Specification only
+     - Every run checks bit 9 of word 10 on every record
    * - E6
      - ``SATURATED`` follows the region's peak, so a window that holds samples at 4,095 from a neighbouring region, or before a start clamped at 2,000, reads 0, and two readings of the request differ.
      - low
