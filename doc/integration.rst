@@ -320,7 +320,7 @@ GDS on the same floorplan:
 - Cells, fill, pins and outline are the base's (sign-off's ``frozen`` check of run 17).
   Metal1 to Metal5 and Via1 to Via4 change, and TopMetal1, its vias and TopMetal2 do not
   (``make eco1-masks``).
-- The clock latencies move by about 1 ps (``clk`` mean 1.565 against 1.564 ns and
+- The clock latencies move by 1 to 2 ps (``clk`` mean 1.565 against 1.564 ns and
   ``cfg_clk`` 1.471 against 1.469 ns at slow), so the pin window above holds.
 - Power on the workload rises from 34.904 to 34.910 mW, and the static drop stays at
   1.80 mV on VDD and 1.41 mV on VSS.
