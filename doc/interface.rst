@@ -182,8 +182,8 @@ Registers are 32 bits wide at word addresses. Fields not listed read as 0 and ig
    * - 0x000
      - ``ID``
      - RO
-     - 0x4657_4301
-     - Block identifier and version.
+     - 0x4657_4302
+     - Block identifier 0x465743 in [31:8] and version in [7:0], 2 since ECO 1.
    * - 0x004
      - ``CTRL``
      - RW
@@ -218,12 +218,12 @@ Registers are 32 bits wide at word addresses. Fields not listed read as 0 and ig
      - ``COMMAND``
      - WO
      - 0
-     - ``CLEAR`` [0]: writing 1 clears ``SHOT_STARTS``, ``SHOTS_DROPPED``, ``WINDOWS_FITTED``, ``MAX_FIT_CYCLES`` and ``MAX_SHOT_CYCLES``. Reads as 0.
+     - ``CLEAR`` [0]: writing 1 clears ``SHOT_STARTS``, ``SHOTS_DROPPED``, ``WINDOWS_FITTED``, ``MAX_FIT_CYCLES``, ``MAX_SHOT_CYCLES`` and ``STATUS.SATURATION_SEEN``. Reads as 0.
    * - 0x030
      - ``STATUS``
      - RO
      - 0
-     - [1:0]: bank 0 and bank 1 in use. [2]: a capture is running. [3]: a fit lane is busy. [4]: the output FIFO holds data.
+     - [1:0]: bank 0 and bank 1 in use. [2]: a capture is running. [3]: a fit lane is busy. [4]: the output FIFO holds data. ``SATURATION_SEEN`` [5]: a window record with ``SATURATED`` at 1 has been written into the output FIFO since reset or clear.
    * - 0x034
      - ``SHOT_STARTS``
      - RO
@@ -274,7 +274,10 @@ Register rules:
 
 - A configuration write takes effect at the ``cfg_clk`` edge that takes the write. A shot accepted at that ``clk`` edge or earlier uses the old value, and a shot accepted at a later edge uses the new one. Shots already accepted keep their copy to the end.
 - ``COMMAND.CLEAR`` acts once for each write, at the first ``clk`` edge after the ``cfg_clk`` edge that takes the write. A count that falls at that same edge is lost, and a count at the next edge is kept. Two clears must be at least two ``cfg_clk`` cycles apart, which the AXI4-Lite handshake always gives.
-- A read of a counter returns its value at the ``cfg_clk`` edge that takes the read.
+- ``STATUS.SATURATION_SEEN`` is set at the ``clk`` edge that writes word 10 of a window record with ``SATURATED`` at 1 into the output FIFO, and stays set until it is cleared. ``COMMAND.CLEAR`` clears it at the same edge as the counters. A set that falls at that edge is lost, and a set at the next edge is kept. ``rst_n`` clears it, and it reads 0 while the ``clk`` domain is in reset. ``cfg_rst_n`` alone leaves it unchanged.
+- With one fit lane the three result words of a record reach the output FIFO at three consecutive ``clk`` edges, word 10 first, then word 11 and word 0. Word 0 of a shot's last record is the last word of the shot to be written, so word 10 of that record is written two edges before the edge that ends the shot's ``LAST_SHOT_CYCLES``. The counters take the record at the edge that writes its word 0.
+- ``SATURATION_SEEN`` shares ``COMMAND.CLEAR`` with the counters. A set that falls between a read of ``STATUS`` and a later clear is lost, and the clear also restarts the shot numbers of the headers. Software that needs every event reads ``STATUS`` after the clear as well.
+- A read of a counter or of ``STATUS.SATURATION_SEEN`` returns its value at the ``cfg_clk`` edge that takes the read.
 
 Records on the stream
 ---------------------
@@ -362,7 +365,10 @@ Window record:
      - [15:10]
      - Peak position within the window, 0 to 47.
    * - 10
-     - [9:0]
+     - [9]
+     - ``SATURATED``: 1 when the peak sample value (word 11 [63:52]) is 4,095, else 0.
+   * - 10
+     - [8:0]
      - Reserved.
    * - 11
      - [63:52]
@@ -380,4 +386,4 @@ Order of events on shared resources
 - Two fit lanes on one bank: the lanes read the bank's macros in fixed alternate cycles, so neither waits for the other. Records still leave in window order because each lane reserves its record's 12 words in the FIFO before it starts.
 - Shot start during a capture: the partial shot is dropped and counted, and the new shot is accepted into the same bank.
 - Shot start with no free bank: the shot is dropped and counted, and nothing of it is captured.
-- Counter increment and ``COMMAND.CLEAR`` in the same cycle: the clear wins.
+- Counter increment or setting of ``STATUS.SATURATION_SEEN`` and ``COMMAND.CLEAR`` at the same ``clk`` edge: the clear wins.

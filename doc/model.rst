@@ -28,6 +28,8 @@ Structure
 
 A fit result that does not fit its record field raises ``ValueError`` instead of being truncated, so a change in the fit model that breaks a field width is seen at once.
 
+Word 10 bit 9 (``SATURATED``) came with ECO 1. The model sets it when the window's peak is 4,095 (``FULL_SCALE``), and the debug print shows it. The expected words of the earlier case sets changed only in that bit, in the windows that peak at 4,095: 5 words in ``workload``, 2 in ``degenerate``, 1 in ``segments`` and none in ``config``. ``STATUS.SATURATION_SEEN`` and the new ``ID`` value are not modelled, like the rest of the registers.
+
 Running the model
 -----------------
 
@@ -43,7 +45,7 @@ To regenerate every case set after a change of either model:
 
    python3 model/gen_vectors.py
 
-The generator is deterministic (fixed seeds), so a run without a model change rewrites identical files. It also checks that the segments set still has the runs, joins and clamps listed below, and stops with a message if it does not. The vectors in ``tests/cases/`` are committed together with the model and fit versions that produced them.
+The generator is deterministic (fixed seeds), so a run without a model change rewrites identical files. It also checks that the segments set still has the runs, joins and clamps listed below, and that the clipped set has its clipped, 4,094 and clamped windows, and stops with a message if it does not. The vectors in ``tests/cases/`` are committed together with the model and fit versions that produced them.
 
 The hand-worked tests of the model are in ``tests/model/test_model.py``. They run under pytest (``python3 -m pytest tests/model``) or on their own (``python3 tests/model/test_model.py``, which prints a ``N passed, N failed`` line and exits non-zero on a failure). The record tests replace the fit by a fixed result, so they do not change when the fit model changes. One test regenerates every case set in memory and compares it with the committed files, so stale vectors fail the test run.
 
@@ -100,8 +102,11 @@ Case sets
    * - ``config``
      - 6
      - Five echoes per shot, each shot with its own ``GUARD``, ``K``, width settings and damping, so that a shot processed with a neighbour's configuration gives a different header threshold. Meant for configuration writes during a shot.
+   * - ``clipped``
+     - 5
+     - Surface returns above full scale in shots 0 and 2 (clipped at 4,095 over 6 and 14 consecutive samples) and below it in shots 1 and 3. Shot 1 has a bottom peak of 4,094. Shot 2 has a clipped region of two windows whose second window peaks at 4,094, and a window clamped to start at 2,000 that holds clipped samples of the region before it but peaks at 2,757. Shot 3 runs at ``GUARD`` 2 and ``K`` 3.0. Shot 4 has a surface that reaches 4,095 in one sample and a clipped bottom. The set has 16 windows, 5 of them saturated.
 
-In the workload set an echo on a high baseline can reach 4,095 and is clipped, because the amplitude range is drawn independently of the baseline.
+In the workload set an echo on a high baseline can reach 4,095 and is clipped, because the amplitude range is drawn independently of the baseline. Five of its windows are saturated.
 
 What is not modelled
 --------------------
@@ -125,4 +130,4 @@ Where the specification or the interface note leaves room, the model reads it as
 Test status
 -----------
 
-The tests were run with ``python3 tests/model/test_model.py`` (29 passed). Pytest is not installed on the development machine, so the tests have not been run under pytest. Every test was seen to fail on at least one deliberately wrong copy of the model (wrong rounding, marking at equality, missing clamp, wrong overflow selection, wrong label order, last instead of first peak, wrong field positions and others), and every check in the generator was seen to stop it on a wrong model. The model tests do not run the RTL. The RTL is compared with the fit model by the fit lane's unit testbench, and with both models by the top-level testbench, which checks every record word against the case sets.
+The tests were run with ``python3 tests/model/test_model.py`` (31 passed). Pytest is not installed on the development machine, so the tests have not been run under pytest. Every test was seen to fail on at least one deliberately wrong copy of the model (wrong rounding, marking at equality, missing clamp, wrong overflow selection, wrong label order, last instead of first peak, wrong field positions and others), and every check in the generator was seen to stop it on a wrong model. For ECO 1 the two saturation tests were seen to fail on copies that set the bit at 4,094, from any sample of the window, at bit 8 or never, and the clipped set's checks stopped the generator on copies that take the peak over the whole window, that never split a region or that leave samples of 4,095 unmarked. The model tests do not run the RTL. The RTL is compared with the fit model by the fit lane's unit testbench, and with both models by the top-level testbench, which checks every record word against the case sets.

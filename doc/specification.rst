@@ -40,6 +40,13 @@ Fit
 
 Each window is fitted as the fit engine chapter below describes, starting from its peak and peak position, with the noise mean of the shot and the width settings copied with the shot.
 
+Saturated windows
+~~~~~~~~~~~~~~~~~
+
+A window whose peak is 4,095 (full scale) is saturated. Its record says so in word 10 (``SATURATED``), and ``STATUS.SATURATION_SEEN`` shows that such a record has been written since reset or the last clear. ``SATURATED`` follows the peak alone, so a window that holds 4,095 only outside the part of its region that it covers is not saturated. This happens, for example, in a window clamped to start at 2,000 that holds the end of the region before it.
+
+The packer loads word 10 of a record into its write register at one ``clk`` edge, and the output FIFO's SRAM takes the word at the next edge, in the cycle in which the write register is valid. That second edge is the edge that writes word 10 into the output FIFO, and it sets ``STATUS.SATURATION_SEEN``. The register rules of the interface note give its clear and reset.
+
 Records and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -104,7 +111,7 @@ Clocks, resets and modes
 
 ``cfg_clk`` is divided by two from ``clk`` outside the block, and its rising edges coincide with every second rising edge of ``clk``. Both are input ports with their own clock trees. The constraints create both clocks on their ports and time them together as related clocks, so every path between them is an ordinary synchronous path of one ``clk`` period. The trees share no clock path, so the crossings get no common-path credit and carry the 5% derate on both insertion delays. After clock tree synthesis a flow step measures both mean latencies and delays the ``cfg_clk`` root until they agree within 100 ps. The hold margin of a crossing is budgeted as that leftover imbalance plus 5% of both latencies.
 
-Counters and status live in the ``clk`` domain and are read directly by the ``cfg_clk`` side. A command from ``cfg_clk`` to ``clk`` (the counter clear) is a level that idles at 0 and is high for one ``cfg_clk`` cycle. The ``clk`` domain turns its rising edge into a single-cycle pulse, using an edge register whose reset value is 1. No event is lost or doubled by the 2:1 ratio, and a reset of either domain alone can only lower the level, which never makes an edge.
+Counters and status live in the ``clk`` domain and are read directly by the ``cfg_clk`` side. A command from ``cfg_clk`` to ``clk`` (the counter clear, which also clears ``STATUS.SATURATION_SEEN``) is a level that idles at 0 and is high for one ``cfg_clk`` cycle. The ``clk`` domain turns its rising edge into a single-cycle pulse, using an edge register whose reset value is 1. No event is lost or doubled by the 2:1 ratio, and a reset of either domain alone can only lower the level, which never makes an edge.
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain. Both are active low and asynchronous at the port. Each passes through a two-stage synchronizer in its own domain whose stages have no asynchronous clear, so both assertion and release reach the domain just after a clock edge. Every register of the domain that has a reset takes the synchronized reset, and the flip-flops that drive output ports take it as a synchronous reset, so an output changes only on a clock edge while the neighbours keep running. The through bus has no reset, because the IR channel does not stop when this block is reset. In test mode the synchronizers are bypassed and the port resets act directly.
 
@@ -187,5 +194,7 @@ The RTL is frozen at commit ebf6324, the first RTL whose layout passed the whole
      - about 45,000 cells
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its own run record. One change followed: commit 1b75d89 gives every read of the fit engine and the bank context a defined value, so that the equivalence check proves the netlist without treating x as don't-care. It changes no function and is recorded with run 9. Synthesis of this RTL with ``PARAM_COPIES`` = 2 gives 45,070 cells and 6,942 flops (``runs/cloning.rst``), within the planned size. Release 1.1 keeps this RTL and the outline. Its shared ties and scan flops without Q_N bring the standard cells at the floorplan to 824,095 um2, and the block ends at 52.7% of the core (``doc/floorplan.rst``).
+
+ECO 1 is a later functional change on the layout of the release 1.2 base. It adds the ``SATURATED`` bit to word 10 of the window record and ``STATUS.SATURATION_SEEN``, and raises the version in ``ID`` to 2. No other register changes. The change goes in on spare cells, so its two registers (the word-10 write of a saturated window and the flag) run on the free ``clk`` with a hold mux rather than behind a clock gate, and they sit on the scan chains of the spare flops that hold them.
 
 .. include:: fit_engine.rst

@@ -8,6 +8,7 @@ from fwc_fit import FIT_CYCLES, fit_window
 SHOT_SAMPLES = 2048
 BEAT_SAMPLES = 8
 SAMPLE_BITS = 12
+FULL_SCALE = 4095
 NOISE_SAMPLES = 128
 WINDOW_SAMPLES = 48
 LAST_WINDOW_START = SHOT_SAMPLES - WINDOW_SAMPLES
@@ -36,6 +37,7 @@ LABEL_SURFACE = 0
 LABEL_WATER = 1
 LABEL_BOTTOM = 2
 LABEL_NAMES = {LABEL_SURFACE: "surface", LABEL_WATER: "water", LABEL_BOTTOM: "bottom"}
+SATURATED_BIT = 9
 
 
 # ARITHMETIC
@@ -167,7 +169,8 @@ def window_words(window, samples, result):
     word10 = ((field(result["amplitude"], 16, "amplitude") << 48)
               | (field(result["position"], 16, "position") << 32)
               | (field(result["width"], 16, "width") << 16)
-              | (window["peak_pos"] << 10))
+              | (window["peak_pos"] << 10)
+              | (int(window["peak"] == FULL_SCALE) << SATURATED_BIT))
     word11 = (window["peak"] << 52) | field(result["residual"], 38, "residual")
     return [word0] + sample_words + [word10, word11]
 
@@ -231,6 +234,7 @@ def describe(words):
         lines.append(f"window {(record[0] >> 57) & 7}  start {(record[0] >> 36) & 0xFFF}  {label}"
                      f"  skip {(record[0] >> 51) & 0xF:04b}")
         lines.append(f"  peak {record[11] >> 52} at {(record[10] >> 10) & 0x3F}"
+                     f"  saturated {(record[10] >> SATURATED_BIT) & 1}"
                      f"  A {record[10] >> 48:#06x}  mu {(record[10] >> 32) & 0xFFFF:#06x}"
                      f"  sigma {(record[10] >> 16) & 0xFFFF:#06x}  residual {record[11] & ((1 << 38) - 1):#x}")
         for word in record:

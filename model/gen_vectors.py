@@ -229,6 +229,56 @@ def segments():
     return shots
 
 
+# CLIPPED ECHOES
+def clipped():
+    shots = []
+    rng = random.Random(5001)
+    config = configuration()
+
+    # surface above full scale
+    samples = baseline(rng, 220, 2)
+    add_gaussian(samples, 9000, 400.3, 2.5)
+    add_gaussian(samples, 600, 900, 2.0)
+    add_gaussian(samples, 1800, 1500, 3.0)
+    shots.append((finish(samples), config))
+
+    # surface below full scale, bottom peak at 4094
+    samples = baseline(rng, 220, 2)
+    add_gaussian(samples, 3000, 400.3, 2.5)
+    add_gaussian(samples, 600, 900, 2.0)
+    add_gaussian(samples, 3700, 1500, 2.0)
+    samples = finish(samples)
+    samples[1500] = 4094
+    shots.append((samples, config))
+
+    # long clipped top in a region of two windows, the second peaking at 4094
+    samples = baseline(rng, 260, 3)
+    add_gaussian(samples, 20000, 420.6, 4.0)
+    add_gaussian(samples, 3600, 452, 2.5)
+
+    # clipped return at 2000, whose samples also fall in the clamped window of the next region
+    add_gaussian(samples, 8000, 2001.5, 1.5)
+    add_gaussian(samples, 2500, 2032, 1.5)
+    samples = finish(samples)
+    samples[452] = 4094
+    shots.append((samples, config))
+
+    # no return near full scale
+    samples = baseline(rng, 180, 2)
+    for centre, height in ((350, 2600), (800, 300), (1300, 900), (1750, 1400)):
+        add_gaussian(samples, height, centre + rng.random(), rng.uniform(1.0, 3.0))
+    shots.append((finish(samples), configuration(CTRL=0x0000_0201, NOISE_K=0x30)))
+
+    # surface reaching 4095 in one sample, bottom clipped
+    samples = baseline(rng, 240, 2)
+    add_gaussian(samples, 3855, 600, 2.0)
+    add_gaussian(samples, 6000, 1400.5, 3.0)
+    samples = finish(samples)
+    samples[600] = 4095
+    shots.append((samples, config))
+    return shots
+
+
 # CONFIGURATIONS
 def configurations():
     settings = [
@@ -320,21 +370,64 @@ def check_segments(results):
                f"segments shot {shot}: clamped window ending inside the shot with peak bit 7 set")
 
 
+def longest_run(values, value):
+    longest = run = 0
+    for sample in values:
+        run = run + 1 if sample == value else 0
+        longest = max(longest, run)
+    return longest
+
+
+def check_clipped(shots, results):
+    full = model.FULL_SCALE
+
+    def window_samples(shot, window):
+        return shots[shot][0][window["start"]:window["start"] + model.WINDOW_SAMPLES]
+
+    for shot in (0, 2):
+        surface = results[shot][2][0]
+        expect(surface["peak"] == full and longest_run(window_samples(shot, surface), full) >= 4,
+               f"clipped shot {shot}: surface must be clipped over at least four samples")
+
+    for shot in (1, 3):
+        expect(all(window["peak"] < full for window in results[shot][2]),
+               f"clipped shot {shot}: no window may reach full scale")
+    expect(results[1][2][-1]["peak"] == full - 1, "clipped shot 1: bottom peak must be 4094")
+
+    windows = results[2][2]
+    expect(windows[1]["region"] == windows[0]["region"] and windows[1]["peak"] == full - 1,
+           "clipped shot 2: the clipped region's second window must peak at 4094")
+    expect(windows[-2]["peak"] == full and windows[-1]["start"] == model.LAST_WINDOW_START
+           and full in window_samples(2, windows[-1]) and windows[-1]["peak"] < full,
+           "clipped shot 2: the clamped last window must hold 4095 outside its region only")
+
+    windows = results[4][2]
+    expect([window["peak"] for window in windows] == [full, full]
+           and window_samples(4, windows[0]).count(full) == 1,
+           "clipped shot 4: surface at 4095 in one sample and bottom clipped")
+
+
 def summary(name, results):
     windows = [window for result in results for window in result[2]]
     overflows = sum(1 for result in results if result[3])
-    print(f"{name:10} {len(results):3} shots {len(windows):3} windows {overflows:2} overflowing")
+    saturated = sum(1 for window in windows if window["peak"] == model.FULL_SCALE)
+    print(f"{name:10} {len(results):3} shots {len(windows):3} windows {overflows:2} overflowing"
+          f" {saturated:2} saturated")
 
 
-CASE_SETS = (("workload", workload), ("degenerate", degenerate), ("segments", segments), ("config", configurations))
+CASE_SETS = (("workload", workload), ("degenerate", degenerate), ("segments", segments), ("config", configurations),
+             ("clipped", clipped))
 
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     for name, builder in CASE_SETS:
-        results = write_case(name, builder())
+        shots = builder()
+        results = write_case(name, shots)
         if name == "segments":
             check_segments(results)
+        if name == "clipped":
+            check_clipped(shots, results)
         summary(name, results)
     return 0
 

@@ -34,7 +34,7 @@ module fwc_axil_regs (
   output logic        clear_level,        // high for one cfg_clk cycle per COMMAND.CLEAR
 
   // STATUS AND COUNTERS
-  input  logic [4:0]  status,
+  input  logic [5:0]  status,
   input  logic [31:0] shot_starts,
   input  logic [31:0] shots_dropped,
   input  logic [31:0] windows_fitted,
@@ -64,7 +64,7 @@ module fwc_axil_regs (
   localparam logic [9:0] ADDR_MAX_FIT_CYCLES   = 10'h013;
   localparam logic [9:0] ADDR_MAX_SHOT_CYCLES  = 10'h014;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4657_4301;
+  localparam logic [31:0] BLOCK_ID = 32'h4657_4302;
   localparam logic [1:0]  OKAY     = 2'd0;
   localparam logic [1:0]  SLVERR   = 2'd2;
 
@@ -274,7 +274,7 @@ module fwc_axil_regs (
       ADDR_SIGMA_MAX:        read_value = {16'd0, cfg_sigma_max};
       ADDR_DAMPING:          read_value = {28'd0, cfg_damping};
       ADDR_COMMAND:          read_value = 32'd0;
-      ADDR_STATUS:           read_value = {27'd0, status};
+      ADDR_STATUS:           read_value = {26'd0, status};
       ADDR_SHOT_STARTS:      read_value = shot_starts;
       ADDR_SHOTS_DROPPED:    read_value = shots_dropped;
       ADDR_WINDOWS_FITTED:   read_value = windows_fitted;

@@ -67,6 +67,7 @@ module fwc_packer #(
 
   // STATUS AND COUNTERS
   output logic                       lanes_busy,
+  output logic                       saturation_seen,
   output logic [31:0]                windows_fitted,
   output logic [15:0]                last_shot_cycles,
   output logic [15:0]                last_fit_cycles,
@@ -419,10 +420,15 @@ module fwc_packer #(
   // Result words 10, 11 and 0 go out in that order.
   logic [8:0]  next_address;
   logic [63:0] next_data;
+  logic        window_saturated;   // peak at full scale
+  logic        next_saturated;     // word 10 with SATURATED set
+
+  assign window_saturated = (win_peak == 12'hFFF);
 
   always_comb begin
-    next_address = 9'd0;
-    next_data    = 64'd0;
+    next_address   = 9'd0;
+    next_data      = 64'd0;
+    next_saturated = 1'b0;
     for (int lane = 0; lane < FIT_LANES; lane++) begin
       if (grant_raw[lane]) begin
         next_address = {job_base[lane], 1'b1} + {5'd0, raw_word_index[lane]};
@@ -434,7 +440,8 @@ module fwc_packer #(
         2'd3: begin
           next_address = {result_base[result_lane], 1'b0} + 9'd10;
           next_data    = {result_amplitude[result_lane], result_position[result_lane],
-                          result_width[result_lane], win_peak_pos, 10'd0};
+                          result_width[result_lane], win_peak_pos, window_saturated, 9'd0};
+          next_saturated = window_saturated;
         end
         2'd2: begin
           next_address = {result_base[result_lane], 1'b1} + 9'd10;
@@ -448,6 +455,7 @@ module fwc_packer #(
       endcase
     end
     if (grant_header) begin
+      next_saturated = 1'b0;
       next_address = {header_base, header_second};
       if (header_second) begin
         next_data = {shot_mean, shot_mad, shot_threshold, last_shot_cycles};
@@ -482,6 +490,29 @@ module fwc_packer #(
       final_write  <= grant_final;
       commit_valid <= commit_record | (grant_header & header_second);
       commit_words <= commit_record ? 4'd12 : 4'd2;
+    end
+  end
+
+  // SATURATION SEEN
+  // The flag follows the write register, so it is set at the edge at which the FIFO takes
+  // word 10. Both registers run on the free clock with a hold mux, as spare flops do.
+  logic saturated_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_write <= 1'b0;
+    end else begin
+      saturated_write <= next_saturated;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturation_seen <= 1'b0;
+    end else if (clear_counters) begin
+      saturation_seen <= 1'b0;
+    end else if (saturated_write) begin
+      saturation_seen <= 1'b1;
     end
   end
 

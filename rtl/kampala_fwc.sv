@@ -85,7 +85,7 @@ module kampala_fwc #(
   logic [3:0]  cfg_damping;
   logic        clear_level;
   logic        clear_counters;
-  logic [4:0]  status;
+  logic [5:0]  status;
   logic [31:0] count_shot_starts;
   logic [31:0] count_shots_dropped;
   logic [31:0] windows_fitted;
@@ -97,9 +97,10 @@ module kampala_fwc #(
   logic [1:0]  bank_busy;
   logic        capture_busy;
   logic        lanes_busy;
+  logic        saturation_seen;
   logic        fifo_holds_data;
 
-  assign status = {fifo_holds_data, lanes_busy, capture_busy, bank_busy};
+  assign status = {saturation_seen, fifo_holds_data, lanes_busy, capture_busy, bank_busy};
 
   fwc_axil_regs u_axil_regs (
     .cfg_clk          (cfg_clk),
@@ -356,6 +357,7 @@ module kampala_fwc #(
     .commit_valid     (commit_valid),
     .commit_words     (commit_words),
     .lanes_busy       (lanes_busy),
+    .saturation_seen  (saturation_seen),
     .windows_fitted   (windows_fitted),
     .last_shot_cycles (last_shot_cycles),
     .last_fit_cycles  (last_fit_cycles),

@@ -241,6 +241,25 @@ def test_window_record_fields():
     assert words[13] == (3000 << 52) | 0x2A_BCDE_F012
 
 
+def test_saturated_bit():
+    for peak, saturated in ((4095, 1), (4094, 0)):
+        with fixed_fit():
+            words = model.shot_records(quiet_shot(values={1000: peak}), {})
+        assert (words[0] >> 56) & 0xF == 1 and words[13] >> 52 == peak
+        assert (words[12] >> 9) & 0x1 == saturated
+        assert words[12] & 0x1FF == 0
+
+
+def test_saturated_bit_follows_peak_not_samples():
+    samples = quiet_shot(values={2002: 4095, 2030: 3000})
+    with fixed_fit():
+        words = model.shot_records(samples, {})
+    assert [(words[2 + 12 * window] >> 36) & 0xFFF for window in range(2)] == [1998, 2000]
+    assert [words[13 + 12 * window] >> 52 for window in range(2)] == [4095, 3000]
+    assert 4095 in samples[2000:2048]
+    assert [(words[12 + 12 * window] >> 9) & 0x1 for window in range(2)] == [1, 0]
+
+
 def test_window_index_and_label_bits():
     with fixed_fit():
         words = model.shot_records(quiet_shot(marked=[300, 600, 900]), {})
