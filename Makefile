@@ -25,7 +25,7 @@ endef
 # SYNTHESIS
 SYNTH_NETLIST := $(BUILD)/synth/kampala_fwc.v
 
-$(BUILD)/synth.stamp: $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc FORCE
+$(BUILD)/synth.stamp: $(RTL_FILES) tools/synth.tcl constraints/func_160.sdc constraints/func_mode.sdc constraints/common.sdc FORCE
 	$(stamp)
 
 $(SYNTH_NETLIST): $(BUILD)/synth.stamp
@@ -136,12 +136,27 @@ include flow/views.mk
 include scripts/checks.mk
 include scripts/integration.mk
 include scripts/classes.mk
-include eco/eco.mk
+
+# SPEED GRADES
+# The 160 MHz grade's design description is written from design.json. The check compares
+# the committed file and must fail on a copy with another period.
+GRADE_160 := --period 6.25 --sdc constraints/func_160.sdc design.json
+
+.PHONY: grade-designs grade-designs-check
+grade-designs:
+	python3 scripts/grade_design.py $(GRADE_160) design_160.json
+
+grade-designs-check:
+	mkdir -p build
+	python3 scripts/grade_design.py --check $(GRADE_160) design_160.json
+	sed 's/"period_ns": 6.25,/"period_ns": 6.5,/' design_160.json > build/design_160_bad.json
+	! python3 scripts/grade_design.py --check $(GRADE_160) build/design_160_bad.json
 
 # TESTS
-# Both runs go ahead when the first one fails, and the target fails if either did.
+# Every run goes ahead when one fails, and the target fails if any did.
 test:
 	status=0; \
+	$(MAKE) grade-designs-check || status=1; \
 	signoff run signoff/kampala_fwc.toml --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/test -j 8 || status=1; \
 	python3 tests/model/test_model.py || status=1; \
@@ -153,8 +168,7 @@ test:
 # With make -k the own checks run even when sign-off fails.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command. The integration
 # figures read the sign-off command's extraction, so they come after it, and the hand-off
-# views with their checks close the base. ECO 1 follows on the base's final database: its
-# sign-off, own checks, equivalence with the patched RTL, views and mask comparison.
+# views with their checks close the run.
 SIGNOFF_OUT := build/signoff/flow-signoff
 SIGNOFF_FLAGS ?=
 
@@ -166,8 +180,7 @@ ifeq ($(CLASSES_FLOW),$(BUILD))
 $(foreach stage,2_place 3_cts 4_route 4_eco 5_final,$(FLOW_OUT)/$(stage).def): | $(FLOW_OUT)/5_final.gds
 endif
 
-signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad views views-bad cell-classes \
-	eco1-signoff eco1-paths eco1-own-checks eco1-equiv eco1-equiv-bad eco1-views eco1-masks eco1-checks-bad
+signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad views views-bad cell-classes
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early check-floorplan check-floorplan-bad

@@ -88,7 +88,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_140.sdc"
     ]
   },
   "goal": {

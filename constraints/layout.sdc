@@ -1,6 +1,8 @@
 # CLOCKS
-create_clock -name clk -period 7.143 [get_ports clk]
-create_clock -name cfg_clk -period 14.286 [get_ports cfg_clk]
+# The layout is built against the 160 MHz grade and timed again at 140 MHz by sign-off.
+set clk_period 6.25
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name cfg_clk -period [expr {2 * $clk_period}] [get_ports cfg_clk]
 
 # TEST CONTROLS
 # The layout leaves scan_en free so that the chains are timed at the functional clocks

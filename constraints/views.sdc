@@ -3,6 +3,6 @@
 # with its own cells. The functional file is read whole, so the models follow its changes.
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
-source constraints/func.sdc
+source constraints/func_160.sdc
 rename set_driving_cell ""
 rename views_set_driving_cell set_driving_cell

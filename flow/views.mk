@@ -23,7 +23,7 @@ $(CLONE)/rtl/kampala_fwc.sv: rtl/kampala_fwc.sv
 	test "$$(grep -c 'parameter int PARAM_COPIES = 1' $@)" -eq 1
 
 $(CLONE_NETLIST): private RTL_FILES := $(CLONE_RTL)
-$(CLONE_NETLIST): $(CLONE_RTL) tools/synth.tcl constraints/func.sdc constraints/common.sdc
+$(CLONE_NETLIST): $(CLONE_RTL) tools/synth.tcl constraints/func_160.sdc constraints/func_mode.sdc constraints/common.sdc
 	$(call synthesize,$(@D))
 
 CLONE_LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl flow/queries.tcl constraints/layout.sdc \
@@ -70,7 +70,7 @@ VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 FINAL_DB := $(FLOW_OUT)/5_final.odb
 VIEW_GDS := $(FLOW_OUT)/5_final.gds
-VIEW_INPUTS := $(VIEW_GDS) flow/views.tcl constraints/func.sdc \
+VIEW_INPUTS := $(VIEW_GDS) flow/views.tcl constraints/func_160.sdc constraints/func_mode.sdc \
     constraints/common.sdc
 
 $(VIEWS)/%: export VIEWS_OUT := $(VIEWS)

@@ -82,7 +82,7 @@ if {$step in {slow typ fast}} {
 if {$step eq "block"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
     write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $views_dir/$top.v
-    read_sdc constraints/func.sdc
+    read_sdc constraints/func_160.sdc
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $views_dir/${top}_func.sdc
 }

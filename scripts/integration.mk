@@ -11,6 +11,8 @@ INTEGRATION_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow typ fast
 spef_slow := slow_1p08V_125C
 spef_typ := typ_1p20V_25C
 spef_fast := fast_1p32V_m40C
+sdc_func := constraints/func_140.sdc
+sdc_shift := constraints/shift.sdc
 
 # run_figures MODE, CORNER, SDC, SPEF: runs the script on the final DEF
 define run_figures
@@ -20,11 +22,11 @@ endef
 
 $(INTEGRATION)/figures/%.rpt: private mode = $(word 1,$(subst _, ,$*))
 $(INTEGRATION)/figures/%.rpt: private corner = $(word 2,$(subst _, ,$*))
-$(INTEGRATION)/figures/%.rpt: scripts/integration_figures.tcl $(INTEGRATION_DEF) constraints/func.sdc \
+$(INTEGRATION)/figures/%.rpt: scripts/integration_figures.tcl $(INTEGRATION_DEF) constraints/func_140.sdc \
 		constraints/shift.sdc constraints/common.sdc \
 		$(foreach corner,slow typ fast,$(INTEGRATION_PARASITICS)/$(spef_$(corner)).spef)
 	mkdir -p $(@D)
-	$(call run_figures,$(mode),$(corner),constraints/$(mode).sdc,$(INTEGRATION_PARASITICS)/$(spef_$(corner)).spef) \
+	$(call run_figures,$(mode),$(corner),$(sdc_$(mode)),$(INTEGRATION_PARASITICS)/$(spef_$(corner)).spef) \
 	    > $(@D)/$*.log 2>&1 || { grep -E '^(FAIL|Error)' $(@D)/$*.log; exit 1; }
 	grep -E '^(parasitics|latency|sinks|crossing|pin_skew|leakage) ' $(@D)/$*.log > $@
 
@@ -40,10 +42,10 @@ integration-figures: $(foreach session,$(INTEGRATION_SESSIONS),$(INTEGRATION)/fi
 # Clock arrival at every clk sink at the slow corner, by class: free and gated registers,
 # each through-bus window, clock gates and SRAMs, with the earliest and latest registers.
 $(INTEGRATION)/arrivals_clk_slow.txt: scripts/clock_arrivals.tcl flow/queries.tcl $(FLOW_OUT)/5_final.odb \
-		constraints/func.sdc $(INTEGRATION_PARASITICS)/$(spef_slow).spef
+		constraints/func_140.sdc $(INTEGRATION_PARASITICS)/$(spef_slow).spef
 	mkdir -p $(@D)
 	ARRIVALS_DB=$(FLOW_OUT)/5_final.odb ARRIVALS_PARASITICS=$(INTEGRATION_PARASITICS)/$(spef_slow).spef \
-	    ARRIVALS_SDC=constraints/func.sdc ARRIVALS_CORNER=slow ARRIVALS_EXTREMES=10 \
+	    ARRIVALS_SDC=constraints/func_140.sdc ARRIVALS_CORNER=slow ARRIVALS_EXTREMES=10 \
 	    $(call layout_check,scripts/clock_arrivals.tcl,) > $(@D)/arrivals_clk_slow.log 2>&1 \
 	    || { grep -E '^Error' $(@D)/arrivals_clk_slow.log; exit 1; }
 	grep -E '^(arrivals|class|bin|[0-9]|earliest|latest) ' $(@D)/arrivals_clk_slow.log > $@
@@ -60,7 +62,7 @@ clock-arrivals-bad: | $(FLOW_OUT)/5_final.gds
 	    IFS='|' read -r spef pattern <<< "$$case"; \
 	    log=$(INTEGRATION)/bad/arrivals_$$spef.log; \
 	    if ARRIVALS_DB=$(FLOW_OUT)/5_final.odb ARRIVALS_PARASITICS=$(INTEGRATION)/bad/$$spef \
-	        ARRIVALS_SDC=constraints/func.sdc ARRIVALS_CORNER=slow \
+	        ARRIVALS_SDC=constraints/func_140.sdc ARRIVALS_CORNER=slow \
 	        $(call layout_check,scripts/clock_arrivals.tcl,) > $$log 2>&1; then \
 	        echo "$$spef: passed on its bad input"; exit 1; \
 	    fi; \
@@ -75,13 +77,14 @@ integration-figures-bad: $(INTEGRATION_DEF)
 	mkdir -p $(INTEGRATION_BAD)
 	awk '/^\*D_NET / && !done {skip = 1; done = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
 	    $(INTEGRATION_PARASITICS)/$(spef_slow).spef > $(INTEGRATION_BAD)/net_missing.spef
-	sed 's/-name cfg_clk -period 14.286 \[get_ports cfg_clk\]/-name cfg_clk -period 14.286 [get_ports adc_valid]/' \
-	    constraints/func.sdc > $(INTEGRATION_BAD)/no_sinks.sdc
-	! grep -q 'cfg_clk \[get_ports cfg_clk\]' $(INTEGRATION_BAD)/no_sinks.sdc
+	sed 's/-name cfg_clk \(.*\) \[get_ports cfg_clk\]/-name cfg_clk \1 [get_ports adc_valid]/' \
+	    constraints/func_mode.sdc > $(INTEGRATION_BAD)/no_sinks_mode.sdc
+	! grep -q 'cfg_clk .*\[get_ports cfg_clk\]' $(INTEGRATION_BAD)/no_sinks_mode.sdc
+	printf 'set clk_period 7.143\nsource $(INTEGRATION_BAD)/no_sinks_mode.sdc\n' > $(INTEGRATION_BAD)/no_sinks.sdc
 	passed=0; failed=0; \
 	for case in \
-	    "missing_spef|figures: missing input .*none.spef|$(INTEGRATION_BAD)/none.spef|constraints/func.sdc" \
-	    "net_missing|^FAIL SPEF: 0 drivers annotated in part and 1 loaded drivers|$(INTEGRATION_BAD)/net_missing.spef|constraints/func.sdc" \
+	    "missing_spef|figures: missing input .*none.spef|$(INTEGRATION_BAD)/none.spef|constraints/func_140.sdc" \
+	    "net_missing|^FAIL SPEF: 0 drivers annotated in part and 1 loaded drivers|$(INTEGRATION_BAD)/net_missing.spef|constraints/func_140.sdc" \
 	    "no_sinks|^FAIL cfg_clk: no register or SRAM clock pin|$(INTEGRATION_PARASITICS)/$(spef_slow).spef|$(INTEGRATION_BAD)/no_sinks.sdc"; do \
 	    IFS='|' read -r name pattern spef sdc <<< "$$case"; \
 	    log=$(INTEGRATION_BAD)/$$name.log; \

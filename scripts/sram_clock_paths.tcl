@@ -2,7 +2,7 @@
 set def_file $::env(SRAM_DEF)
 set spef_file $::env(SRAM_SPEF)
 set corner $::env(SRAM_CORNER)
-set sdc_file [expr {[info exists ::env(SRAM_SDC)] ? $::env(SRAM_SDC) : "constraints/func.sdc"}]
+set sdc_file [expr {[info exists ::env(SRAM_SDC)] ? $::env(SRAM_SDC) : "constraints/func_160.sdc"}]
 set clock_at [expr {[info exists ::env(SRAM_CLOCK_AT)] ? $::env(SRAM_CLOCK_AT) : ""}]
 set clock clk
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -10,7 +10,7 @@ lef = [
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func_$grade.sdc"]
 
 [[mode]]
 name = "shift"

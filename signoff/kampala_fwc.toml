@@ -4,6 +4,9 @@ include = [
     "signoff/kampala_fwc.common.toml",
 ]
 design = "design.json"
+
+[vars]
+grade = "140"
 related_clocks = [["clk", "cfg_clk"]]
 
 [files]

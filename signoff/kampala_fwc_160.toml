@@ -1,0 +1,15 @@
+include = [
+    "signoff/kampala_fwc_160.limits.toml",
+    "signoff/kampala_fwc.power.toml",
+    "signoff/kampala_fwc.common.toml",
+]
+design = "design_160.json"
+related_clocks = [["clk", "cfg_clk"]]
+
+[vars]
+grade = "160"
+
+[files]
+synth = "build/flow/synth/kampala_fwc.v"
+def = "build/flow/pnr/5_final.def"
+gds = "build/flow/pnr/5_final.gds"
