@@ -40,7 +40,7 @@ set_keep_hierarchy fwc_reset_sync
 
 # DESIGN
 read_rtl -top kampala_fwc {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff constraints/func_160.sdc
 
 synthesize -stages $out_dir/stages
 report_results
