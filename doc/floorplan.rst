@@ -251,6 +251,48 @@ stitched into chains 0 to 6 like every other ``clk`` flop, so a change needs onl
 and Q. They are left without dont_touch, because the tree builder stops on a flop that
 has it. Their clocks are free-running, since the spare cells hold no clock gate.
 
+The 160 MHz grade
+-----------------
+
+From release 2.0 the layout is built against the 160 MHz grade of the specification
+(``clk`` at 6.25 ns, ``cfg_clk`` at 12.5 ns) on the outline, pins and pin order of
+release 1.2, and timed again at 140 MHz on the same database. The plan for the faster
+clock:
+
+- Clock insertion delay. The ``clk`` tree keeps a mean of at most 1.6 ns at the slow
+  corner on sign-off's extraction (1.563 ns in run 16). The port budgets count from
+  that mean, so the insertion delay itself costs no port time, but every 0.1 ns of
+  tree carries about 10 ps of derate into each path between clocks and at the ports.
+  The ``cfg_clk`` root delay brings the two means within 50 ps (100 ps before), which
+  halves the imbalance that the crossing budget carries.
+- Spare flops. They hang on existing ``clk`` leaves with a free load, not on leaves of
+  their own, so that they set neither the late end of the skew nor the mean. The
+  functional flops keep the 0.131 ns spread of release 1.1 or better at the slow corner,
+  and the spare flops are reported apart.
+- Port registers. Every output and every input with a flop at the pin keeps the flop in
+  the port's cluster near the pin. At 160 MHz the output stream leaves 2.65 ns from the
+  mean arrival before the uncertainty, for the flop's offset from the mean, its
+  clock-to-output, the port buffer and the wire to the pin. At the slow corner the
+  clock-to-output of ``sg13g2_sdfrbp_1`` and a port buffer take about 0.8 ns, so after the
+  0.21 ns uncertainty about 1.6 ns is left for the offset and the wire. The through-bus windows keep their leaves.
+- Hold. The derates scale with the tree, so a shorter tree narrows the hold margins at
+  the fast corner less than the setup ones. The flow keeps its hold margin, and hold
+  buffers are counted into the area.
+- Fit stages. At placement in run 16 the stages ranged from +0.62 ns (s15) to +4.46 ns
+  (s02), so the pipe is unbalanced. Closure takes the cheapest cause first: timing-driven
+  placement and sizing on the worst paths, then useful skew from a stage with slack, then
+  the clock tree. An RTL change comes last, moves logic between existing registers only,
+  and names the report that calls for it.
+- Spare reach. 5% of 6.25 ns is 0.3125 ns, which the X1 gate reaches at about 55 fF at
+  the slow corner. Less its own loads that leaves about 49 fF of wire, or 280 um. With a
+  pitch of 260 um the grid has 8 x 5 points. To keep the spares between 0.5% and 1.5% of
+  the standard-cell area, a cluster holds 20 cells: three of each inverting two-input
+  gate, one of each other gate, two ``inv_1``, one ``inv_4``, the two buffers, one delay
+  cell, one scan flop and the two ties (261 um2). 40 clusters then take about the area of
+  the 28 clusters of release 1.2.
+- Utilization stays at most 54.0% on the same outline (53.3% in release 1.2). If the
+  faster grade takes more, the cell classes show where the area went.
+
 Checks
 ------
 

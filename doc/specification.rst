@@ -103,10 +103,10 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``clk``
-     - 7.143 ns (140 MHz)
+     - 7.143 ns (140 MHz), 6.25 ns (160 MHz) in the faster grade
      - Datapath, SRAMs, through bus, output stream, counters and status
    * - ``cfg_clk``
-     - 14.286 ns (70 MHz)
+     - 14.286 ns (70 MHz), 12.5 ns (80 MHz) in the faster grade
      - AXI4-Lite and configuration registers
 
 ``cfg_clk`` is divided by two from ``clk`` outside the block, and its rising edges coincide with every second rising edge of ``clk``. Both are input ports with their own clock trees. The constraints create both clocks on their ports and time them together as related clocks, so every path between them is an ordinary synchronous path of one ``clk`` period. The trees share no clock path, so the crossings get no common-path credit and carry the 5% derate on both insertion delays. After clock tree synthesis a flow step measures both mean latencies and delays the ``cfg_clk`` root until they agree within 100 ps. The hold margin of a crossing is budgeted as that leftover imbalance plus 5% of both latencies.
@@ -166,6 +166,44 @@ Every port meets its budget with a flip-flop at the pin. Every output, ``adc_dat
 - ``adc_valid`` and ``adc_shot_start`` also enable the clock gates of the beat and configuration registers.
 - ``m_axis_tready`` drives only the load enables of the output slice.
 - The AXI4-Lite inputs pass through the address decode, the read multiplexer and the write and read handshakes, which fit in the 7.19 ns left on ``cfg_clk``.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in one layout for two grades. The 140 MHz grade is the one above. The 160 MHz grade serves an ADC at 1.28 GS/s, still eight 12-bit samples a ``clk`` cycle, with ``clk`` at 6.25 ns and ``cfg_clk`` at 12.5 ns, derived from ``clk`` and aligned with it as above. The layout is built and timed against 160 MHz, and the same final database is timed again at 140 MHz. Both grades are signed off.
+
+Everything else holds in both grades: shots of 2,048 samples at up to 35 kHz, a fit latency of at most 20 cycles, at most 2,900 fit cycles for a six-window shot, no dropped shot, the through bus in exactly three flop stages, the port budgets in ns, the clock margins and derates, hold at the fast corner, scan shift at 25 MHz, the IR drop limit, the routing layers, and the outline, pins and pin order of release 1.2. The cycle figures do not change with the clock. What changes at 160 MHz:
+
+- A 35 kHz shot rate leaves 4,571 ``clk`` cycles between shots instead of 4,000, so the cycle budget above gains 571 cycles.
+- The external delays stay in ns, so the time left inside the block shrinks by 0.893 ns at every ``clk`` port and by 1.786 ns at the AXI4-Lite ports (table below).
+- Each register-to-register path has 6.04 ns after the setup uncertainty, against 6.93 ns.
+- The reach of a spare gate, which follows 5% of the period (0.3125 ns), shrinks (floorplan note).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left at 140 MHz
+     - Left at 160 MHz
+   * - ADC samples (input, ``clk``)
+     - 2.9 ns
+     - 4.24 ns
+     - 3.35 ns
+   * - Through bus (input and output, ``clk``)
+     - 3.2 ns
+     - 3.94 ns
+     - 3.05 ns
+   * - Output stream (both ways, ``clk``)
+     - 3.6 ns
+     - 3.54 ns
+     - 2.65 ns
+   * - AXI4-Lite (both ways, ``cfg_clk``)
+     - 7.1 ns
+     - 7.19 ns
+     - 5.40 ns
+
+The figures left inside count from the mean arrival of the port's clock at its registers, before the 0.21 ns setup uncertainty is taken off. A port flip-flop that is clocked later than the mean loses that difference from an output budget and gains it on an input.
 
 Power grid
 ~~~~~~~~~~
