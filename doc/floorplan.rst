@@ -286,7 +286,7 @@ clock:
 - Spare reach. 5% of 6.25 ns is 0.3125 ns, which the X1 gate reaches at about 55 fF at
   the slow corner. Less its own loads that leaves about 49 fF of wire, or 280 um. With a
   pitch of 260 um the grid has 8 x 5 points. To keep the spares between 0.5% and 1.5% of
-  the standard-cell area, a cluster holds 20 cells: three of each inverting two-input
+  the standard-cell area, a cluster holds 21 cells: three of each inverting two-input
   gate, one of each other gate, two ``inv_1``, one ``inv_4``, the two buffers, one delay
   cell, one scan flop and the two ties (261 um2). 40 clusters then take about the area of
   the 28 clusters of release 1.2.

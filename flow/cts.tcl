@@ -44,9 +44,76 @@ foreach group [$block getGroups] {
 }
 detailed_placement
 
+# SPARE FLOPS OFF THE TREE
+# Left on the clock, the spare flops got leaves of their own with one load and were the
+# late end of the clk spread (run 16). They come off the net for the tree and go back on
+# existing leaves afterwards.
+set clk_net [[$block findBTerm clk] getNet]
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] ne $clk_net} {
+            error "spare flops: [$inst getName] is not on the clk port net"
+        }
+        $clock_pin disconnect
+        lappend spare_flops $inst
+    }
+}
+puts "spare flops: [llength $spare_flops] taken off clk for the tree"
+
 # The kit's Liberty limits fanout to eight, on clocks too, so the leaves are clustered by eight.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+
+# SPARE FLOPS ON LEAVES
+# Each spare flop joins the nearest ungated clk leaf that has a load to spare. Leaves are
+# found from the port through buffers alone, so no spare lands behind a clock gate.
+set leaves {}
+set pending [list $clk_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    set buffer_loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            incr buffer_loads
+            set output [$inst findITerm X]
+            if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+    }
+    set driver [driver_of $net]
+    if {$buffer_loads == 0 && $driver ne "" && $loads < $cts_cluster_size
+            && ![string match through_* [[$driver getInst] getName]]} {
+        lassign [[$driver getInst] getLocation] x y
+        lappend leaves [list $net $x $y $loads]
+    }
+}
+foreach flop $spare_flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net x y loads
+        if {$loads >= $cts_cluster_size} continue
+        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "spare flops: no clk leaf with a free load for [$flop getName]" }
+    set index [lsearch -exact $leaves $best]
+    lassign $best net x y loads
+    [$flop findITerm CLK] connect $net
+    lset leaves $index [list $net $x $y [expr {$loads + 1}]]
+    puts [format "spare flops: %s on %s, %.0f um from its driver" [$flop getName] [$net getName] \
+        [ord::dbu_to_microns $best_distance]]
+}
 set_propagated_clock [all_clocks]
 
 # CLOCK ROOT BALANCE

@@ -56,23 +56,24 @@ set scan_enable_leaf_diameter 90
 set scan_enable_tree_cells {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # SPARE CELLS
-# A spare X1 gate drives about 340 um of wire within 5% of the period at the slow corner
-# (doc/floorplan.rst), so every free point must lie that close to a cluster. A square grid
-# of 320 um leaves each point within 320 um of its tile's centre. Each cluster fills two rows.
-set spare_pitch 320.0
-set spare_reach 340.0
+# A spare X1 gate drives about 280 um of wire within 5% of the 6.25 ns period at the slow
+# corner (doc/floorplan.rst), so every free point must lie that close to a cluster. A square
+# grid of 260 um leaves each point within 260 um of its tile's centre. Each cluster fills
+# two rows.
+set spare_pitch 260.0
+set spare_reach 280.0
 set spare_cluster_rows 2
 set spare_mix {
-    sg13g2_sdfrbpq_1 2
+    sg13g2_sdfrbpq_1 1
     sg13g2_mux2_1 1
-    sg13g2_dlygate4sd3_1 2
+    sg13g2_dlygate4sd3_1 1
     sg13g2_xor2_1 1
     sg13g2_a21oi_1 1
     sg13g2_o21ai_1 1
-    sg13g2_and2_1 2
-    sg13g2_or2_1 2
-    sg13g2_nand2_1 4
-    sg13g2_nor2_1 4
+    sg13g2_and2_1 1
+    sg13g2_or2_1 1
+    sg13g2_nand2_1 3
+    sg13g2_nor2_1 3
     sg13g2_buf_8 1
     sg13g2_buf_2 1
     sg13g2_inv_4 1
@@ -85,7 +86,7 @@ set spare_mix {
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_window_leaf sg13g2_buf_8  ;# leaf buffer of each through-bus cluster
-set clock_balance_tolerance 0.1  ;# ns between the mean latencies of clk and cfg_clk
+set clock_balance_tolerance 0.05  ;# ns between the mean latencies of clk and cfg_clk
 set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set clock_balance_max_cells 8
 # Sign-off extracts 12% more capacitance than the layout's estimate at the slow corner.
