@@ -6,6 +6,7 @@ set corner $::env(ARRIVALS_CORNER)
 set clock [expr {[info exists ::env(ARRIVALS_CLOCK)] ? $::env(ARRIVALS_CLOCK) : "clk"}]
 set extremes [expr {[info exists ::env(ARRIVALS_EXTREMES)] ? $::env(ARRIVALS_EXTREMES) : 10}]
 set sinks_file [expr {[info exists ::env(ARRIVALS_SINKS)] ? $::env(ARRIVALS_SINKS) : ""}]
+set spare_pattern [expr {[info exists ::env(ARRIVALS_SPARES)] ? $::env(ARRIVALS_SPARES) : {^spare_[0-9]+_sdfrbpq_1_[0-9]+$}}]
 set bin_width 0.025
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
@@ -164,7 +165,7 @@ foreach pin [concat $sink_pins $gate_pins] {
         }
     }
     lassign [$inst getLocation] x y
-    lappend sinks [dict create pin [get_full_name $pin] class $class arrival [arrival $pin] \
+    lappend sinks [dict create pin [get_full_name $pin] inst [$inst getName] class $class arrival [arrival $pin] \
         depth $depth gate $gate leaf_cell $leaf_cell leaf_fanout $leaf_fanout \
         leaf_wire [wire_length [$iterm getNet]] x [ord::dbu_to_microns $x] y [ord::dbu_to_microns $y]]
 }
@@ -187,6 +188,65 @@ class_line flops $flops
 foreach class $classes {
     class_line $class [lmap sink $sinks { expr {[dict get $sink class] eq $class ? $sink : [continue]} }]
 }
+
+# FUNCTIONAL AND SPARE FLOPS
+# The spare flops hang on leaves of their own and carry no path until an ECO uses them, so
+# their skew is given apart from that of the functional flops. They all run on clk, so for
+# cfg_clk the spare line is left out.
+set spare_names {}
+foreach inst [$block getInsts] {
+    if {[regexp -- $spare_pattern [$inst getName]]} { dict set spare_names [$inst getName] 1 }
+}
+if {![dict size $spare_names]} {
+    error "arrivals: no instance matches the spare-flop pattern '$spare_pattern'"
+}
+set spares {}
+set functional {}
+foreach sink $flops {
+    if {[dict exists $spare_names [dict get $sink inst]]} {
+        lappend spares $sink
+    } else {
+        lappend functional $sink
+    }
+}
+if {$clock eq "clk" && [llength $spares] != [dict size $spare_names]} {
+    error "arrivals: [dict size $spare_names] instances match the spare-flop pattern '$spare_pattern', but only [llength $spares] are $clock flops"
+}
+if {![llength $functional]} {
+    error "arrivals: every $clock flop matches the spare-flop pattern '$spare_pattern'"
+}
+
+proc skew_line {label members} {
+    set sorted [lsort -real -index 1 [lmap sink $members { list [dict get $sink inst] [dict get $sink arrival] }]]
+    lassign [lindex $sorted 0] earliest_inst earliest
+    lassign [lindex $sorted end] latest_inst latest
+    puts [format "skew %s %s %.3f count %d (earliest %s %.3f latest %s %.3f)" $::clock $label \
+        [expr {$latest - $earliest}] [llength $members] [string map {\\ {}} $earliest_inst] $earliest \
+        [string map {\\ {}} $latest_inst] $latest]
+}
+skew_line functional $functional
+if {[llength $spares]} {
+    skew_line spare $spares
+}
+
+# MEAN ARRIVAL OF BOTH CLOCKS
+# Over the flip-flops of each clock, without the SRAMs, as the root balancing counts them.
+proc flop_mean {name} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks $name] -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $::sram_masters} continue
+        set sum [expr {$sum + [arrival $pin]}]
+        incr count
+    }
+    if {!$count} {
+        error "arrivals: $name clocks no flip-flop"
+    }
+    expr {$sum / $count}
+}
+set clk_mean [flop_mean clk]
+set cfg_mean [flop_mean cfg_clk]
+puts [format "mean clk %.3f cfg_clk %.3f difference %.3f" $clk_mean $cfg_mean [expr {$clk_mean - $cfg_mean}]]
 
 # HISTOGRAM
 set times [lmap sink $sinks { dict get $sink arrival }]

@@ -32,11 +32,14 @@ FIGURES_MODE=$(1) FIGURES_CORNER=$(2) FIGURES_SDC=$(3) FIGURES_SPEF=$(4) \
     $(call layout_check,scripts/integration_figures.tcl,$(INTEGRATION_DEF))
 endef
 
-# run_arrivals SDC, SPEF: runs the arrival script on the final database at slow
+# run_arrivals SDC, SPEF, SPARES: runs the arrival script on the final database at slow
 define run_arrivals
 ARRIVALS_DB=$(FLOW_OUT)/5_final.odb ARRIVALS_PARASITICS=$(2) ARRIVALS_SDC=$(1) ARRIVALS_CORNER=slow \
-    ARRIVALS_EXTREMES=10 $(call layout_check,scripts/clock_arrivals.tcl,)
+    ARRIVALS_EXTREMES=10 ARRIVALS_SPARES='$(3)' $(call layout_check,scripts/clock_arrivals.tcl,)
 endef
+
+# Spare flops by instance name, as the spare-cell step writes them.
+SPARE_FLOPS := ^spare_[0-9]+_sdfrbpq_1_[0-9]+$$
 
 # integration_grade GRADE: figures and clock arrivals of one grade
 define integration_grade
@@ -67,14 +70,15 @@ integration-figures-$(1): $(INTEGRATION)/$(1)/figures.txt $(INTEGRATION)/$(1)/ar
 	grep -E '^(latency|leakage|pin_skew) ' $(INTEGRATION)/$(1)/figures.txt
 
 # Clock arrival at every clk sink at the slow corner, by class: free and gated registers,
-# each through-bus window, clock gates and SRAMs, with the earliest and latest registers.
+# each through-bus window, clock gates and SRAMs, with the earliest and latest registers,
+# the skew of functional and spare flops and the mean arrival of both clocks.
 $(INTEGRATION)/$(1)/arrivals_clk_slow.txt: scripts/clock_arrivals.tcl flow/queries.tcl $(FLOW_OUT)/5_final.odb \
 		$(func_sdc_$(1)) constraints/func_mode.sdc constraints/common.sdc $(parasitics_$(1))/$(spef_slow).spef
 	mkdir -p $$(@D)
-	$$(call run_arrivals,$(func_sdc_$(1)),$(parasitics_$(1))/$(spef_slow).spef) \
+	$$(call run_arrivals,$(func_sdc_$(1)),$(parasitics_$(1))/$(spef_slow).spef,$$(SPARE_FLOPS)) \
 	    > $$(@D)/arrivals_clk_slow.log 2>&1 || { grep -E '^Error' $$(@D)/arrivals_clk_slow.log; exit 1; }
-	grep -E '^(arrivals|class|bin|[0-9]|earliest|latest) ' $$(@D)/arrivals_clk_slow.log > $$@
-	grep -E '^class ' $$@
+	grep -E '^(arrivals|class|bin|[0-9]|earliest|latest|skew|mean) ' $$(@D)/arrivals_clk_slow.log > $$@
+	grep -E '^(class|skew|mean) ' $$@
 
 clock-arrivals-$(1): $(INTEGRATION)/$(1)/arrivals_clk_slow.txt
 
@@ -105,11 +109,13 @@ $(INTEGRATION_BAD)/net_missing.spef: $(bad_parasitics)/$(spef_slow).spef
 	mkdir -p $(@D)
 	awk '/^\*D_NET / && !done {skip = 1; done = 1} !skip {print} skip && /^\*END/ {skip = 0}' $< > $@
 
-# A missing SPEF and a SPEF without its first net must each stop the arrival script.
+# A missing SPEF, a SPEF without its first net and a spare-flop pattern that matches no
+# instance must each stop the arrival script.
 clock-arrivals-bad: $(INTEGRATION_BAD)/net_missing.spef | $(FLOW_OUT)/5_final.gds
 	passed=0; failed=0; \
-	$(call bad_case,arrivals_missing_spef,missing input .*none.spef,$(call run_arrivals,$(bad_sdc),$(INTEGRATION_BAD)/none.spef)) \
-	$(call bad_case,arrivals_net_missing,loaded drivers without parasitics,$(call run_arrivals,$(bad_sdc),$(INTEGRATION_BAD)/net_missing.spef)) \
+	$(call bad_case,arrivals_missing_spef,missing input .*none.spef,$(call run_arrivals,$(bad_sdc),$(INTEGRATION_BAD)/none.spef,$(SPARE_FLOPS))) \
+	$(call bad_case,arrivals_net_missing,loaded drivers without parasitics,$(call run_arrivals,$(bad_sdc),$(INTEGRATION_BAD)/net_missing.spef,$(SPARE_FLOPS))) \
+	$(call bad_case,arrivals_no_spares,^Error.*no instance matches the spare-flop pattern,$(call run_arrivals,$(bad_sdc),$(bad_parasitics)/$(spef_slow).spef,^spare_[0-9]+_sdfrbp_1_[0-9]+$$)) \
 	echo "clock-arrivals-bad: $$passed failed as they should, $$failed did not"; \
 	test $$failed -eq 0
 
