@@ -2,7 +2,8 @@
 # Clock latency, skew, crossing slack and leakage of the final layout for each speed grade,
 # one session for each mode and corner, on the SPEF of that corner from the grade's sign-off.
 # The root Makefile includes this file after its own stages, whose names it uses.
-.PHONY: integration-figures integration-figures-bad clock-arrivals clock-arrivals-bad
+.PHONY: integration-figures integration-figures-bad clock-arrivals clock-arrivals-bad \
+	pin-window pin-window-bad
 
 INTEGRATION := build/integration
 INTEGRATION_DEF := $(FLOW_OUT)/5_final.def
@@ -38,10 +39,16 @@ ARRIVALS_DB=$(FLOW_OUT)/5_final.odb ARRIVALS_PARASITICS=$(2) ARRIVALS_SDC=$(1) A
     ARRIVALS_EXTREMES=10 ARRIVALS_SPARES='$(3)' $(call layout_check,scripts/clock_arrivals.tcl,)
 endef
 
+# run_window CORNER, SDC, SPEF, LATE, EARLY: re-times the crossings with cfg_clk shifted
+define run_window
+WINDOW_CORNER=$(1) WINDOW_SDC=$(2) WINDOW_SPEF=$(3) WINDOW_LATE=$(4) WINDOW_EARLY=$(5) \
+    $(call layout_check,scripts/pin_window.tcl,$(INTEGRATION_DEF))
+endef
+
 # Spare flops by instance name, as the spare-cell step writes them.
 SPARE_FLOPS := ^spare_[0-9]+_sdfrbpq_1_[0-9]+$$
 
-# integration_grade GRADE: figures and clock arrivals of one grade
+# integration_grade GRADE: figures, clock arrivals and pin window of one grade
 define integration_grade
 $(INTEGRATION)/$(1)/figures/%.rpt: private mode = $$(word 1,$$(subst _, ,$$*))
 $(INTEGRATION)/$(1)/figures/%.rpt: private corner = $$(word 2,$$(subst _, ,$$*))
@@ -82,13 +89,34 @@ $(INTEGRATION)/$(1)/arrivals_clk_slow.txt: scripts/clock_arrivals.tcl flow/queri
 
 clock-arrivals-$(1): $(INTEGRATION)/$(1)/arrivals_clk_slow.txt
 
-.PHONY: integration-figures-$(1) clock-arrivals-$(1)
+# PIN WINDOW
+# The crossings are timed again at every corner with cfg_clk late by the window's late
+# bound and then early by its early bound. Each session fails on a slack below -0.001 ns.
+$(INTEGRATION)/$(1)/pin_window/%.rpt: scripts/pin_window.tcl $(INTEGRATION)/$(1)/window.txt $(INTEGRATION_DEF) \
+		$(func_sdc_$(1)) constraints/func_mode.sdc constraints/common.sdc \
+		$(foreach corner,$(INTEGRATION_CORNERS),$(parasitics_$(1))/$(spef_$(corner)).spef)
+	mkdir -p $$(@D)
+	read -r label grade late_label late early_label early < $(INTEGRATION)/$(1)/window.txt; \
+	$$(call run_window,$$*,$(func_sdc_$(1)),$(parasitics_$(1))/$$(spef_$$*).spef,$$$$late,$$$$early) \
+	    > $$(@D)/$$*.log 2>&1 || { grep -E '^(FAIL|Error)' $$(@D)/$$*.log; exit 1; }
+	grep -E '^(parasitics|crossing|pin_window) ' $$(@D)/$$*.log > $$@
+
+pin-window-$(1): $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION)/$(1)/pin_window/$(corner).rpt)
+	grep -h -E '^crossing ' $$^
+	read -r label grade late_label late early_label early < $(INTEGRATION)/$(1)/window.txt; \
+	awk -v late=$$$$late -v early=$$$$early '$$$$1 == "crossing" { \
+	        if (!count || $$$$8 + 0 < worst) { worst = $$$$8 + 0; where = $$$$2 " " $$$$3 " " $$$$5 " " $$$$6 " " $$$$7 } count++ } \
+	    END { if (count != 8 * $(words $(INTEGRATION_CORNERS))) { print "FAIL pin_window: " count " crossing slacks, expected " 8 * $(words $(INTEGRATION_CORNERS)); exit 1 } \
+	        printf "pin_window $(1) cfg_clk_late %.3f cfg_clk_early %.3f worst %.3f (%s) passed\n", late, early, worst, where }' $$^
+
+.PHONY: integration-figures-$(1) clock-arrivals-$(1) pin-window-$(1)
 endef
 
 $(foreach grade,$(INTEGRATION_GRADES),$(eval $(call integration_grade,$(grade))))
 
 integration-figures: $(foreach grade,$(INTEGRATION_GRADES),integration-figures-$(grade))
 clock-arrivals: $(foreach grade,$(INTEGRATION_GRADES),clock-arrivals-$(grade))
+pin-window: $(foreach grade,$(INTEGRATION_GRADES),pin-window-$(grade))
 
 # PLANTED FAULTS
 # bad_case NAME, PATTERN, COMMAND: the command must exit non-zero with PATTERN in its log
@@ -132,4 +160,37 @@ integration-figures-bad: $(INTEGRATION_BAD)/net_missing.spef $(INTEGRATION_DEF)
 	$(call bad_case,net_missing,^FAIL SPEF: 0 drivers annotated in part and 1 loaded drivers,$(call run_figures,func,slow,$(bad_sdc),$(INTEGRATION_BAD)/net_missing.spef)) \
 	$(call bad_case,no_sinks,^FAIL cfg_clk: no register or SRAM clock pin,$(call run_figures,func,slow,$(INTEGRATION_BAD)/no_sinks.sdc,$(bad_parasitics)/$(spef_slow).spef)) \
 	echo "integration-figures-bad: $$passed failed as they should, $$failed did not"; \
+	test $$failed -eq 0
+
+# Each bound of the window is moved 0.020 ns outwards on its own. Some corner must then
+# fail with a crossing slack near -0.020 ns on that side, and no corner may stop for
+# another reason.
+pin-window-bad: $(INTEGRATION)/$(INTEGRATION_BAD_GRADE)/window.txt $(INTEGRATION_DEF)
+	mkdir -p $(INTEGRATION_BAD)
+	read -r label grade late_label late early_label early < $<; \
+	passed=0; failed=0; \
+	for side in late early; do \
+	    if [ $$side = late ]; then \
+	        bad_late=$$(awk -v bound=$$late 'BEGIN { printf "%.3f", bound + 0.020 }'); bad_early=$$early; \
+	        pattern="^FAIL pin_window: (clk to cfg_clk hold|cfg_clk to clk setup) slack -0\.0(19|20|21) at [a-z]+ with cfg_clk late by $$bad_late"; \
+	    else \
+	        bad_late=$$late; bad_early=$$(awk -v bound=$$early 'BEGIN { printf "%.3f", bound + 0.020 }'); \
+	        pattern="^FAIL pin_window: (cfg_clk to clk hold|clk to cfg_clk setup) slack -0\.0(19|20|21) at [a-z]+ with cfg_clk early by $$bad_early"; \
+	    fi; \
+	    hits=0; other=0; \
+	    for entry in $(foreach corner,$(INTEGRATION_CORNERS),$(corner):$(spef_$(corner))); do \
+	        corner=$${entry%%:*}; \
+	        log=$(INTEGRATION_BAD)/pin_window_$${side}_$$corner.log; \
+	        if $(call run_window,$$corner,$(bad_sdc),$(bad_parasitics)/$${entry#*:}.spef,$$bad_late,$$bad_early) > $$log 2>&1; then \
+	            continue; \
+	        elif grep -q -E "$$pattern" $$log; then \
+	            grep -E "$$pattern" $$log; hits=$$((hits + 1)); \
+	        else \
+	            echo "$$side $$corner: failed without the expected reason, see $$log"; other=$$((other + 1)); \
+	        fi; \
+	    done; \
+	    if [ $$hits -gt 0 ] && [ $$other -eq 0 ]; then passed=$$((passed + 1)); \
+	    else echo "$$side: the window check did not fail as it should"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "pin-window-bad: $$passed failed as they should, $$failed did not"; \
 	test $$failed -eq 0
