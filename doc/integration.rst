@@ -203,7 +203,9 @@ A path between the two clocks takes any difference between the edges at the two 
      - 0.150
      - 0.092
 
-The chip must deliver each ``cfg_clk`` rising edge to the block's ``cfg_clk`` pin no more than 0.150 ns after and no more than 0.092 ns before the coinciding ``clk`` edge at the ``clk`` pin, with its own OCV counted, and at the slow and typical corners within the wider windows above. In release 1.1 the window was 0.125 ns late and 0.104 ns early, and in release 1.0 0.114 ns late and 0.146 ns early, so a chip built for an earlier release must be checked again for the early side. ECO 1 leaves the window as it is (run 17). In mode shift the hold slacks are the same and setup has more than 36 ns. On run 11 we checked the window at the fast corner by delaying ``cfg_clk`` at its port by the late bound (a source latency on the clock), which took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns, and by advancing it by the early bound, which did the same to the other direction. That check was not repeated on runs 15 to 17.
+The chip must deliver each ``cfg_clk`` rising edge to the block's ``cfg_clk`` pin no more than 0.150 ns after and no more than 0.092 ns before the coinciding ``clk`` edge at the ``clk`` pin, with its own OCV counted, and at the slow and typical corners within the wider windows above. In release 1.1 the window was 0.125 ns late and 0.104 ns early, and in release 1.0 0.114 ns late and 0.146 ns early, so a chip built for an earlier release must be checked again for the early side. ECO 1 leaves the window as it is (run 17). In mode shift the hold slacks are the same and setup has more than 36 ns. On run 11 we checked the window at the fast corner by delaying ``cfg_clk`` at its port by the late bound (a source latency on the clock), which took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns, and by advancing it by the early bound, which did the same to the other direction.
+
+``make pin-window-140`` and ``make pin-window-160`` repeat that check for each speed grade at every corner. Each takes the window of its grade from the integration figures, the worst over the corners in mode func, and times the four crossings again on sign-off's extraction of each corner, once with ``cfg_clk`` delayed at its port by the late bound and once advanced by the early bound. The step prints every slack and a line ``pin_window`` with the grade, both bounds and the worst slack. It fails if a slack falls below -0.001 ns, or if a slack does not move by the shift within 0.001 ns, which would mean that the timer ignored the source latency. ``make pin-window-bad`` moves each bound 0.020 ns past the window in turn and passes only when the check then fails on that side.
 
 The block's timing models hold no path between its two clocks, so timing the chip with them does not check this window. It must be checked on the chip's clock tree.
 
