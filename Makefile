@@ -126,7 +126,7 @@ equiv-open-bad: $(FLOW_OUT)/2_place.odb
 	    grep 'open value not on the list' $(EQUIV_OPEN_BAD)/log; test $$status -eq 2
 
 early: $(FLOW_OUT)/2_place.odb
-	signoff run signoff/kampala_fwc.toml --early $(FLOW_OUT)/2_place.def
+	signoff run signoff/kampala_fwc_160.toml --early $(FLOW_OUT)/2_place.def
 
 equiv: $(FLOW_OUT)/2_place.odb
 	$(call equivalence,$(FLOW_OUT)/2_place.v,$(BUILD)/synth/stages,$(BUILD)/equiv)
@@ -159,6 +159,8 @@ test:
 	$(MAKE) grade-designs-check || status=1; \
 	signoff run signoff/kampala_fwc.toml --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/test -j 8 || status=1; \
+	signoff run signoff/kampala_fwc_160.toml --only lock,design,bench \
+	    --out build/signoff/test-160 -j 8 || status=1; \
 	python3 tests/model/test_model.py || status=1; \
 	exit $$status
 
@@ -169,18 +171,27 @@ test:
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command. The integration
 # figures read the sign-off command's extraction, so they come after it, and the hand-off
 # views with their checks close the run.
+# Both grades are judged on the one final layout, the 160 MHz grade first.
 SIGNOFF_OUT := build/signoff/flow-signoff
+SIGNOFF_OUT_160 := build/signoff/flow-signoff-160
 SIGNOFF_FLAGS ?=
 
-signoff-layout: $(FLOW_OUT)/5_final.gds
+.PHONY: signoff-140 signoff-160
+signoff-160: $(FLOW_OUT)/5_final.gds
+	signoff run signoff/kampala_fwc_160.toml -j 8 --out $(SIGNOFF_OUT_160) $(SIGNOFF_FLAGS)
+
+signoff-140: $(FLOW_OUT)/5_final.gds
 	signoff run signoff/kampala_fwc.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+signoff-layout: signoff-160 signoff-140
 
 own-checks own-checks-bad: | $(FLOW_OUT)/5_final.gds
 ifeq ($(CLASSES_FLOW),$(BUILD))
 $(foreach stage,2_place 3_cts 4_route 4_eco 5_final,$(FLOW_OUT)/$(stage).def): | $(FLOW_OUT)/5_final.gds
 endif
 
-signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad views views-bad cell-classes
+signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad integration-figures-bad \
+	pin-window pin-window-bad views views-bad cell-classes
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early check-floorplan check-floorplan-bad

@@ -262,9 +262,10 @@ clock:
 - Clock insertion delay. The ``clk`` tree keeps a mean of at most 1.6 ns at the slow
   corner on sign-off's extraction (1.563 ns in run 16). The port budgets count from
   that mean, so the insertion delay itself costs no port time, but every 0.1 ns of
-  tree carries about 10 ps of derate into each path between clocks and at the ports.
-  The ``cfg_clk`` root delay brings the two means within 50 ps (100 ps before), which
-  halves the imbalance that the crossing budget carries.
+  tree carries 5 ps of derate into a port path, and 10 ps into a crossing where both
+  trees grow. The ``cfg_clk`` root delay brings the two means within 50 ps at slow
+  (100 ps before), which halves the imbalance that the crossing budget carries, and
+  the integration figures give the means at every corner on sign-off's extraction.
 - Spare flops. They hang on existing ``clk`` leaves with a free load, not on leaves of
   their own, so that they set neither the late end of the skew nor the mean. The
   functional flops keep the 0.131 ns spread of release 1.1 or better at the slow corner,
@@ -274,22 +275,28 @@ clock:
   mean arrival before the uncertainty, for the flop's offset from the mean, its
   clock-to-output, the port buffer and the wire to the pin. At the slow corner the
   clock-to-output of ``sg13g2_sdfrbp_1`` and a port buffer take about 0.8 ns, so after the
-  0.21 ns uncertainty about 1.6 ns is left for the offset and the wire. The through-bus windows keep their leaves.
-- Hold. The derates scale with the tree, so a shorter tree narrows the hold margins at
-  the fast corner less than the setup ones. The flow keeps its hold margin, and hold
-  buffers are counted into the area.
+  0.21 ns uncertainty and 0.08 ns of derate on a 1.6 ns tree about 1.56 ns is left for
+  the offset and the wire. The through-bus windows keep their leaves.
+- Hold. Hold between flops of one edge does not depend on the period, so the fast
+  corner's margins stay those of release 1.2. What changes is that a hold buffer now
+  takes its delay from 6.04 ns of setup time instead of 6.93 ns. The flow keeps its
+  0.05 ns hold margin at the fast corner, and hold buffers are counted into the area.
 - Fit stages. At placement in run 16 the stages ranged from +0.62 ns (s15) to +4.46 ns
-  (s02), so the pipe is unbalanced. Closure takes the cheapest cause first: timing-driven
+  (s02) at 140 MHz, so the pipe is unbalanced, and at 160 MHz s15 would start 0.27 ns
+  short on the same placement. Closure takes the cheapest cause first: timing-driven
   placement and sizing on the worst paths, then useful skew from a stage with slack, then
-  the clock tree. An RTL change comes last, moves logic between existing registers only,
-  and names the report that calls for it.
+  the clock tree. Useful skew stays within the functional flops' spread. An RTL change
+  comes last, moves logic between existing registers only, and names the report that calls
+  for it, since a further stage would change the record timing at the output.
 - Spare reach. 5% of 6.25 ns is 0.3125 ns, which the X1 gate reaches at about 55 fF at
   the slow corner. Less its own loads that leaves about 49 fF of wire, or 280 um. With a
   pitch of 260 um the grid has 8 x 5 points. To keep the spares between 0.5% and 1.5% of
   the standard-cell area, a cluster holds 21 cells: three of each inverting two-input
   gate, one of each other gate, two ``inv_1``, one ``inv_4``, the two buffers, one delay
   cell, one scan flop and the two ties (261 um2). 40 clusters then take about the area of
-  the 28 clusters of release 1.2.
+  the 28 clusters of release 1.2. A patch of the size of ECO 1 (two flops, one mux) then
+  takes two clusters, 260 um apart. The spare flops hang on functional leaves, so their
+  clock offset stays within the functional spread.
 - Utilization stays at most 54.0% on the same outline (53.3% in release 1.2). If the
   faster grade takes more, the cell classes show where the area went.
 

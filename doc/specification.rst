@@ -109,7 +109,7 @@ Clocks, resets and modes
      - 14.286 ns (70 MHz), 12.5 ns (80 MHz) in the faster grade
      - AXI4-Lite and configuration registers
 
-``cfg_clk`` is divided by two from ``clk`` outside the block, and its rising edges coincide with every second rising edge of ``clk``. Both are input ports with their own clock trees. The constraints create both clocks on their ports and time them together as related clocks, so every path between them is an ordinary synchronous path of one ``clk`` period. The trees share no clock path, so the crossings get no common-path credit and carry the 5% derate on both insertion delays. After clock tree synthesis a flow step measures both mean latencies and delays the ``cfg_clk`` root until they agree within 100 ps. The hold margin of a crossing is budgeted as that leftover imbalance plus 5% of both latencies.
+``cfg_clk`` is divided by two from ``clk`` outside the block, and its rising edges coincide with every second rising edge of ``clk``. Both are input ports with their own clock trees. The constraints create both clocks on their ports and time them together as related clocks, so every path between them is an ordinary synchronous path of one ``clk`` period. The trees share no clock path, so the crossings get no common-path credit and carry the 5% derate on both insertion delays. After clock tree synthesis a flow step measures both mean latencies and delays the ``cfg_clk`` root until they agree within 50 ps at the slow corner, and on sign-off's extraction of the routed layout they must agree within 50 ps at the slow and at the fast corner. The hold margin of a crossing is budgeted as that leftover imbalance plus 5% of both latencies. The chip keeps the two clock pins within a window that the integration note gives for each grade, and a step of the sign-off run checks the crossings with ``cfg_clk`` moved to either edge of it.
 
 Counters and status live in the ``clk`` domain and are read directly by the ``cfg_clk`` side. A command from ``cfg_clk`` to ``clk`` (the counter clear, which also clears ``STATUS.SATURATION_SEEN``) is a level that idles at 0 and is high for one ``cfg_clk`` cycle. The ``clk`` domain turns its rising edge into a single-cycle pulse, using an edge register whose reset value is 1. No event is lost or doubled by the 2:1 ratio, and a reset of either domain alone can only lower the level, which never makes an edge.
 
@@ -132,12 +132,12 @@ Two banks are enough at 35 kHz. Shot n is accepted at cycle 0 and is finished by
 Output FIFO
 ~~~~~~~~~~~
 
-A shot sends at most 2 + 6 x 12 = 74 words. The FIFO holds 512 words, about 6.9 such shots, and the stream drains a shot in 74 cycles when ``m_axis_tready`` stays high. With the sink stalled, the FIFO fills after six full shots (about 24,000 cycles), the fit engine then waits, both banks stay owned, and later shots are dropped and counted.
+A shot sends at most 2 + 6 x 12 = 74 words. The FIFO holds 512 words, about 6.9 such shots, and the stream drains a shot in 74 cycles when ``m_axis_tready`` stays high. With the sink stalled, the FIFO fills after six full shots (about 24,000 cycles at 140 MHz and 27,400 at 160 MHz), the fit engine then waits, both banks stay owned, and later shots are dropped and counted.
 
 Fit pipeline latency
 ~~~~~~~~~~~~~~~~~~~~
 
-The pipeline takes 17 stages from the word read address to the accumulator update. ``FIT_LATENCY`` reports the latency measured in hardware on each window, which is one cycle more because the first sample waits a cycle for its word. The testbench ``workload`` run measures 18 cycles against the bound of 20, so two more stages can be added for register cloning and timing repair.
+The pipeline takes 17 stages from the word read address to the accumulator update. ``FIT_LATENCY`` reports the latency measured in hardware on each window, which is one cycle more because the first sample waits a cycle for its word. The testbench ``workload`` run measures 18 cycles against the bound of 20. A further stage would fit the bound, but it moves ``FIT_LATENCY`` and the timing of every record at the output, so it needs this specification, the model and a review entry changed first. Timing repair that moves logic between the existing registers keeps every port cycle for cycle and needs none of these.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -165,7 +165,7 @@ Every port meets its budget with a flip-flop at the pin. Every output, ``adc_dat
 
 - ``adc_valid`` and ``adc_shot_start`` also enable the clock gates of the beat and configuration registers.
 - ``m_axis_tready`` drives only the load enables of the output slice.
-- The AXI4-Lite inputs pass through the address decode, the read multiplexer and the write and read handshakes, which fit in the 7.19 ns left on ``cfg_clk``.
+- The AXI4-Lite inputs pass through the address decode, the read multiplexer and the write and read handshakes, which fit in the 7.19 ns left on ``cfg_clk`` (5.40 ns in the 160 MHz grade).
 
 Speed grades
 ~~~~~~~~~~~~
@@ -174,8 +174,9 @@ The block is built in one layout for two grades. The 140 MHz grade is the one ab
 
 Everything else holds in both grades: shots of 2,048 samples at up to 35 kHz, a fit latency of at most 20 cycles, at most 2,900 fit cycles for a six-window shot, no dropped shot, the through bus in exactly three flop stages, the port budgets in ns, the clock margins and derates, hold at the fast corner, scan shift at 25 MHz, the IR drop limit, the routing layers, and the outline, pins and pin order of release 1.2. The cycle figures do not change with the clock. What changes at 160 MHz:
 
-- A 35 kHz shot rate leaves 4,571 ``clk`` cycles between shots instead of 4,000, so the cycle budget above gains 571 cycles.
-- The external delays stay in ns, so the time left inside the block shrinks by 0.893 ns at every ``clk`` port and by 1.786 ns at the AXI4-Lite ports (table below).
+- A 35 kHz shot rate leaves 4,571 ``clk`` cycles between shots instead of 4,000, so the cycle budget above gains 571 cycles. Shot n+1's fit starts at about cycle 5,427.
+- The external delays stay in ns, so the time left inside the block shrinks by 0.893 ns at every ``clk`` port and by 1.786 ns at the AXI4-Lite ports (table below). The AXI4-Lite input logic has 5.19 ns after the uncertainty, against 6.98 ns.
+- The workload's power grows with the clock, and the drop check runs at each grade's clock.
 - Each register-to-register path has 6.04 ns after the setup uncertainty, against 6.93 ns.
 - The reach of a spare gate, which follows 5% of the period (0.3125 ns), shrinks (floorplan note).
 
@@ -203,7 +204,7 @@ Everything else holds in both grades: shots of 2,048 samples at up to 35 kHz, a 
      - 7.19 ns
      - 5.40 ns
 
-The figures left inside count from the mean arrival of the port's clock at its registers, before the 0.21 ns setup uncertainty is taken off. A port flip-flop that is clocked later than the mean loses that difference from an output budget and gains it on an input.
+The figures left inside count from the mean arrival of the port's clock at its registers at the same corner, before the 0.21 ns setup uncertainty and the 5% derate are taken off. The constraints take the mean in each corner's timing session. The minimum external delay is 0 ns at every port, so hold is checked against the same mean. A port flip-flop that is clocked later than the mean loses that difference from an output budget and gains it on an input, and a clock gate enabled from ``adc_valid`` or ``adc_shot_start`` takes its offset from the 3.35 ns of the ADC inputs.
 
 Power grid
 ~~~~~~~~~~
