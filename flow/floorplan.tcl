@@ -84,8 +84,9 @@ set wave_width [ord::dbu_to_microns [$wave_master getWidth]]
 set wave_height [ord::dbu_to_microns [$wave_master getHeight]]
 set wave_lower [expr {$corridor_top + $macro_halo}]
 set wave_upper [expr {$wave_lower + $wave_height + $wave_channel}]
-set wave_columns [list $core_left [expr {$core_left + $wave_width + $wave_gap}]]
-foreach name $wave_macros column [concat $wave_columns $wave_columns] row {lower lower upper upper} {
+set lower_columns [list $core_left [expr {$core_left + $wave_width + $wave_gap}]]
+set upper_columns [list $core_left [expr {$core_left + $wave_width + $wave_passage}]]
+foreach name $wave_macros column [concat $lower_columns $upper_columns] row {lower lower upper upper} {
     if {$row eq "lower"} {
         place_macro -macro_name $name -location [list $column $wave_lower] -orientation MX -exact
     } else {
@@ -107,6 +108,19 @@ foreach inst [find_sram_instances] {
     $inst setPlacementStatus FIRM
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PASSAGE
+# The gap in the upper row carries the channel's nets north. Its rows are removed rather
+# than blocked, because the rails of a blocked row still draw via stacks from the
+# TopMetal1 straps, and those close Metal2 and Metal4 tracks in the passage.
+set passage_left [um [expr {$core_left + $wave_width}]]
+set passage_right [um [expr {$core_left + $wave_width + $wave_passage}]]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $passage_left && [$box xMax] <= $passage_right} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # SCAN FLOPS
 source flow/scan_swap.tcl

@@ -13,6 +13,7 @@ set corridor_rows 14              ;# 52.92 um for the through bus
 set corridor_window 260.0         ;# width of each through-bus register group
 set wave_channel 160.0
 set wave_gap 40.0
+set wave_passage 80.0              ;# gap in the upper row, for the channel's nets north
 set fifo_channel 120.0
 
 # PINS
