@@ -129,9 +129,9 @@ Not checked
   vary by about 0.04 ns at the same stage, on fit-lane multiplier paths that the
   change does not touch, so those differences are placement noise and not the cost of
   the passage.
-- We did not run the sign-off, the floorplan check or the layout picture on run F.
-  Before release, ``make check-floorplan`` must confirm the placement against the
-  halo and facing rules, and ``make layout-picture`` must redraw the floorplan figure.
+- On run F, ``make check-floorplan`` passes all ten checks. We ran neither the
+  sign-off nor ``make layout-picture`` there, and the floorplan figure must be redrawn
+  before release.
 - ``doc/floorplan.rst`` still describes two columns 40 um apart. The upper row's
   80 um passage needs a line there.
 - The spare-cell grid was rebuilt and kept its 28 clusters. Its farthest free point
