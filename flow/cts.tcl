@@ -67,27 +67,31 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
 # SPARE FLOPS ON LEAVES
-# Each spare flop joins the nearest ungated clk leaf that has a load to spare. Leaves are
-# found from the port through buffers alone, so no spare lands behind a clock gate.
+# Each spare flop joins the nearest ungated clk leaf of flops that has a load to spare.
+# Leaves are found from the port through buffers alone, so no spare lands behind a clock
+# gate, and a leaf with an SRAM on it is passed over, since those leaves are early.
 set leaves {}
 set pending [list $clk_net]
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set loads 0
-    set buffer_loads 0
+    set other_loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         incr loads
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            incr buffer_loads
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            incr other_loads
             set output [$inst findITerm X]
             if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        } elseif {![string match sg13g2_sdf* $master]} {
+            incr other_loads
         }
     }
     set driver [driver_of $net]
-    if {$buffer_loads == 0 && $driver ne "" && $loads < $cts_cluster_size
+    if {$other_loads == 0 && $driver ne "" && $loads < $cts_cluster_size
             && ![string match through_* [[$driver getInst] getName]]} {
         lassign [[$driver getInst] getLocation] x y
         lappend leaves [list $net $x $y $loads]
