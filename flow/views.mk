@@ -64,24 +64,36 @@ clone-report: $(CLONE)/one/clones.rpt $(CLONE)/two/clones.rpt
 
 # HAND-OFF VIEWS
 # Each corner's parasitics and timing model come from a session with that corner alone.
-# A session's folder under sessions/ names its step for flow/views.tcl.
-# The ECO level makes its views with these three set on make's line.
+# A session's folder under sessions/ names its step for flow/views.tcl. The models are
+# written at the grade the layout is built against, and the slow model is written again
+# at the other grade for the check.
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
+export VIEW_GRADES := 140 160
+export VIEW_MODEL_GRADE := 160
+export VIEW_MODEL_CHECKS := $(foreach grade,$(filter-out $(VIEW_MODEL_GRADE),$(VIEW_GRADES)),slow_$(grade))
 FINAL_DB := $(FLOW_OUT)/5_final.odb
 VIEW_GDS := $(FLOW_OUT)/5_final.gds
-VIEW_INPUTS := $(VIEW_GDS) flow/views.tcl constraints/func_160.sdc constraints/func_mode.sdc \
-    constraints/common.sdc
+VIEW_INPUTS := $(VIEW_GDS) flow/views.tcl constraints/func_mode.sdc constraints/common.sdc
 
 $(VIEWS)/%: export VIEWS_OUT := $(VIEWS)
 $(VIEWS)/%: export FINAL_DB := $(FINAL_DB)
 
 $(VIEWS)/kampala_fwc_%.lib $(VIEWS)/kampala_fwc_%.spef: private FLOW_OUT = $(VIEWS)/sessions/$*
-$(VIEWS)/kampala_fwc_%.lib $(VIEWS)/kampala_fwc_%.spef: $(VIEW_INPUTS) constraints/views.sdc
+$(VIEWS)/kampala_fwc_%.lib $(VIEWS)/kampala_fwc_%.spef: $(VIEW_INPUTS) constraints/views.sdc \
+		constraints/func_$(VIEW_MODEL_GRADE).sdc
 	$(call layout,views)
 
-$(VIEWS)/kampala_fwc.lef $(VIEWS)/kampala_fwc.v $(VIEWS)/kampala_fwc_func.sdc: private FLOW_OUT := $(VIEWS)/sessions/block
-$(VIEWS)/kampala_fwc.lef $(VIEWS)/kampala_fwc.v $(VIEWS)/kampala_fwc_func.sdc &: $(VIEW_INPUTS)
+$(VIEWS)/sessions/slow_%/kampala_fwc_slow.lib: private FLOW_OUT = $(@D)
+$(VIEWS)/sessions/slow_%/kampala_fwc_slow.lib: $(VIEW_INPUTS) constraints/views.sdc constraints/func_%.sdc
+	$(call layout,views)
+
+$(VIEWS)/kampala_fwc.lef $(VIEWS)/kampala_fwc.v: private FLOW_OUT := $(VIEWS)/sessions/block
+$(VIEWS)/kampala_fwc.lef $(VIEWS)/kampala_fwc.v &: $(VIEW_INPUTS)
+	$(call layout,views)
+
+$(VIEWS)/kampala_fwc_func_%.sdc: private FLOW_OUT = $(VIEWS)/sessions/func_$*
+$(VIEWS)/kampala_fwc_func_%.sdc: $(VIEW_INPUTS) constraints/func_%.sdc
 	$(call layout,views)
 
 $(VIEWS)/kampala_fwc_shift.sdc: private FLOW_OUT := $(VIEWS)/sessions/shift
@@ -93,38 +105,52 @@ $(VIEWS)/kampala_fwc.gds: $(VIEW_GDS)
 	cp $< $@
 
 # CHECKS
+FUNC_SDC := $(foreach grade,$(VIEW_GRADES),$(VIEWS)/kampala_fwc_func_$(grade).sdc)
+COMPARED_MODELS := $(foreach step,$(VIEW_MODEL_CHECKS),$(VIEWS)/sessions/$(step)/kampala_fwc_$(firstword $(subst _, ,$(step))).lib)
+
 $(VIEWS)/sessions/check_%/pass: private FLOW_OUT = $(VIEWS)/sessions/check_$*
 $(VIEWS)/sessions/check_%/pass: $(VIEWS)/kampala_fwc_%.lib $(VIEWS)/kampala_fwc_%.spef $(VIEWS)/kampala_fwc.v \
-		$(VIEWS)/kampala_fwc.lef $(VIEWS)/kampala_fwc_func.sdc $(VIEWS)/kampala_fwc_shift.sdc
+		$(VIEWS)/kampala_fwc.lef $(FUNC_SDC) $(VIEWS)/kampala_fwc_shift.sdc $(COMPARED_MODELS)
 	$(call layout,views)
 	grep '^check:' $(@D)/views.log
 	touch $@
 
-VIEW_FILES := $(addprefix $(VIEWS)/kampala_fwc,.gds .lef .v _func.sdc _shift.sdc \
-    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+VIEW_FILES := $(addprefix $(VIEWS)/kampala_fwc,.gds .lef .v _shift.sdc \
+    $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef)) $(FUNC_SDC)
 
 views: $(VIEW_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sessions/check_$(corner)/pass)
 	ls -l $(VIEWS)
 
-# A LEF without one pin, a SPEF without one net and a model with one pin renamed must give
-# five failures, three of them from the model. The session's errors are ignored here and
-# its log is counted instead.
+# A LEF without one pin, a SPEF without one net, a model with one pin renamed, a 140 MHz
+# SDC with the 160 MHz clock period and one input delay changed, and a 140 MHz model that
+# differs from the renamed one in one value must give eight failures: three from the
+# renamed pin, two from the SDC and one each from the others. The session's errors are
+# ignored here and its log is counted instead.
 BAD_VIEWS := $(VIEWS)/bad
 
 $(BAD_VIEWS)/check_slow/views.log: private FLOW_OUT := $(BAD_VIEWS)/check_slow
 $(BAD_VIEWS)/check_slow/views.log: private export VIEWS_OUT := $(BAD_VIEWS)
-$(BAD_VIEWS)/check_slow/views.log: $(VIEW_FILES) flow/views.tcl FORCE
-	mkdir -p $(BAD_VIEWS)
-	ln -sf ../kampala_fwc.v ../kampala_fwc_func.sdc ../kampala_fwc_shift.sdc $(BAD_VIEWS)/
+$(BAD_VIEWS)/check_slow/views.log: $(VIEW_FILES) $(COMPARED_MODELS) flow/views.tcl FORCE
+	mkdir -p $(BAD_VIEWS)/sessions/slow_140
+	ln -sf ../kampala_fwc.v ../kampala_fwc_func_160.sdc ../kampala_fwc_shift.sdc $(BAD_VIEWS)/
 	sed '/^  PIN adc_valid$$/,/^  END adc_valid$$/d' $(VIEWS)/kampala_fwc.lef > $(BAD_VIEWS)/kampala_fwc.lef
 	awk '/^\*D_NET \*1 /{skip = 1} !skip{print} skip && /^\*END/{skip = 0}' $(VIEWS)/kampala_fwc_slow.spef \
 	    > $(BAD_VIEWS)/kampala_fwc_slow.spef
 	sed 's/pin("adc_valid")/pin("adc_valid_renamed")/' $(VIEWS)/kampala_fwc_slow.lib > $(BAD_VIEWS)/kampala_fwc_slow.lib
+	sed -e 's/^create_clock -name clk -period [0-9.]* /create_clock -name clk -period 6.2500 /' \
+	    -e '0,/^\(set_input_delay\) 2\.9000 /s//\1 3.9000 /' \
+	    $(VIEWS)/kampala_fwc_func_140.sdc > $(BAD_VIEWS)/kampala_fwc_func_140.sdc
+	test "$$(diff $(VIEWS)/kampala_fwc_func_140.sdc $(BAD_VIEWS)/kampala_fwc_func_140.sdc | grep -c '^>')" -eq 2
+	sed '0,/values("[-0-9.]*,/s//values("9.99999,/' $(BAD_VIEWS)/kampala_fwc_slow.lib \
+	    > $(BAD_VIEWS)/sessions/slow_140/kampala_fwc_slow.lib
+	test "$$(diff $(BAD_VIEWS)/kampala_fwc_slow.lib $(BAD_VIEWS)/sessions/slow_140/kampala_fwc_slow.lib | grep -c '^>')" -eq 1
 	$(call layout,views)
 
 .IGNORE: $(BAD_VIEWS)/check_slow/views.log
 
 views-bad: $(BAD_VIEWS)/check_slow/views.log
 	grep '^FAIL' $<
-	test "$$(grep -c '^FAIL' $<)" -eq 5
-	grep -q 'views: 5 checks failed' $<
+	grep -q '^FAIL func SDC 140: clk has a period of 6.250000 ns, expected 7.143 ns' $<
+	grep -q '^FAIL model slow: the model written at grade 140 differs' $<
+	test "$$(grep -c '^FAIL' $<)" -eq 8
+	grep -q 'views: 8 checks failed' $<

@@ -7,12 +7,15 @@ set sram_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bis
 set top kampala_fwc
 
 # The session's folder names its step: a corner (slow, typ, fast) writes that corner's
-# parasitics and timing model, block writes the abstract, netlist and functional SDC,
-# shift the scan shift SDC, and check_CORNER reads the views back.
+# parasitics and timing model, CORNER_GRADE the corner's model again at another grade
+# for comparison, block writes the abstract and netlist, func_GRADE the grade's
+# functional SDC, shift the scan shift SDC, and check_CORNER reads the views back.
 set step [file tail $out_dir]
 switch -regexp -matchvar match -- $step {
     {^(slow|typ|fast)$} -
     {^check_(slow|typ|fast)$} { set corner [lindex $match 1] }
+    {^(slow|typ|fast)_(\d+)$} { lassign $match -> corner grade }
+    {^func_(\d+)$} { set corner slow; set grade [lindex $match 1] }
     {^(block|shift)$} { set corner slow }
     default { error "views: unknown step $step" }
 }
@@ -20,6 +23,13 @@ set cell_corners {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
     typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc file_text {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
 }
 
 proc fail {message} {
@@ -67,24 +77,37 @@ set ::clock_tree_built 1
 # The platform's rules give the final report's slack, which sign-off matches. The kit's
 # min, nom and max rules for this extractor give about four times the coupling
 # capacitance at minimum spacing, so they are not used and every corner has the same RC.
-if {$step in {slow typ fast}} {
+# The models are written at the grade the layout is built against. A step
+# CORNER_GRADE repeats the corner at another grade into its own folder, under the
+# delivered library name, so that the check can compare the two models as files. It
+# extracts again, because a model written on the read-back SPEF alone differs in the
+# last digit of some table indices.
+if {[regexp {^(slow|typ|fast)(_\d+)?$} $step]} {
+    set view_grade $::env(VIEW_MODEL_GRADE)
+    set corner_dir $views_dir
+    if {[info exists grade]} {
+        set view_grade $grade
+        set corner_dir $out_dir
+    }
     read_sdc constraints/views.sdc
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    write_spef $views_dir/${top}_$corner.spef
-    read_spef $views_dir/${top}_$corner.spef
+    write_spef $corner_dir/${top}_$corner.spef
+    read_spef $corner_dir/${top}_$corner.spef
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
-    write_timing_model -library_name ${top}_$corner $views_dir/${top}_$corner.lib
+    write_timing_model -library_name ${top}_$corner $corner_dir/${top}_$corner.lib
 }
 
 # BLOCK VIEWS
 if {$step eq "block"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
     write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $views_dir/$top.v
-    read_sdc constraints/func_160.sdc
+}
+if {[string match func_* $step]} {
+    read_sdc constraints/func_$grade.sdc
     set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $views_dir/${top}_func.sdc
+    write_sdc -no_timestamp $views_dir/${top}_func_$grade.sdc
 }
 if {$step eq "shift"} {
     read_sdc constraints/shift.sdc
@@ -102,10 +125,51 @@ if {[string match check_* $step]} {
     }
     puts "check: netlist has [dict size $ports] ports"
 
-    # Functional SDC
-    read_sdc $views_dir/${top}_func.sdc
-    if {[llength [all_clocks]] != 2} {
-        fail "func SDC: [llength [all_clocks]] clocks, expected clk and cfg_clk"
+    # Functional SDC of each grade
+    # clk runs at the grade's clk_period and cfg_clk at twice that. Apart from the two
+    # create_clock lines the grades' files must be the same.
+    set grades $::env(VIEW_GRADES)
+    set constraint_lines {}
+    foreach grade $grades {
+        set written $views_dir/${top}_func_$grade.sdc
+        read_sdc $written
+        set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+        if {$clocks ne {cfg_clk clk}} {
+            fail "func SDC $grade: clocks are $clocks, expected clk and cfg_clk"
+        } elseif {![regexp -line {^set clk_period ([0-9.]+)$} [file_text constraints/func_$grade.sdc] -> period]} {
+            fail "func SDC $grade: constraints/func_$grade.sdc sets no clk_period"
+        } else {
+            foreach {clock expected} [list clk $period cfg_clk [expr {2 * $period}]] {
+                set actual [get_property [get_clocks $clock] period]
+                if {abs($actual - $expected) > 0.001} {
+                    fail "func SDC $grade: $clock has a period of $actual ns, expected $expected ns"
+                }
+            }
+            puts [format "check: func SDC %s has clk at %.3f ns and cfg_clk at %.3f ns" $grade \
+                [get_property [get_clocks clk] period] [get_property [get_clocks cfg_clk] period]]
+        }
+        set lines {}
+        foreach line [split [file_text $written] \n] {
+            if {![string match "create_clock *" $line]} { dict incr lines $line }
+        }
+        dict set constraint_lines $grade $lines
+    }
+    set first [lindex $grades 0]
+    foreach grade [lrange $grades 1 end] {
+        set unpaired 0
+        foreach {one other} [list $first $grade $grade $first] {
+            set other_lines [dict get $constraint_lines $other]
+            dict for {line count} [dict get $constraint_lines $one] {
+                if {![dict exists $other_lines $line]} {
+                    incr unpaired $count
+                } elseif {[dict get $other_lines $line] < $count} {
+                    incr unpaired [expr {$count - [dict get $other_lines $line]}]
+                }
+            }
+        }
+        if {$unpaired} {
+            fail "func SDC $first and $grade: $unpaired lines besides create_clock are not in both"
+        }
     }
 
     # SPEF
@@ -193,6 +257,22 @@ if {[string match check_* $step]} {
         }
         puts "check: model $corner has [dict size $model_pins] pins and $arc_count arc sets"
         puts "check: model $corner leaves out $idle scan and test ports and $unread unread inputs"
+    }
+
+    # One model for every grade
+    # No arc of a model depends on the clock period, so one model serves both grades as
+    # long as the model written at the other grade is the same file.
+    foreach compared $::env(VIEW_MODEL_CHECKS) {
+        lassign [split $compared _] compared_corner grade
+        if {$compared_corner ne $corner} continue
+        set other $views_dir/sessions/$compared/${top}_$corner.lib
+        if {![file exists $other]} {
+            fail "model $corner: no model written at grade $grade"
+        } elseif {[file_text $other] ne [file_text $views_dir/${top}_$corner.lib]} {
+            fail "model $corner: the model written at grade $grade differs from the delivered one"
+        } else {
+            puts "check: model $corner is the same at grade $grade"
+        }
     }
 
     # Abstract
