@@ -1,4 +1,4 @@
-.PHONY: views views-bad clone-report
+.PHONY: views views-bad views-lef-compare views-lef-compare-bad views-lef-reference clone-report
 
 # The root Makefile includes this file after its own stages, whose names it uses.
 ifndef FLOW_OUT
@@ -154,3 +154,47 @@ views-bad: $(BAD_VIEWS)/check_slow/views.log
 	grep -q '^FAIL model slow: the model written at grade 140 differs' $<
 	test "$$(grep -c '^FAIL' $<)" -eq 8
 	grep -q 'views: 8 checks failed' $<
+
+# ABSTRACT AGAINST RELEASE 1.2
+# The chip's floorplan is fixed by release 1.2, so the abstract must keep its outline, its
+# pins in their order and their shapes. Obstructions are only reported. COMPARE_LEF can
+# name another abstract, such as release 1.2's own.
+LEF_REFERENCE := flow/release12_abstract.txt
+COMPARE_LEF ?= $(VIEWS)/kampala_fwc.lef
+
+views-lef-compare: $(COMPARE_LEF) $(LEF_REFERENCE)
+	python3 scripts/lef_compare.py compare $(LEF_REFERENCE) $(COMPARE_LEF)
+
+# RELEASE_LEF names the abstract that make views writes at commit 4290f26.
+views-lef-reference:
+	test -f "$(RELEASE_LEF)" || { echo "views-lef-reference: set RELEASE_LEF to the abstract of release 1.2"; exit 1; }
+	python3 scripts/lef_compare.py extract --source "the abstract of release 1.2 (make views at commit 4290f26)" \
+	    $(RELEASE_LEF) $(LEF_REFERENCE)
+
+# Each fault is planted in a copy of the views' abstract and compared with a reference
+# written from the unchanged file, which must pass first. The comparison must exit with 1
+# (differences, not a file it cannot read) and give exactly the expected reasons.
+LEF_BAD := $(VIEWS)/lef-bad
+
+# lef_bad NAME, COUNT, PATTERN: the comparison of NAME.lef gives COUNT failures, one of them PATTERN
+define lef_bad
+status=0; python3 scripts/lef_compare.py compare $(LEF_BAD)/reference.txt $(LEF_BAD)/$(1).lef \
+    > $(LEF_BAD)/$(1).log || status=$$?; \
+test $$status -eq 1 || { echo "$(1): exit code $$status, expected 1"; exit 1; }; \
+grep -E '$(3)' $(LEF_BAD)/$(1).log; \
+test "$$(grep -c '^FAIL' $(LEF_BAD)/$(1).log)" -eq $(2) || { cat $(LEF_BAD)/$(1).log; exit 1; }
+endef
+
+views-lef-compare-bad: $(VIEWS)/kampala_fwc.lef
+	mkdir -p $(LEF_BAD)
+	python3 scripts/lef_compare.py extract --source "the views' own abstract" $< $(LEF_BAD)/reference.txt
+	python3 scripts/lef_compare.py compare $(LEF_BAD)/reference.txt $< > $(LEF_BAD)/unchanged.log
+	python3 tests/checks/plant_lef.py move adc_valid --lef $< --out $(LEF_BAD)/moved.lef
+	$(call lef_bad,moved,1,^FAIL shape adc_valid: .* is moved by \((0, -?0.42|-?0.48, 0)\) um)
+	python3 tests/checks/plant_lef.py swap clk cfg_clk --lef $< --out $(LEF_BAD)/swapped.lef
+	$(call lef_bad,swapped,3,^FAIL edge top: 2 of [0-9]+ pins stand in other places)
+	grep -q '^FAIL shape clk: ' $(LEF_BAD)/swapped.log
+	grep -q '^FAIL shape cfg_clk: ' $(LEF_BAD)/swapped.log
+	python3 tests/checks/plant_lef.py relist clk cfg_clk --lef $< --out $(LEF_BAD)/relisted.lef
+	$(call lef_bad,relisted,1,^FAIL order: 2 pins are listed in other places)
+	echo "views-lef-compare-bad: the moved, swapped and relisted pins were found"
