@@ -2,9 +2,10 @@ Hand-off views
 ==============
 
 ``kampala_fwc`` is delivered as a hard block of 2062.56 by 1288.98 um with 489 signal
-pins on Metal2 to Metal5 and its supplies on the TopMetal1 straps. A top design uses the
-views below, which ``make views`` writes into ``build/views`` from the final database of
-the flow (``build/flow/pnr/5_final.odb`` and ``5_final.gds``). The rules are in
+pins on Metal2 to Metal5 and its supplies on the TopMetal1 straps. One layout is signed
+off in two speed grades, 140 MHz and 160 MHz, which differ only in their clocks. A top
+design uses the views below, which ``make views`` writes into ``build/views`` from the
+final database of the flow (``build/flow/pnr/5_final.odb`` and ``5_final.gds``). The rules are in
 ``flow/views.mk``, which the root ``Makefile`` includes after its own stages, and the
 router runs ``flow/views.tcl`` for each step. What the chip needs besides the views is in
 the integration notes (Integration notes).
@@ -12,26 +13,30 @@ the integration notes (Integration notes).
 Views
 -----
 
-==========================  ====================================================  =====================================
-File                        Contents                                              Made from
-==========================  ====================================================  =====================================
-``kampala_fwc.gds``         The final layout                                      copy of ``5_final.gds``
-``kampala_fwc.lef``         Abstract with pins, antenna areas, supplies and       ``5_final.odb``
-                            obstructions
-``kampala_fwc.v``           Final netlist without fill cells and supply pins      ``5_final.odb``
-``kampala_fwc_slow.lib``    Timing model, 1.08 V and 125 C                        ``5_final.odb``, the slow libraries,
-                                                                                  ``constraints/views.sdc`` and
+============================  ==================================================  ===================================
+File                          Contents                                            Made from
+============================  ==================================================  ===================================
+``kampala_fwc.gds``           The final layout                                    copy of ``5_final.gds``
+``kampala_fwc.lef``           Abstract with pins, antenna areas, supplies and     ``5_final.odb``
+                              obstructions
+``kampala_fwc.v``             Final netlist without fill cells and supply pins    ``5_final.odb``
+``kampala_fwc_slow.lib``      Timing model for both grades, 1.08 V and 125 C      ``5_final.odb``, the slow libraries,
+                                                                                  ``constraints/views.sdc`` at
+                                                                                  160 MHz and
                                                                                   ``kampala_fwc_slow.spef``
-``kampala_fwc_typ.lib``     Timing model, 1.20 V and 25 C                         the same at the typical corner
-``kampala_fwc_fast.lib``    Timing model, 1.32 V and -40 C (SRAMs at -55 C)       the same at the fast corner
-``kampala_fwc_slow.spef``   Parasitics for the slow corner                        extraction of ``5_final.odb``
-``kampala_fwc_typ.spef``    Parasitics for the typical corner                     extraction of ``5_final.odb``
-``kampala_fwc_fast.spef``   Parasitics for the fast corner                        extraction of ``5_final.odb``
-``kampala_fwc_func.sdc``    Functional constraints                                ``constraints/func.sdc`` read on
+``kampala_fwc_typ.lib``       Timing model for both grades, 1.20 V and 25 C       the same at the typical corner
+``kampala_fwc_fast.lib``      Timing model for both grades, 1.32 V and -40 C      the same at the fast corner
+                              (SRAMs at -55 C)
+``kampala_fwc_slow.spef``     Parasitics for the slow corner                      extraction of ``5_final.odb``
+``kampala_fwc_typ.spef``      Parasitics for the typical corner                   extraction of ``5_final.odb``
+``kampala_fwc_fast.spef``     Parasitics for the fast corner                      extraction of ``5_final.odb``
+``kampala_fwc_func_140.sdc``  Functional constraints of the 140 MHz grade         ``constraints/func_140.sdc`` read
+                                                                                  on ``5_final.odb``
+``kampala_fwc_func_160.sdc``  Functional constraints of the 160 MHz grade         ``constraints/func_160.sdc`` read
+                                                                                  on ``5_final.odb``
+``kampala_fwc_shift.sdc``     Scan shift constraints for both grades              ``constraints/shift.sdc`` read on
                                                                                   ``5_final.odb``
-``kampala_fwc_shift.sdc``   Scan shift constraints                                ``constraints/shift.sdc`` read on
-                                                                                  ``5_final.odb``
-==========================  ====================================================  =====================================
+============================  ==================================================  ===================================
 
 How they are made
 -----------------
@@ -44,23 +49,32 @@ Every step is a session of its own that reads the final database:
   at the smallest load and clock slew, taking the later of its arcs and edges, is 2.18 ns
   in the slow model, 1.37 ns in the typical one and 0.91 ns in the fast one.
 - The timing models are written from ``constraints/views.sdc``, which reads the
-  functional constraints with ``set_driving_cell`` turned off. A driving cell at the
-  ports would be counted into every arc, and the top drives them with its own cells.
+  functional constraints of the grade that the session names with ``set_driving_cell``
+  turned off. A driving cell at the ports would be counted into every arc, and the top
+  drives them with its own cells.
   Clocks are propagated, and the models carry the clock tree's delay from each clock
   port (``max_clock_tree_path`` and ``min_clock_tree_path``). They hold no path between
   the two clocks, so the skew allowed between the clock pins must be checked on the
   chip's clock tree (Integration notes, Skew between the clock pins).
 - The corner's session extracts the routed wires, writes the SPEF and reads it back
   before it writes the timing model, so the model and the SPEF agree.
+- One model per corner serves both grades. A model holds delays and checks measured from
+  the clock pins and no clock period, and every port budget and exception in
+  ``constraints/common.sdc`` is a fixed time. The models are written at 160 MHz, the
+  grade the layout is built against. A session of its own (``slow_140``) repeats the slow
+  corner at 140 MHz, and its model must be the same file byte for byte. The repeat
+  extracts again, because a model written on the read-back SPEF alone differs in the last
+  digit of some table indices and numbers its templates differently.
 - The abstract is written with ``write_abstract_lef -bloat_occupied_layers``. In run 15
   it obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 each with one
   rectangle over the whole outline (0, 0 to 2062.56, 1288.98 um), which also covers the
   signal pins on the die edge and the supply straps. No via layer and no TopMetal2 is
   obstructed, so the chip needs no blockage of its own over the block.
-- The SDC files are written by the router from ``constraints/func.sdc`` and
-  ``constraints/shift.sdc`` after the clock tree. The port budgets are resolved there to
-  ``-reference_pin`` options on one register clock pin of each clock, so the files need
-  no helper script and name pins of the final netlist.
+- The SDC files are written by the router from ``constraints/func_140.sdc``,
+  ``constraints/func_160.sdc`` and ``constraints/shift.sdc`` after the clock tree, each
+  in a session of its own. The port budgets are resolved there to ``-reference_pin``
+  options on one register clock pin of each clock, so the files need no helper script
+  and name pins of the final netlist.
 
 The block's own slack, taken from the view sessions on the SPEF of each corner and the
 functional constraints without driving cells, is:
@@ -129,13 +143,18 @@ every failure and stops with an error.
 View                   Check
 =====================  ================================================================
 Netlist                Links against the kit's cells and SRAMs
-Functional SDC         Reads on the netlist and defines both clocks
+Functional SDC         Each grade's file reads on the netlist and sets ``clk`` to the
+                       ``clk_period`` of its constraint file and ``cfg_clk`` to twice
+                       that, and the two files differ in their ``create_clock`` lines
+                       only
 Shift SDC              Reads on the netlist and sets both clocks to 40 ns
 SPEF                   ``report_parasitic_annotation`` finds no driver annotated in part,
                        and every driver without parasitics has no load
 Timing model           Reads as Liberty, has exactly the netlist's ports with the same
                        directions, and every port has a timing arc, apart from the
                        exceptions below
+Model at 140 MHz       The slow model written at 140 MHz equals the delivered slow
+(slow session)         model
 LEF (slow session)     Has exactly the netlist's ports, every signal pin has shapes on
                        Metal2 to Metal5 only, and the supplies are VDD and VSS on
                        TopMetal1
@@ -153,32 +172,89 @@ these are counted:
   which the register file does not read.
 
 ``make views-bad`` shows that the checks fail. It copies the views into
-``build/views/bad`` with one LEF pin removed, the first net of the slow SPEF removed and
-one pin of the slow model renamed, and passes only when the check session reports
-exactly those five failures (the renamed pin counts three times in the model). On the
-views of run 16 it reported those five.
+``build/views/bad`` with these faults:
+
+- one LEF pin removed (1 failure),
+- the first net of the slow SPEF removed (1 failure),
+- one pin of the slow model renamed (3 failures: missing, not a port, no arc),
+- the 140 MHz SDC with the 160 MHz period on ``clk`` and one input delay changed
+  (2 failures: the period, and the lines that the two grades no longer share),
+- the 140 MHz model differing from the renamed slow model in one table value (1 failure).
+
+It passes only when the check session reports exactly these eight. The count was five
+before the grades had checks of their own. On the views of the 160 MHz layout of commit
+c425b52 it reported the eight.
 
 The views are made as the last steps of ``make signoff``, on that run's final database.
 ``make views`` reads the database of ``build/flow/pnr`` unless ``VIEWS``, ``FINAL_DB`` and
-``VIEW_GDS`` name others on make's line, which is how ECO 1 makes its own.
+``VIEW_GDS`` name others on make's line. The views of release 1.2 and of ECO 1 on it were
+made at commit 4290f26 (Run 17: ECO 1 on the release 1.2 base).
 
-ECO 1
------
+Abstract against release 1.2
+----------------------------
 
-``make eco1-views`` writes the same views of the ECO's layout into ``build/eco1/views``
-from ``build/eco1/pnr/6_eco.odb`` and ``6_eco.gds``, runs the same checks and their
-planted faults on them, and then compares the ECO's abstract with the base's. ECO 1 adds,
-removes and moves no cell and keeps the pins, so its abstract must equal the base's line
-for line, antenna areas aside, and the target fails if it does not. A chip that holds the
-views of the base takes the ECO's netlist, timing models, parasitics and GDS, and keeps
-its abstract.
+The chip's floorplan is fixed by release 1.2, so the abstract of a later release must keep
+that release's outline, pins, pin order and pin shapes. ``make views-lef-compare`` runs
+``scripts/lef_compare.py`` on ``build/views/kampala_fwc.lef`` (or on the file that
+``COMPARE_LEF`` names) against ``flow/release12_abstract.txt``. That reference holds the
+macro's class, origin and size, and every pin in the order of the file with its direction,
+use and shapes. It was written by the same script from the abstract that ``make views``
+writes at commit 4290f26, with ``make views-lef-reference RELEASE_LEF=FILE``.
+
+The comparison fails on a different outline, a missing, added or repeated pin, pins listed
+in another order, another direction or use, any pin shape that differs (layer or
+rectangle), and pins in another order along any edge. Obstructions are reported but never
+fail. The reader stops with exit code 2 on a statement it does not know, so a LEF that it
+cannot read never passes. Antenna figures are not compared.
+
+``make views-lef-compare-bad`` writes a reference from the views' own abstract, which must
+pass against it, and then plants three faults in copies of that abstract:
+
+==========  ======================================================  ====================
+Fault       Change                                                  Expected failures
+==========  ======================================================  ====================
+moved       ``adc_valid`` moved by one track along its edge, to a   shape of ``adc_valid``
+            side where it passes no other pin
+swapped     the shapes of ``clk`` and ``cfg_clk`` exchanged         shapes of both, order
+                                                                    along the north edge
+relisted    ``clk`` and ``cfg_clk`` exchanged in the pin list       order of the list
+==========  ======================================================  ====================
+
+Each comparison must exit with 1 and give exactly the expected failures.
+
+Release 1.2's own abstract passes (491 pins and 529 pin shapes). The abstract of the
+160 MHz layout of commit c425b52 fails. Its outline, pin list, list order, directions,
+uses, supply straps and obstructions are those of release 1.2, but 458 of the 489 signal
+pins have other shapes. Every pin stays on its edge and within its interface's region
+(Floorplan, Pins), and none leaves its pair of layers:
+
+======================================  =====  ==========  ==========  =================
+Ports                                   Edge   Pins moved  New layer   Largest move (um)
+======================================  =====  ==========  ==========  =================
+``adc_data``, ``adc_valid``,            west   94 of 98    34          50.40
+``adc_shot_start``
+``ir_in_data``                          west   98 of 98    47          46.20
+``ir_out_data``                         east   98 of 98    47          47.04
+``m_axis_*``                            north  65 of 67    31          33.60
+``s_axil_*``                            north  83 of 106   32          78.72
+Clocks, resets, scan and test           north  20 of 22    13          52.80
+======================================  =====  ==========  ==========  =================
+
+All moves are along the edge. 204 of the moved pins changed layer within their pair, 11
+of them in place (``clk`` and ``cfg_clk`` from Metal2 to Metal4, for example). The
+floorplan script is that of release 1.2. It places the pins with ``place_pins`` inside
+each interface's region and leaves the choice of slots to the netlist, and the netlist of
+release 2.0 differs (ECO 1 in the RTL, synthesis at 160 MHz instead of 140 MHz). A chip
+built on release 1.2's abstract cannot take this layout until the floorplan places every
+pin at its release 1.2 position.
 
 Not checked
 -----------
 
 - The GDS is a copy of the final GDS, which sign-off checked with the kit's DRC and LVS
-  decks. The view itself was not checked again, and the LEF was not compared with the
-  GDS.
+  decks. The view itself was not read back, and the LEF was not compared with the GDS.
+- The model written at 140 MHz is compared at the slow corner only. The typical and fast
+  models rest on the same argument.
 - The timing models cover functional mode only. Shift timing at the top is not modelled,
   and no model was compared with flat timing of the block inside a top.
 - RC corners, as described above.
