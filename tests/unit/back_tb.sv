@@ -21,6 +21,8 @@ module back_tb;
   int axil_errors   = 0;
   int clear_errors  = 0;
   int reset_errors  = 0;
+  int packer_errors = 0;
+  int saturation_errors = 0;
   bit corrupt;
   bit finished      = 1'b0;
 
@@ -442,6 +444,7 @@ module back_tb;
   logic [3:0]  cfg_damping;
   logic        clear_level;
   logic        clear_pulse;
+  logic        saturation_seen;   // STATUS[5], from the packer below
 
   // Counters and status of the clk domain change at every clk edge
   logic [31:0] source = 32'h1234_5678;
@@ -479,7 +482,7 @@ module back_tb;
     .cfg_sigma_max    (cfg_sigma_max),
     .cfg_damping      (cfg_damping),
     .clear_level      (clear_level),
-    .status           (source[4:0]),
+    .status           ({saturation_seen, source[4:0]}),
     .shot_starts      (source),
     .shots_dropped    (~source),
     .windows_fitted   ({source[15:0], source[31:16]}),
@@ -520,10 +523,20 @@ module back_tb;
     endcase
   endfunction
 
+  // SATURATION_SEEN as the model has it after the last clk edge: set by a saturated
+  // word 10 written into the FIFO, cleared by COMMAND.CLEAR (which wins at its own
+  // edge) and 0 while the clk domain is in reset. A read returns the value that the
+  // flag holds going into the cfg_clk edge that takes the read.
+  bit sat_model = 1'b0;
+
+  function automatic bit sat_now();
+    return (clk_rst_n === 1'b1) ? sat_model : 1'b0;
+  endfunction
+
   function automatic logic [31:0] counter_value(input int word, input logic [31:0] value);
     case (word)
-      0: return 32'h4657_4301;
-      12: return {27'd0, value[4:0]};
+      0: return 32'h4657_4302;
+      12: return {26'd0, sat_now(), value[4:0]};
       13: return value;
       14: return ~value;
       15: return {value[15:0], value[31:16]};
@@ -566,6 +579,9 @@ module back_tb;
   bit          cfg_reset_seen = 1'b0;
   int          clears_due     = 0;
   longint      clear_due_time = -1;
+  int          read_word_due;
+  logic [31:0] last_rdata;
+  int          status_reads [2] = '{0, 0};   // STATUS reads with bit 5 at 0 and at 1
 
   always @(posedge cfg_clk) begin
     bit aw_take;
@@ -613,10 +629,22 @@ module back_tb;
       if (reads_answered > reads_taken) begin
         axil_errors++;
         $display("axil: R response without a read");
+      end else if (read_word_due == 12 && rresp === 2'd0 && rdata[5] !== read_value_due[5]) begin
+        saturation_errors++;
+        $display("status: STATUS read taken at %0t gave SATURATION_SEEN %b, expected %b",
+                 read_take_time, rdata[5], read_value_due[5]);
+        if ({rdata[31:6], rdata[4:0]} !== {read_value_due[31:6], read_value_due[4:0]}) begin
+          axil_errors++;
+          $display("axil: STATUS read gave %h, expected %h", rdata, read_value_due);
+        end
       end else if (rdata !== read_value_due || rresp !== read_response_due) begin
         axil_errors++;
         $display("axil: read of %h gave %h resp %0d, expected %h resp %0d",
                  araddr, rdata, rresp, read_value_due, read_response_due);
+      end
+      last_rdata = rdata;
+      if (read_word_due == 12 && rresp === 2'd0 && (rdata[5] === 1'b0 || rdata[5] === 1'b1)) begin
+        status_reads[rdata[5]]++;
       end
     end
     b_held      = bvalid && !bready;
@@ -630,6 +658,7 @@ module back_tb;
       reads_taken++;
       read_take_time = $time;
       word = araddr[11:2];
+      read_word_due = word;
       read_response_due = is_mapped(araddr) ? 2'd0 : 2'd2;
       if (!is_mapped(araddr)) begin
         read_value_due = 32'd0;
@@ -912,19 +941,990 @@ module back_tb;
   endtask
 
   // ===========================================================================
+  // PACKER: SATURATED (WORD 10 BIT 9) AND STATUS.SATURATION_SEEN
+  // ===========================================================================
+  // The packer with one fit lane, on the clk domain of the register file above
+  // (clk_rst_n, clear_pulse), writes into its own output FIFO. The bench plays the
+  // head-shot context (window table) and the fit lane, and checks:
+  // - word 10 of every record at the FIFO write port and on the stream: bit 9 is 1
+  //   exactly when the window table's peak is 4,095, bits 8:0 are 0, and the other
+  //   fields are the lane's result and the table's peak position;
+  // - every stream word of the packer's output against the record formats;
+  // - SATURATION_SEEN after every clk edge against sat_model, and on every STATUS
+  //   read through the AXI4-Lite monitor above.
+
+  localparam int CLK_NS = 8;
+  localparam int SHOTS  = 16;   // ring of shots handed to the packer
+
+  logic        p_shot_ready;
+  logic        p_shot_bank;
+  logic [31:0] p_shot_number;
+  logic        p_shot_drop_flag;
+  logic        p_shot_overflow;
+  logic [2:0]  p_shot_windows;
+  logic [15:0] p_shot_mean;
+  logic [15:0] p_shot_mad;
+  logic [15:0] p_shot_threshold;
+  logic [15:0] p_shot_sigma_init;
+  logic [15:0] p_shot_sigma_min;
+  logic [15:0] p_shot_sigma_max;
+  logic [3:0]  p_shot_damping;
+  logic [15:0] p_shot_age = 16'd0;
+  logic [2:0]  p_win_index;
+  logic [10:0] p_win_start;
+  logic [1:0]  p_win_label;
+  logic [11:0] p_win_peak;
+  logic [5:0]  p_win_peak_pos;
+  logic        p_shot_release;
+
+  logic        p_job_valid;
+  logic        p_job_ready = 1'b0;
+  logic        p_job_bank;
+  logic [10:0] p_job_start;
+  logic [11:0] p_job_peak;
+  logic [5:0]  p_job_peak_pos;
+  logic [15:0] p_job_mean;
+  logic [15:0] p_job_sigma_init;
+  logic [15:0] p_job_sigma_min;
+  logic [15:0] p_job_sigma_max;
+  logic [3:0]  p_job_damping;
+  logic        p_raw_valid  = 1'b0;
+  logic [5:0]  p_raw_index  = 6'd0;
+  logic [11:0] p_raw_sample = 12'd0;
+  logic        p_res_valid  = 1'b0;
+  logic [15:0] p_res_amplitude = 16'd0;
+  logic [15:0] p_res_position  = 16'd0;
+  logic [15:0] p_res_width     = 16'd0;
+  logic [37:0] p_res_residual  = 38'd0;
+  logic [3:0]  p_res_skipped   = 4'd0;
+  logic [15:0] p_res_cycles    = 16'd0;
+  logic [7:0]  p_res_latency   = 8'd0;
+
+  logic        p_reserve_valid;
+  logic [3:0]  p_reserve_words;
+  logic [8:0]  p_reserve_address;
+  logic        p_header_room;
+  logic        p_record_room;
+  logic        p_write_valid;
+  logic [8:0]  p_write_address;
+  logic [63:0] p_write_data;
+  logic        p_commit_valid;
+  logic [3:0]  p_commit_words;
+  logic        p_holds_data;
+  logic [63:0] p_tdata;
+  logic        p_tvalid;
+  logic        p_tlast;
+  logic        p_tready = 1'b0;
+
+  logic        p_lanes_busy;
+  logic [31:0] p_windows_fitted;
+  logic [15:0] p_last_shot_cycles;
+  logic [15:0] p_last_fit_cycles;
+  logic [7:0]  p_fit_latency;
+  logic [15:0] p_max_fit_cycles;
+  logic [15:0] p_max_shot_cycles;
+
+  fwc_packer #(
+    .FIT_LANES (1)
+  ) u_packer (
+    .clk              (clk),
+    .rst_n            (clk_rst_n),
+    .scan_en          (1'b0),
+    .clear_counters   (clear_pulse),
+    .shot_ready       (p_shot_ready),
+    .shot_bank        (p_shot_bank),
+    .shot_number      (p_shot_number),
+    .shot_drop_flag   (p_shot_drop_flag),
+    .shot_overflow    (p_shot_overflow),
+    .shot_windows     (p_shot_windows),
+    .shot_mean        (p_shot_mean),
+    .shot_mad         (p_shot_mad),
+    .shot_threshold   (p_shot_threshold),
+    .shot_sigma_init  (p_shot_sigma_init),
+    .shot_sigma_min   (p_shot_sigma_min),
+    .shot_sigma_max   (p_shot_sigma_max),
+    .shot_damping     (p_shot_damping),
+    .shot_age         (p_shot_age),
+    .win_index        (p_win_index),
+    .win_start        (p_win_start),
+    .win_label        (p_win_label),
+    .win_peak         (p_win_peak),
+    .win_peak_pos     (p_win_peak_pos),
+    .shot_release     (p_shot_release),
+    .job_valid        (p_job_valid),
+    .job_ready        (p_job_ready),
+    .job_bank         (p_job_bank),
+    .job_start        (p_job_start),
+    .job_peak         (p_job_peak),
+    .job_peak_pos     (p_job_peak_pos),
+    .job_mean         (p_job_mean),
+    .job_sigma_init   (p_job_sigma_init),
+    .job_sigma_min    (p_job_sigma_min),
+    .job_sigma_max    (p_job_sigma_max),
+    .job_damping      (p_job_damping),
+    .raw_valid        (p_raw_valid),
+    .raw_index        (p_raw_index),
+    .raw_sample       (p_raw_sample),
+    .res_valid        (p_res_valid),
+    .res_amplitude    (p_res_amplitude),
+    .res_position     (p_res_position),
+    .res_width        (p_res_width),
+    .res_residual     (p_res_residual),
+    .res_skipped      (p_res_skipped),
+    .res_cycles       (p_res_cycles),
+    .res_latency      (p_res_latency),
+    .reserve_valid    (p_reserve_valid),
+    .reserve_words    (p_reserve_words),
+    .reserve_address  (p_reserve_address),
+    .header_room      (p_header_room),
+    .record_room      (p_record_room),
+    .write_valid      (p_write_valid),
+    .write_address    (p_write_address),
+    .write_data       (p_write_data),
+    .commit_valid     (p_commit_valid),
+    .commit_words     (p_commit_words),
+    .lanes_busy       (p_lanes_busy),
+    .saturation_seen  (saturation_seen),
+    .windows_fitted   (p_windows_fitted),
+    .last_shot_cycles (p_last_shot_cycles),
+    .last_fit_cycles  (p_last_fit_cycles),
+    .fit_latency      (p_fit_latency),
+    .max_fit_cycles   (p_max_fit_cycles),
+    .max_shot_cycles  (p_max_shot_cycles)
+  );
+
+  fwc_out_fifo u_pack_fifo (
+    .clk             (clk),
+    .rst_n           (clk_rst_n),
+    .scan_en         (1'b0),
+    .reserve_valid   (p_reserve_valid),
+    .reserve_words   (p_reserve_words),
+    .reserve_address (p_reserve_address),
+    .header_room     (p_header_room),
+    .record_room     (p_record_room),
+    .write_valid     (p_write_valid),
+    .write_address   (p_write_address),
+    .write_data      (p_write_data),
+    .commit_valid    (p_commit_valid),
+    .commit_words    (p_commit_words),
+    .holds_data      (p_holds_data),
+    .m_axis_tdata    (p_tdata),
+    .m_axis_tvalid   (p_tvalid),
+    .m_axis_tlast    (p_tlast),
+    .m_axis_tready   (p_tready)
+  );
+
+  // SHOTS
+  // Shots sh_head to sh_tail - 1 wait for the packer, the head one is offered.
+  bit [31:0] sh_number     [SHOTS];
+  bit        sh_bank       [SHOTS];
+  bit        sh_drop       [SHOTS];
+  bit        sh_overflow   [SHOTS];
+  int        sh_windows    [SHOTS];
+  bit [15:0] sh_mean       [SHOTS];
+  bit [15:0] sh_mad        [SHOTS];
+  bit [15:0] sh_threshold  [SHOTS];
+  bit [15:0] sh_sigma_init [SHOTS];
+  bit [15:0] sh_sigma_min  [SHOTS];
+  bit [15:0] sh_sigma_max  [SHOTS];
+  bit [3:0]  sh_damping    [SHOTS];
+  bit        sh_hold       [SHOTS];   // results wait for fire_result
+  bit [10:0] sh_start      [SHOTS][6];
+  bit [11:0] sh_peak       [SHOTS][6];
+  bit [5:0]  sh_peak_pos   [SHOTS][6];
+  bit [11:0] sh_sample     [SHOTS][6][48];
+  bit [15:0] sh_amplitude  [SHOTS][6];
+  bit [15:0] sh_position   [SHOTS][6];
+  bit [15:0] sh_width      [SHOTS][6];
+  bit [37:0] sh_residual   [SHOTS][6];
+  bit [3:0]  sh_skipped    [SHOTS][6];
+  bit [15:0] sh_cycles     [SHOTS][6];
+  bit [7:0]  sh_latency    [SHOTS][6];
+  int        sh_head = 0;
+  int        sh_tail = 0;
+  bit [31:0] shot_count = 32'd0;
+
+  function automatic bit [1:0] label_of(input int window, input int windows);
+    if (window == 0) begin
+      return 2'd0;
+    end
+    return (window == windows - 1) ? 2'd2 : 2'd1;
+  endfunction
+
+  always_comb begin
+    int slot;
+    slot = sh_head % SHOTS;
+    p_shot_ready      = (sh_head != sh_tail);
+    p_shot_bank       = sh_bank[slot];
+    p_shot_number     = sh_number[slot];
+    p_shot_drop_flag  = sh_drop[slot];
+    p_shot_overflow   = sh_overflow[slot];
+    p_shot_windows    = 3'(sh_windows[slot]);
+    p_shot_mean       = sh_mean[slot];
+    p_shot_mad        = sh_mad[slot];
+    p_shot_threshold  = sh_threshold[slot];
+    p_shot_sigma_init = sh_sigma_init[slot];
+    p_shot_sigma_min  = sh_sigma_min[slot];
+    p_shot_sigma_max  = sh_sigma_max[slot];
+    p_shot_damping    = sh_damping[slot];
+    p_win_start       = 11'd0;
+    p_win_peak        = 12'd0;
+    p_win_peak_pos    = 6'd0;
+    p_win_label       = 2'd0;
+    if (p_win_index < 3'd6) begin
+      p_win_start    = sh_start[slot][p_win_index];
+      p_win_peak     = sh_peak[slot][p_win_index];
+      p_win_peak_pos = sh_peak_pos[slot][p_win_index];
+      p_win_label    = label_of(int'(p_win_index), sh_windows[slot]);
+    end
+  end
+
+  // Expected stream words, oldest first
+  typedef struct packed {
+    logic [63:0] data;
+    logic [63:0] mask;
+    logic        last;
+    logic [3:0]  word;     // 0 to 11 in a record; 14, 15: header words 0, 1
+    logic [2:0]  window;
+    logic [31:0] shot;
+  } p_word_t;
+
+  p_word_t p_expect [$];
+
+  function automatic logic [63:0] word10_of(input int slot, input int window);
+    return {sh_amplitude[slot][window], sh_position[slot][window], sh_width[slot][window],
+            sh_peak_pos[slot][window], sh_peak[slot][window] == 12'hFFF, 9'd0};
+  endfunction
+
+  task automatic push_word(input logic [63:0] data, input logic [63:0] mask, input logic last,
+                           input int word, input int window, input logic [31:0] shot);
+    p_word_t entry;
+    entry.data   = data;
+    entry.mask   = mask;
+    entry.last   = last;
+    entry.word   = 4'(word);
+    entry.window = 3'(window);
+    entry.shot   = shot;
+    p_expect.push_back(entry);
+  endtask
+
+  // Peak classes of a window: 0 below full scale, 1 full scale (saturated), 2 one below
+  // full scale, 3 below full scale with 4,095 among the raw samples but not at the peak,
+  // as in a window clamped to start at 2,000 that holds the end of the region before it.
+  // add_shot takes the class of every window, -1 for a random class and -2 for a random
+  // class other than 1. Window saturated_window, if any, is of class 1.
+  int class_count [4] = '{0, 0, 0, 0};
+
+  task automatic add_shot(input int windows, input int peak_class, input bit hold,
+                          input int saturated_window = -1);
+    int          slot;
+    int          kind;
+    logic [575:0] raw;
+    logic [63:0] data;
+    slot = sh_tail % SHOTS;
+    sh_number[slot]     = shot_count;
+    sh_bank[slot]       = shot_count[0];
+    sh_drop[slot]       = ($urandom % 4) == 0;
+    sh_overflow[slot]   = (windows == 6) && ($urandom % 2);
+    sh_windows[slot]    = windows;
+    sh_mean[slot]       = 16'($urandom);
+    sh_mad[slot]        = 16'($urandom);
+    sh_threshold[slot]  = 16'($urandom);
+    sh_sigma_init[slot] = 16'($urandom);
+    sh_sigma_min[slot]  = 16'($urandom);
+    sh_sigma_max[slot]  = 16'($urandom);
+    sh_damping[slot]    = 4'($urandom);
+    sh_hold[slot]       = hold;
+    for (int window = 0; window < 6; window++) begin
+      kind = peak_class;
+      if (kind == -1) begin
+        kind = $urandom % 4;
+      end else if (kind == -2) begin
+        kind = ($urandom % 3 == 0) ? 0 : 2 + ($urandom % 2);
+      end
+      if (window == saturated_window) begin
+        kind = 1;
+      end
+      if (window < windows) begin
+        class_count[kind]++;
+      end
+      sh_start[slot][window]    = 11'($urandom % 2001);
+      sh_peak_pos[slot][window] = 6'($urandom % 48);
+      case (kind)
+        1: sh_peak[slot][window] = 12'hFFF;
+        2: sh_peak[slot][window] = 12'hFFE;
+        default: sh_peak[slot][window] = 12'(1 + ($urandom % 4094));
+      endcase
+      for (int sample = 0; sample < 48; sample++) begin
+        sh_sample[slot][window][sample] = 12'($urandom % (int'(sh_peak[slot][window]) + 1));
+      end
+      sh_sample[slot][window][sh_peak_pos[slot][window]] = sh_peak[slot][window];
+      if (kind == 3) begin
+        sh_sample[slot][window][(sh_peak_pos[slot][window] + 1 + $urandom % 47) % 48] = 12'hFFF;
+      end
+      sh_amplitude[slot][window] = 16'($urandom);
+      sh_position[slot][window]  = 16'($urandom);
+      sh_width[slot][window]     = 16'($urandom);
+      sh_residual[slot][window]  = {6'($urandom), 32'($urandom)};
+      sh_skipped[slot][window]   = 4'($urandom);
+      sh_cycles[slot][window]    = 16'($urandom);
+      sh_latency[slot][window]   = 8'($urandom);
+    end
+
+    // Header, then one record per window, in the interface note's formats. Header
+    // word 1 [15:0] (the previous shot's processing cycles) is not checked here.
+    push_word({4'h1, 1'b0, 3'(windows), sh_overflow[slot], sh_drop[slot], 22'd0, sh_number[slot]},
+              '1, 1'b0, 14, 0, sh_number[slot]);
+    push_word({sh_mean[slot], sh_mad[slot], sh_threshold[slot], 16'd0}, {48'hFFFF_FFFF_FFFF, 16'h0},
+              windows == 0, 15, 0, sh_number[slot]);
+    for (int window = 0; window < windows; window++) begin
+      push_word({4'h2, 3'(window), label_of(window, windows), sh_skipped[slot][window], 3'd0,
+                 1'b0, sh_start[slot][window], sh_cycles[slot][window], sh_number[slot][19:0]},
+                '1, 1'b0, 0, window, sh_number[slot]);
+      for (int sample = 0; sample < 48; sample++) begin
+        raw[12 * sample +: 12] = sh_sample[slot][window][sample];
+      end
+      for (int word = 1; word <= 9; word++) begin
+        push_word(raw[64 * (word - 1) +: 64], '1, 1'b0, word, window, sh_number[slot]);
+      end
+      push_word(word10_of(slot, window), '1, 1'b0, 10, window, sh_number[slot]);
+      push_word({sh_peak[slot][window], 14'd0, sh_residual[slot][window]}, '1,
+                window == windows - 1, 11, window, sh_number[slot]);
+    end
+    shot_count++;
+    sh_tail++;
+  endtask
+
+  // The head shot leaves at the edge that writes its last word (shot_release)
+  always @(posedge clk) begin
+    p_shot_age <= p_shot_age + 16'd1;
+    if (clk_rst_n !== 1'b1) begin
+      sh_head <= sh_tail;
+    end else if (p_shot_release === 1'b1) begin
+      if (sh_head == sh_tail) begin
+        packer_errors++;
+        $display("packer: shot release at %0t with no shot offered", $time);
+      end else begin
+        sh_head    <= sh_head + 1;
+        p_shot_age <= 16'd0;
+      end
+    end
+  end
+
+  // FIT LANE
+  // Takes a job, sends its 48 raw samples (with random gaps), then its result after a
+  // random wait, or, for a held shot, at the first edge after fire_result is set.
+  localparam int LANE_IDLE = 0;
+  localparam int LANE_RAW  = 1;
+  localparam int LANE_WAIT = 2;
+  localparam int LANE_HOLD = 3;
+
+  int lane_state  = LANE_IDLE;
+  int lane_slot   = 0;
+  int lane_window = 0;
+  int lane_jobs   = 0;   // jobs taken from the head shot
+  int lane_raw    = 0;
+  int lane_wait   = 0;
+  bit fire_result = 1'b0;
+
+  typedef struct packed {
+    logic [31:0] slot;
+    logic [31:0] window;
+  } p_job_t;
+
+  p_job_t jobs_taken [$];
+
+  always @(posedge clk) begin
+    p_raw_valid <= 1'b0;
+    p_res_valid <= 1'b0;
+    if (clk_rst_n !== 1'b1) begin
+      lane_state  = LANE_IDLE;
+      lane_jobs   = 0;
+      fire_result = 1'b0;
+      p_job_ready <= 1'b1;
+      jobs_taken.delete();
+    end else begin
+      if (p_shot_release === 1'b1) begin
+        lane_jobs = 0;
+      end
+      case (lane_state)
+        LANE_IDLE: begin
+          if (p_job_valid === 1'b1 && p_job_ready === 1'b1) begin
+            p_job_t job;
+            lane_slot   = sh_head % SHOTS;
+            lane_window = lane_jobs;
+            lane_jobs++;
+            if (lane_window >= sh_windows[lane_slot]) begin
+              packer_errors++;
+              $display("packer: job %0d of shot %0d, which has %0d windows", lane_window,
+                       sh_number[lane_slot], sh_windows[lane_slot]);
+              lane_window = 0;
+            end
+            if (p_job_peak !== sh_peak[lane_slot][lane_window] ||
+                p_job_peak_pos !== sh_peak_pos[lane_slot][lane_window] ||
+                p_job_start !== sh_start[lane_slot][lane_window] ||
+                p_job_bank !== sh_bank[lane_slot] || p_job_mean !== sh_mean[lane_slot] ||
+                p_job_sigma_init !== sh_sigma_init[lane_slot] ||
+                p_job_sigma_min !== sh_sigma_min[lane_slot] ||
+                p_job_sigma_max !== sh_sigma_max[lane_slot] ||
+                p_job_damping !== sh_damping[lane_slot]) begin
+              packer_errors++;
+              $display("packer: job of shot %0d window %0d does not carry the window's table entry",
+                       sh_number[lane_slot], lane_window);
+            end
+            job.slot   = lane_slot;
+            job.window = lane_window;
+            jobs_taken.push_back(job);
+            p_job_ready <= 1'b0;
+            lane_state = LANE_RAW;
+            lane_raw   = 0;
+          end
+        end
+        LANE_RAW: begin
+          if (($urandom % 100) < 80) begin
+            p_raw_valid  <= 1'b1;
+            p_raw_index  <= 6'(lane_raw);
+            p_raw_sample <= sh_sample[lane_slot][lane_window][lane_raw];
+            lane_raw++;
+            if (lane_raw == 48) begin
+              lane_state = sh_hold[lane_slot] ? LANE_HOLD : LANE_WAIT;
+              lane_wait  = 2 + $urandom % 20;
+            end
+          end
+        end
+        default: begin
+          if ((lane_state == LANE_WAIT && lane_wait == 0) || (lane_state == LANE_HOLD && fire_result)) begin
+            fire_result = 1'b0;
+            p_res_valid     <= 1'b1;
+            p_res_amplitude <= sh_amplitude[lane_slot][lane_window];
+            p_res_position  <= sh_position[lane_slot][lane_window];
+            p_res_width     <= sh_width[lane_slot][lane_window];
+            p_res_residual  <= sh_residual[lane_slot][lane_window];
+            p_res_skipped   <= sh_skipped[lane_slot][lane_window];
+            p_res_cycles    <= sh_cycles[lane_slot][lane_window];
+            p_res_latency   <= sh_latency[lane_slot][lane_window];
+            p_job_ready     <= 1'b1;
+            lane_state = LANE_IDLE;
+          end else if (lane_state == LANE_WAIT) begin
+            lane_wait--;
+          end
+        end
+      endcase
+    end
+  end
+
+  // WORD 10 AT THE FIFO WRITE PORT AND THE FLAG MODEL
+  // The k-th 12-word reservation holds the record of the k-th job. The FIFO takes word
+  // 10 at the edge where the packer's write register is valid with the record's base
+  // plus 10, and that edge sets SATURATION_SEEN when the window's peak is 4,095.
+  typedef struct packed {
+    logic [8:0]  base;
+    logic [31:0] slot;
+    logic [31:0] window;
+  } p_record_t;
+
+  logic [8:0] record_bases [$];
+  p_record_t  records      [$];
+
+  longint w10_sat_time    = -1;   // edge of the last saturated word 10
+  longint sat_clear_time  = -1;   // edge of the last clear pulse
+  int     records_written = 0;
+  int     saturated_written = 0;
+  int     held_through    = 0;    // unsaturated words 10 written with the flag set
+  int     sets_at_clear   = 0;    // saturated words 10 written at a clearing edge
+  bit     clk_reset_seen  = 1'b0;
+  int     flag_mismatches = 0;    // edges with the flag off the model; the first 20 are shown
+
+  always @(posedge clk) begin
+    bit set_now;
+    set_now = 1'b0;
+    if (clk_rst_n !== 1'b1) begin
+      record_bases.delete();
+      records.delete();
+    end else begin
+      if (p_reserve_valid === 1'b1 && p_reserve_words == 4'd12) begin
+        record_bases.push_back(p_reserve_address);
+      end
+      while (record_bases.size() != 0 && jobs_taken.size() != 0) begin
+        p_record_t record;
+        p_job_t    job;
+        job           = jobs_taken.pop_front();
+        record.base   = record_bases.pop_front();
+        record.slot   = job.slot;
+        record.window = job.window;
+        records.push_back(record);
+      end
+      if (p_write_valid === 1'b1) begin
+        for (int index = 0; index < records.size(); index++) begin
+          if (p_write_address == 9'(records[index].base + 9'd10)) begin
+            logic [63:0] wanted;
+            int          slot;
+            int          window;
+            slot   = records[index].slot;
+            window = records[index].window;
+            wanted = word10_of(slot, window);
+            if (p_write_data[9] !== wanted[9]) begin
+              packer_errors++;
+              $display("packer: word 10 of shot %0d window %0d written with SATURATED %b, expected %b (peak %0d)",
+                       sh_number[slot], window, p_write_data[9], wanted[9], sh_peak[slot][window]);
+            end
+            if ({p_write_data[63:10], p_write_data[8:0]} !== {wanted[63:10], wanted[8:0]}) begin
+              packer_errors++;
+              $display("packer: word 10 of shot %0d window %0d written as %h, expected %h",
+                       sh_number[slot], window, p_write_data, wanted);
+            end
+            records_written++;
+            if (wanted[9]) begin
+              saturated_written++;
+              set_now      = 1'b1;
+              w10_sat_time = $time;
+            end else if (sat_model) begin
+              held_through++;
+            end
+            records.delete(index);
+            break;
+          end
+        end
+      end
+    end
+
+    if (clk_rst_n !== 1'b1) begin
+      sat_model <= 1'b0;
+    end else if (clear_pulse === 1'b1) begin
+      sat_model <= 1'b0;
+      sat_clear_time = $time;
+      if (set_now) begin
+        sets_at_clear++;
+      end
+    end else if (set_now) begin
+      sat_model <= 1'b1;
+    end
+  end
+
+  // The flag after every edge; 0 from the edge that puts the domain in reset
+  always @(negedge clk) begin
+    if (clk_rst_n === 1'b0) begin
+      clk_reset_seen = 1'b1;
+    end
+    if (clk_reset_seen && saturation_seen !== sat_now()) begin
+      saturation_errors++;
+      flag_mismatches++;
+    end
+    if (clk_reset_seen && saturation_seen !== sat_now() && flag_mismatches <= 20) begin
+      $display("status: SATURATION_SEEN is %b after the edge at %0t, expected %b (last saturated word 10 at %0t, last clear at %0t)",
+               saturation_seen, $time - CLK_NS / 2, sat_now(), w10_sat_time, sat_clear_time);
+    end
+  end
+
+  // STREAM
+  int  p_ready_mode   = 1;   // 0 random, 1 high, 2 low
+  int  stream_words   = 0;
+  int  stream_records = 0;
+  int  stream_saturated = 0;
+  bit  p_held = 1'b0;
+  logic [63:0] p_held_data;
+  logic        p_held_last;
+
+  always @(posedge clk) begin
+    case (p_ready_mode)
+      0: p_tready <= ($urandom % 100) < 70;
+      1: p_tready <= 1'b1;
+      default: p_tready <= 1'b0;
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (clk_rst_n !== 1'b1) begin
+      p_expect.delete();
+      p_held = 1'b0;
+    end else begin
+      if (p_held && !(p_tvalid === 1'b1 && p_tdata === p_held_data && p_tlast === p_held_last)) begin
+        packer_errors++;
+        $display("packer: stream word changed or dropped while stalled at %0t", $time);
+      end
+      if (p_tvalid === 1'b1 && p_tready === 1'b1) begin
+        if (p_expect.size() == 0) begin
+          packer_errors++;
+          $display("packer: stream word %h at %0t with none expected", p_tdata, $time);
+        end else begin
+          p_word_t wanted;
+          wanted = p_expect.pop_front();
+          stream_words++;
+          if (wanted.word == 4'd10) begin
+            stream_records++;
+            stream_saturated += wanted.data[9];
+            if (p_tdata[9] !== wanted.data[9]) begin
+              packer_errors++;
+              $display("packer: stream word 10 of shot %0d window %0d has SATURATED %b, expected %b",
+                       wanted.shot, wanted.window, p_tdata[9], wanted.data[9]);
+            end
+          end
+          if (((p_tdata ^ wanted.data) & wanted.mask & ~(wanted.word == 4'd10 ? 64'h200 : 64'h0)) !== 64'd0 ||
+              p_tlast !== wanted.last) begin
+            packer_errors++;
+            $display("packer: stream word %0d of shot %0d window %0d is %h last %b, expected %h last %b",
+                     wanted.word, wanted.shot, wanted.window, p_tdata, p_tlast, wanted.data, wanted.last);
+          end
+        end
+      end
+      p_held      = p_tvalid === 1'b1 && p_tready !== 1'b1;
+      p_held_data = p_tdata;
+      p_held_last = p_tlast;
+    end
+  end
+
+  // PROCEDURES
+  task automatic wait_packer_done(input string what);
+    int waited = 0;
+    while ((sh_head != sh_tail || p_expect.size() != 0) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sh_head != sh_tail || p_expect.size() != 0) begin
+      packer_errors++;
+      $display("packer: %s: %0d shots and %0d stream words still due", what, sh_tail - sh_head,
+               p_expect.size());
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic wait_lane_hold();
+    int waited = 0;
+    while (lane_state != LANE_HOLD && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (lane_state != LANE_HOLD) begin
+      packer_errors++;
+      $display("packer: the held shot's job never reached the lane");
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    axil_read(12'h030);
+    #1;
+    value = last_rdata;
+  endtask
+
+  task automatic expect_flag(input bit wanted, input string why);
+    logic [31:0] value;
+    read_status(value);
+    if (value[5] !== wanted) begin
+      saturation_errors++;
+      $display("status: %s: STATUS[5] read %b, expected %b", why, value[5], wanted);
+    end
+  endtask
+
+  task automatic write_clear();
+    axil_write(12'h020, 32'h1, 4'h1, 0, 0);
+    repeat (4) @(posedge clk);
+  endtask
+
+  // STATUS reads and clears at random times while random_access is set
+  bit random_access      = 1'b0;
+  bit random_access_busy = 1'b0;
+
+  initial begin
+    forever begin
+      wait (random_access);
+      random_access_busy = 1'b1;
+      repeat ($urandom % 40) @(posedge cfg_clk);
+      if ($urandom % 6 == 0) begin
+        axil_write(12'h020, 32'h1, 4'h1, 0, 0);
+      end else begin
+        axil_read(12'h030);
+      end
+      random_access_busy = 1'b0;
+    end
+  end
+
+  function automatic string signed_text(input int value);
+    return (value > 0) ? $sformatf("+%0d", value) : $sformatf("%0d", value);
+  endfunction
+
+  task automatic run_saturation();
+    logic [31:0] value;
+    int          offset;
+    int          clear_kept [int];
+    int          read_seen  [int];
+    string       line;
+
+    repeat (4) @(posedge cfg_clk);
+    p_ready_mode = 1;
+
+    // ID
+    axil_read(12'h000);
+    #1;
+    if (last_rdata !== 32'h4657_4302) begin
+      axil_errors++;
+      $display("id: ID reads %h, expected 46574302", last_rdata);
+    end
+
+    // Records without a saturated window leave the flag at 0: peaks of 4,094, and
+    // 4,095 among the raw samples with a lower peak
+    write_clear();
+    expect_flag(1'b0, "after a clear with no traffic");
+    @(negedge clk);
+    add_shot(3, 2, 1'b0);
+    add_shot(4, 3, 1'b0);
+    wait_packer_done("unsaturated shots");
+    @(negedge clk);
+    add_shot(6, -2, 1'b0);
+    add_shot(0, -2, 1'b0);
+    wait_packer_done("unsaturated shots");
+    expect_flag(1'b0, "after records with peaks up to 4,094 only");
+
+    // One saturated window among others sets the flag, and later records without one
+    // leave it set
+    @(negedge clk);
+    add_shot(5, -2, 1'b0, 2);
+    wait_packer_done("one saturated window");
+    expect_flag(1'b1, "after a record with a peak of 4,095");
+    @(negedge clk);
+    add_shot(6, -2, 1'b0);
+    wait_packer_done("unsaturated shots after the set");
+    expect_flag(1'b1, "held through later records without a saturated window");
+    write_clear();
+    expect_flag(1'b0, "after COMMAND.CLEAR");
+    $display("saturation: peaks of 4,094 and 4,095 outside the peak, then one peak of 4,095, later records and a clear done");
+
+    // Random traffic with a random sink, STATUS reads and clears at random times. The
+    // second half has no saturated window, so the flag also stays 0 after clears.
+    p_ready_mode  = 0;
+    random_access = 1'b1;
+    for (int shot = 0; shot < 40; shot++) begin
+      while (sh_tail - sh_head >= 2) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      add_shot($urandom % 7, (shot < 20) ? -1 : -2, 1'b0);
+    end
+    wait_packer_done("random traffic");
+    random_access = 1'b0;
+    wait (!random_access_busy);
+    p_ready_mode = 1;
+    $display("saturation: random traffic with STATUS reads and clears done, %0d records written so far, %0d saturated",
+             records_written, saturated_written);
+
+    // COMMAND.CLEAR against the set: the result of a held saturated window is released
+    // d cycles into a cfg_clk period while a clear is written at a fixed point. The
+    // offset is the edge of word 10 less the clearing edge, in clk cycles.
+    for (int delay = 0; delay < 16; delay++) begin
+      write_clear();
+      @(negedge clk);
+      fire_result = 1'b0;
+      add_shot(1, 1, 1'b1);
+      wait_lane_hold();
+      w10_sat_time   = -1;
+      sat_clear_time = -1;
+      @(posedge cfg_clk);
+      fork
+        begin
+          repeat (delay) @(posedge clk);
+          #1;
+          fire_result = 1'b1;
+        end
+        begin
+          repeat (4) @(posedge clk);
+          axil_write(12'h020, 32'h1, 4'h1, 0, 0);
+        end
+      join
+      wait_packer_done("clear sweep");
+      if (w10_sat_time < 0 || sat_clear_time < 0) begin
+        saturation_errors++;
+        $display("status: clear sweep step %0d saw no saturated word 10 or no clear", delay);
+        continue;
+      end
+      offset = int'((w10_sat_time - sat_clear_time) / CLK_NS);
+      read_status(value);
+      if (value[5] !== (offset > 0)) begin
+        saturation_errors++;
+        $display("status: saturated word 10 at %s edges from the clearing edge: STATUS[5] read %b, expected %b",
+                 signed_text(offset), value[5], offset > 0);
+      end
+      clear_kept[offset] = value[5];
+    end
+    line = "";
+    for (int wanted = -2; wanted <= 3; wanted++) begin
+      if (!clear_kept.exists(wanted)) begin
+        saturation_errors++;
+        $display("status: the clear sweep never put word 10 at %s edges from the clearing edge",
+                 signed_text(wanted));
+      end
+    end
+    for (int key = -20; key <= 20; key++) begin
+      if (clear_kept.exists(key)) begin
+        line = {line, " ", signed_text(key), clear_kept[key] ? ":1" : ":0"};
+      end
+    end
+    $display("saturation: STATUS[5] after a clear, by word 10 edge less clearing edge:%s", line);
+
+    // A STATUS read taken around the set edge returns the flag as it was going into
+    // the edge that takes the read
+    for (int delay = 0; delay < 10; delay++) begin
+      write_clear();
+      @(negedge clk);
+      fire_result = 1'b0;
+      add_shot(1, 1, 1'b1);
+      wait_lane_hold();
+      w10_sat_time = -1;
+      @(posedge cfg_clk);
+      fork
+        begin
+          repeat (delay) @(posedge clk);
+          #1;
+          fire_result = 1'b1;
+        end
+        begin
+          repeat (6) @(posedge clk);
+          read_status(value);
+        end
+      join
+      wait_packer_done("read sweep");
+      if (w10_sat_time < 0) begin
+        saturation_errors++;
+        $display("status: read sweep step %0d saw no saturated word 10", delay);
+        continue;
+      end
+      offset = int'((read_take_time - w10_sat_time) / CLK_NS);
+      read_seen[offset] = value[5];
+      if (value[5] !== (offset > 0)) begin
+        saturation_errors++;
+        $display("status: STATUS read %s edges from the set edge gave SATURATION_SEEN %b, expected %b",
+                 signed_text(offset), value[5], offset > 0);
+      end
+    end
+    line = "";
+    for (int wanted = -2; wanted <= 2; wanted++) begin
+      if (!read_seen.exists(wanted)) begin
+        saturation_errors++;
+        $display("status: the read sweep never took a read at %s edges from the set edge",
+                 signed_text(wanted));
+      end
+    end
+    for (int key = -20; key <= 20; key++) begin
+      if (read_seen.exists(key)) begin
+        line = {line, " ", signed_text(key), $sformatf(":%0d", read_seen[key])};
+      end
+    end
+    $display("saturation: STATUS[5] read, by read edge less set edge:%s", line);
+
+    // cfg_rst_n alone leaves the flag, in both cfg_clk phases
+    @(negedge clk);
+    add_shot(2, 1, 1'b0);
+    wait_packer_done("saturated shot");
+    for (int phase = 0; phase < 2; phase++) begin
+      pulse_reset(1'b1, phase);
+      expect_flag(1'b1, $sformatf("after cfg_rst_n alone in phase %0d", phase));
+    end
+    $display("saturation: cfg_rst_n alone with the flag set done, in both phases");
+
+    // rst_n alone clears the flag and it reads 0 in the reset, with records waiting on
+    // a stalled sink and a record in the lane; a saturated shot after the reset sets it
+    for (int phase = 0; phase < 2; phase++) begin
+      p_ready_mode = 2;
+      @(negedge clk);
+      add_shot(3, 1, 1'b0);
+      add_shot(2, 1, 1'b1);
+      wait (sat_model == 1'b1);
+      wait_lane_hold();
+      @(posedge cfg_clk);
+      repeat (phase) @(posedge clk);
+      #1;
+      port_rst_n = 1'b0;
+      repeat (3) @(posedge cfg_clk);
+      read_status(value);
+      if (clk_rst_n !== 1'b0 || value[5] !== 1'b0) begin
+        saturation_errors++;
+        $display("status: STATUS[5] read %b in a clk domain reset (domain reset %b), expected 0",
+                 value[5], clk_rst_n);
+      end
+      repeat (2) @(posedge cfg_clk);
+      #1;
+      port_rst_n = 1'b1;
+      repeat (4) @(posedge cfg_clk);
+      expect_flag(1'b0, $sformatf("after rst_n alone in phase %0d", phase));
+      p_ready_mode = 1;
+      @(negedge clk);
+      add_shot(1, 1, 1'b0);
+      wait_packer_done("saturated shot after rst_n");
+      expect_flag(1'b1, "set again after rst_n");
+    end
+
+    // rst_n asserted around the set edge: the flag is 0 after the reset whatever the order
+    for (int delay = 0; delay < 8; delay++) begin
+      @(negedge clk);
+      fire_result = 1'b0;
+      add_shot(1, 1, 1'b1);
+      wait_lane_hold();
+      @(posedge cfg_clk);
+      fork
+        begin
+          repeat (delay) @(posedge clk);
+          #1;
+          fire_result = 1'b1;
+        end
+        begin
+          repeat (3) @(posedge clk);
+          #1;
+          port_rst_n = 1'b0;
+          repeat (8) @(posedge clk);
+          #1;
+          port_rst_n = 1'b1;
+        end
+      join
+      repeat (6) @(posedge cfg_clk);
+      expect_flag(1'b0, $sformatf("after rst_n asserted around a set, step %0d", delay));
+      wait_packer_done("after rst_n");
+    end
+    $display("saturation: rst_n alone with the flag set, with a read in the reset and around a set, done");
+
+    if (flag_mismatches > 20) begin
+      $display("status: SATURATION_SEEN was off the model after %0d edges in all", flag_mismatches);
+    end
+    $display("saturation: %0d STATUS reads gave SATURATION_SEEN 1 and %0d gave 0, each checked against the model",
+             status_reads[1], status_reads[0]);
+    $display("saturation: %0d words 10 at the FIFO write port (%0d saturated), %0d on the stream (%0d saturated), %0d stream words",
+             records_written, saturated_written, stream_records, stream_saturated, stream_words);
+    $display("saturation: windows by peak class: %0d below full scale, %0d at 4,095, %0d at 4,094, %0d with 4,095 outside the peak; %0d unsaturated words 10 written with the flag set, %0d sets at a clearing edge",
+             class_count[0], class_count[1], class_count[2], class_count[3], held_through, sets_at_clear);
+  endtask
+
+  // The packer's checks follow the register checks on the same clk domain
+  task automatic run_registers();
+    run_axil();
+    run_saturation();
+  endtask
+
+  // The two threads run in initial blocks of their own, from the same edge
+  bit started        = 1'b0;
+  bit fifo_done      = 1'b0;
+  bit registers_done = 1'b0;
+
+  initial begin
+    wait (started);
+    run_fifo();
+    fifo_done = 1'b1;
+  end
+
+  initial begin
+    wait (started);
+    run_registers();
+    registers_done = 1'b1;
+  end
+
+  // ===========================================================================
   // SEQUENCE
   // ===========================================================================
 
   initial begin
     corrupt = $test$plusargs("corrupt");
     model_reset();
-    fork
-      run_fifo();
-      run_axil();
-    join
+    started = 1'b1;
+    wait (fifo_done && registers_done);
     finished = 1'b1;
-    $display("back_tb: fifo %0d, axil %0d, clear %0d, reset %0d errors",
-             fifo_errors, axil_errors, clear_errors, reset_errors);
+    $display("back_tb: fifo %0d, axil %0d, clear %0d, reset %0d, packer %0d, saturation %0d errors",
+             fifo_errors, axil_errors, clear_errors, reset_errors, packer_errors, saturation_errors);
     if (fifo_errors != 0) begin
       $display("back_tb: failed fifo");
     end
@@ -937,7 +1937,14 @@ module back_tb;
     if (reset_errors != 0) begin
       $display("back_tb: failed reset");
     end
-    if (fifo_errors + axil_errors + clear_errors + reset_errors == 0) begin
+    if (packer_errors != 0) begin
+      $display("back_tb: failed packer");
+    end
+    if (saturation_errors != 0) begin
+      $display("back_tb: failed saturation");
+    end
+    if (fifo_errors + axil_errors + clear_errors + reset_errors + packer_errors +
+        saturation_errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

@@ -17,6 +17,7 @@ rtl/fwc_reset_sync.sv
 rtl/fwc_sram_256x64.sv
 rtl/fwc_out_slice.sv
 rtl/fwc_out_fifo.sv
+rtl/fwc_packer.sv
 rtl/fwc_axil_regs.sv
 rtl/fwc_axil_clear.sv
 tests/unit/back_tb.sv"
@@ -45,7 +46,8 @@ check() {
 for simulator in $simulators; do
     case $simulator in
     verilator)
-        rm -rf $out/verilator
+        # No log may survive from an earlier run, so a failed build fails both checks
+        rm -rf $out/verilator $out/verilator.log $out/verilator_corrupt.log
         if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
             --top-module back_tb -Mdir $out/verilator -f $out/files.f > $out/verilator_build.log 2>&1; then
             $out/verilator/Vback_tb +verilator+seed+$seed > $out/verilator.log 2>&1
@@ -60,6 +62,7 @@ for simulator in $simulators; do
         # BACK_SIM_CMD is called as CMD TOP FILE_LIST SEED [PLUSARG...]. It must
         # switch off the SRAM model's timing checks, whose 1 ns hold limits fire
         # on zero-delay RTL.
+        rm -f $out/four_state.log $out/four_state_corrupt.log
         if [ -n "${BACK_SIM_CMD:-}" ]; then
             $BACK_SIM_CMD back_tb $out/files.f $seed > $out/four_state.log 2>&1
             $BACK_SIM_CMD back_tb $out/files.f $seed +corrupt > $out/four_state_corrupt.log 2>&1
