@@ -130,8 +130,10 @@ run_verilator() {
   SIM=verilator
   local dir="$BUILD/verilator"
   mkdir -p "$dir"
+  # With the default X assignment, the write of word10_edge in the bench became C++ that
+  # does not compile. Unique X values, as sign-off's bench build uses, compile.
   if ! verilator --binary --timing -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-        --top-module kampala_fwc_tb -Mdir "$dir" -o bench -f "$FILES" > "$BUILD/verilator_build.log" 2>&1; then
+        --x-assign unique --x-initial unique --top-module kampala_fwc_tb -Mdir "$dir" -o bench -f "$FILES" > "$BUILD/verilator_build.log" 2>&1; then
     echo "verilator build failed, see $BUILD/verilator_build.log"
     FAILED=$((FAILED + ${#RUNS[@]}))
     return
