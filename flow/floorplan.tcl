@@ -147,20 +147,37 @@ foreach {left right} [list [lindex $windows 1 1] [lindex $windows 3 0] [lindex $
 }
 
 # PINS
-proc port_names {pattern} {
-    lmap port [get_ports $pattern] { get_full_name $port }
+# The chip's floorplan holds release 1.2's abstract, so every signal pin goes back to the
+# place, layer and size that it had there. place_pins would give each pin a slot that
+# follows the netlist, and moved 458 of 489 pins once the RTL changed.
+set pin_shapes [dict create]
+set reference [open flow/release12_abstract.txt]
+foreach line [split [read $reference] \n] {
+    switch [lindex $line 0] {
+        pin { set pin_name [lindex $line 1] }
+        rect {
+            if {$pin_name in {VDD VSS}} continue
+            if {[dict exists $pin_shapes $pin_name]} { error "pins: $pin_name has more than one shape in the reference" }
+            dict set pin_shapes $pin_name [lrange $line 1 end]
+        }
+    }
 }
-set channel_bottom [expr {$wave_lower + $wave_height}]
-set channel_top [expr {$channel_bottom + $wave_channel}]
-set stream_right [expr {$fifo_left - $macro_halo}]
-set control_pins [port_names {clk cfg_clk rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*}]
-set_io_pin_constraint -region left:$core_bottom-$corridor_top -pin_names [port_names ir_in_data*]
-set_io_pin_constraint -region left:$channel_bottom-$channel_top -pin_names [port_names adc_*]
-set_io_pin_constraint -region right:$core_bottom-$corridor_top -pin_names [port_names ir_out_data*]
-set_io_pin_constraint -region top:[expr {$middle - 50}]-[expr {$middle + 50}] -pin_names $control_pins
-set_io_pin_constraint -region top:[expr {$middle + 60}]-$stream_right -pin_names [port_names m_axis_*]
-set_io_pin_constraint -region top:[expr {$core_left + 40}]-[expr {$core_left + 440}] -pin_names [port_names s_axil_*]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+close $reference
+set unplaced {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {![dict exists $pin_shapes $name]} {
+        lappend unplaced $name
+        continue
+    }
+    lassign [dict get $pin_shapes $name] layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    dict unset pin_shapes $name
+}
+if {[llength $unplaced] || [dict size $pin_shapes]} {
+    error "pins: no release 1.2 place for [list $unplaced], no port for [dict keys $pin_shapes]"
+}
 
 # POWER GRID
 source flow/pdn.tcl

@@ -4,10 +4,11 @@ set block [ord::get_db_block]
 
 # FIRST PLACEMENT
 # Buffers from synthesis were sized without places. The layout builds its own trees.
+# The pins stand fixed from the floorplan, so the placer may weigh routes from the start.
 remove_buffers
 source flow/tie_cells.tcl
 set tied_pins [detach_tied_pins]
-global_placement -density $place_density -skip_io
+global_placement -density $place_density -routability_driven
 source flow/spares.tcl
 
 # SCAN CHAINS
@@ -21,7 +22,9 @@ source flow/buffer_trees.tcl
 global_connect
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -density $place_density -timing_driven -incremental
+# Units spread over both sides of the upper waveform row when only wire length counts,
+# and their nets then crowd its two passages, so the placer also looks at routes.
+global_placement -density $place_density -timing_driven -routability_driven -incremental
 foreach inst [$block getInsts] {
     if {[string match reset*_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
         $inst setPlacementStatus PLACED

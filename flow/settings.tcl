@@ -16,10 +16,6 @@ set wave_gap 40.0
 set wave_passage 80.0              ;# gap in the upper row, for the channel's nets north
 set fifo_channel 120.0
 
-# PINS
-set pin_layers_horizontal {Metal3 Metal5}
-set pin_layers_vertical {Metal2 Metal4}
-
 # POWER GRID
 set rail_width 0.44
 set strap_top_width 4.0
