@@ -4,10 +4,10 @@ include = [
     "signoff/kampala_fwc.common.toml",
 ]
 design = "design.json"
+related_clocks = [["clk", "cfg_clk"]]
 
 [vars]
 grade = "140"
-related_clocks = [["clk", "cfg_clk"]]
 
 [files]
 synth = "build/flow/synth/kampala_fwc.v"
