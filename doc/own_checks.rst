@@ -9,15 +9,12 @@ line that cannot be parsed, a crash, a simulator that cannot start or a run that
 is a failure.
 
 ``make own-checks`` runs them on the final layout in ``build/flow/pnr`` and on the files in
-``constraints/``. ``make eco1-own-checks`` runs the same checks and planted faults on the
-final layout of ECO 1 in ``build/eco1/pnr``, with the patched RTL for the RTL run of the
-unknowns check. ECO 1 keeps the base's chains, so its scan check compares them with the
-base's stitch report. Two more checks belong to the ECO alone. ``scripts/mask_diff.py``
-compares the base's and the ECO's GDS layer by layer and fails when a kit cell was added,
-removed or moved, and ``make eco1-views`` fails when the ECO's abstract differs from the
-base's in anything but antenna areas. ``make eco1-checks-bad`` moves one cell of the ECO's
-GDS by a site and removes one pin from a copy of the abstract, and passes only when both
-are found. ``make own-checks-bad`` writes a planted fault for each into
+``constraints/``. That one layout is signed off at both speed grades, 140 and 160 MHz. The
+checks of the layout do not depend on the grade, and ``clock_slew`` reads every SDC in
+``constraints/``, which covers ``func_140.sdc`` and ``func_160.sdc`` and the
+``func_mode.sdc`` that both source. In release 1.2 the ECO level ran the same checks on the
+layout of ECO 1, with two checks of its own (Run 17: ECO 1 on the release 1.2 base).
+``make own-checks-bad`` writes a planted fault for each into
 ``build/checks/bad`` with ``tests/checks/make_bad_inputs.sh`` and passes only if every
 script fails on its fault for the expected reason. The targets are in ``scripts/checks.mk``.
 The simulations run in the four-state simulator, whose command line is in
@@ -137,14 +134,15 @@ passes with that statement. If one does, the script fails, because no measuremen
 clock-path transitions exists among these checks. A limit set through a file outside
 ``constraints/`` is not seen.
 
-Results
--------
+Results of release 1.2
+----------------------
 
-The results below are from run 16, the release 1.2 base, and run 17, ECO 1 on it, each
-on its own final layout. Release 1.1 (run 15) and release 1.0 (run 11) passed the same
-checks on their layouts, with chains of 977 and 972 flops and 6,942 flops in all.
+Release 1.2 had two final layouts, the base (run 16) and ECO 1 on it (run 17), and the
+checks passed on both. The figures below are theirs and do not describe the layout of
+release 2.0. Release 1.1 (run 15) and release 1.0 (run 11) passed the same checks on their
+layouts, with chains of 977 and 972 flops and 6,942 flops in all.
 
-.. list-table::
+.. list-table:: Own checks of release 1.2, runs 16 and 17
    :header-rows: 1
 
    * - Check
@@ -175,9 +173,9 @@ checks on their layouts, with chains of 977 and 972 flops and 6,942 flops in all
      - ``constraints/*.sdc``
      - PASS, 5 files, no clock-path limit set
 
-On the planted faults every check fails as intended, on the base and on ECO 1:
+On the planted faults every check failed as intended, on the base and on ECO 1:
 
-.. list-table::
+.. list-table:: Planted faults of release 1.2, runs 16 and 17
    :header-rows: 1
 
    * - Check
@@ -211,7 +209,8 @@ Cell classes
 ------------
 
 ``make cell-classes`` gives the cell count and area of each class at every stage, from the
-synthesis netlist and the placement, clock-tree, routing, ECO and final DEFs.
+synthesis netlist and the placement, clock-tree, routing, post-route repair (``4_eco``)
+and final DEFs.
 ``scripts/cell_classes.tcl`` writes one TSV file a stage into ``build/flow/classes`` and
 ``scripts/cell_classes.py`` merges them into ``classes.rst`` there, with each class's share
 of the total. Area is the LEF width times height of the master, and fill, decap and the
@@ -232,14 +231,21 @@ The classes are a report, not a pass or fail of the design. ``make signoff`` end
 Clock arrivals
 --------------
 
-``make clock-arrivals`` reads the final database with sign-off's slow extraction and the
-functional constraints, and gives the clock arrival of every ``clk`` sink, the mean of its
-early and late arrival so that the derates drop out. The sinks are sorted into free and
-gated registers, the three through-bus windows, clock gates and SRAMs, and the script
-prints each class's range and mean, a histogram in 25 ps bins and the ten earliest and
-latest registers with their tree depth, leaf buffer, leaf fanout and leaf wire. It stops
-on a missing input, on a SPEF that leaves a loaded driver without parasitics and on a sink
-without an arrival. It is a report, and runs with the integration figures.
-``make clock-arrivals-bad`` gives it a SPEF that does not exist and a copy of sign-off's
-slow SPEF without its first net, and passes only if both stop for the expected reason.
-In runs 15 and 16 both did. The case of a sink without an arrival has no planted fault.
+``make clock-arrivals`` reads the final database once for each grade, with that grade's
+functional constraints and the slow extraction of its own sign-off, and writes under
+``build/integration/140`` and ``build/integration/160``. It gives the clock arrival of every
+``clk`` sink, the mean of its early and late arrival so that the derates drop out. The sinks
+are sorted into free and gated registers, the three through-bus windows, clock gates and
+SRAMs, and the script prints each class's range and mean, a histogram in 25 ps bins and the
+ten earliest and latest registers with their tree depth, leaf buffer, leaf fanout and leaf
+wire. The skew of the spare flops is given apart from that of the functional flops, and the
+mean flip-flop arrival of ``clk`` and of ``cfg_clk`` with their difference. It stops on a
+missing input, on a SPEF that leaves a loaded driver without parasitics, on a sink without
+an arrival and on a spare-flop pattern that matches no instance. It is a report, and runs
+with the integration figures.
+``make clock-arrivals-bad`` runs at one grade (140 MHz unless ``INTEGRATION_BAD_GRADE``
+names the other). It gives the script a SPEF that does not exist, a copy of sign-off's slow
+SPEF without its first net and a spare-flop pattern that matches no instance, and passes
+only if all three stop for the expected reason. In runs 15 and 16 the first two did, and
+no run record shows the third yet. The case of a sink without an arrival has no planted
+fault.
