@@ -160,10 +160,11 @@ LEF (slow session)     Has exactly the netlist's ports, every signal pin has sha
                        TopMetal1
 =====================  ================================================================
 
-On the views of run 16 every check passes at all three corners. Each SPEF annotates every
-driver that has a load. The 700 drivers without parasitics are the open outputs of the
-spare gates (in release 1.0, 3,617 unused ``Q_N`` pins were left so, and those flops have
-had no ``Q_N`` since release 1.1). Each model has 489 pins and 932 arc sets. Ports without an arc are allowed in two cases, and
+On the views of run 16, before the grades had checks of their own, every check passed at
+all three corners. Each SPEF annotated every driver that had a load. The 700 drivers
+without parasitics were the open outputs of the spare gates (in release 1.0, 3,617 unused
+``Q_N`` pins were left so, and those flops have had no ``Q_N`` since release 1.1). Each
+model had 489 pins and 932 arc sets. Ports without an arc are allowed in two cases, and
 these are counted:
 
 - ``scan_en`` and ``test_mode`` (2 ports), which functional mode holds at 0.
@@ -185,10 +186,12 @@ It passes only when the check session reports exactly these eight. The count was
 before the grades had checks of their own. On the views of the 160 MHz layout of commit
 c425b52 it reported the eight.
 
-The views are made as the last steps of ``make signoff``, on that run's final database.
+``make signoff`` makes the views and runs their checks on that run's final database, after
+the integration figures.
 ``make views`` reads the database of ``build/flow/pnr`` unless ``VIEWS``, ``FINAL_DB`` and
-``VIEW_GDS`` name others on make's line. The views of release 1.2 and of ECO 1 on it were
-made at commit 4290f26 (Run 17: ECO 1 on the release 1.2 base).
+``VIEW_GDS`` name others on make's line. Release 1.2's views of the base and of ECO 1 were
+made at commit 4290f26 (Run 17: ECO 1 on the release 1.2 base). From release 2.0 ECO 1 is
+in the RTL, and one set of views is made.
 
 Abstract against release 1.2
 ----------------------------
@@ -223,10 +226,10 @@ relisted    ``clk`` and ``cfg_clk`` exchanged in the pin list       order of the
 Each comparison must exit with 1 and give exactly the expected failures.
 
 Release 1.2's own abstract passes (491 pins and 529 pin shapes). The abstract of the
-160 MHz layout of commit c425b52 fails. Its outline, pin list, list order, directions,
-uses, supply straps and obstructions are those of release 1.2, but 458 of the 489 signal
-pins have other shapes. Every pin stays on its edge and within its interface's region
-(Floorplan, Pins), and none leaves its pair of layers:
+160 MHz layout of commit c425b52 failed. Its outline, pin list, list order, directions,
+uses, supply straps and obstructions were those of release 1.2, but 458 of the 489 signal
+pins had other shapes. Every pin stayed on its edge and within its interface's region
+(Floorplan, Pins), and none left its pair of layers:
 
 ======================================  =====  ==========  ==========  =================
 Ports                                   Edge   Pins moved  New layer   Largest move (um)
@@ -240,13 +243,17 @@ Ports                                   Edge   Pins moved  New layer   Largest m
 Clocks, resets, scan and test           north  20 of 22    13          52.80
 ======================================  =====  ==========  ==========  =================
 
-All moves are along the edge. 204 of the moved pins changed layer within their pair, 11
-of them in place (``clk`` and ``cfg_clk`` from Metal2 to Metal4, for example). The
-floorplan script is that of release 1.2. It places the pins with ``place_pins`` inside
-each interface's region and leaves the choice of slots to the netlist, and the netlist of
-release 2.0 differs (ECO 1 in the RTL, synthesis at 160 MHz instead of 140 MHz). A chip
-built on release 1.2's abstract cannot take this layout until the floorplan places every
-pin at its release 1.2 position.
+All moves were along the edge. 204 of the moved pins changed layer within their pair, 11
+of them in place (``clk`` and ``cfg_clk`` from Metal2 to Metal4, for example). At that
+commit the floorplan still placed the pins with ``place_pins`` inside each interface's
+region and left the choice of slots to the netlist, and the netlist of release 2.0
+differs (ECO 1 in the RTL, synthesis at 160 MHz instead of 140 MHz).
+
+From release 2.0 the floorplan places every signal pin at the place, layer and size that
+release 1.2's abstract gives it. It reads them from ``flow/release12_abstract.txt``
+(``flow/floorplan.tcl``, section PINS) and stops when a port has no place there or a place
+has no port. ``make views-lef-compare`` checks each new abstract against the same
+reference, and ``make signoff`` runs it with its planted faults after the views.
 
 Not checked
 -----------
@@ -260,3 +267,5 @@ Not checked
 - RC corners, as described above.
 - The views come from the final database that ``build/flow`` held when they were made.
   They must be made again after every change of the layout.
+- No run record gives the abstract comparison on a layout whose pins are held at release
+  1.2's places.
