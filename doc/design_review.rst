@@ -140,3 +140,53 @@ patch of ``eco/eco1``. Runs named below are those of the patched testbench.
      - low
      - The flops of ECO 1 are spare flops of the base, which are on chains 0 to 6 already, so the chains keep their lengths.
      - Own check ``scan_shift`` on the ECO's final netlist
+
+The 160 MHz grade
+-----------------
+
+The plan of the 160 MHz grade (the specification's speed grades and the floorplan
+note's section on the grade) was reviewed against the specification alone, before any
+layout or RTL change, with concrete cases worked through it. Three serious and three
+minor findings came out. Each fix went into the specification or the plan before the
+layout work. Run 20 is the development record of the grade, and its sign-off at both
+grades is the one that the covered-by column names unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The output stream has 6.25 - 3.6 = 2.65 ns. If the external delay counted from the clock port, the 1.563 ns tree would sit in the path and leave -0.003 ns after the uncertainty, 0.08 ns of derate and 0.8 ns of clock-to-output and buffer, while 140 MHz would still pass by 0.89 ns, so a pass at 140 MHz shows nothing. The plan also left out the derate, gave no minimum delays, named no corner for the mean, and quoted 7.19 ns for the AXI4-Lite logic.
+     - serious
+     - The specification counts every external delay from the mean arrival of the port's clock at its registers in each corner's session, as the constraints do (``constraints/common.sdc``), gives 0 ns as every port's minimum delay, quotes 5.40 ns (5.19 after the uncertainty) for the AXI4-Lite ports at 160 MHz, and budgets the clock gates behind ``adc_valid`` and ``adc_shot_start`` in the 3.35 ns of the ADC inputs. The plan takes the 0.08 ns of derate off.
+     - Sign-off of both grades: setup at slow and hold at fast on every port path, and the registers on port paths within 300 ps of the mean at every corner (clocks check)
+   * - G2
+     - The plan's 50 ps between the clock roots contradicted the specification's 100 ps and was checked on the placement estimate at slow only. In run 15 the step stopped 50 ps apart on the estimate and extraction gave 78 ps. The chip was given no pin window to keep.
+     - serious
+     - The specification now asks for 50 ps at slow and at fast on sign-off's extraction. The integration figures give both means at every corner, and the pin-window step of ``make signoff`` times the crossings with ``cfg_clk`` moved to each edge of the window, in both grades, and fails on a bound moved 0.020 ns past it. The window is given to the chip in the integration note. The inter-clock uncertainty was not raised, since the window is a chip constraint. A gate-level simulation with ``cfg_clk`` offset was not run.
+     - ``make integration-figures``, ``make pin-window``, ``make pin-window-bad``
+   * - G3
+     - At 160 MHz stage s15 would start 0.62 - 0.893 = -0.27 ns short on run 16's placement, useful skew is bounded by the functional spread, and the specification's allowance of two more fit stages would change ``FIT_LATENCY`` and the record timing at the output, which the locked testbench holds cycle for cycle.
+     - serious
+     - The specification no longer offers further stages. A further stage needs the specification, the model and a review entry first. Closure took the layout steps only: the flow's timing-driven placement and repair met every fit stage, and no RTL change was made for timing.
+     - Fit-stage report at each stage of run 20, sign-off slack at 160 MHz, the locked testbench on the final netlist (gate simulation)
+   * - G4
+     - The spare mix was counted as 20 cells where it holds 21, and a spare flop's clock offset was unbounded.
+     - minor
+     - The count is 21. The spare flops are reported apart from the functional flops and must lie within their spread. Hanging them on existing leaves after the tree was tried and dropped (long leaf wires broke the clock-slew limit), so the tree builder places their leaves. Replaying ECO 1 at 160 MHz on the new spares was not done.
+     - ``make clock-arrivals``: functional and spare skew apart; the spare script's reach check (farthest free point against 280 um)
+   * - G5
+     - The plan said every 0.1 ns of tree carries 10 ps of derate into each path, which holds only for a crossing where both trees grow, and that a shorter tree helps hold, where hold between flops of one edge does not depend on the period.
+     - minor
+     - The plan gives 5 ps for a port path and 10 ps for a crossing, and states that the fast corner's hold margins stay those of release 1.2 and that a hold buffer now takes its delay from 6.04 ns of setup.
+     - Sign-off hold at fast and setup at slow of both grades
+   * - G6
+     - At 160 MHz a 35 kHz shot rate leaves 4,571 cycles, the FIFO fills after about 27,400 cycles, and the workload's power and drop grow with the clock, while the documents kept the 140 MHz figures.
+     - minor
+     - The specification gives the figures of both grades, and the drop check runs at each grade's clock. The testbench keeps its 4,000-cycle shot spacing, the shorter one in cycles, since it is locked.
+     - Power and drop checks of the 160 MHz sign-off

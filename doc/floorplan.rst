@@ -67,8 +67,12 @@ R0 or MX. Rows are cut 20 um around each macro, which is the halo.
   the core. The lower row is mirrored and stands 20 um above the corridor. The upper
   row is in R0. Both rows face a 160 um channel that holds the input stage, the write
   data, the read registers, the noise estimator and the segmenter. The channel is open
-  to the west, where the ADC pins enter, and to the east towards the fit engine. The
-  two columns stand 40 um apart, so their halos meet and no rows are left between them.
+  to the west, where the ADC pins enter, and to the east towards the fit engine. In the
+  lower row the two columns stand 40 um apart, so their halos meet and no rows are left
+  between them. From release 2.0 the upper row leaves an 80 um passage between SRAM 2
+  and SRAM 3, with its rows removed, for the nets from the channel to the north
+  (``runs/run20_route_overflow.rst``). Removed, not blocked, rows draw no rail vias
+  from the TopMetal1 strap that crosses the passage.
 - The output FIFO is a facing pair flush with the north-east corner of the core. The
   upper macro is in R0 and the lower one mirrored, with a 120 um channel between them
   for the packer, the FIFO control and the output slice.
@@ -116,7 +120,12 @@ Ports                                       Edge    Place
 ``s_axil_*``                                north   400 um from 40 um east of the core corner
 ==========================================  ======  ===========================================
 
-Horizontal pins use Metal3 and Metal5, vertical pins Metal2 and Metal4.
+Horizontal pins use Metal3 and Metal5, vertical pins Metal2 and Metal4. The chip was
+floored on the abstract of release 1.2, so from release 2.0 every signal pin is placed,
+fixed, at the place, layer and size that it has there. ``flow/release12_abstract.txt``
+holds those shapes, extracted from release 1.2's LEF, and ``make views-lef-compare``
+compares each new abstract with it. The regions above are the ones that the pin placer
+was given up to release 1.2.
 
 Power grid
 ----------
@@ -160,10 +169,13 @@ Clock roots
 -----------
 
 The ``clk`` tree spans the die and the ``cfg_clk`` tree only the register file, so the
-tree builder leaves ``cfg_clk`` about 0.87 ns earlier at the slow corner. Right after the
+tree builder leaves ``cfg_clk`` about 0.8 ns earlier at the slow corner. Right after the
 tree, ``flow/cts.tcl`` inserts delay cells between the ``cfg_clk`` port and its root
-buffer until the mean register latencies of both clocks agree within 100 ps on the
-placement estimate. Extracted wires are lighter on the long ``clk`` tree than the
+buffer until the mean register latencies of both clocks agree within 25 ps on the
+placement estimate, half of the 50 ps that the specification asks on extraction from
+release 2.0 (100 ps before). The candidates are three delay cells and three buffers.
+Where the last cell leaves the two further apart than that, the last two cells are
+chosen again together from all pairs of candidates. Extracted wires are lighter on the long ``clk`` tree than the
 estimate, so of the candidate cells the step prefers one that leaves ``cfg_clk`` no later
 than ``clk``. From release 1.1 the estimate follows the extraction rules. In run 15 two
 cells (``sg13g2_dlygate4sd3_1`` and ``sg13g2_dlygate4sd1_1``) brought ``cfg_clk`` from
@@ -171,7 +183,25 @@ cells (``sg13g2_dlygate4sd3_1`` and ``sg13g2_dlygate4sd1_1``) brought ``cfg_clk`
 the routed layout ``cfg_clk`` arrives 77 ps before ``clk`` at the slow corner (1.572
 against 1.650 ns), within the 100 ps. In release 1.0 (run 11) the two ended 21 ps apart,
 and run 9, whose step had picked a cell that left ``cfg_clk`` 22 ps late on the plain
-estimate, ended 103 ps apart.
+estimate, ended 103 ps apart. In run 20 a ``sg13g2_dlygate4sd3_1`` and a ``sg13g2_buf_4``
+brought ``cfg_clk`` from 0.648 to 1.446 ns against 1.460 ns for ``clk`` on the estimate,
+and on sign-off's extraction the two means lie 48 ps apart at slow (1.541 and 1.493 ns),
+35 ps at typical and 22 ps at fast.
+
+From release 2.0 the tree is built of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only. Leaves
+of ``sg13g2_buf_2`` with one or two loads were the late end of the ``clk`` spread on
+extraction, and without them the mean ``clk`` latency at slow fell from 1.753 to 1.541 ns
+and the spread of the functional flops from 0.263 to 0.212 ns (run 20). The clock
+buffers grew by 7,858 um2, and repair and delay cells fell by 6,314 um2, so the cells
+grew by 1,448 um2 in all (``make cell-classes`` on both layouts). The ends of the spread are now two gated branches, the noise
+estimator's accumulator (1.639 ns, seven cells from the port) and a context bank's mean
+copy (1.427 ns, five cells). The accumulator's input paths are its tightest, at
++0.121 ns of setup on our own timing of the same extraction, so its late clock works as
+useful skew, and the mean copies keep +0.279 ns of hold at slow and +0.084 ns at fast on
+their outputs (``make skew-paths``). The tree builder balances gated branches against free
+ones coarsely, and bounding the tree builder's skew to 0.1 ns
+also pulled the SRAM clock pins to the flop mean, which cost setup and hold buffers and
+took the utilization to 54.1%, so we left the spread at 0.212 ns.
 
 Ties and buffer trees
 ---------------------
@@ -208,43 +238,45 @@ the metal layers alone. They are placed by ``flow/spares.tcl`` right after the f
 global placement, before the chains are stitched and the ties shared.
 
 The mix follows what small metal-only patches are made of. Inverting two-input gates
-build any function and make up most of a patch, so they come four to a cluster. The
+build any function and make up most of a patch, so they come three to a cluster from
+release 2.0 (four in release 1.2). The
 non-inverting gates save an inverter where the sense must be kept, and the and-or cells,
 the mux and the exclusive-or cover selects, enables and compares. Buffers of two sizes
-split or drive a long net, delay cells fix hold, and two scan flops with reset hold new
-state. A tie of each value lets a pin take a new constant.
+split or drive a long net, a delay cell fixes hold, and a scan flop with reset holds new
+state. A tie of each value lets a pin take a new constant. The table gives release 2.0's
+cluster, sized for the reach at 160 MHz (see The 160 MHz grade).
 
 ==========================================================  =====  ==========
 Cells of one cluster                                        Count  Width (um)
 ==========================================================  =====  ==========
-``sg13g2_nand2_1``, ``sg13g2_nor2_1``                       4, 4   15.36
-``sg13g2_and2_1``, ``sg13g2_or2_1``                         2, 2   9.60
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``                       3, 3   11.52
+``sg13g2_and2_1``, ``sg13g2_or2_1``                         1, 1   4.80
 ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``                      1, 1   4.80
 ``sg13g2_mux2_1``, ``sg13g2_xor2_1``                        1, 1   8.64
 ``sg13g2_inv_1``, ``sg13g2_inv_4``                          2, 1   5.76
 ``sg13g2_buf_2``, ``sg13g2_buf_8``                          1, 1   8.64
-``sg13g2_dlygate4sd3_1``                                    2      8.64
-``sg13g2_sdfrbpq_1``                                        2      33.60
+``sg13g2_dlygate4sd3_1``                                    1      4.32
+``sg13g2_sdfrbpq_1``                                        1      16.80
 ``sg13g2_tiehi``, ``sg13g2_tielo``                          1, 1   3.84
-Total                                                       27     98.88
+Total                                                       21     69.12
 ==========================================================  =====  ==========
 
-A cluster fills two rows of about 51 um, 373.8 um2 in all. Its size is set by the reach.
+A cluster fills two rows of about 35 um, 261.3 um2 in all. Its size is set by the reach.
 A spare X1 gate (``sg13g2_nand2_1``) at the slow corner, with an input slew of 0.1 ns,
-reaches 0.357 ns, 5% of the 7.143 ns period, at a load of about 65 fF. Less its own
-loads, that leaves about 59 fF of wire, or 340 um at the layout's 0.173 fF/um. An ECO net
+reaches 0.3125 ns, 5% of the 6.25 ns period, at a load of about 55 fF. Less its own
+loads, that leaves about 49 fF of wire, or 280 um at the layout's 0.173 fF/um. An ECO net
 then runs from the logic it joins to the nearest cluster, so every point of the free rows
-must lie within 340 um (Manhattan) of a cluster centre. A square grid of pitch p leaves
-no point further than p from the centre of its tile, and we took p = 320 um. That gives
-7 x 4 grid points over the core. A point whose place lies under an SRAM, its 20 um halo,
+must lie within 280 um (Manhattan) of a cluster centre. A square grid of pitch p leaves
+no point further than p from the centre of its tile, and we took p = 260 um. That gives
+8 x 5 grid points over the core. A point whose place lies under an SRAM, its 20 um halo,
 the corridor blockages or a fenced window moves to the nearest free place within half a
-pitch. All 28 clusters found a place. The script samples the free rows every 16 um and
-stops the flow if a point lies beyond the reach; the farthest lies 303 um from a cluster
-centre.
+pitch. All 40 clusters found a place. The script samples the free rows every 16 um and
+stops the flow if a point lies beyond the reach; the farthest lies 261 um from a cluster
+centre in run 20. Release 1.2 was built for 140 MHz with a reach of 340 um, a pitch of
+320 um and 28 clusters of 27 cells (10,465 um2).
 
-The 28 clusters hold 756 cells and 10,465 um2, 1.2% of the final standard-cell area
-(0.5 to 1.5% was the aim). Their 1,232 inputs are tied low through the shared ties,
-which take 165 more tie cells than release 1.1. The clusters are placed FIRM, so
+The 40 clusters hold 840 cells and 10,451 um2, 1.1% of the final standard-cell area
+(0.5 to 1.5% was the aim). Their 1,360 inputs are tied low through the shared ties. The clusters are placed FIRM, so
 placement, legalization and repair work around them, and the gates are under dont_touch
 with their outputs open. The spare flops run on ``clk`` and its synchronized reset and are
 stitched into chains 0 to 6 like every other ``clk`` flop, so a change needs only their D
@@ -266,10 +298,12 @@ clock:
   trees grow. The ``cfg_clk`` root delay brings the two means within 50 ps at slow
   (100 ps before), which halves the imbalance that the crossing budget carries, and
   the integration figures give the means at every corner on sign-off's extraction.
-- Spare flops. They hang on existing ``clk`` leaves with a free load, not on leaves of
-  their own, so that they set neither the late end of the skew nor the mean. The
-  functional flops keep the 0.131 ns spread of release 1.1 or better at the slow corner,
-  and the spare flops are reported apart.
+- Spare flops. They set neither the late end of the skew nor the mean, and they are
+  reported apart from the functional flops. The functional flops aim at the 0.131 ns
+  spread of release 1.1 at the slow corner. Run 20 first hung the spare flops on
+  existing leaves with a free load, after the tree. Half of them found a free leaf only
+  100 to 836 um away, and the long wires broke the clock-slew limit on 44 pins at
+  typical, so the tree builder places their leaves again, as in release 1.2.
 - Port registers. Every output and every input with a flop at the pin keeps the flop in
   the port's cluster near the pin. At 160 MHz the output stream leaves 2.65 ns from the
   mean arrival before the uncertainty, for the flop's offset from the mean, its

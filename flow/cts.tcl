@@ -44,80 +44,12 @@ foreach group [$block getGroups] {
 }
 detailed_placement
 
-# SPARE FLOPS OFF THE TREE
-# Left on the clock, the spare flops got leaves of their own with one load and were the
-# late end of the clk spread (run 16). They come off the net for the tree and go back on
-# existing leaves afterwards.
-set clk_net [[$block findBTerm clk] getNet]
-set spare_flops {}
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        set clock_pin [$inst findITerm CLK]
-        if {[$clock_pin getNet] ne $clk_net} {
-            error "spare flops: [$inst getName] is not on the clk port net"
-        }
-        $clock_pin disconnect
-        lappend spare_flops $inst
-    }
-}
-puts "spare flops: [llength $spare_flops] taken off clk for the tree"
-
 # The kit's Liberty limits fanout to eight, on clocks too, so the leaves are clustered by eight.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+# Leaves of sg13g2_buf_2 with one or two loads were the late end of the spread on
+# extraction (1.883 against a 1.753 ns mean at slow), so the tree starts at sg13g2_buf_4.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
-# SPARE FLOPS ON LEAVES
-# Each spare flop joins the nearest ungated clk leaf of flops that has a load to spare.
-# Leaves are found from the port through buffers alone, so no spare lands behind a clock
-# gate, and a leaf with an SRAM on it is passed over, since those leaves are early.
-set leaves {}
-set pending [list $clk_net]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set loads 0
-    set other_loads 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        incr loads
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
-            incr other_loads
-            set output [$inst findITerm X]
-            if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-        } elseif {![string match sg13g2_sdf* $master]} {
-            incr other_loads
-        }
-    }
-    set driver [driver_of $net]
-    if {$other_loads == 0 && $driver ne "" && $loads < $cts_cluster_size
-            && ![string match through_* [[$driver getInst] getName]]} {
-        lassign [[$driver getInst] getLocation] x y
-        lappend leaves [list $net $x $y $loads]
-    }
-}
-foreach flop $spare_flops {
-    lassign [$flop getLocation] flop_x flop_y
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        lassign $leaf net x y loads
-        if {$loads >= $cts_cluster_size} continue
-        set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "spare flops: no clk leaf with a free load for [$flop getName]" }
-    set index [lsearch -exact $leaves $best]
-    lassign $best net x y loads
-    [$flop findITerm CLK] connect $net
-    lset leaves $index [list $net $x $y [expr {$loads + 1}]]
-    puts [format "spare flops: %s on %s, %.0f um from its driver" [$flop getName] [$net getName] \
-        [ord::dbu_to_microns $best_distance]]
-}
 set_propagated_clock [all_clocks]
 
 # CLOCK ROOT BALANCE
@@ -166,6 +98,33 @@ while {$clk_latency - $cfg_latency > $clock_balance_tolerance} {
     replace_cell $delay $best_cell
     set cfg_latency $best_latency
     puts [format "clock balance: %s %s, cfg_clk %.3f ns" [get_full_name $delay] $best_cell $cfg_latency]
+}
+
+# The delay cells step by 0.05 to 0.7 ns, so the last two are chosen again together, which
+# leaves the finest imbalance that the candidates give.
+set delays {}
+foreach inst [$block getInsts] {
+    if {[string match cfg_clk_delay* [$inst getName]]} { lappend delays [$inst getName] }
+}
+if {[llength $delays] >= 2 && abs($clk_latency - $cfg_latency) > $clock_balance_tolerance} {
+    lassign [lrange [lsort -dictionary $delays] end-1 end] first second
+    set best {}
+    foreach cell_first $clock_balance_cells {
+        foreach cell_second $clock_balance_cells {
+            replace_cell [get_cells $first] $cell_first
+            replace_cell [get_cells $second] $cell_second
+            estimate_parasitics -placement
+            set imbalance [expr {abs($clk_latency - [lindex [mean_latencies] 1])}]
+            if {![llength $best] || $imbalance < [lindex $best 0]} {
+                set best [list $imbalance $cell_first $cell_second]
+            }
+        }
+    }
+    lassign $best imbalance cell_first cell_second
+    replace_cell [get_cells $first] $cell_first
+    replace_cell [get_cells $second] $cell_second
+    estimate_parasitics -placement
+    puts [format "clock balance: last two cells %s and %s, %.3f ns apart" $cell_first $cell_second $imbalance]
 }
 
 lassign [mean_latencies] clk_latency cfg_latency

@@ -83,8 +83,8 @@ set spare_mix {
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_window_leaf sg13g2_buf_8  ;# leaf buffer of each through-bus cluster
-set clock_balance_tolerance 0.05  ;# ns between the mean latencies of clk and cfg_clk
-set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set clock_balance_tolerance 0.025  ;# ns between the mean latencies of clk and cfg_clk, half the limit
+set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_balance_max_cells 8
 # Sign-off extracts 12% more capacitance than the layout's estimate at the slow corner.
 # The slew margin is a transition limit in constraints/layout.sdc instead, because repair

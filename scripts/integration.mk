@@ -194,3 +194,35 @@ pin-window-bad: $(INTEGRATION)/$(INTEGRATION_BAD_GRADE)/window.txt $(INTEGRATION
 	done; \
 	echo "pin-window-bad: $$passed failed as they should, $$failed did not"; \
 	test $$failed -eq 0
+
+# PATHS AT THE ENDS OF THE CLOCK SPREAD
+# The register groups at the early and late ends of the clk spread of the 160 MHz grade,
+# with the worst setup (slow) and hold (fast) slack into and out of each. A pattern that
+# matches no register must stop the script.
+SKEW_GROUPS := u_front.u_noise.total* u_front.u_context.g_bank[1].mean_copy* u_through_bus.stage2*
+SKEW_DEF := $(FLOW_OUT)/5_final.def
+
+# run_skew CORNER, SPEF, GROUPS
+define run_skew
+SKEW_DEF=$(SKEW_DEF) SKEW_SPEF=$(2) SKEW_CORNER=$(1) SKEW_SDC=$(func_sdc_160) SKEW_GROUPS='$(3)' \
+    $(call layout_check,scripts/skew_paths.tcl,)
+endef
+
+.PHONY: skew-paths skew-paths-bad
+$(INTEGRATION)/skew_paths.txt: scripts/skew_paths.tcl $(SKEW_DEF) $(func_sdc_160) constraints/func_mode.sdc \
+		$(parasitics_160)/$(spef_slow).spef $(parasitics_160)/$(spef_fast).spef
+	mkdir -p $(@D)
+	for corner in slow fast; do \
+	    spef=$(parasitics_160)/$$( [ $$corner = slow ] && echo $(spef_slow) || echo $(spef_fast) ).spef; \
+	    $(call run_skew,$$corner,$$spef,$(SKEW_GROUPS)) > $(@D)/skew_paths_$$corner.log 2>&1 \
+	        || { grep -E '^Error' $(@D)/skew_paths_$$corner.log; exit 1; }; \
+	done
+	grep -h '^skew_paths ' $(@D)/skew_paths_slow.log $(@D)/skew_paths_fast.log > $@
+	cat $@
+
+skew-paths: $(INTEGRATION)/skew_paths.txt
+
+skew-paths-bad: $(SKEW_DEF)
+	mkdir -p $(INTEGRATION_BAD)
+	! $(call run_skew,slow,$(parasitics_160)/$(spef_slow).spef,u_no_such_unit.total*) > $(INTEGRATION_BAD)/skew_paths.log 2>&1
+	grep 'skew paths: no register matches u_no_such_unit.total\*' $(INTEGRATION_BAD)/skew_paths.log
