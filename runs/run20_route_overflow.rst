@@ -2,10 +2,12 @@ Global-route overflow at the upper waveform row
 ===============================================
 
 Every layout up to release 1.2 left global routing over the adjusted capacity, by 382
-tracks in run 16 and by 423 tracks on 167 gcell edges in the 160 MHz layout. Detailed
-routing cleared it each time. We traced the overflow to the floorplan and moved SRAM 3
-to open a wider passage. Global routing now ends 6 tracks over, and setup after the
-final stage improves from 0.087 to 0.120 ns.
+tracks in run 16 and by 423 tracks on 167 gcell edges in the first 160 MHz layout.
+Detailed routing cleared it each time. We traced the overflow to nets that cross the
+upper waveform row, opened a wider passage in that row, and then, once the pins were
+held at release 1.2's places, made placement weigh routes so that no unit spreads over
+both sides of the row. Global routing of the release 2.0 layout ends 5 tracks over, on
+five gcell edges with one track each, all with free tracks left.
 
 Cause
 -----
@@ -101,6 +103,63 @@ The placer fills the rows there to 59 to 62%, against 42% in the middle of the c
 Run G put a 40% density screen over the channel below the mouth. It pushed those cells
 west, and the read data went back to the die margin, so we dropped the screen.
 
+Pins of release 1.2 and routability
+-----------------------------------
+
+Runs A to G placed the pins with the pin placer, which moved 458 of the 489 signal pins
+from their release 1.2 places once the RTL had changed. With every pin back at its
+release 1.2 place, layer and size (``flow/floorplan.tcl``), the same floorplan as run F,
+the spare grid of 40 clusters and the spare flops on functional leaves, the placement
+came out differently and global routing ended 1,027 tracks over (run H), 596 of them at
+the passage. We classified the unnamed cells by the units of their named neighbours and
+counted the nets with a pin in the channel and a pin north of the upper row (3_cts.def).
+
+========================================  =====
+Nets crossing the upper row (run H)       Nets
+========================================  =====
+Segmenter to segmenter                    134
+Wave-buffer read registers to segmenter   50
+Fit pipe to fit pipe                      48
+Context to context                        31
+Noise estimator to noise estimator        14
+Other                                     49
+Total                                     326
+========================================  =====
+
+Most crossing nets join cells of one unit, so the cause is the placer spreading units
+over both sides of the row: its wire model sees a short straight line across an SRAM,
+not the detour round it. A region adjustment of 0.15 on Metal2 over the passage and the
+west margin (run I) only cuts capacity further in this router, and ended 1,434 tracks
+over, so we dropped it. The first placement skipped the pins and both placements
+weighed wire length and timing alone. With the pins fixed we let the first placement
+see them and made both placements routability-driven (``flow/place.tcl``), which judges
+congestion from global routes and swells cells where routes crowd (run J).
+
+===  ===================================  =============  =====  =====  =====  =====  =====
+Run  Change                               Overflow       Setup  Setup  Setup  Hold   Util.
+                                                         3_cts  route  final  final  (%)
+===  ===================================  =============  =====  =====  =====  =====  =====
+H    Pins of 1.2, as F otherwise          1,027          0.211  -1.15  0.105  0.059  54.0
+I    H with Metal2 at 0.15 in passages    1,434 (1,377)  0.211  0.212  0.100  0.051  53.8
+J    H with routability-driven placement  5 (6)          0.269  0.292  0.169  0.056  53.8
+===  ===================================  =============  =====  =====  =====  =====  =====
+
+Run J crosses the row with 250 nets, 76 of them into the segmenter. The five gcell
+edges left over hold one track each: three horizontal ones in the channel at the
+passage's south mouth (x = 583 to 598 um, y = 317 to 338 um), one vertical at the east
+end of SRAM 3 and one near the north edge. More rounds of congestion repair (200 in
+place of the default) and a Metal3 adjustment of 0.45 in place of 0.5 left the count
+at 5. Those edges keep free tracks under the adjustment, which holds Metal2 and Metal3
+back for pin access. A flat adjustment of 0.2 on every layer (run K, from run J's clock
+tree database) still ended 1 track over, and its detailed routing took the same CPU
+time (53.5 s against 52.2 s), the same passes (0 violations after the first of them,
+from 23,326 against 23,583) and 0.3% less wire (3,129,834 against 3,140,746 um), with
+setup at the route stage at +0.285 against +0.292 ns. The overflow that is left is
+therefore what the adjustment holds back and not a shortage of tracks, and neither
+setting reaches zero. We keep the adjustment of release 1.2, under which every
+released layout was routed and signed off, because the flat one moves every route on
+the die for one track.
+
 Detailed routing
 ----------------
 
@@ -129,10 +188,7 @@ Not checked
   vary by about 0.04 ns at the same stage, on fit-lane multiplier paths that the
   change does not touch, so those differences are placement noise and not the cost of
   the passage.
-- On run F, ``make check-floorplan`` passes all ten checks. We ran neither the
-  sign-off nor ``make layout-picture`` there, and the floorplan figure must be redrawn
-  before release.
-- ``doc/floorplan.rst`` still describes two columns 40 um apart. The upper row's
-  80 um passage needs a line there.
-- The spare-cell grid was rebuilt and kept its 28 clusters. Its farthest free point
-  stays within the 340 um reach.
+- On run F, ``make check-floorplan`` passes all ten checks. Run F was not signed off.
+  Run J is the layout of run 20, which was.
+- Runs A to G kept the spare grid of release 1.2 (28 clusters, 340 um reach). Runs H
+  to J have the 40 clusters of the 160 MHz grade.
