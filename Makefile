@@ -191,7 +191,7 @@ $(foreach stage,2_place 3_cts 4_route 4_eco 5_final,$(FLOW_OUT)/$(stage).def): |
 endif
 
 signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad integration-figures-bad \
-	pin-window pin-window-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes
+	pin-window pin-window-bad skew-paths skew-paths-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early check-floorplan check-floorplan-bad
