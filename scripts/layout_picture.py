@@ -100,7 +100,7 @@ def read_def(path):
             elif words[:2] == ["+", "LAYER"] and pin is not None:
                 numbers = [int(word) / units for word in words if re.match(r"-?\d+$", word)]
                 pin["shape"] = db.DBox(*numbers[:4])
-            elif words[:2] == ["+", "PLACED"] and pin is not None and "shape" in pin:
+            elif words[:2] in (["+", "PLACED"], ["+", "FIXED"]) and pin is not None and "shape" in pin:
                 pin["at"] = db.DVector(int(words[3]) / units, int(words[4]) / units)
                 found["pins"].append(pin)
                 pin = None
