@@ -84,6 +84,17 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 19                                 sign-off    +0.72      0         +0.06     n/a       0      53.3%
 19   release, ECO 1                ECO 1       +0.56      0         +0.05     n/a       0      53.3%
 19                                 sign-off    +0.67      0         +0.06     n/a       0      53.3%
+20   2.0 at 160 MHz, layout a      placement   -0.10      -0.22     -0.65     n/a       n/a    52.4%
+20                                 clock tree  +0.20      0         +0.05     n/a       n/a    53.5%
+20                                 routing     +0.23      0         +0.05     423       0      53.9%
+20                                 final       +0.09      0         +0.05     423       0      53.9%
+20                                 sign-off    +0.15      0         +0.06     n/a       n/a    53.9%
+20   2.0 at 160 MHz, layout n      placement   -1.09      -10.4     -0.62     n/a       n/a    52.4%
+20                                 clock tree  +0.26      0         +0.05     n/a       n/a    53.8%
+20                                 routing     -0.47      -7.04     +0.06     3         0      54.0%
+20                                 ECO         +0.06      0         +0.06     n/a       0      54.0%
+20                                 final       +0.06      0         +0.06     3         0      54.0%
+20                                 sign-off    +0.17      0         +0.08     n/a       n/a    54.0%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
@@ -103,4 +114,8 @@ the reset trunks (``run16_spares.rst``), and run 17 is ECO 1 on its final databa
 row is the ECO script's own report of the patched layout (``run17_eco1.rst``). Run 17
 failed ``record`` alone, since ``signoff.csv`` had no row for the ECO level yet. Runs 18
 and 19 recorded and released both levels from clean clones as release 1.2, with the
-final layouts of runs 16 and 17 byte for byte (``run19_release.rst``).
+final layouts of runs 16 and 17 byte for byte (``run19_release.rst``). Run 20 is release
+2.0's closure at 160 MHz, whose rows give its first layout and its last, and whose WNS is
+at the 6.25 ns period (``run20_grade160.rst``). Its routing rows are the estimate of global
+routing, which reads about 0.5 ns worse than the extraction that follows, and its
+sign-off rows come from sign-off's timing checks alone.
