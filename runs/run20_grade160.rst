@@ -54,6 +54,11 @@ Cause and fix
   extracted wires are the solver's multiplier products
   (``u_solver.u_multiplier.product_low`` and ``product_high``, +0.06 ns in the flow's own
   report). No useful skew or RTL change was needed.
+- Worst paths at sign-off, 160 MHz, slow. Layout a: from the solver's phase register
+  ``u_solver.phase[1]`` to ``u_solver.normal_value_q[1][17]``, +0.146 ns. Layout n (and
+  run 21): from ``u_solver.x_pick[2]`` through the solver's multiplier to
+  ``u_solver.u_multiplier.product_low[29]``, +0.166 ns. Both lie in the solver, whose
+  stages are the tightest of the pipe after repair.
 - Spare cells. The reach at 6.25 ns is 280 um, and 40 clusters of 21 cells hold
   10,451 um2, about what 28 clusters of 27 cells held at 140 MHz. The farthest free point
   lies 261 um from a cluster centre.
