@@ -3,7 +3,9 @@ Integration notes
 
 KAMPALA-FWC is one hard block, top module ``kampala_fwc``, with its own clock trees, six SRAMs, a supply grid that ends on TopMetal1 and scan chains on its own ports. The chip places it, connects its ports, brings both clocks to it within the skew given below, feeds its TopMetal1 straps from a TopMetal2 grid, and tests it through its scan ports. The views that the chip reads are described in the hand-off note, and port timing and behaviour in the interface note (KAMPALA-FWC interface).
 
-Every measured figure below names the layout run that gave it. Run 16 is the sign-off of the release 1.2 base, the layout with spare cells, and run 17 that of ECO 1 on it. Runs 18 and 19 rebuilt and signed off both from clean checkouts, the second under the release bars, and gave the same final layouts. Run 15 was the release run of release 1.1 and run 11 that of release 1.0. The outline, the pins and the supply straps are the same in all releases from 1.1 on, and ECO 1 keeps them and the abstract of the base (see ECO 1 below).
+Release 2.0 is one layout signed off in two speed grades, 140 MHz (``clk`` 7.143 ns, ``cfg_clk`` 14.286 ns) and 160 MHz (6.25 ns and 12.5 ns). The grades share the netlist, the GDS, the extraction and the abstract, and differ only in their clock constraints. ECO 1 of release 1.2 is part of the RTL.
+
+Every measured figure below names the run that gave it. Run 20 developed the layout of release 2.0, and its final layout (layout n) is the released one. Run 21 rebuilt that layout from a clean clone and signed it off. Figures taken on the layout itself are given as run 20 (layout n). Sign-off figures of the 160 MHz grade are run 21's, and those of the 140 MHz grade come from sign-off's slack, clocks, power and drop checks on layout n in run 20. Release 1.2 was signed off in run 16 (its base, the layout with spare cells) and run 17 (ECO 1 on that base), release 1.1 in run 15 and release 1.0 in run 11. The outline, the pins and the supply straps are the same in all releases from 1.1 on.
 
 Outline and placement
 ---------------------
@@ -38,7 +40,7 @@ Every signal pin is a 0.20 x 0.72 um rectangle on the die edge. Pins on the west
 
    * - Ports
      - Edge (R0)
-     - Span in run 16 (um from the die corner)
+     - Span in releases 1.2 and 2.0 (um from the die corner)
    * - ``ir_in_data[97:0]``
      - west
      - y 13.86 to 63.42, within the through-bus corridor
@@ -64,23 +66,23 @@ Every signal pin is a 0.20 x 0.72 um rectangle on the die edge. Pins on the west
      - north
      - x 56.16 to 455.52
 
-The exact pin shapes are those of the final abstract. The pins keep their edges and the regions of the floorplan from release 1.0, but most of them moved within those regions in release 1.1, so a chip that used the 1.0 abstract must take a later one. The abstract of release 1.2 has the pins and obstructions of 1.1, line for line, but other antenna areas at the pins, since the wires behind them changed, so the chip's antenna check needs the 1.2 abstract. Inputs are timed as driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` at ``clk`` and ``cfg_clk``) and outputs as loaded with 20 fF, so the chip must drive each input at least as strongly and load each output no more. The external delays of each interface are given in the specification (KAMPALA-FWC specification, Port budgets).
+The exact pin shapes are those of the final abstract. The pins keep their edges and the regions of the floorplan from release 1.0, but most of them moved within those regions in release 1.1, so a chip that used the 1.0 abstract must take a later one. From release 2.0 the floorplan places every signal pin at the place, layer and size that release 1.2's abstract gives it, and ``make views-lef-compare`` finds the 2.0 abstract equal to 1.2's in outline, pins, pin order and pin shapes (hand-off note, Abstract against release 1.2). The spans above are read from the final DEF of layout n. The comparison leaves out antenna areas, and the wires behind the pins changed, so the chip's antenna check needs the 2.0 abstract. Inputs are timed as driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` at ``clk`` and ``cfg_clk``) and outputs as loaded with 20 fF, so the chip must drive each input at least as strongly and load each output no more. The external delays of each interface are given in the specification (KAMPALA-FWC specification, Port budgets).
 
 Routing over the block
 ----------------------
 
 - Metal1 to Metal5 belong to the block. In run 16 the abstract obstructs each of these layers with one rectangle of 2062.56 by 1288.98 um, the whole outline. The obstruction also covers the signal pins on the die edge, so the chip's router must reach the pins from outside the outline.
-- TopMetal1 holds the block's supply straps, which span x 39.04 to 2008.64 um and y 10.71 to 1278.27 um in run 16. The abstract obstructs TopMetal1 over the whole outline as well, so the chip routes no TopMetal1 over the block.
-- TopMetal2 is free. Nothing of the block is drawn on it (own check ``topmetal2`` on runs 16 and 17), the abstract obstructs no TopMetal2 and no via layer, and the chip's TopMetal2 supply straps and signals can cross the block anywhere.
+- TopMetal1 holds the block's supply straps, which span x 39.04 to 2008.64 um and y 10.71 to 1278.27 um in run 20 (layout n), as in run 16. The abstract obstructs TopMetal1 over the whole outline as well, so the chip routes no TopMetal1 over the block.
+- TopMetal2 is free. Nothing of the block is drawn on it (own check ``topmetal2`` on layout n, 0 shapes), the abstract obstructs no TopMetal2 and no via layer, and the chip's TopMetal2 supply straps and signals can cross the block anywhere.
 
 Clocks
 ------
 
-``clk`` (140 MHz) and ``cfg_clk`` (70 MHz) come from one source, ``cfg_clk`` divided by two, and every ``cfg_clk`` rising edge coincides with a ``clk`` rising edge. The block times every path between them as synchronous, over its own two trees, which share no buffer. After the clock tree, the layout delays the ``cfg_clk`` root until the mean flip-flop latencies of both clocks agree within 100 ps.
+``clk`` and ``cfg_clk`` come from one source, ``cfg_clk`` divided by two, and every ``cfg_clk`` rising edge coincides with a ``clk`` rising edge. ``clk`` runs at 140 MHz or 160 MHz by speed grade, and ``cfg_clk`` at half that rate. The block times every path between them as synchronous, over its own two trees, which share no buffer. After the clock tree, the layout delays the ``cfg_clk`` root until the mean flip-flop latencies of both clocks agree within 25 ps on the placement estimate, so that they lie within 50 ps on extraction (100 ps up to release 1.2). The floorplan note gives the method (Clock roots).
 
-The latency of a sink is the delay from the clock port to the clock pin of a flip-flop or SRAM, taken midway between its early and late arrival, so without the 5% OCV derate. The port is driven by ``sg13g2_buf_8`` as in the constraints. Each corner was measured in a session of its own, with that corner's cell and SRAM libraries and sign-off's extraction of that corner.
+The latency of a sink is the delay from the clock port to the clock pin of a flip-flop or SRAM, taken midway between its early and late arrival, so without the 5% OCV derate. The port is driven by ``sg13g2_buf_8`` as in the constraints. Each corner was measured in a session of its own, with that corner's cell and SRAM libraries and sign-off's extraction of that corner. Both grades were measured, and their latency, sink and leakage lines agree at every corner, since they read the same layout and the same SPEF files. The table therefore holds for both grades.
 
-.. list-table:: Clock latency and skew, run 16 (``make integration-figures``)
+.. list-table:: Clock latency and skew, run 20 (layout n, the layout of release 2.0), both grades (``make integration-figures``)
    :header-rows: 1
 
    * - Clock
@@ -92,120 +94,131 @@ The latency of a sink is the delay from the clock port to the clock pin of a fli
      - Flip-flop mean (ns)
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 0.740
-     - 1.646
-     - 0.906
-     - 0.192
-     - 1.563
+     - 0.720
+     - 1.639
+     - 0.920
+     - 0.212
+     - 1.541
    * - ``clk``
      - typ (1.20 V, 25 C)
-     - 0.481
-     - 1.051
-     - 0.570
-     - 0.148
-     - 0.985
+     - 0.486
+     - 1.064
+     - 0.578
+     - 0.157
+     - 0.983
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.334
-     - 0.713
-     - 0.380
-     - 0.128
-     - 0.654
+     - 0.351
+     - 0.732
+     - 0.381
+     - 0.130
+     - 0.661
    * - ``cfg_clk``
      - slow
-     - 1.439
-     - 1.492
-     - 0.053
-     - 0.053
-     - 1.468
+     - 1.478
+     - 1.530
+     - 0.052
+     - 0.052
+     - 1.493
    * - ``cfg_clk``
      - typ
-     - 0.905
-     - 0.941
-     - 0.035
-     - 0.035
-     - 0.931
+     - 0.934
+     - 0.964
+     - 0.029
+     - 0.029
+     - 0.948
    * - ``cfg_clk``
      - fast
-     - 0.609
-     - 0.633
-     - 0.024
-     - 0.024
-     - 0.627
+     - 0.630
+     - 0.645
+     - 0.016
+     - 0.016
+     - 0.639
 
-``clk`` reaches 6,890 flip-flops, 56 of them spare flops, and the six SRAMs, ``cfg_clk`` 108 flip-flops. The least ``clk`` latency is at an SRAM clock pin at every corner (0.740 to 1.057 ns over the six SRAMs at the slow corner), so the skew over all sinks is larger than over the flip-flops. Mode shift gave the same figures as mode func at every corner. The ``cfg_clk`` root ends 95 ps ahead of ``clk`` at slow, within the 100 ps of the plan (77 ps in run 15).
+``clk`` reaches 6,876 flip-flops, 40 of them spare flops, and the six SRAMs, ``cfg_clk`` 108 flip-flops. The least ``clk`` latency is at an SRAM clock pin at every corner (0.720 to 1.185 ns over the six SRAMs at the slow corner), so the skew over all sinks is larger than over the flip-flops. Mode shift gave the same figures as mode func at every corner. The ``cfg_clk`` mean lies 48 ps ahead of the ``clk`` mean at slow, 35 ps at typical and 22 ps at fast, within the 50 ps (95 ps at slow in run 16).
 
-In release 1.0 (run 11) the ``clk`` flip-flops spread over 0.367 ns at the slow corner, and the late end was the west through-bus window, whose leaves the tree builder had built beyond the lower SRAM row. From release 1.1 each window gets its own leaf buffers before the tree and the tree is built on the extraction rules' estimate, and run 15 spread over 0.131 ns. In release 1.2 the spread is 0.192 ns (1.454 to 1.646 ns, ``make clock-arrivals``). The earliest flip-flops are the context's mean copies on ``sg13g2_buf_2`` leaves six cells from the port, and the latest the spare flops of one cluster, which the tree builder hung one to a leaf. The windows lie inside the spread (west 1.576 to 1.642, middle 1.484 to 1.613, east 1.489 to 1.512 ns) (``runs/run16_spares.rst``).
+At the slow corner the functional ``clk`` flip-flops spread over 0.212 ns (1.427 to 1.639 ns) and the spare flops over 0.156 ns (1.459 to 1.615 ns), inside the functional spread (``make clock-arrivals``, the same for both grades). Both ends are gated branches. The early end is a context bank's mean copy (``u_front.u_context.g_bank[1].mean_copy``, five cells from the port) and the late end the noise estimator's accumulator (``u_front.u_noise.total``, seven cells). The accumulator's input paths are its tightest, at +0.121 ns of setup at slow in the 160 MHz grade, so its late clock works as useful skew. The mean copies keep +0.279 ns of hold at slow and +0.084 ns at fast on their outputs (``make skew-paths``, our own timing on sign-off's extraction with the 160 MHz constraints). The floorplan note gives the reasons for keeping the spread (Clock roots). The through-bus windows lie inside it (west 1.542 to 1.568, middle 1.435 to 1.547, east 1.507 to 1.522 ns).
+
+The spread was 0.367 ns in release 1.0 (run 11). Release 1.1 gave each through-bus window its own leaf buffers and built the tree on the extraction rules' estimate, and spread over 0.131 ns (run 15). Release 1.2 spread over 0.192 ns (run 16), with a cluster of spare flops at the late end.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-The six SRAM clock pins get ``clk`` about half a nanosecond or more ahead of the flip-flops, and we keep it so. The clock-tree step sets no target for them, and their Liberty gives ``A_CLK`` no insertion delay, so the tree builder took each as a register clock pin and hung it on a leaf of its own under the same root: three cells from the port for wave0 and wave2, five for the other four, against six to nine for the flip-flops. The early clock works as useful skew. The SRAMs hold ``A_DIN`` for 0.98 ns at the slow corner (0.40 ns at fast), which the early clock pays for, and the 5.6 ns read path gains the same amount.
+The six SRAM clock pins get ``clk`` 0.36 to 0.82 ns ahead of the flip-flop mean at the slow corner, and we keep it so. The clock-tree step sets no target for them, and their Liberty gives ``A_CLK`` no insertion delay, so the tree builder took each as a register clock pin and hung it on a leaf of its own under the same root. That leaf is three cells from the port for wave0 and wave2, five for wave1 and wave3 and six for the two FIFO SRAMs, against six to eight for the flip-flops. The early clock works as useful skew. The SRAMs hold ``A_DIN`` for 0.98 ns at the slow corner (0.40 ns at fast), which the early clock pays for, and the read paths out of the SRAMs gain the same amount.
 
-.. list-table:: Worst SRAM paths on run 16, sign-off's extraction (``scripts/sram_clock_paths.tcl``)
+.. list-table:: Worst SRAM paths at 160 MHz, run 20 (layout n), sign-off's extraction (``scripts/sram_clock_paths.tcl``, our own timing)
    :header-rows: 1
 
    * - Path
      - Slack (ns)
      - With the SRAM clock at the flip-flop mean (ns)
    * - Setup into an SRAM, slow
-     - +0.937, wave0 ``A_ADDR``
-     - +1.762
+     - +0.441, wave2 ``A_MEN``
+     - +1.213
    * - Read data setup, slow
-     - +1.108, wave1 ``A_DOUT``
-     - +0.584
+     - +0.565, fifo0 ``A_DOUT``
+     - +0.208
    * - Hold into an SRAM, slow
-     - +0.154, wave2 ``A_DIN``
-     - -0.669
+     - +0.218, wave0 ``A_DIN``
+     - -0.603
    * - Hold into an SRAM, fast
-     - +0.044, wave0 ``A_DIN``
-     - -0.276
+     - +0.060, wave0 ``A_DIN``
+     - -0.250
    * - Read data hold, fast
-     - +1.444, wave0 ``A_DOUT``
-     - +1.764
+     - +1.424, wave0 ``A_DOUT``
+     - +1.734
 
-A balanced tree would miss hold on the write data, and a trial with the tree held to 0.15 ns of skew (commit d7d718b) needed 226 hold cells and left the block's setup 76 ps worse, so the tree is left as built. A later layout is checked with ``scripts/sram_clock_paths.tcl``, which prints these paths at one corner a session.
+At 140 MHz both setup rows gain the 0.893 ns between the periods (+1.334 ns into wave2 ``A_MEN`` and +1.458 ns on the fifo0 read data), and the hold rows stay as they are.
+
+The script times more pessimistically than sign-off. On the same extraction at the slow corner its worst setup slack over the whole block is -0.042 ns at 160 MHz and +0.851 ns at 140 MHz, 0.208 ns below sign-off's +0.166 ns and +1.059 ns, and its worst hold is +0.218 ns on the wave0 ``A_DIN`` path that sign-off times at +0.247 ns. The table is therefore meant for comparing layouts and clock placements. Sign-off's own slack check passed on every SRAM path in both grades.
+
+With the SRAM clocks at the flip-flop mean, write data into wave0 would miss hold by 0.603 ns at slow. In release 1.2 a trial with the tree held to 0.15 ns of skew (commit d7d718b) needed 226 hold cells and left the block's setup 76 ps worse. In run 20 a tree builder bounded to 0.1 ns of skew (layout c) also pulled the SRAM clock pins to the flop mean and cost setup and hold buffers. The tree is left as built. A later layout is checked with ``scripts/sram_clock_paths.tcl``, which prints these paths for one corner and one grade a session (``SRAM_CORNER``, ``SRAM_SDC``).
 
 Skew between the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A path between the two clocks takes any difference between the edges at the two clock pins in full. If ``cfg_clk`` arrives late at its pin, the hold slack from ``clk`` to ``cfg_clk`` and the setup slack from ``cfg_clk`` to ``clk`` shrink by the same amount. If it arrives early, the other two shrink. The allowed skew is therefore the smallest of those slacks, which already hold the block's 0.05 ns hold uncertainty, its 5% OCV on both trees and the imbalance left by the root balancing.
 
-.. list-table:: Worst crossing slack in mode func and the skew it allows, run 16 (ns)
+.. list-table:: Worst crossing slack in mode func and the skew it allows, run 20 (layout n), both grades (ns, ``make integration-figures``)
    :header-rows: 1
 
    * - Corner
      - ``clk`` to ``cfg_clk`` hold
      - ``cfg_clk`` to ``clk`` hold
-     - ``clk`` to ``cfg_clk`` setup
-     - ``cfg_clk`` to ``clk`` setup
+     - ``clk`` to ``cfg_clk`` setup, 140 / 160 MHz
+     - ``cfg_clk`` to ``clk`` setup, 140 / 160 MHz
      - ``cfg_clk`` late by at most
      - ``cfg_clk`` early by at most
    * - slow
-     - 0.500
-     - 0.325
-     - 4.264
-     - 3.143
-     - 0.500
-     - 0.325
+     - 0.547
+     - 0.272
+     - 4.512 / 3.619
+     - 2.949 / 2.056
+     - 0.547
+     - 0.272
    * - typ
-     - 0.278
-     - 0.174
-     - 5.363
-     - 4.607
-     - 0.278
-     - 0.174
+     - 0.315
+     - 0.133
+     - 5.469 / 4.576
+     - 4.529 / 3.636
+     - 0.315
+     - 0.133
    * - fast
-     - 0.150
-     - 0.092
-     - 5.952
-     - 5.436
-     - 0.150
-     - 0.092
+     - 0.180
+     - 0.062
+     - 5.994 / 5.101
+     - 5.404 / 4.511
+     - 0.180
+     - 0.062
 
-The chip must deliver each ``cfg_clk`` rising edge to the block's ``cfg_clk`` pin no more than 0.150 ns after and no more than 0.092 ns before the coinciding ``clk`` edge at the ``clk`` pin, with its own OCV counted, and at the slow and typical corners within the wider windows above. In release 1.1 the window was 0.125 ns late and 0.104 ns early, and in release 1.0 0.114 ns late and 0.146 ns early, so a chip built for an earlier release must be checked again for the early side. ECO 1 leaves the window as it is (run 17). In mode shift the hold slacks are the same and setup has more than 36 ns. On run 11 we checked the window at the fast corner by delaying ``cfg_clk`` at its port by the late bound (a source latency on the clock), which took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns, and by advancing it by the early bound, which did the same to the other direction.
+The hold slacks do not depend on the period, and they set the window in both grades. The chip must deliver each ``cfg_clk`` rising edge to the block's ``cfg_clk`` pin no more than 0.180 ns after and no more than 0.062 ns before the coinciding ``clk`` edge at the ``clk`` pin, with its own OCV counted, in either grade. At the slow and typical corners the wider windows above apply. Release 1.2 allowed 0.150 ns late and 0.092 ns early, so the window has moved 30 ps towards late, and a chip built for release 1.2 must be checked again for the early side. Release 1.1 allowed 0.125 ns late and 0.104 ns early, and release 1.0 0.114 ns late and 0.146 ns early. In mode shift the hold slacks are the same and setup has more than 35 ns.
 
-``make pin-window-140`` and ``make pin-window-160`` repeat that check for each speed grade at every corner. Each takes the window of its grade from the integration figures, the worst over the corners in mode func, and times the four crossings again on sign-off's extraction of each corner, once with ``cfg_clk`` delayed at its port by the late bound and once advanced by the early bound. The step prints every slack and a line ``pin_window`` with the grade, both bounds and the worst slack. It fails if a slack falls below -0.001 ns, or if a slack does not move by the shift within 0.001 ns, which would mean that the timer ignored the source latency. ``make pin-window-bad`` moves each bound 0.020 ns past the window in turn and passes only when the check then fails on that side.
+``make pin-window-140`` and ``make pin-window-160`` check the window for each speed grade at every corner. Each takes the window of its grade from the integration figures, the worst over the corners in mode func, and times the four crossings again on sign-off's extraction of each corner, once with ``cfg_clk`` delayed at its port by the late bound and once advanced by the early bound. The step prints every slack and a line ``pin_window`` with the grade, both bounds and the worst slack. It fails if a slack falls below -0.001 ns, or if a slack does not move by the shift within 0.001 ns, which would mean that the timer ignored the source latency. ``make pin-window-bad`` moves each bound 0.020 ns past the window in turn and passes only when the check then fails on that side. On layout n both grades passed::
+
+    pin_window 140 cfg_clk_late 0.180 cfg_clk_early 0.062 worst 0.000 (fast late clk cfg_clk hold) passed
+    pin_window 160 cfg_clk_late 0.180 cfg_clk_early 0.062 worst 0.000 (fast late clk cfg_clk hold) passed
+
+At the fast corner the late bound takes the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns and the early bound the ``cfg_clk`` to ``clk`` hold slack to -0.000 ns as printed, so each bound is used in full. Run 11 was the first layout checked this way, at the fast corner only.
 
 The block's timing models hold no path between its two clocks, so timing the chip with them does not check this window. It must be checked on the chip's clock tree.
 
