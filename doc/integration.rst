@@ -238,7 +238,7 @@ Resets
      - ``cfg_clk``
      - 8 ``clk`` cycles (4 ``cfg_clk`` cycles)
 
-Both resets are active low and asynchronous at the port, and both clocks must run while either is low. Each passes a two-flop synchronizer in its own domain, so the domain enters and leaves reset on its own clock edges, two cycles after the port changes. Inside the block each synchronized reset reaches its registers through a buffer tree whose trunk loads lie within 400 um of their drivers, with a worst recovery slack of +4.53 ns at the slow corner in run 16 (+4.93 ns in run 15, before the trunk repeaters). The path from each reset pin to the first synchronizer stage is bounded at 3.5 ns inside the block, and the chip can drive the pins from any domain.
+Both resets are active low and asynchronous at the port, and both clocks must run while either is low. Each passes a two-flop synchronizer in its own domain, so the domain enters and leaves reset on its own clock edges, two cycles after the port changes. Inside the block each synchronized reset reaches its registers through a buffer tree whose trunk loads lie within 400 um of their drivers. Sign-off's worst recovery slack at the slow corner is +3.58 ns in the 160 MHz grade (run 21) and +4.47 ns in the 140 MHz grade (run 20, layout n), against +4.53 ns in release 1.2 (run 16). The path from each reset pin to the first synchronizer stage is bounded at 3.5 ns inside the block, and the chip can drive the pins from any domain.
 
 Either reset can be asserted alone:
 
@@ -248,59 +248,66 @@ Either reset can be asserted alone:
 
 The full list is in the interface note (KAMPALA-FWC interface, Clocks and resets).
 
-The through bus has no reset, so ``ir_out_data`` keeps following ``ir_in_data`` three ``clk`` cycles later through a reset of either domain or both. After power-up it is unknown for the first three cycles. The testbench compares ``ir_out_data`` with ``ir_in_data`` of three cycles before at every ``clk`` edge, also in its ``reset_core``, ``reset_cfg`` and ``reset_both`` tests, which passed on the RTL, the synthesized netlist and the final netlist in the sign-offs of runs 16 and 17. The own check ``through_bus`` traces all 98 bits through exactly three register stages in the final netlist.
+The through bus has no reset, so ``ir_out_data`` keeps following ``ir_in_data`` three ``clk`` cycles later through a reset of either domain or both. After power-up it is unknown for the first three cycles. The testbench compares ``ir_out_data`` with ``ir_in_data`` of three cycles before at every ``clk`` edge, also in its ``reset_core``, ``reset_cfg`` and ``reset_both`` tests, which passed on the RTL, the synthesized netlist and the final netlist in the 160 MHz sign-off of run 21. The own check ``through_bus`` traces all 98 bits through exactly three register stages in the final netlist of layout n.
 
 Power
 -----
 
 The supplies are VDD and VSS at 1.2 V nominal (1.08 V and 1.32 V at the slow and fast corners). The six SRAMs take VDD on both their periphery and array pins, joined inside the block.
 
-.. list-table:: Power, run 16
+.. list-table:: Power, run 20 (layout n) at 140 MHz and run 21 at 160 MHz
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 140 MHz
+     - 160 MHz
      - Source
    * - Power on the testbench workload, typical corner
-     - 34.90 mW (29.1 mA at 1.2 V), of which 8.00 mW in the clock network and 2.84 mW in the SRAMs
+     - 36.07 mW, of which 9.20 mW in the clock network and 2.84 mW in the SRAMs
+     - 41.22 mW, of which 10.52 mW in the clock network and 3.24 mW in the SRAMs
      - sign-off figure ``power_mw``, mode func
    * - Leakage, slow corner
-     - 57.39 uW, of which 6.53 uW in the SRAMs
+     - 59.34 uW, of which 6.53 uW in the SRAMs
+     - the same
      - ``make integration-figures``
    * - Leakage, typical corner
-     - 12.46 uW, of which 0.99 uW in the SRAMs
+     - 12.85 uW, of which 0.99 uW in the SRAMs
+     - the same
      - ``make integration-figures``
    * - Leakage, fast corner
-     - 28.06 uW, of which 2.35 uW in the SRAMs
+     - 28.80 uW, of which 2.35 uW in the SRAMs
+     - the same
      - ``make integration-figures``
    * - Static drop, VDD
-     - 1.80 mV (0.15%), limit 3%
+     - 2.16 mV (0.18%), limit 3%
+     - 2.47 mV (0.21%), limit 3%
      - sign-off ``ir``
    * - Static drop, VSS
-     - 1.41 mV (0.12%), limit 3%
+     - 1.40 mV (0.12%), limit 3%
+     - 1.60 mV (0.13%), limit 3%
      - sign-off ``ir``
 
-The workload power comes from the activity of the testbench's sustained workload, simulated without cell delays, so glitch power is left out. The leakage figures take the kit's Liberty of each corner with the functional constraints and the default static probability of the power analysis, not the workload's states. At the typical corner sign-off's leakage on the workload's activity is 12.40 uW, of which the spare cells take 0.15 uW. The 56 spare flops run on the free clock and take 0.35 mW of the workload's power. Release 1.1 took 35.03 mW on the workload and leaked 56.49 uW at the slow corner (run 15), and release 1.0 39.94 mW and 59.46 uW (run 11).
+The workload power comes from the activity of the testbench's sustained workload, simulated without cell delays, so glitch power is left out. Each grade's sign-off runs the workload at its own clock. Both spend the same energy on it (10,219 nJ), and the 160 MHz grade spends it in less time, so its power and its drop are higher. The leakage figures take the kit's Liberty of each corner with the functional constraints and the default static probability of the power analysis, not the workload's states. At the typical corner sign-off's leakage on the workload's activity is 12.78 uW in both grades. The 40 spare flops run on the free-running clock, so they draw clock power on the workload. Release 1.2 took 34.90 mW on the workload at 140 MHz and leaked 57.39 uW at the slow corner (run 16), release 1.1 35.03 mW and 56.49 uW (run 15), and release 1.0 39.94 mW and 59.46 uW (run 11).
 
 TopMetal2 grid
 ~~~~~~~~~~~~~~
 
-The block's supply pins are its TopMetal1 straps. They are 4.0 um wide and run the full height of the core, one VDD and one VSS strap every 100.8 um, so a strap of either net stands every 50.4 um. In run 16 the first VSS strap spans x 39.04 to 43.04 um and the first VDD strap x 89.44 to 93.44 um.
+The block's supply pins are its TopMetal1 straps. They are 4.0 um wide and run the full height of the core, one VDD and one VSS strap every 100.8 um, so a strap of either net stands every 50.4 um. In run 20 (layout n), as in run 16, the first VSS strap spans x 39.04 to 43.04 um and the first VDD strap x 89.44 to 93.44 um.
 
-The drop analysis feeds each rail where the chip's TopMetal2 straps are taken to cross the TopMetal1 straps, every 150 um along each strap (160 points a net, at y 86 um and every 150 um above it in run 16), and it takes the supply there as ideal. The chip's TopMetal2 grid must therefore:
+The drop analysis feeds each rail where the chip's TopMetal2 straps are taken to cross the TopMetal1 straps, every 150 um along each strap (160 points a net, at y 86 um and every 150 um above it, the same for both grades), and it takes the supply there as ideal. The chip's TopMetal2 grid must therefore:
 
 - cross the block west to east with a VDD strap and a VSS strap at a pitch of 150 um or closer,
 - join each of them by TopVia2 to every TopMetal1 strap of its own net that it crosses, and
 - bring the supply to those crossings with its own drop, which adds to the block's.
 
-If the chip holds the block to the same 3% per rail, its grid may drop 34.2 mV on VDD and 34.6 mV on VSS to the crossings (run 16).
+If the chip holds the block to the same 3% per rail (36 mV), its grid may drop the rest to the crossings. That is 33.5 mV on VDD and 34.4 mV on VSS in the 160 MHz grade (run 21), and 33.8 mV and 34.6 mV in the 140 MHz grade (run 20, layout n).
 
 Test
 ----
 
 Every flip-flop is a scan flop. The block has eight chains, each with its own ``scan_in`` and ``scan_out`` port, and no chain changes clock.
 
-.. list-table:: Scan chains, run 16 (own check ``scan_shift``)
+.. list-table:: Scan chains, run 20 (layout n), own check ``scan_shift``
    :header-rows: 1
 
    * - Chains
@@ -308,15 +315,15 @@ Every flip-flop is a scan flop. The block has eight chains, each with its own ``
      - Flip-flops in each
    * - 0 to 5
      - ``clk``
-     - 985
+     - 983
    * - 6
      - ``clk``
-     - 980
+     - 978
    * - 7
      - ``cfg_clk``
      - 108
 
-- Shift runs both clock ports at 25 MHz and in phase, with ``scan_en`` and ``test_mode`` at 1 and both resets held high. Sign-off timed shift at +29.22 ns of setup slack and +0.058 ns of hold slack (run 16). The chains hold the 56 spare flops, so they are eight flops longer than in release 1.1, and ECO 1 keeps every chain as it is.
+- Shift runs both clock ports at 25 MHz and in phase, with ``scan_en`` and ``test_mode`` at 1 and both resets held high. Shift has its own clocks, so both grades time it alike. Sign-off timed it at +29.58 ns of setup slack and +0.078 ns of hold slack (run 21, and the same on layout n at 140 MHz in run 20). The chains hold the 40 spare flops.
 - ``test_mode`` at 1 bypasses both reset synchronizers, so the reset ports act directly on the registers.
 - Each ``scan_out`` is driven by the last flip-flop of its chain in every mode, so its value in functional mode means nothing.
 - The SRAMs' built-in self-test ports are tied off inside the block (``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` inputs at 0), and each SRAM's ``A_DLY`` is tied to 1. The SRAMs can only be tested through the functional path.
@@ -325,22 +332,7 @@ Every flip-flop is a scan flop. The block has eight chains, each with its own ``
 ECO 1
 -----
 
-ECO 1 changes the function at two registers and one record bit (the interface note as
-patched in ``eco/eco1``: word 10 bit 9 ``SATURATED``, ``STATUS[5]`` ``SATURATION_SEEN``
-and ``ID`` 0x4657_4302). For the chip it is a new netlist, timing models, parasitics and
-GDS on the same floorplan:
-
-- The abstract is the base's line for line, antenna areas included, so the chip's
-  floorplan, routing over the block and grid stay as they are (``make eco1-views``).
-- Cells, fill, pins and outline are the base's (sign-off's ``frozen`` check of run 17).
-  Metal1 to Metal5 and Via1 to Via4 change, and TopMetal1, its vias and TopMetal2 do not
-  (``make eco1-masks``).
-- The clock latencies move by 1 to 2 ps (``clk`` mean 1.565 against 1.564 ns and
-  ``cfg_clk`` 1.471 against 1.469 ns at slow), so the pin window above holds.
-- Power on the workload rises from 34.904 to 34.910 mW, and the static drop stays at
-  1.80 mV on VDD and 1.41 mV on VSS.
-- The chains and the scan ports are the base's. The two flops of the change are spare
-  flops that were on the chains already.
+ECO 1 changes the function at two registers and one record bit (word 10 bit 9 ``SATURATED``, ``STATUS[5]`` ``SATURATION_SEEN`` and ``ID`` 0x4657_4302, see the interface note). Release 1.2 delivered it as a metal-only change on the spare cells of its base layout, with its own netlist, timing models, parasitics and GDS (``runs/run17_eco1.rst``). Release 2.0 carries it in the RTL, so every view and figure of this note includes it and one set of views serves both grades. A chip that took the ECO 1 views of release 1.2 keeps its floorplan, since the abstract keeps 1.2's outline and pins, but takes the 2.0 views with the constraints of its grade and checks the pin window again.
 
 Not checked
 -----------
@@ -353,4 +345,7 @@ Not checked
 - Scan capture, test patterns and coverage. Only the shift path was simulated.
 - Release of a reset in test mode, where the reset ports act directly and no recovery or removal path was timed.
 - The pin-skew window with the chip's own clock tree. It was derived on the block alone.
-- Crosstalk. Sign-off has no crosstalk check. The layout tool's own estimate flagged the ``clk`` reset trunk in release 1.1, and from release 1.2 no reset or clock net is flagged at any stage, after the trunk drivers were held at their cluster centres and repeaters bound every trunk load to 400 um (``runs/run16_spares.rst``). The worst trunk still couples 199 of its 280 fF, and no figure against the reset pins' noise margin was worked out.
+- Crosstalk. Sign-off has no crosstalk check. The layout tool's own estimate flagged the ``clk`` reset trunk in release 1.1. Release 1.2 held the trunk drivers at their cluster centres and bound every trunk load to 400 um with repeaters, and then no reset or clock net was flagged at any stage (``runs/run16_spares.rst``), though the worst trunk still coupled 199 of its 280 fF. On layout n the estimate flags one net at placement, ``reset0_tree_1``, a leaf net of the ``cfg_clk`` reset tree with eight loads (0.65 of the supply), and none at the later stages. No figure against the reset pins' noise margin was worked out.
+- The obstructions of the 2.0 abstract. The comparison with release 1.2's abstract reports obstructions but does not fail on them, and the obstruction figures above are run 16's.
+- SRAM paths against sign-off. ``scripts/sram_clock_paths.tcl`` reads 0.208 ns less setup slack than sign-off at the slow corner and about 0.03 ns less hold slack, and the difference was not traced.
+- A metal-only change on release 2.0's spare cells. ECO 1 was not replayed on them.
