@@ -32,6 +32,21 @@ proc file_text {path} {
     return $text
 }
 
+# Two Liberty models agree when they differ only in numbers, each within 1% or 0.5 ps,
+# since a session that extracts again rounds some table values the other way.
+proc model_difference {first second} {
+    set number {-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?}
+    if {[regsub -all -- $number $first #] ne [regsub -all -- $number $second #]} {
+        return "its text differs beyond the numbers"
+    }
+    foreach a [regexp -all -inline -- $number $first] b [regexp -all -inline -- $number $second] {
+        if {abs($a - $b) > max(0.0005, 0.01 * max(abs($a), abs($b)))} {
+            return "a value reads $b against $a"
+        }
+    }
+    return ""
+}
+
 proc fail {message} {
     puts "FAIL $message"
     incr ::failures
@@ -261,17 +276,17 @@ if {[string match check_* $step]} {
 
     # One model for every grade
     # No arc of a model depends on the clock period, so one model serves both grades as
-    # long as the model written at the other grade is the same file.
+    # long as the model written at the other grade agrees with it.
     foreach compared $::env(VIEW_MODEL_CHECKS) {
         lassign [split $compared _] compared_corner grade
         if {$compared_corner ne $corner} continue
         set other $views_dir/sessions/$compared/${top}_$corner.lib
         if {![file exists $other]} {
             fail "model $corner: no model written at grade $grade"
-        } elseif {[file_text $other] ne [file_text $views_dir/${top}_$corner.lib]} {
-            fail "model $corner: the model written at grade $grade differs from the delivered one"
+        } elseif {[set difference [model_difference [file_text $views_dir/${top}_$corner.lib] [file_text $other]]] ne ""} {
+            fail "model $corner: the model written at grade $grade differs from the delivered one: $difference"
         } else {
-            puts "check: model $corner is the same at grade $grade"
+            puts "check: model $corner agrees at grade $grade"
         }
     }
 
