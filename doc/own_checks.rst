@@ -134,6 +134,40 @@ passes with that statement. If one does, the script fails, because no measuremen
 clock-path transitions exists among these checks. A limit set through a file outside
 ``constraints/`` is not seen.
 
+Results of release 2.0
+----------------------
+
+Run 21 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone) ran every check on the
+final layout of release 2.0, which both grades share, and each planted fault failed as
+intended (6 of 6).
+
+.. list-table:: Own checks of release 2.0, run 21
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - scan shift
+     - final netlist, ``place.log``
+     - PASS, chains of 983 flops (0 to 5), 978 and 108, each returns the pattern after
+       exactly that many cycles
+   * - xcheck
+     - final netlist and RTL
+     - PASS, 9 outputs known in all 400 cycles in both
+   * - topmetal2
+     - final GDS
+     - PASS, 0 shapes on TopMetal2, 0 TM2.bR violations
+   * - through bus
+     - final netlist and DEF
+     - PASS, 98 of 98 bits, no stage flop outside its window
+   * - clock gating
+     - final netlist
+     - PASS, 82 clock gates, 4,894 of 6,984 flops (70.1%) behind one, 6,984 on a chain;
+       the 40 spare flops are not gated
+   * - clock slew
+     - ``constraints/*.sdc``
+     - PASS, 7 files of both grades, no clock-path limit set
+
 Results of release 1.2
 ----------------------
 

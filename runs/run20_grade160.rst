@@ -21,22 +21,22 @@ Setup is at the slow corner and hold at the fast one. "Flow" is the flow's own f
 report, on its extraction; "sign-off" is sign-off's extraction at 160 MHz where it was
 run. Overflow is the last global route's count of tracks over the adjusted capacity.
 
-===  ================================================  =====  =====  ========  =====  ======
-     Change                                            Setup  Setup  Hold      Util.  Over-
-                                                       flow   sign-                   flow
-                                                              off
-===  ================================================  =====  =====  ========  =====  ======
-a    Release 1.2 flow with the 160 MHz constraints     0.087  0.146  0.063     53.9   423
-b    Spares at 6.25 ns, spare flops on existing        0.095  --     --        53.9   407
+===  ================================================  ======  ======  ======  =====  ======
+     Change                                            Setup   Setup   Hold    Util.  Over-
+                                                       flow    sign-                  flow
+                                                               off
+===  ================================================  ======  ======  ======  =====  ======
+a    Release 1.2 flow with the 160 MHz constraints     0.087   0.146   0.063   53.9   423
+b    Spares at 6.25 ns, spare flops on existing        0.095   --      --      53.9   407
      leaves after the tree, roots within 50 ps
-c    b with the tree builder's skew bounded to 0.1 ns  -0.001 --     --        54.1   --
-e    b, spare flops only on flop leaves, passage       0.091  --     --        53.9   101
-f    e with every pin at its release 1.2 place         0.105  --     --        54.0   1,027
-h    f with routability-driven placement               0.169  0.250  0.072     53.8   5
-i    h, spare flops back on the tree builder's leaves  0.165  0.184  0.065     53.9   4
-k    i with a tree of buf_4 and buf_8                  0.172  0.209  0.074     54.0   1
-n    k with the root balance within 25 ps              0.056  0.166  0.078     53.98  3
-===  ================================================  =====  =====  ========  =====  ======
+c    b with the tree builder's skew bounded to 0.1 ns  -0.001  --      --      54.1   --
+e    b, spare flops only on flop leaves, passage       0.091   --      --      53.9   101
+f    e with every pin at its release 1.2 place         0.105   --      --      54.0   1,027
+h    f with routability-driven placement               0.169   0.250   0.072   53.8   5
+i    h, spare flops back on the tree builder's leaves  0.165   0.184   0.065   53.9   4
+k    i with a tree of buf_4 and buf_8                  0.172   0.209   0.074   54.0   1
+n    k with the root balance within 25 ps              0.056   0.166   0.078   53.98  3
+===  ================================================  ======  ======  ======  =====  ======
 
 Layouts d (e without the passage), g (a
 region adjustment, see ``runs/run20_route_overflow.rst``), j (i with the tree builder's
