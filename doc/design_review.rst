@@ -87,9 +87,12 @@ ECO 1
 -----
 
 The change request of ECO 1 (the ``SATURATED`` bit, ``STATUS.SATURATION_SEEN`` and ID
-version 2) was reviewed against the requirements and the plan before its RTL patch was
-written, by a reader who had no part in the plan. The fixes are in the specification
-patch of ``eco/eco1``. Runs named below are those of the patched testbench.
+version 2) was reviewed against the requirements and the plan alone, before its RTL
+patch was written. The fixes went into the specification patch of release 1.2 (commit
+4290f26) and are part of the specification from release 2.0. Runs named below are those
+of that patched testbench, which is the testbench of release 2.0. In release 2.0 the flag
+registers are ordinary flops of the RTL and sit on chains 0 to 6 (own check
+``scan_shift``, run 21).
 
 .. list-table::
    :header-rows: 1

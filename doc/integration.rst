@@ -5,7 +5,7 @@ KAMPALA-FWC is one hard block, top module ``kampala_fwc``, with its own clock tr
 
 Release 2.0 is one layout signed off in two speed grades, 140 MHz (``clk`` 7.143 ns, ``cfg_clk`` 14.286 ns) and 160 MHz (6.25 ns and 12.5 ns). The grades share the netlist, the GDS, the extraction and the abstract, and differ only in their clock constraints. ECO 1 of release 1.2 is part of the RTL.
 
-Every measured figure below names the run that gave it. Run 20 developed the layout of release 2.0, and its final layout (layout n) is the released one. Run 21 rebuilt that layout from a clean clone and signed it off. Figures taken on the layout itself are given as run 20 (layout n). Sign-off figures of the 160 MHz grade are run 21's, and those of the 140 MHz grade come from sign-off's slack, clocks, power and drop checks on layout n in run 20. Release 1.2 was signed off in run 16 (its base, the layout with spare cells) and run 17 (ECO 1 on that base), release 1.1 in run 15 and release 1.0 in run 11. The outline, the pins and the supply straps are the same in all releases from 1.1 on.
+Every measured figure below names the run that gave it. Run 20 developed the layout of release 2.0, and its final layout (layout n) is the released one. Run 21 rebuilt that layout from a clean clone and signed it off. Figures taken on the layout itself are given as run 20 (layout n). Sign-off figures of both grades are run 21's. For the 140 MHz grade, sign-off's slack, clocks, power and drop checks on layout n in run 20 gave the same figures as run 21. Release 1.2 was signed off in run 16 (its base, the layout with spare cells) and run 17 (ECO 1 on that base), release 1.1 in run 15 and release 1.0 in run 11. The outline, the pins and the supply straps are the same in all releases from 1.1 on.
 
 Outline and placement
 ---------------------
