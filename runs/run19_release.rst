@@ -26,14 +26,14 @@ beside the project's folder, so the lock was compared.
       SIGNOFF PASS kampala_fwc_eco1: 31 passed; not applicable: rebuilt, levels, faults
       own-checks: 7 passed, 0 failed
       own-checks-bad: 6 failed as they should, 0 did not
-      [eqcheck] Verdict: EQUIVALENT (exit 0)
-      [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+      equivalence: EQUIVALENT (exit 0)
+      equivalence: NOT-EQUIVALENT (exit 1)
       eco1-views: the LEF has the base's pins and obstructions; 0 antenna lines differ
       masks changed: Metal1, Metal2, Via1, Via2, Metal3, Via3, Metal4, Via4, Metal5
       PASS mask_diff: the same kit cells in the same places; only routing layers differ
       eco1-checks-bad: the moved cell and the missing pin were found
 
-  The two eqcheck lines are the ECO's netlist against the patched RTL and the planted
+  The two equivalence lines (shortened from the check's log) are the ECO's netlist against the patched RTL and the planted
   fault, which must be found unequal. The extra rules of the kit's DRC were left out, as
   for every release of over 10,000 cells, and density was not checked.
 
