@@ -95,6 +95,10 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 20                                 ECO         +0.06      0         +0.06     n/a       0      54.0%
 20                                 final       +0.06      0         +0.06     3         0      54.0%
 20                                 sign-off    +0.17      0         +0.08     n/a       n/a    54.0%
+21   record of 0137eeb, 160 MHz    sign-off    +0.17      0         +0.08     3         0      54.0%
+21   record of 0137eeb, 140 MHz    sign-off    +1.06      0         +0.08     3         0      54.0%
+22   release of edec80e, 160 MHz   sign-off    +0.17      0         +0.08     3         0      54.0%
+22   release of edec80e, 140 MHz   sign-off    +1.06      0         +0.08     3         0      54.0%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
