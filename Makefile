@@ -154,6 +154,7 @@ include flow/views.mk
 include scripts/checks.mk
 include scripts/integration.mk
 include scripts/classes.mk
+include scripts/power.mk
 
 # SPEED GRADES
 # The 160 MHz grade's design description is written from design.json. The check compares
@@ -209,7 +210,7 @@ $(foreach stage,2_place 3_cts 4_route 4_eco 5_final,$(FLOW_OUT)/$(stage).def): |
 endif
 
 signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad integration-figures-bad \
-	equiv-bad-gate pin-window pin-window-bad skew-paths skew-paths-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes
+	equiv-bad-gate pin-window pin-window-bad skew-paths skew-paths-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes power-breakdown
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early check-floorplan check-floorplan-bad
