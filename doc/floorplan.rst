@@ -334,6 +334,40 @@ clock:
 - Utilization stays at most 54.0% on the same outline (53.3% in release 1.2). If the
   faster grade takes more, the cell classes show where the area went.
 
+Clock gates of release 2.1
+--------------------------
+
+Release 2.1 adds clock gates to the fit lane for power (specification, Power), on the
+same outline, pins, rows and SRAM places. The plan for the layout:
+
+- Gate placement. Each gate is an ordinary cell that the placer puts near the
+  registers it drives, and the tree builder treats it as a sink of the ``clk`` tree and
+  builds a branch below it when it drives more than the fanout limit of 8. No region
+  or fence is added, so the gates and their registers are placed like the rest of the
+  fit lane.
+- Enable timing. A gate sits one level above its registers, so its clock arrives earlier
+  than theirs by about the delay of the branch below it (0.2 to 0.4 ns at slow), and its
+  enable loses that time from the 6.25 ns period. The enables come from the solver's
+  phase register and the lane's state through a few gates, so we expect several
+  nanoseconds of slack on them at 160 MHz. The latch inside the gate closes while
+  ``clk`` is high, so hold on an enable is checked at the rising edge as for a flop,
+  against a clock that arrives early. The flow's 0.05 ns hold margin at fast covers it.
+- Clock roots. The ``clk`` and ``cfg_clk`` ports and the ``cfg_clk`` root delay step stay.
+  Gated branches carry one cell more than free ones, and the tree builder balances them
+  coarsely, so the ``clk`` mean can move. The root delay step measures the means after
+  the tree and picks its cells again, so the two means stay within 25 ps on the estimate
+  and within 50 ps at slow and fast on extraction. The pin window is measured again at
+  both grades, and a narrower side than release 2.0's (0.180 ns late, 0.062 ns early)
+  is written down as open with what a chip built for 2.0 must check.
+- Clock tree. Fewer flops hang on free branches, so the free part of the tree shrinks,
+  and the gated branches stop between jobs. The tree keeps ``sg13g2_buf_4`` and
+  ``sg13g2_buf_8`` only.
+- Spare cells. The 40 clusters, their reach at 6.25 ns and their free-running scan flops
+  stay. Their share of the cell area stays between 0.5% and 1.5%.
+- Area. Each gated group loses its hold multiplexers, which are larger than the gate
+  that replaces them, so the cell area should fall. The cell classes of 2.0 and 2.1 show
+  where it went, and the utilization stays at most 54.0%.
+
 Checks
 ------
 

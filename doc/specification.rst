@@ -211,6 +211,60 @@ Power grid
 
 The static IR drop limit is 3% of the supply on each rail. The block's power pins are its TopMetal1 straps. The chip's TopMetal2 straps are taken to cross them every 150 um, and those crossings are the feed points of the IR-drop analysis. The floorplan note gives the strap pitch and widths that follow.
 
+Power
+-----
+
+The power figure is sign-off's ``power_mw`` at the typical corner, on the final netlist with its extraction, over the workload vector set of the top-level testbench. That workload starts a shot every 4,000 ``clk`` cycles at both grades, which is 35 kHz at 140 MHz and 40 kHz at 160 MHz, so the 160 MHz figure holds at the higher shot rate. Release 2.0 spends 36.07 mW at 140 MHz and 41.22 mW at 160 MHz (run 22). Release 2.1 must spend at most 32.4 mW and 37.0 mW, 10% less, with the same function at every port in every cycle.
+
+Release 2.0's breakdown (``runs/power/release20_140.txt``, ``make power-breakdown``) shows where it goes. Flops on the free-running clock take 13.1 mW at 140 MHz, and the clock tree 9.0 mW. Of the 2,090 flops outside a clock gate, 1,445 belong to the fit lane. They are enable registers of the solver sequence, the job and the result, which reload their own value in more than 95% of the cycles, and free-running operand registers of the solver. The through bus (3.9 mW) must pass new data in every cycle, and the fit pipe's stage gates are already open only when a sample moves (29% of the cycles on the workload).
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group with a load condition and at least eight bits is behind its own clock gate. The gate is the ``fwc_clock_gate`` wrapper around ``sg13g2_slgcp_1`` on ``clk``, and its enable is exactly the load condition that the group had as a hold multiplexer, so the group loads in the same cycles as before. The latch inside the cell takes the enable while ``clk`` is low, so the enable must settle within the cycle before the edge that loads. A group with a choice of data keeps the choice as a multiplexer and is enabled when any of its conditions holds.
+
+Free-running registers of the solver go behind a gate only where the value they would load with the enable low is never read before it is loaded again, or equals the value held. The cycles in which each register is read follow from the solver sequence (fit engine note). Groups under eight bits stay on the free clock, because a gate and its tree branch cost about as much as they save.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Enabled in
+   * - Solver phase register
+     - The cycle of ``solve_start`` and every cycle in which a phase bit is set
+   * - Scale exponents, Hessian entries, cofactors, determinant, numerators and steps
+     - Each in the one solver cycle that writes it (``at[k]``), one gate per cycle
+   * - Multiplier products and mode
+     - Cycles in which an operation issues
+   * - Accumulator
+     - The cycle after an issue
+   * - Operand picks
+     - Cycles in which an operation issues or the previous one is cleared
+   * - Normalized sums and their shift distances
+     - The solver cycles whose values a Hessian entry or the writeback takes in the next cycle
+   * - Divider remainder, quotient and divisor
+     - A start and every step of a division
+   * - Fit parameters (amplitude, position, width, inverse width, limits)
+     - The initial guess and the update cycle of each parameter
+   * - Job registers of the fit lane
+     - Acceptance of a job
+   * - Result registers of the fit lane
+     - The cycle that emits a result
+
+The enables come from flip-flops of the same clock, mostly the solver's phase register, through at most a few gates. No enable is formed from a value that is loaded in the same cycle.
+
+Idle states, scan and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between jobs the solver's phase register is zero and no job or result is pending, so every fit-lane gate is closed and the branch below it stops. In ``shift`` mode ``scan_en`` forces every gate open, so each chain shifts through gated and free flops alike. In ``func`` mode and in capture the gates follow their enables.
+
+An asynchronous reset acts on a gated register without a clock edge, so reset values are reached as before. Every enable above is low once the reset has cleared the phase register and the lane's state, so a gate never opens in reset. Registers without a reset behind a gate start from an unknown value, as they did behind the hold multiplexer, and are loaded before they are read.
+
+SRAM enables
+~~~~~~~~~~~~
+
+Each macro is selected (``A_MEN``) only in the cycles of a read or a write. The read enable ``A_REN`` is ``A_MEN`` without ``A_WEN``, so an idle macro has all three enables low, the state in which its model draws no clock power (release 2.0 held ``A_REN`` high when idle, 0.31 pJ a clock). The macro's read data must hold its last read value across idle cycles with ``A_REN`` low, as it did with ``A_REN`` high, because the waveform buffer takes an analysis read from the macro output in a later cycle while the analysis holds.
+
 RTL freeze
 ----------
 
