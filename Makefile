@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco final check-floorplan check-floorplan-bad early equiv equiv-bad equiv-bad-gate equiv-open-bad power-sources \
+.PHONY: all synth floorplan place cts route eco final check-floorplan check-floorplan-bad early equiv equiv-bad equiv-bad-enable equiv-bad-gate equiv-open-bad power-sources \
 	test signoff signoff-layout ci-flow clean-flow FORCE
 
 BUILD := build/flow
@@ -118,6 +118,15 @@ equiv-bad: $(FLOW_OUT)/2_place.odb
 # Listed miss: the first NAND of the placed netlist turned into a NOR. Since release 2.0 the
 # check ends undecided there (exit code 2) within its budget, so the target passes only on
 # that exit code and says so if the fault is found or missed.
+# A clock gate of the fit solver held open: its registers load in every cycle, where the
+# RTL loads them only in their solver cycle.
+equiv-bad-enable: $(FLOW_OUT)/2_place.odb
+	mkdir -p $(BUILD)/equiv-bad-enable
+	python3 tests/checks/edit_netlist.py gate-open $(FLOW_OUT)/2_place.v $(BUILD)/equiv-bad-enable/broken.v
+	status=0; $(call equivalence,$(BUILD)/equiv-bad-enable/broken.v,$(BUILD)/synth/stages,$(BUILD)/equiv-bad-enable/run) \
+	    > $(BUILD)/equiv-bad-enable/log 2>&1 || status=$$?; \
+	    tail -1 $(BUILD)/equiv-bad-enable/log; test $$status -eq 1
+
 equiv-bad-gate: $(FLOW_OUT)/2_place.odb
 	mkdir -p $(BUILD)/equiv-bad-gate
 	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(FLOW_OUT)/2_place.v > $(BUILD)/equiv-bad-gate/broken.v

@@ -3,7 +3,7 @@ import os
 import re
 import sys
 
-USAGE = "usage: edit_netlist.py break-chain|unknown-output|drop-stage NETLIST OUT"
+USAGE = "usage: edit_netlist.py break-chain|unknown-output|drop-stage|gate-open NETLIST OUT"
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import scan_shift  # noqa: E402
@@ -75,6 +75,14 @@ def main():
             if pin == "D" or scan_shift.BUFFER.match(cells[instance][0]):
                 text = reconnect(text, instance, pin, written(cells[first][1]["Q"][0]))
         print("edit_netlist: %s removed, the next stage reads %s" % (middle, first))
+
+    elif fault == "gate-open":
+        gates = sorted(name for name, (master, _) in cells.items()
+                       if re.match(r"sg13g2_s?lgcp_\d+$", master) and name.startswith("gen_lane[0].u_fit_lane.u_solver."))
+        if not gates:
+            sys.exit("edit_netlist: no clock gate in the fit solver")
+        text = reconnect(text, gates[0], "GATE", "1'b1")
+        print("edit_netlist: %s held open, its registers load in every cycle" % gates[0])
 
     else:
         sys.exit(USAGE)
