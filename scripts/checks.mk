@@ -92,3 +92,28 @@ unit-tests:
 	done; \
 	echo "unit-tests: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# LOCKSTEP AGAINST RELEASE 2.0
+# lockstep-bad plants a one-cycle late enable on one clock gate of the fit pipe. It passes
+# only when the plant applied and every run stopped on a port difference.
+LOCKSTEP_OUT := build/lockstep
+.PHONY: lockstep lockstep-bad
+
+lockstep:
+	BUILD=$(LOCKSTEP_OUT)/good tests/lockstep/run_lockstep.sh
+
+lockstep-bad:
+	mkdir -p $(LOCKSTEP_OUT)/bad
+	python3 tests/lockstep/plant_gate_delay.py $(LOCKSTEP_OUT)/bad
+	if RTL_FILES=$(LOCKSTEP_OUT)/bad/files.f BUILD=$(LOCKSTEP_OUT)/bad/runs tests/lockstep/run_lockstep.sh \
+	    > $(LOCKSTEP_OUT)/bad/lockstep.log 2>&1; then \
+	    echo "lockstep-bad: the lockstep passed on the planted fault"; exit 1; \
+	fi
+	runs=$$(grep -c -E '^[a-z]+ +seed [0-9]+ +(PASS|FAIL) ' $(LOCKSTEP_OUT)/bad/lockstep.log || true); \
+	ports=$$(grep -c -E '^[a-z]+ +seed [0-9]+ +FAIL .*LOCKSTEP FAIL: port ' $(LOCKSTEP_OUT)/bad/lockstep.log || true); \
+	if [ "$$runs" -eq 0 ] || [ "$$ports" -ne "$$runs" ]; then \
+	    echo "lockstep-bad: $$ports of $$runs runs stopped on a port difference, see $(LOCKSTEP_OUT)/bad/lockstep.log"; \
+	    exit 1; \
+	fi; \
+	grep -m 1 'LOCKSTEP FAIL: port ' $(LOCKSTEP_OUT)/bad/lockstep.log; \
+	echo "lockstep-bad: all $$runs runs stopped on a port difference"
