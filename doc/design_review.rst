@@ -193,3 +193,72 @@ grades is the one that the covered-by column names unless it says otherwise.
      - minor
      - The specification gives the figures of both grades, and the drop check runs at each grade's clock. The testbench keeps its 4,000-cycle shot spacing, the shorter one in cycles, since it is locked.
      - Power and drop checks of the 160 MHz sign-off
+
+Power release 2.1
+-----------------
+
+The power plan of release 2.1 (the specification's Power section and the floorplan
+note's section on the clock gates) was reviewed against the specification and the plan
+alone, before the RTL change was merged, with concrete cases worked through it. Five
+serious and five minor findings came out, and each fix went into the text first. Run 23
+is the development record of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - Read block-wide, "every group with a load condition is gated" takes in the output slice. With ``m_axis_tready`` low and a word held, ``rst_n`` low for 8 cycles would leave ``m_axis_tvalid`` high, because the slice's flops take the synchronized reset as a synchronous one and their gate stays closed. Its enable would also come from a port.
+     - serious
+     - The rule covers the fit lane's groups only. Flip-flops with a synchronous reset, port flip-flops and groups whose enable comes from a port are not gated.
+     - Lockstep test, ``rst_n`` alone and both resets in mid-traffic with the sink stalled; the gate table of the specification
+   * - P2
+     - The group table gave no write and read cycles, so it could not be checked against the solver sequence: the inverse width read at cycles 24, 25 and 33 while the divider restarts at 30, the divider's rounding cycle after its last step, the damping one cycle after scaling, and the old width used after its update.
+     - serious
+     - Every gate enable is exactly the load condition that its registers had in release 2.0, so each register loads in the same cycles as before (the inverse has its own register loaded at cycle 23, the divider's enable includes the rounding step). The specification lists every gate with its registers, bits and enable.
+     - Fit-lane unit testbench, lockstep test on every vector set, equivalence of the placed netlist
+   * - P3
+     - Nothing showed that the function stays the same at every port in every cycle. The unit testbench compares fields and cycle counts, and combinational equivalence of 2.1's RTL with its netlist says nothing about 2.0.
+     - serious
+     - A four-state lockstep simulation of 2.0's RTL against 2.1's compares every output port in every cycle, with random register traffic, sink stalls and each reset alone and together. It fails on a planted one-cycle enable delay.
+     - ``make lockstep``, ``make lockstep-bad`` (CI)
+   * - P4
+     - The gated branches can raise the mean ``clk`` latency past the 1.6 ns of the 160 MHz plan and move the root balance, and the plan accepted a narrower pin window as open without a limit, with one window pair for two grades.
+     - serious
+     - The floorplan note restates the limits: slow mean at most 1.6 ns, both means within 50 ps at slow and fast, and a window per grade no narrower than 2.0's on either side. The means count register clock pins, without gates and spare flops.
+     - ``make integration-figures``, ``make clock-arrivals`` and ``make pin-window`` of both grades on the final layout
+   * - P5
+     - Holding ``A_REN`` low on an idle macro is safe only if the macro's read data holds across idle cycles in that state, and the waveform buffer takes an analysis read from the macro output in a later cycle while the analysis holds.
+     - serious
+     - The specification requires the hold and names its reader. The kit's behavioural model was read: its output changes only on a read, so it holds with either value of ``A_REN``. The lockstep test runs both releases on that model.
+     - Lockstep test (analysis holds on every vector set), the locked testbench on the final netlist
+   * - P6
+     - The enable timing argument took only the capturing gate's lead and had hold the wrong way round: an early gate clock helps hold, and the risk is a gate clocked later than its enable's flop.
+     - minor
+     - The floorplan note counts the launching branch too and states the hold case. Sign-off times every gate pin at every corner and both grades.
+     - Sign-off timing of both grades
+   * - P7
+     - "The cycle that emits a result" and "the cycle of ``solve_start``" could be read one cycle off.
+     - minor
+     - The gate table gives each enable as the RTL condition of release 2.0.
+     - Lockstep test, fit-lane unit testbench
+   * - P8
+     - The modes section said every enabled group is gated, the freeze section did not name the 2.1 change, formerly free-running registers are now unknown until their first enable, and the scan-enable tree gains pins.
+     - minor
+     - Each sentence was corrected. The scan-enable tree is built at layout over all loads of ``scan_en``.
+     - Four-state lockstep test (no unknown at a port), scan shift own check
+   * - P9
+     - The power figure's activity source and coverage were not stated, and the 160 MHz workload runs at 40 kHz.
+     - minor
+     - The specification names sign-off's simulation of the final netlist (at least 95% of pins annotated) and the shot rate of each grade.
+     - Sign-off power of both grades, ``make power-breakdown``
+   * - P10
+     - The plan said the tree builder treats a gate as a sink and also builds a branch below it, which leaves open whether gated flops are balanced against free ones.
+     - minor
+     - The floorplan note says the upper tree ends at the gate, a separate branch is built below it, and gated and free branches are balanced coarsely and reported apart.
+     - ``make clock-arrivals``

@@ -341,24 +341,32 @@ Release 2.1 adds clock gates to the fit lane for power (specification, Power), o
 same outline, pins, rows and SRAM places. The plan for the layout:
 
 - Gate placement. Each gate is an ordinary cell that the placer puts near the
-  registers it drives, and the tree builder treats it as a sink of the ``clk`` tree and
-  builds a branch below it when it drives more than the fanout limit of 8. No region
-  or fence is added, so the gates and their registers are placed like the rest of the
-  fit lane.
-- Enable timing. A gate sits one level above its registers, so its clock arrives earlier
-  than theirs by about the delay of the branch below it (0.2 to 0.4 ns at slow), and its
-  enable loses that time from the 6.25 ns period. The enables come from the solver's
-  phase register and the lane's state through a few gates, so we expect several
-  nanoseconds of slack on them at 160 MHz. The latch inside the gate closes while
-  ``clk`` is high, so hold on an enable is checked at the rising edge as for a flop,
-  against a clock that arrives early. The flow's 0.05 ns hold margin at fast covers it.
+  registers it drives. No region or fence is added. The tree builder ends the upper
+  ``clk`` tree at the gate's clock pin and builds a separate branch below the gate for
+  its registers, within the fanout limit of 8. It balances the gated branches against
+  the free ones only coarsely, so the spread of the functional flops is reported with
+  the gated and the free flops apart (``make clock-arrivals``).
+- Enable timing. The enable is launched by a flop that may itself sit below a gate (the
+  solver's phase register does), and captured by the gate's latch, whose clock arrives
+  earlier than its registers' by the branch below it. Setup on an enable therefore
+  loses the launching flop's branch and gate as well as the capturing gate's lead,
+  0.3 to 0.6 ns at slow, from the 6.25 ns period. Hold is the opposite case: an
+  early gate clock helps it, and the risk is a gate clocked later than the flop that
+  launches its enable, with no logic between (the accumulator's enable is the
+  registered issue bit). Sign-off checks both at every corner and both grades, and
+  the flow's 0.05 ns hold margin at fast applies to the gates' pins as to flops.
 - Clock roots. The ``clk`` and ``cfg_clk`` ports and the ``cfg_clk`` root delay step stay.
-  Gated branches carry one cell more than free ones, and the tree builder balances them
-  coarsely, so the ``clk`` mean can move. The root delay step measures the means after
-  the tree and picks its cells again, so the two means stay within 25 ps on the estimate
-  and within 50 ps at slow and fast on extraction. The pin window is measured again at
-  both grades, and a narrower side than release 2.0's (0.180 ns late, 0.062 ns early)
-  is written down as open with what a chip built for 2.0 must check.
+  The limits do not change: the mean ``clk`` latency at slow stays at most 1.6 ns on
+  sign-off's extraction (1.541 ns in release 2.0), the two clocks' means lie within
+  50 ps of each other at slow and at fast, and the ``cfg_clk`` pin window of each grade
+  is no narrower on either side than release 2.0's (0.180 ns late, 0.062 ns early).
+  The means count the clock pins of the registers, gated or not, and leave out the
+  gates' own pins and the spare flops. The root delay step picks its cells after the
+  tree on the estimate at slow, and the integration figures give the means at every
+  corner on extraction. A window side narrower than 2.0's is written down as open,
+  with what a chip built for 2.0 must check.
+- Scan enable. The scan-enable tree is built at layout over every load of ``scan_en``,
+  so the new gates' test-enable pins join it without a change to the flow.
 - Clock tree. Fewer flops hang on free branches, so the free part of the tree shrinks,
   and the gated branches stop between jobs. The tree keeps ``sg13g2_buf_4`` and
   ``sg13g2_buf_8`` only.

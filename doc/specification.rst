@@ -117,7 +117,7 @@ Counters and status live in the ``clk`` domain and are read directly by the ``cf
 
 The minimum length of either reset is 8 ``clk`` cycles. The synchronizer takes 2 cycles of its own clock to assert. For ``cfg_rst_n`` that is up to 2 ``cfg_clk`` cycles (4 ``clk`` cycles), which leaves at least 2 ``cfg_clk`` edges with the domain in reset. One edge clears every reset register of a domain, including the handshake registers of AXI4-Lite and the output slice, because none of them waits on another stage to clear. What each reset alone does at the ports is given in the interface note.
 
-Modes are ``func`` and ``shift``. In ``shift`` both clock ports run at 25 MHz (40 ns), ``scan_en`` is 1 and ``test_mode`` is 1. There are eight scan chains, seven on ``clk`` and one on ``cfg_clk``, so no chain changes clock. Every enabled register group is behind a clock gate wrapper around ``sg13g2_slgcp_1``, whose test enable is ``scan_en``. SRAMs, clock gates and reset synchronizers each have a wrapper module.
+Modes are ``func`` and ``shift``. In ``shift`` both clock ports run at 25 MHz (40 ns), ``scan_en`` is 1 and ``test_mode`` is 1. There are eight scan chains, seven on ``clk`` and one on ``cfg_clk``, so no chain changes clock. Clock gates are wrappers around ``sg13g2_slgcp_1``, whose test enable is ``scan_en``. Which register groups they serve is given under Power. SRAMs, clock gates and reset synchronizers each have a wrapper module.
 
 Budgets
 -------
@@ -214,14 +214,14 @@ The static IR drop limit is 3% of the supply on each rail. The block's power pin
 Power
 -----
 
-The power figure is sign-off's ``power_mw`` at the typical corner, on the final netlist with its extraction, over the workload vector set of the top-level testbench. That workload starts a shot every 4,000 ``clk`` cycles at both grades, which is 35 kHz at 140 MHz and 40 kHz at 160 MHz, so the 160 MHz figure holds at the higher shot rate. Release 2.0 spends 36.07 mW at 140 MHz and 41.22 mW at 160 MHz (run 22). Release 2.1 must spend at most 32.4 mW and 37.0 mW, 10% less, with the same function at every port in every cycle.
+The power figure is sign-off's ``power_mw`` at the typical corner, on the final netlist with its extraction, over the workload vector set of the top-level testbench. Its activity comes from sign-off's own simulation of that workload on the final netlist, which annotates at least 95% of the pins, clock pins behind the gates included, so a closed gate counts. That workload starts a shot every 4,000 ``clk`` cycles at both grades, which is 35 kHz at 140 MHz and 40 kHz at 160 MHz, so the 160 MHz figure holds at the higher shot rate. Release 2.0 spends 36.07 mW at 140 MHz and 41.22 mW at 160 MHz (run 22). Release 2.1 must spend at most 32.4 mW and 37.0 mW, 10% less, with the same function at every port in every cycle.
 
 Release 2.0's breakdown (``runs/power/release20_140.txt``, ``make power-breakdown``) shows where it goes. Flops on the free-running clock take 13.1 mW at 140 MHz, and the clock tree 9.0 mW. Of the 2,090 flops outside a clock gate, 1,445 belong to the fit lane. They are enable registers of the solver sequence, the job and the result, which reload their own value in more than 95% of the cycles, and free-running operand registers of the solver. The through bus (3.9 mW) must pass new data in every cycle, and the fit pipe's stage gates are already open only when a sample moves (29% of the cycles on the workload).
 
 Clock gating
 ~~~~~~~~~~~~
 
-Every register group with a load condition and at least eight bits is behind its own clock gate. The gate is the ``fwc_clock_gate`` wrapper around ``sg13g2_slgcp_1`` on ``clk``, and its enable is exactly the load condition that the group had as a hold multiplexer, so the group loads in the same cycles as before. The latch inside the cell takes the enable while ``clk`` is low, so the enable must settle within the cycle before the edge that loads. A group with a choice of data keeps the choice as a multiplexer and is enabled when any of its conditions holds.
+From release 2.1 every register group of the fit lane with a load condition and at least eight bits is behind its own clock gate, in addition to the gates of release 2.0 in the front end, the fit pipe, the packer, the FIFO and the register file. Flip-flops with a synchronous reset, the flip-flops at the ports and groups whose enable comes from a port stay as they are. The gate is the ``fwc_clock_gate`` wrapper around ``sg13g2_slgcp_1`` on ``clk``, and its enable is exactly the load condition that the group had as a hold multiplexer, so the group loads in the same cycles as before. The latch inside the cell takes the enable while ``clk`` is low, so the enable must settle within the cycle before the edge that loads. A group with a choice of data keeps the choice as a multiplexer and is enabled when any of its conditions holds.
 
 Free-running registers of the solver go behind a gate only where the value they would load with the enable low is never read before it is loaded again, or equals the value held. The cycles in which each register is read follow from the solver sequence (fit engine note). Groups under eight bits stay on the free clock, because a gate and its tree branch cost about as much as they save.
 
@@ -251,14 +251,19 @@ Free-running registers of the solver go behind a gate only where the value they 
    * - Result registers of the fit lane
      - The cycle that emits a result
 
-The enables come from flip-flops of the same clock, mostly the solver's phase register, through at most a few gates. No enable is formed from a value that is loaded in the same cycle.
+The enables come from flip-flops of the same clock, mostly the solver's phase register, through at most a few gates. No enable is formed from a value that is loaded in the same cycle. Sign-off times every gate's enable and test-enable pin for setup and hold, with propagated clocks, at every corner and at both grades, and both must be met with the uncertainty of the constraints.
 
 Idle states, scan and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Between jobs the solver's phase register is zero and no job or result is pending, so every fit-lane gate is closed and the branch below it stops. In ``shift`` mode ``scan_en`` forces every gate open, so each chain shifts through gated and free flops alike. In ``func`` mode and in capture the gates follow their enables.
 
-An asynchronous reset acts on a gated register without a clock edge, so reset values are reached as before. Every enable above is low once the reset has cleared the phase register and the lane's state, so a gate never opens in reset. Registers without a reset behind a gate start from an unknown value, as they did behind the hold multiplexer, and are loaded before they are read.
+An asynchronous reset acts on a gated register without a clock edge, so reset values are reached as before. Every enable above is low once the reset has cleared the phase register and the lane's state, so a gate never opens in reset. Registers without a reset behind a gate start from an unknown value and are loaded before they are read. For an enable register that is as before. A formerly free-running register of the solver was defined a few cycles after reset in release 2.0 and now stays unknown until its first enable, which is before its first read, so no unknown value reaches a port (the four-state lockstep test below shows it).
+
+Function
+~~~~~~~~
+
+The function at the ports must be that of release 2.0 in every cycle. Three checks show it: the locked testbench and the model pass unchanged, a four-state lockstep simulation of release 2.0's RTL against the current RTL compares every output port in every cycle (``tests/lockstep``, random register traffic, ``m_axis_tready`` stalls and each reset alone and together), and the placed netlist is proved equivalent to the RTL, with a planted fault inside the new gating found.
 
 SRAM enables
 ~~~~~~~~~~~~
@@ -287,6 +292,8 @@ The RTL is frozen at commit ebf6324, the first RTL whose layout passed the whole
      - about 45,000 cells
 
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its own run record. One change followed: commit 1b75d89 gives every read of the fit engine and the bank context a defined value, so that the equivalence check proves the netlist without treating x as don't-care. It changes no function and is recorded with run 9. Synthesis of this RTL with ``PARAM_COPIES`` = 2 gives 45,070 cells and 6,942 flops (``runs/cloning.rst``), within the planned size. Release 1.1 keeps this RTL and the outline. Its shared ties and scan flops without Q_N bring the standard cells at the floorplan to 824,095 um2, and the block ends at 52.7% of the core (``doc/floorplan.rst``).
+
+Release 2.1 changes the RTL for power only: the fit lane's register groups go behind clock gates and the SRAMs' read enables follow their memory enables (Power). Its reasons are the lines of release 2.0's power breakdown, and its record is run 23.
 
 ECO 1 is a later functional change on the layout of the release 1.2 base. It adds the ``SATURATED`` bit to word 10 of the window record and ``STATUS.SATURATION_SEEN``, and raises the version in ``ID`` to 2. No other register changes. The change goes in on spare cells, so its two registers (the word-10 write of a saturated window and the flag) run on the free ``clk`` with a hold mux rather than behind a clock gate, and they sit on the scan chains of the spare flops that hold them.
 
