@@ -309,6 +309,7 @@ module fwc_fit_lane #(
   fwc_fit_solver u_solver (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .init_start  (init_start),
     .solve_start (solve_start),
     .peak        (peak_q),

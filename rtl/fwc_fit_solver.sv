@@ -2,6 +2,7 @@
 module fwc_fit_solver (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               init_start,   // first cycle of the initial guess
   input  logic               solve_start,  // solver cycle 0
 
@@ -97,6 +98,29 @@ module fwc_fit_solver (
 
   assign at = {phase, solve_start};
 
+  // CYCLE CLOCKS
+  // Registers loaded in exactly one solver cycle k run on cycle_clk[k].
+  localparam logic [40:0] LOAD_CYCLES = (41'd1 << 0) | (41'd1 << 2) | (41'd1 << 3) | (41'd1 << 4)
+                                      | (41'd1 << 5) | (41'd1 << 6) | (41'd1 << 8) | (41'd1 << 10)
+                                      | (41'd1 << 13) | (41'd1 << 15) | (41'd1 << 17) | (41'd1 << 20)
+                                      | (41'd1 << 23) | (41'd1 << 25) | (41'd1 << 26) | (41'd1 << 27)
+                                      | (41'd1 << 29) | (41'd1 << 32) | (41'd1 << 35) | (41'd1 << 38);
+
+  logic [40:0] cycle_clk;
+
+  for (genvar cycle = 0; cycle <= 40; cycle++) begin : g_cycle
+    if (LOAD_CYCLES[cycle]) begin : g_gate
+      fwc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (at[cycle]),
+        .scan_en   (scan_en),
+        .gated_clk (cycle_clk[cycle])
+      );
+    end else begin : g_unused
+      assign cycle_clk[cycle] = 1'b0;
+    end
+  end
+
   // SCALE EXPONENTS (CYCLE 0)
   logic signed [5:0] next_c_a;
   logic signed [5:0] next_c_m;
@@ -113,14 +137,12 @@ module fwc_fit_solver (
   assign next_c_s = scale_exponent(acc_ss);
   assign next_c_r = scale_exponent(acc_rr);
 
-  always_ff @(posedge clk) begin
-    if (at[0]) begin
-      c_a         <= next_c_a;
-      c_m         <= next_c_m;
-      c_s         <= next_c_s;
-      c_r         <= next_c_r;
-      width_start <= width;
-    end
+  always_ff @(posedge cycle_clk[0]) begin
+    c_a         <= next_c_a;
+    c_m         <= next_c_m;
+    c_s         <= next_c_s;
+    c_r         <= next_c_r;
+    width_start <= width;
   end
 
   // NORMALIZED SYSTEM (CYCLES 1-6)
@@ -231,25 +253,28 @@ module fwc_fit_solver (
   logic signed [23:0] h_g2;
   logic signed [23:0] h_g3;
 
-  always_ff @(posedge clk) begin
-    if (at[2]) begin
-      h_d <= damped;
-      h_e <= normal_value_q[1];
-    end
-    if (at[3]) begin
-      h_f <= damped;
-      h_c <= normal_value_q[1];
-    end
-    if (at[4]) begin
-      h_a <= damped;
-      h_b <= normal_value_q[1];
-    end
-    if (at[5]) begin
-      h_g1 <= damped;
-      h_g2 <= normal_value_q[1];
-    end
-    if (at[6])
-      h_g3 <= damped;
+  always_ff @(posedge cycle_clk[2]) begin
+    h_d <= damped;
+    h_e <= normal_value_q[1];
+  end
+
+  always_ff @(posedge cycle_clk[3]) begin
+    h_f <= damped;
+    h_c <= normal_value_q[1];
+  end
+
+  always_ff @(posedge cycle_clk[4]) begin
+    h_a <= damped;
+    h_b <= normal_value_q[1];
+  end
+
+  always_ff @(posedge cycle_clk[5]) begin
+    h_g1 <= damped;
+    h_g2 <= normal_value_q[1];
+  end
+
+  always_ff @(posedge cycle_clk[6]) begin
+    h_g3 <= damped;
   end
 
   // MULTIPLY-ACCUMULATE SCHEDULE
@@ -464,36 +489,20 @@ module fwc_fit_solver (
     .result       (writeback_value)
   );
 
-  always_ff @(posedge clk) begin
-    if (at[6])
-      cof_11 <= writeback_value;
-    if (at[8])
-      cof_12 <= writeback_value;
-    if (at[10])
-      cof_13 <= writeback_value;
-    if (at[15])
-      cof_33 <= writeback_value;
-    if (at[17])
-      cof_23 <= writeback_value;
-    if (at[20])
-      num_1 <= writeback_value;
-    if (at[23])
-      num_3 <= writeback_value;
-    if (at[25])
-      cof_22 <= writeback_value;
-    if (at[26])
-      step_z3 <= writeback_value;
-    if (at[27])
-      delta_amplitude <= writeback_value;
-    if (at[29])
-      delta_width <= writeback_value;
-    if (at[32])
-      num_2 <= writeback_value;
-    if (at[35])
-      step_z2 <= writeback_value;
-    if (at[38])
-      delta_position <= writeback_value;
-  end
+  always_ff @(posedge cycle_clk[6])  cof_11          <= writeback_value;
+  always_ff @(posedge cycle_clk[8])  cof_12          <= writeback_value;
+  always_ff @(posedge cycle_clk[10]) cof_13          <= writeback_value;
+  always_ff @(posedge cycle_clk[15]) cof_33          <= writeback_value;
+  always_ff @(posedge cycle_clk[17]) cof_23          <= writeback_value;
+  always_ff @(posedge cycle_clk[20]) num_1           <= writeback_value;
+  always_ff @(posedge cycle_clk[23]) num_3           <= writeback_value;
+  always_ff @(posedge cycle_clk[25]) cof_22          <= writeback_value;
+  always_ff @(posedge cycle_clk[26]) step_z3         <= writeback_value;
+  always_ff @(posedge cycle_clk[27]) delta_amplitude <= writeback_value;
+  always_ff @(posedge cycle_clk[29]) delta_width     <= writeback_value;
+  always_ff @(posedge cycle_clk[32]) num_2           <= writeback_value;
+  always_ff @(posedge cycle_clk[35]) step_z2         <= writeback_value;
+  always_ff @(posedge cycle_clk[38]) delta_position  <= writeback_value;
 
   // DETERMINANT (CYCLE 13)
   // The leading one is shifted to bit 48 in six steps, which also count the
@@ -521,11 +530,9 @@ module fwc_fit_solver (
     det_mantissa = mantissa_sum[24] ? 24'hffffff : mantissa_sum[23:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (at[13]) begin
-      det_q    <= mac_accumulator;
-      det_lead <= 6'd48 - lead_shift;
-    end
+  always_ff @(posedge cycle_clk[13]) begin
+    det_q    <= mac_accumulator;
+    det_lead <= 6'd48 - lead_shift;
   end
 
   // PIVOT FLOOR
@@ -633,25 +640,79 @@ module fwc_fit_solver (
       width_next = width_sum[15:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (init_start) begin
-      amplitude_q  <= amplitude_first;
-      position_q   <= {peak_pos, 10'd0};
-      width_q      <= width_first;
-      width_low_q  <= width_low;
-      width_high_q <= width_high;
-    end else begin
-      if (at[28] && !skip_q)
-        amplitude_q <= amplitude_next;
-      if (at[30])
-        width_q <= width_next;
-      if (at[39] && !skip_q)
-        position_q <= position_next;
-    end
-    if (at[23])
-      inverse <= divide_quotient;
-    else if (divide_done)
-      inv_width_q <= divide_quotient[15:0];
+  logic init_clk;
+  logic amplitude_clk;
+  logic width_clk;
+  logic position_clk;
+  logic inv_width_clk;
+
+  fwc_clock_gate u_init_gate (
+    .clk       (clk),
+    .enable    (init_start),
+    .scan_en   (scan_en),
+    .gated_clk (init_clk)
+  );
+
+  fwc_clock_gate u_amplitude_gate (
+    .clk       (clk),
+    .enable    (init_start || (at[28] && !skip_q)),
+    .scan_en   (scan_en),
+    .gated_clk (amplitude_clk)
+  );
+
+  fwc_clock_gate u_width_gate (
+    .clk       (clk),
+    .enable    (init_start || at[30]),
+    .scan_en   (scan_en),
+    .gated_clk (width_clk)
+  );
+
+  fwc_clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (init_start || (at[39] && !skip_q)),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  fwc_clock_gate u_inv_width_gate (
+    .clk       (clk),
+    .enable    (divide_done && !at[23]),
+    .scan_en   (scan_en),
+    .gated_clk (inv_width_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
+    width_low_q  <= width_low;
+    width_high_q <= width_high;
+  end
+
+  always_ff @(posedge amplitude_clk) begin
+    if (init_start)
+      amplitude_q <= amplitude_first;
+    else
+      amplitude_q <= amplitude_next;
+  end
+
+  always_ff @(posedge width_clk) begin
+    if (init_start)
+      width_q <= width_first;
+    else
+      width_q <= width_next;
+  end
+
+  always_ff @(posedge position_clk) begin
+    if (init_start)
+      position_q <= {peak_pos, 10'd0};
+    else
+      position_q <= position_next;
+  end
+
+  always_ff @(posedge cycle_clk[23]) begin
+    inverse <= divide_quotient;
+  end
+
+  always_ff @(posedge inv_width_clk) begin
+    inv_width_q <= divide_quotient[15:0];
   end
 
   assign amplitude = amplitude_q;
