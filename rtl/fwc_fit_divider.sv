@@ -2,6 +2,7 @@
 module fwc_fit_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [23:0] start_remainder,  // below divisor and below divisor * 3 / 4
   input  logic [23:0] divisor,
@@ -72,17 +73,47 @@ module fwc_fit_divider (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic divisor_clk;
+  logic step_clk;
+  logic triple_clk;
+
+  fwc_clock_gate u_divisor_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (divisor_clk)
+  );
+
+  fwc_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (start || count != 4'd0),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  fwc_clock_gate u_triple_gate (
+    .clk       (clk),
+    .enable    (first),
+    .scan_en   (scan_en),
+    .gated_clk (triple_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divisor_q <= divisor;
+  end
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       remainder <= {2'b00, start_remainder};
       partial   <= '0;
-      divisor_q <= divisor;
-    end else if (count != 4'd0) begin
+    end else begin
       remainder <= next_remainder;
       partial   <= {partial[15:0], digit};
     end
-    if (first)
-      divisor_3 <= divisor_1 + divisor_2;
+  end
+
+  always_ff @(posedge triple_clk) begin
+    divisor_3 <= divisor_1 + divisor_2;
   end
 
   // ROUNDING

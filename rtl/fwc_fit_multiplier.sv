@@ -1,6 +1,7 @@
 // Shared 24x24 multiply-accumulate unit of the fit solver, two stages.
 module fwc_fit_multiplier (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               issue,
   input  logic [1:0]         mode,        // 0 load, 1 add, 2 subtract, 3 load negated
   input  logic signed [23:0] operand_x,
@@ -26,15 +27,22 @@ module fwc_fit_multiplier (
 
   assign product = 50'(product_low) + (50'(product_high) <<< 12);
 
-  always_ff @(posedge clk) begin
-    if (issue_q) begin
-      case (mode_q)
-        2'd1:    accumulator <= accumulator + product;
-        2'd2:    accumulator <= accumulator - product;
-        2'd3:    accumulator <= -product;
-        default: accumulator <= product;
-      endcase
-    end
+  logic accumulate_clk;
+
+  fwc_clock_gate u_accumulate_gate (
+    .clk       (clk),
+    .enable    (issue_q),
+    .scan_en   (scan_en),
+    .gated_clk (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    case (mode_q)
+      2'd1:    accumulator <= accumulator + product;
+      2'd2:    accumulator <= accumulator - product;
+      2'd3:    accumulator <= -product;
+      default: accumulator <= product;
+    endcase
   end
 
 endmodule

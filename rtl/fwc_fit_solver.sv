@@ -445,6 +445,7 @@ module fwc_fit_solver (
 
   fwc_fit_multiplier u_multiplier (
     .clk         (clk),
+    .scan_en     (scan_en),
     .issue       (mac_issue),
     .mode        (mac_mode),
     .operand_x   (mac_x),
@@ -736,6 +737,7 @@ module fwc_fit_solver (
   fwc_fit_divider u_divider (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (divide_start),
     .start_remainder (divide_remainder),
     .divisor         (divide_divisor),
