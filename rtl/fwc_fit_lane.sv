@@ -63,21 +63,28 @@ module fwc_fit_lane #(
 
   logic accept;
 
+  logic job_clk;
+
   assign accept = job_valid && job_ready;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      bank_q        <= job_bank;
-      word_base_q   <= job_start[10:2];
-      word_offset_q <= job_start[1:0];
-      peak_q        <= job_peak;
-      peak_pos_q    <= job_peak_pos;
-      mean_q        <= job_mean;
-      sigma_init_q  <= job_sigma_init;
-      sigma_min_q   <= job_sigma_min;
-      sigma_max_q   <= job_sigma_max;
-      damping_q     <= job_damping;
-    end
+  fwc_clock_gate u_job_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    bank_q        <= job_bank;
+    word_base_q   <= job_start[10:2];
+    word_offset_q <= job_start[1:0];
+    peak_q        <= job_peak;
+    peak_pos_q    <= job_peak_pos;
+    mean_q        <= job_mean;
+    sigma_init_q  <= job_sigma_init;
+    sigma_min_q   <= job_sigma_min;
+    sigma_max_q   <= job_sigma_max;
+    damping_q     <= job_damping;
   end
 
   // SEQUENCER
@@ -113,12 +120,29 @@ module fwc_fit_lane #(
   assign emit = (job_cycle >= RESULT_CYCLE)
              && (state == FINISH || (state == SOLVE && phase == SOLVE_LAST && last_iteration));
 
+  logic cycle_clk;
+
+  fwc_clock_gate u_cycle_gate (
+    .clk       (clk),
+    .enable    (accept || state != IDLE),
+    .scan_en   (scan_en),
+    .gated_clk (cycle_clk)
+  );
+
+  always_ff @(posedge cycle_clk or negedge rst_n) begin
+    if (!rst_n)
+      job_cycle <= '0;
+    else if (state == IDLE)
+      job_cycle <= 16'd1;
+    else
+      job_cycle <= job_cycle + 16'd1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       phase       <= '0;
       iteration   <= '0;
-      job_cycle   <= '0;
       init_start  <= 1'b0;
       solve_start <= 1'b0;
       copy_load   <= 1'b0;
@@ -128,15 +152,12 @@ module fwc_fit_lane #(
       init_start  <= accept;
       solve_start <= (state == PASS && phase == PASS_LAST);
       copy_load   <= launch;
-      if (state != IDLE)
-        job_cycle <= job_cycle + 16'd1;
       case (state)
         IDLE: begin
           if (accept) begin
             state     <= INIT;
             phase     <= '0;
             iteration <= '0;
-            job_cycle <= 16'd1;
             skip_mask <= '0;
             job_ready <= 1'b0;
           end
@@ -215,14 +236,26 @@ module fwc_fit_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic request_clk;
+
+  fwc_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (launch || request),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (launch) begin
       rd_word      <= word_base_q;
       request_slot <= 1'b0;
-    end else if (request) begin
+    end else begin
       rd_word      <= word_base_q + 9'(next_word);
       request_slot <= next_word[0];
     end
+  end
+
+  always_ff @(posedge clk) begin
     rd_bank    <= bank_q;
     rd_slot_d1 <= request_slot;
     buf_slot   <= rd_slot_d1;
@@ -342,34 +375,61 @@ module fwc_fit_lane #(
   logic [7:0] latency_count;
   logic [7:0] latency_q;
 
+  logic latency_count_clk;
+  logic latency_clk;
+
+  fwc_clock_gate u_latency_count_gate (
+    .clk       (clk),
+    .enable    (accept || (latency_state == 2'd0 && rd_valid)
+                || (latency_state == 2'd1 && !acc_update && latency_count != 8'hff)),
+    .scan_en   (scan_en),
+    .gated_clk (latency_count_clk)
+  );
+
+  fwc_clock_gate u_latency_gate (
+    .clk       (clk),
+    .enable    (!accept && latency_state == 2'd1 && acc_update),
+    .scan_en   (scan_en),
+    .gated_clk (latency_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       latency_state <= '0;
-      latency_count <= '0;
-      latency_q     <= '0;
     end else if (accept) begin
       latency_state <= 2'd0;
-      latency_count <= '0;
     end else begin
       case (latency_state)
         2'd0: begin
-          if (rd_valid) begin
+          if (rd_valid)
             latency_state <= 2'd1;
-            latency_count <= 8'd2;
-          end
         end
         2'd1: begin
-          if (acc_update) begin
+          if (acc_update)
             latency_state <= 2'd2;
-            latency_q     <= latency_count;
-          end else if (latency_count != 8'hff) begin
-            latency_count <= latency_count + 8'd1;
-          end
         end
         default: begin
         end
       endcase
     end
+  end
+
+  always_ff @(posedge latency_count_clk or negedge rst_n) begin
+    if (!rst_n)
+      latency_count <= '0;
+    else if (accept)
+      latency_count <= '0;
+    else if (latency_state == 2'd0)
+      latency_count <= 8'd2;
+    else
+      latency_count <= latency_count + 8'd1;
+  end
+
+  always_ff @(posedge latency_clk or negedge rst_n) begin
+    if (!rst_n)
+      latency_q <= '0;
+    else
+      latency_q <= latency_count;
   end
 
   // RESULT
@@ -380,16 +440,23 @@ module fwc_fit_lane #(
       res_valid <= emit;
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      res_amplitude <= amplitude;
-      res_position  <= position;
-      res_width     <= width;
-      res_residual  <= acc_rr;
-      res_skipped   <= skip_mask;
-      res_cycles    <= job_cycle + 16'd1;
-      res_latency   <= latency_q;
-    end
+  logic result_clk;
+
+  fwc_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (emit),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    res_amplitude <= amplitude;
+    res_position  <= position;
+    res_width     <= width;
+    res_residual  <= acc_rr;
+    res_skipped   <= skip_mask;
+    res_cycles    <= job_cycle + 16'd1;
+    res_latency   <= latency_q;
   end
 
 endmodule
