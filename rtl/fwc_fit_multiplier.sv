@@ -14,9 +14,21 @@ module fwc_fit_multiplier (
   logic signed [35:0] product_high;
   logic [1:0]         mode_q;
   logic               issue_q;
+  logic               product_clk;
+
+  // Stage 2 reads these only with issue_q set, so they load only on an issue.
+  fwc_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
 
   always_ff @(posedge clk) begin
-    issue_q      <= issue;
+    issue_q <= issue;
+  end
+
+  always_ff @(posedge product_clk) begin
     mode_q       <= mode;
     product_low  <= operand_x * $signed({1'b0, operand_y[11:0]});
     product_high <= operand_x * $signed(operand_y[23:12]);

@@ -88,8 +88,17 @@ module fwc_fit_solver (
   // SEQUENCE
   logic [40:1] phase;
   logic [40:0] at;
+  logic        phase_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A shift of zeros keeps zeros, so the clock stops while no solve is under way.
+  fwc_clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (solve_start || phase != '0),
+    .scan_en   (scan_en),
+    .gated_clk (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n)
       phase <= '0;
     else
@@ -100,11 +109,12 @@ module fwc_fit_solver (
 
   // CYCLE CLOCKS
   // Registers loaded in exactly one solver cycle k run on cycle_clk[k].
-  localparam logic [40:0] LOAD_CYCLES = (41'd1 << 0) | (41'd1 << 2) | (41'd1 << 3) | (41'd1 << 4)
-                                      | (41'd1 << 5) | (41'd1 << 6) | (41'd1 << 8) | (41'd1 << 10)
-                                      | (41'd1 << 13) | (41'd1 << 15) | (41'd1 << 17) | (41'd1 << 20)
-                                      | (41'd1 << 23) | (41'd1 << 25) | (41'd1 << 26) | (41'd1 << 27)
-                                      | (41'd1 << 29) | (41'd1 << 32) | (41'd1 << 35) | (41'd1 << 38);
+  localparam logic [40:0] WRITEBACK_CYCLES = (41'd1 << 6) | (41'd1 << 8) | (41'd1 << 10) | (41'd1 << 15)
+                                           | (41'd1 << 17) | (41'd1 << 20) | (41'd1 << 23) | (41'd1 << 25)
+                                           | (41'd1 << 26) | (41'd1 << 27) | (41'd1 << 29) | (41'd1 << 32)
+                                           | (41'd1 << 35) | (41'd1 << 38);
+  localparam logic [40:0] LOAD_CYCLES = WRITEBACK_CYCLES | (41'd1 << 0) | (41'd1 << 2) | (41'd1 << 3)
+                                      | (41'd1 << 4) | (41'd1 << 5) | (41'd1 << 13);
 
   logic [40:0] cycle_clk;
 
@@ -185,7 +195,26 @@ module fwc_fit_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic normal_distance_clk;
+  logic normal_value_clk;
+
+  // Read only through normal_value, whose register loads in cycles 1 to 5.
+  fwc_clock_gate u_normal_distance_gate (
+    .clk       (clk),
+    .enable    (at[4:0] != '0),
+    .scan_en   (scan_en),
+    .gated_clk (normal_distance_clk)
+  );
+
+  // Read only by the Hessian registers in cycles 2 to 6.
+  fwc_clock_gate u_normal_value_gate (
+    .clk       (clk),
+    .enable    (at[5:1] != '0),
+    .scan_en   (scan_en),
+    .gated_clk (normal_value_clk)
+  );
+
+  always_ff @(posedge normal_distance_clk) begin
     for (int unit = 0; unit < 2; unit++)
       {normal_far[unit], normal_distance[unit]} <= round_distance(next_shift[unit], SUM_WIDTH);
   end
@@ -230,12 +259,12 @@ module fwc_fit_solver (
       .result       (normal_value[unit])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge normal_value_clk) begin
       normal_value_q[unit] <= normal_value[unit];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge normal_value_clk) begin
     normal_diagonal_q <= at[1] || at[2] || at[3];
   end
 
@@ -365,8 +394,17 @@ module fwc_fit_solver (
   logic [Y_COUNT-1:0] y_pick;
   logic [1:0]         mac_mode;
   logic               mac_issue;
+  logic               pick_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Without an issue now or before, every field loads zero over zero.
+  fwc_clock_gate u_pick_gate (
+    .clk       (clk),
+    .enable    (next_op[10] || mac_issue),
+    .scan_en   (scan_en),
+    .gated_clk (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk or negedge rst_n) begin
     if (!rst_n) begin
       x_pick    <= '0;
       y_pick    <= '0;
@@ -475,7 +513,17 @@ module fwc_fit_solver (
       next_writeback_shift = 18 - int'(c_r) + int'(c_m);
   end
 
-  always_ff @(posedge clk) begin
+  logic writeback_distance_clk;
+
+  // Read only through writeback_value, by the writeback registers one cycle later.
+  fwc_clock_gate u_writeback_distance_gate (
+    .clk       (clk),
+    .enable    ((at & (WRITEBACK_CYCLES >> 1)) != '0),
+    .scan_en   (scan_en),
+    .gated_clk (writeback_distance_clk)
+  );
+
+  always_ff @(posedge writeback_distance_clk) begin
     {writeback_far, writeback_distance} <= round_distance(next_writeback_shift, ACC_WIDTH);
   end
 
