@@ -90,10 +90,10 @@ module fwc_fit_solver (
   logic [40:0] at;
   logic        phase_clk;
 
-  // A shift of zeros keeps zeros, so the clock stops while no solve is under way.
+  // A shift of zeros keeps zeros in bits 1 to 39, and bit 40 has no reader.
   fwc_clock_gate u_phase_gate (
     .clk       (clk),
-    .enable    (solve_start || phase != '0),
+    .enable    (solve_start || phase[39:1] != '0),
     .scan_en   (scan_en),
     .gated_clk (phase_clk)
   );
