@@ -225,31 +225,138 @@ From release 2.1 every register group of the fit lane with a load condition and 
 
 Free-running registers of the solver go behind a gate only where the value they would load with the enable low is never read before it is loaded again, or equals the value held. The cycles in which each register is read follow from the solver sequence (fit engine note). Groups under eight bits stay on the free clock, because a gate and its tree branch cost about as much as they save.
 
+The gates below are those of release 2.1, all in ``gen_lane[0].u_fit_lane`` (41 gates, 1,382 flops). Each enable is the load condition of release 2.0, so every register loads in the same cycles as before. Where two registers load in the same solver cycle they share a gate. The free-running registers named in the table are loaded with the enable low only with values that no reader takes before the next load (the argument stands at each gate in the RTL).
+
 .. list-table::
    :header-rows: 1
+   :widths: 34 26 32 8
 
-   * - Group
-     - Enabled in
-   * - Solver phase register
-     - The cycle of ``solve_start`` and every cycle in which a phase bit is set
-   * - Scale exponents, Hessian entries, cofactors, determinant, numerators and steps
-     - Each in the one solver cycle that writes it (``at[k]``), one gate per cycle
-   * - Multiplier products and mode
-     - Cycles in which an operation issues
-   * - Accumulator
-     - The cycle after an issue
-   * - Operand picks
-     - Cycles in which an operation issues or the previous one is cleared
-   * - Normalized sums and their shift distances
-     - The solver cycles whose values a Hessian entry or the writeback takes in the next cycle
-   * - Divider remainder, quotient and divisor
-     - A start and every step of a division
-   * - Fit parameters (amplitude, position, width, inverse width, limits)
-     - The initial guess and the update cycle of each parameter
-   * - Job registers of the fit lane
-     - Acceptance of a job
-   * - Result registers of the fit lane
-     - The cycle that emits a result
+   * - Gate
+     - Enable
+     - Registers
+     - Bits
+   * - ``u_solver.g_cycle[0]``
+     - ``at[0]`` (``solve_start``)
+     - ``c_a``, ``c_m``, ``c_s``, ``c_r``, ``width_start``
+     - 40
+   * - ``u_solver.g_cycle[2]``
+     - ``at[2]``
+     - ``h_d``, ``h_e``
+     - 48
+   * - ``u_solver.g_cycle[3]``
+     - ``at[3]``
+     - ``h_f``, ``h_c``
+     - 48
+   * - ``u_solver.g_cycle[4]``
+     - ``at[4]``
+     - ``h_a``, ``h_b``
+     - 48
+   * - ``u_solver.g_cycle[5]``
+     - ``at[5]``
+     - ``h_g1``, ``h_g2``
+     - 48
+   * - ``u_solver.g_cycle[6]``
+     - ``at[6]``
+     - ``h_g3``, ``cof_11``
+     - 48
+   * - ``u_solver.g_cycle[13]``
+     - ``at[13]``
+     - ``det_q``, ``det_lead``
+     - 56
+   * - ``u_solver.g_cycle[23]``
+     - ``at[23]``
+     - ``num_3``, ``inverse``
+     - 42
+   * - ``u_solver.g_cycle[k]``, k = 8, 10, 15, 17, 20, 25, 26, 27, 29, 32, 35, 38
+     - ``at[k]``
+     - ``cof_12``, ``cof_13``, ``cof_33``, ``cof_23``, ``num_1``, ``cof_22``, ``step_z3``, ``delta_amplitude``, ``delta_width``, ``num_2``, ``step_z2``, ``delta_position`` in that order
+     - 24 each
+   * - ``u_solver.u_init_gate``
+     - ``init_start``
+     - ``width_low_q``, ``width_high_q``
+     - 32
+   * - ``u_solver.u_amplitude_gate``
+     - ``init_start``, or ``at[28]`` without ``skip_q``
+     - ``amplitude_q``
+     - 16
+   * - ``u_solver.u_width_gate``
+     - ``init_start`` or ``at[30]``
+     - ``width_q``
+     - 16
+   * - ``u_solver.u_position_gate``
+     - ``init_start``, or ``at[39]`` without ``skip_q``
+     - ``position_q``
+     - 16
+   * - ``u_solver.u_inv_width_gate``
+     - ``divide_done`` without ``at[23]``
+     - ``inv_width_q``
+     - 16
+   * - ``u_solver.u_divider.u_divisor_gate``
+     - ``start``
+     - ``divisor_q``
+     - 24
+   * - ``u_solver.u_divider.u_step_gate``
+     - ``start``, or ``count`` not zero
+     - ``remainder``, ``partial``
+     - 44
+   * - ``u_solver.u_divider.u_triple_gate``
+     - ``first``
+     - ``divisor_3``
+     - 26
+   * - ``u_solver.u_multiplier.u_accumulate_gate``
+     - ``issue_q``
+     - ``accumulator``
+     - 50
+   * - ``u_solver.u_multiplier.u_product_gate`` (free-running before)
+     - ``issue``
+     - ``product_low``, ``product_high``, ``mode_q``
+     - 75
+   * - ``u_solver.u_phase_gate`` (free-running before)
+     - ``solve_start`` or any of ``phase[39:1]``
+     - ``phase``
+     - 40
+   * - ``u_solver.u_normal_distance_gate`` (free-running before)
+     - ``at[0]`` to ``at[4]``
+     - ``normal_distance``, ``normal_far``
+     - 18
+   * - ``u_solver.u_normal_value_gate`` (free-running before)
+     - ``at[1]`` to ``at[5]``
+     - ``normal_value_q``, ``normal_diagonal_q``
+     - 49
+   * - ``u_solver.u_writeback_distance_gate`` (free-running before)
+     - the cycle before each of the 14 writeback cycles
+     - ``writeback_distance``, ``writeback_far``
+     - 9
+   * - ``u_solver.u_pick_gate`` (free-running before)
+     - an operation issues next, or ``mac_issue``
+     - ``x_pick``, ``y_pick``, ``mac_mode``, ``mac_issue``
+     - 32
+   * - ``u_job_gate``
+     - ``accept``
+     - ``bank_q``, ``word_base_q``, ``word_offset_q``, ``peak_q``, ``peak_pos_q``, ``mean_q``, ``sigma_init_q``, ``sigma_min_q``, ``sigma_max_q``, ``damping_q``
+     - 98
+   * - ``u_cycle_gate``
+     - ``accept``, or ``state`` not idle
+     - ``job_cycle``
+     - 16
+   * - ``u_request_gate``
+     - ``launch`` or ``request``
+     - ``rd_word``, ``request_slot``
+     - 10
+   * - ``u_latency_count_gate``
+     - ``accept``, or the count's own load conditions of release 2.0
+     - ``latency_count``
+     - 8
+   * - ``u_latency_gate``
+     - ``acc_update`` in latency state 1 without ``accept``
+     - ``latency_q``
+     - 8
+   * - ``u_result_gate``
+     - ``emit``
+     - ``res_amplitude``, ``res_position``, ``res_width``, ``res_residual``, ``res_skipped``, ``res_cycles``, ``res_latency``
+     - 114
+
+Registers under eight bits stay on the free clock (``issue_q``, ``skip_q``, the divider's count flags, the lane's phase, iteration and skip mask, and its slot registers), as do the lane's stage-2 operand registers (``s02_*``), which load in every cycle of a pass.
 
 The enables come from flip-flops of the same clock, mostly the solver's phase register, through at most a few gates. No enable is formed from a value that is loaded in the same cycle. Sign-off times every gate's enable and test-enable pin for setup and hold, with propagated clocks, at every corner and at both grades, and both must be met with the uncertainty of the constraints.
 
