@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco final check-floorplan check-floorplan-bad early equiv equiv-bad equiv-bad-enable equiv-bad-gate equiv-open-bad power-sources \
+.PHONY: all synth floorplan place cts route eco final check-floorplan check-floorplan-bad early equiv equiv-bad equiv-bad-read-enable equiv-bad-enable equiv-bad-gate equiv-open-bad power-sources \
 	test signoff signoff-layout ci-flow clean-flow FORCE
 
 BUILD := build/flow
@@ -118,14 +118,28 @@ equiv-bad: $(FLOW_OUT)/2_place.odb
 # Listed miss: the first NAND of the placed netlist turned into a NOR. Since release 2.0 the
 # check ends undecided there (exit code 2) within its budget, so the target passes only on
 # that exit code and says so if the fault is found or missed.
-# A clock gate of the fit solver held open: its registers load in every cycle, where the
-# RTL loads them only in their solver cycle.
+# An SRAM's read enable held high while the macro is idle, the state that release 2.1 left.
+equiv-bad-read-enable: $(FLOW_OUT)/2_place.odb
+	mkdir -p $(BUILD)/equiv-bad-read-enable
+	python3 tests/checks/edit_netlist.py read-enable $(FLOW_OUT)/2_place.v $(BUILD)/equiv-bad-read-enable/broken.v
+	status=0; $(call equivalence,$(BUILD)/equiv-bad-read-enable/broken.v,$(BUILD)/synth/stages,$(BUILD)/equiv-bad-read-enable/run) \
+	    > $(BUILD)/equiv-bad-read-enable/log 2>&1 || status=$$?; \
+	    tail -1 $(BUILD)/equiv-bad-read-enable/log; test $$status -eq 1
+
+# A clock gate of the fit solver held open, so its registers load in every cycle. Only a
+# trace from reset through a whole fit would show it at a port or a macro pin, and the
+# check ends undecided within its budget: a listed miss, like the NAND fault below.
 equiv-bad-enable: $(FLOW_OUT)/2_place.odb
 	mkdir -p $(BUILD)/equiv-bad-enable
 	python3 tests/checks/edit_netlist.py gate-open $(FLOW_OUT)/2_place.v $(BUILD)/equiv-bad-enable/broken.v
 	status=0; $(call equivalence,$(BUILD)/equiv-bad-enable/broken.v,$(BUILD)/synth/stages,$(BUILD)/equiv-bad-enable/run) \
 	    > $(BUILD)/equiv-bad-enable/log 2>&1 || status=$$?; \
-	    tail -1 $(BUILD)/equiv-bad-enable/log; test $$status -eq 1
+	    tail -1 $(BUILD)/equiv-bad-enable/log; \
+	    case $$status in \
+	        2) echo "equiv-bad-enable: listed miss, still undecided" ;; \
+	        1) echo "equiv-bad-enable: the fault is now found, take it off the list of misses"; exit 1 ;; \
+	        *) echo "equiv-bad-enable: the fault was not seen (exit $$status)"; exit 1 ;; \
+	    esac
 
 equiv-bad-gate: $(FLOW_OUT)/2_place.odb
 	mkdir -p $(BUILD)/equiv-bad-gate
@@ -219,7 +233,7 @@ $(foreach stage,2_place 3_cts 4_route 4_eco 5_final,$(FLOW_OUT)/$(stage).def): |
 endif
 
 signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad integration-figures-bad \
-	equiv-bad-gate pin-window pin-window-bad skew-paths skew-paths-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes power-breakdown
+	equiv-bad-enable equiv-bad-gate pin-window pin-window-bad skew-paths skew-paths-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes power-breakdown
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early check-floorplan check-floorplan-bad

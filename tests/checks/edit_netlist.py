@@ -3,7 +3,7 @@ import os
 import re
 import sys
 
-USAGE = "usage: edit_netlist.py break-chain|unknown-output|drop-stage|gate-open NETLIST OUT"
+USAGE = "usage: edit_netlist.py break-chain|unknown-output|drop-stage|gate-open|read-enable NETLIST OUT"
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import scan_shift  # noqa: E402
@@ -83,6 +83,13 @@ def main():
             sys.exit("edit_netlist: no clock gate in the fit solver")
         text = reconnect(text, gates[0], "GATE", "1'b1")
         print("edit_netlist: %s held open, its registers load in every cycle" % gates[0])
+
+    elif fault == "read-enable":
+        macro = "u_front.u_wave_buffer.g_macro[0].u_sram.u_macro"
+        if macro not in cells or "A_REN" not in cells[macro][1]:
+            sys.exit("edit_netlist: %s with an A_REN pin not found" % macro)
+        text = reconnect(text, macro, "A_REN", "1'b1")
+        print("edit_netlist: A_REN of %s held high, as an idle macro had it before" % macro)
 
     else:
         sys.exit(USAGE)
