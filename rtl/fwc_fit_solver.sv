@@ -195,26 +195,7 @@ module fwc_fit_solver (
     end
   end
 
-  logic normal_distance_clk;
-  logic normal_value_clk;
-
-  // Read only through normal_value, whose register loads in cycles 1 to 5.
-  fwc_clock_gate u_normal_distance_gate (
-    .clk       (clk),
-    .enable    (at[4:0] != '0),
-    .scan_en   (scan_en),
-    .gated_clk (normal_distance_clk)
-  );
-
-  // Read only by the Hessian registers in cycles 2 to 6.
-  fwc_clock_gate u_normal_value_gate (
-    .clk       (clk),
-    .enable    (at[5:1] != '0),
-    .scan_en   (scan_en),
-    .gated_clk (normal_value_clk)
-  );
-
-  always_ff @(posedge normal_distance_clk) begin
+  always_ff @(posedge clk) begin
     for (int unit = 0; unit < 2; unit++)
       {normal_far[unit], normal_distance[unit]} <= round_distance(next_shift[unit], SUM_WIDTH);
   end
@@ -259,12 +240,12 @@ module fwc_fit_solver (
       .result       (normal_value[unit])
     );
 
-    always_ff @(posedge normal_value_clk) begin
+    always_ff @(posedge clk) begin
       normal_value_q[unit] <= normal_value[unit];
     end
   end
 
-  always_ff @(posedge normal_value_clk) begin
+  always_ff @(posedge clk) begin
     normal_diagonal_q <= at[1] || at[2] || at[3];
   end
 
