@@ -225,7 +225,7 @@ From release 2.1 every register group of the fit lane with a load condition and 
 
 Free-running registers of the solver go behind a gate only where the value they would load with the enable low is never read before it is loaded again, or equals the value held. The cycles in which each register is read follow from the solver sequence (fit engine note). Groups under eight bits stay on the free clock, because a gate and its tree branch cost about as much as they save.
 
-The gates below are those of release 2.1, all in ``gen_lane[0].u_fit_lane`` (41 gates, 1,382 flops). Each enable is the load condition of release 2.0, so every register loads in the same cycles as before. Where two registers load in the same solver cycle they share a gate. The free-running registers named in the table are loaded with the enable low only with values that no reader takes before the next load (the argument stands at each gate in the RTL).
+The gates below are those of release 2.1, all in ``gen_lane[0].u_fit_lane`` (39 gates, 1,315 flops). Each enable is the load condition of release 2.0, so every register loads in the same cycles as before. Where two registers load in the same solver cycle they share a gate. The free-running registers named in the table are loaded with the enable low only with values that no reader takes before the next load (the argument stands at each gate in the RTL).
 
 .. list-table::
    :header-rows: 1
@@ -315,14 +315,6 @@ The gates below are those of release 2.1, all in ``gen_lane[0].u_fit_lane`` (41 
      - ``solve_start`` or any of ``phase[39:1]``
      - ``phase``
      - 40
-   * - ``u_solver.u_normal_distance_gate`` (free-running before)
-     - ``at[0]`` to ``at[4]``
-     - ``normal_distance``, ``normal_far``
-     - 18
-   * - ``u_solver.u_normal_value_gate`` (free-running before)
-     - ``at[1]`` to ``at[5]``
-     - ``normal_value_q``, ``normal_diagonal_q``
-     - 49
    * - ``u_solver.u_writeback_distance_gate`` (free-running before)
      - the cycle before each of the 14 writeback cycles
      - ``writeback_distance``, ``writeback_far``
@@ -356,7 +348,7 @@ The gates below are those of release 2.1, all in ``gen_lane[0].u_fit_lane`` (41 
      - ``res_amplitude``, ``res_position``, ``res_width``, ``res_residual``, ``res_skipped``, ``res_cycles``, ``res_latency``
      - 114
 
-Registers under eight bits stay on the free clock (``issue_q``, ``skip_q``, the divider's count flags, the lane's phase, iteration and skip mask, and its slot registers), as do the lane's stage-2 operand registers (``s02_*``), which load in every cycle of a pass.
+Registers under eight bits stay on the free clock (``issue_q``, ``skip_q``, the divider's count flags, the lane's phase, iteration and skip mask, and its slot registers), as do the lane's stage-2 operand registers (``s02_*``), which load in every cycle of a pass. The normalized sums of the solver (``normal_value_q``, ``normal_diagonal_q``) and their shift distances (``normal_distance``, ``normal_far``) also stay on the free clock. Behind gates enabled in solver cycles 1 to 5 and 0 to 4, synthesis gave 50 of them next states that differ from the RTL outside those cycles, which sign-off's register comparison does not accept (run 23).
 
 The enables come from flip-flops of the same clock, mostly the solver's phase register, through at most a few gates. No enable is formed from a value that is loaded in the same cycle. Sign-off times every gate's enable and test-enable pin for setup and hold, with propagated clocks, at every corner and at both grades, and both must be met with the uncertainty of the constraints.
 
