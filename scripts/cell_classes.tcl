@@ -95,7 +95,7 @@ while {[llength $pending]} {
 
 # RESET TREE
 # Forward from each synchronizer's test-mode bypass mux through buffers and inverters. The mux is
-# found by its A0 pin on the second synchronizer stage, whatever the layout named it.
+# found by its A0 pin behind the second synchronizer stage, whatever the layout named it.
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
@@ -131,10 +131,24 @@ foreach synchronizer $reset_synchronizers {
     if {$stage_net eq "NULL"} {
         error "cell classes: no net $synchronizer.stages\[1\] in $input"
     }
+    # Repair may put buffers between the stage and the mux, so they are followed.
     set muxes {}
-    foreach iterm [$stage_net getITerms] {
-        if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
-            lappend muxes [$iterm getInst]
+    set pending [list $stage_net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_mux2_* $master] && [[$iterm getMTerm] getName] eq "A0"} {
+                lappend muxes $inst
+            } elseif {[regexp {^sg13g2_buf_} $master]} {
+                lappend pending [output_net $inst]
+            }
         }
     }
     if {[llength $muxes] != 1} {
