@@ -64,15 +64,17 @@ proc mean_latencies {} {
 }
 
 lassign [mean_latencies] clk_latency cfg_latency
-puts [format "clock balance: before clk %.3f ns, cfg_clk %.3f ns" $clk_latency $cfg_latency]
+puts [format "clock balance: before clk %.3f ns, cfg_clk %.3f ns, target cfg_clk %.3f ns" $clk_latency $cfg_latency \
+    [expr {$clk_latency + $clock_balance_offset}]]
+set cfg_target [expr {$clk_latency + $clock_balance_offset}]
 
 set cfg_port_net [[$block findBTerm cfg_clk] getNet]
 set cfg_root [[lindex [$cfg_port_net getITerms] 0] getInst]
 set root_location [lmap value [$cfg_root getLocation] { ord::dbu_to_microns $value }]
 set delay_count 0
-while {$clk_latency - $cfg_latency > $clock_balance_tolerance} {
+while {$cfg_target - $cfg_latency > $clock_balance_tolerance} {
     if {$delay_count >= $clock_balance_max_cells} {
-        error "clock balance: still [format %.3f [expr {$clk_latency - $cfg_latency}]] ns apart after $delay_count cells"
+        error "clock balance: still [format %.3f [expr {$cfg_target - $cfg_latency}]] ns from the target after $delay_count cells"
     }
     set delay [insert_buffer -net [$cfg_port_net getName] -buffer_cell [lindex $clock_balance_cells 0] \
         -location $root_location -buffer_name cfg_clk_delay -net_name cfg_clk_delayed]
@@ -86,8 +88,8 @@ while {$clk_latency - $cfg_latency > $clock_balance_tolerance} {
         replace_cell $delay $cell
         estimate_parasitics -placement
         set cfg_trial [lindex [mean_latencies] 1]
-        set late [expr {$cfg_trial > $clk_latency}]
-        set imbalance [expr {abs($clk_latency - $cfg_trial)}]
+        set late [expr {$cfg_trial > $cfg_target}]
+        set imbalance [expr {abs($cfg_target - $cfg_trial)}]
         if {$best_cell eq "" || $late < $best_late || ($late == $best_late && $imbalance < $best_imbalance)} {
             set best_cell $cell
             set best_late $late
@@ -106,7 +108,7 @@ set delays {}
 foreach inst [$block getInsts] {
     if {[string match cfg_clk_delay* [$inst getName]]} { lappend delays [$inst getName] }
 }
-if {[llength $delays] >= 2 && abs($clk_latency - $cfg_latency) > $clock_balance_tolerance} {
+if {[llength $delays] >= 2 && abs($cfg_target - $cfg_latency) > $clock_balance_tolerance} {
     lassign [lrange [lsort -dictionary $delays] end-1 end] first second
     set best {}
     foreach cell_first $clock_balance_cells {
@@ -114,7 +116,7 @@ if {[llength $delays] >= 2 && abs($clk_latency - $cfg_latency) > $clock_balance_
             replace_cell [get_cells $first] $cell_first
             replace_cell [get_cells $second] $cell_second
             estimate_parasitics -placement
-            set imbalance [expr {abs($clk_latency - [lindex [mean_latencies] 1])}]
+            set imbalance [expr {abs($cfg_target - [lindex [mean_latencies] 1])}]
             if {![llength $best] || $imbalance < [lindex $best 0]} {
                 set best [list $imbalance $cell_first $cell_second]
             }
@@ -129,8 +131,8 @@ if {[llength $delays] >= 2 && abs($clk_latency - $cfg_latency) > $clock_balance_
 
 lassign [mean_latencies] clk_latency cfg_latency
 puts [format "clock balance: after clk %.3f ns, cfg_clk %.3f ns, %d cells" $clk_latency $cfg_latency $delay_count]
-if {abs($clk_latency - $cfg_latency) > $clock_balance_tolerance} {
-    error "clock balance: the roots end [format %.3f [expr {$clk_latency - $cfg_latency}]] ns apart"
+if {abs($clk_latency + $clock_balance_offset - $cfg_latency) > $clock_balance_tolerance} {
+    error "clock balance: cfg_clk ends [format %.3f [expr {$clk_latency + $clock_balance_offset - $cfg_latency}]] ns from its target"
 }
 
 # Port budgets count from the mean clock arrival, which is known only behind the tree, so

@@ -84,6 +84,10 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_window_leaf sg13g2_buf_8  ;# leaf buffer of each through-bus cluster
 set clock_balance_tolerance 0.025  ;# ns between the mean latencies of clk and cfg_clk, half the limit
+# Sign-off's extraction adds more to the long clk tree than to cfg_clk: after a balance within
+# 7 ps on the estimate, run 25 ended 83 ps apart at slow (run 22: 48 ps from 4 ps). cfg_clk is
+# therefore balanced this much later than clk on the estimate.
+set clock_balance_offset 0.060
 set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_balance_max_cells 8
 # Sign-off extracts 12% more capacitance than the layout's estimate at the slow corner.
