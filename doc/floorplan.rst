@@ -188,6 +188,17 @@ brought ``cfg_clk`` from 0.648 to 1.446 ns against 1.460 ns for ``clk`` on the e
 and on sign-off's extraction the two means lie 48 ps apart at slow (1.541 and 1.493 ns),
 35 ps at typical and 22 ps at fast.
 
+From release 2.1 the step balances ``cfg_clk`` 60 ps later than ``clk`` on the estimate,
+because sign-off's extraction adds more to the long ``clk`` tree than to ``cfg_clk``. After
+a balance within 4 ps on the estimate, release 2.0 ended 48 ps apart at slow on extraction
+(run 22). With the 39 gated branches of release 2.1 a balance within 7 ps ended 83 ps
+apart at slow and 57 ps at fast (run 25). The same layout's crossings also set a ``cfg_clk``
+pin window of only 0.162 ns late and 0.059 ns early. Hold repair therefore pads the
+``clk`` to ``cfg_clk`` crossings by 0.10 ns more than other paths (``constraints/layout.sdc``),
+which the crossings' 3.8 ns of setup slack allows. On the trial of this flow (run 25's
+netlist) the two means agreed within 1 ps at slow and 14 ps at fast, and the window grew
+to 0.201 ns late and 0.081 ns early.
+
 From release 2.0 the tree is built of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only. Leaves
 of ``sg13g2_buf_2`` with one or two loads were the late end of the ``clk`` spread on
 extraction, and without them the mean ``clk`` latency at slow fell from 1.753 to 1.541 ns

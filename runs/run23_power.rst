@@ -160,3 +160,42 @@ Hold slack, slow, typ, fast (ns)           +0.266,      +0.266,
                                            +0.130,      +0.130,
                                            +0.069       +0.069
 =========================================  ===========  ===========
+
+Clock roots after the gates
+---------------------------
+
+The 39-gate netlist was signed off at both grades in run 25 (``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of d8de599): ``SIGNOFF PASS`` for
+``kampala_fwc_160`` (29.76 mW) and ``kampala_fwc`` (26.04 mW), own checks 7 of 7 and
+their planted faults 6 of 6. Its integration figures broke two limits that release 2.0
+held:
+
+::
+
+    mean clk 1.674 cfg_clk 1.591 difference 0.083
+    pin_skew 140 cfg_clk_late 0.162 cfg_clk_early 0.059
+
+The root balance step had left the two means 7 ps apart on its estimate, and extraction
+added 112 ps to ``clk`` and 36 ps to ``cfg_clk`` (release 2.0: 81 and 47 ps). The window
+follows the crossings' hold slack at fast. The flow now balances ``cfg_clk`` 60 ps later
+than ``clk`` on the estimate and pads the ``clk`` to ``cfg_clk`` crossings by 0.10 ns more
+in hold repair (floorplan note, Clock roots). We stopped run 25 before its hand-off views
+and took the same netlist through the changed flow, then ``signoff run --only slack`` at
+140 MHz and ``make integration-figures-140 clock-arrivals-140`` on it:
+
+==========================================  ===============  ===============
+Figure                                      Run 25           Trial
+==========================================  ===============  ===============
+Mean ``clk``, ``cfg_clk`` at slow (ns)      1.674, 1.591     1.659, 1.660
+Means apart at slow, typ, fast (ps)         83, 73, 57       0, 13, 14
+Pin window, late and early (ns)             0.162, 0.059     0.201, 0.081
+Functional ``clk`` spread at slow (ns)      0.235            0.213
+Setup at slow, 140 MHz (ns)                 +0.984           +1.068
+Utilization                                 53.40%           53.5%
+==========================================  ===============  ===============
+
+The mean ``clk`` latency at slow stays above the 1.6 ns of the 160 MHz plan (1.541 ns in
+2.0). The gated branches carry one more cell each, and the port budgets count from the
+mean, so the cost is the derate on the longer tree (about 3 ps a path). Run 26 is the
+record of this layout.
+
