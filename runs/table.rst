@@ -99,6 +99,21 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 21   record of 0137eeb, 140 MHz    sign-off    +1.06      0         +0.08     3         0      54.0%
 22   release of edec80e, 160 MHz   sign-off    +0.17      0         +0.08     3         0      54.0%
 22   release of edec80e, 140 MHz   sign-off    +1.06      0         +0.08     3         0      54.0%
+23   2.1 trial, 41 gates           placement   -0.80      -7.03     -0.69     n/a       n/a    51.9%
+23                                 final       +0.08      0         +0.06     5         0      53.6%
+24   record of 9bcce4e, 160 MHz    sign-off    +0.24      0         +0.07     5         0      53.6%
+25   record of d8de599, 39 gates   placement   -0.32      -5.56     -0.65     n/a       n/a    51.6%
+25                                 clock tree  +0.25      0         +0.05     n/a       n/a    53.1%
+25                                 routing     -0.41      -6.81     +0.06     10        0      53.4%
+25                                 final       +0.06      0         +0.06     10        0      53.4%
+25                                 sign-off    +0.09      0         +0.03     n/a       0      53.4%
+26   record of 50d535b, 160 MHz    placement   -0.32      -5.56     -0.65     n/a       n/a    51.6%
+26                                 clock tree  +0.23      0         +0.05     n/a       n/a    53.1%
+26                                 routing     +0.18      0         +0.06     7         0      53.5%
+26                                 ECO         +0.07      0         +0.06     n/a       0      53.5%
+26                                 final       +0.07      0         +0.06     7         0      53.5%
+26                                 sign-off    +0.17      0         +0.07     7         0      53.5%
+26   record of 50d535b, 140 MHz    sign-off    +1.07      0         +0.07     7         0      53.5%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
@@ -122,4 +137,7 @@ final layouts of runs 16 and 17 byte for byte (``run19_release.rst``). Run 20 is
 2.0's closure at 160 MHz, whose rows give its first layout and its last, and whose WNS is
 at the 6.25 ns period (``run20_grade160.rst``). Its routing rows are the estimate of global
 routing, which reads about 0.5 ns worse than the extraction that follows, and its
-sign-off rows come from sign-off's timing checks alone.
+sign-off rows come from sign-off's timing checks alone. Runs 23 to 26 are release 2.1 (``run23_power.rst``): run 23's rows are the first
+netlist with 41 gates through the flow at 160 MHz, run 24 signed it off and failed only the
+register comparison, run 25 signed off the 39-gate netlist with the 2.0 clock roots, and
+run 26 recorded the layout with the balanced roots and padded crossings.
