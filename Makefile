@@ -115,9 +115,6 @@ equiv-bad: $(FLOW_OUT)/2_place.odb
 	status=0; $(call equivalence,$(BUILD)/equiv-bad/broken.v,$(BUILD)/synth/stages,$(BUILD)/equiv-bad/run) > $(BUILD)/equiv-bad/log 2>&1 || status=$$?; \
 	    tail -1 $(BUILD)/equiv-bad/log; test $$status -eq 1
 
-# Listed miss: the first NAND of the placed netlist turned into a NOR. Since release 2.0 the
-# check ends undecided there (exit code 2) within its budget, so the target passes only on
-# that exit code and says so if the fault is found or missed.
 # An SRAM's read enable held high while the macro is idle, the state that release 2.1 left.
 equiv-bad-read-enable: $(FLOW_OUT)/2_place.odb
 	mkdir -p $(BUILD)/equiv-bad-read-enable
@@ -128,7 +125,7 @@ equiv-bad-read-enable: $(FLOW_OUT)/2_place.odb
 
 # A clock gate of the fit solver held open, so its registers load in every cycle. Only a
 # trace from reset through a whole fit would show it at a port or a macro pin, and the
-# check ends undecided within its budget: a listed miss, like the NAND fault below.
+# check ends undecided within its budget: a listed miss.
 equiv-bad-enable: $(FLOW_OUT)/2_place.odb
 	mkdir -p $(BUILD)/equiv-bad-enable
 	python3 tests/checks/edit_netlist.py gate-open $(FLOW_OUT)/2_place.v $(BUILD)/equiv-bad-enable/broken.v
@@ -141,17 +138,16 @@ equiv-bad-enable: $(FLOW_OUT)/2_place.odb
 	        *) echo "equiv-bad-enable: the fault was not seen (exit $$status)"; exit 1 ;; \
 	    esac
 
+# The first NAND of the placed netlist turned into a NOR. Release 2.0's check ended
+# undecided there (a listed miss). On the netlist of release 2.1 the check finds it
+# (run 26), so the target passes only when it is found.
 equiv-bad-gate: $(FLOW_OUT)/2_place.odb
 	mkdir -p $(BUILD)/equiv-bad-gate
 	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(FLOW_OUT)/2_place.v > $(BUILD)/equiv-bad-gate/broken.v
+	! cmp -s $(FLOW_OUT)/2_place.v $(BUILD)/equiv-bad-gate/broken.v
 	status=0; $(call equivalence,$(BUILD)/equiv-bad-gate/broken.v,$(BUILD)/synth/stages,$(BUILD)/equiv-bad-gate/run) \
 	    > $(BUILD)/equiv-bad-gate/log 2>&1 || status=$$?; \
-	    tail -1 $(BUILD)/equiv-bad-gate/log; \
-	    case $$status in \
-	        2) echo "equiv-bad-gate: listed miss, still undecided" ;; \
-	        1) echo "equiv-bad-gate: the fault is now found, take it off the list of misses"; exit 1 ;; \
-	        *) echo "equiv-bad-gate: the fault was not seen (exit $$status)"; exit 1 ;; \
-	    esac
+	    tail -1 $(BUILD)/equiv-bad-gate/log; test $$status -eq 1
 
 # An RTL with a new out-of-range read must stop the check before the proof (exit code 2).
 EQUIV_OPEN_BAD := $(BUILD)/equiv-open-bad

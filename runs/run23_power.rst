@@ -133,7 +133,7 @@ Function
 - ``make equiv``: the placed netlist is equivalent to the 2.1 RTL. A planted fault in the
   SRAM read enable (held high on one macro) is found in 32 s. A solver clock gate held open
   ends undecided after 455 s, because only a trace through a whole fit from reset would show
-  it at a port or a macro pin. It stays a listed miss with the NAND fault of release 2.0.
+  it at a port or a macro pin. It stays a listed miss. Release 2.0's other listed miss, the first NAND of the placed netlist turned into a NOR, is found on the 2.1 netlist (run 26).
   Pairing registers one to one, which would find it at once, is refused with the spare
   flops in the netlist.
 - ``make test`` drew 54 mutants: 29 of 30 caught in the design and 18 of 20 in the control
