@@ -134,6 +134,77 @@ passes with that statement. If one does, the script fails, because no measuremen
 clock-path transitions exists among these checks. A limit set through a file outside
 ``constraints/`` is not seen.
 
+Results of release 2.1
+----------------------
+
+Run 26 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 50d535b) ran
+every check on the final layout of release 2.1, which both grades share, and each planted
+fault failed for the expected reason (6 of 6).
+
+.. list-table:: Own checks of release 2.1, run 26
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+   * - scan shift
+     - final netlist, ``place.log``
+     - PASS, chains of 983 flops (0 to 5), 978 and 108, each returns the pattern after
+       exactly that many cycles
+   * - xcheck
+     - final netlist and RTL
+     - PASS, 9 outputs known in all 400 cycles in both
+   * - topmetal2
+     - final GDS
+     - PASS, 0 shapes on 14 purposes, 0 TM2.bR violations
+   * - through bus
+     - final netlist and DEF
+     - PASS, 98 of 98 bits, no stage flop outside its window
+   * - clock gating
+     - final netlist
+     - PASS, 121 clock gates, 6,208 of 6,984 flops (88.9%) behind one, 6,984 on a chain.
+       The fit engine has 57 gates and 96.3% of its 3,570 flops gated. The through bus,
+       the reset synchronizers and the 40 spare flops are not gated.
+   * - clock slew
+     - ``constraints/*.sdc``
+     - PASS, 7 files of both grades, no clock-path limit set
+
+.. list-table:: Planted faults of release 2.1, run 26
+   :header-rows: 1
+
+   * - Check
+     - Fault
+     - Result
+   * - scan shift
+     - Flop 491 of chain 3 shifts in 0.
+     - FAIL on chain 3 alone, 118 of 256 bits wrong
+   * - xcheck
+     - The flop behind ``s_axil_bvalid`` loads X.
+     - FAIL, ``s_axil_bvalid`` unknown in all 400 cycles
+   * - topmetal2
+     - Five line pairs, two of them breaking TM2.bR.
+     - FAIL, 10 shapes and 2 violations
+   * - through bus
+     - Stage 2 of ``ir_in_data[5]`` is removed.
+     - FAIL, 97 of 98 bits
+   * - clock gating
+     - The clock pin of the netlist's first scan flop (``gen_lane[0].u_fit_lane.bank_q``)
+       is left open.
+     - FAIL, the flop has no clock
+   * - clock slew
+     - ``set_max_transition 0.15 -clock_path [all_clocks]``
+     - FAIL, 1 limit set
+
+Release 2.1 also brought two checks of the function besides these. The lockstep test
+(``tests/lockstep``, ``make lockstep``) runs release 2.0's RTL and the current RTL side by
+side on shared inputs and compares every output port in every ``clk`` cycle. On the RTL of
+release 2.1 it passed 10 of 10 runs (run 23), and ``make lockstep-bad``, which delays a
+fit-pipe stage gate by one cycle, stopped every run on a port difference. The equivalence
+check has two new planted faults in the placed netlist. An SRAM read enable held high
+(``make equiv-bad-read-enable``) was found NOT-EQUIVALENT in 32 s. A fit-solver clock gate
+held open (``make equiv-bad-enable``) was still undecided after 455 s (run 23), and it
+stays a listed miss like the NAND fault of release 2.0.
+
 Results of release 2.0
 ----------------------
 
