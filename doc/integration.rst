@@ -68,7 +68,7 @@ Every signal pin is a 0.20 x 0.72 um rectangle on the die edge. Pins on the west
      - north
      - x 56.16 to 455.52
 
-The exact pin shapes are those of the final abstract. The pins keep their edges and the regions of the floorplan from release 1.0, but most of them moved within those regions in release 1.1, so a chip that used the 1.0 abstract must take a later one. From release 2.0 the floorplan places every signal pin at the place, layer and size that release 1.2's abstract gives it, and ``make views-lef-compare`` finds the 2.0 abstract equal to 1.2's in outline, pins, pin order and pin shapes (hand-off note, Abstract against release 1.2). The spans above are read from the final DEF of run 26 and are the same in layout n. The comparison leaves out antenna areas, and the wires behind the pins change with every layout, so the chip's antenna check needs the abstract of release 2.1. Inputs are timed as driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` at ``clk`` and ``cfg_clk``) and outputs as loaded with 20 fF, so the chip must drive each input at least as strongly and load each output no more. The external delays of each interface are given in the specification (KAMPALA-FWC specification, Port budgets).
+The exact pin shapes are those of the final abstract. The pins keep their edges and the regions of the floorplan from release 1.0, but most of them moved within those regions in release 1.1, so a chip that used the 1.0 abstract must take a later one. From release 2.0 the floorplan places every signal pin at the place, layer and size that release 1.2's abstract gives it, and ``make views-lef-compare`` found the 2.0 abstract equal to 1.2's in outline, pins, pin order and pin shapes (run 22, hand-off note, Abstract against release 1.2). The abstract of release 2.1 has not been compared yet (Not checked). The spans above are read from the final DEF of run 26 and are the same in layout n. The comparison leaves out antenna areas, and the wires behind the pins change with every layout, so the chip's antenna check needs the abstract of release 2.1. Inputs are timed as driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` at ``clk`` and ``cfg_clk``) and outputs as loaded with 20 fF, so the chip must drive each input at least as strongly and load each output no more. The external delays of each interface are given in the specification (KAMPALA-FWC specification, Port budgets).
 
 Routing over the block
 ----------------------
@@ -219,12 +219,12 @@ The hold slacks do not depend on the period, and they set the window in both gra
 
 Release 2.0 allowed 0.180 ns late and 0.062 ns early (run 20, layout n). The window of release 2.1 is wider on both sides and contains that of release 2.0, so a chip built for release 2.0 keeps its ``cfg_clk`` pin placement, which lies within 2.0's window, and needs no change for it. Release 1.2 allowed 0.150 ns late and 0.092 ns early, so a chip built for release 1.2 must still be checked for the early side. Release 1.1 allowed 0.125 ns late and 0.104 ns early, and release 1.0 0.114 ns late and 0.146 ns early.
 
-``make pin-window-140`` and ``make pin-window-160`` check the window for each speed grade at every corner. Each takes the window of its grade from the integration figures, the worst over the corners in mode func, and times the four crossings again on sign-off's extraction of each corner, once with ``cfg_clk`` delayed at its port by the late bound and once advanced by the early bound. The step prints every slack and a line ``pin_window`` with the grade, both bounds and the worst slack. It fails if a slack falls below -0.001 ns, or if a slack does not move by the shift within 0.001 ns, which would mean that the timer ignored the source latency. ``make pin-window-bad`` moves each bound 0.020 ns past the window in turn and passes only when the check then fails on that side. On layout n both grades passed::
+``make pin-window-140`` and ``make pin-window-160`` check the window for each speed grade at every corner. Each takes the window of its grade from the integration figures, the worst over the corners in mode func, and times the four crossings again on sign-off's extraction of each corner, once with ``cfg_clk`` delayed at its port by the late bound and once advanced by the early bound. The step prints every slack and a line ``pin_window`` with the grade, both bounds and the worst slack. It fails if a slack falls below -0.001 ns, or if a slack does not move by the shift within 0.001 ns, which would mean that the timer ignored the source latency. ``make pin-window-bad`` moves each bound 0.020 ns past the window in turn and passes only when the check then fails on that side. On layout n of release 2.0 both grades passed (run 22)::
 
     pin_window 140 cfg_clk_late 0.180 cfg_clk_early 0.062 worst 0.000 (fast late clk cfg_clk hold) passed
     pin_window 160 cfg_clk_late 0.180 cfg_clk_early 0.062 worst 0.000 (fast late clk cfg_clk hold) passed
 
-At the fast corner the late bound takes the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns and the early bound the ``cfg_clk`` to ``clk`` hold slack to -0.000 ns as printed, so each bound is used in full. Run 11 was the first layout checked this way, at the fast corner only.
+At the fast corner the late bound took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns and the early bound the ``cfg_clk`` to ``clk`` hold slack to -0.000 ns as printed, so each bound was used in full. Run 11 was the first layout checked this way, at the fast corner only. Run 26 stopped before this check, so the window of release 2.1 has not yet been timed with the shifted clock (Not checked).
 
 The block's timing models hold no path between its two clocks, so timing the chip with them does not check this window. It must be checked on the chip's clock tree.
 
@@ -346,7 +346,7 @@ Every flip-flop is a scan flop. The block has eight chains, each with its own ``
 Changing from release 2.0
 -------------------------
 
-A chip built for release 2.0 keeps its floorplan, its supply grid and its clock pins. The outline, the pins and the abstract of release 2.1 are those of release 1.2 (hand-off note, Abstract against release 1.2), and the ``cfg_clk`` pin placement that met release 2.0's window lies within the wider window of release 2.1 (Skew between the clock pins). The chip must take the new netlist, the GDS, and the timing models, parasitics and SDC files of its grade, because the cells and wires inside the block changed. The chip's power and drop budgets can take the figures of release 2.1 (Power).
+A chip built for release 2.0 keeps its floorplan, its supply grid and its clock pins. The outline, the pins and the abstract must stay those of release 1.2, which ``make views-lef-compare`` checks (hand-off note, Abstract against release 1.2). In run 26 the die is 2062.56 by 1288.98 um and the pin spans of the final DEF are those of the table in Pins, but the comparison of the whole abstract was not reached (Not checked). The ``cfg_clk`` pin placement that met release 2.0's window lies within the wider window of release 2.1 (Skew between the clock pins). The chip must take the new netlist, the GDS, and the timing models, parasitics and SDC files of its grade, because the cells and wires inside the block changed. ``make views`` writes them from the final layout of release 2.1, and run 26 did not reach that step. The chip's power and drop budgets can take the figures of release 2.1 (Power).
 
 ECO 1
 -----
@@ -364,6 +364,7 @@ Not checked
 - Scan capture, test patterns and coverage. Only the shift path was simulated.
 - Release of a reset in test mode, where the reset ports act directly and no recovery or removal path was timed.
 - The pin-skew window with the chip's own clock tree. It was derived on the block alone.
+- The steps of ``make signoff`` after the equivalence check's planted faults, on release 2.1. In run 26 the planted NAND fault (``make equiv-bad-gate``), a listed miss that ended undecided in release 2.0, was found NOT-EQUIVALENT, so the target failed and the run stopped there. The pin-window check, the paths at the ends of the clock spread, the hand-off views with their checks, the comparison with release 1.2's abstract, the cell classes and the power breakdown were therefore not made for release 2.1, and the text above keeps release 2.0's figures for them.
 - Crosstalk. Sign-off has no crosstalk check. The layout tool's own estimate flagged the ``clk`` reset trunk in release 1.1. Release 1.2 held the trunk drivers at their cluster centres and bound every trunk load to 400 um with repeaters, and then no reset or clock net was flagged at any stage (``runs/run16_spares.rst``), though the worst trunk still coupled 199 of its 280 fF. In run 26 the estimate flags one reset-tree net at placement (``reset0_tree_2``) and another in the routing step (``reset1_tree_177``), each at 0.65 of the supply. On layout n of release 2.0 it flagged ``reset0_tree_1`` at placement only. No figure against the reset pins' noise margin was worked out.
 - The obstructions of the 2.1 abstract. The comparison with release 1.2's abstract reports obstructions but does not fail on them, and the obstruction figures above are run 16's.
 - SRAM paths against sign-off. ``scripts/sram_clock_paths.tcl`` reads 0.208 ns less setup slack than sign-off at the slow corner and about 0.03 ns less hold slack, and the difference was not traced.
