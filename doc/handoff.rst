@@ -62,9 +62,10 @@ Every step is a session of its own that reads the final database:
   the clock pins and no clock period, and every port budget and exception in
   ``constraints/common.sdc`` is a fixed time. The models are written at 160 MHz, the
   grade the layout is built against. A session of its own (``slow_140``) repeats the slow
-  corner at 140 MHz, and its model must be the same file byte for byte. The repeat
-  extracts again, because a model written on the read-back SPEF alone differs in the last
-  digit of some table indices and numbers its templates differently.
+  corner at 140 MHz, and its model must have the same text as the delivered one, with
+  every number within 1% or 0.5 ps. The repeat extracts again, because a model written on
+  the read-back SPEF alone differs in the last digit of some table indices and numbers its
+  templates differently, and the new extraction can round a table value the other way.
 - The abstract is written with ``write_abstract_lef -bloat_occupied_layers``. In run 15
   it obstructs Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 each with one
   rectangle over the whole outline (0, 0 to 2062.56, 1288.98 um), which also covers the
@@ -153,12 +154,21 @@ SPEF                   ``report_parasitic_annotation`` finds no driver annotated
 Timing model           Reads as Liberty, has exactly the netlist's ports with the same
                        directions, and every port has a timing arc, apart from the
                        exceptions below
-Model at 140 MHz       The slow model written at 140 MHz equals the delivered slow
-(slow session)         model
+Model at 140 MHz       The slow model written at 140 MHz has the delivered slow
+(slow session)         model's text, every number within 1% or 0.5 ps
 LEF (slow session)     Has exactly the netlist's ports, every signal pin has shapes on
                        Metal2 to Metal5 only, and the supplies are VDD and VSS on
                        TopMetal1
 =====================  ================================================================
+
+The views of release 2.1 have not yet been read back. Run 26 signed off its layout in both
+grades but stopped at the equivalence check's planted faults, before ``make views``
+(Integration notes, Not checked), so the results below are those of earlier releases.
+
+On the views of release 2.0 (run 22) every check passed at all three corners, the slow
+model agreed with the one written at 140 MHz, and ``make views-bad`` reported its eight
+failures. The slow SPEF left 800 drivers without parasitics, none of them with a load, and
+the slow model had 489 pins and 932 arc sets.
 
 On the views of run 16, before the grades had checks of their own, every check passed at
 all three corners. Each SPEF annotated every driver that had a load. The 700 drivers
@@ -267,5 +277,7 @@ Not checked
 - RC corners, as described above.
 - The views come from the final database that ``build/flow`` held when they were made.
   They must be made again after every change of the layout.
-- No run record gives the abstract comparison on a layout whose pins are held at release
-  1.2's places.
+- The abstract of release 2.1. On release 2.0, whose pins are held at release 1.2's
+  places, the comparison passed with the outline, the 491 pins in their order and the 529
+  pin shapes of release 1.2 (runs 21 and 22). Run 26 did not reach the views, so neither
+  the read-back checks nor the comparison have run on the layout of release 2.1.
