@@ -201,11 +201,11 @@ side on shared inputs and compares every output port in every ``clk`` cycle. On 
 release 2.1 it passed 10 of 10 runs (run 23), and ``make lockstep-bad``, which delays a
 fit-pipe stage gate by one cycle, stopped every run on a port difference. The equivalence
 check has two new planted faults in the placed netlist. An SRAM read enable held high
-(``make equiv-bad-read-enable``) was found NOT-EQUIVALENT in 32 s (run 23). A fit-solver
+(``make equiv-bad-read-enable``) was found not equivalent in 32 s (run 23). A fit-solver
 clock gate held open (``make equiv-bad-enable``) was still undecided after 455 s in runs 23
-and 26, and it stays a listed miss like the NAND fault of release 2.0.
+and 26, and it stays a listed miss, as the NAND fault was in release 2.0.
 
-In run 26 that NAND fault (``make equiv-bad-gate``) was found NOT-EQUIVALENT on the placed
+In run 26 that NAND fault (``make equiv-bad-gate``) was found not equivalent on the placed
 netlist of release 2.1. The target fails when a listed miss is found, so ``make signoff``
 stopped there, after the own checks and their planted faults above.
 
