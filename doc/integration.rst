@@ -367,6 +367,6 @@ Not checked
 - The steps of ``make signoff`` after the equivalence check's planted faults, on release 2.1. In run 26 the planted NAND fault (``make equiv-bad-gate``), a listed miss that ended undecided in release 2.0, was found not equivalent, so the target failed and the run stopped there. The pin-window check, the paths at the ends of the clock spread, the hand-off views with their checks, the comparison with release 1.2's abstract, the cell classes and the power breakdown were therefore not made for release 2.1, and the text above keeps release 2.0's figures for them.
 - Crosstalk. Sign-off has no crosstalk check. The layout tool's own estimate flagged the ``clk`` reset trunk in release 1.1. Release 1.2 held the trunk drivers at their cluster centres and bound every trunk load to 400 um with repeaters, and then no reset or clock net was flagged at any stage (``runs/run16_spares.rst``), though the worst trunk still coupled 199 of its 280 fF. In run 26 the estimate flags one reset-tree net at placement (``reset0_tree_2``) and another in the routing step (``reset1_tree_177``), each at 0.65 of the supply. On layout n of release 2.0 it flagged ``reset0_tree_1`` at placement only. No figure against the reset pins' noise margin was worked out.
 - The obstructions of the 2.1 abstract. The comparison with release 1.2's abstract reports obstructions but does not fail on them, and the obstruction figures above are run 16's.
-- SRAM paths against sign-off. ``scripts/sram_clock_paths.tcl`` reads 0.208 ns less setup slack than sign-off at the slow corner and about 0.03 ns less hold slack, and the difference was not traced.
+- SRAM paths against sign-off. On layout n ``scripts/sram_clock_paths.tcl`` read 0.208 ns less setup slack than sign-off at the slow corner and about 0.03 ns less hold slack, and the difference was not traced.
 - A metal-only change on the spare cells of releases 2.0 and 2.1. ECO 1 was not replayed on them.
 - The SRAM clock paths of release 2.1 with ``scripts/sram_clock_paths.tcl``. The table in SRAM clock pins is release 2.0's.
