@@ -161,9 +161,12 @@ LEF (slow session)     Has exactly the netlist's ports, every signal pin has sha
                        TopMetal1
 =====================  ================================================================
 
-The views of release 2.1 have not yet been read back. Run 26 signed off its layout in both
-grades but stopped at the equivalence check's planted faults, before ``make views``
-(Integration notes, Not checked), so the results below are those of earlier releases.
+On the views of release 2.1 every check passed at all three corners (run 26, whose
+``make views`` and ``make views-lef-compare`` were run by hand in its clone after the run
+stopped at the equivalence check's planted NAND fault). The slow model agreed with the one
+written at 140 MHz, every SPEF left 800 drivers without parasitics, none of them with a
+load, and each model had 489 pins and 932 arc sets. Each corner's model was written in a
+session of its own.
 
 On the views of release 2.0 (run 22) every check passed at all three corners, the slow
 model agreed with the one written at 140 MHz, and ``make views-bad`` reported its eight
@@ -277,7 +280,5 @@ Not checked
 - RC corners, as described above.
 - The views come from the final database that ``build/flow`` held when they were made.
   They must be made again after every change of the layout.
-- The abstract of release 2.1. On release 2.0, whose pins are held at release 1.2's
-  places, the comparison passed with the outline, the 491 pins in their order and the 529
-  pin shapes of release 1.2 (runs 21 and 22). Run 26 did not reach the views, so neither
-  the read-back checks nor the comparison have run on the layout of release 2.1.
+- The obstructions of the abstract are reported by the comparison with release 1.2's (the
+  same 6 shapes in run 26) but do not fail it.

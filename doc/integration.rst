@@ -141,7 +141,7 @@ The latency of a sink is the delay from the clock port to the clock pin of a fli
 
 At the slow corner the functional ``clk`` flip-flops spread over 0.213 ns (1.554 to 1.767 ns) and the spare flops over 0.208 ns (1.555 to 1.763 ns), inside the functional spread (``make clock-arrivals`` in run 26, the same for both grades). Both ends are registers on the free-running clock. The early end is the edge detector of the counter clear (``u_axil_clear.level_seen``, seven cells from the port) and the late end the head slot of the output FIFO (``u_out_fifo.head_slot``, six cells). Of the spare flops, ``spare_33`` lies 1 ps after the early end and ``spare_38`` and ``spare_39`` within 6 ps of the late end. The through-bus windows lie inside the spread (west 1.618 to 1.705, middle 1.637 to 1.687, east 1.610 to 1.641 ns).
 
-In release 2.0 both ends were gated branches, and ``make skew-paths`` gave the paths at them (+0.121 ns of setup into the late end at slow in the 160 MHz grade, +0.279 ns of hold at slow and +0.084 ns at fast out of the early end, run 20). The floorplan note gives the reasons for keeping the spread (Floorplan, Clock roots).
+In release 2.0 both ends were gated branches, and ``make skew-paths`` gave the paths at them (+0.121 ns of setup into the late end at slow in the 160 MHz grade, +0.279 ns of hold at slow and +0.084 ns at fast out of the early end, run 20). In run 26 (steps run by hand in its clone) ``make skew-paths`` still looks at those two groups and the through bus's middle stage. Their worst paths kept +0.658 ns of setup at slow and +0.082 ns of hold at fast (out of the noise estimator's accumulator). The script has no group for the new ends, so the paths at ``level_seen`` and ``head_slot`` were not listed apart. They lie on the free clock, and sign-off's hold slack over all paths is +0.069 ns at fast. The floorplan note gives the reasons for keeping the spread (Floorplan, Clock roots).
 
 Release 2.0 spread over 0.212 ns (1.427 to 1.639 ns, run 20), between a context bank's mean copy and the noise estimator's accumulator, with the spare flops over 0.156 ns. The spread was 0.367 ns in release 1.0 (run 11). Release 1.1 gave each through-bus window its own leaf buffers and built the tree on the extraction rules' estimate, and spread over 0.131 ns (run 15). Release 1.2 spread over 0.192 ns (run 16), with a cluster of spare flops at the late end.
 
@@ -219,12 +219,14 @@ The hold slacks do not depend on the period, and they set the window in both gra
 
 Release 2.0 allowed 0.180 ns late and 0.062 ns early (run 20, layout n). The window of release 2.1 is wider on both sides and contains that of release 2.0, so a chip built for release 2.0 keeps its ``cfg_clk`` pin placement, which lies within 2.0's window, and needs no change for it. Release 1.2 allowed 0.150 ns late and 0.092 ns early, so a chip built for release 1.2 must still be checked for the early side. Release 1.1 allowed 0.125 ns late and 0.104 ns early, and release 1.0 0.114 ns late and 0.146 ns early.
 
-``make pin-window-140`` and ``make pin-window-160`` check the window for each speed grade at every corner. Each takes the window of its grade from the integration figures, the worst over the corners in mode func, and times the four crossings again on sign-off's extraction of each corner, once with ``cfg_clk`` delayed at its port by the late bound and once advanced by the early bound. The step prints every slack and a line ``pin_window`` with the grade, both bounds and the worst slack. It fails if a slack falls below -0.001 ns, or if a slack does not move by the shift within 0.001 ns, which would mean that the timer ignored the source latency. ``make pin-window-bad`` moves each bound 0.020 ns past the window in turn and passes only when the check then fails on that side. On layout n of release 2.0 both grades passed (run 22)::
+``make pin-window-140`` and ``make pin-window-160`` check the window for each speed grade at every corner. Each takes the window of its grade from the integration figures, the worst over the corners in mode func, and times the four crossings again on sign-off's extraction of each corner, once with ``cfg_clk`` delayed at its port by the late bound and once advanced by the early bound. The step prints every slack and a line ``pin_window`` with the grade, both bounds and the worst slack. It fails if a slack falls below -0.001 ns, or if a slack does not move by the shift within 0.001 ns, which would mean that the timer ignored the source latency. ``make pin-window-bad`` moves each bound 0.020 ns past the window in turn and passes only when the check then fails on that side. On the layout of release 2.1 both grades passed (run 26, its remaining steps run by hand in its clone)::
 
-    pin_window 140 cfg_clk_late 0.180 cfg_clk_early 0.062 worst 0.000 (fast late clk cfg_clk hold) passed
-    pin_window 160 cfg_clk_late 0.180 cfg_clk_early 0.062 worst 0.000 (fast late clk cfg_clk hold) passed
+    pin_window 140 cfg_clk_late 0.201 cfg_clk_early 0.081 worst 0.000 (fast late clk cfg_clk hold) passed
+    pin_window 160 cfg_clk_late 0.201 cfg_clk_early 0.081 worst 0.000 (fast late clk cfg_clk hold) passed
 
-At the fast corner the late bound took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns and the early bound the ``cfg_clk`` to ``clk`` hold slack to -0.000 ns as printed, so each bound was used in full. Run 11 was the first layout checked this way, at the fast corner only. Run 26 stopped before this check, so the window of release 2.1 has not yet been timed with the shifted clock (Not checked).
+Release 2.0 passed with 0.180 and 0.062 ns (run 22).
+
+At the fast corner the late bound took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns and the early bound the ``cfg_clk`` to ``clk`` hold slack to -0.000 ns as printed, so each bound was used in full. Run 11 was the first layout checked this way, at the fast corner only.
 
 The block's timing models hold no path between its two clocks, so timing the chip with them does not check this window. It must be checked on the chip's clock tree.
 
@@ -346,7 +348,7 @@ Every flip-flop is a scan flop. The block has eight chains, each with its own ``
 Changing from release 2.0
 -------------------------
 
-A chip built for release 2.0 keeps its floorplan, its supply grid and its clock pins. The outline, the pins and the abstract must stay those of release 1.2, which ``make views-lef-compare`` checks (hand-off note, Abstract against release 1.2). In run 26 the die is 2062.56 by 1288.98 um and the pin spans of the final DEF are those of the table in Pins, but the comparison of the whole abstract was not reached (Not checked). The ``cfg_clk`` pin placement that met release 2.0's window lies within the wider window of release 2.1 (Skew between the clock pins). The chip must take the new netlist, the GDS, and the timing models, parasitics and SDC files of its grade, because the cells and wires inside the block changed. ``make views`` writes them from the final layout of release 2.1, and run 26 did not reach that step. The chip's power and drop budgets can take the figures of release 2.1 (Power).
+A chip built for release 2.0 keeps its floorplan, its supply grid and its clock pins. The outline, the pins and the abstract must stay those of release 1.2, which ``make views-lef-compare`` checks (hand-off note, Abstract against release 1.2). On the abstract of release 2.1 ``make views-lef-compare`` found the outline, the 491 pins in their order and the 529 pin shapes of release 1.2 (run 26). The ``cfg_clk`` pin placement that met release 2.0's window lies within the wider window of release 2.1 (Skew between the clock pins). The chip must take the new netlist, the GDS, and the timing models, parasitics and SDC files of its grade, because the cells and wires inside the block changed. ``make views`` writes them from the final layout of release 2.1, and they were read back and checked at every corner (run 26, hand-off note). The chip's power and drop budgets can take the figures of release 2.1 (Power).
 
 ECO 1
 -----
@@ -364,7 +366,6 @@ Not checked
 - Scan capture, test patterns and coverage. Only the shift path was simulated.
 - Release of a reset in test mode, where the reset ports act directly and no recovery or removal path was timed.
 - The pin-skew window with the chip's own clock tree. It was derived on the block alone.
-- The steps of ``make signoff`` after the equivalence check's planted faults, on release 2.1. In run 26 the planted NAND fault (``make equiv-bad-gate``), a listed miss that ended undecided in release 2.0, was found not equivalent, so the target failed and the run stopped there. The pin-window check, the paths at the ends of the clock spread, the hand-off views with their checks, the comparison with release 1.2's abstract, the cell classes and the power breakdown were therefore not made for release 2.1, and the text above keeps release 2.0's figures for them.
 - Crosstalk. Sign-off has no crosstalk check. The layout tool's own estimate flagged the ``clk`` reset trunk in release 1.1. Release 1.2 held the trunk drivers at their cluster centres and bound every trunk load to 400 um with repeaters, and then no reset or clock net was flagged at any stage (``runs/run16_spares.rst``), though the worst trunk still coupled 199 of its 280 fF. In run 26 the estimate flags one reset-tree net at placement (``reset0_tree_2``) and another in the routing step (``reset1_tree_177``), each at 0.65 of the supply. On layout n of release 2.0 it flagged ``reset0_tree_1`` at placement only. No figure against the reset pins' noise margin was worked out.
 - The obstructions of the 2.1 abstract. The comparison with release 1.2's abstract reports obstructions but does not fail on them, and the obstruction figures above are run 16's.
 - SRAM paths against sign-off. On layout n ``scripts/sram_clock_paths.tcl`` read 0.208 ns less setup slack than sign-off at the slow corner and about 0.03 ns less hold slack, and the difference was not traced.

@@ -203,11 +203,13 @@ fit-pipe stage gate by one cycle, stopped every run on a port difference. The eq
 check has two new planted faults in the placed netlist. An SRAM read enable held high
 (``make equiv-bad-read-enable``) was found not equivalent in 32 s (run 23). A fit-solver
 clock gate held open (``make equiv-bad-enable``) was still undecided after 455 s in runs 23
-and 26, and it stays a listed miss, as the NAND fault was in release 2.0.
+and 26, and it stays a listed miss.
 
 In run 26 that NAND fault (``make equiv-bad-gate``) was found not equivalent on the placed
-netlist of release 2.1. The target fails when a listed miss is found, so ``make signoff``
-stopped there, after the own checks and their planted faults above.
+netlist of release 2.1. The target then failed, as it did whenever a listed miss was found,
+and ``make signoff`` stopped there, after the own checks and their planted faults above.
+From release 2.1 the target passes only when the fault is found. The remaining steps of
+run 26 were run by hand in its clone and passed, and run 27 runs them all.
 
 Results of release 2.0
 ----------------------
