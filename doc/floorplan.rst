@@ -197,7 +197,10 @@ pin window of only 0.162 ns late and 0.059 ns early. Hold repair therefore pads 
 ``clk`` to ``cfg_clk`` crossings by 0.10 ns more than other paths (``constraints/layout.sdc``),
 which the crossings' 3.8 ns of setup slack allows. On the trial of this flow (run 25's
 netlist) the two means agreed within 1 ps at slow and 14 ps at fast, and the window grew
-to 0.201 ns late and 0.081 ns early.
+to 0.201 ns late and 0.081 ns early. Run 26, the record of release 2.1, gave the same
+figures. Its mean ``clk`` latency at slow is 1.659 ns, above the 1.6 ns that the plan of
+the 160 MHz grade set, because every gated branch carries one more cell. The port budgets
+count from the mean, so the longer tree costs only its derate, about 3 ps a path.
 
 From release 2.0 the tree is built of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only. Leaves
 of ``sg13g2_buf_2`` with one or two loads were the late end of the ``clk`` spread on
