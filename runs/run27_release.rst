@@ -128,7 +128,21 @@ routing cleared them, and the router's DRC and sign-off's routing check found no
 Run 27
 ------
 
-To be completed with the release run's verdict lines.
+The release run took 35 minutes and ended with exit code 0. Both grades signed off with the
+record compared (``runs/signoff_report.txt``)::
+
+    SIGNOFF PASS kampala_fwc_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kampala_fwc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+
+Its final DEF is run 26's byte for byte (sha256 da8762d43a43...), so every figure above
+holds for the release. Every step of ``make signoff`` passed: own checks 7 of 7 and their
+planted faults 6 of 6, the clock-arrival, integration-figure and pin-window planted faults,
+the pin window of both grades (0.201 ns late, 0.081 ns early), the views at all three
+corners with their planted faults, the abstract equal to release 1.2's, the cell classes
+and the power breakdown. The equivalence check found the NAND planted fault
+(``NOT-EQUIVALENT (exit 1)``) and left the open clock gate undecided after 450 s, its
+listed miss.
 
 Not checked
 -----------
