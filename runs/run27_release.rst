@@ -140,9 +140,8 @@ holds for the release. Every step of ``make signoff`` passed: own checks 7 of 7 
 planted faults 6 of 6, the clock-arrival, integration-figure and pin-window planted faults,
 the pin window of both grades (0.201 ns late, 0.081 ns early), the views at all three
 corners with their planted faults, the abstract equal to release 1.2's, the cell classes
-and the power breakdown. The equivalence check found the NAND planted fault
-(``NOT-EQUIVALENT (exit 1)``) and left the open clock gate undecided after 450 s, its
-listed miss.
+and the power breakdown. The equivalence check found the NAND planted fault not
+equivalent and left the open clock gate undecided after 450 s, its listed miss.
 
 Not checked
 -----------
