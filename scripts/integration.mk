@@ -217,7 +217,7 @@ $(INTEGRATION)/skew_paths.txt: scripts/skew_paths.tcl $(SKEW_DEF) $(func_sdc_160
 	    $(call run_skew,$$corner,$$spef,$(SKEW_GROUPS)) > $(@D)/skew_paths_$$corner.log 2>&1 \
 	        || { grep -E '^Error' $(@D)/skew_paths_$$corner.log; exit 1; }; \
 	done
-	grep -h '^skew_paths ' $(@D)/skew_paths_slow.log $(@D)/skew_paths_fast.log > $@
+	grep -h '^skew_paths' $(@D)/skew_paths_slow.log $(@D)/skew_paths_fast.log > $@
 	cat $@
 
 skew-paths: $(INTEGRATION)/skew_paths.txt

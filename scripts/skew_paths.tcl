@@ -42,6 +42,36 @@ proc worst {direction delay pins} {
     if {![llength $paths]} { return "none" }
     format %.3f [get_property [lindex $paths 0] slack]
 }
+# ENDS OF THE SPREAD
+# The functional clk registers with the earliest and the latest clock arrival (midway
+# between early and late, as make clock-arrivals takes it, spare flops left out) add
+# their register arrays as groups, so the ends are looked at on every layout.
+set spare_pattern {^spare_[0-9]+_sdfrbpq_1_[0-9]+$}
+set ends {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    if {[regexp $spare_pattern $inst]} continue
+    if {![string match sg13g2_* [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        error "skew paths: no clock arrival at [get_full_name $pin]"
+    }
+    lappend ends [list [expr {($early + $late) / 2.0}] $inst]
+}
+if {[llength $ends] < 2} { error "skew paths: fewer than two functional clk registers" }
+set ends [lsort -real -index 0 $ends]
+foreach {end item} [list earliest [lindex $ends 0] latest [lindex $ends end]] {
+    lassign $item value inst
+    # The array is the name up to its last hierarchy step's index or cell suffix.
+    if {![regexp {^(.*\.)?([^.\[$]+)} $inst -> scope name]} {
+        error "skew paths: cannot take an array name from $inst"
+    }
+    set pattern "$scope$name*"
+    puts [format "skew_paths_end %s %s %s %.3f group %s" $corner $end $inst $value $pattern]
+    if {$pattern ni $groups} { lappend groups $pattern }
+}
+
 foreach pattern $groups {
     set clock_pins [get_pins -quiet $pattern/CLK]
     if {![llength $clock_pins]} { error "skew paths: no register matches $pattern" }
