@@ -141,7 +141,40 @@ The latency of a sink is the delay from the clock port to the clock pin of a fli
 
 At the slow corner the functional ``clk`` flip-flops spread over 0.213 ns (1.554 to 1.767 ns) and the spare flops over 0.208 ns (1.555 to 1.763 ns), inside the functional spread (``make clock-arrivals`` in run 26, the same for both grades). Both ends are registers on the free-running clock. The early end is the edge detector of the counter clear (``u_axil_clear.level_seen``, seven cells from the port) and the late end the head slot of the output FIFO (``u_out_fifo.head_slot``, six cells). Of the spare flops, ``spare_33`` lies 1 ps after the early end and ``spare_38`` and ``spare_39`` within 6 ps of the late end. The through-bus windows lie inside the spread (west 1.618 to 1.705, middle 1.637 to 1.687, east 1.610 to 1.641 ns).
 
-In release 2.0 both ends were gated branches, and ``make skew-paths`` gave the paths at them (+0.121 ns of setup into the late end at slow in the 160 MHz grade, +0.279 ns of hold at slow and +0.084 ns at fast out of the early end, run 20). In run 26 (steps run by hand in its clone) ``make skew-paths`` still looks at those two groups and the through bus's middle stage. Their worst paths kept +0.658 ns of setup at slow and +0.082 ns of hold at fast (out of the noise estimator's accumulator). The script has no group for the new ends, so the paths at ``level_seen`` and ``head_slot`` were not listed apart. They lie on the free clock, and sign-off's hold slack over all paths is +0.069 ns at fast. The floorplan note gives the reasons for keeping the spread (Floorplan, Clock roots).
+In release 2.0 both ends were gated branches, and ``make skew-paths`` gave the paths at them (+0.121 ns of setup into the late end at slow in the 160 MHz grade, +0.279 ns of hold at slow and +0.084 ns at fast out of the early end, run 20). In run 26 (steps run by hand in its clone) ``make skew-paths`` still looked only at those two groups and the through bus's middle stage. Their worst paths kept +0.658 ns of setup at slow and +0.082 ns of hold at fast (out of the noise estimator's accumulator).
+
+``make skew-paths`` now finds the earliest and latest functional ``clk`` register on the layout at each corner (arrival midway between early and late, spare flops left out) and adds their register arrays as groups. Its script was run with the target's settings on run 27's layout and the 160 MHz extraction (run 28, not a make run: the clone holds release 2.1's commit). The ends it found were ``u_axil_clear.level_seen`` (1.554 ns) and ``u_out_fifo.head_slot`` (1.767 ns) at slow, and ``u_axil_clear.level_seen`` (0.658 ns) and an output FIFO entry, ``u_out_fifo.gen_entry[2].data`` (0.799 ns), at fast. Their worst paths:
+
+.. list-table:: Paths at the ends of the ``clk`` spread, 160 MHz grade, run 28 (ns)
+   :header-rows: 1
+
+   * - Corner, group
+     - Setup in
+     - Setup out
+     - Hold in
+     - Hold out
+   * - slow, ``level_seen``
+     - +3.550
+     - +4.120
+     - +1.109
+     - +0.359
+   * - slow, ``head_slot``
+     - +4.137
+     - +0.844
+     - +0.603
+     - +0.508
+   * - fast, ``level_seen``
+     - +4.980
+     - +5.290
+     - +0.384
+     - +0.092
+   * - fast, ``gen_entry[2].data``
+     - +4.078
+     - +4.761
+     - +1.487
+     - +0.127
+
+The tightest is +0.092 ns of hold at fast out of the early end, above sign-off's +0.069 ns over all paths. The floorplan note gives the reasons for keeping the spread (Floorplan, Clock roots).
 
 Release 2.0 spread over 0.212 ns (1.427 to 1.639 ns, run 20), between a context bank's mean copy and the noise estimator's accumulator, with the spare flops over 0.156 ns. The spread was 0.367 ns in release 1.0 (run 11). Release 1.1 gave each through-bus window its own leaf buffers and built the tree on the extraction rules' estimate, and spread over 0.131 ns (run 15). Release 1.2 spread over 0.192 ns (run 16), with a cluster of spare flops at the late end.
 

@@ -147,5 +147,31 @@ Not checked
 -----------
 
 - The paths at the new ends of the ``clk`` spread (``u_axil_clear.level_seen`` and
-  ``u_out_fifo.head_slot``), since ``make skew-paths`` looks at release 2.0's ends.
+  ``u_out_fifo.head_slot``), since ``make skew-paths`` looked at release 2.0's ends. The
+  target now finds the ends on each layout; run 28 below.
 - The cause of the router's lower flop power, which we did not trace.
+
+Run 28
+------
+
+``scripts/skew_paths.tcl`` of the commit that made ``make skew-paths`` find the ends was
+run with the target's settings (groups, 160 MHz SDC, sign-off's slow and fast extraction)
+on run 27's final DEF, in run 27's clone, outside make since the clone holds release 2.1's
+commit. Its lines, as printed::
+
+    skew_paths_end slow earliest u_axil_clear.level_seen$_SDFF_PP1_ 1.554 group u_axil_clear.level_seen*
+    skew_paths_end slow latest u_out_fifo.head_slot[1]$_DFFE_PN0P_ 1.767 group u_out_fifo.head_slot*
+    skew_paths slow u_front.u_noise.total* registers 22 clock 1.671 to 1.799 setup_in 0.658 setup_out 0.985 hold_in 0.367 hold_out 0.343
+    skew_paths slow u_front.u_context.g_bank[1].mean_copy* registers 16 clock 1.698 to 1.702 setup_in 0.985 setup_out 0.784 hold_in 0.585 hold_out 0.364
+    skew_paths slow u_through_bus.stage2* registers 98 clock 1.735 to 1.785 setup_in 3.873 setup_out 3.574 hold_in 0.647 hold_out 0.605
+    skew_paths slow u_axil_clear.level_seen* registers 1 clock 1.647 to 1.647 setup_in 3.550 setup_out 4.120 hold_in 1.109 hold_out 0.359
+    skew_paths slow u_out_fifo.head_slot* registers 2 clock 1.868 to 1.868 setup_in 4.137 setup_out 0.844 hold_in 0.603 hold_out 0.508
+    skew_paths_end fast earliest u_axil_clear.level_seen$_SDFF_PP1_ 0.658 group u_axil_clear.level_seen*
+    skew_paths_end fast latest u_out_fifo.gen_entry[2].data[58]$_DFF_P_ 0.799 group u_out_fifo.gen_entry[2].data*
+    skew_paths fast u_front.u_noise.total* registers 22 clock 0.712 to 0.808 setup_in 3.852 setup_out 3.967 hold_in 0.116 hold_out 0.082
+    skew_paths fast u_front.u_context.g_bank[1].mean_copy* registers 16 clock 0.740 to 0.742 setup_in 4.017 setup_out 3.874 hold_in 0.219 hold_out 0.123
+    skew_paths fast u_through_bus.stage2* registers 98 clock 0.748 to 0.778 setup_in 5.229 setup_out 5.163 hold_in 0.231 hold_out 0.201
+    skew_paths fast u_axil_clear.level_seen* registers 1 clock 0.701 to 0.701 setup_in 4.980 setup_out 5.290 hold_in 0.384 hold_out 0.092
+    skew_paths fast u_out_fifo.gen_entry[2].data* registers 64 clock 0.828 to 0.854 setup_in 4.078 setup_out 4.761 hold_in 1.487 hold_out 0.127
+
+The tightest path at an end is +0.092 ns of hold at fast out of ``u_axil_clear.level_seen``.
