@@ -199,7 +199,10 @@ Release 2.1 also brought two checks of the function besides these. The lockstep 
 (``tests/lockstep``, ``make lockstep``) runs release 2.0's RTL and the current RTL side by
 side on shared inputs and compares every output port in every ``clk`` cycle. On the RTL of
 release 2.1 it passed 10 of 10 runs (run 23), and ``make lockstep-bad``, which delays a
-fit-pipe stage gate by one cycle, stopped every run on a port difference. The equivalence
+fit-pipe stage gate by one cycle, stopped every run on a port difference. Since run 29 a
+set of fewer than twelve shots is played again until twelve were sent, and the target runs
+six seeds per set: 30 of 30 runs passed, and ``make lockstep-bad`` stopped all 30 on a port
+difference (run 29, ``tests/lockstep/README.rst``). The equivalence
 check has two new planted faults in the placed netlist. An SRAM read enable held high
 (``make equiv-bad-read-enable``) was found not equivalent in 32 s (run 23). A fit-solver
 clock gate held open (``make equiv-bad-enable``) was still undecided after 455 s in runs 23

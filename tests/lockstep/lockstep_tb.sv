@@ -663,20 +663,25 @@ module lockstep_tb;
 
   // SHOT SEQUENCE
   // Each shot of the set with its own configuration, a random sink and random spacing (close
-  // enough at times that a start finds both banks owned). The three resets each come once,
-  // after a shot of their own, somewhere in its capture, fit or output.
+  // enough at times that a start finds both banks owned). A set of fewer than MIN_SHOTS shots
+  // is played again from its first shot until MIN_SHOTS were sent, since a five-shot set with
+  // three resets and cut shots left too few records for the activity floor. The three resets
+  // each come once, after a shot of their own, somewhere in its capture, fit or output.
+  localparam int MIN_SHOTS = 12;
   task automatic run_set();
     int reset_after [3];
     int quiet = 0;
+    int play_total = (shot_total < MIN_SHOTS) ? MIN_SHOTS : shot_total;
 
-    max_cycles = 60000 + shot_total * 8000;
+    max_cycles = 60000 + play_total * 8000;
     for (int kind = 0; kind < 3; kind++)
-      do reset_after[kind] = rand_range(1, shot_total - 1);
+      do reset_after[kind] = rand_range(1, play_total - 1);
       while ((kind > 0 && reset_after[kind] == reset_after[0]) || (kind > 1 && reset_after[kind] == reset_after[1]));
 
     power_up();
     traffic_on = 1;
-    for (int k = 0; k < shot_total; k++) begin
+    for (int n = 0; n < play_total; n++) begin
+      int k = n % shot_total;
       int beats = chance(8) ? rand_range(20, BEATS_PER_SHOT - 1) : BEATS_PER_SHOT;
       tready_mode     = rand_range(0, 3);
       tready_percent  = rand_range(30, 95);
@@ -689,7 +694,7 @@ module lockstep_tb;
       if (beats < BEATS_PER_SHOT) partial_shots++;
       wait_adc_idle();
       for (int kind = 0; kind < 3; kind++)
-        if (reset_after[kind] == k) begin
+        if (reset_after[kind] == n) begin
           cycles(rand_range(0, 1500));
           pulse_reset(kind);
         end

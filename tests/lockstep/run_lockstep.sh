@@ -11,7 +11,7 @@ cd "$(dirname "$0")/../.."
 RTL_FILES=${RTL_FILES:-rtl/files.f}
 BUILD=${BUILD:-build/lockstep}
 SEED=${SEED:-1}
-SEEDS_PER_SET=${SEEDS_PER_SET:-2}
+SEEDS_PER_SET=${SEEDS_PER_SET:-6}
 MODELS="$PDK_ROOT/ihp-sg13g2/libs.ref"
 SETS=("$@")
 if [ ${#SETS[@]} -eq 0 ]; then SETS=(clipped config degenerate segments workload); fi
