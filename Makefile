@@ -53,7 +53,7 @@ $(FLOW_OUT)/2_place.odb: $(BUILD)/place.stamp
 	$(call layout,place)
 	cat $(FLOW_OUT)/2_place.rpt $(FLOW_OUT)/2_place.fit_stages.rpt
 
-$(BUILD)/cts.stamp: $(FLOW_OUT)/2_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/reports.tcl FORCE
+$(BUILD)/cts.stamp: $(FLOW_OUT)/2_place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/gate_clones.tcl flow/reports.tcl FORCE
 	$(stamp)
 
 $(FLOW_OUT)/3_cts.odb: $(BUILD)/cts.stamp

@@ -44,6 +44,10 @@ foreach group [$block getGroups] {
 }
 detailed_placement
 
+source flow/gate_clones.tcl
+clone_clock_gates $gate_clone_limit $gate_clone_size
+detailed_placement
+
 # The kit's Liberty limits fanout to eight, on clocks too, so the leaves are clustered by eight.
 # Leaves of sg13g2_buf_2 with one or two loads were the late end of the spread on
 # extraction (1.883 against a 1.753 ns mean at slow), so the tree starts at sg13g2_buf_4.

@@ -83,6 +83,11 @@ set spare_mix {
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_window_leaf sg13g2_buf_8  ;# leaf buffer of each through-bus cluster
+# A clock gate of more than gate_clone_limit registers is split into copies of at most
+# gate_clone_size registers (flow/gate_clones.tcl): on release 2.1's layout, gates of up to
+# 162 registers had three buffer levels below them and gates of 321 and more had four.
+set gate_clone_limit 200
+set gate_clone_size 160
 set clock_balance_tolerance 0.025  ;# ns between the mean latencies of clk and cfg_clk, half the limit
 # Sign-off's extraction adds more to the long clk tree than to cfg_clk: after a balance within
 # 7 ps on the estimate, run 25 ended 83 ps apart at slow (run 22: 48 ps from 4 ps). cfg_clk is
