@@ -226,3 +226,18 @@ skew-paths-bad: $(SKEW_DEF)
 	mkdir -p $(INTEGRATION_BAD)
 	! $(call run_skew,slow,$(parasitics_160)/$(spef_slow).spef,u_no_such_unit.total*) > $(INTEGRATION_BAD)/skew_paths.log 2>&1
 	grep 'skew paths: no register matches u_no_such_unit.total\*' $(INTEGRATION_BAD)/skew_paths.log
+
+# GATE BRANCHES
+# The registers, buffer levels and arrivals below each clock gate at slow in the 160 MHz
+# grade, on sign-off's extraction (doc/floorplan.rst, Clock roots).
+.PHONY: gate-branches
+$(INTEGRATION)/gate_branches_slow.txt: scripts/gate_branches.tcl $(SKEW_DEF) $(func_sdc_160) \
+		$(parasitics_160)/$(spef_slow).spef
+	mkdir -p $(@D)
+	GATES_DEF=$(SKEW_DEF) GATES_SPEF=$(parasitics_160)/$(spef_slow).spef GATES_SDC=$(func_sdc_160) GATES_CORNER=slow \
+	    $(call layout_check,scripts/gate_branches.tcl,) > $(@D)/gate_branches_slow.log 2>&1 \
+	    || { grep -E '^Error' $(@D)/gate_branches_slow.log; exit 1; }
+	grep '^gate_branch ' $(@D)/gate_branches_slow.log > $@
+	head -12 $@
+
+gate-branches: $(INTEGRATION)/gate_branches_slow.txt
