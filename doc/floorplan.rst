@@ -197,10 +197,26 @@ pin window of only 0.162 ns late and 0.059 ns early. Hold repair therefore pads 
 ``clk`` to ``cfg_clk`` crossings by 0.10 ns more than other paths (``constraints/layout.sdc``),
 which the crossings' 3.8 ns of setup slack allows. On the trial of this flow (run 25's
 netlist) the two means agreed within 1 ps at slow and 14 ps at fast, and the window grew
-to 0.201 ns late and 0.081 ns early. Run 26, the record of release 2.1, gave the same
-figures. Its mean ``clk`` latency at slow is 1.659 ns, above the 1.6 ns that the plan of
-the 160 MHz grade set, because every gated branch carries one more cell. The port budgets
-count from the mean, so the longer tree costs only its derate, about 3 ps a path.
+to 0.201 ns late and 0.081 ns early. Run 26 gave the same figures. Its mean ``clk``
+latency at slow was 1.659 ns, above the 1.6 ns that the plan of the 160 MHz grade set.
+
+Synthesis gives each enable one clock gate, however many registers it has. On run 27's
+layout, equal to run 26's (``make gate-branches``, slow, sign-off's extraction), the three fit-pipe stage
+gates of 321 to 429 registers had four buffer levels below them, their registers 0.90 to
+0.93 ns on average after the gate, where gates of 24 to 162 registers had three levels
+(0.62 to 0.76 ns) and gates of up to 48 registers two. The tree builder clocked those
+three gates earliest (0.715 to 0.750 ns) and balanced every other branch to them. From
+run 30 the tree step first splits each gate of more than 200 registers into copies of at
+most 160 (``flow/gate_clones.tcl``). The registers are divided by location, each part
+across the longer side of its box, and each copy takes the gate's clock, enable and
+test-enable nets, so the copies open and close together and every register keeps its
+gate's function. The three stage gates became nine of 107 to 143 registers, each with
+three levels, so 127 gate cells serve the 121 enables. The mean ``clk`` latency at slow
+fell to 1.556 ns, the functional spread to 0.175 ns, and the ``cfg_clk`` mean lies 21 ps
+after it at slow, 4 ps at typical and 5 ps at fast. The pin window grew to 0.205 ns late
+and 0.094 ns early, and the cell area fell by 4,658 um2, mostly repair buffers (run 31,
+which rebuilt run 30's layout; ``runs/run31_gate_copies.rst``). Copies smaller than 160
+registers would gain no level, since gates down to 24 registers had three.
 
 From release 2.0 the tree is built of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` only. Leaves
 of ``sg13g2_buf_2`` with one or two loads were the late end of the ``clk`` spread on
@@ -359,7 +375,8 @@ same outline, pins, rows and SRAM places. The plan for the layout:
   ``clk`` tree at the gate's clock pin and builds a separate branch below the gate for
   its registers, within the fanout limit of 8. It balances the gated branches against
   the free ones only coarsely, so the spread of the functional flops is reported with
-  the gated and the free flops apart (``make clock-arrivals``).
+  the gated and the free flops apart (``make clock-arrivals``). From run 30 the tree step
+  splits a gate of more than 200 registers into copies first (Clock roots).
 - Enable timing. The enable is launched by a flop that may itself sit below a gate (the
   solver's phase register does), and captured by the gate's latch, whose clock arrives
   earlier than its registers' by the branch below it. Setup on an enable therefore

@@ -36,8 +36,9 @@ same clone and passed:
 Power before and after
 ----------------------
 
-At 140 MHz on the workload (``runs/power/release20_140.txt`` from run 22 and
-``runs/power/release21_140.txt`` from run 26, both written by ``make power-breakdown``):
+At 140 MHz on the workload (``runs/power/release20_140.txt`` from run 22 and the
+breakdown of run 26, both written by ``make power-breakdown``; ``runs/power/release21_140.txt``
+now holds run 31's, whose groups lie within 0.06 mW of these):
 
 ===================================  ========  ========
 Group (mW)                           2.0       2.1

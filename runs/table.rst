@@ -114,6 +114,13 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 26                                 final       +0.07      0         +0.06     7         0      53.5%
 26                                 sign-off    +0.17      0         +0.07     7         0      53.5%
 26   record of 50d535b, 140 MHz    sign-off    +1.07      0         +0.07     7         0      53.5%
+31   record of 9d4972e, 160 MHz    placement   -0.32      -5.56     -0.65     n/a       n/a    51.6%
+31                                 clock tree  +0.18      0         +0.05     n/a       n/a    53.1%
+31                                 routing     +0.10      0         +0.06     5         0      53.3%
+31                                 ECO         +0.07      0         +0.06     n/a       0      53.3%
+31                                 final       +0.07      0         +0.06     5         0      53.3%
+31                                 sign-off    +0.18      0         +0.07     5         0      53.3%
+31   record of 9d4972e, 140 MHz    sign-off    +1.08      0         +0.07     5         0      53.3%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
@@ -140,4 +147,6 @@ routing, which reads about 0.5 ns worse than the extraction that follows, and it
 sign-off rows come from sign-off's timing checks alone. Runs 23 to 26 are release 2.1 (``run23_power.rst``): run 23's rows are the first
 netlist with 41 gates through the flow at 160 MHz, run 24 signed it off and failed only the
 register comparison, run 25 signed off the 39-gate netlist with the 2.0 clock roots, and
-run 26 recorded the layout with the balanced roots and padded crossings.
+run 26 recorded the layout with the balanced roots and padded crossings. Run 30 tried
+the clock gate copies on the same netlist, and run 31 recorded that layout, which run 32
+released (``run31_gate_copies.rst``).
