@@ -161,9 +161,9 @@ LEF (slow session)     Has exactly the netlist's ports, every signal pin has sha
                        TopMetal1
 =====================  ================================================================
 
-On the views of release 2.1 every check passed at all three corners (run 26, whose
-``make views`` and ``make views-lef-compare`` were run by hand in its clone after the run
-stopped at the equivalence check's planted NAND fault). The slow model agreed with the one
+On the views of release 2.1 every check passed at all three corners (run 31, and before
+the gate copies run 26, whose ``make views`` and ``make views-lef-compare`` were run by
+hand in its clone after the run stopped at the equivalence check's planted NAND fault). The slow model agreed with the one
 written at 140 MHz, every SPEF left 800 drivers without parasitics, none of them with a
 load, and each model had 489 pins and 932 arc sets. Each corner's model was written in a
 session of its own.
@@ -281,4 +281,4 @@ Not checked
 - The views come from the final database that ``build/flow`` held when they were made.
   They must be made again after every change of the layout.
 - The obstructions of the abstract are reported by the comparison with release 1.2's (the
-  same 6 shapes in run 26) but do not fail it.
+  same 6 shapes in runs 26 and 31) but do not fail it.

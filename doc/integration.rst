@@ -5,9 +5,9 @@ KAMPALA-FWC is one hard block, top module ``kampala_fwc``, with its own clock tr
 
 Release 2.1 is one layout signed off in two speed grades, 140 MHz (``clk`` 7.143 ns, ``cfg_clk`` 14.286 ns) and 160 MHz (6.25 ns and 12.5 ns). The grades share the netlist, the GDS, the extraction and the abstract, and differ only in their clock constraints. ECO 1 of release 1.2 is part of the RTL.
 
-Release 2.1 is a power release on the outline, pins and function of release 2.0. The fit lane has 39 more clock gates (1,315 flip-flops), so 121 gates hold 88.9% of the flip-flops (82 gates and 70.1% in release 2.0), and each SRAM's read enable follows its memory enable (``A_REN`` is ``A_MEN`` and not ``A_WEN``), so an idle SRAM draws no clock power. The function at every port is that of release 2.0, shown by the lockstep test against release 2.0's RTL, the locked testbench and the equivalence check (KAMPALA-FWC specification, Power). The layout balances the ``cfg_clk`` root 60 ps later than ``clk`` on the placement estimate and pads the hold of the ``clk`` to ``cfg_clk`` crossings by 0.10 ns more than other paths (Floorplan, Clock roots).
+Release 2.1 is a power release on the outline, pins and function of release 2.0. The fit lane has 39 more clock gates (1,315 flip-flops), so 121 gates hold 88.9% of the flip-flops (82 gates and 70.1% in release 2.0), and each SRAM's read enable follows its memory enable (``A_REN`` is ``A_MEN`` and not ``A_WEN``), so an idle SRAM draws no clock power. The function at every port is that of release 2.0, shown by the lockstep test against release 2.0's RTL, the locked testbench and the equivalence check (KAMPALA-FWC specification, Power). The layout balances the ``cfg_clk`` root 60 ps later than ``clk`` on the placement estimate, pads the hold of the ``clk`` to ``cfg_clk`` crossings by 0.10 ns more than other paths, and splits each clock gate of more than 200 registers into copies of at most 160 before the tree, so that 127 gate cells serve the 121 enables (Floorplan, Clock roots).
 
-Every measured figure below names the run that gave it. Run 26 built the layout of release 2.1 from a clean clone of commit 50d535b and signed it off in both grades (``make signoff SIGNOFF_FLAGS=--record``), and the figures of release 2.1 are run 26's. Release 2.0 was developed in run 20 (layout n), signed off in run 21 and released in run 22. Release 1.2 was signed off in run 16 (its base, the layout with spare cells) and run 17 (ECO 1 on that base), release 1.1 in run 15 and release 1.0 in run 11. The outline, the pins and the supply straps are the same in all releases from 1.1 on.
+Every measured figure below names the run that gave it. Run 31 built the layout of release 2.1 from a clean clone of commit 9d4972e and signed it off in both grades (``make signoff SIGNOFF_FLAGS=--record``), and the figures of release 2.1 are run 31's. Run 26 had built the release's first layout, without the gate copies, from commit 50d535b. Release 2.0 was developed in run 20 (layout n), signed off in run 21 and released in run 22. Release 1.2 was signed off in run 16 (its base, the layout with spare cells) and run 17 (ECO 1 on that base), release 1.1 in run 15 and release 1.0 in run 11. The outline, the pins and the supply straps are the same in all releases from 1.1 on.
 
 Outline and placement
 ---------------------
@@ -68,14 +68,14 @@ Every signal pin is a 0.20 x 0.72 um rectangle on the die edge. Pins on the west
      - north
      - x 56.16 to 455.52
 
-The exact pin shapes are those of the final abstract. The pins keep their edges and the regions of the floorplan from release 1.0, but most of them moved within those regions in release 1.1, so a chip that used the 1.0 abstract must take a later one. From release 2.0 the floorplan places every signal pin at the place, layer and size that release 1.2's abstract gives it, and ``make views-lef-compare`` found the 2.0 abstract equal to 1.2's in outline, pins, pin order and pin shapes (run 22, hand-off note, Abstract against release 1.2). The abstract of release 2.1 has not been compared yet (Not checked). The spans above are read from the final DEF of run 26 and are the same in layout n. The comparison leaves out antenna areas, and the wires behind the pins change with every layout, so the chip's antenna check needs the abstract of release 2.1. Inputs are timed as driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` at ``clk`` and ``cfg_clk``) and outputs as loaded with 20 fF, so the chip must drive each input at least as strongly and load each output no more. The external delays of each interface are given in the specification (KAMPALA-FWC specification, Port budgets).
+The exact pin shapes are those of the final abstract. The pins keep their edges and the regions of the floorplan from release 1.0, but most of them moved within those regions in release 1.1, so a chip that used the 1.0 abstract must take a later one. From release 2.0 the floorplan places every signal pin at the place, layer and size that release 1.2's abstract gives it, and ``make views-lef-compare`` found the 2.0 abstract equal to 1.2's in outline, pins, pin order and pin shapes (run 22, hand-off note, Abstract against release 1.2). The abstract of release 2.1 has not been compared yet (Not checked). The spans above are read from the final DEF of run 26 and are the same in layout n and run 31, whose pins stand fixed at the same places. The comparison leaves out antenna areas, and the wires behind the pins change with every layout, so the chip's antenna check needs the abstract of release 2.1. Inputs are timed as driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` at ``clk`` and ``cfg_clk``) and outputs as loaded with 20 fF, so the chip must drive each input at least as strongly and load each output no more. The external delays of each interface are given in the specification (KAMPALA-FWC specification, Port budgets).
 
 Routing over the block
 ----------------------
 
 - Metal1 to Metal5 belong to the block. In run 16 the abstract obstructs each of these layers with one rectangle of 2062.56 by 1288.98 um, the whole outline. The obstruction also covers the signal pins on the die edge, so the chip's router must reach the pins from outside the outline.
-- TopMetal1 holds the block's supply straps, which span x 39.04 to 2008.64 um and y 10.71 to 1278.27 um in run 26, as in runs 16 and 20. The abstract obstructs TopMetal1 over the whole outline as well, so the chip routes no TopMetal1 over the block.
-- TopMetal2 is free. Nothing of the block is drawn on it (own check ``topmetal2`` in run 26, 0 shapes), the abstract obstructs no TopMetal2 and no via layer, and the chip's TopMetal2 supply straps and signals can cross the block anywhere.
+- TopMetal1 holds the block's supply straps, which span x 39.04 to 2008.64 um and y 10.71 to 1278.27 um in run 31, as in runs 16, 20 and 26. The abstract obstructs TopMetal1 over the whole outline as well, so the chip routes no TopMetal1 over the block.
+- TopMetal2 is free. Nothing of the block is drawn on it (own check ``topmetal2`` in run 31, 0 shapes), the abstract obstructs no TopMetal2 and no via layer, and the chip's TopMetal2 supply straps and signals can cross the block anywhere.
 
 Clocks
 ------
@@ -84,7 +84,7 @@ Clocks
 
 The latency of a sink is the delay from the clock port to the clock pin of a flip-flop or SRAM, taken midway between its early and late arrival, so without the 5% OCV derate. The port is driven by ``sg13g2_buf_8`` as in the constraints. Each corner was measured in a session of its own, with that corner's cell and SRAM libraries and sign-off's extraction of that corner. Both grades were measured, and their latency, sink and leakage lines agree at every corner, since they read the same layout and the same SPEF files. The table therefore holds for both grades.
 
-.. list-table:: Clock latency and skew, run 26 (release 2.1), both grades (``make integration-figures``)
+.. list-table:: Clock latency and skew, run 31 (release 2.1), both grades (``make integration-figures``)
    :header-rows: 1
 
    * - Clock
@@ -96,56 +96,56 @@ The latency of a sink is the delay from the clock port to the clock pin of a fli
      - Flip-flop mean (ns)
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 0.723
-     - 1.767
-     - 1.044
-     - 0.213
-     - 1.659
+     - 0.689
+     - 1.636
+     - 0.947
+     - 0.175
+     - 1.556
    * - ``clk``
      - typ (1.20 V, 25 C)
-     - 0.471
-     - 1.146
-     - 0.676
-     - 0.165
-     - 1.067
+     - 0.441
+     - 1.043
+     - 0.602
+     - 0.114
+     - 0.993
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.329
-     - 0.799
-     - 0.471
-     - 0.141
-     - 0.724
+     - 0.300
+     - 0.703
+     - 0.403
+     - 0.093
+     - 0.664
    * - ``cfg_clk``
      - slow
-     - 1.649
-     - 1.687
-     - 0.038
-     - 0.038
-     - 1.660
+     - 1.567
+     - 1.606
+     - 0.039
+     - 0.039
+     - 1.577
    * - ``cfg_clk``
      - typ
-     - 1.038
-     - 1.064
-     - 0.026
-     - 0.026
-     - 1.054
+     - 0.985
+     - 1.008
+     - 0.023
+     - 0.023
+     - 0.997
    * - ``cfg_clk``
      - fast
-     - 0.694
-     - 0.720
-     - 0.026
-     - 0.026
-     - 0.710
+     - 0.657
+     - 0.674
+     - 0.018
+     - 0.018
+     - 0.669
 
-``clk`` reaches 6,876 flip-flops, 40 of them spare flops, and the six SRAMs, ``cfg_clk`` 108 flip-flops. The least ``clk`` latency is at an SRAM clock pin at every corner (0.723 to 1.256 ns over the six SRAMs at the slow corner), so the skew over all sinks is larger than over the flip-flops. Mode shift gave the same figures as mode func at every corner. The ``cfg_clk`` mean lies 1 ps after the ``clk`` mean at slow, and 13 ps ahead of it at typical and 14 ps at fast, within the 50 ps. In release 2.0 it lay 48 ps, 35 ps and 22 ps ahead (run 20, layout n).
+``clk`` reaches 6,876 flip-flops, 40 of them spare flops, and the six SRAMs, ``cfg_clk`` 108 flip-flops. The least ``clk`` latency is at an SRAM clock pin at every corner (0.689 to 1.144 ns over the six SRAMs at the slow corner), so the skew over all sinks is larger than over the flip-flops. Mode shift gave the same figures as mode func at every corner. The ``cfg_clk`` mean lies 21 ps after the ``clk`` mean at slow, 4 ps after it at typical and 5 ps at fast, within the 50 ps. In run 26, before the gate copies, it lay 1 ps after at slow and 13 ps and 14 ps ahead at typical and fast, with a ``clk`` mean of 1.659 ns at slow. In release 2.0 it lay 48 ps, 35 ps and 22 ps ahead (run 20, layout n).
 
-At the slow corner the functional ``clk`` flip-flops spread over 0.213 ns (1.554 to 1.767 ns) and the spare flops over 0.208 ns (1.555 to 1.763 ns), inside the functional spread (``make clock-arrivals`` in run 26, the same for both grades). Both ends are registers on the free-running clock. The early end is the edge detector of the counter clear (``u_axil_clear.level_seen``, seven cells from the port) and the late end the head slot of the output FIFO (``u_out_fifo.head_slot``, six cells). Of the spare flops, ``spare_33`` lies 1 ps after the early end and ``spare_38`` and ``spare_39`` within 6 ps of the late end. The through-bus windows lie inside the spread (west 1.618 to 1.705, middle 1.637 to 1.687, east 1.610 to 1.641 ns).
+At the slow corner the functional ``clk`` flip-flops spread over 0.175 ns (1.461 to 1.636 ns) and the spare flops over 0.150 ns (1.476 to 1.626 ns), inside the functional spread (``make clock-arrivals`` in run 31, the same for both grades). The early end is a sample register of the noise estimator (``u_front.u_noise.lane_data``) and the late end the fit pipe's stage-4 valid bit (``s04_valid``). The gated flip-flops spread over 0.138 ns (1.477 to 1.615 ns) and the free-running ones over the whole 0.175 ns. The through-bus windows lie inside the spread (west 1.589 to 1.606, middle 1.478 to 1.602, east 1.491 to 1.525 ns). In run 26 the spread was 0.213 ns (1.554 to 1.767 ns), between the counter clear's edge detector and the output FIFO's head slot.
 
 In release 2.0 both ends were gated branches, and ``make skew-paths`` gave the paths at them (+0.121 ns of setup into the late end at slow in the 160 MHz grade, +0.279 ns of hold at slow and +0.084 ns at fast out of the early end, run 20). In run 26 (steps run by hand in its clone) ``make skew-paths`` still looked only at those two groups and the through bus's middle stage. Their worst paths kept +0.658 ns of setup at slow and +0.082 ns of hold at fast (out of the noise estimator's accumulator).
 
-``make skew-paths`` now finds the earliest and latest functional ``clk`` register on the layout at each corner (arrival midway between early and late, spare flops left out) and adds their register arrays as groups. Its script was run with the target's settings on run 27's layout and the 160 MHz extraction (run 28, not a make run: the clone holds release 2.1's commit). The ends it found were ``u_axil_clear.level_seen`` (1.554 ns) and ``u_out_fifo.head_slot`` (1.767 ns) at slow, and ``u_axil_clear.level_seen`` (0.658 ns) and an output FIFO entry, ``u_out_fifo.gen_entry[2].data`` (0.799 ns), at fast. Their worst paths:
+``make skew-paths`` now finds the earliest and latest functional ``clk`` register on the layout at each corner (arrival midway between early and late, spare flops left out) and adds their register arrays as groups. On run 27's layout (run 28, the script run with the target's settings outside make) the ends were the counter clear's edge detector and the output FIFO's head slot, and their tightest path was +0.092 ns of hold at fast out of the early end (``runs/run27_release.rst``). In run 31 the target found these ends and paths:
 
-.. list-table:: Paths at the ends of the ``clk`` spread, 160 MHz grade, run 28 (ns)
+.. list-table:: Paths at the ends of the ``clk`` spread, 160 MHz grade, run 31 (ns, ``make skew-paths``)
    :header-rows: 1
 
    * - Corner, group
@@ -153,35 +153,35 @@ In release 2.0 both ends were gated branches, and ``make skew-paths`` gave the p
      - Setup out
      - Hold in
      - Hold out
-   * - slow, ``level_seen``
-     - +3.550
-     - +4.120
-     - +1.109
-     - +0.359
-   * - slow, ``head_slot``
-     - +4.137
-     - +0.844
-     - +0.603
-     - +0.508
-   * - fast, ``level_seen``
-     - +4.980
-     - +5.290
-     - +0.384
-     - +0.092
-   * - fast, ``gen_entry[2].data``
-     - +4.078
-     - +4.761
-     - +1.487
-     - +0.127
+   * - slow, ``u_front.u_noise.lane_data`` (early end, 1.461)
+     - +5.212
+     - +3.877
+     - +0.506
+     - +0.316
+   * - slow, ``u_pipe.s04_valid`` (late end, 1.636)
+     - +5.201
+     - +4.489
+     - +0.626
+     - +0.570
+   * - fast, ``u_pipe.s07_y`` (early end, 0.610)
+     - +5.417
+     - +5.588
+     - +0.183
+     - +0.112
+   * - fast, ``g_macro[2].read_copy`` (late end, 0.703)
+     - +4.220
+     - +3.956
+     - +1.389
+     - +0.155
 
-The tightest is +0.092 ns of hold at fast out of the early end, above sign-off's +0.069 ns over all paths. The floorplan note gives the reasons for keeping the spread (Floorplan, Clock roots).
+The tightest is +0.112 ns of hold at fast out of the early end. Of the fixed groups, the noise estimator's accumulator keeps +0.667 ns of setup into it at slow and +0.073 ns of hold out of it at fast, the tightest of all groups and above sign-off's +0.070 ns over all paths. The floorplan note gives the reasons for keeping the spread (Floorplan, Clock roots).
 
 Release 2.0 spread over 0.212 ns (1.427 to 1.639 ns, run 20), between a context bank's mean copy and the noise estimator's accumulator, with the spare flops over 0.156 ns. The spread was 0.367 ns in release 1.0 (run 11). Release 1.1 gave each through-bus window its own leaf buffers and built the tree on the extraction rules' estimate, and spread over 0.131 ns (run 15). Release 1.2 spread over 0.192 ns (run 16), with a cluster of spare flops at the late end.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-The six SRAM clock pins get ``clk`` 0.40 to 0.94 ns ahead of the flip-flop mean at the slow corner in run 26 (0.36 to 0.82 ns in release 2.0), and we keep it so. The clock-tree step sets no target for them, and their Liberty gives ``A_CLK`` no insertion delay, so the tree builder took each as a register clock pin and hung it on a leaf of its own under the same root. On layout n that leaf was three cells from the port for wave0 and wave2, five for wave1 and wave3 and six for the two FIFO SRAMs, against six to eight for the flip-flops. The early clock works as useful skew. The SRAMs hold ``A_DIN`` for 0.98 ns at the slow corner (0.40 ns at fast), which the early clock pays for, and the read paths out of the SRAMs gain the same amount.
+The six SRAM clock pins get ``clk`` 0.41 to 0.87 ns ahead of the flip-flop mean at the slow corner in run 31 (0.40 to 0.94 ns in run 26, 0.36 to 0.82 ns in release 2.0), and we keep it so. The clock-tree step sets no target for them, and their Liberty gives ``A_CLK`` no insertion delay, so the tree builder took each as a register clock pin and hung it on a leaf of its own under the same root. On layout n that leaf was three cells from the port for wave0 and wave2, five for wave1 and wave3 and six for the two FIFO SRAMs, against six to eight for the flip-flops. The early clock works as useful skew. The SRAMs hold ``A_DIN`` for 0.98 ns at the slow corner (0.40 ns at fast), which the early clock pays for, and the read paths out of the SRAMs gain the same amount.
 
 .. list-table:: Worst SRAM paths at 160 MHz, run 20 (layout n), sign-off's extraction (``scripts/sram_clock_paths.tcl``, our own timing)
    :header-rows: 1
@@ -207,7 +207,7 @@ The six SRAM clock pins get ``clk`` 0.40 to 0.94 ns ahead of the flip-flop mean 
 
 At 140 MHz both setup rows gain the 0.893 ns between the periods (+1.334 ns into wave2 ``A_MEN`` and +1.458 ns on the fifo0 read data), and the hold rows stay as they are. The table is release 2.0's. ``make signoff`` does not run the script, and it was not run on the layout of release 2.1.
 
-The script times more pessimistically than sign-off. On layout n and the same extraction at the slow corner its worst setup slack over the whole block is -0.042 ns at 160 MHz and +0.851 ns at 140 MHz, 0.208 ns below sign-off's +0.166 ns and +1.059 ns, and its worst hold is +0.218 ns on the wave0 ``A_DIN`` path that sign-off times at +0.247 ns. The table is therefore meant for comparing layouts and clock placements. Sign-off's own slack check passed on every SRAM path in both grades in run 26, where its worst hold at the slow corner is again write data into wave0 (``A_DIN[9]``, +0.217 ns).
+The script times more pessimistically than sign-off. On layout n and the same extraction at the slow corner its worst setup slack over the whole block is -0.042 ns at 160 MHz and +0.851 ns at 140 MHz, 0.208 ns below sign-off's +0.166 ns and +1.059 ns, and its worst hold is +0.218 ns on the wave0 ``A_DIN`` path that sign-off times at +0.247 ns. The table is therefore meant for comparing layouts and clock placements. Sign-off's own slack check passed on every SRAM path in both grades in run 31, where its worst hold at every corner is again write data into wave0 (``A_DIN[7]``, +0.175 ns at slow, +0.070 ns at fast).
 
 With the SRAM clocks at the flip-flop mean, write data into wave0 would miss hold by 0.603 ns at slow. In release 1.2 a trial with the tree held to 0.15 ns of skew (commit d7d718b) needed 226 hold cells and left the block's setup 76 ps worse. In run 20 a tree builder bounded to 0.1 ns of skew (layout c) also pulled the SRAM clock pins to the flop mean and cost setup and hold buffers. The tree is left as built. A later layout is checked with ``scripts/sram_clock_paths.tcl``, which prints these paths for one corner and one grade a session (``SRAM_CORNER``, ``SRAM_SDC``).
 
@@ -216,7 +216,7 @@ Skew between the clock pins
 
 A path between the two clocks takes any difference between the edges at the two clock pins in full. If ``cfg_clk`` arrives late at its pin, the hold slack from ``clk`` to ``cfg_clk`` and the setup slack from ``cfg_clk`` to ``clk`` shrink by the same amount. If it arrives early, the other two shrink. The allowed skew is therefore the smallest of those slacks, which already hold the block's 0.05 ns hold uncertainty, its 5% OCV on both trees and the imbalance left by the root balancing.
 
-.. list-table:: Worst crossing slack in mode func and the skew it allows, run 26 (release 2.1), both grades (ns, ``make integration-figures``)
+.. list-table:: Worst crossing slack in mode func and the skew it allows, run 31 (release 2.1), both grades (ns, ``make integration-figures``)
    :header-rows: 1
 
    * - Corner
@@ -227,35 +227,35 @@ A path between the two clocks takes any difference between the edges at the two 
      - ``cfg_clk`` late by at most
      - ``cfg_clk`` early by at most
    * - slow
-     - 0.592
-     - 0.353
-     - 4.692 / 3.799
-     - 3.282 / 2.389
-     - 0.592
-     - 0.353
+     - 0.595
+     - 0.388
+     - 4.714 / 3.821
+     - 3.443 / 2.550
+     - 0.595
+     - 0.388
    * - typ
-     - 0.340
-     - 0.170
-     - 5.550 / 4.657
-     - 4.757 / 3.864
-     - 0.340
-     - 0.170
+     - 0.349
+     - 0.188
+     - 5.554 / 4.661
+     - 4.851 / 3.958
+     - 0.349
+     - 0.188
    * - fast
-     - 0.201
-     - 0.081
-     - 6.045 / 5.152
-     - 5.562 / 4.669
-     - 0.201
-     - 0.081
+     - 0.205
+     - 0.094
+     - 6.058 / 5.165
+     - 5.585 / 4.692
+     - 0.205
+     - 0.094
 
-The hold slacks do not depend on the period, and they set the window in both grades. The chip must deliver each ``cfg_clk`` rising edge to the block's ``cfg_clk`` pin no more than 0.201 ns after and no more than 0.081 ns before the coinciding ``clk`` edge at the ``clk`` pin, with its own OCV counted, in either grade (run 26). At the slow and typical corners the wider windows above apply. In mode shift the hold slacks are the same and setup has more than 36 ns.
+The hold slacks do not depend on the period, and they set the window in both grades. The chip must deliver each ``cfg_clk`` rising edge to the block's ``cfg_clk`` pin no more than 0.205 ns after and no more than 0.094 ns before the coinciding ``clk`` edge at the ``clk`` pin, with its own OCV counted, in either grade (run 31). Run 26, before the gate copies, allowed 0.201 ns and 0.081 ns. At the slow and typical corners the wider windows above apply. In mode shift the hold slacks are the same and setup has more than 36 ns.
 
 Release 2.0 allowed 0.180 ns late and 0.062 ns early (run 20, layout n). The window of release 2.1 is wider on both sides and contains that of release 2.0, so a chip built for release 2.0 keeps its ``cfg_clk`` pin placement, which lies within 2.0's window, and needs no change for it. Release 1.2 allowed 0.150 ns late and 0.092 ns early, so a chip built for release 1.2 must still be checked for the early side. Release 1.1 allowed 0.125 ns late and 0.104 ns early, and release 1.0 0.114 ns late and 0.146 ns early.
 
-``make pin-window-140`` and ``make pin-window-160`` check the window for each speed grade at every corner. Each takes the window of its grade from the integration figures, the worst over the corners in mode func, and times the four crossings again on sign-off's extraction of each corner, once with ``cfg_clk`` delayed at its port by the late bound and once advanced by the early bound. The step prints every slack and a line ``pin_window`` with the grade, both bounds and the worst slack. It fails if a slack falls below -0.001 ns, or if a slack does not move by the shift within 0.001 ns, which would mean that the timer ignored the source latency. ``make pin-window-bad`` moves each bound 0.020 ns past the window in turn and passes only when the check then fails on that side. On the layout of release 2.1 both grades passed (run 26, its remaining steps run by hand in its clone)::
+``make pin-window-140`` and ``make pin-window-160`` check the window for each speed grade at every corner. Each takes the window of its grade from the integration figures, the worst over the corners in mode func, and times the four crossings again on sign-off's extraction of each corner, once with ``cfg_clk`` delayed at its port by the late bound and once advanced by the early bound. The step prints every slack and a line ``pin_window`` with the grade, both bounds and the worst slack. It fails if a slack falls below -0.001 ns, or if a slack does not move by the shift within 0.001 ns, which would mean that the timer ignored the source latency. ``make pin-window-bad`` moves each bound 0.020 ns past the window in turn and passes only when the check then fails on that side. On the layout of release 2.1 both grades passed (run 31)::
 
-    pin_window 140 cfg_clk_late 0.201 cfg_clk_early 0.081 worst 0.000 (fast late clk cfg_clk hold) passed
-    pin_window 160 cfg_clk_late 0.201 cfg_clk_early 0.081 worst 0.000 (fast late clk cfg_clk hold) passed
+    pin_window 140 cfg_clk_late 0.205 cfg_clk_early 0.094 worst 0.000 (fast late clk cfg_clk hold) passed
+    pin_window 160 cfg_clk_late 0.205 cfg_clk_early 0.094 worst 0.000 (fast late clk cfg_clk hold) passed
 
 Release 2.0 passed with 0.180 and 0.062 ns (run 22).
 
@@ -279,7 +279,7 @@ Resets
      - ``cfg_clk``
      - 8 ``clk`` cycles (4 ``cfg_clk`` cycles)
 
-Both resets are active low and asynchronous at the port, and both clocks must run while either is low. Each passes a two-flop synchronizer in its own domain, so the domain enters and leaves reset on its own clock edges, two cycles after the port changes. Inside the block each synchronized reset reaches its registers through a buffer tree whose trunk loads lie within 400 um of their drivers. Sign-off's worst recovery slack at the slow corner is +3.41 ns in the 160 MHz grade and +4.30 ns in the 140 MHz grade (run 26), against +3.58 ns and +4.47 ns in release 2.0 (runs 21 and 20) and +4.53 ns in release 1.2 (run 16). The path from each reset pin to the first synchronizer stage is bounded at 3.5 ns inside the block, and the chip can drive the pins from any domain.
+Both resets are active low and asynchronous at the port, and both clocks must run while either is low. Each passes a two-flop synchronizer in its own domain, so the domain enters and leaves reset on its own clock edges, two cycles after the port changes. Inside the block each synchronized reset reaches its registers through a buffer tree whose trunk loads lie within 400 um of their drivers. Sign-off's worst recovery slack at the slow corner is +3.49 ns in the 160 MHz grade and +4.38 ns in the 140 MHz grade (run 31; run 26: +3.41 and +4.30 ns), against +3.58 ns and +4.47 ns in release 2.0 (runs 21 and 20) and +4.53 ns in release 1.2 (run 16). The path from each reset pin to the first synchronizer stage is bounded at 3.5 ns inside the block, and the chip can drive the pins from any domain.
 
 Either reset can be asserted alone:
 
@@ -289,14 +289,14 @@ Either reset can be asserted alone:
 
 The full list is in the interface note (KAMPALA-FWC interface, Clocks and resets).
 
-The through bus has no reset, so ``ir_out_data`` keeps following ``ir_in_data`` three ``clk`` cycles later through a reset of either domain or both. After power-up it is unknown for the first three cycles. The testbench compares ``ir_out_data`` with ``ir_in_data`` of three cycles before at every ``clk`` edge, also in its ``reset_core``, ``reset_cfg`` and ``reset_both`` tests, which passed on the RTL, the synthesized netlist and the final netlist in both sign-offs of run 26. The own check ``through_bus`` traces all 98 bits through exactly three register stages in the final netlist of run 26.
+The through bus has no reset, so ``ir_out_data`` keeps following ``ir_in_data`` three ``clk`` cycles later through a reset of either domain or both. After power-up it is unknown for the first three cycles. The testbench compares ``ir_out_data`` with ``ir_in_data`` of three cycles before at every ``clk`` edge, also in its ``reset_core``, ``reset_cfg`` and ``reset_both`` tests, which passed on the RTL, the synthesized netlist and the final netlist in both sign-offs of run 31. The own check ``through_bus`` traces all 98 bits through exactly three register stages in the final netlist of run 26.
 
 Power
 -----
 
 The supplies are VDD and VSS at 1.2 V nominal (1.08 V and 1.32 V at the slow and fast corners). The six SRAMs take VDD on both their periphery and array pins, joined inside the block.
 
-.. list-table:: Power of release 2.1, run 26
+.. list-table:: Power of release 2.1, run 31
    :header-rows: 1
 
    * - Figure
@@ -304,44 +304,44 @@ The supplies are VDD and VSS at 1.2 V nominal (1.08 V and 1.32 V at the slow and
      - 160 MHz
      - Source
    * - Power on the testbench workload, typical corner
-     - 26.06 mW at 35 kHz shots, of which 6.85 mW (26%) in the clock network and 0.73 mW (2.8%) in the SRAMs
-     - 29.78 mW at 40 kHz shots, of which 7.83 mW (26%) in the clock network and 0.83 mW (2.8%) in the SRAMs
+     - 26.02 mW at 35 kHz shots, of which 6.82 mW (26%) in the clock network and 0.73 mW (2.8%) in the SRAMs
+     - 29.74 mW at 40 kHz shots, of which 7.80 mW (26%) in the clock network and 0.83 mW (2.8%) in the SRAMs
      - sign-off figure ``power_mw``, mode func
    * - The same, release 2.0 (run 22)
      - 36.07 mW, of which 9.20 mW in the clock network and 2.84 mW in the SRAMs
      - 41.22 mW, of which 10.52 mW in the clock network and 3.24 mW in the SRAMs
      - sign-off figure ``power_mw``, mode func
    * - Leakage, slow corner
-     - 59.28 uW, of which 6.53 uW in the SRAMs
+     - 58.75 uW, of which 6.53 uW in the SRAMs
      - the same
      - ``make integration-figures``
    * - Leakage, typical corner
-     - 12.79 uW, of which 0.99 uW in the SRAMs
+     - 12.68 uW, of which 0.99 uW in the SRAMs
      - the same
      - ``make integration-figures``
    * - Leakage, fast corner
-     - 28.47 uW, of which 2.35 uW in the SRAMs
+     - 28.26 uW, of which 2.35 uW in the SRAMs
      - the same
      - ``make integration-figures``
    * - Static drop, VDD
-     - 1.81 mV (0.15%), limit 3%
-     - 2.07 mV (0.17%), limit 3%
+     - 1.86 mV (0.15%), limit 3%
+     - 2.12 mV (0.18%), limit 3%
      - sign-off ``ir``
    * - Static drop, VSS
-     - 1.56 mV (0.13%), limit 3%
-     - 1.78 mV (0.15%), limit 3%
+     - 1.55 mV (0.13%), limit 3%
+     - 1.77 mV (0.15%), limit 3%
      - sign-off ``ir``
 
 The workload starts a shot every 4,000 ``clk`` cycles in both grades, which is 35 kHz at 140 MHz and 40 kHz at 160 MHz (KAMPALA-FWC specification, Power). Each grade's power and drop above hold at its own shot rate, so the 160 MHz figures are those of the higher rate.
 
-The power fell by 10.01 mW at 140 MHz and by 11.44 mW at 160 MHz from release 2.0, 27.7% in both grades. The clock network fell from 9.20 to 6.85 mW at 140 MHz, because the fit lane's gated registers and their branches stop between jobs, and the SRAMs from 2.84 to 0.73 mW, because an idle SRAM now has all its enables low.
+The power fell by 10.05 mW at 140 MHz and by 11.48 mW at 160 MHz from release 2.0, 27.9% in both grades. The clock network fell from 9.20 to 6.82 mW at 140 MHz, because the fit lane's gated registers and their branches stop between jobs, and the SRAMs from 2.84 to 0.73 mW, because an idle SRAM now has all its enables low.
 
-The workload power comes from the activity of the testbench's sustained workload, simulated without cell delays, so glitch power is left out. Each grade's sign-off runs the workload at its own clock. Both spend about the same energy on it (7,384 nJ at 140 MHz and 7,383 nJ at 160 MHz in run 26, against 10,219 nJ in release 2.0), and the 160 MHz grade spends it in less time, so its power and its drop are higher. The leakage figures take the kit's Liberty of each corner with the functional constraints and the default static probability of the power analysis, not the workload's states. At the typical corner sign-off's leakage on the workload's activity is 12.74 uW in both grades (12.78 uW in release 2.0). The 40 spare flops run on the free-running clock, so they draw clock power on the workload. Release 2.0 leaked 59.34 uW at the slow corner (run 20, layout n). Release 1.2 took 34.90 mW on the workload at 140 MHz and leaked 57.39 uW at the slow corner (run 16), release 1.1 35.03 mW and 56.49 uW (run 15), and release 1.0 39.94 mW and 59.46 uW (run 11).
+The workload power comes from the activity of the testbench's sustained workload, simulated without cell delays, so glitch power is left out. Each grade's sign-off runs the workload at its own clock. Both spend about the same energy on it (7,373 nJ at 140 MHz and 7,373 nJ at 160 MHz in run 31, against 10,219 nJ in release 2.0), and the 160 MHz grade spends it in less time, so its power and its drop are higher. The leakage figures take the kit's Liberty of each corner with the functional constraints and the default static probability of the power analysis, not the workload's states. At the typical corner sign-off's leakage on the workload's activity is 12.63 uW in both grades (12.78 uW in release 2.0). The 40 spare flops run on the free-running clock, so they draw clock power on the workload. Release 2.0 leaked 59.34 uW at the slow corner (run 20, layout n). Release 1.2 took 34.90 mW on the workload at 140 MHz and leaked 57.39 uW at the slow corner (run 16), release 1.1 35.03 mW and 56.49 uW (run 15), and release 1.0 39.94 mW and 59.46 uW (run 11).
 
 TopMetal2 grid
 ~~~~~~~~~~~~~~
 
-The block's supply pins are its TopMetal1 straps. They are 4.0 um wide and run the full height of the core, one VDD and one VSS strap every 100.8 um, so a strap of either net stands every 50.4 um. In run 26, as in runs 16 and 20, the first VSS strap spans x 39.04 to 43.04 um and the first VDD strap x 89.44 to 93.44 um.
+The block's supply pins are its TopMetal1 straps. They are 4.0 um wide and run the full height of the core, one VDD and one VSS strap every 100.8 um, so a strap of either net stands every 50.4 um. In run 31, as in runs 16, 20 and 26, the first VSS strap spans x 39.04 to 43.04 um and the first VDD strap x 89.44 to 93.44 um.
 
 The drop analysis feeds each rail where the chip's TopMetal2 straps are taken to cross the TopMetal1 straps, every 150 um along each strap (160 points a net, at y 86 um and every 150 um above it, the same for both grades), and it takes the supply there as ideal. The chip's TopMetal2 grid must therefore:
 
@@ -349,14 +349,14 @@ The drop analysis feeds each rail where the chip's TopMetal2 straps are taken to
 - join each of them by TopVia2 to every TopMetal1 strap of its own net that it crosses, and
 - bring the supply to those crossings with its own drop, which adds to the block's.
 
-If the chip holds the block to the same 3% per rail (36 mV), its grid may drop the rest to the crossings. That is 33.9 mV on VDD and 34.2 mV on VSS in the 160 MHz grade, and 34.2 mV and 34.4 mV in the 140 MHz grade (run 26). Release 2.0 left 33.5 mV and 34.4 mV at 160 MHz (run 21) and 33.8 mV and 34.6 mV at 140 MHz (run 20).
+If the chip holds the block to the same 3% per rail (36 mV), its grid may drop the rest to the crossings. That is 33.9 mV on VDD and 34.2 mV on VSS in the 160 MHz grade, and 34.1 mV and 34.4 mV in the 140 MHz grade (run 31). Release 2.0 left 33.5 mV and 34.4 mV at 160 MHz (run 21) and 33.8 mV and 34.6 mV at 140 MHz (run 20).
 
 Test
 ----
 
 Every flip-flop is a scan flop. The block has eight chains, each with its own ``scan_in`` and ``scan_out`` port, and no chain changes clock.
 
-.. list-table:: Scan chains, run 26, own check ``scan_shift``
+.. list-table:: Scan chains, run 31, own check ``scan_shift``
    :header-rows: 1
 
    * - Chains
@@ -372,7 +372,7 @@ Every flip-flop is a scan flop. The block has eight chains, each with its own ``
      - ``cfg_clk``
      - 108
 
-- Shift runs both clock ports at 25 MHz and in phase, with ``scan_en`` and ``test_mode`` at 1 and both resets held high. Shift has its own clocks, so both grades time it alike. Sign-off timed it at +29.58 ns of setup slack and +0.069 ns of hold slack in both grades (run 26), against +29.58 ns and +0.078 ns in release 2.0 (run 21). The chains hold the 40 spare flops.
+- Shift runs both clock ports at 25 MHz and in phase, with ``scan_en`` and ``test_mode`` at 1 and both resets held high. Shift has its own clocks, so both grades time it alike. Sign-off timed it at +29.61 ns of setup slack and +0.070 ns of hold slack in both grades (run 31), against +29.58 ns and +0.078 ns in release 2.0 (run 21). The chains hold the 40 spare flops.
 - ``test_mode`` at 1 bypasses both reset synchronizers, so the reset ports act directly on the registers.
 - Each ``scan_out`` is driven by the last flip-flop of its chain in every mode, so its value in functional mode means nothing.
 - The SRAMs' built-in self-test ports are tied off inside the block (``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` inputs at 0), and each SRAM's ``A_DLY`` is tied to 1. The SRAMs can only be tested through the functional path.
@@ -381,7 +381,7 @@ Every flip-flop is a scan flop. The block has eight chains, each with its own ``
 Changing from release 2.0
 -------------------------
 
-A chip built for release 2.0 keeps its floorplan, its supply grid and its clock pins. The outline, the pins and the abstract must stay those of release 1.2, which ``make views-lef-compare`` checks (hand-off note, Abstract against release 1.2). On the abstract of release 2.1 ``make views-lef-compare`` found the outline, the 491 pins in their order and the 529 pin shapes of release 1.2 (run 26). The ``cfg_clk`` pin placement that met release 2.0's window lies within the wider window of release 2.1 (Skew between the clock pins). The chip must take the new netlist, the GDS, and the timing models, parasitics and SDC files of its grade, because the cells and wires inside the block changed. ``make views`` writes them from the final layout of release 2.1, and they were read back and checked at every corner (run 26, hand-off note). The chip's power and drop budgets can take the figures of release 2.1 (Power).
+A chip built for release 2.0 keeps its floorplan, its supply grid and its clock pins. The outline, the pins and the abstract must stay those of release 1.2, which ``make views-lef-compare`` checks (hand-off note, Abstract against release 1.2). On the abstract of release 2.1 ``make views-lef-compare`` found the outline, the 491 pins in their order and the 529 pin shapes of release 1.2 (runs 26 and 31). The ``cfg_clk`` pin placement that met release 2.0's window lies within the wider window of release 2.1 (Skew between the clock pins). The chip must take the new netlist, the GDS, and the timing models, parasitics and SDC files of its grade, because the cells and wires inside the block changed. ``make views`` writes them from the final layout of release 2.1, and they were read back and checked at every corner (run 26, hand-off note). The chip's power and drop budgets can take the figures of release 2.1 (Power).
 
 ECO 1
 -----
@@ -399,7 +399,7 @@ Not checked
 - Scan capture, test patterns and coverage. Only the shift path was simulated.
 - Release of a reset in test mode, where the reset ports act directly and no recovery or removal path was timed.
 - The pin-skew window with the chip's own clock tree. It was derived on the block alone.
-- Crosstalk. Sign-off has no crosstalk check. The layout tool's own estimate flagged the ``clk`` reset trunk in release 1.1. Release 1.2 held the trunk drivers at their cluster centres and bound every trunk load to 400 um with repeaters, and then no reset or clock net was flagged at any stage (``runs/run16_spares.rst``), though the worst trunk still coupled 199 of its 280 fF. In run 26 the estimate flags one reset-tree net at placement (``reset0_tree_2``) and another in the routing step (``reset1_tree_177``), each at 0.65 of the supply. On layout n of release 2.0 it flagged ``reset0_tree_1`` at placement only. No figure against the reset pins' noise margin was worked out.
+- Crosstalk. Sign-off has no crosstalk check. The layout tool's own estimate flagged the ``clk`` reset trunk in release 1.1. Release 1.2 held the trunk drivers at their cluster centres and bound every trunk load to 400 um with repeaters, and then no reset or clock net was flagged at any stage (``runs/run16_spares.rst``), though the worst trunk still coupled 199 of its 280 fF. In run 26 the estimate flags one reset-tree net at placement (``reset0_tree_2``) and another in the routing step (``reset1_tree_177``), each at 0.65 of the supply, and in run 31 the same two nets at 0.65 and 0.64. On layout n of release 2.0 it flagged ``reset0_tree_1`` at placement only. No figure against the reset pins' noise margin was worked out.
 - The obstructions of the 2.1 abstract. The comparison with release 1.2's abstract reports obstructions but does not fail on them, and the obstruction figures above are run 16's.
 - SRAM paths against sign-off. On layout n ``scripts/sram_clock_paths.tcl`` read 0.208 ns less setup slack than sign-off at the slow corner and about 0.03 ns less hold slack, and the difference was not traced.
 - A metal-only change on the spare cells of releases 2.0 and 2.1. ECO 1 was not replayed on them.

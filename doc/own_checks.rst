@@ -137,11 +137,13 @@ clock-path transitions exists among these checks. A limit set through a file out
 Results of release 2.1
 ----------------------
 
-Run 26 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 50d535b) ran
+Run 31 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 9d4972e) ran
 every check on the final layout of release 2.1, which both grades share, and each planted
-fault failed for the expected reason (6 of 6).
+fault failed for the expected reason (6 of 6). Run 26, on the release's first layout
+without the gate copies, gave the same results but for the clock gating line (121 gates,
+57 in the fit engine).
 
-.. list-table:: Own checks of release 2.1, run 26
+.. list-table:: Own checks of release 2.1, run 31
    :header-rows: 1
 
    * - Check
@@ -162,14 +164,15 @@ fault failed for the expected reason (6 of 6).
      - PASS, 98 of 98 bits, no stage flop outside its window
    * - clock gating
      - final netlist
-     - PASS, 121 clock gates, 6,208 of 6,984 flops (88.9%) behind one, 6,984 on a chain.
-       The fit engine has 57 gates and 96.3% of its 3,570 flops gated. The through bus,
+     - PASS, 127 clock gates, 6,208 of 6,984 flops (88.9%) behind one, 6,984 on a chain.
+       The fit engine has 63 gates (57 enables, three of them split into three copies each)
+       and 96.3% of its 3,570 flops gated. The through bus,
        the reset synchronizers and the 40 spare flops are not gated.
    * - clock slew
      - ``constraints/*.sdc``
      - PASS, 7 files of both grades, no clock-path limit set
 
-.. list-table:: Planted faults of release 2.1, run 26
+.. list-table:: Planted faults of release 2.1, run 31
    :header-rows: 1
 
    * - Check
@@ -206,13 +209,14 @@ difference (run 29, ``tests/lockstep/README.rst``). The equivalence
 check has two new planted faults in the placed netlist. An SRAM read enable held high
 (``make equiv-bad-read-enable``) was found not equivalent in 32 s (run 23). A fit-solver
 clock gate held open (``make equiv-bad-enable``) was still undecided after 455 s in runs 23
-and 26, and it stays a listed miss.
+and 26, and again in run 31, and it stays a listed miss.
 
 In run 26 that NAND fault (``make equiv-bad-gate``) was found not equivalent on the placed
 netlist of release 2.1. The target then failed, as it did whenever a listed miss was found,
 and ``make signoff`` stopped there, after the own checks and their planted faults above.
 From release 2.1 the target passes only when the fault is found. The remaining steps of
-run 26 were run by hand in its clone and passed, and run 27 runs them all.
+run 26 were run by hand in its clone and passed, and runs 27, 31 and 32 ran them all; run 31
+found the NAND fault again.
 
 Results of release 2.0
 ----------------------
