@@ -7,6 +7,11 @@ Run 27 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of 1a76a06
 same way. Both build the layout from the RTL to GDS at eight threads. Run 23 is the
 development record of the release (``run23_power.rst``).
 
+This is the record of release 2.1's first layout. Its mean ``clk`` latency at slow was
+1.659 ns, above the 1.6 ns of the plan, and the release was recorded and released again
+with clock gate copies in runs 31 and 32 (``run31_gate_copies.rst``), whose layout is the
+release's.
+
 Run 26
 ------
 
