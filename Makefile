@@ -174,6 +174,7 @@ include scripts/checks.mk
 include scripts/integration.mk
 include scripts/classes.mk
 include scripts/power.mk
+include eco/eco.mk
 
 # SPEED GRADES
 # The 160 MHz grade's design description is written from design.json. The check compares
@@ -209,7 +210,9 @@ test:
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command. The integration
 # figures read the sign-off command's extraction, so they come after it, and the hand-off
 # views with their checks close the run.
-# Both grades are judged on the one final layout, the 160 MHz grade first.
+# Both grades are judged on the one final layout, the 160 MHz grade first. ECO 2 follows
+# on release 2.1's final database: its sign-off at both grades, the nets of the change,
+# own checks, masks, integration figures, views and the lockstep against release 2.1.
 SIGNOFF_OUT := build/signoff/flow-signoff
 SIGNOFF_OUT_160 := build/signoff/flow-signoff-160
 SIGNOFF_FLAGS ?=
@@ -229,7 +232,9 @@ $(foreach stage,2_place 3_cts 4_route 4_eco 5_final,$(FLOW_OUT)/$(stage).def): |
 endif
 
 signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad integration-figures-bad \
-	equiv-bad-enable equiv-bad-gate pin-window pin-window-bad skew-paths skew-paths-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes power-breakdown
+	equiv-bad-enable equiv-bad-gate pin-window pin-window-bad skew-paths skew-paths-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes power-breakdown \
+	eco2-signoff eco2-paths eco2-own-checks eco2-masks eco2-masks-bad eco2-integration eco2-views \
+	eco2-lockstep eco2-lockstep-bad
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early check-floorplan check-floorplan-bad

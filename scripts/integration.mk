@@ -7,6 +7,7 @@
 
 INTEGRATION := build/integration
 INTEGRATION_DEF := $(FLOW_OUT)/5_final.def
+INTEGRATION_DB := $(FLOW_OUT)/5_final.odb
 INTEGRATION_GRADES := 140 160
 INTEGRATION_CORNERS := slow typ fast
 INTEGRATION_SESSIONS := $(foreach mode,func shift,$(foreach corner,$(INTEGRATION_CORNERS),$(mode)_$(corner)))
@@ -35,7 +36,7 @@ endef
 
 # run_arrivals SDC, SPEF, SPARES: runs the arrival script on the final database at slow
 define run_arrivals
-ARRIVALS_DB=$(FLOW_OUT)/5_final.odb ARRIVALS_PARASITICS=$(2) ARRIVALS_SDC=$(1) ARRIVALS_CORNER=slow \
+ARRIVALS_DB=$(INTEGRATION_DB) ARRIVALS_PARASITICS=$(2) ARRIVALS_SDC=$(1) ARRIVALS_CORNER=slow \
     ARRIVALS_EXTREMES=10 ARRIVALS_SPARES='$(3)' $(call layout_check,scripts/clock_arrivals.tcl,)
 endef
 
@@ -47,6 +48,11 @@ endef
 
 # Spare flops by instance name, as the spare-cell step writes them.
 SPARE_FLOPS := ^spare_[0-9]+_sdfrbpq_1_[0-9]+$$
+
+# The pin window is timed at the bounds that the layout's own figures give, unless
+# window_file_GRADE names another layout's window file.
+window_file_140 ?= $(INTEGRATION)/140/window.txt
+window_file_160 ?= $(INTEGRATION)/160/window.txt
 
 # integration_grade GRADE: figures, clock arrivals and pin window of one grade
 define integration_grade
@@ -79,7 +85,7 @@ integration-figures-$(1): $(INTEGRATION)/$(1)/figures.txt $(INTEGRATION)/$(1)/ar
 # Clock arrival at every clk sink at the slow corner, by class: free and gated registers,
 # each through-bus window, clock gates and SRAMs, with the earliest and latest registers,
 # the skew of functional and spare flops and the mean arrival of both clocks.
-$(INTEGRATION)/$(1)/arrivals_clk_slow.txt: scripts/clock_arrivals.tcl flow/queries.tcl $(FLOW_OUT)/5_final.odb \
+$(INTEGRATION)/$(1)/arrivals_clk_slow.txt: scripts/clock_arrivals.tcl flow/queries.tcl $(INTEGRATION_DB) \
 		$(func_sdc_$(1)) constraints/func_mode.sdc constraints/common.sdc $(parasitics_$(1))/$(spef_slow).spef
 	mkdir -p $$(@D)
 	$$(call run_arrivals,$(func_sdc_$(1)),$(parasitics_$(1))/$(spef_slow).spef,$$(SPARE_FLOPS)) \
@@ -92,18 +98,18 @@ clock-arrivals-$(1): $(INTEGRATION)/$(1)/arrivals_clk_slow.txt
 # PIN WINDOW
 # The crossings are timed again at every corner with cfg_clk late by the window's late
 # bound and then early by its early bound. Each session fails on a slack below -0.001 ns.
-$(INTEGRATION)/$(1)/pin_window/%.rpt: scripts/pin_window.tcl $(INTEGRATION)/$(1)/window.txt $(INTEGRATION_DEF) \
+$(INTEGRATION)/$(1)/pin_window/%.rpt: scripts/pin_window.tcl $(window_file_$(1)) $(INTEGRATION_DEF) \
 		$(func_sdc_$(1)) constraints/func_mode.sdc constraints/common.sdc \
 		$(foreach corner,$(INTEGRATION_CORNERS),$(parasitics_$(1))/$(spef_$(corner)).spef)
 	mkdir -p $$(@D)
-	read -r label grade late_label late early_label early < $(INTEGRATION)/$(1)/window.txt; \
+	read -r label grade late_label late early_label early < $(window_file_$(1)); \
 	$$(call run_window,$$*,$(func_sdc_$(1)),$(parasitics_$(1))/$$(spef_$$*).spef,$$$$late,$$$$early) \
 	    > $$(@D)/$$*.log 2>&1 || { grep -E '^(FAIL|Error)' $$(@D)/$$*.log; exit 1; }
 	grep -E '^(parasitics|crossing|pin_window) ' $$(@D)/$$*.log > $$@
 
 pin-window-$(1): $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION)/$(1)/pin_window/$(corner).rpt)
 	grep -h -E '^crossing ' $$^
-	read -r label grade late_label late early_label early < $(INTEGRATION)/$(1)/window.txt; \
+	read -r label grade late_label late early_label early < $(window_file_$(1)); \
 	awk -v late=$$$$late -v early=$$$$early '$$$$1 == "crossing" { \
 	        if (!count || $$$$8 + 0 < worst) { worst = $$$$8 + 0; where = $$$$2 " " $$$$3 " " $$$$5 " " $$$$6 " " $$$$7 } count++ } \
 	    END { if (count != 8 * $(words $(INTEGRATION_CORNERS))) { print "FAIL pin_window: " count " crossing slacks, expected " 8 * $(words $(INTEGRATION_CORNERS)); exit 1 } \
