@@ -77,36 +77,13 @@ Every step is a session of its own that reads the final database:
   options on one register clock pin of each clock, so the files need no helper script
   and name pins of the final netlist.
 
-The block's own slack, taken from the view sessions on the SPEF of each corner and the
-functional constraints without driving cells, is:
-
-.. list-table:: Slack of the view sessions, run 16
-   :header-rows: 1
-
-   * - Corner
-     - Cell and SRAM libraries
-     - Setup (ns)
-     - Hold (ns)
-   * - slow
-     - ``slow_1p08V_125C``
-     - +0.563
-     - +0.135
-   * - typ
-     - ``typ_1p20V_25C``
-     - +2.210
-     - +0.095
-   * - fast
-     - ``fast_1p32V_m40C`` / ``m55C``
-     - +2.606
-     - +0.054
-
-These are not the sign-off figures. Sign-off extracts the layout with its own via
-resistances and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast
-one, and it times the ports with their driving cells. On run 16 it found +0.716, +2.207 and
-+2.627 ns of setup slack and +0.177, +0.110 and +0.058 ns of hold slack at the slow,
-typical and fast corners. The view sessions give the figures of the flow's final report
-(+0.563 ns of setup slack at the slow corner and +0.054 ns of hold slack at the fast one),
-which uses the same extraction.
+The view sessions also time the block on the SPEF of each corner with the functional
+constraints and no driving cells. Their slack is not a sign-off figure, because sign-off
+extracts the layout with its own via resistances, scales the capacitance by 1.12 at the
+slow corner and 0.88 at the fast one, and times the ports with their driving cells. The
+view sessions give the figures of the flow's final report, which uses the same
+extraction. Their slack was last tabulated against sign-off's on the base of release 1.2
+(Release notes, Release 1.2 (ECO 1)).
 
 Extraction rules
 ----------------
@@ -168,17 +145,8 @@ written at 140 MHz, every SPEF left 800 drivers without parasitics, none of them
 load, and each model had 489 pins and 932 arc sets. Each corner's model was written in a
 session of its own.
 
-On the views of release 2.0 (run 22) every check passed at all three corners, the slow
-model agreed with the one written at 140 MHz, and ``make views-bad`` reported its eight
-failures. The slow SPEF left 800 drivers without parasitics, none of them with a load, and
-the slow model had 489 pins and 932 arc sets.
-
-On the views of run 16, before the grades had checks of their own, every check passed at
-all three corners. Each SPEF annotated every driver that had a load. The 700 drivers
-without parasitics were the open outputs of the spare gates (in release 1.0, 3,617 unused
-``Q_N`` pins were left so, and those flops have had no ``Q_N`` since release 1.1). Each
-model had 489 pins and 932 arc sets. Ports without an arc are allowed in two cases, and
-these are counted:
+The view checks of earlier releases are in the release notes. Ports without an arc are
+allowed in two cases, and these are counted:
 
 - ``scan_en`` and ``test_mode`` (2 ports), which functional mode holds at 0.
 - Inputs that reach no cell beyond buffers and inverters (22 ports: ``s_axil_araddr`` and
@@ -202,9 +170,9 @@ c425b52 it reported the eight.
 ``make signoff`` makes the views and runs their checks on that run's final database, after
 the integration figures.
 ``make views`` reads the database of ``build/flow/pnr`` unless ``VIEWS``, ``FINAL_DB`` and
-``VIEW_GDS`` name others on make's line. Release 1.2's views of the base and of ECO 1 were
-made at commit 4290f26 (Run 17: ECO 1 on the release 1.2 base). From release 2.0 ECO 1 is
-in the RTL, and one set of views is made.
+``VIEW_GDS`` name others on make's line. From release 2.0 ECO 1 is in the RTL, and one set
+of views is made. Release 1.2 had views of its base and of ECO 1 (Release notes, Release
+1.2 (ECO 1)).
 
 Abstract against release 1.2
 ----------------------------
@@ -238,29 +206,10 @@ relisted    ``clk`` and ``cfg_clk`` exchanged in the pin list       order of the
 
 Each comparison must exit with 1 and give exactly the expected failures.
 
-Release 1.2's own abstract passes (491 pins and 529 pin shapes). The abstract of the
-160 MHz layout of commit c425b52 failed. Its outline, pin list, list order, directions,
-uses, supply straps and obstructions were those of release 1.2, but 458 of the 489 signal
-pins had other shapes. Every pin stayed on its edge and within its interface's region
-(Floorplan, Pins), and none left its pair of layers:
-
-======================================  =====  ==========  ==========  =================
-Ports                                   Edge   Pins moved  New layer   Largest move (um)
-======================================  =====  ==========  ==========  =================
-``adc_data``, ``adc_valid``,            west   94 of 98    34          50.40
-``adc_shot_start``
-``ir_in_data``                          west   98 of 98    47          46.20
-``ir_out_data``                         east   98 of 98    47          47.04
-``m_axis_*``                            north  65 of 67    31          33.60
-``s_axil_*``                            north  83 of 106   32          78.72
-Clocks, resets, scan and test           north  20 of 22    13          52.80
-======================================  =====  ==========  ==========  =================
-
-All moves were along the edge. 204 of the moved pins changed layer within their pair, 11
-of them in place (``clk`` and ``cfg_clk`` from Metal2 to Metal4, for example). At that
-commit the floorplan still placed the pins with ``place_pins`` inside each interface's
-region and left the choice of slots to the netlist, and the netlist of release 2.0
-differs (ECO 1 in the RTL, synthesis at 160 MHz instead of 140 MHz).
+Release 1.2's own abstract passes (491 pins and 529 pin shapes), and so does the abstract
+of release 2.1 (runs 26 and 31). The abstract of the first 160 MHz layout of release 2.0
+failed, because the floorplan then left the choice of pin slots to the netlist, and 458 of
+the 489 signal pins moved along their edges (Release notes, Release 2.0).
 
 From release 2.0 the floorplan places every signal pin at the place, layer and size that
 release 1.2's abstract gives it. It reads them from ``flow/release12_abstract.txt``

@@ -5,9 +5,9 @@ KAMPALA-FWC is one hard block, top module ``kampala_fwc``, with its own clock tr
 
 Release 2.1 is one layout signed off in two speed grades, 140 MHz (``clk`` 7.143 ns, ``cfg_clk`` 14.286 ns) and 160 MHz (6.25 ns and 12.5 ns). The grades share the netlist, the GDS, the extraction and the abstract, and differ only in their clock constraints. ECO 1 of release 1.2 is part of the RTL.
 
-Release 2.1 is a power release on the outline, pins and function of release 2.0. The fit lane has 39 more clock gates (1,315 flip-flops), so 121 gates hold 88.9% of the flip-flops (82 gates and 70.1% in release 2.0), and each SRAM's read enable follows its memory enable (``A_REN`` is ``A_MEN`` and not ``A_WEN``), so an idle SRAM draws no clock power. The function at every port is that of release 2.0, shown by the lockstep test against release 2.0's RTL, the locked testbench and the equivalence check (KAMPALA-FWC specification, Power). The layout balances the ``cfg_clk`` root 60 ps later than ``clk`` on the placement estimate, pads the hold of the ``clk`` to ``cfg_clk`` crossings by 0.10 ns more than other paths, and splits each clock gate of more than 200 registers into copies of at most 160 before the tree, so that 127 gate cells serve the 121 enables (Floorplan, Clock roots).
+Release 2.1 is a power release on the outline, pins and function of release 2.0. The fit lane has 39 more clock gates (1,315 flip-flops), so 121 gates hold 88.9% of the flip-flops, and each SRAM's read enable follows its memory enable (``A_REN`` is ``A_MEN`` and not ``A_WEN``), so an idle SRAM draws no clock power. The function at every port is that of release 2.0, shown by the lockstep test against release 2.0's RTL, the locked testbench and the equivalence check (KAMPALA-FWC specification, Power). The layout balances the ``cfg_clk`` root 60 ps later than ``clk`` on the placement estimate, pads the hold of the ``clk`` to ``cfg_clk`` crossings by 0.10 ns more than other paths, and splits each clock gate of more than 200 registers into copies of at most 160 before the tree, so that 127 gate cells serve the 121 enables (Floorplan, Clock roots).
 
-Every measured figure below names the run that gave it. Run 31 built the layout of release 2.1 from a clean clone of commit 9d4972e and signed it off in both grades (``make signoff SIGNOFF_FLAGS=--record``), and the figures of release 2.1 are run 31's. Run 26 had built the release's first layout, without the gate copies, from commit 50d535b. Release 2.0 was developed in run 20 (layout n), signed off in run 21 and released in run 22. Release 1.2 was signed off in run 16 (its base, the layout with spare cells) and run 17 (ECO 1 on that base), release 1.1 in run 15 and release 1.0 in run 11. The outline, the pins and the supply straps are the same in all releases from 1.1 on.
+Every measured figure below names the run that gave it. Run 31 built the layout of release 2.1 from a clean clone of commit 9d4972e and signed it off in both grades (``make signoff SIGNOFF_FLAGS=--record``), and the figures of release 2.1 are run 31's. Run 26 had built the release's first layout, without the gate copies, from commit 50d535b. Where a method rests on release 2.0's layout (run 20, layout n), the note says so. The figures of earlier releases, and what a chip built for one of them must check again, are in the release notes (Release notes). The outline, the pins and the supply straps are the same in all releases from 1.1 on.
 
 Outline and placement
 ---------------------
@@ -68,7 +68,7 @@ Every signal pin is a 0.20 x 0.72 um rectangle on the die edge. Pins on the west
      - north
      - x 56.16 to 455.52
 
-The exact pin shapes are those of the final abstract. The pins keep their edges and the regions of the floorplan from release 1.0, but most of them moved within those regions in release 1.1, so a chip that used the 1.0 abstract must take a later one. From release 2.0 the floorplan places every signal pin at the place, layer and size that release 1.2's abstract gives it, and ``make views-lef-compare`` found the 2.0 abstract equal to 1.2's in outline, pins, pin order and pin shapes (run 22, hand-off note, Abstract against release 1.2). The abstract of release 2.1 has not been compared yet (Not checked). The spans above are read from the final DEF of run 26 and are the same in layout n and run 31, whose pins stand fixed at the same places. The comparison leaves out antenna areas, and the wires behind the pins change with every layout, so the chip's antenna check needs the abstract of release 2.1. Inputs are timed as driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` at ``clk`` and ``cfg_clk``) and outputs as loaded with 20 fF, so the chip must drive each input at least as strongly and load each output no more. The external delays of each interface are given in the specification (KAMPALA-FWC specification, Port budgets).
+The exact pin shapes are those of the final abstract. The floorplan places every signal pin at the place, layer and size that release 1.2's abstract gives it, and ``make views-lef-compare`` found the abstract of release 2.1 equal to 1.2's in outline, pins, pin order and pin shapes (runs 26 and 31, hand-off note, Abstract against release 1.2). The spans above are read from the final DEF of run 26 and are the same in layout n and run 31, whose pins stand fixed at the same places. The comparison leaves out antenna areas, and the wires behind the pins change with every layout, so the chip's antenna check needs the abstract of release 2.1. Inputs are timed as driven by ``sg13g2_buf_4`` (``sg13g2_buf_8`` at ``clk`` and ``cfg_clk``) and outputs as loaded with 20 fF, so the chip must drive each input at least as strongly and load each output no more. The external delays of each interface are given in the specification (KAMPALA-FWC specification, Port budgets).
 
 Routing over the block
 ----------------------
@@ -80,7 +80,7 @@ Routing over the block
 Clocks
 ------
 
-``clk`` and ``cfg_clk`` come from one source, ``cfg_clk`` divided by two, and every ``cfg_clk`` rising edge coincides with a ``clk`` rising edge. ``clk`` runs at 140 MHz or 160 MHz by speed grade, and ``cfg_clk`` at half that rate. The block times every path between them as synchronous, over its own two trees, which share no buffer. After the clock tree, the layout delays the ``cfg_clk`` root until its mean flip-flop latency lies 60 ps after that of ``clk`` on the placement estimate, because sign-off's extraction adds more to the long ``clk`` tree, so that the two means lie within 50 ps on extraction (100 ps up to release 1.2). The floorplan note gives the method (Floorplan, Clock roots).
+``clk`` and ``cfg_clk`` come from one source, ``cfg_clk`` divided by two, and every ``cfg_clk`` rising edge coincides with a ``clk`` rising edge. ``clk`` runs at 140 MHz or 160 MHz by speed grade, and ``cfg_clk`` at half that rate. The block times every path between them as synchronous, over its own two trees, which share no buffer. After the clock tree, the layout delays the ``cfg_clk`` root until its mean flip-flop latency lies 60 ps after that of ``clk`` on the placement estimate, because sign-off's extraction adds more to the long ``clk`` tree, so that the two means lie within 50 ps on extraction. The floorplan note gives the method (Floorplan, Clock roots).
 
 The latency of a sink is the delay from the clock port to the clock pin of a flip-flop or SRAM, taken midway between its early and late arrival, so without the 5% OCV derate. The port is driven by ``sg13g2_buf_8`` as in the constraints. Each corner was measured in a session of its own, with that corner's cell and SRAM libraries and sign-off's extraction of that corner. Both grades were measured, and their latency, sink and leakage lines agree at every corner, since they read the same layout and the same SPEF files. The table therefore holds for both grades.
 
@@ -137,11 +137,11 @@ The latency of a sink is the delay from the clock port to the clock pin of a fli
      - 0.018
      - 0.669
 
-``clk`` reaches 6,876 flip-flops, 40 of them spare flops, and the six SRAMs, ``cfg_clk`` 108 flip-flops. The least ``clk`` latency is at an SRAM clock pin at every corner (0.689 to 1.144 ns over the six SRAMs at the slow corner), so the skew over all sinks is larger than over the flip-flops. Mode shift gave the same figures as mode func at every corner. The ``cfg_clk`` mean lies 21 ps after the ``clk`` mean at slow, 4 ps after it at typical and 5 ps at fast, within the 50 ps. In run 26, before the gate copies, it lay 1 ps after at slow and 13 ps and 14 ps ahead at typical and fast, with a ``clk`` mean of 1.659 ns at slow. In release 2.0 it lay 48 ps, 35 ps and 22 ps ahead (run 20, layout n).
+``clk`` reaches 6,876 flip-flops, 40 of them spare flops, and the six SRAMs, ``cfg_clk`` 108 flip-flops. The least ``clk`` latency is at an SRAM clock pin at every corner (0.689 to 1.144 ns over the six SRAMs at the slow corner), so the skew over all sinks is larger than over the flip-flops. Mode shift gave the same figures as mode func at every corner. The ``cfg_clk`` mean lies 21 ps after the ``clk`` mean at slow, 4 ps after it at typical and 5 ps at fast, within the 50 ps. In run 26, before the gate copies, it lay 1 ps after at slow and 13 ps and 14 ps ahead at typical and fast, with a ``clk`` mean of 1.659 ns at slow.
 
 At the slow corner the functional ``clk`` flip-flops spread over 0.175 ns (1.461 to 1.636 ns) and the spare flops over 0.150 ns (1.476 to 1.626 ns), inside the functional spread (``make clock-arrivals`` in run 31, the same for both grades). The early end is a sample register of the noise estimator (``u_front.u_noise.lane_data``) and the late end the fit pipe's stage-4 valid bit (``s04_valid``). The gated flip-flops spread over 0.138 ns (1.477 to 1.615 ns) and the free-running ones over the whole 0.175 ns. The through-bus windows lie inside the spread (west 1.589 to 1.606, middle 1.478 to 1.602, east 1.491 to 1.525 ns). In run 26 the spread was 0.213 ns (1.554 to 1.767 ns), between the counter clear's edge detector and the output FIFO's head slot.
 
-In release 2.0 both ends were gated branches, and ``make skew-paths`` gave the paths at them (+0.121 ns of setup into the late end at slow in the 160 MHz grade, +0.279 ns of hold at slow and +0.084 ns at fast out of the early end, run 20). In run 26 (steps run by hand in its clone) ``make skew-paths`` still looked only at those two groups and the through bus's middle stage. Their worst paths kept +0.658 ns of setup at slow and +0.082 ns of hold at fast (out of the noise estimator's accumulator).
+In run 26 (steps run by hand in its clone) ``make skew-paths`` still looked only at the two end groups of release 2.0 and the through bus's middle stage. Their worst paths kept +0.658 ns of setup at slow and +0.082 ns of hold at fast (out of the noise estimator's accumulator).
 
 ``make skew-paths`` now finds the earliest and latest functional ``clk`` register on the layout at each corner (arrival midway between early and late, spare flops left out) and adds their register arrays as groups. On run 27's layout (run 28, the script run with the target's settings outside make) the ends were the counter clear's edge detector and the output FIFO's head slot, and their tightest path was +0.092 ns of hold at fast out of the early end (``runs/run27_release.rst``). In run 31 the target found these ends and paths:
 
@@ -176,12 +176,12 @@ In release 2.0 both ends were gated branches, and ``make skew-paths`` gave the p
 
 The tightest is +0.112 ns of hold at fast out of the early end. Of the fixed groups, the noise estimator's accumulator keeps +0.667 ns of setup into it at slow and +0.073 ns of hold out of it at fast, the tightest of all groups and above sign-off's +0.070 ns over all paths. The floorplan note gives the reasons for keeping the spread (Floorplan, Clock roots).
 
-Release 2.0 spread over 0.212 ns (1.427 to 1.639 ns, run 20), between a context bank's mean copy and the noise estimator's accumulator, with the spare flops over 0.156 ns. The spread was 0.367 ns in release 1.0 (run 11). Release 1.1 gave each through-bus window its own leaf buffers and built the tree on the extraction rules' estimate, and spread over 0.131 ns (run 15). Release 1.2 spread over 0.192 ns (run 16), with a cluster of spare flops at the late end.
+The spread of each earlier release is given in the release notes.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-The six SRAM clock pins get ``clk`` 0.41 to 0.87 ns ahead of the flip-flop mean at the slow corner in run 31 (0.40 to 0.94 ns in run 26, 0.36 to 0.82 ns in release 2.0), and we keep it so. The clock-tree step sets no target for them, and their Liberty gives ``A_CLK`` no insertion delay, so the tree builder took each as a register clock pin and hung it on a leaf of its own under the same root. On layout n that leaf was three cells from the port for wave0 and wave2, five for wave1 and wave3 and six for the two FIFO SRAMs, against six to eight for the flip-flops. The early clock works as useful skew. The SRAMs hold ``A_DIN`` for 0.98 ns at the slow corner (0.40 ns at fast), which the early clock pays for, and the read paths out of the SRAMs gain the same amount.
+The six SRAM clock pins get ``clk`` 0.41 to 0.87 ns ahead of the flip-flop mean at the slow corner in run 31 (0.40 to 0.94 ns in run 26), and we keep it so. The clock-tree step sets no target for them, and their Liberty gives ``A_CLK`` no insertion delay, so the tree builder took each as a register clock pin and hung it on a leaf of its own under the same root. On layout n that leaf was three cells from the port for wave0 and wave2, five for wave1 and wave3 and six for the two FIFO SRAMs, against six to eight for the flip-flops. The early clock works as useful skew. The SRAMs hold ``A_DIN`` for 0.98 ns at the slow corner (0.40 ns at fast), which the early clock pays for, and the read paths out of the SRAMs gain the same amount.
 
 .. list-table:: Worst SRAM paths at 160 MHz, run 20 (layout n), sign-off's extraction (``scripts/sram_clock_paths.tcl``, our own timing)
    :header-rows: 1
@@ -250,16 +250,14 @@ A path between the two clocks takes any difference between the edges at the two 
 
 The hold slacks do not depend on the period, and they set the window in both grades. The chip must deliver each ``cfg_clk`` rising edge to the block's ``cfg_clk`` pin no more than 0.205 ns after and no more than 0.094 ns before the coinciding ``clk`` edge at the ``clk`` pin, with its own OCV counted, in either grade (run 31). Run 26, before the gate copies, allowed 0.201 ns and 0.081 ns. At the slow and typical corners the wider windows above apply. In mode shift the hold slacks are the same and setup has more than 36 ns.
 
-Release 2.0 allowed 0.180 ns late and 0.062 ns early (run 20, layout n). The window of release 2.1 is wider on both sides and contains that of release 2.0, so a chip built for release 2.0 keeps its ``cfg_clk`` pin placement, which lies within 2.0's window, and needs no change for it. Release 1.2 allowed 0.150 ns late and 0.092 ns early, so a chip built for release 1.2 must still be checked for the early side. Release 1.1 allowed 0.125 ns late and 0.104 ns early, and release 1.0 0.114 ns late and 0.146 ns early.
+The window contains those of releases 2.0 and 1.2, so a chip built for either keeps its ``cfg_clk`` pin placement. The windows of earlier releases are given in the release notes.
 
 ``make pin-window-140`` and ``make pin-window-160`` check the window for each speed grade at every corner. Each takes the window of its grade from the integration figures, the worst over the corners in mode func, and times the four crossings again on sign-off's extraction of each corner, once with ``cfg_clk`` delayed at its port by the late bound and once advanced by the early bound. The step prints every slack and a line ``pin_window`` with the grade, both bounds and the worst slack. It fails if a slack falls below -0.001 ns, or if a slack does not move by the shift within 0.001 ns, which would mean that the timer ignored the source latency. ``make pin-window-bad`` moves each bound 0.020 ns past the window in turn and passes only when the check then fails on that side. On the layout of release 2.1 both grades passed (run 31)::
 
     pin_window 140 cfg_clk_late 0.205 cfg_clk_early 0.094 worst 0.000 (fast late clk cfg_clk hold) passed
     pin_window 160 cfg_clk_late 0.205 cfg_clk_early 0.094 worst 0.000 (fast late clk cfg_clk hold) passed
 
-Release 2.0 passed with 0.180 and 0.062 ns (run 22).
-
-At the fast corner the late bound took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns and the early bound the ``cfg_clk`` to ``clk`` hold slack to -0.000 ns as printed, so each bound was used in full. Run 11 was the first layout checked this way, at the fast corner only.
+At the fast corner the late bound took the ``clk`` to ``cfg_clk`` hold slack to 0.000 ns and the early bound the ``cfg_clk`` to ``clk`` hold slack to -0.000 ns as printed, so each bound was used in full.
 
 The block's timing models hold no path between its two clocks, so timing the chip with them does not check this window. It must be checked on the chip's clock tree.
 
@@ -279,7 +277,7 @@ Resets
      - ``cfg_clk``
      - 8 ``clk`` cycles (4 ``cfg_clk`` cycles)
 
-Both resets are active low and asynchronous at the port, and both clocks must run while either is low. Each passes a two-flop synchronizer in its own domain, so the domain enters and leaves reset on its own clock edges, two cycles after the port changes. Inside the block each synchronized reset reaches its registers through a buffer tree whose trunk loads lie within 400 um of their drivers. Sign-off's worst recovery slack at the slow corner is +3.49 ns in the 160 MHz grade and +4.38 ns in the 140 MHz grade (run 31; run 26: +3.41 and +4.30 ns), against +3.58 ns and +4.47 ns in release 2.0 (runs 21 and 20) and +4.53 ns in release 1.2 (run 16). The path from each reset pin to the first synchronizer stage is bounded at 3.5 ns inside the block, and the chip can drive the pins from any domain.
+Both resets are active low and asynchronous at the port, and both clocks must run while either is low. Each passes a two-flop synchronizer in its own domain, so the domain enters and leaves reset on its own clock edges, two cycles after the port changes. Inside the block each synchronized reset reaches its registers through a buffer tree whose trunk loads lie within 400 um of their drivers. Sign-off's worst recovery slack at the slow corner is +3.49 ns in the 160 MHz grade and +4.38 ns in the 140 MHz grade (run 31; run 26: +3.41 and +4.30 ns). The path from each reset pin to the first synchronizer stage is bounded at 3.5 ns inside the block, and the chip can drive the pins from any domain.
 
 Either reset can be asserted alone:
 
@@ -307,10 +305,6 @@ The supplies are VDD and VSS at 1.2 V nominal (1.08 V and 1.32 V at the slow and
      - 26.02 mW at 35 kHz shots, of which 6.82 mW (26%) in the clock network and 0.73 mW (2.8%) in the SRAMs
      - 29.74 mW at 40 kHz shots, of which 7.80 mW (26%) in the clock network and 0.83 mW (2.8%) in the SRAMs
      - sign-off figure ``power_mw``, mode func
-   * - The same, release 2.0 (run 22)
-     - 36.07 mW, of which 9.20 mW in the clock network and 2.84 mW in the SRAMs
-     - 41.22 mW, of which 10.52 mW in the clock network and 3.24 mW in the SRAMs
-     - sign-off figure ``power_mw``, mode func
    * - Leakage, slow corner
      - 58.75 uW, of which 6.53 uW in the SRAMs
      - the same
@@ -334,9 +328,9 @@ The supplies are VDD and VSS at 1.2 V nominal (1.08 V and 1.32 V at the slow and
 
 The workload starts a shot every 4,000 ``clk`` cycles in both grades, which is 35 kHz at 140 MHz and 40 kHz at 160 MHz (KAMPALA-FWC specification, Power). Each grade's power and drop above hold at its own shot rate, so the 160 MHz figures are those of the higher rate.
 
-The power fell by 10.05 mW at 140 MHz and by 11.48 mW at 160 MHz from release 2.0, 27.9% in both grades. The clock network fell from 9.20 to 6.82 mW at 140 MHz, because the fit lane's gated registers and their branches stop between jobs, and the SRAMs from 2.84 to 0.73 mW, because an idle SRAM now has all its enables low.
+The fall from release 2.0, 27.9% in both grades, and its causes are in the release notes (Release notes, Release 2.1).
 
-The workload power comes from the activity of the testbench's sustained workload, simulated without cell delays, so glitch power is left out. Each grade's sign-off runs the workload at its own clock. Both spend about the same energy on it (7,373 nJ at 140 MHz and 7,373 nJ at 160 MHz in run 31, against 10,219 nJ in release 2.0), and the 160 MHz grade spends it in less time, so its power and its drop are higher. The leakage figures take the kit's Liberty of each corner with the functional constraints and the default static probability of the power analysis, not the workload's states. At the typical corner sign-off's leakage on the workload's activity is 12.63 uW in both grades (12.78 uW in release 2.0). The 40 spare flops run on the free-running clock, so they draw clock power on the workload. Release 2.0 leaked 59.34 uW at the slow corner (run 20, layout n). Release 1.2 took 34.90 mW on the workload at 140 MHz and leaked 57.39 uW at the slow corner (run 16), release 1.1 35.03 mW and 56.49 uW (run 15), and release 1.0 39.94 mW and 59.46 uW (run 11).
+The workload power comes from the activity of the testbench's sustained workload, simulated without cell delays, so glitch power is left out. Each grade's sign-off runs the workload at its own clock. Both spend about the same energy on it (7,373 nJ at 140 MHz and 7,373 nJ at 160 MHz in run 31), and the 160 MHz grade spends it in less time, so its power and its drop are higher. The leakage figures take the kit's Liberty of each corner with the functional constraints and the default static probability of the power analysis, not the workload's states. At the typical corner sign-off's leakage on the workload's activity is 12.63 uW in both grades. The 40 spare flops run on the free-running clock, so they draw clock power on the workload.
 
 TopMetal2 grid
 ~~~~~~~~~~~~~~
@@ -349,7 +343,7 @@ The drop analysis feeds each rail where the chip's TopMetal2 straps are taken to
 - join each of them by TopVia2 to every TopMetal1 strap of its own net that it crosses, and
 - bring the supply to those crossings with its own drop, which adds to the block's.
 
-If the chip holds the block to the same 3% per rail (36 mV), its grid may drop the rest to the crossings. That is 33.9 mV on VDD and 34.2 mV on VSS in the 160 MHz grade, and 34.1 mV and 34.4 mV in the 140 MHz grade (run 31). Release 2.0 left 33.5 mV and 34.4 mV at 160 MHz (run 21) and 33.8 mV and 34.6 mV at 140 MHz (run 20).
+If the chip holds the block to the same 3% per rail (36 mV), its grid may drop the rest to the crossings. That is 33.9 mV on VDD and 34.2 mV on VSS in the 160 MHz grade, and 34.1 mV and 34.4 mV in the 140 MHz grade (run 31).
 
 Test
 ----
@@ -372,7 +366,7 @@ Every flip-flop is a scan flop. The block has eight chains, each with its own ``
      - ``cfg_clk``
      - 108
 
-- Shift runs both clock ports at 25 MHz and in phase, with ``scan_en`` and ``test_mode`` at 1 and both resets held high. Shift has its own clocks, so both grades time it alike. Sign-off timed it at +29.61 ns of setup slack and +0.070 ns of hold slack in both grades (run 31), against +29.58 ns and +0.078 ns in release 2.0 (run 21). The chains hold the 40 spare flops.
+- Shift runs both clock ports at 25 MHz and in phase, with ``scan_en`` and ``test_mode`` at 1 and both resets held high. Shift has its own clocks, so both grades time it alike. Sign-off timed it at +29.61 ns of setup slack and +0.070 ns of hold slack in both grades (run 31). The chains hold the 40 spare flops.
 - ``test_mode`` at 1 bypasses both reset synchronizers, so the reset ports act directly on the registers.
 - Each ``scan_out`` is driven by the last flip-flop of its chain in every mode, so its value in functional mode means nothing.
 - The SRAMs' built-in self-test ports are tied off inside the block (``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` inputs at 0), and each SRAM's ``A_DLY`` is tied to 1. The SRAMs can only be tested through the functional path.
@@ -381,12 +375,12 @@ Every flip-flop is a scan flop. The block has eight chains, each with its own ``
 Changing from release 2.0
 -------------------------
 
-A chip built for release 2.0 keeps its floorplan, its supply grid and its clock pins. The outline, the pins and the abstract must stay those of release 1.2, which ``make views-lef-compare`` checks (hand-off note, Abstract against release 1.2). On the abstract of release 2.1 ``make views-lef-compare`` found the outline, the 491 pins in their order and the 529 pin shapes of release 1.2 (runs 26 and 31). The ``cfg_clk`` pin placement that met release 2.0's window lies within the wider window of release 2.1 (Skew between the clock pins). The chip must take the new netlist, the GDS, and the timing models, parasitics and SDC files of its grade, because the cells and wires inside the block changed. ``make views`` writes them from the final layout of release 2.1, and they were read back and checked at every corner (run 26, hand-off note). The chip's power and drop budgets can take the figures of release 2.1 (Power).
+A chip built for release 2.0 keeps its floorplan, its supply grid and its clock pins, since the abstract keeps release 1.2's outline and pins (Pins) and the ``cfg_clk`` window contains 2.0's (Skew between the clock pins). It must take the new netlist, the GDS, and the timing models, parasitics and SDC files of its grade, because the cells and wires inside the block changed (hand-off note). Its power and drop budgets can take the figures of release 2.1 (Power). The release notes list what each release asks of a chip built for the release before (Release notes).
 
 ECO 1
 -----
 
-ECO 1 changes the function at two registers and one record bit (word 10 bit 9 ``SATURATED``, ``STATUS[5]`` ``SATURATION_SEEN`` and ``ID`` 0x4657_4302, see the interface note). Release 1.2 delivered it as a metal-only change on the spare cells of its base layout, with its own netlist, timing models, parasitics and GDS (``runs/run17_eco1.rst``). From release 2.0 the RTL carries it, so every view and figure of this note includes it and one set of views serves both grades. A chip that took the ECO 1 views of release 1.2 keeps its floorplan, since the abstract keeps 1.2's outline and pins, but takes the 2.1 views with the constraints of its grade and checks the early side of the pin window again.
+ECO 1 changes the function at two registers and one record bit (word 10 bit 9 ``SATURATED``, ``STATUS[5]`` ``SATURATION_SEEN`` and ``ID`` 0x4657_4302, see the interface note). From release 2.0 the RTL carries it, so every view and figure of this note includes it and one set of views serves both grades. Its delivery in release 1.2 as a metal-only change is described in the release notes (Release notes, Release 1.2 (ECO 1)).
 
 Not checked
 -----------
@@ -399,7 +393,7 @@ Not checked
 - Scan capture, test patterns and coverage. Only the shift path was simulated.
 - Release of a reset in test mode, where the reset ports act directly and no recovery or removal path was timed.
 - The pin-skew window with the chip's own clock tree. It was derived on the block alone.
-- Crosstalk. Sign-off has no crosstalk check. The layout tool's own estimate flagged the ``clk`` reset trunk in release 1.1. Release 1.2 held the trunk drivers at their cluster centres and bound every trunk load to 400 um with repeaters, and then no reset or clock net was flagged at any stage (``runs/run16_spares.rst``), though the worst trunk still coupled 199 of its 280 fF. In run 26 the estimate flags one reset-tree net at placement (``reset0_tree_2``) and another in the routing step (``reset1_tree_177``), each at 0.65 of the supply, and in run 31 the same two nets at 0.65 and 0.64. On layout n of release 2.0 it flagged ``reset0_tree_1`` at placement only. No figure against the reset pins' noise margin was worked out.
+- Crosstalk. Sign-off has no crosstalk check. The layout tool's own estimate flags one reset-tree net at placement (``reset0_tree_2``) and another in the routing step (``reset1_tree_177``), each at 0.65 of the supply in run 26, and the same two nets at 0.65 and 0.64 in run 31. No figure against the reset pins' noise margin was worked out. The reset trunks' repeaters date from release 1.2 (Release notes).
 - The obstructions of the 2.1 abstract. The comparison with release 1.2's abstract reports obstructions but does not fail on them, and the obstruction figures above are run 16's.
 - SRAM paths against sign-off. On layout n ``scripts/sram_clock_paths.tcl`` read 0.208 ns less setup slack than sign-off at the slow corner and about 0.03 ns less hold slack, and the difference was not traced.
 - A metal-only change on the spare cells of releases 2.0 and 2.1. ECO 1 was not replayed on them.

@@ -312,8 +312,12 @@ Runs
 
 In both runs the own checks passed on the final netlist (7 of 7), their planted faults
 were found (6 of 6) and the pin-window check passed in both grades. In run 22 the
-hand-off views were checked and equal to release 1.2's abstract in pins and outline. Both
-runs rebuilt run 20's final layout byte for byte (Runs 21 and 22: release 2.0).
+hand-off views were checked and equal to release 1.2's abstract in pins and outline. Every
+view check passed at all three corners, the slow model agreed with the one written at
+140 MHz, and ``make views-bad`` reported its eight failures. The slow SPEF left 800
+drivers without parasitics, none of them with a load, and the slow model had 489 pins and
+932 arc sets. Both runs rebuilt run 20's final layout byte for byte (Runs 21 and 22:
+release 2.0).
 
 Figures
 ~~~~~~~
@@ -459,8 +463,11 @@ The base keeps the RTL and the outline of release 1.1. It adds 28 clusters of 27
 cells on a 320 um grid over the free rows (``flow/spares.tcl``), and it takes two
 findings of the review of 1.1:
 
-- Repeaters and fixed drivers on the reset trunks, after which the layout's crosstalk
-  estimate flags no reset or clock net at any stage.
+- Repeaters and fixed drivers on the reset trunks. The layout's crosstalk estimate had
+  flagged the ``clk`` reset trunk in release 1.1. With the trunk drivers held at their
+  cluster centres and every trunk load within 400 um, it flags no reset or clock net at
+  any stage, though the worst trunk still couples 199 of its 280 fF (Run 16: release 1.2
+  base, spare cells and reset trunks).
 - A reason for the early SRAM clock pins, which are useful skew and were kept (Integration
   notes, SRAM clock pins).
 
@@ -563,8 +570,9 @@ the late end. The base took 34.90 mW on the workload at 140 MHz and leaked 57.39
 slow corner, and its worst recovery slack at slow was +4.53 ns (run 16).
 
 The view sessions of run 16, on the SPEF of each corner and the functional constraints
-without driving cells, gave the block's own slack below. Sign-off found +0.716, +2.207 and
-+2.627 ns of setup slack and +0.177, +0.110 and +0.058 ns of hold slack on the same layout.
+without driving cells, gave the block's own slack below, the figures of the flow's final
+report. Sign-off found +0.716, +2.207 and +2.627 ns of setup slack and +0.177, +0.110 and
++0.058 ns of hold slack on the same layout (Hand-off views, How they are made).
 
 .. list-table:: Slack of the view sessions, run 16
    :header-rows: 1
@@ -586,10 +594,11 @@ without driving cells, gave the block's own slack below. Sign-off found +0.716, 
      - +2.606
      - +0.054
 
-On the views of run 16 every check passed at all three corners. Each SPEF annotated every
-driver that had a load, and the 700 drivers without parasitics were the open outputs of
-the spare gates (in release 1.0, 3,617 unused ``Q_N`` pins were left so). Each model had
-489 pins and 932 arc sets. The views of the base and of ECO 1 are made at commit
+On the views of run 16, before the grades had checks of their own, every check passed at
+all three corners. Each SPEF annotated every driver that had a load, and the 700 drivers
+without parasitics were the open outputs of the spare gates (in release 1.0, 3,617 unused
+``Q_N`` pins were left so, and those flops have had no ``Q_N`` since release 1.1). Each
+model had 489 pins and 932 arc sets. The views of the base and of ECO 1 are made at commit
 4290f26.
 
 Rebuild
@@ -768,8 +777,8 @@ Power on the workload (mW)        39.9
 Utilization of the core, final    55.8%
 ================================  ==========================
 
-The ``clk`` flops spread over 0.367 ns at slow, and the block leaked 59.46 uW at the slow
-corner. The crossings allowed ``cfg_clk`` to reach its
+The ``clk`` flops spread over 0.367 ns at slow. The block took 39.94 mW on the workload
+and leaked 59.46 uW at the slow corner. The crossings allowed ``cfg_clk`` to reach its
 pin up to 0.114 ns after or 0.146 ns before the matching ``clk`` edge. Run 11 was the first
 layout whose pin window was checked, at the fast corner only.
 
