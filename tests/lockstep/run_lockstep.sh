@@ -32,7 +32,7 @@ if [ ! -f "$RTL_FILES" ]; then
 fi
 
 # RELEASE COPY
-if ! python3 tests/lockstep/make_release20.py --check; then
+if ! python3 tests/lockstep/make_release.py 2.0 --check; then
   echo "0 passed, $total failed"
   exit 1
 fi
