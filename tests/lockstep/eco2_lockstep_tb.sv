@@ -527,6 +527,7 @@ module eco2_lockstep_tb;
   read_rule_t rule_now  = '{rule: RULE_ID, default: 0};
   read_rule_t rule_next = '{rule: RULE_EQUAL, default: 0};
   bit         rule_next_valid = 0;
+  bit         read_readout    = 0;   // the read on the bus is one of the read-out
 
   function automatic bit counter_address(logic [11:0] addr);
     logic [11:0] word = {addr[11:2], 2'b00};
@@ -727,6 +728,13 @@ module eco2_lockstep_tb;
       compare_all();
       if (run_done) continue;
       follow_streams();
+
+      // The rule of a read goes with the handshake on the pins, since a read that a
+      // configuration reset cuts short in the bench may still be taken by both tops.
+      if (!cfg_clk && s_axil_arvalid === 1'b1 && eco.s_axil_arready === 1'b1) begin
+        rule_next = rule_for(s_axil_araddr, read_readout);
+        rule_next_valid = 1;
+      end
       compared++;
       if (eco.m_axis_tvalid === 1'b1 && m_axis_tready) begin
         beats_out++;
@@ -940,6 +948,7 @@ module eco2_lockstep_tb;
     int entries = cfg_resets;
     ok   = 0;
     resp = 2'bxx;
+    read_readout = request.readout;
 
     while (!ar_done) begin
       drive_point();
@@ -950,11 +959,7 @@ module eco2_lockstep_tb;
       s_axil_rready  = chance(rready_percent);
       sample_point();
       if (cfg_resets != entries) break;
-      if (s_axil_arvalid && eco.s_axil_arready === 1'b1) begin
-        ar_done = 1;
-        rule_next = rule_for(request.addr, request.readout);
-        rule_next_valid = 1;
-      end
+      if (s_axil_arvalid && eco.s_axil_arready === 1'b1) ar_done = 1;
       if (++waited > AXIL_TIMEOUT) fail($sformatf("read of %03h not taken within %0d cfg_clk cycles", request.addr, AXIL_TIMEOUT));
     end
 
