@@ -6,7 +6,7 @@
 ECO2 := build/eco2
 ECO2_SRC := $(ECO2)/src
 ECO2_OUT := $(ECO2)/pnr
-ECO2_PATCHES := $(wildcard eco/eco2/spec.patch eco/eco2/rtl.patch eco/eco2/bench.patch)
+ECO2_PATCHES := eco/eco2/spec.patch eco/eco2/rtl.patch eco/eco2/bench.patch
 ECO2_COPIED := design.json $(shell git ls-files rtl tb model tests doc 2>/dev/null)
 ECO2_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2)/design.json"))["files"]))')
 
@@ -158,4 +158,7 @@ eco2-picture: $(ECO2_OUT)/6_eco.gds
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(ECO2_OUT)/6_eco.def $(ECO2_OUT)/6_eco.v \
 	    doc/images/layout.png "$(ECO2_CAPTION)"
 
--include tests/lockstep/eco2.mk
+# LOCKSTEP AGAINST RELEASE 2.1
+include tests/lockstep/eco2.mk
+
+eco2-lockstep eco2-lockstep-bad: $(ECO2)/design.json
