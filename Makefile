@@ -15,11 +15,12 @@ all: place
 
 # CONTENT STAMPS
 # A stage depends on a stamp that holds the hashes of its inputs. The stamp is rewritten
-# only when a hash changes, so a touched file with the same content redoes nothing.
+# only when a hash changes, so a touched file with the same content redoes nothing. Each
+# make writes its own temporary file, since CI runs two makes side by side.
 define stamp
 mkdir -p $(@D)
-sha256sum $(filter-out FORCE,$^) > $@.new
-if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+new=$$(mktemp $@.XXXXXX); sha256sum $(filter-out FORCE,$^) > $$new; \
+    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SYNTHESIS

@@ -36,7 +36,7 @@ eco2-src: $(ECO2)/design.json
 # SYNTHESIS OF THE PATCHED RTL
 # This netlist is the ECO levels' synthesized design, which sign-off's equivalence check
 # compares with the ECO's final netlist. It is not laid out.
-$(ECO2)/synth.stamp: $(ECO2)/design.json tools/synth.tcl constraints/func_160.sdc constraints/func_mode.sdc \
+$(ECO2)/synth.stamp: $(ECO2)/design.json $(ECO2)/src.stamp tools/synth.tcl constraints/func_160.sdc constraints/func_mode.sdc \
 		constraints/common.sdc FORCE
 	$(stamp)
 

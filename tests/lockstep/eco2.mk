@@ -4,12 +4,14 @@
 # stopped on a difference outside the allowed ones: once with shots below the floor as
 # well, and once with shots at the floor alone.
 ECO2_RTL_FILES ?= build/eco2/src/rtl/files.f
+ECO2_CASES ?= build/eco2/src/tests/cases
+ECO2_TB_PKG ?= build/eco2/src/tb/fwc_tb_pkg.sv
 ECO2_LOCKSTEP_OUT := build/eco2/lockstep
 ECO2_LOCKSTEP_BAD := $(ECO2_LOCKSTEP_OUT)/bad
 .PHONY: eco2-lockstep eco2-lockstep-bad
 
 eco2-lockstep:
-	ECO_RTL_FILES=$(ECO2_RTL_FILES) BUILD=$(ECO2_LOCKSTEP_OUT)/good SEEDS_PER_SET=8 \
+	ECO_RTL_FILES=$(ECO2_RTL_FILES) CASES=$(ECO2_CASES) TB_PKG=$(ECO2_TB_PKG) BUILD=$(ECO2_LOCKSTEP_OUT)/good SEEDS_PER_SET=8 \
 	    tests/lockstep/run_eco2_lockstep.sh
 
 eco2-lockstep-bad:
@@ -17,9 +19,9 @@ eco2-lockstep-bad:
 	mkdir -p $(ECO2_LOCKSTEP_BAD)
 	python3 tests/lockstep/plant_mad_floor.py $(ECO2_RTL_FILES) $(ECO2_LOCKSTEP_BAD)
 	status=0; \
-	ECO_RTL_FILES=$(ECO2_LOCKSTEP_BAD)/rtl/files.f BUILD=$(ECO2_LOCKSTEP_BAD)/below SEEDS_PER_SET=2 \
+	ECO_RTL_FILES=$(ECO2_LOCKSTEP_BAD)/rtl/files.f CASES=$(ECO2_CASES) TB_PKG=$(ECO2_TB_PKG) BUILD=$(ECO2_LOCKSTEP_BAD)/below SEEDS_PER_SET=2 \
 	    tests/lockstep/run_eco2_lockstep.sh > $(ECO2_LOCKSTEP_BAD)/below.log 2>&1 || status=$$((status + 1)); \
-	ECO_RTL_FILES=$(ECO2_LOCKSTEP_BAD)/rtl/files.f BUILD=$(ECO2_LOCKSTEP_BAD)/floor SEEDS_PER_SET=2 \
+	ECO_RTL_FILES=$(ECO2_LOCKSTEP_BAD)/rtl/files.f CASES=$(ECO2_CASES) TB_PKG=$(ECO2_TB_PKG) BUILD=$(ECO2_LOCKSTEP_BAD)/floor SEEDS_PER_SET=2 \
 	    NEAR_FLOOR=2 MIN_FLAT=0 SEED=101 \
 	    tests/lockstep/run_eco2_lockstep.sh > $(ECO2_LOCKSTEP_BAD)/floor.log 2>&1 || status=$$((status + 1)); \
 	if [ $$status -ne 2 ]; then \

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs the ECO 2 lockstep bench of the RTL in ECO_RTL_FILES against release 2.1, on every
-# vector set in tests/cases with SEEDS_PER_SET seeds each, JOBS runs at a time, and fails
+# vector set in CASES (tests/cases by default, with the package TB_PKG) with SEEDS_PER_SET seeds each, JOBS runs at a time, and fails
 # unless every run ends with LOCKSTEP PASS.
 #   tests/lockstep/run_eco2_lockstep.sh [SET ...]
 # A relative entry of the source list is taken from the folder above the list's own, so
@@ -16,11 +16,13 @@ SEED=${SEED:-1}
 SEEDS_PER_SET=${SEEDS_PER_SET:-6}
 JOBS=${JOBS:-4}
 NEAR_FLOOR=${NEAR_FLOOR:-1}
+CASES=${CASES:-tests/cases}
+TB_PKG=${TB_PKG:-tb/fwc_tb_pkg.sv}
 MIN_FLAT=${MIN_FLAT:-1}
 MODELS="$PDK_ROOT/ihp-sg13g2/libs.ref"
 SETS=("$@")
 if [ ${#SETS[@]} -eq 0 ]; then
-  for count in tests/cases/*.count.hex; do
+  for count in "$CASES"/*.count.hex; do
     SETS+=("$(basename "$count" .count.hex)")
   done
 fi
@@ -69,7 +71,7 @@ missing=0
   echo "$MODELS/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   echo "$MODELS/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$MODELS/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  echo "tb/fwc_tb_pkg.sv"
+  echo "$TB_PKG"
   echo "tests/lockstep/eco2_lockstep_tb.sv"
 } > "$FILES"
 if [ $missing -ne 0 ] || ! grep -q . "$FILES"; then
