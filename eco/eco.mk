@@ -98,7 +98,7 @@ eco2-masks-bad: $(ECO2_OUT)/6_eco.gds
 # The base's checks and view rules run again on the ECO's layout. The chains are the
 # base's, so the scan check reads the base's stitch report.
 ECO2_CHECKS := CHECKS_LAYOUT=$(ECO2_OUT) CHECKS_STAGE=6_eco CHECKS_OUT=$(ECO2)/checks \
-    CHECKS_DESIGN=$(ECO2)/design.json CHECKS_PLACE_LOG=$(FLOW_OUT)/place.log
+    CHECKS_DESIGN=$(ECO2_SRC)/design.json CHECKS_PLACE_LOG=$(FLOW_OUT)/place.log
 ECO2_VIEWS := VIEWS=$(ECO2)/views FINAL_DB=$(ECO2_OUT)/6_eco.odb VIEW_GDS=$(ECO2_OUT)/6_eco.gds
 
 eco2-own-checks: $(ECO2_OUT)/6_eco.gds $(ECO2)/design.json
