@@ -77,3 +77,108 @@ The equivalence tool alone was run on the ECO's final netlist against the patche
 compare points open, on registers without a partner (the spare flops, the clock-gate
 copies, registers that no port reads), so sign-off's equiv and rtl checks carry the
 proof (Tools, ECO 2).
+
+Run 35
+------
+
+``make -k signoff SIGNOFF_FLAGS=--record`` from a clean clone of d0e92b1 rebuilt release
+2.1's database from the RTL, with a final DEF equal to runs 31 and 32 byte for byte
+(sha256 c0095316878800a8...), and ECO 2 on it. Every step passed (exit 0, 127 minutes
+at eight threads):
+
+::
+
+    SIGNOFF PASS kampala_fwc_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS kampala_fwc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS kampala_fwc_160_eco2: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS kampala_fwc_eco2: 31 passed; not applicable: rebuilt, levels, record
+
+Spare cells used by cluster, from the ECO's change report (``6_eco.changes.rpt``):
+
+=======  ====  ================================================================  ====
+Cluster  Used  Function                                                          Left
+=======  ====  ================================================================  ====
+17       10    bits 7:4 of the zero test, high and low, carry, MAD bit 4,        11
+               product bit 7
+18       1     product bit 9                                                     20
+24       2     product bit 10                                                    19
+25       6     product bits 8 to 10                                              15
+26       8     bits 15:8 of the zero test and its buf_8                          13
+33       5     ``ID``: read address bits 11:2 all 0                              16
+34       6     ``ID``: read address, outside reset, read data bit 0              15
+35       1     ``ID``: outside reset                                             20
+=======  ====  ================================================================  ====
+
+That is 12 nand2, 12 nor2, 5 inv_1, 4 mux2, 2 and2, 2 or2, one inv_4 and one buf_8. 801
+of the 840 spare cells stay free, and 32 clusters are untouched. The ECO touched 95 nets
+(sign-off counts 105 rerouted), and signal wire grew by 12,638 um (0.4%). The router's
+DRC and antenna reports of the ECO are empty.
+
+``make eco2-paths`` gives each touched net with its length, slew, stage delay and slack on
+sign-off's extraction. The nets of the floor at slow, 160 MHz:
+
+::
+
+    net                                  driver              length loads    slew   stage   setup    hold
+    _08342_                              sg13g2_o21ai_1       238.2     1   0.531   0.271   0.281   1.253
+    eco_mad_carry                        sg13g2_and2_1        245.6     2   0.255   0.458   0.281   1.253
+    eco_mad_floor_4_0                    sg13g2_nand2_1       246.1     1   0.335    0.26   0.225   1.258
+    eco_mad_high                         sg13g2_or2_1          30.4     3   0.159   0.269   0.225   1.489
+    eco_mad_low                          sg13g2_inv_4         771.3     4   0.196   0.237   3.163   1.489
+    eco_mad_set_8_15_buffered            sg13g2_buf_8         523.8     1   0.065    0.19   0.225   1.493
+
+==========  ======  =====================================  =====================================
+Grade       Corner  Worst setup on a touched net (ns)      Worst hold on a touched net (ns)
+==========  ======  =====================================  =====================================
+160 MHz     slow    +0.225 (MAD bit 4 into the adder)      +0.509
+160 MHz     fast    +3.672                                 +0.155
+140 MHz     slow    +1.118 (MAD bit 4 into the adder)      +0.509
+140 MHz     fast    +4.586                                 +0.155
+==========  ======  =====================================  =====================================
+
+The longest touched net is the low-MAD select to the four mux2 cells (771.3 um from the
+cluster's inv_4). Its stage takes 0.237 ns at slow, within the spare reach of 0.3125 ns
+(5% of 6.25 ns) that the floorplan gives an X1 spare (Floorplan, Spare cells).
+
+The other targets of the ECO on its own database:
+
+- Masks (``make eco2-masks``): 142,280 kit cells placed alike, 110 kit cell drawings
+  equal, and Metal1 to Metal5 and Via1 to Via4 changed, every other layer equal. The
+  moved cell and the added Activ shape failed the comparison (``make eco2-masks-bad``).
+- Frozen against release 2.1's final DEF: base layers, placement, clock tree, ports, pins,
+  pin order and outline unchanged, with 0 cells added, removed, moved or resized.
+- Equivalence: sign-off's equiv and rtl checks passed at both levels, and the swapped
+  spare gate failed equiv on 17 registers (``u_front.u_noise.product[10]`` and more).
+- Own checks on the ECO's final netlist: 7 of 7, and the 6 planted faults found. Scan
+  chains of 983 (six), 978 and 108 flops, all 6,984 on a chain.
+- Pin window at both grades with release 2.1's bounds, 0.205 ns late and 0.094 ns early:
+  worst 0.000 ns at fast, as on release 2.1. The ECO's own figures give the same window.
+- Clock means at slow 1.557 ns (``clk``) and 1.577 ns (``cfg_clk``), functional spread
+  0.174 ns, against 1.556, 1.577 and 0.175 ns on release 2.1.
+- Views: every view of both grades read back and checked, the abstract equal to release
+  1.2's in outline, 491 pins in their order and 529 pin shapes, and the planted view
+  faults found.
+- Lockstep against release 2.1: 48 of 48 runs passed on the six sets of the patched copy,
+  and the raised floor stopped all 24 of its runs.
+
+Figures of the base and the ECO from sign-off:
+
+==========================================  ================  ================  ================  ================
+Figure                                      2.1, 140 MHz      ECO 2, 140 MHz    2.1, 160 MHz      ECO 2, 160 MHz
+==========================================  ================  ================  ================  ================
+Setup, slow, typ, fast (ns)                 +1.077, +2.269,   +1.077, +2.269,   +0.184, +1.376,   +0.184, +1.376,
+                                            +2.656            +2.656            +1.763            +1.763
+Hold, slow, typ, fast (ns)                  +0.175, +0.120,   +0.175, +0.120,   +0.175, +0.120,   +0.175, +0.120,
+                                            +0.070            +0.070            +0.070            +0.070
+Scan shift, setup and hold (ns)             +29.61, +0.070    +28.89, +0.070    +29.61, +0.070    +28.89, +0.070
+Power on the workload, typical (mW)         26.019            26.023            29.739            29.744
+Static drop, VDD and VSS (mV)               1.86, 1.55        1.86, 1.55        2.12, 1.77        2.12, 1.77
+Clock arrival at slow, clk, cfg_clk (ns)    1.5564, 1.5774    1.5568, 1.5780    1.5564, 1.5774    1.5568, 1.5780
+Clock arrival at fast, clk, cfg_clk (ns)    0.6643, 0.6691    0.6645, 0.6693    0.6643, 0.6691    0.6645, 0.6693
+Lines, branches, mutants (%)                98.96, 98.27,     98.96, 98.28,     the same          the same
+                                            96.7, 90.0        96.7, 90.0
+==========================================  ================  ================  ================  ================
+
+The power of ECO 2 lies 0.02% above release 2.1's at both grades, within the 1% that
+the ECO holds. Scan shift lost 0.72 ns of its 40 ns period, on the path from
+``s_axil_araddr[8]`` through the ``ID`` gates to read data bit 0 (``spare_34_or2_1_1``).

@@ -121,6 +121,15 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 31                                 final       +0.07      0         +0.06     5         0      53.3%
 31                                 sign-off    +0.18      0         +0.07     5         0      53.3%
 31   record of 9d4972e, 140 MHz    sign-off    +1.08      0         +0.07     5         0      53.3%
+34   ECO 2 try 1, 160 MHz          ECO         -3.00      -25.27    +0.06     n/a       0      53.3%
+34   ECO 2 try 5, 160 MHz          ECO         +0.07      0         +0.06     n/a       0      53.3%
+34   ECO 2 try 6, 160 MHz          sign-off    +0.18      0         +0.07     n/a       0      53.3%
+35   record of d0e92b1, 160 MHz    final       +0.07      0         +0.06     5         0      53.3%
+35                                 sign-off    +0.18      0         +0.07     5         0      53.3%
+35   record of d0e92b1, 140 MHz    sign-off    +1.08      0         +0.07     5         0      53.3%
+35   ECO 2 of d0e92b1, 160 MHz     ECO         +0.07      0         +0.06     n/a       0      53.3%
+35                                 sign-off    +0.18      0         +0.07     n/a       0      53.3%
+35   ECO 2 of d0e92b1, 140 MHz     sign-off    +1.08      0         +0.07     n/a       0      53.3%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
@@ -149,4 +158,10 @@ netlist with 41 gates through the flow at 160 MHz, run 24 signed it off and fail
 register comparison, run 25 signed off the 39-gate netlist with the 2.0 clock roots, and
 run 26 recorded the layout with the balanced roots and padded crossings. Run 30 tried
 the clock gate copies on the same netlist, and run 31 recorded that layout, which run 32
-released (``run31_gate_copies.rst``).
+released (``run31_gate_copies.rst``). Run 33 is a scratch build of release 2.1's RTL with the
+normalized-sum gates back, for the register comparison alone (``run33_gate_compare.rst``).
+Runs 34 to 36 are ECO 2 on release 2.1's layout (``run34_eco2.rst``): run 34's rows are
+the ECO script's first and fifth layouts, whose ECO row is the script's own report on the
+router's extraction, and the sign-off trial of its sixth. Run 35 recorded the base, whose
+final DEF equals run 31's byte for byte, and ECO 2 on it, and run 36 released both. An ECO
+reroutes only its touched nets incrementally, so its rows have no overflow of their own.
