@@ -104,9 +104,9 @@ Cluster  Used  Function                                                         
 24       2     product bit 10                                                    19
 25       6     product bits 8 to 10                                              15
 26       8     bits 15:8 of the zero test and its buf_8                          13
-33       5     ``ID``: read address bits 11:2 all 0                              16
-34       6     ``ID``: read address, outside reset, read data bit 0              15
-35       1     ``ID``: outside reset                                             20
+33       5     ``ID``: first levels of the test for read address bits 11:2 at 0  16
+34       6     ``ID``: last levels of that test, and the OR into read data bit 0  15
+35       1     ``ID``: a read of word 0 outside reset                            20
 =======  ====  ================================================================  ====
 
 That is 12 nand2, 12 nor2, 5 inv_1, 4 mux2, 2 and2, 2 or2, one inv_4 and one buf_8. 801
