@@ -105,7 +105,7 @@ Cluster  Used  Function                                                         
 25       6     product bits 8 to 10                                              15
 26       8     bits 15:8 of the zero test and its buf_8                          13
 33       5     ``ID``: first levels of the test for read address bits 11:2 at 0  16
-34       6     ``ID``: last levels of that test, and the OR into read data bit 0  15
+34       6     ``ID``: last levels of that test, the OR into read data bit 0     15
 35       1     ``ID``: a read of word 0 outside reset                            20
 =======  ====  ================================================================  ====
 
