@@ -11,7 +11,7 @@ figures, and checks every figure against its band.
 =======  ========  ===============  ===========  ============================================
 Release  Commit    Record run       Release run  Change
 =======  ========  ===============  ===========  ============================================
-2.2      pending   pending          pending      ECO 2, a floor on the noise MAD, metal-only
+2.2      a19e310   35, of d0e92b1   36           ECO 2, a floor on the noise MAD, metal-only
 2.1      703f7b2   31, of 9d4972e   32           39 clock gates in the fit lane and SRAM read
                                                  enables, for power
 2.0      edec80e   21, of 0137eeb   22           ECO 1 in the RTL and a 160 MHz grade
@@ -38,11 +38,128 @@ release run so far rebuilt the final DEF of its record run byte for byte.
 Release 2.2 (ECO 2)
 -------------------
 
-ECO 2 adds a floor of 1.0 code (0x0010 in 12.4) on the noise MAD that sets the
-threshold. It goes in as a metal-only change on the final layout of release 2.1 through
-its spare cells, and it raises the version in ``ID`` to 3.
+Changes
+~~~~~~~
 
-.. figures of release 2.2 follow its sign-off runs
+Release 2.2 is ECO 2, a functional change made on the metal layers alone on the final
+layout of release 2.1. A shot whose first 128 samples are flat, such as the ADC's test
+pattern or a dark input on one code, had a MAD of 0, so its threshold equalled the mean,
+every sample one code above the mean was marked, and the segmenter filled the shot with
+windows on single-code steps. The threshold is now the mean plus K times max(MAD, 0x0010)
+/ 16, a floor of 1.0 code. The header keeps the measured MAD and carries the floored
+threshold, and ``ID`` reads 0x4657_4303 (version 3). A shot whose MAD is 0x0010 or more
+gives the same records in the same cycles as in release 2.1.
+
+Release 2.1's RTL, testbench, vector sets and flow stay as they are, so ``make`` still
+builds release 2.1's database. The change is written as three patches in ``eco/eco2``
+(specification, interface note and model; RTL; testbench, vectors and their notes), which
+``make eco2-src`` applies to a copy under ``build/eco2/src``, and as the ECO script
+``eco/eco2/eco2.tcl``, which the router runs on release 2.1's ``5_final.odb``. The script
+finds every object by query and maps the floor onto 39 spare cells in 8 of the 40
+clusters (Runs 34 to 36: ECO 2 on release 2.1's layout). Two sign-off levels judge the
+one ECO database, ``kampala_fwc_eco2`` at 140 MHz and ``kampala_fwc_160_eco2`` at
+160 MHz, with the limits of each grade's base and a frozen table against release 2.1's
+final layout.
+
+What a chip built for release 2.1 must check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================  ===============================================================
+Item                          Release 2.2 against release 2.1
+============================  ===============================================================
+Floorplan, outline, pins      unchanged: the same cells in the same places, the same pin
+                              shapes and order, the abstract equal to release 1.2's
+Masks                         Metal1 to Metal5 and Via1 to Via4 differ, every other layer is
+                              release 2.1's (``make eco2-masks``)
+``cfg_clk`` pin window        0.205 ns late and 0.094 ns early in both grades, met at every
+                              corner on the ECO's extraction
+Timing budgets                unchanged; setup and hold as release 2.1 (below)
+Power and drop                within 0.02% of release 2.1 at both grades
+``ID``                        0x4657_4303; software that reads the version must accept 3
+Views                         new netlist, GDS, timing models, parasitics and SDC files from
+                              ``make eco2-views``
+============================  ===============================================================
+
+Runs
+~~~~
+
+===  ============================================  =============================================
+Run  What                                          Result
+===  ============================================  =============================================
+33   release 2.1's RTL with the normalized-sum     the register comparison fails the same 50
+     gates back, scratch build                     registers; the netlist is not at fault
+34   ECO script on run 32's database, six          from -3.003 ns to the base's own slack at
+     layouts and a sign-off trial at 160 MHz       160 MHz
+35   record of d0e92b1                             ``SIGNOFF PASS`` at all four levels, every
+                                                   step of ``make signoff`` passed in 127
+                                                   minutes
+36   release of a19e310                            pending
+===  ============================================  =============================================
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 2.1 against ECO 2 (run 35, sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - 2.1 at 140 MHz
+     - ECO 2 at 140 MHz
+     - 2.1 at 160 MHz
+     - ECO 2 at 160 MHz
+   * - Setup slack, func, slow, typ, fast (ns)
+     - +1.077, +2.269, +2.656
+     - +1.077, +2.269, +2.656
+     - +0.184, +1.376, +1.763
+     - +0.184, +1.376, +1.763
+   * - Hold slack, slow, typ, fast (ns)
+     - +0.175, +0.120, +0.070
+     - +0.175, +0.120, +0.070
+     - +0.175, +0.120, +0.070
+     - +0.175, +0.120, +0.070
+   * - Power on the workload, typical (mW)
+     - 26.019
+     - 26.023
+     - 29.739
+     - 29.744
+   * - Static drop (mV)
+     - VDD 1.86, VSS 1.55
+     - VDD 1.86, VSS 1.55
+     - VDD 2.12, VSS 1.77
+     - VDD 2.12, VSS 1.77
+   * - Mean ``clk`` and ``cfg_clk`` arrival, slow (ns)
+     - 1.556, 1.577
+     - 1.557, 1.578
+     - 1.556, 1.577
+     - 1.557, 1.578
+   * - Mean ``clk`` and ``cfg_clk`` arrival, fast (ns)
+     - 0.664, 0.669
+     - 0.664, 0.669
+     - 0.664, 0.669
+     - 0.664, 0.669
+   * - Signal wire length (um)
+     - 3,046,811
+     - 3,059,449
+     - the same layout
+     - the same layout
+   * - Cells added, removed, moved, resized
+     - none (the base)
+     - 0, 0, 0, 0
+     - none (the base)
+     - 0, 0, 0, 0
+
+ECO 2 was the first metal-only change on the spare cells of releases 2.0 and 2.1. Its
+nets keep at least +0.225 ns of setup slack at slow at 160 MHz, and its longest net,
+the low-MAD select to four mux2 cells (771.3 um, from the cluster's ``sg13g2_inv_4``),
+has a stage delay of 0.237 ns at slow, within the spare reach of 0.3125 ns.
+801 spare cells stay free for a later change, and 32 clusters are untouched.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 2.2 is rebuilt from its commit as every release is (Rebuilding a release). Its
+``make signoff`` builds release 2.1's database from the RTL first and ECO 2 on it, and
+signs off all four levels.
 
 Release 2.1
 -----------
