@@ -313,6 +313,13 @@ stitched into chains 0 to 6 like every other ``clk`` flop, so a change needs onl
 and Q. They are left without dont_touch, because the tree builder stops on a flop that
 has it. Their clocks are free-running, since the spare cells hold no clock gate.
 
+ECO 2 was the first change made on these clusters. It used 39 spare cells in 8 clusters
+and no spare flop, and 801 cells stay free (Runs 34 to 36: ECO 2 on release 2.1's
+layout). Its zero test of MAD bits 15:8 had to cross from the cluster nearest to their
+flops to the one nearest to the adder, 507 um, which one X1 gate could not drive within
+the reach, so the cluster's ``sg13g2_buf_8`` drives it. The longest of its nets, 771 um
+from an ``sg13g2_inv_4``, has a stage delay of 0.237 ns at slow (run 35).
+
 The 160 MHz grade
 -----------------
 

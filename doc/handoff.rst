@@ -174,6 +174,19 @@ the integration figures.
 of views is made. Release 1.2 had views of its base and of ECO 1 (Release notes, Release
 1.2 (ECO 1)).
 
+ECO 2
+-----
+
+Release 2.2 hands off the views of ECO 2. ``make eco2-views`` runs the same rules on the
+ECO's database (``build/eco2/pnr/6_eco.odb`` and ``6_eco.gds``) and writes the same files
+into ``build/eco2/views``: GDS, LEF, netlist, timing models and parasitics at slow,
+typical and fast, and the SDC of mode func at both grades and of mode shift. Every view is
+read back and checked as above, the planted faults of the views are found, and the
+abstract is compared with release 1.2's (``make views-lef-compare`` on the ECO's LEF). In
+run 35 all passed, and the abstract has release 1.2's outline, its 491 pins in their order
+and its 529 pin shapes. A chip built for release 2.1 keeps its floorplan and takes these
+files in place of release 2.1's (Integration notes, ECO 2 (release 2.2)).
+
 Abstract against release 1.2
 ----------------------------
 

@@ -9,6 +9,15 @@ Release 2.1 is a power release on the outline, pins and function of release 2.0.
 
 Every measured figure below names the run that gave it. Run 31 built the layout of release 2.1 from a clean clone of commit 9d4972e and signed it off in both grades (``make signoff SIGNOFF_FLAGS=--record``), and the figures of release 2.1 are run 31's. Run 26 had built the release's first layout, without the gate copies, from commit 50d535b. Where a method rests on release 2.0's layout (run 20, layout n), the note says so. The figures of earlier releases, and what a chip built for one of them must check again, are in the release notes (Release notes). The outline, the pins and the supply straps are the same in all releases from 1.1 on.
 
+ECO 2 (release 2.2)
+-------------------
+
+Release 2.2 is ECO 2, a metal-only change on the final layout of release 2.1 (Release notes, Release 2.2 (ECO 2)). The noise threshold is formed with the MAD floored at 0x0010, the header keeps the measured MAD, and ``ID`` reads 0x4657_4303, version 3 (KAMPALA-FWC interface, Registers). A shot whose MAD is 0x0010 or more gives the same records in the same cycles as in release 2.1, and no other register or port changes.
+
+The cells of release 2.1, their places, its clock tree, the outline, the pins, their shapes and their order are unchanged, and in the GDS only Metal1 to Metal5 and Via1 to Via4 differ (run 35). A chip built for release 2.1 therefore keeps its floorplan, its supply grid, its pin placement and its ``cfg_clk`` pin window of 0.205 ns late and 0.094 ns early in both grades, which the ECO's crossings meet at every corner on its own extraction (``make eco2-integration``, run 35). It takes ECO 2's netlist, GDS, timing models, parasitics and SDC files (Hand-off views, ECO 2), and software that reads the version in ``ID`` must accept 3.
+
+The figures of this note are release 2.1's, and ECO 2 holds them: the same setup and hold slack at every corner of both grades, power on the workload 0.02% higher (26.02 and 29.74 mW), the same static drop, and mean clock arrivals within 1 ps of release 2.1's (run 35). Scan shift keeps +28.89 ns of setup at 25 MHz against +29.61 ns.
+
 Outline and placement
 ---------------------
 

@@ -134,6 +134,39 @@ passes with that statement. If one does, the script fails, because no measuremen
 clock-path transitions exists among these checks. A limit set through a file outside
 ``constraints/`` is not seen.
 
+Results of ECO 2 (release 2.2)
+------------------------------
+
+``make eco2-own-checks`` runs the same scripts and planted faults on the final layout of
+ECO 2 in ``build/eco2/pnr``, with the patched copy's RTL for the RTL run of the unknowns
+check. ECO 2 keeps release 2.1's chains, so the scan check compares them with the base's
+stitch report. In run 35 every check passed with release 2.1's figures below (chains of
+983, 978 and 108 flops, 127 clock gates over 88.9% of the flops, 98 of 98 through-bus
+bits, no TopMetal2 shape), and each planted fault failed for its reason (6 of 6).
+
+Two checks belong to the ECO alone:
+
+- ``make eco2-masks`` runs ``scripts/mask_diff.py`` on release 2.1's GDS and the ECO's.
+  It compares the kit cells placed in the top cell, by name and placement, the drawing of
+  every kit cell on every layer, and the shapes outside the kit cells on every layer, and
+  it fails unless all differences lie on Metal1 to Metal5 and Via1 to Via4. In run 35 it
+  passed: 142,280 cells placed alike, 110 drawings equal, and only those nine layers
+  changed. ``make eco2-masks-bad`` moves one cell by a site (FAIL, the placed cells
+  differ) and adds an Activ rectangle to the drawing of one kit cell (FAIL, the kit cell
+  differs on Activ), and it passed.
+- ``make eco2-paths`` lists every net that the ECO touched with its length, the worst
+  slew and slack over its pins and the stage delay from its driver, one grade and corner
+  a session on sign-off's extraction, and compares the longest net's stage with the spare
+  reach of 0.3125 ns. It stops on a change report line that it cannot read, a touched net
+  missing from the layout, or no timed net. In run 35 the worst setup on a touched net was
+  +0.225 ns at slow at 160 MHz, and the longest net (771 um) had a stage of 0.237 ns.
+
+The lockstep of ECO 2 against release 2.1 (``make eco2-lockstep``) compares every output
+port in every cycle and allows only the differences that the specification gives, each
+by an exact rule (Lockstep of ECO 2 against release 2.1). In run 35 it passed 48 of 48
+runs on the six sets of the patched copy, and ``make eco2-lockstep-bad``, with the floor
+raised to 0x0011, stopped all 24 of its runs.
+
 Results of release 2.1
 ----------------------
 
