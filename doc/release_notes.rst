@@ -93,7 +93,9 @@ Run  What                                          Result
 35   record of d0e92b1                             ``SIGNOFF PASS`` at all four levels, every
                                                    step of ``make signoff`` passed in 127
                                                    minutes
-36   release of a19e310                            pending
+36   release of a19e310                            ``SIGNOFF PASS`` at all four levels (30 and
+                                                   32 checks), record 21 of 21 each, 74
+                                                   minutes, final DEFs equal to run 35's
 ===  ============================================  =============================================
 
 Figures

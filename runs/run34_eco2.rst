@@ -182,3 +182,35 @@ Lines, branches, mutants (%)                98.96, 98.27,     98.96, 98.28,     
 The power of ECO 2 lies 0.02% above release 2.1's at both grades, within the 1% that
 the ECO holds. Scan shift lost 0.72 ns of its 40 ns period, on the path from
 ``s_axil_araddr[8]`` through the ``ID`` gates to read data bit 0 (``spare_34_or2_1_1``).
+
+Run 36
+------
+
+``make -k signoff SIGNOFF_FLAGS=--release`` from a clean clone of a19e310, the commit that
+carries run 35's rows in ``runs/signoff.csv``, rebuilt both final DEFs byte for byte
+(release 2.1's sha256 c0095316878800a8..., ECO 2's 9bbcefed9d6d708b...) and passed every
+step (exit 0, 74 minutes):
+
+::
+
+    SIGNOFF PASS kampala_fwc_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kampala_fwc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kampala_fwc_160_eco2: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS kampala_fwc_eco2: 32 passed; not applicable: rebuilt, levels
+
+The record check passed 21 of 21 items at each level, frozen 7 of 7 and the planted
+spare gate 1 of 1 at both ECO levels. The own checks passed on both final netlists (7 of
+7 each, 6 of 6 planted faults found), the pin window held at both grades on both layouts,
+the masks, the nets of the change, the views of both layouts and the lockstep against
+release 2.1 (48 of 48, the raised floor stopping all 24) gave run 35's results.
+``runs/signoff_report.txt`` holds the check lines of all four levels.
+
+Not checked
+-----------
+
+- The equivalence tool on its own does not decide the ECO's final netlist; sign-off's
+  checks carry the proof.
+- The mutant draw picked nothing in the floor or ``ID``; the floor's changes were
+  planted by hand in copies of the RTL and found by the flat set.
+- While a shot below the floor is in flight the lockstep reads no counter at random and
+  starts no other shot, and it holds the ECO's own cycle figures of such a shot to bounds.

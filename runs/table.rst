@@ -130,6 +130,10 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 35   ECO 2 of d0e92b1, 160 MHz     ECO         +0.07      0         +0.06     n/a       0      53.3%
 35                                 sign-off    +0.18      0         +0.07     n/a       0      53.3%
 35   ECO 2 of d0e92b1, 140 MHz     sign-off    +1.08      0         +0.07     n/a       0      53.3%
+36   release of a19e310, 160 MHz   sign-off    +0.18      0         +0.07     5         0      53.3%
+36   release of a19e310, 140 MHz   sign-off    +1.08      0         +0.07     5         0      53.3%
+36   ECO 2 of a19e310, 160 MHz     sign-off    +0.18      0         +0.07     n/a       0      53.3%
+36   ECO 2 of a19e310, 140 MHz     sign-off    +1.08      0         +0.07     n/a       0      53.3%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
