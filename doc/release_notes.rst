@@ -98,6 +98,9 @@ Run  What                                          Result
                                                    minutes, final DEFs equal to run 35's
 ===  ============================================  =============================================
 
+CI (``.ci/run``) passed in 639 s from a clean clone of 9aac5d8 with an empty HOME, its two
+lanes side by side, ECO 2's testbench checks and lockstep included.
+
 Figures
 ~~~~~~~
 
