@@ -163,9 +163,6 @@ equiv-open-bad: $(FLOW_OUT)/2_place.odb
 	    > $(EQUIV_OPEN_BAD)/log 2>&1 || status=$$?; \
 	    grep 'open value not on the list' $(EQUIV_OPEN_BAD)/log; test $$status -eq 2
 
-early: $(FLOW_OUT)/2_place.odb
-	signoff run signoff/kampala_fwc_160.toml --early $(FLOW_OUT)/2_place.def
-
 equiv: $(FLOW_OUT)/2_place.odb
 	$(call equivalence,$(FLOW_OUT)/2_place.v,$(BUILD)/synth/stages,$(BUILD)/equiv)
 
@@ -176,6 +173,53 @@ include scripts/integration.mk
 include scripts/classes.mk
 include scripts/power.mk
 include eco/eco.mk
+
+# EARLY SIGN-OFF
+# The sign-off command's early run holds each level's constraints to its limits: the two
+# base levels on the placed DEF of this flow, and the two levels of ECO 2 on the patched
+# RTL's synthesized netlist, since the ECO's database is built only from release 2.1's
+# final layout. The four runs go side by side, each with its own folder and log; every run
+# goes ahead when another fails, and the target fails if any did, a run that could not
+# start included. early-bad gives the ECO levels a netlist that lacks a port which the
+# constraints name: both must fail with the base levels still judged.
+EARLY_OUT ?= build/signoff/early
+EARLY_DEF ?= $(FLOW_OUT)/2_place.def
+EARLY_ECO_NETLIST ?= $(ECO2)/synth/kampala_fwc.v
+EARLY_LEVELS = kampala_fwc_160:$(EARLY_DEF) kampala_fwc:$(EARLY_DEF) \
+    kampala_fwc_160_eco2:$(EARLY_ECO_NETLIST) kampala_fwc_eco2:$(EARLY_ECO_NETLIST)
+
+.PHONY: early-bad
+early: $(FLOW_OUT)/2_place.odb $(ECO2)/synth/kampala_fwc.v
+	mkdir -p $(EARLY_OUT)
+	pids=(); \
+	for entry in $(EARLY_LEVELS); do \
+	    level=$${entry%%:*}; input=$${entry#*:}; \
+	    signoff run signoff/$$level.toml --early $$input --out $(EARLY_OUT)/$$level -j 2 \
+	        > $(EARLY_OUT)/$$level.log 2>&1 & pids+=($$!); \
+	done; \
+	status=0; index=0; \
+	for entry in $(EARLY_LEVELS); do \
+	    level=$${entry%%:*}; \
+	    if wait $${pids[$$index]}; then verdict=passed; else verdict=FAILED; status=1; fi; \
+	    cat $(EARLY_OUT)/$$level.log; \
+	    echo "early: $$level $$verdict"; \
+	    index=$$((index + 1)); \
+	done; \
+	exit $$status
+
+EARLY_BAD := build/early-bad
+early-bad: $(FLOW_OUT)/2_place.odb $(ECO2)/synth/kampala_fwc.v
+	mkdir -p $(EARLY_BAD)
+	sed 's/\bm_axis_tready\b/m_axis_tready_lost/g' $(ECO2)/synth/kampala_fwc.v > $(EARLY_BAD)/kampala_fwc.v
+	grep -q m_axis_tready_lost $(EARLY_BAD)/kampala_fwc.v
+	! $(MAKE) --no-print-directory early EARLY_ECO_NETLIST=$(EARLY_BAD)/kampala_fwc.v EARLY_OUT=$(EARLY_BAD)/signoff \
+	    > $(EARLY_BAD)/log 2>&1
+	grep -x 'early: kampala_fwc_160 passed' $(EARLY_BAD)/log
+	grep -x 'early: kampala_fwc passed' $(EARLY_BAD)/log
+	grep -x 'early: kampala_fwc_160_eco2 FAILED' $(EARLY_BAD)/log
+	grep -x 'early: kampala_fwc_eco2 FAILED' $(EARLY_BAD)/log
+	test $$(grep -c "port 'm_axis_tready' not found" $(EARLY_BAD)/log) -ge 2
+	echo "early-bad: both ECO levels failed on the netlist without m_axis_tready, the base levels passed"
 
 # SPEED GRADES
 # The 160 MHz grade's design description is written from design.json. The check compares
@@ -238,7 +282,7 @@ signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arri
 	eco2-lockstep eco2-lockstep-bad
 
 # CI
-ci-flow: place equiv equiv-bad equiv-open-bad early check-floorplan check-floorplan-bad
+ci-flow: place equiv equiv-bad equiv-open-bad early early-bad check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -60,11 +60,13 @@ $(ECO2_OUT)/6_eco.gds: $(ECO2)/eco.stamp | $(FLOW_OUT)/5_final.gds
 eco2: $(ECO2_OUT)/6_eco.gds $(ECO2)/synth/kampala_fwc.v
 
 # TESTS OF THE PATCHED SOURCES
-# The testbench checks of sign-off on the patched RTL at both grades, and the model's
-# own tests in the patched copy.
+# The testbench checks of sign-off on the patched RTL at both grades, with coverage and
+# mutants of the patched sources at 140 MHz as make test has them for the base, and the
+# model's own tests in the patched copy. Every run goes ahead when one fails, and the
+# target fails if any did.
 eco2-test: $(ECO2)/design.json
 	status=0; \
-	signoff run signoff/kampala_fwc_eco2.toml --only lock,design,bench \
+	signoff run signoff/kampala_fwc_eco2.toml --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/eco2-test -j 8 || status=1; \
 	signoff run signoff/kampala_fwc_160_eco2.toml --only lock,design,bench \
 	    --out build/signoff/eco2-test-160 -j 8 || status=1; \
