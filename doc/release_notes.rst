@@ -98,8 +98,11 @@ Run  What                                          Result
                                                    minutes, final DEFs equal to run 35's
 ===  ============================================  =============================================
 
-CI (``.ci/run``) passed in 639 s from a clean clone of 9aac5d8 with an empty HOME, its two
-lanes side by side, ECO 2's testbench checks and lockstep included.
+CI (``.ci/run``) passed in 791 s from a clean clone of 180a5da with an empty HOME, its two
+lanes side by side. It runs ECO 2's testbench at both grades with coverage and mutants of
+the patched sources, its lockstep against release 2.1, and the early sign-off of all four
+levels, ECO 2's on the patched RTL's synthesized netlist (Run 37: every level in CI). The
+release's RTL, testbench, layout and sign-off figures are unchanged by it.
 
 Figures
 ~~~~~~~

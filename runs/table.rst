@@ -168,4 +168,6 @@ Runs 34 to 36 are ECO 2 on release 2.1's layout (``run34_eco2.rst``): run 34's r
 the ECO script's first and fifth layouts, whose ECO row is the script's own report on the
 router's extraction, and the sign-off trial of its sixth. Run 35 recorded the base, whose
 final DEF equals run 31's byte for byte, and ECO 2 on it, and run 36 released both. An ECO
-reroutes only its touched nets incrementally, so its rows have no overflow of their own.
+reroutes only its touched nets incrementally, so its rows have no overflow of their own. Run 37
+is no layout run: it adds the early sign-off of every level and coverage and mutants of
+ECO 2's sources to CI, with review draws of mutants (``run37_ci_levels.rst``).
