@@ -72,6 +72,7 @@ Shot acceptance:
 - A shot start with ``CTRL.ENABLE`` at 1 and no free bank drops the whole shot and increments ``SHOTS_DROPPED``.
 - A shot start during a capture ends the partial shot, which is dropped and counted in ``SHOTS_DROPPED``. Its bank is free again at once, so the new shot is accepted into it.
 - A bank is free again when the last word of its shot is written into the output FIFO. No sample of an accepted shot is ever lost.
+- An accepted shot goes into a free bank. When both banks are free, it goes into the bank that the previous accepted shot did not use, so that successive shots alternate between the banks. A shot that cuts a capture short goes into the bank of the partial shot. ``STATUS`` [1:0] shows a bank in use from the edge that accepts its shot to the edge that frees it.
 
 Through bus
 -----------
