@@ -121,11 +121,16 @@ def check(built):
     expect(zero_guess >= 2, "fewer than two windows whose amplitude guess rounds to 0")
 
 
+def render(built):
+    return {suffix: text.replace(gen_vectors.BANNER, BANNER)
+            for suffix, text in gen_vectors.render_case(NAME, built).items()}
+
+
 def main():
     built = shots()
     check(built)
-    for suffix, text in gen_vectors.render_case(NAME, built).items():
-        (CASES / f"{NAME}.{suffix}").write_text(text.replace(gen_vectors.BANNER, BANNER))
+    for suffix, text in render(built).items():
+        (CASES / f"{NAME}.{suffix}").write_text(text)
     windows = sum(len(model.analyse(samples, config)[2]) for samples, config in built)
     print(f"{NAME:10} {len(built):3} shots {windows:3} windows")
     return 0

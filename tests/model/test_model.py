@@ -7,6 +7,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import fwc_model as model  # noqa: E402
 import gen_vectors  # noqa: E402
+import gen_fit_shots  # noqa: E402
 
 # Every test shot below has a quiet head of 100, so the mean is 1600, the MAD is 0
 # and the threshold is 1600: a sample of 101 is marked and a sample of 100 is not.
@@ -290,6 +291,14 @@ def test_vectors_match_model():
         for suffix, text in gen_vectors.render_case(name, builder()).items():
             path = gen_vectors.CASES / f"{name}.{suffix}"
             assert path.read_text() == text, f"{path.name} is stale, run model/gen_vectors.py"
+
+
+def test_fit_shots_match_model():
+    built = gen_fit_shots.shots()
+    gen_fit_shots.check(built)
+    for suffix, text in gen_fit_shots.render(built).items():
+        path = gen_fit_shots.CASES / f"{gen_fit_shots.NAME}.{suffix}"
+        assert path.read_text() == text, f"{path.name} is stale, run model/gen_fit_shots.py"
 
 
 def test_vector_reader_round_trip():
