@@ -544,3 +544,11 @@ every result field, the raw samples, ``res_cycles`` and ``res_latency``.
 match the model, then runs every file in Verilator with ``PARAM_COPIES`` 1
 and 2. A seed adds 200 fresh random jobs. The four-state simulator runs the
 same bench when ``FIT_SIM_CMD`` names a command that starts it.
+
+The unit vectors do not reach the lane through the block's ports, so the top-level
+testbench's ``config`` run also plays the ``fits`` case set (``model/gen_fit_shots.py``).
+Its shots give windows with an amplitude guess of 0 before the clamp, ``sigma0`` next to the
+lower clamp, skipped updates whose width step is not zero, and width sums of every bit
+length from 1 to 35. A length of 36 needs ``A`` above about 62,000 LSB with ``sigma`` near
+10, almost twice the largest amplitude guess of a shot (32,760), and 37 or more cannot
+occur (48 x 2^30 < 2^36).

@@ -44,8 +44,9 @@ To regenerate every case set after a change of either model:
 .. code-block:: sh
 
    python3 model/gen_vectors.py
+   python3 model/gen_fit_shots.py
 
-The generator is deterministic (fixed seeds), so a run without a model change rewrites identical files. It also checks that the segments set still has the runs, joins and clamps listed below, and that the clipped set has its clipped, 4,094 and clamped windows, and stops with a message if it does not. The vectors in ``tests/cases/`` are committed together with the model and fit versions that produced them.
+The second line writes the ``fits`` set. Both generators are deterministic (fixed seeds), so a run without a model change rewrites identical files. It also checks that the segments set still has the runs, joins and clamps listed below, and that the clipped set has its clipped, 4,094 and clamped windows, and stops with a message if it does not. The vectors in ``tests/cases/`` are committed together with the model and fit versions that produced them.
 
 The hand-worked tests of the model are in ``tests/model/test_model.py``. They run under pytest (``python3 -m pytest tests/model``) or on their own (``python3 tests/model/test_model.py``, which prints a ``N passed, N failed`` line and exits non-zero on a failure). The record tests replace the fit by a fixed result, so they do not change when the fit model changes. One test regenerates every case set in memory and compares it with the committed files, so stale vectors fail the test run.
 
@@ -105,6 +106,10 @@ Case sets
    * - ``clipped``
      - 5
      - Surface returns above full scale in shots 0 and 2 (clipped at 4,095 over 6 and 14 consecutive samples) and below it in shots 1 and 3. Shot 1 has a bottom peak of 4,094. Shot 2 has a clipped region of two windows whose second window peaks at 4,094, and a window clamped to start at 2,000 that holds clipped samples of the region before it but peaks at 2,757. Shot 3 runs at ``GUARD`` 2 and ``K`` 3.0. Shot 4 has a surface that reaches 4,095 in one sample and a clipped bottom. The set has 16 windows, 5 of them saturated.
+
+   * - ``fits``
+     - 12
+     - Windows for the rare paths of the fit engine, 70 in all: echoes from 0.2 to 13.3 samples wide and from about 9 to 24,600 codes high before clipping, and plateaus whose region's second window covers only guard samples, so that the amplitude guess is a few LSBs or rounds to 0. Every bit length of the width sum ``S_ss`` from 1 to 35 occurs, and updates are skipped with a width step that is not zero. ``SIGMA_INIT`` sits one LSB above the lower clamp in one shot and two below it in another, and damping runs from 0 to 15. Every shot has a noise MAD of at least 0x0010 and ``GUARD`` 8. Written by ``model/gen_fit_shots.py``, which checks the MAD and that at least two windows have an amplitude guess of 0 before the clamp.
 
 In the workload set an echo on a high baseline can reach 4,095 and is clipped, because the amplitude range is drawn independently of the baseline. Five of its windows are saturated.
 
