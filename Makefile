@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco final check-floorplan check-floorplan-bad early equiv equiv-bad equiv-bad-read-enable equiv-bad-enable equiv-bad-gate equiv-open-bad power-sources \
-	test signoff signoff-layout ci-flow clean-flow FORCE
+	test fits-bad signoff signoff-layout ci-flow clean-flow FORCE
 
 BUILD := build/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -247,6 +247,23 @@ test:
 	    --out build/signoff/test-160 -j 8 || status=1; \
 	python3 tests/model/test_model.py || status=1; \
 	exit $$status
+
+# The fits set must catch a skipped update that still moves the width, and its generator
+# must refuse a shot whose MAD is below the floor.
+FITS_BAD := build/fits-bad
+fits-bad:
+	rm -rf $(FITS_BAD)
+	mkdir -p $(FITS_BAD)/rtl
+	for source in $$(grep -v '^\s*\(#\|//\|$$\)' rtl/files.f); do \
+	    cp $$source $(FITS_BAD)/rtl/; echo $(FITS_BAD)/rtl/$$(basename $$source); done > $(FITS_BAD)/files.f
+	sed -i 's/^    if (skip_q)$$/    if (skip_q \&\& !skip_q)/' $(FITS_BAD)/rtl/fwc_fit_solver.sv
+	test "$$(grep -c 'if (skip_q && !skip_q)' $(FITS_BAD)/rtl/fwc_fit_solver.sv)" -eq 1
+	! BUILD=$(FITS_BAD)/bench RTL_FILES=$(FITS_BAD)/files.f tests/bench/run_bench.sh verilator +test=config \
+	    > $(FITS_BAD)/bench.log 2>&1
+	grep 'test=config .*FAIL.*(fits 5) word 12: got' $(FITS_BAD)/bench.log
+	! python3 -c 'import sys; sys.path.insert(0, "model"); import gen_fit_shots as fits; \
+	    fits.check([([100] * 2048, fits.gen_vectors.configuration())])' > $(FITS_BAD)/generator.log 2>&1
+	grep 'MAD 0x0000 below 0x0010' $(FITS_BAD)/generator.log
 
 # SIGN-OFF
 # The whole sign-off of the final layout, then the project's own checks and their planted
