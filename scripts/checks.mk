@@ -93,6 +93,29 @@ unit-tests:
 	echo "unit-tests: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# HOLDS SET
+# holds-bad plants a fault in a copy of the segmenter (its scan-stage window ends load while
+# the reads hold). It passes only when the segments run fails on a shot of the holds set.
+# holds-vectors-bad gives the holds generator a noise of one code either way, whose MAD is
+# below the floor of 0x0010.
+HOLDS_BAD := build/holds-bad
+.PHONY: holds-bad holds-vectors-bad
+
+holds-bad:
+	mkdir -p $(HOLDS_BAD)
+	python3 tests/checks/plant_scan_hold.py $(HOLDS_BAD)
+	if RTL_FILES=$(HOLDS_BAD)/files.f BUILD=$(HOLDS_BAD)/bench tests/bench/run_bench.sh verilator +test=segments \
+	    > $(HOLDS_BAD)/bench.log 2>&1; then \
+	    echo "holds-bad: the segments run passed on the planted fault"; exit 1; \
+	fi
+	grep -m 1 -E '^ERROR .*: shot [0-9]+ \(holds [0-9]+\) ' $(HOLDS_BAD)/bench/verilator_test_segments.log
+	! grep -q -E '^ERROR .*\(segments [0-9]+\)' $(HOLDS_BAD)/bench/verilator_test_segments.log
+
+holds-vectors-bad:
+	mkdir -p $(HOLDS_BAD)
+	! python3 model/gen_hold_vectors.py --noise 1 --dry-run > $(HOLDS_BAD)/vectors.log 2>&1
+	grep -E '^gen_hold_vectors: shot [0-9]+: MAD 0x00[0-9a-f]{2} below 0x0010$$' $(HOLDS_BAD)/vectors.log
+
 # LOCKSTEP AGAINST RELEASE 2.0
 # lockstep-bad plants a one-cycle late enable on one clock gate of the fit pipe. It passes
 # only when the plant applied and every run stopped on a port difference.
