@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco final check-floorplan check-floorplan-bad early equiv equiv-bad equiv-bad-read-enable equiv-bad-enable equiv-bad-gate equiv-open-bad power-sources \
-	test fits-bad signoff signoff-layout ci-flow clean-flow FORCE
+	test fits-bad room-bad signoff signoff-layout ci-flow clean-flow FORCE
 
 BUILD := build/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -264,6 +264,29 @@ fits-bad:
 	! python3 -c 'import sys; sys.path.insert(0, "model"); import gen_fit_shots as fits; \
 	    fits.check([([100] * 2048, fits.gen_vectors.configuration())])' > $(FITS_BAD)/generator.log 2>&1
 	grep 'MAD 0x0000 below 0x0010' $(FITS_BAD)/generator.log
+
+# The stall run must see a shot without a window keep its bank when its header waits with 4
+# FIFO places free, and a record start with no place free.
+ROOM_BAD := build/room-bad
+room-bad:
+	rm -rf $(ROOM_BAD)
+	for fault in header record; do \
+	    mkdir -p $(ROOM_BAD)/$$fault/rtl; \
+	    for source in $$(grep -v '^\s*\(#\|//\|$$\)' rtl/files.f); do \
+	        cp $$source $(ROOM_BAD)/$$fault/rtl/; echo $(ROOM_BAD)/$$fault/rtl/$$(basename $$source); \
+	    done > $(ROOM_BAD)/$$fault/files.f; \
+	done
+	sed -i "s/header_room     = words_used <= 10'd510;/header_room     = words_used <= 10'd502;/" \
+	    $(ROOM_BAD)/header/rtl/fwc_out_fifo.sv
+	test "$$(grep -c "words_used <= 10'd502;" $(ROOM_BAD)/header/rtl/fwc_out_fifo.sv)" -eq 1
+	sed -i "s/record_room     = words_used <= 10'd500;/record_room     = 1'b1;/" $(ROOM_BAD)/record/rtl/fwc_out_fifo.sv
+	test "$$(grep -c "record_room     = 1'b1;" $(ROOM_BAD)/record/rtl/fwc_out_fifo.sv)" -eq 1
+	! BUILD=$(ROOM_BAD)/header/bench RTL_FILES=$(ROOM_BAD)/header/files.f tests/bench/run_bench.sh verilator \
+	    +test=stall > $(ROOM_BAD)/header.log 2>&1
+	grep 'test=stall .*FAIL.*has no window and finds 4 FIFO places free' $(ROOM_BAD)/header.log
+	! BUILD=$(ROOM_BAD)/record/bench RTL_FILES=$(ROOM_BAD)/record/files.f tests/bench/run_bench.sh verilator \
+	    +test=stall > $(ROOM_BAD)/record.log 2>&1
+	grep 'test=stall .*FAIL.*ended with no FIFO place free' $(ROOM_BAD)/record.log
 
 # SIGN-OFF
 # The whole sign-off of the final layout, then the project's own checks and their planted
