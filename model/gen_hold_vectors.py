@@ -261,6 +261,64 @@ def random_shots(seed, count):
     return [random_shot(rng) for _ in range(count)]
 
 
+# LOW CLAMPED PEAKS
+LOW_PEAK_LIMIT = 0x400
+LOW_SEED = 6101
+
+
+def low_clamped_shots(rng):
+    """Windows clamped to start 2000 that peak below 1024, their regions ending at lanes 1, 4 and 6
+    of beats 251 to 253, so that the lanes after the end lie outside the run."""
+    shots = []
+    for beat, lane, peak_value in ((251, 1, 0x200), (252, 4, 0x280), (253, 6, 0x300)):
+        last = 8 * beat + lane
+        values = train(rng, 1958 + lane, last, 60, 250)
+        values[rng.randint(2001, last - 1)] = peak_value
+        shots.append(shot(rng, values, 0, level=200))
+    return shots
+
+
+def check_low_clamped(index, samples, config):
+    _, _, kept, _ = model.analyse(samples, config)
+    clamped = [window for window in kept
+               if window["start"] == model.LAST_WINDOW_START and window["region"][0] < model.LAST_WINDOW_START]
+    expect(len(clamped) == 1, f"shot {index}: no clamped window")
+    window = clamped[0]
+    expect(window["peak"] < LOW_PEAK_LIMIT, f"shot {index}: clamped peak {window['peak']} not below 1024")
+    expect(window["region"][1] % model.BEAT_SAMPLES != model.BEAT_SAMPLES - 1,
+           f"shot {index}: the clamped window ends at lane 7")
+
+
+# SATURATED THRESHOLD
+# Mean plus K x MAD / 16 between 0x40000 and 0x4FFFF, so that only bit 18 lies above the field.
+THRESHOLD_LOW = 0x40000
+THRESHOLD_HIGH = 0x50000
+
+
+def saturated_threshold_shots(rng):
+    """Heads of wild noise whose threshold saturates at 0xFFFF, with echoes that a lower threshold marks."""
+    shots = []
+    for centre, swing, k in ((2048, 1024, 0xFF), (1536, 1400, 0xC8)):
+        samples = vectors.baseline(rng, 300, noise)
+        for position in range(model.NOISE_SAMPLES):
+            sign = 1 if position % 2 else -1
+            samples[position] = centre + sign * swing + rng.randint(-noise, noise)
+        for echo in (500, 1100, 1700):
+            vectors.add_gaussian(samples, 3000, echo + rng.random(), 2.0)
+        config = vectors.configuration(CTRL=0x0000_0001, NOISE_K=k)
+        shots.append((vectors.finish(samples), config))
+    return shots
+
+
+def check_saturated_threshold(index, samples, config):
+    setup = model.settings(config)
+    mean, mad, threshold = model.noise_estimate(samples, setup["k"])
+    unsaturated = mean + model.round_half_even(setup["k"] * mad, 16)
+    expect(THRESHOLD_LOW <= unsaturated < THRESHOLD_HIGH,
+           f"shot {index}: threshold sum {unsaturated:#x} outside {THRESHOLD_LOW:#x} to {THRESHOLD_HIGH - 1:#x}")
+    expect(threshold == model.FIELD_LIMIT, f"shot {index}: threshold {threshold:#06x} not saturated")
+
+
 # CHECKS
 def check_shot(index, samples, config):
     _, (_, mad, _), kept, _ = model.analyse(samples, config)
@@ -293,7 +351,16 @@ def main(arguments):
         drawn = family(rng)
         shots += [drawn[index] for index in played]
     shots += overflow_shots(rng) + random_shots(RANDOM_SEED, RANDOM_SHOTS)
+    rng = random.Random(LOW_SEED)
+    first_low = len(shots)
+    shots += low_clamped_shots(rng)
+    first_saturated = len(shots)
+    shots += saturated_threshold_shots(rng)
     crowded = check_set(shots)
+    for index in range(first_low, first_saturated):
+        check_low_clamped(index, *shots[index])
+    for index in range(first_saturated, len(shots)):
+        check_saturated_threshold(index, *shots[index])
     if options.dry_run:
         print(f"{NAME}: {len(shots)} shots checked")
         return 0
