@@ -97,7 +97,8 @@ unit-tests:
 # holds-bad plants a fault in a copy of the segmenter (its scan-stage window ends load while
 # the reads hold). It passes only when the segments run fails on a shot of the holds set.
 # holds-vectors-bad gives the holds generator a noise of one code either way, whose MAD is
-# below the floor of 0x0010.
+# below the floor of 0x0010, then a low clamped shot with a peak of 1280 and a wild head with
+# a K of 64, whose threshold does not saturate.
 HOLDS_BAD := build/holds-bad
 .PHONY: holds-bad holds-vectors-bad
 
@@ -115,6 +116,14 @@ holds-vectors-bad:
 	mkdir -p $(HOLDS_BAD)
 	! python3 model/gen_hold_vectors.py --noise 1 --dry-run > $(HOLDS_BAD)/vectors.log 2>&1
 	grep -E '^gen_hold_vectors: shot [0-9]+: MAD 0x00[0-9a-f]{2} below 0x0010$$' $(HOLDS_BAD)/vectors.log
+	! python3 -c 'import sys; sys.path.insert(0, "model"); import gen_hold_vectors as holds; \
+	    samples, config = holds.low_clamped_shots(holds.random.Random(holds.LOW_SEED))[0]; \
+	    samples[2005] = 1280; holds.check_low_clamped(0, samples, config)' > $(HOLDS_BAD)/clamped.log 2>&1
+	grep -E '^gen_hold_vectors: shot 0: clamped peak 1280 not below 1024$$' $(HOLDS_BAD)/clamped.log
+	! python3 -c 'import sys; sys.path.insert(0, "model"); import gen_hold_vectors as holds; \
+	    samples, config = holds.saturated_threshold_shots(holds.random.Random(holds.LOW_SEED))[0]; \
+	    holds.check_saturated_threshold(0, samples, dict(config, NOISE_K=0x40))' > $(HOLDS_BAD)/threshold.log 2>&1
+	grep -E '^gen_hold_vectors: shot 0: threshold sum 0x[0-9a-f]+ outside 0x40000 to 0x4ffff$$' $(HOLDS_BAD)/threshold.log
 
 # LOCKSTEP AGAINST RELEASE 2.0
 # lockstep-bad plants a one-cycle late enable on one clock gate of the fit pipe. It passes
