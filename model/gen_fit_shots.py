@@ -57,7 +57,31 @@ SHOTS = [
     (735, 277, -12, dict(SIGMA_INIT=0x1000, SIGMA_MIN=0x1002, DAMPING=0x1),
      [("tail", 77, 32, 0, 7), ("tail", 102, 38, 3, 6), ("echo", 4900.88, 5.2736, 0.245),
       ("tail", 40, 37, 0, 7), ("echo", 576.31, 1.3476, 0.122)]),
+    # Widths whose reciprocal passes a shifted remainder just below the divisor: 0x2001 on the
+    # first division only, 0x199A pinned so that every division of the window sees it.
+    (811, 140, 5, dict(SIGMA_INIT=0x2001, SIGMA_MAX=0xFFFF, DAMPING=0x1),
+     [("echo", 1480.2, 1.9, 0.31), ("echo", 620.5, 2.4, 0.73), ("echo", 2210.0, 1.6, 0.12),
+      ("echo", 95.3, 3.1, 0.55), ("echo", 3120.7, 2.2, 0.88)]),
+    (812, 190, -3, dict(SIGMA_INIT=0x199A, SIGMA_MIN=0x199A, SIGMA_MAX=0x199A, DAMPING=0x2),
+     [("echo", 870.4, 1.6, 0.44), ("echo", 2650.1, 1.2, 0.06), ("echo", 140.9, 2.0, 0.67),
+      ("echo", 1330.3, 1.8, 0.91), ("echo", 410.2, 1.4, 0.25)]),
+    # Width pinned at the floor with narrow echoes between samples, so that the amplitude sum
+    # has 28 to 31 bits once the position has moved off the sample grid.
+    (823, 120, 0, dict(SIGMA_INIT=0x0400, SIGMA_MIN=0x0400, SIGMA_MAX=0x0400, DAMPING=0x1),
+     [("echo", 2116.5, 0.37, 0.38), ("echo", 1886.1, 0.26, 0.31), ("echo", 1042.7, 0.39, 0.26),
+      ("echo", 1392.3, 0.29, 0.28), ("echo", 2371.9, 0.44, 0.31)]),
+    (828, 120, 0, dict(SIGMA_INIT=0x0400, SIGMA_MIN=0x0400, SIGMA_MAX=0x0400, DAMPING=0x1),
+     [("echo", 2449.6, 0.34, 0.35), ("echo", 1932.0, 0.35, 0.29), ("echo", 1248.0, 0.28, 0.31),
+      ("echo", 2475.6, 0.44, 0.39), ("echo", 1448.6, 0.32, 0.23)]),
 ]
+
+# The divider's digit-1 compare differs from its neighbours only for a shifted remainder one
+# or two below the divisor, and the amplitude sum's exponent only for the bit lengths that it
+# reaches. A window's amplitude sum has 28 to 37 bits: the nearest sample lies at most half a
+# sample from the position and the width is at least 0.25 samples, so u is at most 2 there, and
+# the sum of g squared stays below sqrt(pi) times the largest width of 16 samples.
+NEAR_MISS_WINDOWS = 8
+AMPLITUDE_LENGTHS = set(range(28, 38))
 
 
 def expect(condition, message):
@@ -107,10 +131,35 @@ def shots():
     return built
 
 
+# CORNERS
+def reciprocal_near_miss(width):
+    """True when a step of 2**25 / width shifts its remainder to one or two below the width."""
+    remainder = 1 << 7
+    for _ in range(9):
+        shifted = remainder << 2
+        if width - 2 <= shifted < width:
+            return True
+        remainder = shifted % width
+    return False
+
+
+def window_corners(samples, mean, window, setup):
+    """Divided widths of a window's fit and the bit length of each pass's amplitude sum."""
+    low, high = fwc_fit.width_limits(setup["sigma_min"], setup["sigma_max"])
+    trace = []
+    fwc_fit.fit_window(samples[window["start"]:window["start"] + fwc_fit.WINDOW], mean, window["peak"],
+                       window["peak_pos"], setup["sigma_init"], setup["sigma_min"], setup["sigma_max"],
+                       setup["damping"], trace)
+    widths = [min(max(setup["sigma_init"], low), high)] + [step["width"] for step in trace]
+    return widths, [step["sums"]["aa"].bit_length() for step in trace]
+
+
 # CHECKS
 def check(built):
     expect(len(built) <= MAX_SHOTS, f"{len(built)} shots, at most {MAX_SHOTS}")
     zero_guess = 0
+    near_misses = 0
+    lengths = set()
     for number, (samples, config) in enumerate(built):
         setup, (mean, mad, _), windows, _ = model.analyse(samples, config)
         expect(mad >= MAD_FLOOR, f"shot {number}: MAD {mad:#06x} below {MAD_FLOOR:#06x}")
@@ -118,7 +167,15 @@ def check(built):
         for window in windows:
             if fwc_fit.round_shift(16 * window["peak"] - mean, 1) == 0:
                 zero_guess += 1
+            widths, amplitude_lengths = window_corners(samples, mean, window, setup)
+            near_misses += any(reciprocal_near_miss(width) for width in widths)
+            lengths.update(amplitude_lengths)
     expect(zero_guess >= 2, "fewer than two windows whose amplitude guess rounds to 0")
+    expect(near_misses >= NEAR_MISS_WINDOWS,
+           f"{near_misses} windows divide by a width that leaves a remainder just below it, "
+           f"at least {NEAR_MISS_WINDOWS} needed")
+    missing = sorted(AMPLITUDE_LENGTHS - lengths)
+    expect(not missing, f"no pass with an amplitude sum of {missing} bits")
 
 
 def render(built):
