@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco final check-floorplan check-floorplan-bad early equiv equiv-bad equiv-bad-read-enable equiv-bad-enable equiv-bad-gate equiv-open-bad power-sources \
-	test fits-bad room-bad signoff signoff-layout ci-flow clean-flow FORCE
+	test fits-bad fits-corners-bad room-bad signoff signoff-layout ci-flow clean-flow FORCE
 
 BUILD := build/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -287,6 +287,24 @@ room-bad:
 	! BUILD=$(ROOM_BAD)/record/bench RTL_FILES=$(ROOM_BAD)/record/files.f tests/bench/run_bench.sh verilator \
 	    +test=stall > $(ROOM_BAD)/record.log 2>&1
 	grep 'test=stall .*FAIL.*ended with no FIFO place free' $(ROOM_BAD)/record.log
+
+# The fits set's divider shots must catch a digit-1 compare that also takes a shifted
+# remainder one or two below the divisor, and its generator must refuse the set without them.
+FITS_CORNERS_BAD := build/fits-corners-bad
+fits-corners-bad:
+	rm -rf $(FITS_CORNERS_BAD)
+	mkdir -p $(FITS_CORNERS_BAD)/rtl
+	for source in $$(grep -v '^\s*\(#\|//\|$$\)' rtl/files.f); do \
+	    cp $$source $(FITS_CORNERS_BAD)/rtl/; echo $(FITS_CORNERS_BAD)/rtl/$$(basename $$source); done > $(FITS_CORNERS_BAD)/files.f
+	sed -i "s/^  assign take_1    = shifted >= divisor_1;$$/  assign take_1    = (shifted | 26'd2) >= divisor_1;/" \
+	    $(FITS_CORNERS_BAD)/rtl/fwc_fit_divider.sv
+	test "$$(grep -c '(shifted | 26.d2) >= divisor_1' $(FITS_CORNERS_BAD)/rtl/fwc_fit_divider.sv)" -eq 1
+	! BUILD=$(FITS_CORNERS_BAD)/bench RTL_FILES=$(FITS_CORNERS_BAD)/files.f tests/bench/run_bench.sh verilator +test=config \
+	    > $(FITS_CORNERS_BAD)/bench.log 2>&1
+	grep 'test=config .*FAIL.*(fits 12) word 12: got' $(FITS_CORNERS_BAD)/bench.log
+	! python3 -c 'import sys; sys.path.insert(0, "model"); import gen_fit_shots as fits; \
+	    fits.check(fits.shots()[:12])' > $(FITS_CORNERS_BAD)/generator.log 2>&1
+	grep '0 windows divide by a width that leaves a remainder just below it' $(FITS_CORNERS_BAD)/generator.log
 
 # SIGN-OFF
 # The whole sign-off of the final layout, then the project's own checks and their planted
