@@ -289,7 +289,8 @@ room-bad:
 	grep 'test=stall .*FAIL.*ended with no FIFO place free' $(ROOM_BAD)/record.log
 
 # The fits set's divider shots must catch a digit-1 compare that also takes a shifted
-# remainder one or two below the divisor, and its generator must refuse the set without them.
+# remainder one or two below the divisor, and its generator must refuse the set without them
+# and without the narrow shots that reach 28- and 29-bit amplitude sums.
 FITS_CORNERS_BAD := build/fits-corners-bad
 fits-corners-bad:
 	rm -rf $(FITS_CORNERS_BAD)
@@ -305,6 +306,9 @@ fits-corners-bad:
 	! python3 -c 'import sys; sys.path.insert(0, "model"); import gen_fit_shots as fits; \
 	    fits.check(fits.shots()[:12])' > $(FITS_CORNERS_BAD)/generator.log 2>&1
 	grep '0 windows divide by a width that leaves a remainder just below it' $(FITS_CORNERS_BAD)/generator.log
+	! python3 -c 'import sys; sys.path.insert(0, "model"); import gen_fit_shots as fits; \
+	    fits.check(fits.shots()[:14])' > $(FITS_CORNERS_BAD)/lengths.log 2>&1
+	grep 'no pass with an amplitude sum of \[28, 29\] bits' $(FITS_CORNERS_BAD)/lengths.log
 
 # SIGN-OFF
 # The whole sign-off of the final layout, then the project's own checks and their planted
