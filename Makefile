@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco final check-floorplan check-floorplan-bad early equiv equiv-bad equiv-bad-read-enable equiv-bad-enable equiv-bad-gate equiv-open-bad power-sources \
-	test fits-bad fits-corners-bad room-bad signoff signoff-layout ci-flow clean-flow FORCE
+	test fits-bad fits-corners-bad room-bad bench-bad signoff signoff-layout ci-flow clean-flow FORCE
 
 BUILD := build/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -309,6 +309,9 @@ fits-corners-bad:
 	! python3 -c 'import sys; sys.path.insert(0, "model"); import gen_fit_shots as fits; \
 	    fits.check(fits.shots()[:14])' > $(FITS_CORNERS_BAD)/lengths.log 2>&1
 	grep 'no pass with an amplitude sum of \[28, 29\] bits' $(FITS_CORNERS_BAD)/lengths.log
+
+# The planted faults of the new case sets and scenarios, which CI runs
+bench-bad: fits-bad fits-corners-bad holds-bad holds-vectors-bad room-bad
 
 # SIGN-OFF
 # The whole sign-off of the final layout, then the project's own checks and their planted
