@@ -170,4 +170,8 @@ router's extraction, and the sign-off trial of its sixth. Run 35 recorded the ba
 final DEF equals run 31's byte for byte, and ECO 2 on it, and run 36 released both. An ECO
 reroutes only its touched nets incrementally, so its rows have no overflow of their own. Run 37
 is no layout run: it adds the early sign-off of every level and coverage and mutants of
-ECO 2's sources to CI, with review draws of mutants (``run37_ci_levels.rst``).
+ECO 2's sources to CI, with review draws of mutants (``run37_ci_levels.rst``). Run 38 is no
+layout run either: it answers every mutant that draws with seeds 1 to 10 left, with a test
+or a reason, and gives each seed's figures before and after (``run38_mutant_draws.rst``).
+Run 39 recorded the new testbench's figures, ``--record --only bench,coverage,mutants`` at
+all four levels, and run 40 released it as release 2.3 from a clean clone.
