@@ -134,3 +134,94 @@ only once. The survivors, by seed (file and line in ``rtl/``):
   and ``s09_valid`` never reset; ``fwc_packer.sv:208`` ``dispatch_index ==
   shot_windows`` stuck at 0; ``fwc_segmenter.sv:651`` ``done`` and ``fwc_packer.sv:400``
   ``record_done`` never reset.
+
+Seeds 6 to 10 after their tests
+-------------------------------
+
+Each of the 36 new changes got the treatment of seeds 1 to 5, and the README's mutant table
+has a row for each. Six are now caught: the run maximum's constant (holds shots 29 to 31),
+the threshold's saturation (holds shots 32 and 33, wild heads with a large K), the capture
+reported done while the last beat is late (a holds shot with its last beat 1,000 cycles
+late), the FIFO's header and record room (the ``stall`` run's exact-fill scenario, with
+``make room-bad``) and the divider's digit-1 compare (fits shots 12 and 13, with ``make
+fits-corners-bad``). Fits shots 14 and 15 also reach amplitude sums of 28 to 31 bits, but
+seed 8's draw in that bit-length chain survived them, so it acts on lengths that no window
+gives. The other 30 have worked reasons, mostly lost resets that a reset of at least six
+edges flushes from reset inputs, rounding ties that no operand reaches, and extra loads or
+reads that nothing takes before they are loaded again. Each was planted by hand in a copy
+of the RTL, a lost reset as a flip-flop without reset run from a start of all ones, and all
+twelve runs passed with it.
+
+The final draws were made on 15deb47, the testbench that release 2.3 carries (the commits
+after it change documents, CI and the Makefile only), with seeds 1 to 10 and the default at
+both levels. The default draws are those of the record runs (run 39).
+
+=================  =======  =====  ============  ===========  =========  =======
+Level              Seed     Drawn  Whole         Control      Survivors  Verdict
+=================  =======  =====  ============  ===========  =========  =======
+kampala_fwc        default  54     29/30 96.7%   18/20 90%    3          pass
+kampala_fwc        1        51     27/30 90.0%   19/20 95%    4          pass
+kampala_fwc        2        51     29/30 96.7%   20/20 100%   1          pass
+kampala_fwc        3        54     29/30 96.7%   19/20 95%    2          pass
+kampala_fwc        4        50     29/30 96.7%   19/20 95%    2          pass
+kampala_fwc        5        51     29/30 96.7%   19/20 95%    2          pass
+kampala_fwc        6        52     25/30 83.3%   18/20 90%    7          fail
+kampala_fwc        7        52     30/30 100%    17/20 85%    3          pass
+kampala_fwc        8        51     26/30 86.7%   17/20 85%    7          pass
+kampala_fwc        9        52     24/30 80.0%   17/20 85%    9          fail
+kampala_fwc        10       51     27/30 90.0%   14/20 70%    9          pass
+kampala_fwc_eco2   default  54     29/30 96.7%   18/20 90%    3          pass
+kampala_fwc_eco2   1        51     27/30 90.0%   19/20 95%    4          pass
+kampala_fwc_eco2   2        51     29/30 96.7%   20/20 100%   1          pass
+kampala_fwc_eco2   3        54     29/30 96.7%   19/20 95%    2          pass
+kampala_fwc_eco2   4        50     29/30 96.7%   19/20 95%    2          pass
+kampala_fwc_eco2   5        50     28/30 93.3%   19/20 95%    3          pass
+kampala_fwc_eco2   6        52     25/30 83.3%   18/20 90%    7          fail
+kampala_fwc_eco2   7        52     30/30 100%    17/20 85%    3          pass
+kampala_fwc_eco2   8        51     26/30 86.7%   17/20 85%    7          pass
+kampala_fwc_eco2   9        52     24/30 80.0%   17/20 85%    9          fail
+kampala_fwc_eco2   10       51     27/30 90.0%   14/20 70%    9          pass
+=================  =======  =====  ============  ===========  =========  =======
+
+Against the held-out draws as first made, seed 7 rose from 28 to 30 of 30, seed 9 from 22
+to 24 and seed 10's control logic from 13 to 14 of 20, which now meets its 70%. Seed 8
+kept its figures.
+
+Seeds 6 and 9 still miss the 85% of the whole design, at both levels. Every one of their
+survivors has a written reason why no port can show it: for seed 6 the input's
+``capture_bank`` without reset, the divider's and ``usq``'s rounding ties, ``latency_q[2]``
+and the second scale unit's ``quotient[27]`` (five of 30), and for seed 9 ``below[49]``,
+the slice's ``skid_valid`` without reset, ``s02_raw`` inverted, the ``SOLVE_LAST`` term of
+``emit``, ``s08_valid`` without reset and the extra table writes (six of 30). No test can
+catch a change that no port shows, and the check proves none of them equivalent within its
+time, so these two draws stay below the bar. They are listed in the README. None of the
+draws put a mutant in ECO 2's floor or in ``ID``.
+
+The record runs (run 39) also confirm the other figures of the testbench: line coverage
+2,084 of 2,106 (98.96%) and branch coverage 1,082 of 1,100 (98.36%) on the base's
+sources, 2,085 of 2,107 and 1,084 of 1,102 on ECO 2's, against 98.96% and 98.27% before.
+
+Other checks
+------------
+
+- ``tests/bench/run_bench.sh both`` passed all twelve runs in Verilator and in the
+  four-state simulator on the released RTL. The twelve Verilator runs take about 10 s
+  together, against about 6 s before: ``segments`` now plays the holds set and the
+  late-beat scenario, and ``stream``, ``stall``, ``counters`` and both reset runs grew by their new
+  scenarios.
+- The generators reproduce every set byte for byte, the locked sets included, and the
+  model's tests passed (32 of 32). ``make fits-bad``, ``fits-corners-bad``, ``holds-bad``,
+  ``holds-vectors-bad`` and ``room-bad`` each saw its planted fault caught, and CI runs
+  them as ``make bench-bad``.
+- ECO 2's testbench patch was rebased on the new set list and passed sign-off's design and
+  bench checks at ``kampala_fwc_eco2``. ``make eco2-lockstep`` passed 64 of 64 runs, now
+  on all eight sets, and ``make eco2-lockstep-bad`` saw all 16 runs of each mode stop on
+  the raised floor. The floor fault of the ECO's sign-off (``floor_gate_swapped``) runs in
+  the release run.
+- Sign-off's gatesim check passed all 24 items at ``kampala_fwc`` with the first round of
+  new tests (0d33e13) on the working build, in 188 s. The release run (run 40) runs it
+  with the final testbench at every level.
+- With its assertions compiled in, the RTL fails at 4 ns from a start of all ones, on the
+  packer's ``a_result_kept``, before the reset has acted. The bench runs from the
+  simulator's default start and the mutants check reads the RTL without assertions, so
+  neither is affected, but the lost resets above were planted and run without them.
