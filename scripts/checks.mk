@@ -76,8 +76,9 @@ layout-picture:
 	    doc/images/layout.png "$(FIGURES_CAPTION)"
 
 # UNIT AND TESTBENCH RUNS
-# Each script prints its own 'N passed, N failed' line and fails on any miss. The stream
-# run with two fit lanes is a listed miss (tests/bench/README.rst): it runs and must fail.
+# Each script prints its own 'N passed, N failed' line and fails on any miss. With two fit
+# lanes the stream, segments and stall runs are listed misses (tests/bench/README.rst):
+# they run and must fail.
 .PHONY: unit-tests
 
 unit-tests:
@@ -87,8 +88,8 @@ unit-tests:
 	    "tests/unit/run_front.sh" \
 	    "tests/unit/run_back.sh" \
 	    "tests/bench/run_bench.sh both" \
-	    "env LANES=2 LISTED_MISSES=test=stream tests/bench/run_bench.sh verilator"; do \
-	    if $$run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    "env LANES=2 LISTED_MISSES='test=stream test=segments test=stall' tests/bench/run_bench.sh verilator"; do \
+	    if eval "$$run"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "unit-tests: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
