@@ -310,8 +310,10 @@ fits-corners-bad:
 	    fits.check(fits.shots()[:14])' > $(FITS_CORNERS_BAD)/lengths.log 2>&1
 	grep 'no pass with an amplitude sum of \[28, 29\] bits' $(FITS_CORNERS_BAD)/lengths.log
 
-# The planted faults of the new case sets and scenarios, which CI runs
-bench-bad: fits-bad fits-corners-bad holds-bad holds-vectors-bad room-bad
+# The planted faults of the new case sets and scenarios, which CI runs. Each builds its own
+# copy of the bench, so they run side by side.
+bench-bad:
+	$(MAKE) --no-print-directory -j 5 fits-bad fits-corners-bad holds-bad holds-vectors-bad room-bad
 
 # SIGN-OFF
 # The whole sign-off of the final layout, then the project's own checks and their planted

@@ -11,6 +11,8 @@ figures, and checks every figure against its band.
 =======  ========  ===============  ===========  ============================================
 Release  Commit    Record run       Release run  Change
 =======  ========  ===============  ===========  ============================================
+2.3      c7e8c6c   39, of 15deb47   40           testbench only: tests for mutants of other
+                                                 draws, on release 2.2's design
 2.2      a19e310   35, of d0e92b1   36           ECO 2, a floor on the noise MAD, metal-only
 2.1      703f7b2   31, of 9d4972e   32           39 clock gates in the fit lane and SRAM read
                                                  enables, for power
@@ -34,6 +36,52 @@ A release is rebuilt from its commit in a clean clone:
 The target ends with exit code 0 only when every level of the release ends in
 ``SIGNOFF PASS`` and every further step of ``make signoff`` at that commit passes. Every
 release run so far rebuilt the final DEF of its record run byte for byte.
+
+Release 2.3 (testbench)
+-----------------------
+
+Release 2.3 changes the testbench, its vector sets and their notes, and nothing of the
+design: the RTL, constraints, flow, ECO 2's RTL patch and script, the layouts, GDS and
+views are release 2.2's, and ``make signoff`` builds both final DEFs byte for byte equal
+to release 2.2's. A chip built for release 2.2 has nothing to check again.
+
+Mutant draws with seeds other than the default had left changes that no run caught, and
+seed 5 caught only 80% of the whole design's draw. The testbench now carries:
+
+- the ``holds`` set (34 shots), played by the ``segments`` run: crowded window ends among
+  the first five windows with more windows a few beats later, ends in the last beats of
+  the shot, long regions, windows clamped to start 2000 at every end lane and below 1,024,
+  and heads whose threshold saturates, then a shot whose last beat comes 1,000 cycles late;
+- the ``fits`` set (16 shots), played by the ``config`` run: amplitude guesses that round
+  to 0, ``SIGMA_INIT`` next to ``SIGMA_MIN``, skipped updates that would move the width,
+  every bit length of the width sum from 1 to 35, widths that give the divider a remainder
+  just below its divisor, and amplitude sums of 28 to 31 bits;
+- a model of the bank that each shot takes, checked against ``STATUS`` bits 1:0 in every
+  run, with the rule written into the interface note (Shot acceptance);
+- a stall on the last waiting word (``stream``), exact FIFO fills at which a header or a
+  record must wait (``stall``), a clear at the last edge of a core reset (``counters``),
+  and ``rst_n`` alone inside the noise estimate's reread (``reset_core``, ``reset_both``).
+
+The specification now says when a header and a record may enter the FIFO and that 518
+words can wait for a stalled sink (Records and back-pressure, Output FIFO). Every survivor
+of the default draw and of seeds 1 to 10 has a row in the testbench note's mutant table,
+with the test that catches it or the reason why no port can show it (run 38). Seeds 6 and 9
+still draw 25 and 24 of 30 in the whole design, below the 85% bar, with a written reason
+for every survivor. The default draw, which sign-off uses, catches 29 of 30 and 18 of 20 at
+all four levels, and line and branch coverage are 98.96% and 98.36% (run 39).
+
+===  ============================================  =============================================
+Run  What                                          Result
+===  ============================================  =============================================
+38   mutant draws, default and seeds 1 to 10, at   seed 5 from 80% to 96.7%; seeds 6 and 9 at
+     both 140 MHz levels, before and after the     83.3% and 80%, every survivor with a reason
+     tests
+39   ``--record --only bench,coverage,mutants``    bench, coverage and mutants passed at all
+     at all four levels, on 15deb47                four levels; ``runs/signoff.csv`` unchanged
+40   release of c7e8c6c                            RUN40_RESULT
+===  ============================================  =============================================
+
+CI_RESULT
 
 Release 2.2 (ECO 2)
 -------------------
