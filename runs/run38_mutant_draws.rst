@@ -225,3 +225,26 @@ Other checks
   packer's ``a_result_kept``, before the reset has acted. The bench runs from the
   simulator's default start and the mutants check reads the RTL without assertions, so
   neither is affected, but the lost resets above were planted and run without them.
+
+Runs 39 and 40
+--------------
+
+Run 39 is ``signoff run signoff/LEVEL.toml --only bench,coverage,mutants --record`` at all
+four levels on the working build at 15deb47. Bench, coverage and mutants passed at every
+level. The testbench's recorded figures (``bench_cycles`` 39,665, fit latency 18, fit
+cycles 2,642, shot cycles 3,326, no drop) are those of release 2.2, because the workload
+run is unchanged, so ``runs/signoff.csv`` came out byte for byte as it was.
+
+Run 40 is ``make -k signoff SIGNOFF_FLAGS=--release`` from a clean clone of c7e8c6c, the
+release commit, with an empty build folder. It rebuilt both final DEFs byte for byte equal
+to release 2.2's (sha256 c0095316878800a8... and 9bbcefed9d6d708b...) and passed every
+step of the target (exit 0, 79 minutes), the project's own checks, ECO 2's floor fault and
+its lockstep against release 2.1 included::
+
+    SIGNOFF PASS kampala_fwc_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kampala_fwc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kampala_fwc_160_eco2: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS kampala_fwc_eco2: 32 passed; not applicable: rebuilt, levels
+
+Every level passed its record check (21 of 21 figures) and gatesim (24 of 24, 628 to 811
+s) with the new testbench.
