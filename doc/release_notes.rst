@@ -78,10 +78,15 @@ Run  What                                          Result
      tests
 39   ``--record --only bench,coverage,mutants``    bench, coverage and mutants passed at all
      at all four levels, on 15deb47                four levels; ``runs/signoff.csv`` unchanged
-40   release of c7e8c6c                            RUN40_RESULT
+40   release of c7e8c6c                            ``SIGNOFF PASS`` at all four levels, record
+                                                   21 of 21 each, 79 minutes, final DEFs equal
+                                                   to release 2.2's
 ===  ============================================  =============================================
 
-CI_RESULT
+CI (``.ci/run``) passed in 1,063 s from a clean clone of c3851e8 with an empty HOME. It
+runs the new planted faults as ``make bench-bad`` (258 s), and the two-lane runs of
+``make unit-tests`` list the ``segments`` and ``stall`` runs as misses beside ``stream``,
+since the new scenarios make them fail the full-rate check with two lanes too.
 
 Release 2.2 (ECO 2)
 -------------------
