@@ -183,8 +183,8 @@ Registers are 32 bits wide at word addresses. Fields not listed read as 0 and ig
    * - 0x000
      - ``ID``
      - RO
-     - 0x4657_4302
-     - Block identifier 0x465743 in [31:8] and version in [7:0], 2 since ECO 1.
+     - 0x4657_4303
+     - Block identifier 0x465743 in [31:8] and version in [7:0], 3 since ECO 2.
    * - 0x004
      - ``CTRL``
      - RW
@@ -313,10 +313,10 @@ Shot header:
      - Noise mean, 12.4.
    * - 1
      - [47:32]
-     - Mean absolute deviation, 12.4.
+     - Mean absolute deviation, 12.4, as measured (not floored).
    * - 1
      - [31:16]
-     - Threshold, 12.4.
+     - Threshold, 12.4, formed with the MAD floored at 0x0010.
    * - 1
      - [15:0]
      - Processing cycles of the previous finished shot (``LAST_SHOT_CYCLES`` at the time the header is written).

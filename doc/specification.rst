@@ -17,9 +17,11 @@ The noise is estimated from the first 128 samples (beats 0 to 15). All divisions
 - The mean in 12.4 is S / 8.
 - D is the sum over samples 0 to 127 of the absolute difference between 16 times the sample and the mean (23 bits).
 - The mean absolute deviation (MAD) in 12.4 is D / 128.
-- The threshold in 12.4 is the mean plus K times MAD / 16, where K is ``NOISE_K.K`` (unsigned 4.4).
+- The threshold in 12.4 is the mean plus K times max(MAD, 0x0010) / 16, where K is ``NOISE_K.K`` (unsigned 4.4).
 
 A sample ``x`` is above the threshold when ``16*x`` is greater than the threshold.
+
+The MAD is floored at 0x0010 (1.0 code) before it is multiplied by K, since ECO 2. A shot whose first 128 samples are flat, such as the ADC's test pattern or a dark input on one code, has a MAD of 0. Without the floor its threshold equals the mean, every sample one code above the mean is marked, and the segmenter fills the shot with windows on single-code steps. The header still carries the measured MAD, and its threshold field carries the threshold formed with the floored MAD. A shot whose MAD is 0x0010 or more gives the same records in the same cycles as before ECO 2.
 
 Segmentation
 ~~~~~~~~~~~~
@@ -395,5 +397,7 @@ From the freeze on, an RTL change needs a reason from a report, a review or a fa
 Release 2.1 changes the RTL for power only: the fit lane's register groups go behind clock gates and the SRAMs' read enables follow their memory enables (Power). Its reasons are the lines of release 2.0's power breakdown, and its record is run 23.
 
 ECO 1 is a later functional change on the layout of the release 1.2 base. It adds the ``SATURATED`` bit to word 10 of the window record and ``STATUS.SATURATION_SEEN``, and raises the version in ``ID`` to 2. No other register changes. The change goes in on spare cells, so its two registers (the word-10 write of a saturated window and the flag) run on the free ``clk`` with a hold mux rather than behind a clock gate, and they sit on the scan chains of the spare flops that hold them.
+
+ECO 2 is a later functional change on the layout of release 2.1. It floors the MAD at 0x0010 where the threshold is formed (see Noise estimate) and raises the version in ``ID`` to 3. Nothing else changes. The floor acts between the MAD register and the multiplier of the threshold, so the header keeps the measured MAD. The change goes in on the spare cells of the release 2.1 layout, with no new register.
 
 .. include:: fit_engine.rst

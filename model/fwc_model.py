@@ -10,6 +10,7 @@ BEAT_SAMPLES = 8
 SAMPLE_BITS = 12
 FULL_SCALE = 4095
 NOISE_SAMPLES = 128
+MAD_FLOOR = 0x0010
 WINDOW_SAMPLES = 48
 LAST_WINDOW_START = SHOT_SAMPLES - WINDOW_SAMPLES
 MAX_WINDOWS = 6
@@ -74,7 +75,7 @@ def noise_estimate(samples, k):
     mean = saturate(round_half_even(total, 8))
     deviation = sum(abs(16 * sample - mean) for sample in head)
     mad = saturate(round_half_even(deviation, 128))
-    threshold = saturate(mean + round_half_even(k * mad, 16))
+    threshold = saturate(mean + round_half_even(k * max(mad, MAD_FLOOR), 16))
     return mean, mad, threshold
 
 

@@ -64,7 +64,7 @@ module fwc_axil_regs (
   localparam logic [9:0] ADDR_MAX_FIT_CYCLES   = 10'h013;
   localparam logic [9:0] ADDR_MAX_SHOT_CYCLES  = 10'h014;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4657_4302;
+  localparam logic [31:0] BLOCK_ID = 32'h4657_4303;
   localparam logic [1:0]  OKAY     = 2'd0;
   localparam logic [1:0]  SLVERR   = 2'd2;
 
