@@ -279,6 +279,66 @@ def clipped():
     return shots
 
 
+# FLAT NOISE HEADS
+NEAR_FLAT_OFFSETS = (-2, -1, 0, 1, 2)
+
+
+def near_flat_counts(level, deviation):
+    size = model.NOISE_SAMPLES
+    for outer in range(13):
+        for low2 in range(outer + 1):
+            high2 = outer - low2
+            for low1 in range(size + 1 - outer):
+                for high1 in range(size + 1 - outer - low1):
+                    offset = model.round_half_even(size * level + 2 * (high2 - low2) + high1 - low1, 8) - 16 * level
+                    centre = size - outer - low1 - high1
+                    if (low2 * abs(32 + offset) + low1 * abs(16 + offset) + centre * abs(offset)
+                            + high1 * abs(16 - offset) + high2 * abs(32 - offset)) == deviation:
+                        return low2, low1, centre, high1, high2
+    raise SystemExit(f"gen_vectors: no noise head on codes {level - 2} to {level + 2} with D = {deviation}")
+
+
+def near_flat(rng, level, deviation):
+    counts = near_flat_counts(level, deviation)
+    head = [level + offset for offset, count in zip(NEAR_FLAT_OFFSETS, counts) for _ in range(count)]
+    rng.shuffle(head)
+    return head + [rng.choice(head) for _ in range(model.SHOT_SAMPLES - model.NOISE_SAMPLES)]
+
+
+def one_code(level, steps=()):
+    samples = [level] * model.SHOT_SAMPLES
+    for position in steps:
+        samples[position] += 1
+    return samples
+
+
+def with_echo(rng, samples, height):
+    samples = list(samples)
+    add_gaussian(samples, height, rng.uniform(400, 1800), rng.uniform(1.0, 4.0))
+    return finish(samples)
+
+
+def flat():
+    shots = []
+    rng = random.Random(6001)
+
+    # one code in the head, single-code steps later
+    steps = sorted(rng.sample(range(model.NOISE_SAMPLES, model.SHOT_SAMPLES), 24))
+    shots.append((with_echo(rng, one_code(100, steps), 1500), configuration()))
+    shots.append((with_echo(rng, one_code(0, steps), 900), configuration(NOISE_K=0x10)))
+    shots.append((with_echo(rng, one_code(2048), 1000), configuration(NOISE_K=0xFF)))
+
+    # D around the halves of the MAD rounding, K around the halves of the threshold rounding
+    for deviation, k in ((1024, 0x40), (1856, 0x40),
+                         (1858, 0x49), (1920, 0x38), (1982, 0x28), (1920, 0x41), (1920, 0x40),
+                         (1984, 0x40), (2048, 0x30), (2110, 0x50), (2112, 0x28),
+                         (2114, 0x43), (2176, 0x48), (2238, 0x38), (2176, 0x4D)):
+        level = rng.randint(150, 400)
+        shots.append((with_echo(rng, near_flat(rng, level, deviation), rng.uniform(300, 2500)),
+                      configuration(NOISE_K=k)))
+    return shots
+
+
 # CONFIGURATIONS
 def configurations():
     settings = [
@@ -407,6 +467,71 @@ def check_clipped(shots, results):
            "clipped shot 4: surface at 4095 in one sample and bottom clipped")
 
 
+# Records under release 2.1's rule, whose threshold multiplies the MAD without its floor
+def release21_records(samples, config):
+    setup = model.settings(config)
+    mean, mad, _ = model.noise_estimate(samples, setup["k"])
+    threshold = model.saturate(mean + model.round_half_even(setup["k"] * mad, 16))
+    windows, overflow = model.segment(samples, threshold, setup["guard"])
+    words = model.header_words(len(windows), overflow, mean, mad, threshold)
+    for window in windows:
+        part = samples[window["start"]:window["start"] + model.WINDOW_SAMPLES]
+        result = model.fit_window(part, mean, window["peak"], window["peak_pos"], setup["sigma_init"],
+                                  setup["sigma_min"], setup["sigma_max"], setup["damping"])
+        words.extend(model.window_words(window, part, result))
+    return words
+
+
+def check_flat(shots, results):
+    # D is a sum of 128 terms of one parity, so it is always even, and the values next to a
+    # half of the MAD rounding lie 2 away from it.
+    half = 64
+
+    # The specification's floor, not the model's, so that a model without it fails here
+    floor = 0x0010
+
+    cases = []
+    for (samples, config), (_, (mean, mad, _), _, _) in zip(shots, results):
+        deviation = sum(abs(16 * sample - mean) for sample in samples[:model.NOISE_SAMPLES])
+        cases.append((deviation, mad, model.settings(config)["k"]))
+
+    # MAD rounding
+    expect(any(deviation == 0 for deviation, _, _ in cases), "flat: no shot with MAD 0")
+    required = (((floor - 1) * 128 - half, floor - 2),
+                ((floor - 1) * 128 - half + 2, floor - 1),
+                ((floor - 1) * 128, floor - 1),
+                ((floor - 1) * 128 + half - 2, floor - 1),
+                (floor * 128 - half, floor),
+                (floor * 128, floor),
+                ((floor + 1) * 128, floor + 1))
+    for deviation, mad in required:
+        expect(any(case[:2] == (deviation, mad) for case in cases),
+               f"flat: no shot with D = {deviation} and MAD {mad:#06x}")
+
+    # Threshold rounding of K x MAD / 16, one step either side of the floor
+    for mad in (floor - 1, floor + 1):
+        found = set()
+        for _, shot_mad, k in cases:
+            quotient, remainder = divmod(k * shot_mad, 16)
+            if shot_mad != mad or remainder == 0:
+                continue
+            if remainder == 8:
+                found.add("half up to even" if quotient % 2 else "half down to even")
+            else:
+                found.add("below half" if remainder < 8 else "above half")
+        missing = {"below half", "half up to even", "half down to even", "above half"} - found
+        expect(not missing, f"flat: MAD {mad:#06x} lacks the K x MAD / 16 roundings {sorted(missing)}")
+
+    # Release 2.1's records exactly where the MAD reaches the floor, and one echo
+    for shot, ((samples, config), result, (_, mad, _)) in enumerate(zip(shots, results, cases)):
+        changed = model.shot_records(samples, config) != release21_records(samples, config)
+        expect(changed == (mad < floor),
+               f"flat shot {shot}: MAD {mad:#06x} but records {'unlike' if changed else 'equal to'} release 2.1's")
+        windows = result[2]
+        expect(len(windows) == 1 and windows[0]["region"][0] >= model.NOISE_SAMPLES
+               and windows[0]["peak"] < model.FULL_SCALE,
+               f"flat shot {shot}: one unclipped window on the echo expected, {len(windows)} found")
+
 def summary(name, results):
     windows = [window for result in results for window in result[2]]
     overflows = sum(1 for result in results if result[3])
@@ -416,7 +541,7 @@ def summary(name, results):
 
 
 CASE_SETS = (("workload", workload), ("degenerate", degenerate), ("segments", segments), ("config", configurations),
-             ("clipped", clipped))
+             ("clipped", clipped), ("flat", flat))
 
 
 def main():
@@ -428,6 +553,8 @@ def main():
             check_segments(results)
         if name == "clipped":
             check_clipped(shots, results)
+        if name == "flat":
+            check_flat(shots, results)
         summary(name, results)
     return 0
 

@@ -9,10 +9,12 @@ import fwc_model as model  # noqa: E402
 import gen_vectors  # noqa: E402
 import gen_fit_shots  # noqa: E402
 
-# Every test shot below has a quiet head of 100, so the mean is 1600, the MAD is 0
-# and the threshold is 1600: a sample of 101 is marked and a sample of 100 is not.
+# Every test shot below has a quiet head of 100, so the mean is 1600 and the MAD is 0.
+# The threshold takes the MAD floor of 0x0010, which makes it 1664 at the reset K of 4.0:
+# a sample of 105 is marked and a sample of 104 is not.
 QUIET = 100
-LOUD = 101
+EDGE = 104
+LOUD = 105
 
 
 def quiet_shot(marked=(), values=None):
@@ -26,7 +28,7 @@ def quiet_shot(marked=(), values=None):
 
 def windows_of(samples, guard=4):
     mean, mad, threshold = model.noise_estimate(samples, 0x40)
-    assert (mean, mad, threshold) == (1600, 0, 1600)
+    assert (mean, mad, threshold) == (1600, 0, 1664)
     return model.segment(samples, threshold, guard)
 
 
@@ -70,7 +72,7 @@ def test_threshold_saturates():
 # MARKING
 def test_sample_equal_to_threshold_is_not_marked():
     assert model.marks([100, 101, 99], 1600) == [False, True, False]
-    windows, _ = windows_of(quiet_shot(values={900: QUIET}))
+    windows, _ = windows_of(quiet_shot(values={900: EDGE}))
     assert windows == []
     windows, _ = windows_of(quiet_shot(marked=[900]))
     assert starts(windows) == [896]
@@ -199,6 +201,141 @@ def test_peak_position_takes_first_of_equal_values():
     assert (windows[0]["peak"], windows[0]["peak_pos"]) == (LOUD, 4)
 
 
+# MAD FLOOR
+# Heads on codes 99 to 102 with their mean, D and MAD
+FLOOR_HEADS = (
+    ({100: 128}, 1600, 0, 0x0000),
+    ({99: 44, 100: 4, 101: 80}, 1604, 1856, 0x000E),
+    ({99: 45, 101: 83}, 1605, 1858, 0x000F),
+    ({99: 48, 101: 80}, 1604, 1920, 0x000F),
+    ({99: 53, 101: 75}, 1603, 1982, 0x000F),
+    ({99: 54, 100: 2, 101: 72}, 1602, 1984, 0x0010),
+    ({99: 64, 101: 64}, 1600, 2048, 0x0010),
+    ({99: 64, 101: 60, 102: 4}, 1600, 2112, 0x0010),
+    ({99: 71, 101: 52, 102: 5}, 1599, 2114, 0x0011),
+    ({99: 64, 101: 56, 102: 8}, 1601, 2176, 0x0011),
+)
+
+
+def head_of(counts):
+    return [code for code, count in counts.items() for _ in range(count)]
+
+
+def test_floor_heads():
+    for counts, mean, deviation, mad in FLOOR_HEADS:
+        head = head_of(counts)
+        assert len(head) == model.NOISE_SAMPLES
+        assert sum(abs(16 * sample - mean) for sample in head) == deviation
+        assert model.noise_estimate(head, 0x40)[:2] == (mean, mad)
+
+
+def test_threshold_below_floor_uses_floor():
+    for counts, mean, _, mad in FLOOR_HEADS:
+        if mad >= 0x0010:
+            continue
+        for k in (0x00, 0x01, 0x10, 0x28, 0x38, 0x40, 0x41, 0x49, 0xFF):
+            assert model.noise_estimate(head_of(counts), k) == (mean, mad, mean + k)
+
+
+def test_threshold_below_floor_differs_from_unfloored():
+    # Release 2.1 would add 37.5 -> 38, 52.5 -> 52, 60.9375 -> 61 and 68.4375 -> 68 here.
+    head = head_of({99: 48, 101: 80})
+    assert [model.noise_estimate(head, k)[2] for k in (0x28, 0x38, 0x41, 0x49)] == [1644, 1660, 1669, 1677]
+
+
+def test_threshold_at_floor():
+    for counts, mean, _, mad in FLOOR_HEADS:
+        if mad != 0x0010:
+            continue
+        for k in (0x00, 0x01, 0x28, 0x40, 0x41, 0x49, 0xFF):
+            assert model.noise_estimate(head_of(counts), k) == (mean, 0x0010, mean + k)
+
+
+def test_threshold_above_floor_rounds_half_to_even():
+    head = head_of({99: 64, 101: 56, 102: 8})
+    # 17 K / 16 of 71.1875, 76.5, 59.5 and 81.8125
+    assert [model.noise_estimate(head, k)[2] for k in (0x43, 0x48, 0x38, 0x4D)] == [1672, 1677, 1661, 1683]
+
+
+def test_floor_on_one_code():
+    assert model.noise_estimate([0] * 128, 0x10) == (0, 0, 16)
+    assert model.noise_estimate([100] * 128, 0x00) == (1600, 0, 1600)
+    assert model.noise_estimate([4095] * 128, 0x0F) == (65520, 0, 0xFFFF)
+    assert model.noise_estimate([4095] * 128, 0x10) == (65520, 0, 0xFFFF)
+    assert model.noise_estimate([4095] * 128, 0xFF) == (65520, 0, 0xFFFF)
+
+
+def test_single_code_steps_on_flat_head_are_not_marked():
+    samples = [0] * model.SHOT_SAMPLES
+    for position in (300, 301, 900):
+        samples[position] = 1
+    samples[1500] = 2
+    _, (_, mad, threshold), windows, _ = model.analyse(samples, {"NOISE_K": 0x10})
+    assert (mad, threshold) == (0, 16)
+    assert [window["region"] for window in windows] == [(1496, 1504)]
+
+
+def test_header_keeps_measured_mad():
+    for counts, mad, threshold in (({100: 128}, 0x0000, 1664), ({99: 48, 101: 80}, 0x000F, 1668),
+                                   ({99: 64, 101: 64}, 0x0010, 1664), ({99: 64, 101: 56, 102: 8}, 0x0011, 1669)):
+        head = head_of(counts)
+        mean = model.noise_estimate(head, 0x40)[0]
+        with fixed_fit():
+            words = model.shot_records(head + [99] * (model.SHOT_SAMPLES - len(head)), {})
+        assert words == [0x1000_0000_0000_0000, (mean << 48) | (mad << 32) | (threshold << 16)]
+
+
+# FLAT SET CHECK
+def flat_set():
+    shots = gen_vectors.flat()
+    return shots, [model.analyse(samples, config) for samples, config in shots]
+
+
+def flat_check_failure(shots, results):
+    try:
+        gen_vectors.check_flat(shots, results)
+    except SystemExit as stop:
+        return str(stop)
+    return None
+
+
+def test_flat_check_needs_every_case():
+    shots, results = flat_set()
+    assert flat_check_failure(shots, results) is None
+
+    def without(drop):
+        kept = [index for index, result in enumerate(results) if not drop(shots[index], result)]
+        return [shots[index] for index in kept], [results[index] for index in kept]
+
+    failure = flat_check_failure(*without(lambda shot, result: result[1][1] == 0))
+    assert failure == "gen_vectors: flat: no shot with MAD 0"
+
+    failure = flat_check_failure(*without(lambda shot, result: result[1][1] == 0x0011))
+    assert failure == "gen_vectors: flat: no shot with D = 2176 and MAD 0x0011"
+
+    # The MAD 0x000F shot whose K rounds a half up, given a K that rounds nothing
+    index = next(index for index, (shot, result) in enumerate(zip(shots, results))
+                 if result[1][1] == 0x000F and shot[1]["NOISE_K"] == 0x28)
+    changed = list(shots)
+    changed[index] = (shots[index][0], dict(shots[index][1], NOISE_K=0x40))
+    failure = flat_check_failure(changed, results)
+    assert failure == "gen_vectors: flat: MAD 0x000f lacks the K x MAD / 16 roundings ['half up to even']"
+
+
+def test_flat_check_refuses_a_model_with_another_floor():
+    saved = model.MAD_FLOOR
+    try:
+        model.MAD_FLOOR = 0
+        failure = flat_check_failure(*flat_set())
+        assert failure == "gen_vectors: flat shot 0: MAD 0x0000 but records equal to release 2.1's"
+
+        model.MAD_FLOOR = 0x0011
+        failure = flat_check_failure(*flat_set())
+        assert failure is not None and failure.endswith("MAD 0x0010 but records unlike release 2.1's")
+    finally:
+        model.MAD_FLOOR = saved
+
+
 # RECORDS
 FIXED_FIT = {"amplitude": 0x1234, "position": 0x5678, "width": 0x2000, "residual": 0x2A_BCDE_F012, "skipped": 0b1010}
 
@@ -222,7 +359,7 @@ def fixed_fit(result=FIXED_FIT):
 def test_header_only_shot():
     with fixed_fit():
         words = model.shot_records(quiet_shot(), {})
-    assert words == [0x1000_0000_0000_0000, (1600 << 48) | (0 << 32) | (1600 << 16)]
+    assert words == [0x1000_0000_0000_0000, (1600 << 48) | (0 << 32) | (1664 << 16)]
 
 
 def test_window_record_fields():

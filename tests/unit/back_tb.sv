@@ -535,7 +535,7 @@ module back_tb;
 
   function automatic logic [31:0] counter_value(input int word, input logic [31:0] value);
     case (word)
-      0: return 32'h4657_4302;
+      0: return 32'h4657_4303;
       12: return {26'd0, sat_now(), value[4:0]};
       13: return value;
       14: return ~value;
@@ -1655,9 +1655,9 @@ module back_tb;
     // ID
     axil_read(12'h000);
     #1;
-    if (last_rdata !== 32'h4657_4302) begin
+    if (last_rdata !== 32'h4657_4303) begin
       axil_errors++;
-      $display("id: ID reads %h, expected 46574302", last_rdata);
+      $display("id: ID reads %h, expected 46574303", last_rdata);
     end
 
     // Records without a saturated window leave the flag at 0: peaks of 4,094, and
