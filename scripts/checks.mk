@@ -126,7 +126,7 @@ holds-vectors-bad:
 	    holds.check_saturated_threshold(0, samples, dict(config, NOISE_K=0x40))' > $(HOLDS_BAD)/threshold.log 2>&1
 	grep -E '^gen_hold_vectors: shot 0: threshold sum 0x[0-9a-f]+ outside 0x40000 to 0x4ffff$$' $(HOLDS_BAD)/threshold.log
 
-# LOCKSTEP AGAINST RELEASE 2.0
+# LOCKSTEP AGAINST RELEASE 2.2
 # lockstep-bad plants a one-cycle late enable on one clock gate of the fit pipe. It passes
 # only when the plant applied and every run stopped on a port difference.
 LOCKSTEP_OUT := build/lockstep

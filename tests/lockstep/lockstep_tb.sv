@@ -1,4 +1,4 @@
-// Lockstep bench: today's kampala_fwc against release 2.0's, port by port on shared inputs.
+// Lockstep bench: today's kampala_fwc against release 2.2's, port by port on shared inputs.
 module lockstep_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -46,7 +46,7 @@ module lockstep_tb;
   } outputs_t;
 
   outputs_t now;   // today's RTL
-  outputs_t rel;   // release 2.0
+  outputs_t rel;   // release 2.2
 
   kampala_fwc u_current (
     .clk            (clk),
@@ -85,7 +85,7 @@ module lockstep_tb;
     .scan_out       (now.scan_out)
   );
 
-  release20_kampala_fwc u_release20 (
+  release22_kampala_fwc u_release22 (
     .clk            (clk),
     .cfg_clk        (cfg_clk),
     .rst_n          (rst_n),
@@ -262,11 +262,11 @@ module lockstep_tb;
     return {"0x", text.substr(32 - digits, 31)};
   endfunction
 
-  task automatic compare_port(string name, logic [127:0] current, logic [127:0] release20, int width);
-    if (current !== release20)
-      fail($sformatf("port %s differs at clk cycle %0d (cfg_clk cycle %0d, cfg_clk %s): current %s, release 2.0 %s",
+  task automatic compare_port(string name, logic [127:0] current, logic [127:0] release22, int width);
+    if (current !== release22)
+      fail($sformatf("port %s differs at clk cycle %0d (cfg_clk cycle %0d, cfg_clk %s): current %s, release 2.2 %s",
                      name, cycle, cfg_cycle, cfg_clk ? "high" : "low",
-                     hex_of(current, width), hex_of(release20, width)));
+                     hex_of(current, width), hex_of(release22, width)));
   endtask
 
   task automatic compare_all();

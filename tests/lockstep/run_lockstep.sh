@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs the lockstep bench of the RTL in RTL_FILES (rtl/files.f by default) against release
-# 2.0, on every vector set with SEEDS_PER_SET seeds each, and fails unless every run ends
+# 2.2, on every vector set with SEEDS_PER_SET seeds each, and fails unless every run ends
 # with LOCKSTEP PASS.
 #   tests/lockstep/run_lockstep.sh [SET ...]
 # LOCKSTEP_SIM, from the tool make include, is the simulator command; it gets the source
@@ -14,7 +14,7 @@ SEED=${SEED:-1}
 SEEDS_PER_SET=${SEEDS_PER_SET:-6}
 MODELS="$PDK_ROOT/ihp-sg13g2/libs.ref"
 SETS=("$@")
-if [ ${#SETS[@]} -eq 0 ]; then SETS=(clipped config degenerate segments workload); fi
+if [ ${#SETS[@]} -eq 0 ]; then SETS=(workload degenerate segments config clipped flat fits holds); fi
 total=$((${#SETS[@]} * SEEDS_PER_SET))
 
 mkdir -p "$BUILD"
@@ -32,7 +32,7 @@ if [ ! -f "$RTL_FILES" ]; then
 fi
 
 # RELEASE COPY
-if ! python3 tests/lockstep/make_release.py 2.0 --check; then
+if ! python3 tests/lockstep/make_release.py 2.2 --check; then
   echo "0 passed, $total failed"
   exit 1
 fi
@@ -41,7 +41,7 @@ fi
 FILES="$BUILD/lockstep.f"
 {
   grep -v '^\s*\(#\|//\|$\)' "$RTL_FILES"
-  cat tests/lockstep/release20/files.f
+  cat tests/lockstep/release22/files.f
   echo "$MODELS/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$MODELS/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   echo "$MODELS/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
