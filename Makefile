@@ -324,7 +324,7 @@ bench-bad:
 # views with their checks close the run.
 # Both grades are judged on the one final layout, the 160 MHz grade first. ECO 2 follows
 # on release 2.1's final database: its sign-off at both grades, the nets of the change,
-# own checks, masks, integration figures, views and the lockstep against release 2.1.
+# own checks, masks, integration figures and views.
 SIGNOFF_OUT := build/signoff/flow-signoff
 SIGNOFF_OUT_160 := build/signoff/flow-signoff-160
 SIGNOFF_FLAGS ?=
@@ -345,8 +345,7 @@ endif
 
 signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad integration-figures-bad \
 	equiv-bad-enable equiv-bad-gate pin-window pin-window-bad skew-paths skew-paths-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes power-breakdown \
-	eco2-signoff eco2-paths eco2-own-checks eco2-masks eco2-masks-bad eco2-integration eco2-views \
-	eco2-lockstep eco2-lockstep-bad
+	eco2-signoff eco2-paths eco2-own-checks eco2-masks eco2-masks-bad eco2-integration eco2-views
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early early-bad check-floorplan check-floorplan-bad

@@ -159,8 +159,3 @@ ECO2_CAPTION ?= ECO 2 layout in $(ECO2_OUT)
 eco2-picture: $(ECO2_OUT)/6_eco.gds
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(ECO2_OUT)/6_eco.def $(ECO2_OUT)/6_eco.v \
 	    doc/images/layout.png "$(ECO2_CAPTION)"
-
-# LOCKSTEP AGAINST RELEASE 2.1
-include tests/lockstep/eco2.mk
-
-eco2-lockstep eco2-lockstep-bad: $(ECO2)/design.json

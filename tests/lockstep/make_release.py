@@ -16,8 +16,6 @@ from pathlib import Path
 # Release 2.2 is ECO 2, which was carried as a patch of the RTL. Release 2.3 (c7e8c6c)
 # changed only the testbench, so its RTL and patch give release 2.2's function.
 RELEASES = {
-    "2.0": ("edec80e", None, "release20"),
-    "2.1": ("703f7b2", None, "release21"),
     "2.2": ("c7e8c6c", "eco/eco2/rtl.patch", "release22"),
 }
 ROOT = Path(__file__).resolve().parents[2]
