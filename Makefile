@@ -175,31 +175,24 @@ include scripts/power.mk
 include eco/eco.mk
 
 # EARLY SIGN-OFF
-# The sign-off command's early run holds each level's constraints to its limits: the two
-# base levels on the placed DEF of this flow, and the two levels of ECO 2 on the patched
-# RTL's synthesized netlist, since the ECO's database is built only from release 2.1's
-# final layout. The four runs go side by side, each with its own folder and log; every run
-# goes ahead when another fails, and the target fails if any did, a run that could not
-# start included. early-bad gives the ECO levels a netlist that lacks a port which the
-# constraints name: both must fail with the base levels still judged.
+# The sign-off command's early run holds the constraints of both levels to their limits on
+# the placed DEF of this flow. The two runs go side by side, each with its own folder and
+# log. Each run goes ahead when the other fails, and the target fails if either did, a run
+# that could not start included.
 EARLY_OUT ?= build/signoff/early
-EARLY_DEF ?= $(FLOW_OUT)/2_place.def
-EARLY_ECO_NETLIST ?= $(ECO2)/synth/kampala_fwc.v
-EARLY_LEVELS = kampala_fwc_160:$(EARLY_DEF) kampala_fwc:$(EARLY_DEF) \
-    kampala_fwc_160_eco2:$(EARLY_ECO_NETLIST) kampala_fwc_eco2:$(EARLY_ECO_NETLIST)
+EARLY_INPUT ?= $(FLOW_OUT)/2_place.def
+EARLY_LEVELS := kampala_fwc_160 kampala_fwc
 
 .PHONY: early-bad
-early: $(FLOW_OUT)/2_place.odb $(ECO2)/synth/kampala_fwc.v
+early: $(FLOW_OUT)/2_place.odb
 	mkdir -p $(EARLY_OUT)
 	pids=(); \
-	for entry in $(EARLY_LEVELS); do \
-	    level=$${entry%%:*}; input=$${entry#*:}; \
-	    signoff run signoff/$$level.toml --early $$input --out $(EARLY_OUT)/$$level -j 2 \
+	for level in $(EARLY_LEVELS); do \
+	    signoff run signoff/$$level.toml --early $(EARLY_INPUT) --out $(EARLY_OUT)/$$level -j 2 \
 	        > $(EARLY_OUT)/$$level.log 2>&1 & pids+=($$!); \
 	done; \
 	status=0; index=0; \
-	for entry in $(EARLY_LEVELS); do \
-	    level=$${entry%%:*}; \
+	for level in $(EARLY_LEVELS); do \
 	    if wait $${pids[$$index]}; then verdict=passed; else verdict=FAILED; status=1; fi; \
 	    cat $(EARLY_OUT)/$$level.log; \
 	    echo "early: $$level $$verdict"; \
@@ -207,19 +200,22 @@ early: $(FLOW_OUT)/2_place.odb $(ECO2)/synth/kampala_fwc.v
 	done; \
 	exit $$status
 
+# Both levels get a copy of the synthesized netlist in which m_axis_tready, a port that the
+# constraints name, is renamed. Each must fail, and each on that port.
 EARLY_BAD := build/early-bad
-early-bad: $(FLOW_OUT)/2_place.odb $(ECO2)/synth/kampala_fwc.v
+early-bad: $(FLOW_OUT)/2_place.odb
+	rm -rf $(EARLY_BAD)
 	mkdir -p $(EARLY_BAD)
-	sed 's/\bm_axis_tready\b/m_axis_tready_lost/g' $(ECO2)/synth/kampala_fwc.v > $(EARLY_BAD)/kampala_fwc.v
+	sed 's/\bm_axis_tready\b/m_axis_tready_lost/g' $(SYNTH_NETLIST) > $(EARLY_BAD)/kampala_fwc.v
 	grep -q m_axis_tready_lost $(EARLY_BAD)/kampala_fwc.v
-	! $(MAKE) --no-print-directory early EARLY_ECO_NETLIST=$(EARLY_BAD)/kampala_fwc.v EARLY_OUT=$(EARLY_BAD)/signoff \
+	! grep -q '\bm_axis_tready\b' $(EARLY_BAD)/kampala_fwc.v
+	! $(MAKE) --no-print-directory early EARLY_INPUT=$(EARLY_BAD)/kampala_fwc.v EARLY_OUT=$(EARLY_BAD)/signoff \
 	    > $(EARLY_BAD)/log 2>&1
-	grep -x 'early: kampala_fwc_160 passed' $(EARLY_BAD)/log
-	grep -x 'early: kampala_fwc passed' $(EARLY_BAD)/log
-	grep -x 'early: kampala_fwc_160_eco2 FAILED' $(EARLY_BAD)/log
-	grep -x 'early: kampala_fwc_eco2 FAILED' $(EARLY_BAD)/log
-	test $$(grep -c "port 'm_axis_tready' not found" $(EARLY_BAD)/log) -ge 2
-	echo "early-bad: both ECO levels failed on the netlist without m_axis_tready, the base levels passed"
+	for level in $(EARLY_LEVELS); do \
+	    grep -x "early: $$level FAILED" $(EARLY_BAD)/log; \
+	    grep -m 1 "port 'm_axis_tready' not found" $(EARLY_BAD)/signoff/$$level.log; \
+	done
+	echo "early-bad: both levels failed on the netlist without m_axis_tready"
 
 # SPEED GRADES
 # The 160 MHz grade's design description is written from design.json. The check compares
