@@ -172,7 +172,6 @@ include scripts/checks.mk
 include scripts/integration.mk
 include scripts/classes.mk
 include scripts/power.mk
-include eco/eco.mk
 
 # EARLY SIGN-OFF
 # The sign-off command's early run holds the constraints of both levels to their limits on
@@ -318,9 +317,7 @@ bench-bad:
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command. The integration
 # figures read the sign-off command's extraction, so they come after it, and the hand-off
 # views with their checks close the run.
-# Both grades are judged on the one final layout, the 160 MHz grade first. ECO 2 follows
-# on release 2.1's final database: its sign-off at both grades, the nets of the change,
-# own checks, masks, integration figures and views.
+# Both grades are judged on the one final layout, the 160 MHz grade first.
 SIGNOFF_OUT := build/signoff/flow-signoff
 SIGNOFF_OUT_160 := build/signoff/flow-signoff-160
 SIGNOFF_FLAGS ?=
@@ -340,8 +337,7 @@ $(foreach stage,2_place 3_cts 4_route 4_eco 5_final,$(FLOW_OUT)/$(stage).def): |
 endif
 
 signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad integration-figures-bad \
-	equiv-bad-enable equiv-bad-gate pin-window pin-window-bad skew-paths skew-paths-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes power-breakdown \
-	eco2-signoff eco2-paths eco2-own-checks eco2-masks eco2-masks-bad eco2-integration eco2-views
+	equiv-bad-enable equiv-bad-gate pin-window pin-window-bad skew-paths skew-paths-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes power-breakdown
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early early-bad check-floorplan check-floorplan-bad

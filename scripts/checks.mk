@@ -3,7 +3,7 @@
 # on a planted fault and passes only when every one of them fails with the expected reason.
 include tools/sim.mk
 
-# The ECO level runs the same checks on its own layout by setting these on make's line.
+# Another layout is checked by setting these on make's line.
 CHECKS_OUT ?= build/checks
 CHECKS_LAYOUT ?= build/flow/pnr
 CHECKS_STAGE ?= 5_final
