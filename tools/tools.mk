@@ -28,10 +28,3 @@ endef
 define equivalence
 tools/equiv.sh $(1) $(2) $(3) $(RTL_FILES)
 endef
-
-# layout_eco SCRIPT OUT_DIR BASE_DIR: an ECO script on the final database in BASE_DIR
-define layout_eco
-mkdir -p $(2)
-FLOW_OUT=$(2) BASE_LAYOUT=$(3) LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit \
-    -log $(2)/eco.log $(1) > /dev/null 2>&1 || { tail -20 $(2)/eco.log; exit 1; }
-endef
