@@ -28,3 +28,18 @@ endef
 define equivalence
 tools/equiv.sh $(1) $(2) $(3) $(RTL_FILES)
 endef
+
+# crosstalk_flags LOG...: the nets that the router's crosstalk estimate (RSZ-9971, made in
+# every repair_design) flags in the stage logs. Fails when it flags a net, or when a log is
+# missing or shows no finished repair_design.
+define crosstalk_flags
+for log in $(1); do \
+    grep -q 'LPN-0001\] repair_design: wall' $$log \
+        || { echo "crosstalk flags: $$log missing or without a finished repair_design"; exit 1; }; \
+done; \
+if grep -H 'RSZ-9971' $(1); then echo "crosstalk flags: the estimate flags the nets above"; exit 1; fi; \
+echo "crosstalk flags: none in $(words $(1)) stage logs"
+endef
+
+# A flag as the router writes it, for the planted fault of the check above.
+CROSSTALK_FLAG_SAMPLE := [WARNING RSZ-9971] Switching neighbours could flip 1 net(s) ahead of set or reset pins: reset1_tree_0 may move by 0.65 of the supply.
