@@ -4,7 +4,8 @@
 # clustered by the fanout limit within the leaf diameter, each cluster gets a buffer at its
 # centre, and the buffers are clustered in turn with the diameter tripled at each level.
 # The root buffer sits at the source. CELLS gives the buffer of each level from the loads.
-# With a REACH, no load of a trunk net lies further than that from its driver.
+# With a REACH, no load of any net of the tree lies further than that from its driver.
+# Returns the tree's nets.
 proc build_buffer_tree {root prefix cells leaf_diameter source {reach 0}} {
     set block [ord::get_db_block]
     set points {}
@@ -14,8 +15,9 @@ proc build_buffer_tree {root prefix cells leaf_diameter source {reach 0}} {
         lappend points [list {*}[pin_location $iterm] $iterm $group]
     }
     set loads [llength $points]
+    set obstacles [sram_obstacles]
     set objects [list [$root getName]]
-    set trunk {}
+    set tree_nets {}
     set count 0
     set level 0
     set diameter [ord::microns_to_dbu $leaf_diameter]
@@ -29,7 +31,7 @@ proc build_buffer_tree {root prefix cells leaf_diameter source {reach 0}} {
         }
         set next {}
         dict for {group members} $sets {
-            foreach cluster [cluster_points $members $::tree_fanout $diameter] {
+            foreach cluster [reachable_clusters $members $diameter $obstacles $reach] {
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_buffer_$count]
                 set net [odb::dbNet_create $block ${prefix}_tree_$count]
                 [$buffer findITerm X] connect $net
@@ -37,16 +39,14 @@ proc build_buffer_tree {root prefix cells leaf_diameter source {reach 0}} {
                     [lindex $point 2] disconnect
                     [lindex $point 2] connect $net
                 }
-                set center [centroid $cluster]
+                set center [outside_obstacles [centroid $cluster] $obstacles]
                 place_at $buffer $center
                 if {$group ne "NULL"} {
                     $group addInst $buffer
                 }
                 lappend next [list {*}$center [$buffer findITerm A] NULL]
                 lappend objects [$buffer getName] [$net getName]
-                if {$level > 0} {
-                    lappend trunk [$net getName]
-                }
+                lappend tree_nets [$net getName]
                 incr count
             }
         }
@@ -67,14 +67,14 @@ proc build_buffer_tree {root prefix cells leaf_diameter source {reach 0}} {
     [$buffer findITerm A] connect $root
     place_at $buffer $source
     lappend objects [$buffer getName] [$net getName]
-    lappend trunk [$net getName]
+    lappend tree_nets [$net getName]
     incr count
 
-    # Repeaters on the trunk
+    # Repeaters
     if {$reach > 0} {
-        foreach name $trunk {
+        foreach name $tree_nets {
             foreach net [add_repeaters [$block findNet $name] $reach $prefix count] {
-                lappend trunk $net
+                lappend tree_nets $net
                 lappend objects [[[$block findNet $net] getFirstDriverInst] getName] $net
             }
         }
@@ -84,23 +84,58 @@ proc build_buffer_tree {root prefix cells leaf_diameter source {reach 0}} {
     # dont_touch.
     set_dont_touch $objects
     puts "buffer tree: [$root getName] reaches $loads loads through [expr {$level + 1}] levels of $count buffers"
-    return $trunk
+    return $tree_nets
 }
 
-# Each load of NET further than REACH from the driver is moved behind a chain of repeaters,
-# copies of the driver on the straight line to it. Returns the new nets.
+# Clusters of POINTS by the fanout limit within DIAMETER. With a REACH, a point whose route
+# around the SRAMs from its cluster's centre is longer than the diameter goes to a later
+# cluster, so that no cluster spans an SRAM row.
+proc reachable_clusters {points diameter obstacles reach} {
+    if {$reach <= 0} {
+        return [cluster_points $points $::tree_fanout $diameter]
+    }
+    set clusters {}
+    while {[llength $points]} {
+        set left {}
+        foreach cluster [cluster_points $points $::tree_fanout $diameter] {
+            set center [outside_obstacles [centroid $cluster] $obstacles]
+            set kept {}
+            set rejected {}
+            foreach point $cluster {
+                if {[path_length [route_path $center [lrange $point 0 1] $obstacles]] <= $diameter} {
+                    lappend kept $point
+                } else {
+                    lappend rejected $point
+                }
+            }
+            if {![llength $kept]} {
+                set kept [lrange $rejected 0 0]
+                set rejected [lrange $rejected 1 end]
+            }
+            lappend left {*}$rejected
+            lappend clusters $kept
+        }
+        set points $left
+    }
+    return $clusters
+}
+
+# Each load of NET further than REACH from the driver, measured along the route around the
+# SRAMs, is moved behind a chain of repeaters, copies of the driver spread evenly along that
+# route. Returns the new nets.
 proc add_repeaters {net reach prefix count_name} {
     upvar $count_name count
     set block [ord::get_db_block]
     set reach [ord::microns_to_dbu $reach]
+    set obstacles [sram_obstacles]
     set driver [$net getFirstOutput]
     set master [[$driver getInst] getMaster]
-    lassign [pin_location $driver] driver_x driver_y
+    set start [pin_location $driver]
     set nets {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        lassign [pin_location $iterm] load_x load_y
-        set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+        set path [route_path $start [pin_location $iterm] $obstacles]
+        set distance [path_length $path]
         set steps [expr {int(ceil(double($distance) / $reach))}]
         if {$steps < 2} continue
 
@@ -111,8 +146,7 @@ proc add_repeaters {net reach prefix count_name} {
             set output [odb::dbNet_create $block ${prefix}_tree_$count]
             [$repeater findITerm A] connect $input
             [$repeater findITerm X] connect $output
-            place_at $repeater [list [expr {$driver_x + ($load_x - $driver_x) * $step / $steps}] \
-                [expr {$driver_y + ($load_y - $driver_y) * $step / $steps}]]
+            place_at $repeater [point_along $path [expr {$distance * $step / $steps}]]
             lappend nets [$output getName]
             set input $output
             incr count
@@ -142,9 +176,9 @@ foreach flop [$block getInsts] {
 if {[llength $reset_roots] != 2} {
     error "buffer tree: found [llength $reset_roots] bypass muxes, expected two"
 }
-# The nets above the leaves have few loads, so a switching neighbour can pull a long one far
-# enough to reset registers. Repeaters bound their reach, and they get double spacing.
-# Their drivers stay FIRM at the cluster centres through the timed placement, which
+# A switching neighbour can pull a long reset net far enough to reset registers. Repeaters
+# bound the reach of every net of both trees, leaves included, and every net gets double
+# spacing. The drivers stay FIRM at their cluster centres through the timed placement, which
 # otherwise drew them hundreds of microns towards the root.
 create_ndr -name reset_trunk -spacing *2
 set index 0

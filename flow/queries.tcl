@@ -222,3 +222,158 @@ proc place_at {inst point} {
         [expr {[lindex $point 1] - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
+
+# ROUTES AROUND THE SRAMS
+# Signal wires can't cross an SRAM, so a net whose ends lie on both sides of a row runs
+# round it. Distances here follow the shortest such path, with its corners taken outside
+# the macros' halos, where cells can stand, and inside the core. The SRAMs of one row count
+# as one obstacle, since the passages between them are kept for the nets of the channels.
+proc sram_obstacles {} {
+    set margin [ord::microns_to_dbu [expr {$::macro_halo + 5.0}]]
+    set rows [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set row [list [$box yMin] [$box yMax]]
+        if {[dict exists $rows $row]} {
+            lassign [dict get $rows $row] left right
+            dict set rows $row [list [expr {min($left, [$box xMin])}] [expr {max($right, [$box xMax])}]]
+        } else {
+            dict set rows $row [list [$box xMin] [$box xMax]]
+        }
+    }
+    set boxes {}
+    dict for {row span} $rows {
+        lassign $row bottom top
+        lassign $span left right
+        lappend boxes [list $left $bottom $right $top $margin]
+    }
+    return $boxes
+}
+
+proc segment_blocked {x0 y0 x1 y1 obstacles} {
+    foreach box $obstacles {
+        lassign $box left bottom right top
+        if {$y0 == $y1} {
+            if {$y0 > $bottom && $y0 < $top && max($x0, $x1) > $left && min($x0, $x1) < $right} {
+                return 1
+            }
+        } elseif {$x0 > $left && $x0 < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The corner of a free L-shaped route from A to B, or an empty list.
+proc free_corner {a b obstacles} {
+    lassign $a ax ay
+    lassign $b bx by
+    foreach corner [list [list $bx $ay] [list $ax $by]] {
+        lassign $corner cx cy
+        if {![segment_blocked $ax $ay $cx $cy $obstacles] && ![segment_blocked $cx $cy $bx $by $obstacles]} {
+            return $corner
+        }
+    }
+    return {}
+}
+
+# The nearest point to POINT that lies outside every obstacle and its margin.
+proc outside_obstacles {point obstacles} {
+    lassign $point x y
+    foreach box $obstacles {
+        lassign $box left bottom right top margin
+        set left [expr {$left - $margin}]
+        set bottom [expr {$bottom - $margin}]
+        set right [expr {$right + $margin}]
+        set top [expr {$top + $margin}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    list $x $y
+}
+
+proc path_length {points} {
+    set length 0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        lassign [lindex $points [expr {$index - 1}]] x0 y0
+        lassign [lindex $points $index] x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+# Shortest rectilinear path from A to B among the obstacles, as a list of points. The
+# nodes are the corners of the obstacles, each outside its halo.
+proc route_path {a b obstacles} {
+    set a [outside_obstacles $a $obstacles]
+    set b [outside_obstacles $b $obstacles]
+    set corner [free_corner $a $b $obstacles]
+    if {[llength $corner]} {
+        return [list $a $corner $b]
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set nodes [list $a $b]
+    foreach box $obstacles {
+        lassign $box left bottom right top margin
+        foreach x [list [expr {$left - $margin}] [expr {$right + $margin}]] {
+            foreach y [list [expr {$bottom - $margin}] [expr {$top + $margin}]] {
+                if {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]} {
+                    lappend nodes [list $x $y]
+                }
+            }
+        }
+    }
+    set count [llength $nodes]
+    for {set index 0} {$index < $count} {incr index} {
+        set cost($index) Inf
+        set done($index) 0
+    }
+    set cost(0) 0
+    set previous(0) -1
+    while 1 {
+        set here -1
+        for {set index 0} {$index < $count} {incr index} {
+            if {!$done($index) && $cost($index) != Inf && ($here < 0 || $cost($index) < $cost($here))} {
+                set here $index
+            }
+        }
+        if {$here < 0} {
+            error "route_path: no way from $a to $b around the SRAMs"
+        }
+        if {$here == 1} break
+        set done($here) 1
+        for {set next 0} {$next < $count} {incr next} {
+            if {$done($next)} continue
+            set corner [free_corner [lindex $nodes $here] [lindex $nodes $next] $obstacles]
+            if {![llength $corner]} continue
+            set step [path_length [list [lindex $nodes $here] [lindex $nodes $next]]]
+            if {$cost($here) + $step < $cost($next)} {
+                set cost($next) [expr {$cost($here) + $step}]
+                set previous($next) $here
+                set via($next) $corner
+            }
+        }
+    }
+    set points [list $b]
+    for {set index 1} {$previous($index) >= 0} {set index $previous($index)} {
+        set points [linsert $points 0 [lindex $nodes $previous($index)] $via($index)]
+    }
+    return $points
+}
+
+# The point at DISTANCE along a path.
+proc point_along {points distance} {
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        lassign [lindex $points [expr {$index - 1}]] x0 y0
+        lassign [lindex $points $index] x1 y1
+        set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $step && $step > 0} {
+            return [list [expr {$x0 + ($x1 - $x0) * $distance / $step}] [expr {$y0 + ($y1 - $y0) * $distance / $step}]]
+        }
+        set distance [expr {$distance - $step}]
+    }
+    return [lindex $points end]
+}
