@@ -172,6 +172,7 @@ include scripts/checks.mk
 include scripts/integration.mk
 include scripts/classes.mk
 include scripts/power.mk
+include scripts/reset_trees.mk
 
 # EARLY SIGN-OFF
 # The sign-off command's early run holds the constraints of both levels to their limits on
