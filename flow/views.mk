@@ -159,11 +159,14 @@ views-bad: $(BAD_VIEWS)/check_slow/views.log
 # The chip's floorplan is fixed by release 1.2, so the abstract must keep its outline, its
 # pins in their order and their shapes. Obstructions are only reported. COMPARE_LEF can
 # name another abstract, such as release 1.2's own.
+# Release 2.2's abstract, which a chip built for it holds, is compared as well.
 LEF_REFERENCE := flow/release12_abstract.txt
+LEF_REFERENCE_22 := flow/release22_abstract.txt
 COMPARE_LEF ?= $(VIEWS)/kampala_fwc.lef
 
-views-lef-compare: $(COMPARE_LEF) $(LEF_REFERENCE)
+views-lef-compare: $(COMPARE_LEF) $(LEF_REFERENCE) $(LEF_REFERENCE_22)
 	python3 scripts/lef_compare.py compare $(LEF_REFERENCE) $(COMPARE_LEF)
+	python3 scripts/lef_compare.py compare $(LEF_REFERENCE_22) $(COMPARE_LEF)
 
 # RELEASE_LEF names the abstract that make views writes at commit 4290f26.
 views-lef-reference:
