@@ -251,12 +251,17 @@ gives each a tree from its source, the synchronizer's test-mode bypass mux or th
 clusters of eight loads within the leaf diameter, each with a buffer at its centre, then
 clusters of eight buffers with the diameter tripled at each level, and a root buffer at
 the source. The reset leaves take ``sg13g2_buf_4`` within 150 um (about 120 fF, 0.2 ns
-at the slow corner), the levels above ``sg13g2_buf_8`` and ``sg13g2_buf_16``, and the
-reset trunks above the leaves have double spacing. From release 1.2 a trunk load more
-than 400 um from its driver sits behind a chain of copies of that driver, and the trunk
-drivers stay FIRM at their cluster centres through the timed placement. The layout's
-crosstalk estimate flagged a lone trunk wire from about 700 um between driver and load
-(run 16). ``scan_en`` is held in every timed
+at the slow corner), the levels above ``sg13g2_buf_8`` and ``sg13g2_buf_16``, and every
+reset-tree net has double spacing. From release 3.0 every load of both reset trees,
+leaves included, lies within 400 um of its driver along the route around the SRAM rows,
+and a load further away sits behind a chain of copies of its driver spread along that
+route. A row of SRAMs counts as one obstacle there, so the trees leave the passages to
+the channels' nets, and no cluster spans a row. Every reset-tree driver stays FIRM at its
+cluster centre through the timed placement. Release 1.2 held only the trunk drivers and
+measured the reach straight, and release 2.1's layout had a leaf driver drawn 300 um off
+its loads and a 304 um trunk net routed 1,013 um round the upper waveform row (Layout
+runs, run 42). The layout's crosstalk estimate flagged a lone trunk wire from about 700 um
+between driver and load (run 16). ``scan_en`` is held in every timed
 mode, so its leaves take ``sg13g2_buf_1`` within 90 um (about 0.5 ns against the 2.5 ns
 limit). The ties and the trees are under dont_touch, so that later repairs keep them.
 

@@ -8,6 +8,7 @@ RESET_TRACE := build/reset-trace
 RESET_STAGES := 2_place 3_cts 4_route 4_eco 5_final
 CROSSTALK_LOGS := $(foreach stage,place cts route eco,$(FLOW_OUT)/$(stage).log)
 SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+TYP_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 .PHONY: reset-trace crosstalk-flags crosstalk-flags-bad
 
@@ -22,9 +23,9 @@ reset-trace: $(FLOW_OUT)/5_final.gds
 	done
 	TRACE_SPEF=$(RESET_TRACE)/4_eco.spef $(call layout_check,scripts/reset_trace.tcl,$(FLOW_OUT)/4_eco.odb) \
 	    > $(RESET_TRACE)/4_eco_spef.log 2>&1 || { tail -5 $(RESET_TRACE)/4_eco_spef.log; exit 1; }
-	python3 scripts/net_coupling.py $(RESET_TRACE)/4_eco.spef 'reset*_tree_*' --top 3 | tee $(RESET_TRACE)/coupling_4_eco.txt
+	python3 scripts/net_coupling.py $(RESET_TRACE)/4_eco.spef 'reset*_tree_*' --liberty $(TYP_LIBERTY) --top 3 | tee $(RESET_TRACE)/coupling_4_eco.txt
 	test -s $(SIGNOFF_SPEF) || { echo "reset-trace: no sign-off extraction at $(SIGNOFF_SPEF)"; exit 1; }
-	python3 scripts/net_coupling.py $(SIGNOFF_SPEF) 'reset*_tree_*' --top 3 | tee $(RESET_TRACE)/coupling_signoff.txt
+	python3 scripts/net_coupling.py $(SIGNOFF_SPEF) 'reset*_tree_*' --liberty $(TYP_LIBERTY) --top 3 | tee $(RESET_TRACE)/coupling_signoff.txt
 
 crosstalk-flags: $(FLOW_OUT)/5_final.gds
 	$(call crosstalk_flags,$(CROSSTALK_LOGS))
