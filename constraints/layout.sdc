@@ -16,7 +16,8 @@ set_max_transition 2.0 [current_design]
 source constraints/common.sdc
 
 # CROSSING HOLD MARGIN
-# Hold repair pads the clk to cfg_clk crossings by 0.10 ns more than other paths, which
-# keeps the late side of the chip's cfg_clk pin window at least as wide as release 2.0's
-# once cfg_clk is balanced later than clk. The crossings have over 3.8 ns of setup slack.
-set_clock_uncertainty -hold 0.15 -from [get_clocks clk] -to [get_clocks cfg_clk]
+# Hold repair pads the clk to cfg_clk crossings by 0.15 ns more than other paths, which
+# keeps the late side of the chip's cfg_clk pin window at least 0.180 ns wide. With 0.10 ns
+# the window of release 3.0's first layout closed to 0.164 ns at the fast corner. The
+# crossings have over 3.8 ns of setup slack.
+set_clock_uncertainty -hold 0.20 -from [get_clocks clk] -to [get_clocks cfg_clk]
