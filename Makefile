@@ -330,7 +330,28 @@ signoff-160: $(FLOW_OUT)/5_final.gds
 signoff-140: $(FLOW_OUT)/5_final.gds
 	signoff run signoff/kampala_fwc.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-signoff-layout: signoff-160 signoff-140
+# Both grades side by side, each with its own folder and log, since most of each run is the
+# single-threaded part of DRC. Each goes ahead when the other fails, and the target fails if
+# either did.
+SIGNOFF_LEVELS := kampala_fwc_160:$(SIGNOFF_OUT_160) kampala_fwc:$(SIGNOFF_OUT)
+
+signoff-layout: $(FLOW_OUT)/5_final.gds
+	mkdir -p build/signoff
+	pids=(); \
+	for entry in $(SIGNOFF_LEVELS); do \
+	    level=$${entry%%:*}; out=$${entry#*:}; \
+	    signoff run signoff/$$level.toml -j 6 --out $$out $(SIGNOFF_FLAGS) > build/signoff/$$level.log 2>&1 & \
+	    pids+=($$!); \
+	done; \
+	status=0; index=0; \
+	for entry in $(SIGNOFF_LEVELS); do \
+	    level=$${entry%%:*}; \
+	    if wait $${pids[$$index]}; then verdict=passed; else verdict=FAILED; status=1; fi; \
+	    cat build/signoff/$$level.log; \
+	    echo "signoff: $$level $$verdict"; \
+	    index=$$((index + 1)); \
+	done; \
+	exit $$status
 
 own-checks own-checks-bad: | $(FLOW_OUT)/5_final.gds
 ifeq ($(CLASSES_FLOW),$(BUILD))
