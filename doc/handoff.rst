@@ -177,15 +177,10 @@ of views is made. Release 1.2 had views of its base and of ECO 1 (Release notes,
 ECO 2
 -----
 
-Release 2.2 hands off the views of ECO 2. ``make eco2-views`` runs the same rules on the
-ECO's database (``build/eco2/pnr/6_eco.odb`` and ``6_eco.gds``) and writes the same files
-into ``build/eco2/views``: GDS, LEF, netlist, timing models and parasitics at slow,
-typical and fast, and the SDC of mode func at both grades and of mode shift. Every view is
-read back and checked as above, the planted faults of the views are found, and the
-abstract is compared with release 1.2's (``make views-lef-compare`` on the ECO's LEF). In
-run 35 all passed, and the abstract has release 1.2's outline, its 491 pins in their order
-and its 529 pin shapes. A chip built for release 2.1 keeps its floorplan and takes these
-files in place of release 2.1's (Integration notes, ECO 2 (release 2.2)).
+Release 2.2 handed off the views of ECO 2, made by the same rules on the ECO's database
+of release 2.1's layout (run 35). From release 3.0 the RTL carries ECO 2 and one set of
+views is made again from the new layout. Its abstract is compared with release 2.2's as
+well as with release 1.2's (Abstract against release 1.2).
 
 Abstract against release 1.2
 ----------------------------
@@ -196,7 +191,11 @@ that release's outline, pins, pin order and pin shapes. ``make views-lef-compare
 ``COMPARE_LEF`` names) against ``flow/release12_abstract.txt``. That reference holds the
 macro's class, origin and size, and every pin in the order of the file with its direction,
 use and shapes. It was written by the same script from the abstract that ``make views``
-writes at commit 4290f26, with ``make views-lef-reference RELEASE_LEF=FILE``.
+writes at commit 4290f26, with ``make views-lef-reference RELEASE_LEF=FILE``. From
+release 3.0 the same target also compares the abstract with ``flow/release22_abstract.txt``,
+written by the script from release 2.2's abstract (the ECO 2 views of run 36, commit
+a19e310), which a chip built for release 2.2 holds. The two references differ only in
+their source lines.
 
 The comparison fails on a different outline, a missing, added or repeated pin, pins listed
 in another order, another direction or use, any pin shape that differs (layer or

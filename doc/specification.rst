@@ -364,7 +364,7 @@ An asynchronous reset acts on a gated register without a clock edge, so reset va
 Function
 ~~~~~~~~
 
-The function at the ports must be that of release 2.0 in every cycle. Three checks show it: the locked testbench and the model pass unchanged, a four-state lockstep simulation of release 2.0's RTL against the current RTL compares every output port in every cycle (``tests/lockstep``, random register traffic, ``m_axis_tready`` stalls and each reset alone and together), and the placed netlist is proved equivalent to the RTL, with a planted fault inside the new gating found.
+The function at the ports must be that of release 2.0 in every cycle. Three checks showed it for release 2.1: the locked testbench and the model passed unchanged, a four-state lockstep simulation of release 2.0's RTL against release 2.1's compared every output port in every cycle (random register traffic, ``m_axis_tready`` stalls and each reset alone and together), and the placed netlist was proved equivalent to the RTL, with a planted fault inside the new gating found. From release 3.0 the same lockstep bench compares the current RTL with release 2.2's (``tests/lockstep``).
 
 SRAM enables
 ~~~~~~~~~~~~
@@ -398,6 +398,6 @@ Release 2.1 changes the RTL for power only: the fit lane's register groups go be
 
 ECO 1 is a later functional change on the layout of the release 1.2 base. It adds the ``SATURATED`` bit to word 10 of the window record and ``STATUS.SATURATION_SEEN``, and raises the version in ``ID`` to 2. No other register changes. The change goes in on spare cells, so its two registers (the word-10 write of a saturated window and the flag) run on the free ``clk`` with a hold mux rather than behind a clock gate, and they sit on the scan chains of the spare flops that hold them.
 
-ECO 2 is a later functional change on the layout of release 2.1. It floors the MAD at 0x0010 where the threshold is formed (see Noise estimate) and raises the version in ``ID`` to 3. Nothing else changes. The floor acts between the MAD register and the multiplier of the threshold, so the header keeps the measured MAD. The change goes in on the spare cells of the release 2.1 layout, with no new register.
+ECO 2 is a later functional change on the layout of release 2.1. It floors the MAD at 0x0010 where the threshold is formed (see Noise estimate) and raises the version in ``ID`` to 3. Nothing else changes. The floor acts between the MAD register and the multiplier of the threshold, so the header keeps the measured MAD. Release 2.2 put the change in on the spare cells of the release 2.1 layout, with no new register. From release 3.0 the floor is part of the RTL, the block is laid out afresh, and its function equals release 2.2's at every port in every cycle.
 
 .. include:: fit_engine.rst
