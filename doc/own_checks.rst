@@ -134,38 +134,30 @@ passes with that statement. If one does, the script fails, because no measuremen
 clock-path transitions exists among these checks. A limit set through a file outside
 ``constraints/`` is not seen.
 
-Results of ECO 2 (release 2.2)
-------------------------------
+Crosstalk on the reset trees
+----------------------------
 
-``make eco2-own-checks`` runs the same scripts and planted faults on the final layout of
-ECO 2 in ``build/eco2/pnr``, with the patched copy's RTL for the RTL run of the unknowns
-check. ECO 2 keeps release 2.1's chains, so the scan check compares them with the base's
-stitch report. In run 35 every check passed with release 2.1's figures below (chains of
-983, 978 and 108 flops, 127 clock gates over 88.9% of the flops, 98 of 98 through-bus
-bits, no TopMetal2 shape), and each planted fault failed for its reason (6 of 6).
+The router estimates in every ``repair_design`` whether a switching neighbour could flip
+a net ahead of set or reset pins, and names the worst such net. ``make crosstalk-flags``
+reads the logs of the stages that repair (placement, clock tree, global routing and the
+repair on extracted wires) and fails when the estimate flags a net in any of them, or when
+a log is missing or shows no finished ``repair_design``. ``make crosstalk-flags-bad``
+appends a flag to a copy of the routing log and empties another, and passes only when both
+fail. ``make reset-trace`` gives every reset-tree net at each stage with its driver, its
+loads, the farthest load straight and along the route round the SRAMs, its box and its
+wire, and the three nets with the largest coupled share on the router's extraction and on
+sign-off's, with the glitch that full charge sharing would give (``scripts/reset_trace.tcl``,
+``scripts/net_coupling.py``). The trace is a report without a bar. The estimate is the
+router's own and sign-off has no crosstalk check (Layout runs, run 42).
 
-Two checks belong to the ECO alone:
+Results of release 3.0
+----------------------
 
-- ``make eco2-masks`` runs ``scripts/mask_diff.py`` on release 2.1's GDS and the ECO's.
-  It compares the kit cells placed in the top cell, by name and placement, the drawing of
-  every kit cell on every layer, and the shapes outside the kit cells on every layer, and
-  it fails unless all differences lie on Metal1 to Metal5 and Via1 to Via4. In run 35 it
-  passed: 142,280 cells placed alike, 110 drawings equal, and only those nine layers
-  changed. ``make eco2-masks-bad`` moves one cell by a site (FAIL, the placed cells
-  differ) and adds an Activ rectangle to the drawing of one kit cell (FAIL, the kit cell
-  differs on Activ), and it passed.
-- ``make eco2-paths`` lists every net that the ECO touched with its length, the worst
-  slew and slack over its pins and the stage delay from its driver, one grade and corner
-  a session on sign-off's extraction, and compares the longest net's stage with the spare
-  reach of 0.3125 ns. It stops on a change report line that it cannot read, a touched net
-  missing from the layout, or no timed net. In run 35 the worst setup on a touched net was
-  +0.225 ns at slow at 160 MHz, and the longest net (771 um) had a stage of 0.237 ns.
+RESULTS_30
 
-The lockstep of ECO 2 against release 2.1 (``make eco2-lockstep``) compares every output
-port in every cycle and allows only the differences that the specification gives, each
-by an exact rule (Lockstep of ECO 2 against release 2.1). In run 35 it passed 48 of 48
-runs on the six sets of the patched copy, and ``make eco2-lockstep-bad``, with the floor
-raised to 0x0011, stopped all 24 of its runs.
+Release 2.2 carried ECO 2 on release 2.1's layout and had checks of its own, for the masks
+that the metal-only change kept, the nets it touched and its lockstep against release 2.1
+(run 35). They left the project with release 3.0, whose RTL carries the change.
 
 Results of release 2.1
 ----------------------
@@ -232,13 +224,13 @@ without the gate copies, gave the same results but for the clock gating line (12
      - FAIL, 1 limit set
 
 Release 2.1 also brought two checks of the function besides these. The lockstep test
-(``tests/lockstep``, ``make lockstep``) runs release 2.0's RTL and the current RTL side by
-side on shared inputs and compares every output port in every ``clk`` cycle. On the RTL of
+(``tests/lockstep``, ``make lockstep``) ran release 2.0's RTL and release 2.1's side by
+side on shared inputs and compared every output port in every ``clk`` cycle. On the RTL of
 release 2.1 it passed 10 of 10 runs (run 23), and ``make lockstep-bad``, which delays a
 fit-pipe stage gate by one cycle, stopped every run on a port difference. Since run 29 a
 set of fewer than twelve shots is played again until twelve were sent, and the target runs
 six seeds per set: 30 of 30 runs passed, and ``make lockstep-bad`` stopped all 30 on a port
-difference (run 29, ``tests/lockstep/README.rst``). The equivalence
+difference (run 29). The equivalence
 check has two new planted faults in the placed netlist. An SRAM read enable held high
 (``make equiv-bad-read-enable``) was found not equivalent in 32 s (run 23). A fit-solver
 clock gate held open (``make equiv-bad-enable``) was still undecided after 455 s in runs 23
