@@ -10,6 +10,7 @@ module front_tb;
   localparam int EXPECT_WORDS   = 80;
   localparam int CONFIG_WORDS   = 8;
   localparam int WATCHDOG       = 2_000_000;
+  localparam int MAD_FLOOR      = 'h0010;     // ECO 2: the threshold's MAD operand
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -176,7 +177,7 @@ module front_tb;
         deviation += (16 * samples[index] > mean) ? 16 * samples[index] - mean : mean - 16 * samples[index];
       end
       mad = round_half_even(deviation, 128);
-      threshold = mean + round_half_even(longint'(noise_k) * mad, 16);
+      threshold = mean + round_half_even(longint'(noise_k) * ((mad < MAD_FLOOR) ? MAD_FLOOR : mad), 16);
       if (threshold > 65535) begin
         threshold = 65535;
       end
