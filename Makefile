@@ -316,9 +316,9 @@ bench-bad:
 # faults. An open verdict, with every miss listed in tb/pending, exits 0 and passes.
 # With make -k the own checks run even when sign-off fails.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command. The integration
-# figures read the sign-off command's extraction, so they come after it, and the hand-off
-# views with their checks close the run.
-# Both grades are judged on the one final layout, the 160 MHz grade first.
+# figures read the sign-off command's extraction, so they come after it, then the hand-off
+# views with their checks, and the crosstalk flags and reset-tree trace close the run.
+# Both grades are judged on the one final layout.
 SIGNOFF_OUT := build/signoff/flow-signoff
 SIGNOFF_OUT_160 := build/signoff/flow-signoff-160
 SIGNOFF_FLAGS ?=
@@ -359,7 +359,8 @@ $(foreach stage,2_place 3_cts 4_route 4_eco 5_final,$(FLOW_OUT)/$(stage).def): |
 endif
 
 signoff: signoff-layout own-checks own-checks-bad integration-figures clock-arrivals-bad integration-figures-bad \
-	equiv-bad-enable equiv-bad-gate pin-window pin-window-bad skew-paths skew-paths-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes power-breakdown
+	equiv-bad-enable equiv-bad-gate pin-window pin-window-bad skew-paths skew-paths-bad views views-bad views-lef-compare views-lef-compare-bad cell-classes power-breakdown \
+	crosstalk-flags crosstalk-flags-bad reset-trace
 
 # CI
 ci-flow: place equiv equiv-bad equiv-open-bad early early-bad check-floorplan check-floorplan-bad
