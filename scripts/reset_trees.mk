@@ -1,7 +1,7 @@
 # RESET TREES
 # reset-trace lists every net of both reset trees at each stage, with the farthest load
-# straight and around the SRAMs, and the coupling of the routed nets on the router's
-# extraction and on sign-off's. crosstalk-flags fails when the router's crosstalk estimate
+# straight and around the SRAMs, the coupling of the routed nets on the router's
+# extraction and on sign-off's, and the worst transition by driver cell at slow. crosstalk-flags fails when the router's crosstalk estimate
 # flags a net at any stage that repairs; crosstalk-flags-bad must see it fail on a planted
 # flag.
 RESET_TRACE := build/reset-trace
@@ -25,6 +25,10 @@ reset-trace: $(FLOW_OUT)/5_final.gds
 	    > $(RESET_TRACE)/4_eco_spef.log 2>&1 || { tail -5 $(RESET_TRACE)/4_eco_spef.log; exit 1; }
 	python3 scripts/net_coupling.py $(RESET_TRACE)/4_eco.spef 'reset*_tree_*' --liberty $(TYP_LIBERTY) --top 3 | tee $(RESET_TRACE)/coupling_4_eco.txt
 	test -s $(SIGNOFF_SPEF) || { echo "reset-trace: no sign-off extraction at $(SIGNOFF_SPEF)"; exit 1; }
+	SLEW_SDC=constraints/func_160.sdc SLEW_SPEF=$(SIGNOFF_OUT_160)/parasitics/slow_1p08V_125C.spef \
+	    $(call layout_check,scripts/reset_slew.tcl,$(FLOW_OUT)/5_final.odb) > $(RESET_TRACE)/slew.log 2>&1 \
+	    || { tail -5 $(RESET_TRACE)/slew.log; exit 1; }
+	grep -E '^(slew|reset slew)' $(RESET_TRACE)/slew.log | tee $(RESET_TRACE)/slew.txt
 	python3 scripts/net_coupling.py $(SIGNOFF_SPEF) 'reset*_tree_*' --liberty $(TYP_LIBERTY) --top 3 | tee $(RESET_TRACE)/coupling_signoff.txt
 
 crosstalk-flags: $(FLOW_OUT)/5_final.gds
