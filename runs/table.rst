@@ -134,6 +134,23 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 36   release of a19e310, 140 MHz   sign-off    +1.08      0         +0.07     5         0      53.3%
 36   ECO 2 of a19e310, 160 MHz     sign-off    +0.18      0         +0.07     n/a       0      53.3%
 36   ECO 2 of a19e310, 140 MHz     sign-off    +1.08      0         +0.07     n/a       0      53.3%
+42   ECO 2 in the RTL, 2.1's flow  placement   -0.36      -8.27     -0.68     n/a       n/a    51.8%
+42                                 clock tree  +0.26      0         +0.05     n/a       n/a    53.4%
+42                                 routing     +0.25      0         +0.06     6         0      53.8%
+42                                 ECO         +0.15      0         +0.06     n/a       0      53.8%
+42   reset trees, 847e549          placement   -0.39      -6.34     -0.66     n/a       n/a    51.8%
+42                                 clock tree  +0.18      0         +0.05     n/a       n/a    53.5%
+42                                 routing     +0.22      0         +0.05     7         0      53.9%
+42                                 ECO         +0.08      0         +0.06     n/a       0      53.9%
+42                                 sign-off    +0.17      0         +0.07     7         0      53.9%
+43   record of a28c421, 160 MHz    placement   -0.39      -6.34     -0.66     n/a       n/a    51.8%
+43                                 clock tree  +0.18      0         +0.05     n/a       n/a    53.5%
+43                                 routing     +0.22      0         +0.05     10        0      53.9%
+43                                 ECO         +0.11      0         +0.06     n/a       0      53.9%
+43                                 final       +0.11      0         +0.06     10        0      53.9%
+43                                 sign-off    +0.19      0         +0.08     10        0      53.9%
+43   record of a28c421, 140 MHz    sign-off    +1.09      0         +0.08     10        0      53.9%
+REL44ROWS
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
@@ -174,4 +191,10 @@ ECO 2's sources to CI, with review draws of mutants (``run37_ci_levels.rst``). R
 layout run either: it answers every mutant that draws with seeds 1 to 10 left, with a test
 or a reason, and gives each seed's figures before and after (``run38_mutant_draws.rst``).
 Run 39 recorded the new testbench's figures, ``--record --only bench,coverage,mutants`` at
-all four levels, and run 40 released it as release 2.3 from a clean clone.
+all four levels, and run 40 released it as release 2.3 from a clean clone. Run 41 is no
+layout run: it drew the mutants check's default and seeds 1 to 10 on the RTL that carries
+ECO 2 (Run 41: testbench checks and mutant draws at the head). Run 42 traced the reset-tree nets that the crosstalk
+estimate flagged and fixed the trees (Run 42: reset trees that the crosstalk estimate does not flag): its first rows are the
+RTL with ECO 2 on release 2.1's flow, the next the fixed trees, whose sign-off row is the
+160 MHz level. Run 43 recorded release 3.0 and run 44 released it
+(Runs 43 and 44: release 3.0).
