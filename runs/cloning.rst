@@ -134,6 +134,67 @@ The worst path from ``s09_amp_copy`` with one copy, from ``clones.paths.rpt``::
     Endpoint: gen_lane[0].u_fit_lane.u_pipe.s09_m_low[23]$_DFF_P_
                                          0.810   slack (MET)
 
+Release 3.0
+-----------
+
+``make clone-report`` was run again in run 43's build, on release 3.0's placement (the RTL
+with ECO 2 and the reset trees of run 42), with the same procedure.
+
+=======================  ===========  ============
+Design                   One copy     Two copies
+=======================  ===========  ============
+Cells after synthesis    44,280       44,182
+Flops                    6,912        6,944
+Cells after placement    50,089       49,978
+Setup WNS (ns)           -0.505       -0.394
+Hold WNS (ns)            -0.679       -0.660
+=======================  ===========  ============
+
+Release 3.0 is placed before the clock tree with less slack than run 9, and the copies
+still buy it: 0.11 ns of WNS, and on the two stages that miss at placement, s15 and s17,
+0.12 and 0.42 ns. Both misses are closed by the clock tree and the later repairs, as in
+release 2.1 (run 43, +0.177 ns after the tree).
+
+::
+
+    one copy
+    group          copy flops   worst_ns   out_max out_total  logic_max logic_total
+    s03_mu_copy       0    16      1.945         6        59          6         59
+    s04_w_copy        0    16      0.462        13       130         28        434
+    s09_amp_copy      0    16      0.576        12       158         28        411
+    two copies
+    group          copy flops   worst_ns   out_max out_total  logic_max logic_total
+    s03_mu_copy       0     8      1.603         5        26          5         26
+    s03_mu_copy       1     8      3.338         5        31          5         31
+    s04_w_copy        0    16      0.791        13       189         14        208
+    s04_w_copy        1    16      0.891        15       205         15        239
+    s09_amp_copy      0    16      0.764        14       196         14        210
+    s09_amp_copy      1    16      1.050        13       172         14        208
+
+    stage   endpoints   worst_ns (one copy)     stage   endpoints   worst_ns (two copies)
+    s02           107      3.078                s02           107      3.634
+    s03            72      0.455                s03            72      0.467
+    s04            88      0.420                s04           104      0.389
+    s05            36      0.598                s05            36      0.320
+    s06            68      0.307                s06            68      0.283
+    s07            46      2.193                s07            46      2.038
+    s08            52      0.990                s08            52      0.684
+    s09           116      0.439                s09           132      0.447
+    s10            68      0.628                s10            68      0.390
+    s11           102      0.350                s11           102      0.309
+    s12            66      0.560                s12            66      0.500
+    s13           100      0.354                s13           100      0.408
+    s14            66      0.384                s14            66      0.342
+    s15           430     -0.264                s15           430     -0.142
+    s16           322      0.339                s16           322      0.416
+    s17           380     -0.080                s17           380      0.342
+
+Per copy group, the worst path from ``s04_w_copy`` gains 0.33 to 0.43 ns with two copies
+and from ``s09_amp_copy`` 0.19 to 0.47 ns, while the split ``mu`` copy loses 0.34 ns on
+its low byte and still has 1.6 ns. Stages that no copy feeds (s02, s05, s08, s10) move by
+up to 0.56 ns between the two placements, which bounds what one placement of each can
+tell.
+
 Not checked
 -----------
 
