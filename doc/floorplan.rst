@@ -200,6 +200,13 @@ netlist) the two means agreed within 1 ps at slow and 14 ps at fast, and the win
 to 0.201 ns late and 0.081 ns early. Run 26 gave the same figures. Its mean ``clk``
 latency at slow was 1.659 ns, above the 1.6 ns that the plan of the 160 MHz grade set.
 
+The offset was measured again on release 3.0's layout (run 43). On the estimate the step
+left ``cfg_clk`` 36 ps after ``clk`` (1.583 and 1.547 ns), 24 ps short of its target,
+which the tolerance of 25 ps allows. On sign-off's extraction at slow ``clk`` came to
+1.636 ns and ``cfg_clk`` to 1.613 ns, so extraction added 59 ps more to ``clk``, and the
+60 ps offset stays. The means ended 23 ps apart at slow and 16 ps at fast. The mean ``clk``
+latency of 1.636 ns is above the plan's 1.6 ns.
+
 Synthesis gives each enable one clock gate, however many registers it has. On run 27's
 layout, equal to run 26's (``make gate-branches``, slow, sign-off's extraction), the three fit-pipe stage
 gates of 321 to 429 registers had four buffer levels below them, their registers 0.90 to
@@ -246,7 +253,7 @@ window's pins get ties of their own in its group. On a trial placement the tie c
 beyond 90 um the wire grows for little gain. Eight loads and 360 um of wire come to about
 100 fF, against the tie output's 0.3 pF.
 
-The two resets and ``scan_en`` reach 632, 20 and 7,024 pins. ``flow/buffer_trees.tcl``
+The two resets and ``scan_en`` reach 675, 25 and 7,105 pins in release 3.0 (632, 20 and 7,024 in release 1.2). ``flow/buffer_trees.tcl``
 gives each a tree from its source, the synchronizer's test-mode bypass mux or the port:
 clusters of eight loads within the leaf diameter, each with a buffer at its centre, then
 clusters of eight buffers with the diameter tripled at each level, and a root buffer at
