@@ -153,7 +153,36 @@ router's own and sign-off has no crosstalk check (Layout runs, run 42).
 Results of release 3.0
 ----------------------
 
-RESULTS_30
+Run 43 (``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit a28c421) ran
+every check on the final layout of release 3.0, which both grades share, and each planted
+fault failed for the expected reason (6 of 6). The figures equal release 2.1's, since the
+chains, the gates and the bus are built by the same steps from the same RTL structure.
+
+.. list-table:: Own checks of release 3.0, run 43
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - PASS, chains of 983 flops (0 to 5), 978 and 108, each returns the pattern after
+       exactly that many cycles
+   * - xcheck
+     - PASS, 9 outputs known in all 400 cycles, netlist and RTL
+   * - topmetal2
+     - PASS, 0 shapes, 0 TM2.bR violations
+   * - through bus
+     - PASS, 98 of 98 bits, no stage flop outside its window
+   * - clock gating
+     - PASS, 127 clock gates, 6,208 of 6,984 flops (88.9%) behind one, 6,984 on a chain
+   * - clock slew
+     - PASS, 7 files, no clock-path limit set
+   * - crosstalk flags
+     - PASS, no flag in the placement, clock-tree, routing and repair logs; the planted
+       flag and the log without repair both fail (run on run 43's build, Layout runs,
+       run 42)
+
+The lockstep against release 2.2 passed 48 of 48 runs on all eight sets, and its planted
+one-cycle enable delay stopped all 48 (Lockstep against release 2.2).
 
 Release 2.2 carried ECO 2 on release 2.1's layout and had checks of its own, for the masks
 that the metal-only change kept, the nets it touched and its lockstep against release 2.1

@@ -11,6 +11,8 @@ figures, and checks every figure against its band.
 =======  ========  ===============  ===========  ============================================
 Release  Commit    Record run       Release run  Change
 =======  ========  ===============  ===========  ============================================
+3.0      4be7422   43, of a28c421   44           ECO 2 in the RTL, a new layout at both
+                                                 grades, reset trees without crosstalk flags
 2.3      c7e8c6c   39, of 15deb47   40           testbench only: tests for mutants of other
                                                  draws, on release 2.2's design
 2.2      a19e310   35, of d0e92b1   36           ECO 2, a floor on the noise MAD, metal-only
@@ -36,6 +38,79 @@ A release is rebuilt from its commit in a clean clone:
 The target ends with exit code 0 only when every level of the release ends in
 ``SIGNOFF PASS`` and every further step of ``make signoff`` at that commit passes. Every
 release run so far rebuilt the final DEF of its record run byte for byte.
+
+Release 3.0
+-----------
+
+Changes
+~~~~~~~
+
+Release 3.0 takes ECO 2 into the RTL, as release 2.0 took ECO 1, and lays the block out
+afresh at both grades on release 1.2's outline, pins, pin order and pin shapes. The RTL,
+the specification, the interface note and the model are release 2.3's ECO 2 copies byte
+for byte, and ``ID`` reads 0x4657_4303. The testbench is release 2.3's with ECO 2's
+testbench changes: the ``flat`` set joins ``tests/cases``, the degenerate run plays it and
+the mixed run draws from it. The top-level testbench differs from release 2.3's by those
+changes and the case folder alone (Runs 43 and 44: release 3.0). ECO 2's patches, script,
+sign-off levels, make targets and own checks left the project. ``make lockstep`` now
+compares the RTL with release 2.2's, exactly and with ``ID``, at every output port in
+every cycle on all eight case sets.
+
+The flow is release 2.1's with three changes, each from a report:
+
+- The reset trees. Release 2.1's layout had two nets flagged by the router's crosstalk
+  estimate: a leaf driver drawn 300 um off its loads by the timed placement, and a trunk
+  net 304 um long in a straight line that routed 1,013 um round the upper waveform row.
+  Every load of both trees, leaves included, now lies within 400 um of its driver along
+  the route round the SRAM rows, with repeaters along that route, no cluster spans a row,
+  every tree driver stays FIRM at its cluster centre through the timed placement, and
+  every reset-tree net has double spacing. The estimate flags no net at any stage, and
+  ``make crosstalk-flags`` fails when it does (Layout runs, run 42).
+- Hold repair pads the ``clk`` to ``cfg_clk`` crossings by 0.15 ns more than other paths
+  (0.10 ns before), since the first layout with the new trees left the ``cfg_clk`` pin
+  window's late side at 0.164 ns.
+- ``make signoff`` runs both grades' sign-off side by side, and its abstract comparison
+  takes release 2.2's abstract as well as release 1.2's.
+
+The clock balance offset stays at 60 ps: on run 43, sign-off's extraction added 59 ps
+more to the ``clk`` mean than to the ``cfg_clk`` mean at slow.
+
+What a chip built for release 2.2 must check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================  ===============================================================
+Item                          Release 3.0 against release 2.2
+============================  ===============================================================
+Floorplan, outline, pins      unchanged: the abstract's outline, 491 pins in their order and
+                              529 pin shapes equal release 2.2's and release 1.2's
+Function and ``ID``           unchanged: release 2.2's at every port in every cycle, ``ID``
+                              0x4657_4303
+``cfg_clk`` pin window        0.233 ns late and 0.154 ns early in both grades, which contains
+                              release 2.2's 0.205 ns and 0.094 ns
+Timing budgets                unchanged port budgets (2.9, 3.2, 3.6 and 7.1 ns), all met; setup
+                              +1.087 ns at 140 MHz and +0.194 ns at 160 MHz, hold +0.075 ns
+Power                         26.37 mW at 140 MHz and 30.14 mW at 160 MHz on the workload,
+                              against 26.02 and 29.74 mW (+1.3%); static drop 0.15% and 0.17%
+Cells and masks               every layer differs: a new netlist, placement and routing
+Views                         new netlist, GDS, timing models, parasitics and SDC files
+============================  ===============================================================
+
+Runs
+~~~~
+
+===  ============================================  =============================================
+Run  What                                          Result
+===  ============================================  =============================================
+41   testbench checks and mutant draws on the      bench passed at both grades; every draw
+     RTL with ECO 2                                equals run 38's ECO 2 draw
+42   reset-tree trace, the RTL with ECO 2 on       release 2.1's flow flagged two nets; the
+     release 2.1's flow, then the fixed trees      fixed trees none, ``SIGNOFF PASS`` at 160 MHz
+43   record of a28c421                             ``SIGNOFF PASS`` at both levels, every step
+                                                   of ``make signoff`` passed in 44 minutes
+44   release of 4be7422                            «REL44RUN»
+===  ============================================  =============================================
+
+«CINOTE»
 
 Release 2.3 (testbench)
 -----------------------
