@@ -161,6 +161,10 @@ Results
    * - Global routing, DRC
      - 10 tracks over on 10 edges, 0 router violations, 0 DRC markers
      - the same
+   * - Fit latency, fit cycles of a six-window shot, dropped shots
+     - 18 cycles, 2,642, 0 on the RTL (bench) and on the final netlist (gate-level workload
+       run from three random starts and all ones)
+     - the same
    * - Coverage, mutants
      - 98.96% (2,085 of 2,107) and 98.37%, 96.7% and 90%
      - not run at this level
