@@ -107,7 +107,10 @@ Run  What                                          Result
      release 2.1's flow, then the fixed trees      fixed trees none, ``SIGNOFF PASS`` at 160 MHz
 43   record of a28c421                             ``SIGNOFF PASS`` at both levels, every step
                                                    of ``make signoff`` passed in 44 minutes
-44   release of 4be7422                            «REL44RUN»
+44   release of 4be7422                            ``SIGNOFF PASS`` at both levels (30 checks
+                                                   each), record 21 of 21 each, every step
+                                                   passed in 30 minutes, final DEF equal to
+                                                   run 43's
 ===  ============================================  =============================================
 
 «CINOTE»

@@ -135,8 +135,8 @@ Results
      - 140 MHz
      - 160 MHz
    * - Sign-off verdict, run 43 / run 44
-     - ``SIGNOFF PASS`` / «V140»
-     - ``SIGNOFF PASS`` / «V160»
+     - ``SIGNOFF PASS`` / ``SIGNOFF PASS``
+     - ``SIGNOFF PASS`` / ``SIGNOFF PASS``
    * - Setup at slow, hold at fast
      - +1.087 ns, +0.075 ns
      - +0.194 ns, +0.075 ns
@@ -183,4 +183,14 @@ they joined ``make signoff`` after a28c421 (Run 42).
 Run 44
 ------
 
-«RUN44»
+Run 44 ended with exit 0 after 30 minutes, both levels side by side. Each level passed its
+30 checks, the record check among them (21 of 21 figures within their bands of run 43's
+``runs/signoff.csv``), and every further step of ``make signoff`` passed as in run 43:
+own checks 7 of 7 and their faults 6 of 6, clock arrivals and integration figures with
+their faults, the fit-solver gate fault undecided as listed, the NAND fault found, the pin
+windows (0.233 and 0.154 ns at both grades) and their bad case, the views, both abstract
+comparisons and their planted faults, the cell classes, the power breakdown, the crosstalk
+flags (none in the four stage logs), their planted flag, and the reset-tree trace, whose
+coupling and transition figures equal run 43's. Its final DEF equals run 43's byte for byte
+(sha256 95bddf60b23fa22e44b234788bbdb374ec51b49b6050313e81de9ff54198c106). The lines of
+both sign-offs are in ``runs/signoff_report.txt``.

@@ -150,7 +150,8 @@ Run  RTL                           Stage       WNS (ns)   TNS (ns)  Hold      Ov
 43                                 final       +0.11      0         +0.06     10        0      53.9%
 43                                 sign-off    +0.19      0         +0.08     10        0      53.9%
 43   record of a28c421, 140 MHz    sign-off    +1.09      0         +0.08     10        0      53.9%
-REL44ROWS
+44   release of 4be7422, 160 MHz   sign-off    +0.19      0         +0.08     10        0      53.9%
+44   release of 4be7422, 140 MHz   sign-off    +1.09      0         +0.08     10        0      53.9%
 ===  ============================  ==========  =========  ========  ========  ========  =====  ======
 
 Runs 1 to 3 and 5 to 8 decided the flow and are described in their own notes. Runs 7
