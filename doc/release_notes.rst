@@ -113,7 +113,12 @@ Run  What                                          Result
                                                    run 43's
 ===  ============================================  =============================================
 
-«CINOTE»
+CI (``.ci/run``) passed in 870 s from a clean clone of 1cc84c8 with an empty HOME, its two
+lanes side by side: the testbench at both grades with coverage and mutants, the planted
+faults of the case sets, the unit tests, the lockstep against release 2.2 and its planted
+fault, the flow through placement and its equivalence checks, the early sign-off of both
+levels with its planted failure, the floorplan check, and the layout on to GDS with the
+crosstalk flags and their planted flag.
 
 Release 2.3 (testbench)
 -----------------------
