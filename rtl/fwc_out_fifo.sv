@@ -19,6 +19,10 @@ module fwc_out_fifo (
   input  logic [3:0]  commit_words,
   output logic        holds_data,
 
+  // READ OUTLOOK
+  output logic        read_macro_next,  // macro under the read pointer in the next cycle
+  output logic        read_short_next,  // next cycle reads with at most two words ahead
+
   // OUTPUT STREAM
   output logic [63:0] m_axis_tdata,
   output logic        m_axis_tvalid,
@@ -43,6 +47,7 @@ module fwc_out_fifo (
   // run ahead of the stream. A write owns its macro for the cycle, and a read
   // of that macro waits.
   logic [9:0] next_pointer;
+  logic [9:0] read_pointer_next;
   logic       first_read;
   logic       second_read;
   logic       first_in_flight;
@@ -57,6 +62,7 @@ module fwc_out_fifo (
                       & ~(write_valid & (write_address[0] == read_pointer[0]));
   assign second_read  = first_read & (next_pointer != commit_pointer) & (buffer_load <= 3'd2)
                       & ~(write_valid & (write_address[0] == next_pointer[0]));
+  assign read_pointer_next = read_pointer + {9'd0, first_read} + {9'd0, second_read};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,7 +79,7 @@ module fwc_out_fifo (
       if (commit_valid) begin
         commit_pointer <= commit_pointer + {6'd0, commit_words};
       end
-      read_pointer     <= read_pointer + {9'd0, first_read} + {9'd0, second_read};
+      read_pointer     <= read_pointer_next;
       first_in_flight  <= first_read;
       second_in_flight <= second_read;
       flight_slot      <= read_pointer[1:0];
@@ -199,6 +205,18 @@ module fwc_out_fifo (
     .m_axis_tlast  (m_axis_tlast),
     .m_axis_tready (m_axis_tready)
   );
+
+  // READ OUTLOOK
+  // With three words ahead the buffer can spare a read that a write stops, and a cycle
+  // without a write wins the word back. The packer holds back a write that would stop
+  // a read with fewer words ahead.
+  logic [9:0] commit_pointer_next;
+  logic [2:0] buffer_load_next;
+
+  assign commit_pointer_next = commit_pointer + {6'd0, commit_words & {4{commit_valid}}};
+  assign buffer_load_next    = buffer_load - {2'd0, buffer_pop} + {2'd0, first_read} + {2'd0, second_read};
+  assign read_macro_next     = read_pointer_next[0];
+  assign read_short_next     = (read_pointer_next != commit_pointer_next) & (buffer_load_next <= 3'd2);
 
   // STATUS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -64,6 +64,8 @@ module fwc_packer #(
   output logic [63:0]                write_data,
   output logic                       commit_valid,
   output logic [3:0]                 commit_words,
+  input  logic                       read_macro_next,
+  input  logic                       read_short_next,
 
   // STATUS AND COUNTERS
   output logic                       lanes_busy,
@@ -113,6 +115,10 @@ module fwc_packer #(
   // Raw words come first because their lane cannot wait, then result words,
   // then the header.
   logic [FIT_LANES-1:0] raw_pending;
+  logic [FIT_LANES-1:0] want_raw;
+  logic [FIT_LANES-1:0] want_result;
+  logic                 want_header;
+  logic                 want_any;
   logic [FIT_LANES-1:0] grant_raw;
   logic [FIT_LANES-1:0] grant_result;
   logic                 grant_header;
@@ -121,29 +127,66 @@ module fwc_packer #(
   logic [FIT_LANES-1:0][1:0] result_left;
 
   always_comb begin
-    grant_raw    = '0;
-    grant_result = '0;
-    grant_header = 1'b0;
-    grant_any    = 1'b0;
-    result_lane  = 1'b0;
+    want_raw    = '0;
+    want_result = '0;
+    want_header = 1'b0;
+    want_any    = 1'b0;
+    result_lane = 1'b0;
     for (int lane = 0; lane < FIT_LANES; lane++) begin
-      if (!grant_any && raw_pending[lane]) begin
-        grant_raw[lane] = 1'b1;
-        grant_any       = 1'b1;
+      if (!want_any && raw_pending[lane]) begin
+        want_raw[lane] = 1'b1;
+        want_any       = 1'b1;
       end
     end
     for (int lane = 0; lane < FIT_LANES; lane++) begin
-      if (!grant_any && result_left[lane] != 2'd0) begin
-        grant_result[lane] = 1'b1;
-        grant_any          = 1'b1;
-        result_lane        = lane[0];
+      if (!want_any && result_left[lane] != 2'd0) begin
+        want_result[lane] = 1'b1;
+        want_any          = 1'b1;
+        result_lane       = lane[0];
       end
     end
-    if (!grant_any && state == HEADER) begin
-      grant_header = 1'b1;
-      grant_any    = 1'b1;
+    if (!want_any && state == HEADER) begin
+      want_header = 1'b1;
+      want_any    = 1'b1;
     end
   end
+
+  // READ GUARD
+  // With two lanes, writes can meet one macro in successive cycles and stop its reads
+  // twice, which empties the prefetch buffer. A write that would stop the next read
+  // with at most two words ahead waits a cycle. One lane never writes one macro twice
+  // in a row and needs no guard.
+  logic hold_write;
+
+  if (FIT_LANES > 1) begin : gen_read_guard
+    logic want_macro;
+
+    always_comb begin
+      want_macro = header_second;
+      for (int lane = 0; lane < FIT_LANES; lane++) begin
+        if (want_result[lane]) begin
+          want_macro = result_left[lane] == 2'd2;
+        end
+      end
+      for (int lane = 0; lane < FIT_LANES; lane++) begin
+        if (want_raw[lane]) begin
+          want_macro = ~raw_word_index[lane][0];
+        end
+      end
+    end
+
+    assign hold_write = want_any & read_short_next & (want_macro == read_macro_next);
+
+    a_guard_macro : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(grant_any && want_macro != next_address[0]));
+  end else begin : gen_no_guard
+    assign hold_write = 1'b0;
+  end
+
+  assign grant_raw    = want_raw & ~{FIT_LANES{hold_write}};
+  assign grant_result = want_result & ~{FIT_LANES{hold_write}};
+  assign grant_header = want_header & ~hold_write;
+  assign grant_any    = want_any & ~hold_write;
 
   // The shot's last word is its header's second word when it has no window,
   // else the last result word once every window is out and the other lane
@@ -640,6 +683,12 @@ module fwc_packer #(
   // The previous shot's records are committed before the next header is.
   a_commit_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(commit_record && grant_header && header_second));
+
+  // One lane never writes one macro in successive cycles.
+  if (FIT_LANES == 1) begin : gen_check_turns
+    a_macro_turns : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(grant_any && write_valid && next_address[0] == write_address[0]));
+  end
 
   for (genvar lane = 0; lane < FIT_LANES; lane++) begin : gen_check
     // A raw word is written before the lane completes the next one.

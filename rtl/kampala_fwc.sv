@@ -296,6 +296,8 @@ module kampala_fwc #(
   logic [63:0] write_data;
   logic        commit_valid;
   logic [3:0]  commit_words;
+  logic        read_macro_next;
+  logic        read_short_next;
 
   fwc_packer #(
     .FIT_LANES (FIT_LANES)
@@ -356,6 +358,8 @@ module kampala_fwc #(
     .write_data       (write_data),
     .commit_valid     (commit_valid),
     .commit_words     (commit_words),
+    .read_macro_next  (read_macro_next),
+    .read_short_next  (read_short_next),
     .lanes_busy       (lanes_busy),
     .saturation_seen  (saturation_seen),
     .windows_fitted   (windows_fitted),
@@ -382,6 +386,8 @@ module kampala_fwc #(
     .commit_valid    (commit_valid),
     .commit_words    (commit_words),
     .holds_data      (fifo_holds_data),
+    .read_macro_next (read_macro_next),
+    .read_short_next (read_short_next),
     .m_axis_tdata    (m_axis_tdata),
     .m_axis_tvalid   (m_axis_tvalid),
     .m_axis_tlast    (m_axis_tlast),

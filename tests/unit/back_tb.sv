@@ -70,6 +70,8 @@ module back_tb;
     .commit_valid    (commit_valid),
     .commit_words    (commit_words),
     .holds_data      (holds_data),
+    .read_macro_next (),
+    .read_short_next (),
     .m_axis_tdata    (tdata),
     .m_axis_tvalid   (tvalid),
     .m_axis_tlast    (tlast),
@@ -1011,6 +1013,8 @@ module back_tb;
   logic        p_commit_valid;
   logic [3:0]  p_commit_words;
   logic        p_holds_data;
+  logic        p_read_macro_next;
+  logic        p_read_short_next;
   logic [63:0] p_tdata;
   logic        p_tvalid;
   logic        p_tlast;
@@ -1083,6 +1087,8 @@ module back_tb;
     .write_data       (p_write_data),
     .commit_valid     (p_commit_valid),
     .commit_words     (p_commit_words),
+    .read_macro_next  (p_read_macro_next),
+    .read_short_next  (p_read_short_next),
     .lanes_busy       (p_lanes_busy),
     .saturation_seen  (saturation_seen),
     .windows_fitted   (p_windows_fitted),
@@ -1108,6 +1114,8 @@ module back_tb;
     .commit_valid    (p_commit_valid),
     .commit_words    (p_commit_words),
     .holds_data      (p_holds_data),
+    .read_macro_next (p_read_macro_next),
+    .read_short_next (p_read_short_next),
     .m_axis_tdata    (p_tdata),
     .m_axis_tvalid   (p_tvalid),
     .m_axis_tlast    (p_tlast),
