@@ -30,11 +30,11 @@ Each reset passes through a two-stage synchronizer in its own domain, so the dom
 ``rst_n`` alone:
 
 - The input stage, both banks, the analysis side, the fit lanes, the packer and the output FIFO return to idle. Shots in progress are lost and not counted.
-- ``m_axis_tvalid`` is 0 from the first ``clk`` edge at which the synchronized reset is asserted until 2 cycles after ``rst_n`` rises. A word on the stream that was not yet taken is lost.
+- ``m_axis_tvalid`` is 0 from the third ``clk`` edge after ``rst_n`` falls until 2 cycles after ``rst_n`` rises. A word on the stream that was not yet taken is lost.
 - Counters and status registers read as 0 while the domain is in reset and restart from 0.
 - The configuration registers keep their values, and AXI4-Lite keeps working.
 - ``ir_out_data`` keeps following ``ir_in_data`` with its 3-cycle latency, because the through bus has no reset.
-- ADC beats are ignored while the domain is in reset. The first shot start that can be accepted is a beat in the third ``clk`` cycle after ``rst_n`` rises or later.
+- ADC beats are ignored while the domain is in reset. The first shot start that can be accepted is a beat taken at the third ``clk`` edge after ``rst_n`` rises, or later.
 
 ``cfg_rst_n`` alone:
 
@@ -68,11 +68,12 @@ A shot is 256 valid beats (2,048 samples) counted from the beat that carries ``a
 Shot acceptance:
 
 - A shot start is accepted when ``CTRL.ENABLE`` is 1 and a bank is free. The configuration registers are copied into the bank's context at the ``clk`` edge that takes the shot-start beat.
-- A shot start with ``CTRL.ENABLE`` at 0 is ignored and not counted.
+- A shot start with ``CTRL.ENABLE`` at 0 is ignored and not counted. During a capture, its beat is a sample of the running shot.
 - A shot start with ``CTRL.ENABLE`` at 1 and no free bank drops the whole shot and increments ``SHOTS_DROPPED``.
+- A shot start, and the drop that it causes, is counted at the ``clk`` edge after the edge that takes its beat.
 - A shot start during a capture ends the partial shot, which is dropped and counted in ``SHOTS_DROPPED``. Its bank is free again at once, so the new shot is accepted into it.
-- A bank is free again when the last word of its shot is written into the output FIFO. No sample of an accepted shot is ever lost.
-- An accepted shot goes into a free bank. When both banks are free, it goes into the bank that the previous accepted shot did not use, so that successive shots alternate between the banks. A shot that cuts a capture short goes into the bank of the partial shot. ``STATUS`` [1:0] shows a bank in use from the edge that accepts its shot to the edge that frees it.
+- A bank is free again when the last word of its shot is written into the output FIFO. A start beat taken at that edge finds the bank free. No sample of an accepted shot is ever lost.
+- An accepted shot goes into a free bank. When both banks are free, it goes into the bank that the previous accepted shot did not use, so that successive shots alternate between the banks. The first shot accepted after ``rst_n`` goes into bank 0. A shot that cuts a capture short goes into the bank of the partial shot. ``STATUS`` [1:0] shows a bank in use from the edge that accepts its shot to the edge that frees it.
 
 Through bus
 -----------
@@ -114,7 +115,7 @@ Output stream
      - in
      - The sink takes the word in a cycle where ``m_axis_tvalid`` and ``m_axis_tready`` are both 1.
 
-The stream follows AXI4-Stream. All three outputs come from flip-flops. Once ``m_axis_tvalid`` is 1 it stays 1, with ``m_axis_tdata`` and ``m_axis_tlast`` unchanged, until the word is taken. The stream sends one word per cycle while ``m_axis_tready`` is 1 and words are waiting, whatever the pattern of ``m_axis_tready``. ``m_axis_tvalid`` never depends on ``m_axis_tready`` in the same cycle. Budget 3.6 ns each way.
+The stream follows AXI4-Stream. All three outputs come from flip-flops. Once ``m_axis_tvalid`` is 1 it stays 1, with ``m_axis_tdata`` and ``m_axis_tlast`` unchanged, until the word is taken. The stream sends one word per cycle while ``m_axis_tready`` is 1 and words are waiting, whatever the pattern of ``m_axis_tready``. The words of a header or record are waiting from the fifth ``clk`` edge after the edge that writes its last word into the output FIFO, and not before those ahead of them. ``m_axis_tvalid`` never depends on ``m_axis_tready`` in the same cycle. Budget 3.6 ns each way.
 
 AXI4-Lite
 ---------
@@ -278,7 +279,8 @@ Register rules:
 - ``STATUS.SATURATION_SEEN`` is set at the ``clk`` edge that writes word 10 of a window record with ``SATURATED`` at 1 into the output FIFO, and stays set until it is cleared. ``COMMAND.CLEAR`` clears it at the same edge as the counters. A set that falls at that edge is lost, and a set at the next edge is kept. ``rst_n`` clears it, and it reads 0 while the ``clk`` domain is in reset. ``cfg_rst_n`` alone leaves it unchanged.
 - With one fit lane the three result words of a record reach the output FIFO at three consecutive ``clk`` edges, word 10 first, then word 11 and word 0. Word 0 of a shot's last record is the last word of the shot to be written, so word 10 of that record is written two edges before the edge that ends the shot's ``LAST_SHOT_CYCLES``. The counters take the record at the edge that writes its word 0.
 - ``SATURATION_SEEN`` shares ``COMMAND.CLEAR`` with the counters. A set that falls between a read of ``STATUS`` and a later clear is lost, and the clear also restarts the shot numbers of the headers. Software that needs every event reads ``STATUS`` after the clear as well.
-- A read of a counter or of ``STATUS.SATURATION_SEEN`` returns its value at the ``cfg_clk`` edge that takes the read.
+- A read of a ``clk``-domain register returns its value from before the ``cfg_clk`` edge that takes the read, so an event at that edge shows in the next read.
+- ``LAST_SHOT_CYCLES``, ``LAST_FIT_CYCLES``, ``MAX_FIT_CYCLES`` and ``MAX_SHOT_CYCLES`` take a shot's figures at the edge that writes its last word into the output FIFO.
 
 Records on the stream
 ---------------------
