@@ -385,7 +385,7 @@ Order of events on shared resources
 
 - AXI4-Lite write and read of one register taken at the same edge: both happen, and the read returns the old value.
 - Configuration write at the edge that accepts a shot: the shot uses the old value (see the register rules).
-- Output FIFO read and write on one macro in the same cycle: the write goes first and the read waits a cycle. The four-word prefetch buffer keeps the stream at one word per cycle while the macros alternate.
+- Output FIFO read and write on one macro in the same cycle: the write goes first and the read waits a cycle. The four-word prefetch buffer keeps the stream at one word per cycle while the macros alternate. With two fit lanes, a write that would make a read wait while two words or fewer are read ahead is itself held back a cycle.
 - Two fit lanes on one bank: the lanes read the bank's macros in fixed alternate cycles, so neither waits for the other. Records still leave in window order because each lane reserves its record's 12 words in the FIFO before it starts.
 - Shot start during a capture: the partial shot is dropped and counted, and the new shot is accepted into the same bank.
 - Shot start with no free bank: the shot is dropped and counted, and nothing of it is captured.

@@ -134,7 +134,9 @@ Two banks are enough at 35 kHz. Shot n is accepted at cycle 0 and is finished by
 Output FIFO
 ~~~~~~~~~~~
 
-A shot sends at most 2 + 6 x 12 = 74 words. The FIFO holds 512 words, about 6.9 such shots, and the stream drains a shot in 74 cycles when ``m_axis_tready`` stays high. A word's place in the SRAMs is free from the edge at which the word is read into the prefetch buffer, and a header or a record waits only while fewer places than its own words are free. The prefetch buffer and the output slice hold six words read ahead, so 518 words can wait for a stalled sink. With the sink stalled, the FIFO fills with the seventh full shot (7 x 74 = 518 words, about 28,000 cycles at 140 MHz and 32,000 at 160 MHz), the fit engine then waits, both banks stay owned, and later shots are dropped and counted.
+A shot sends at most 2 + 6 x 12 = 74 words. The FIFO holds 512 words, about 6.9 such shots, and the stream drains a shot in 74 cycles when ``m_axis_tready`` stays high. A word's place in the SRAMs is free from the edge at which the word is read into the prefetch buffer, and a header or a record waits only while fewer places than its own words are free. The prefetch buffer and the output slice hold six words read ahead, so 518 words can wait for a stalled sink.
+
+Even words lie in one SRAM and odd words in the other, and a write takes its SRAM for the cycle, so the read of a word in that SRAM waits. At full rate the prefetch buffer runs with three words in it or in flight, which covers one such wait, and a cycle without a write reads two words and makes the loss good. One lane never writes the same SRAM in successive cycles. With two lanes, raw and result words of both lanes can meet on one SRAM, so the packer holds back for a cycle any write that would stop the next read while at most two words are in the buffer or in flight and words wait beyond the read pointer. With the sink stalled, the FIFO fills with the seventh full shot (7 x 74 = 518 words, about 28,000 cycles at 140 MHz and 32,000 at 160 MHz), the fit engine then waits, both banks stay owned, and later shots are dropped and counted.
 
 Fit pipeline latency
 ~~~~~~~~~~~~~~~~~~~~

@@ -76,9 +76,8 @@ layout-picture:
 	    doc/images/layout.png "$(FIGURES_CAPTION)"
 
 # UNIT AND TESTBENCH RUNS
-# Each script prints its own 'N passed, N failed' line and fails on any miss. With two fit
-# lanes the stream, segments and stall runs are listed misses (tests/bench/README.rst):
-# they run and must fail.
+# Each script prints its own 'N passed, N failed' line and fails on any miss. The testbench
+# runs once more with two fit lanes.
 .PHONY: unit-tests
 
 unit-tests:
@@ -88,7 +87,7 @@ unit-tests:
 	    "tests/unit/run_front.sh" \
 	    "tests/unit/run_back.sh" \
 	    "tests/bench/run_bench.sh both" \
-	    "env LANES=2 LISTED_MISSES='test=stream test=segments test=stall' tests/bench/run_bench.sh verilator"; do \
+	    "env LANES=2 tests/bench/run_bench.sh verilator"; do \
 	    if eval "$$run"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "unit-tests: $$passed passed, $$failed failed"; \
