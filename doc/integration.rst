@@ -7,6 +7,8 @@ Release 3.0 is one layout signed off in two speed grades, 140 MHz (``clk`` 7.143
 
 Release 3.0 takes ECO 2 into the RTL and lays the block out afresh on release 1.2's outline, pins, pin order and pin shapes. The noise threshold is formed with the MAD floored at 0x0010, the header keeps the measured MAD, and ``ID`` reads 0x4657_4303, version 3 (KAMPALA-FWC interface, Registers). The function at every port is that of release 2.2 in every cycle, shown by the lockstep test against release 2.2's RTL (Lockstep against release 2.2). The layout keeps the clock gates of release 2.1, 127 gate cells for 121 enables, and balances the ``cfg_clk`` root 60 ps later than ``clk`` on the placement estimate (Floorplan, Clock roots). Two things changed in the flow. The reset trees were rebuilt so that the router's crosstalk estimate flags no net (Resets), and hold repair pads the ``clk`` to ``cfg_clk`` crossings by 0.15 ns more than other paths, against 0.10 ns in release 2.1 (Skew between the clock pins).
 
+Release 3.1 keeps release 3.0's netlist, layout and views and changes the RTL only where two fit lanes are built, which the block does not use (Release notes, Release 3.1). Runs 46 and 47 built release 3.0's final DEF from it byte for byte, so every figure of release 3.0 below stands for release 3.1.
+
 Every measured figure below names the run that gave it. Run 43 built the layout of release 3.0 from a clean clone of commit a28c421 and signed it off in both grades (``make signoff SIGNOFF_FLAGS=--record``), and the figures of release 3.0 are run 43's. Release 2.2 was ECO 2 as a metal-only change on the layout of release 2.1, so a figure given for release 2.1 or 2.2 is run 31's unless the note says otherwise. Where a method rests on release 2.0's layout (run 20, layout n), the note says so. The figures of earlier releases, and what a chip built for one of them must check again, are in the release notes (Release notes). The outline, the pins and the supply straps are the same in all releases from 1.1 on.
 
 Outline and placement

@@ -11,6 +11,8 @@ figures, and checks every figure against its band.
 =======  ========  ===============  ===========  ============================================
 Release  Commit    Record run       Release run  Change
 =======  ========  ===============  ===========  ============================================
+3.1      0d3d4b6   46, of 54e9acb   47           read guard of two fit lanes; release 3.0's
+                                                 netlist and layout
 3.0      4be7422   43, of a28c421   44           ECO 2 in the RTL, a new layout at both
                                                  grades, reset trees without crosstalk flags
 2.3      c7e8c6c   39, of 15deb47   40           testbench only: tests for mutants of other
@@ -38,6 +40,51 @@ A release is rebuilt from its commit in a clean clone:
 The target ends with exit code 0 only when every level of the release ends in
 ``SIGNOFF PASS`` and every further step of ``make signoff`` at that commit passes. Every
 release run so far rebuilt the final DEF of its record run byte for byte.
+
+Release 3.1
+-----------
+
+Release 3.1 changes the RTL only where two fit lanes are built, and keeps release 3.0's
+one-lane netlist, layout and views.
+
+- With two lanes, the packer's writes to the output FIFO could stop the reads of one SRAM
+  in two successive cycles, and the stream then left a ready cycle empty while finished
+  words waited. The FIFO now tells the packer which SRAM the next read takes and whether
+  two words or fewer are read ahead, and with two lanes the packer holds back a write
+  that would stop that read for a cycle. All twelve testbench runs pass with two lanes,
+  and ``make unit-tests`` expects them to (Runs 45 to 47: the read guard of two fit
+  lanes). The workload's figures with two lanes are unchanged (1,326 fit cycles).
+- The one-lane build synthesizes to release 3.0's netlist byte for byte, and the
+  equivalence check finds the RTL equal to release 3.0's placed netlist. Runs 46 and 47
+  built release 3.0's final DEF byte for byte.
+- The interface note states nine points that it had left open: when a shot start and its
+  drop are counted, a start during a capture with ``ENABLE`` at 0, the first bank after
+  ``rst_n``, a start at the edge that frees a bank, the first acceptable start and the
+  clear of ``m_axis_tvalid`` around ``rst_n``, the value that a register read returns,
+  the edge at which the cycle figures load, and from when a header's or record's words
+  count as waiting on the stream.
+- The ``stream`` run ends with a full FIFO drain: 518 finished words on a stalled sink
+  must leave one per ready cycle while the next shot writes its records. It fails with
+  two lanes on release 3.0's RTL, 60 cycles after ready rises, and passes with one lane.
+
+A chip built for release 3.0 has nothing to check again: the netlist, placement, routing,
+GDS and the scripts that write the views are release 3.0's.
+
+===  ============================================  =============================================
+Run  What                                          Result
+===  ============================================  =============================================
+45   the read guard with two lanes, the one-lane   twelve of twelve two-lane runs pass, which
+     netlist and the equivalence check             three did not; one-lane netlist byte-equal
+46   record of 54e9acb                             ``SIGNOFF PASS`` at both levels, every step
+                                                   of ``make signoff`` passed, final DEF equal
+                                                   to release 3.0's
+47   release of 0d3d4b6                            ``SIGNOFF PASS`` at both levels (30 checks
+                                                   each), record 21 of 21 each, every step
+                                                   passed in 41 minutes, final DEF equal to
+                                                   run 46's
+===  ============================================  =============================================
+
+CICI
 
 Release 3.0
 -----------

@@ -198,4 +198,7 @@ ECO 2 (Run 41: testbench checks and mutant draws at the head). Run 42 traced the
 estimate flagged and fixed the trees (Run 42: reset trees that the crosstalk estimate does not flag): its first rows are the
 RTL with ECO 2 on release 2.1's flow, the next the fixed trees, whose sign-off row is the
 160 MHz level. Run 43 recorded release 3.0 and run 44 released it
-(Runs 43 and 44: release 3.0).
+(Runs 43 and 44: release 3.0). Runs 45 to 47 add no rows: run 45 developed the read guard of two
+fit lanes, which leaves the one-lane netlist unchanged, and runs 46 and 47 recorded and
+released release 3.1 with release 3.0's final DEF byte for byte (Runs 45 to 47: the read
+guard of two fit lanes).
