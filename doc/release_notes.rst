@@ -84,8 +84,6 @@ Run  What                                          Result
                                                    run 46's
 ===  ============================================  =============================================
 
-CICI
-
 Release 3.0
 -----------
 
