@@ -84,6 +84,10 @@ Run  What                                          Result
                                                    run 46's
 ===  ============================================  =============================================
 
+CI (``.ci/run``) passed in 1,298 s from a clean clone of e732f9a with an empty HOME, its
+two lanes side by side. The unit tests took 679 s (427 s for release 3.0), since the
+two-lane testbench runs now all run to their end and the ``stream`` run is longer.
+
 Release 3.0
 -----------
 
