@@ -20,7 +20,7 @@ words and one read in flight, which covers one stopped read, and the next cycle 
 write reads two words and makes the loss good. The packer's write arbiter grants raw words
 of both lanes first, then result words, with no regard to the SRAM. With two lanes it can
 write one SRAM in two successive cycles: the raw words of both lanes with the same index
-(their records are six double-words apart, so both words have the same parity), or one
+(their records start 12 words apart, so both words have the same parity), or one
 lane's result word 0 and the other's word 10. The read pointer then stood still for two
 cycles and the buffer ran empty. One lane never writes one SRAM in successive cycles, so the
 default build kept full rate.
@@ -31,7 +31,7 @@ Fix
 The FIFO gives the packer the SRAM under the read pointer in the next cycle and whether that
 cycle reads with at most two words in the buffer or in flight while words wait beyond the
 pointer (``read_macro_next``, ``read_short_next``). With two lanes the packer holds back for
-a cycle a write that would stop that read. The held cycle has no write, so it reads two
+a cycle a write that would stop that read. The held cycle has no write, so it can read two
 words. The one-lane build has no guard, and a new assertion (``a_macro_turns``) checks
 that one lane never writes one SRAM in successive cycles. A second assertion
 (``a_guard_macro``) checks, with two lanes, that the SRAM that the guard judges is the one
